@@ -1,0 +1,33 @@
+include = "signoff/demod.limits.toml"
+design = "designs/demod.json"
+
+[files]
+synth = "build/demod/1_synth.v"
+def = "build/demod/6_final.def"
+gds = "build/demod/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/demod_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/demod_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after a first global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the core reset is asserted asynchronously and released through the partition's own two-stage synchronizer"
