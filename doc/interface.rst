@@ -372,7 +372,8 @@ given in the specification's loop design section.
      - ``MF_CONFIG``
      - RW
      - 0x00000020
-     - [8:0] ``TAP_COUNT`` (1 to 256); [20:16] ``OUT_SHIFT``;
+     - [8:0] ``TAP_COUNT`` (1 to 256, at most 128 x ``MAC_LANES`` at
+       256 ksymbol/s); [20:16] ``OUT_SHIFT``;
        [28:24] ``SYMBOL_SHIFT``
    * - 0x014
      - ``CARRIER_LOOP``
@@ -445,9 +446,15 @@ The tap table keeps its contents through a core reset.
 Frame buffers against the decoder
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+- A codeblock that equals the tail sequence (C5C5C5C5C5C5C579 hex), or
+  differs from it in at most one of its first 63 bits, ends the CLTU
+  normally. This is checked before correction. The CLTU is counted in
+  ``CLTU_COUNT`` and its frame is sent. A tail straight after the start
+  sequence is counted and gives no frame.
 - A CLTU of up to 147 codeblocks is normal. Its first 1,024 decoded bytes
   are kept and the rest are dropped without a flag.
-- At its 148th codeblock a CLTU is oversize: the decoder abandons it,
+- At its 148th codeblock, unless that codeblock is the tail, a CLTU is
+  oversize whatever the codeblock holds: the decoder abandons it,
   counts it in ``OVERSIZE_COUNT``, frees its buffer without sending a frame
   and searches again.
 - A codeblock with more than one error that is not the tail sequence
@@ -468,7 +475,9 @@ longer eligible. While the decoder searches, it may switch at any symbol.
 Inside a CLTU it switches only at codeblock boundaries, and only to a
 channel that found this CLTU's start sequence within 64 symbols of the
 selected channel. A channel that loses carrier or symbol lock loses its
-alignment and polarity and can't be selected inside the current CLTU. With
+alignment and polarity and can't be selected inside the current CLTU.
+When the selected channel loses lock inside a CLTU and no other channel is
+aligned, the selection holds until the CLTU ends. With
 ``MANUAL`` set, ``MANUAL_CHANNEL`` is selected whatever its state.
 
 Partition ports

@@ -1,0 +1,187 @@
+TCDEM design review
+===================
+
+The plan was reviewed independently before design work began, with only the
+statement of work and the plan in hand. Each fault was shown with a concrete
+case worked through the plan, and the plan was then changed. The table keeps each
+finding with its failing case, its severity, the change made or the reason
+for none, and the test or run that covers it. The status column says
+whether that test or run exists yet.
+
+===========  ====================================================
+severity     meaning
+===========  ====================================================
+function     a wrong output, a lost frame or a hang in normal use
+sign-off     a sign-off check would fail
+milestone    a project milestone would be passed on a wrong basis
+minor        a figure stated two ways
+none         no fault
+===========  ====================================================
+
+Testbench runs are named by their ``+test`` argument. The runs
+``+test=workload``, ``+test=reg_reset`` and ``+test=register_port`` answer
+no single finding. They measure the throughput and give the activity for
+power, test the register reset alone, and test the AXI4-Lite ordering rules
+of ``interface.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 9 23 24 12
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R1
+     - At 256 ksymbol/s (CIC ratio 4) outputs fall 17.09 CIC samples apart
+       on average. A timing step of 0.26% of a symbol brings two strobes 16
+       samples (256 cycles) apart, and an acquisition step of 3.2% brings
+       them 15 samples (240 cycles) apart, inside one 256-cycle sweep. An
+       output is lost, the in-phase and mid-phase order flips, and a late
+       sweep reads an overwritten sample.
+     - function
+     - The timing loop clamps its step so that strobes are never less than
+       256 cycles apart. Sweeps run back to back with one strobe pending at
+       most, and the history is read oldest first.
+     - ``+test=timing_acq`` at 256 ksymbol/s, starting half a symbol out
+       with acquisition gains. Assertions in ``matched_filter`` that no
+       strobe is lost and no sample is overwritten before it is read, and
+       in ``timing_loop`` that strobes are at least 256 cycles apart. A
+       coverage point on the least strobe spacing.
+     - assertions in the RTL, run and coverage point planned
+   * - R2
+     - Direct BPSK at 8 ksymbol/s with +60 kHz. The matched-filter output
+       runs at 16 kS/s, so the offset aliases to -4 kHz, 27 dB down, and an
+       aid on that output locks to the alias or to noise. Every rate below
+       120 ksymbol/s fails the same way.
+     - function
+     - The frequency-locked aid works on the CIC output, which spans at
+       least plus or minus 120 kHz at every direct rate, and hands over to
+       the Costas loop once the residual offset is within its pull-in.
+     - Model runs and ``+test=doppler`` at 8, 32 and 100 ksymbol/s with
+       plus or minus 60 kHz and 1 kHz/s. Carrier lock within the
+       acquisition time of ``loop_design.rst``, never on an alias.
+     - planned
+   * - R3
+     - A 1,024-octet TC frame takes 147 codeblocks, which decode to 1,029
+       bytes with five of fill. A 1,024-byte frame buffer overflows on this
+       legal frame, and on a 1,023-octet frame too.
+     - function
+     - Up to 147 codeblocks are normal. The first 1,024 bytes are kept and
+       the rest dropped without a flag. A CLTU of 148 codeblocks or more is
+       oversize, abandoned and counted.
+     - ``+test=frame_length`` with 1,022-, 1,023- and 1,024-octet frames
+       and a 148-codeblock CLTU.
+     - case file generated, run planned
+   * - R4
+     - Channel 0 is selected, a CLTU ends, and channel 0 loses lock. With
+       switching only at codeblock boundaries the selector waits for a start
+       sequence in channel 0 that never comes. Every later CLTU is lost
+       while three channels hold lock, and after reset no first selection
+       is made.
+     - function
+     - While the decoder searches, the selector may switch at any symbol.
+       Inside a CLTU it switches only at codeblock boundaries.
+     - ``+test=dead_channel``, in which the selected channel is squelched
+       between two CLTUs and the second is decoded from the next-best
+       channel.
+       The first CLTU after reset is decoded in every run.
+     - planned
+   * - R5
+     - At the top rate the single-port tap SRAM is read 256 cycles in every
+       273, and back-to-back AXI4-Lite tap writes come every 2 to 4
+       cycles. Without a handshake a write either steals a tap read, which
+       spoils an output, or is dropped.
+     - function
+     - The configuration bus acknowledges each request. A tap access waits
+       until the sweep leaves the tap SRAM idle, and the write response
+       follows the write. An output whose sweep overlaps a reload may use
+       old or new taps.
+     - ``+test=tap_reload`` at 256 ksymbol/s. All 256 taps are rewritten
+       back to back and read back, every strobe gives an output, and
+       outputs after the last response match the model with the new taps.
+     - planned
+   * - R6
+     - A read of a partition status register is accepted, and ``rst_n``
+       falls while the request crosses the strip. The core side clears, no
+       read data returns, and with ``reg_rst_n`` high the port never
+       answers. The host hangs until the register domain is reset.
+     - function
+     - The core reset state reaches ``reg_clk`` through its own
+       synchronizer, declared as a crossing. A request accepted before it
+       asserts is completed with SLVERR, and no core-domain request is
+       accepted while it is set.
+     - ``+test=core_reset`` asserts ``rst_n`` in every cycle of an
+       accepted read and write and expects exactly one response each, then
+       makes an access in the first cycle after the reset ends. An
+       assertion in ``regfile`` checks one response for each accepted
+       request, and an AXI4-Lite checker runs in every run.
+     - assertion and checker written, run planned
+   * - R7
+     - Channel 2 fades in codeblock 5 and re-locks with the opposite carrier
+       phase. The selected channel then fades, and channel 2 is chosen
+       under its old polarity. Its inverted codeblock is uncorrectable and
+       the CLTU is abandoned, although two other channels held lock.
+     - function
+     - Loss of carrier or symbol lock clears a channel's alignment and
+       polarity, and it cannot be selected until it finds a start sequence.
+     - ``+test=relock_polarity``, a 40-codeblock CLTU in which channel 2
+       re-locks rotated by 180 degrees and then channel 1 fades. The CLTU
+       is decoded without error from channel 0 or 3.
+     - case file generated, run planned
+   * - R8
+     - Three 416.64 um SRAMs side by side need 1,250 um, against a 700 um
+       top column, and overlap partition 2. Widening the column to fit them
+       makes the strip about 6:1.
+     - sign-off
+     - The column is about 650 um wide. The two frame buffers are stacked
+       at its south end facing one channel, and the alignment buffer sits
+       at its north end facing south.
+     - The CI floorplan check, and ``signoff run --early`` on the top's
+       placed layout.
+     - planned
+   * - R9
+     - The two-port SRAM's data hold is 1.01 ns at the slow corner against
+       0.39 ns at the fast one, while cells slow down only 2.2 times. A path
+       repaired to just pass at fast has 0.96 ns at slow against the
+       1.06 ns it needs, and about 400 SRAM inputs are exposed. The plan
+       timed hold at the fast corner only.
+     - sign-off
+     - Hold is timed and repaired at the slow, typical and fast corners.
+     - ``signoff run --only slack`` on the first routed partition, reading
+       the hold items at the slow and typical corners on the SRAM inputs.
+     - planned for the routing pass, not yet run
+   * - R10
+     - A path at -0.36 ns after placement passes the 5% criterion for
+       fixing the RTL, then gains about 0.25 ns of clock derate and 0.3 ns
+       of skew after the tree and fails sign-off by about 0.9 ns.
+     - milestone
+     - The 5% criterion stays only as the bar for RTL fixes before the
+       first full pass, and RTL freeze waits for the routed pass. Each
+       stage's margin covers the skew and clock derate of the later stages.
+     - The per-stage correlation record, comparing placed, post-tree and
+       signed-off slack on the same worst endpoints.
+     - planned
+   * - R11
+     - The plan's 1,000 x 760 um partition core gives 50.3% by its own
+       definition (cells over core less macros) and 58.5% by sign-off's
+       ``utilisation_pct`` (macros included). Neither is 54%.
+     - minor
+     - The specification states its definition and recomputes the first
+       size (about 717,000 um2, 950 x 760 um). The README shows both
+       figures.
+     - The utilization figure of the CI floorplan script on the placed
+       partition.
+     - planned
+   * - R12
+     - The ``cells`` setting was read as a cap of twice the estimate, beside
+       a sign-off size check of 1.5 times the planned size.
+     - none
+     - No change beyond a clearer table. ``cells`` is the planned-size
+       setting, set on purpose at twice each level's own estimate, so the
+       size check allows three times the estimate. The top's setting counts
+       its own logic only.
+     - No test needed.
+     - not applicable

@@ -1,0 +1,534 @@
+Loop design
+===========
+
+Each channel recovers the carrier with a polarity-type Costas loop and the
+symbol clock with an in-phase/mid-phase data-transition tracking loop (DTTL).
+Both loops work on the matched-filter output at two samples a symbol. A
+frequency-locked acquisition aid on the CIC output pulls a large carrier
+offset in before the Costas loop takes over. This chapter gives the numeric
+formats, the gains at each symbol rate, the register values that the
+testbench programs, and the acquisition times found with the fixed-point
+model (``model/demod_model.py``). The figures quoted here are printed by
+``model/loop_design.py``.
+
+Doppler
+-------
+
+The thesis "Diseño de un sistema de comunicaciones para satélite de órbita
+baja basado en modulaciones de fase continua" (chapter 3, section 2, Efecto
+Doppler) gives at most ±10 kHz and ±120 Hz/s for a low-orbit pass near
+400 MHz. Scaled to an S-band uplink near 2.1 GHz these become about ±53 kHz
+and ±630 Hz/s. We design direct BPSK for ±60 kHz and ±1 kHz/s.
+
+In subcarrier mode the receiver has already removed the carrier, and the
+subcarrier frequency is known to a few parts per million. We design the
+subcarrier loops for a residual of 1% of the symbol rate without the aid.
+
+Signal levels
+-------------
+
+The nominal input is a BPSK signal of magnitude 1024 LSB on the 12-bit
+samples, one every fourth clock cycle (35 MS/s). All gains below are set for
+that level. Loop gains scale with the signal amplitude (the aid's with its
+square), so a weaker input gives proportionally narrower loops.
+
+- The carrier NCO word is f x 2^32 / 140 MHz, so 1 LSB is 0.0326 Hz and
+  ±60 kHz is ±1,840,700.
+- The CIC ratio is R = round(35 MHz / (32 Rs)), held between 4 and 4,096,
+  so the matched filter sees about 32 CIC samples a symbol (34.18 at
+  256 ksymbol/s, where R stops at 4). ``SHIFT`` is ceil(4 log2 R) - 3, which
+  puts the CIC gain R^4 / 2^SHIFT between 4 and 8. The largest input then
+  gives at most 23,200 at the CIC output, so it never saturates.
+- The matched filter integrates one symbol: ``TAP_COUNT`` is the number of
+  CIC samples a symbol, rounded, and every tap is 131,072 / (gain x
+  ``TAP_COUNT``), rounded. With ``OUT_SHIFT`` = 14 a symbol at the nominal
+  level gives 8,192 at the filter output at every rate, which leaves room for
+  noise down to 0 dB Es/N0 before the 16-bit output saturates.
+- ``SYMBOL_SHIFT`` = 7 gives soft symbols of ±64 at the nominal level.
+
+In subcarrier mode ``CARRIER_FREQ`` holds the subcarrier frequency and the
+signal is otherwise handled as direct BPSK. A subcarrier that reaches the
+input as a real signal (both sidebands) arrives at half the level, and its
+taps must then be doubled. The model runs below use a single-sided
+subcarrier only.
+
+Timing loop
+-----------
+
+The timing NCO is a 32-bit accumulator advanced at each CIC sample by the
+step, and each wrap strobes the matched filter. Two strobes a symbol give a
+nominal step of
+
+  ``SYMBOL_STEP`` = round(2^33 x R x Rs / 35 MHz)
+
+Strobes alternate between in-phase (symbol) and mid-phase outputs. At each
+in-phase output the loop forms the DTTL error from the mid-phase output M
+that lies between the previous in-phase output and this one. For each rail
+whose sign changed, M of that rail is added with the sign of the new
+in-phase output, so the error is positive when the strobes are late. Using
+both rails makes the detector independent of the carrier phase, so the
+timing loop pulls in while the carrier is still being acquired. Once the
+carrier is locked the quadrature rail adds noise but no signal, which we
+accept for the sake of acquisition.
+
+The loop filter is the same for both loops:
+
+- P = (e x 2^16) >>> ``KP_SHIFT``
+- the integrator, with 16 fraction bits (48 bits in the carrier loop, 49 in
+  the timing loop), adds (e x 2^32) >>> ``KI_SHIFT``
+- the loop output is P plus the integrator's integer part.
+
+The step is ``SYMBOL_STEP`` plus the loop output. With 50% transitions the
+average detector gain is 8,192 per symbol of timing error, and a step change
+of one LSB held for a symbol moves the strobes by 32 / 2^33 of a symbol, so
+the normalized gains are 2^(1 - ``KP_SHIFT``) and 2^(1 - ``KI_SHIFT``) at
+every rate. We use ``KP_SHIFT`` = 6 and ``KI_SHIFT`` = 12 for tracking
+(loop bandwidth 0.012 of the symbol rate, damping 0.71) and 4 and 8 for
+acquisition (0.049, damping 0.73).
+
+Strobe spacing
+~~~~~~~~~~~~~~
+
+At 256 ksymbol/s an output is due every 273.4 cycles on average, and with
+R = 4 a CIC sample comes every 16 cycles, so outputs are 17.09 samples
+apart. The matched filter's sweep takes up to 256 cycles, so two strobes
+must never come closer than 256 cycles (16 samples). The step is clamped to
+
+  step <= floor((2^32 - 1) / M), with M = ceil(64 / R)
+
+where M is the least number of CIC samples between strobes. After a wrap the
+accumulator holds less than one step, so the next wrap needs at least M more
+samples. At 256 ksymbol/s the limit is 268,435,455 against a nominal step of
+251,316,943, which leaves 6.8% for the loop. The clamp acts while the
+timing loop pulls in, and at 256 ksymbol/s the model reaches it in most
+runs. It holds the spacing only while samples come every fourth cycle. For
+R of 64 and up M is 1 and the clamp has no effect.
+
+Carrier loop
+------------
+
+The Costas error is taken at every in-phase output: e = ``mf_q`` when
+``mf_i`` is zero or positive, and -``mf_q`` otherwise (saturated to 16
+bits). The loop filter is the one above, and
+
+  ``freq_word`` = ``CARRIER_FREQ`` + P + integrator
+
+A positive error means the signal leads the NCO, so the word increases. At
+the nominal level the detector gain is 8,192 per radian. One LSB of
+frequency held for a symbol turns the phase by 2 pi (140 MHz / Rs) / 2^32,
+so the normalized proportional gain is 8,192 x 2^(16 - ``KP_SHIFT``) times
+that, and the shifts grow by one for every halving of the symbol rate. We
+set direct BPSK for a loop bandwidth of 0.03 of the symbol rate and
+subcarrier mode for 0.02.
+
+.. list-table:: Carrier loop at each rate
+   :header-rows: 1
+
+   * - rate and mode
+     - ``KP_SHIFT``/``KI_SHIFT``
+     - loop bandwidth
+     - damping
+     - phase error at 1 kHz/s
+   * - 256 ksymbol/s direct
+     - 12/17
+     - 8.7 kHz (0.034 Rs)
+     - 0.92
+     - 0.00 degrees
+   * - 100 ksymbol/s direct
+     - 14/18
+     - 3.2 kHz (0.032 Rs)
+     - 0.52
+     - 0.01 degrees
+   * - 32 ksymbol/s direct
+     - 15/20
+     - 1.09 kHz (0.034 Rs)
+     - 0.92
+     - 0.11 degrees
+   * - 8 ksymbol/s direct
+     - 17/22
+     - 272 Hz (0.034 Rs)
+     - 0.92
+     - 1.7 degrees
+   * - 8 ksymbol/s, 16 kHz subcarrier
+     - 18/23
+     - 167 Hz (0.021 Rs)
+     - 0.65
+     -
+   * - 500 symbol/s, 8 kHz subcarrier
+     - 22/27
+     - 10 Hz (0.021 Rs)
+     - 0.65
+     -
+
+Because the gains are powers of two, the damping moves between 0.5 and 0.92
+from rate to rate. The lock-in range of these loops is about 1.5% of the
+symbol rate. One model run at 100 ksymbol/s handed over with a residual of
+5% of the symbol rate, which was still not pulled in after 1,100 symbols, so
+the aid must bring the residual within about 1 to 2%.
+
+Update latency
+~~~~~~~~~~~~~~
+
+Both loops load their NCO word within 7 cycles of the matched-filter output
+register: 4 cycles for the carrier word (error, shift, integrate, sum) and 5
+for the timing step, which adds a clamp stage. The loops therefore see the
+filter's sweep plus the update, about 45 cycles at 256 ksymbol/s, or 0.08 of
+a symbol. At a loop bandwidth of 0.04 of the symbol rate that delay costs
+well under one degree of phase margin, so the loops behave as the
+one-update-a-symbol design above at every rate. An assertion in each loop
+checks the latency in every simulation.
+
+Acquisition aid
+---------------
+
+The matched-filter output cannot show a ±60 kHz offset below 120 ksymbol/s,
+so the aid works on the CIC output, which spans ±16 symbol rates: ±4.4 MHz
+at 256 ksymbol/s and ±128 kHz at 8 ksymbol/s. It is a first-order
+frequency-locked loop with a cross-product discriminator and two stages.
+
+- Wide stage: the discriminator is Im(x[n-1]* x[n]) on every CIC sample. Its
+  sign is right over the whole CIC band, so it can't settle on an alias, but
+  it sees the noise of the whole band.
+- Narrow stage: the CIC samples are summed in dumps of 8 (a quarter symbol)
+  and the discriminator runs on consecutive dumps. It spans ±2 symbol rates,
+  and at 10 dB Es/N0 its frequency noise density is about 140 times lower.
+
+Every 16 CIC samples (a block, half a symbol) the discriminator sum of the
+block is scaled to a frequency error d (>>> 16 in the wide stage, >>> 23 in
+the narrow stage, so that both have the same gain per hertz up to the
+sinc loss of the dumps), saturated to 24 bits, and the aid's frequency
+integrator adds (d x 2^24) >>> ``GAIN_SHIFT`` in units of 2^-16 LSB. While
+the aid is active, ``freq_word`` is ``CARRIER_FREQ`` plus the integrator's
+integer part and the Costas loop is held.
+
+The wide stage runs for 512 blocks (256 symbols) after the restart. The
+narrow stage then runs until the average of d, taken over about 256 blocks
+(acc += d - acc >>> 8), has stayed below ``HANDOVER`` in magnitude for 256
+blocks in a row. At that point the Costas integrator is loaded with the
+aid's integrator and the Costas loop takes over. ``GAIN_SHIFT`` sets both
+stages to a loop bandwidth of 0.0067 (wide) and 0.0033 (narrow) of the
+symbol rate at the nominal level, and ``HANDOVER`` corresponds to a residual
+of 2% of the symbol rate.
+
+The aid is enabled for direct BPSK only. In subcarrier mode the residual is
+within the Costas loop's pull-in and ``AID_ENABLE`` is 0.
+
+Lock detectors and squelch
+--------------------------
+
+Each detector is an average over 64 in-phase outputs, kept as an
+accumulator with 6 fraction bits (acc += x - acc >>> 6) so that it has no
+truncation bias. All quantities are products of 16-bit outputs shifted right
+by 16, so the nominal signal gives 1,024.
+
+.. list-table::
+   :header-rows: 1
+
+   * - detector
+     - averaged quantity
+     - nominal, locked
+     - asserted at
+     - released below
+   * - carrier lock
+     - (``mf_i``\ ^2 - ``mf_q``\ ^2) at in-phase outputs
+     - 1,024
+     - ``CARRIER_THRESHOLD`` (384)
+     - half the threshold
+   * - symbol lock
+     - in-phase energy minus the preceding mid-phase energy
+       (``mf_i``\ ^2 + ``mf_q``\ ^2)
+     - 512
+     - ``SYMBOL_THRESHOLD`` (192)
+     - half the threshold
+   * - squelch
+     - in-phase energy
+     - 1,024 plus noise
+     - below ``THRESHOLD`` (256)
+     - twice the threshold
+
+Noise adds equally to both rails, so the carrier and symbol quantities have
+no noise term on average. Squelch is asserted after a restart and is
+released once the energy average has risen above twice its threshold.
+
+SNR estimator
+-------------
+
+The estimator takes p = (``mf_i``\ ^2 + ``mf_q``\ ^2) >>> 12 at each in-phase
+output (16,384 at the nominal level) and sums p and p^2 over 256 outputs.
+With M2 and M4 the two means, the signal power is S = sqrt(2 M2^2 - M4) and
+the noise power is M2 - S. The result is S x 256 / (M2 - S), unsigned 8.8,
+saturated at 0xFFFF (24 dB), and 0 when 2 M2^2 - M4 is not positive. The
+square root and the divide are bit-serial, 20 and 28 steps, once every 256
+symbols.
+
+Register values
+---------------
+
+The values below are those that the testbench programs. Every tap from 0 to
+``TAP_COUNT`` - 1 is written with the value given, and the rest are not
+used. ``CTRL`` is written last, with ``ENABLE`` set.
+
+.. list-table:: Channel registers at the bench rates
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - register
+     - 256 k direct
+     - 256 k, R1 run
+     - 100 k direct
+     - 32 k direct
+     - 8 k direct
+     - 8 k, 16 kHz subcarrier
+   * - ``CTRL``
+     - 0x00000003
+     - 0x00000001
+     - 0x00000003
+     - 0x00000003
+     - 0x00000003
+     - 0x00000001
+   * - ``CARRIER_FREQ``
+     - 0x00000000
+     - 0x00000000
+     - 0x00000000
+     - 0x00000000
+     - 0x00000000
+     - 0x00077D65
+   * - ``CIC_CONFIG``
+     - 0x00050004
+     - 0x00050004
+     - 0x000B000B
+     - 0x00120022
+     - 0x001A0089
+     - 0x001A0089
+   * - ``SYMBOL_STEP``
+     - 0x0EFACACF
+     - 0x0EFACACF
+     - 0x101767DD
+     - 0x0FEA777C
+     - 0x10086D12
+     - 0x10086D12
+   * - ``MF_CONFIG``
+     - 0x070E0022
+     - 0x070E0022
+     - 0x070E0020
+     - 0x070E0020
+     - 0x070E0020
+     - 0x070E0020
+   * - ``TAP[i]``
+     - 482 (0x01E2)
+     - 482 (0x01E2)
+     - 573 (0x023D)
+     - 803 (0x0323)
+     - 780 (0x030C)
+     - 780 (0x030C)
+   * - ``CARRIER_LOOP``
+     - 0x0000110C
+     - 0x0000100C
+     - 0x0000120E
+     - 0x0000140F
+     - 0x00001611
+     - 0x00001712
+   * - ``TIMING_LOOP``
+     - 0x00000C06
+     - 0x00000804
+     - 0x00000C06
+     - 0x00000C06
+     - 0x00000C06
+     - 0x00000C06
+   * - ``AID_CONFIG``
+     - 0x001E0003
+     - 0x001E0003
+     - 0x001A0004
+     - 0x000D0005
+     - 0x000E0007
+     - 0x00000000
+   * - ``LOCK_CONFIG``
+     - 0x00C00180
+     - 0x00C00180
+     - 0x00C00180
+     - 0x00C00180
+     - 0x00C00180
+     - 0x00C00180
+   * - ``SQUELCH_CONFIG``
+     - 0x00000100
+     - 0x00000100
+     - 0x00000100
+     - 0x00000100
+     - 0x00000100
+     - 0x00000100
+   * - acquisition allowance (symbols)
+     - 3,000
+     - 200
+     - 3,000
+     - 3,000
+     - 3,000
+     - 300
+
+The R1 run starts half a symbol out of timing with no carrier offset, so the
+aid is off and the acquisition gains for both loops are used. The clamp is
+reached in that run.
+
+The allowance is the number of in-phase outputs (symbols) after ``ENABLE``
+rises by which carrier and symbol lock must be asserted and stay asserted,
+for any offset up to ±60 kHz and rate up to ±1 kHz/s in direct mode, and
+Es/N0 of 10 dB or more with the noise in ±16 symbol rates. It is about twice
+the longest acquisition that the model shows under those conditions.
+
+Other rates use the formulas of this chapter. ``model/demod_model.py``
+(``design_registers``) computes every value.
+
+Acquisition
+-----------
+
+We ran the model at each bench rate from a restart, with the symbol timing
+0.5 symbol out, two noise seeds, and Es/N0 of 10 and 20 dB with the noise in
+±16 symbol rates. The acquisition symbol is the first in-phase output from
+which carrier and symbol lock stay asserted to the end of the run (4,000
+symbols). Every run ended within 50 Hz of the true offset, so none settled on
+an alias, and none had a symbol error after lock.
+
+.. list-table:: Model acquisition, symbols after ENABLE (handover, lock)
+   :header-rows: 1
+
+   * - case
+     - 10 dB
+     - 20 dB
+   * - 256 k, +60 kHz, -1 kHz/s
+     - 690/789, 750/866
+     - 359/395, 359/411
+   * - 256 k, -60 kHz, +1 kHz/s
+     - 948/983, 576/679
+     - 359/398, 359/390
+   * - 256 k, no offset
+     - 359/678, 359/614
+     - 359/420, 359/383
+   * - 100 k, +60 kHz, -1 kHz/s
+     - 837/910, 386/448
+     - 386/472, 386/438
+   * - 100 k, -60 kHz, +1 kHz/s
+     - 386/1,516, 702/811
+     - 386/469, 386/387
+   * - 32 k, +60 kHz, -1 kHz/s
+     - 934/1,020, 977/1,350
+     - 382/456, 382/488
+   * - 32 k, -60 kHz, +1 kHz/s
+     - 1,058/1,117, 382/1,054
+     - 382/432, 382/436
+   * - 8 k, +60 kHz, -1 kHz/s
+     - 1,225/1,324, 1,306/1,446
+     - 728/771, 737/769
+   * - 8 k, -60 kHz, +1 kHz/s
+     - 1,272/1,333, 1,326/1,400
+     - 735/789, 724/761
+   * - 256 k, R1 run (aid off, acquisition gains)
+     - 57, 99
+     - 35, 45
+   * - 8 k on 16 kHz, +80 Hz residual (aid off)
+     - 111, 117
+     - 83, 86
+   * - 8 k on 16 kHz, -80 Hz residual (aid off)
+     - 126, 118
+     - 88, 86
+
+The aid needs at least 384 symbols (256 in the wide stage and 128 before the
+handover average can settle), so the direct rates can't lock sooner. At
+10 dB a third of the input samples clip, which widens the spread. The
+largest figure is 1,516 symbols, so the allowance of 3,000 symbols holds for
+every direct rate. In the R1 runs the clamp was reached, and the least strobe
+spacing was 256 cycles.
+
+SNR estimator accuracy
+~~~~~~~~~~~~~~~~~~~~~~
+
+At 32 ksymbol/s, with the noise in ±2 symbol rates so that the input clips
+little, the estimate over 256 symbols is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Es/N0
+     - mean estimate
+     - standard deviation
+     - input samples clipped
+   * - 3 dB
+     - 3.8 to 4.7 dB
+     - 0.5 dB
+     - 20%
+   * - 6 dB
+     - 6.3 to 6.8 dB
+     - 0.4 dB
+     - 9%
+   * - 10 dB
+     - 10.0 to 10.3 dB
+     - 0.3 dB
+     - 1.4%
+   * - 15 dB
+     - 15.0 to 15.2 dB
+     - 0.3 dB
+     - 0
+   * - 20 dB
+     - 20.0 to 20.1 dB
+     - 0.3 dB
+     - 0
+
+The estimate is within 0.4 dB from 10 dB up and reads high at low Es/N0,
+where the input clips and the M2M4 estimator is biased. Its range ends at
+24 dB, where it saturates.
+
+RTL against the model
+---------------------
+
+The partition testbench in ``tests/unit/demod_loops`` runs the whole
+``demod`` partition on samples written by the model
+(``model/loop_design.py --stimulus``) at 20 dB, +60 kHz and -1 kHz/s. It
+fails unless carrier and symbol lock are asserted by the allowance and stay
+asserted, and ``check_trace.py`` then compares the soft symbols with the
+symbols sent.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - RTL lock
+     - model lock
+     - errors after lock
+     - SNR estimate
+   * - 256 ksymbol/s, 1,500 symbols
+     - 361
+     - 364
+     - 0 of 1,139
+     - 19.8 dB
+   * - 8 ksymbol/s, 1,700 symbols
+     - 779
+     - 810
+     - 0 of 921
+     - 20.1 dB
+
+``tests/unit/demod_loops/run.sh`` builds and runs these two cases and two
+unit benches. The Costas bench checks the loop filter's words against the
+model's arithmetic, and the timing bench holds the detector late at
+256 ksymbol/s with acquisition gains, so that the step stays at its clamp
+(least strobe spacing 256 cycles). Each loop's latency assertion and the
+strobe spacing assertion were seen to fire on a broken update or on CIC
+samples every second cycle.
+
+The two lock points differ by a few symbols because the model applies a loop
+update up to one CIC sample early and rounds its sine and cosine
+differently. At the end of the 8 ksymbol/s run the carrier word was
+59,790 Hz against a true offset of 59,788 Hz.
+
+What the model shows and what it doesn't
+----------------------------------------
+
+The model shows pull-in and lock at each bench rate over the full Doppler
+range, that the aid never settles on an alias, the tracking of the Doppler
+rate, the strobe spacing under the clamp, and the SNR estimator's accuracy.
+It does not show:
+
+- cycle slips or mean time to loss of lock at low Es/N0, which need far
+  longer runs than these
+- the subcarrier at rates below 8 ksymbol/s beyond one 500 symbol/s run
+  (lock at symbol 114 at 10 dB)
+- a real, two-sided subcarrier, or inputs weaker than the nominal level
+- acquisition below 10 dB Es/N0, where the aid's wide stage is too noisy to
+  reach the narrow stage's range in 256 symbols.

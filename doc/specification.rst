@@ -1,0 +1,749 @@
+TCDEM specification
+===================
+
+TCDEM demodulates the telecommand uplink of the spacecraft command receiver.
+Each of the receiver's four redundant inputs feeds its own demodulator
+partition (``demod``, instances ``u_demod0`` to ``u_demod3``), which turns
+complex baseband samples into soft symbols with lock and SNR status. The top
+(``tcdemod``) picks the best of the four symbol streams, finds the CLTUs in
+it, corrects single errors in every BCH(63,56) codeblock and hands the
+decoded frames to the command decoder. The block is built on IHP SG13G2 and
+runs from one 140 MHz core clock, with the register port on a 70 MHz clock
+divided from it.
+
+Ports, registers and the outcome of every request are specified in
+``interface.rst`` and are not repeated here. Loop gains, acquisition at each
+symbol rate and the register settings for each rate are in
+``loop_design.rst``. Chip-level clocks, pins, power and views are in
+``integration.rst``. Figures marked as estimates rest on the first size
+estimate and on the kit's views, and the last section lists what will
+replace each of them.
+
+Data flow
+---------
+
+Samples enter each partition on its south edge, one complex sample every
+fourth cycle (35 MS/s). The NCO and mixer rotate them to baseband, and the
+CIC decimator brings them down to about 32 samples a symbol. The matched
+filter computes an output at each strobe of the timing loop, two a symbol,
+alternately in-phase and mid-phase. Each in-phase output gives one soft
+symbol (``sym_data``), which leaves the partition on its north edge with the
+lock and SNR status. The Costas loop closes on the matched-filter output and
+steers the carrier NCO. Before it takes over, a frequency-locked aid on the
+CIC output pulls the carrier in.
+
+In the top, the four symbol streams are written into the byte lanes of an
+alignment buffer. The selector aligns them on the CLTU start sequence,
+corrects the polarity of each and passes the best locked stream to the CLTU
+decoder. The decoder writes the corrected information bytes into one of two
+frame buffers, and a completed buffer is read out as a byte stream to the
+command decoder. The register file serves the AXI4-Lite port on ``reg_clk``
+and reaches each partition over its own configuration bus on ``clk``.
+
+Partition units
+~~~~~~~~~~~~~~~
+
+Every unit runs on ``clk``. The datapath units sit behind one clock gate,
+which is open while ``CTRL.ENABLE`` is set or a tap access is in progress.
+Every partition port is registered inside the partition.
+
+==================  ==========================================================
+unit                function
+==================  ==========================================================
+``nco_mixer``       32-bit carrier phase accumulator advanced by the frequency
+                    word in every cycle, 12-bit sine and cosine of amplitude
+                    2047, rotation of each sample by minus the NCO phase
+``cic_decimator``   four-stage complex CIC, ratio 4 to 4,096, output
+                    saturated to 16 bits
+``matched_filter``  256-sample history and 256-tap table in SRAM,
+                    ``MAC_LANES`` 16x16 multipliers, one output for each
+                    timing strobe, one soft symbol for each in-phase output,
+                    host port of the tap table
+``costas_loop``     polarity-type Costas loop on the in-phase outputs,
+                    frequency-locked acquisition aid on the CIC output,
+                    carrier frequency word register
+``timing_loop``     timing NCO advanced at each CIC output, data-transition
+                    tracking error, step clamp that keeps strobes at least
+                    256 cycles apart
+``lock_detect``     carrier lock, symbol lock and squelch
+``snr_estimator``   second- and fourth-moment SNR estimate with sequential
+                    square root and divide, linear Es/N0 in unsigned 8.8
+``demod_regs``      channel registers on the configuration bus, restart pulse
+                    when ``CTRL.ENABLE`` rises, tap access handshake, sticky
+                    ``OVERRUN``, ``SYMBOL_COUNT``
+``demod``           partition top with port registers, reset synchronizer
+                    and clock gate
+==================  ==========================================================
+
+Top units
+~~~~~~~~~
+
+==================  ==========================================================
+unit                function
+==================  ==========================================================
+``regfile``         AXI4-Lite slave on ``reg_clk``, register-port and top
+                    core registers, one configuration bus on ``clk`` to each
+                    partition, core reset state read through its own
+                    synchronizer
+``channel_select``  alignment buffer, start sequence search in every stream,
+                    alignment and polarity of each channel, best-channel
+                    choice with hysteresis
+``cltu_decoder``    start sequence search on the selected stream, BCH(63,56)
+                    single-error correction, tail detection, writes into the
+                    frame buffers
+``frame_output``    reads a completed frame buffer out on ``frm_data`` with
+                    ``frm_valid``, ``frm_ready`` and ``frm_last``
+``tcdemod``         block top with the four partitions, reset synchronizers
+                    for ``rst_n`` and ``reg_rst_n``, clock gates and SRAMs
+==================  ==========================================================
+
+Wrappers
+~~~~~~~~
+
+SRAMs, clock gates and synchronizers are used only through these wrappers.
+Each SRAM wrapper ties the BIST inputs off, ties ``A_DLY`` and ``B_DLY`` to
+1 and returns read data one cycle after the request.
+
+==================  =====================================  ====================
+wrapper             contents                               used for
+==================  =====================================  ====================
+``reset_sync``      two stages, asynchronous assertion,    ``rst_n`` in each
+                    held inactive by ``test_mode``         partition and the
+                                                           top, ``reg_rst_n``
+``sync_bit``        two stages                             core reset state
+                                                           into ``reg_clk``
+``clock_gate``      ``sg13g2_slgcp_1``, opened by          partition datapath,
+                    ``scan_en``                            top units
+``sram_2p_256x32``  ``RM_IHPSG13_2P_256x32_c2_bm_bist``,   sample history
+                    port A writes, port B reads
+``sram_1p_256x16``  ``RM_IHPSG13_1P_256x16_c2_bm_bist``    tap table
+``sram_1p_256x32``  ``RM_IHPSG13_1P_256x32_c2_bm_bist``    alignment buffer,
+                                                           frame buffers
+==================  =====================================  ====================
+
+Datapath arithmetic
+~~~~~~~~~~~~~~~~~~~
+
+All values are two's complement unless stated. The reference model and the
+testbench use these definitions.
+
+- The mixer gives ``mix_i = (I cos p + Q sin p) >>> 11`` and
+  ``mix_q = (Q cos p - I sin p) >>> 11``, where ``p`` is the NCO phase and
+  the sine has amplitude 2047. Both are 16 bits wide.
+- The CIC has a gain of ``RATIO^4 / 2^SHIFT``. Its output is the full-width
+  result shifted right by ``SHIFT`` and saturated to 16 bits.
+- For a strobe whose newest sample is ``x[n]``, each rail of the
+  matched-filter output is the sum over ``k = 0 .. TAP_COUNT-1`` of
+  ``TAP[k] x[n - TAP_COUNT + 1 + k]``, so ``TAP[0]`` multiplies the oldest
+  sample. Products are 16x16 bits and are accumulated at 40 bits, and the
+  sum is shifted right by ``OUT_SHIFT`` and saturated to 16 bits.
+- The soft symbol ``sym_data`` is the in-phase output shifted right by
+  ``SYMBOL_SHIFT`` and saturated to 8 bits. Positive means a one.
+
+The loops' formats and gains are in ``loop_design.rst``.
+
+Rates and cycle budgets
+-----------------------
+
+=============================================  ===============================
+quantity                                       value
+=============================================  ===============================
+core clock                                     140 MHz (7.142 ns)
+samples on each input                          35 MS/s, one every fourth
+                                               cycle, without stall
+symbol rate                                    500 symbol/s to 256 ksymbol/s
+CIC ratio                                      4 to 4,096, for about 32 CIC
+                                               samples a symbol
+CIC sample spacing at ratio 4                  16 cycles
+symbol at 256 ksymbol/s                        546.9 cycles (3.906 us),
+                                               34.2 CIC samples
+matched-filter outputs at 256 ksymbol/s        one every 273.4 cycles (17.09
+                                               CIC samples) on average
+least strobe spacing                           256 cycles
+sweep length                                   ``TAP_COUNT x 2 / MAC_LANES``
+                                               cycles
+codeblock at 256 ksymbol/s                     64 symbols, 35,000 cycles
+=============================================  ===============================
+
+Matched-filter sweep
+~~~~~~~~~~~~~~~~~~~~
+
+A lane is one 16x16 multiplier, and every complex tap needs two products, so
+a sweep takes ``TAP_COUNT x 2 / MAC_LANES`` cycles. With two lanes the MAC
+reads one history word and one tap in every cycle of a sweep, and 256 taps
+take 256 cycles. The history is a two-port SRAM, and the CIC's writes never
+take a read cycle from the sweep.
+
+At 256 ksymbol/s the CIC runs at ratio 4 and delivers a sample every 16
+cycles, and outputs are due 17.09 samples apart on average. The timing loop
+places strobes on CIC samples, and in tracking two outputs can come 16
+samples (256 cycles) apart. An acquisition step of a few percent of a symbol
+could bring them 15 samples (240 cycles) apart, which is shorter than a full
+sweep. The timing loop therefore clamps its step so that strobes are never
+less than 256 cycles apart, at every ratio (design review R1). The clamp's
+limit on the step is derived in ``loop_design.rst``.
+
+Sweeps run back to back, with at most one strobe pending. Let ``T`` be the
+sweep length plus any idle cycle between two sweeps. If a sweep starts ``d``
+cycles after its strobe, the next one starts after its own pipeline delay or
+``d + T - 256`` cycles after its strobe, whichever is later. With ``T`` at
+most 256 the start delay never grows beyond the pipeline delay, and a strobe
+never finds another one already pending. A strobe that does is lost and
+sets ``STATUS.OVERRUN``.
+
+The history is read oldest first. With 256 taps at ratio 4, the oldest
+sample's slot is written again by the next CIC sample, 16 cycles after the
+newest one. Each later slot is written 16 cycles after the one before, while
+the sweep reaches it one cycle later (two with one lane), so the first read
+is the binding one. The sweep must make its first history read within 15
+cycles of the write of its newest sample. RTL assertions in the matched
+filter check that no strobe is lost and that no sample is overwritten before
+the sweep has read it.
+
+These rules give one programming limit. ``TAP_COUNT x 2 / MAC_LANES`` must
+not exceed 256. ``TAP_COUNT`` is therefore at most 128 with one lane and at
+most 256 with two. Below the top rate the tap count is still capped at 256
+by the history depth, and the MAC idles between sweeps.
+
+The tap SRAM is single-port. A host tap read or write is held until a cycle
+in which the sweep does not read the tap table, then done and acknowledged
+(design review R5). At the top rate with 256 taps the table is idle for
+about 17 cycles in every 273 on average.
+
+Loop latencies
+~~~~~~~~~~~~~~
+
+The Costas loop and the timing loop each update within 7 cycles, counted
+from the cycle in which the matched-filter output stands in its output
+register (``mf_valid``) to the cycle in which the new carrier frequency
+word, or the new timing step, stands in its register. The 7 cycles are 1.3%
+of a symbol at 256 ksymbol/s, and ``loop_design.rst`` works out their effect
+on the loops together with that of the sweep. Assertions in ``costas_loop``
+and ``timing_loop`` check both latencies in every testbench run.
+
+The carrier phase accumulator adds the frequency word in one cycle, every
+cycle, because its register feeds only itself. The sine and cosine lookup
+after it may be pipelined freely, since its latency lies outside both loops.
+
+SRAM read paths
+~~~~~~~~~~~~~~~
+
+Read data goes straight into a register at the macro's pins with no logic
+in between, because the SRAMs' clock-to-output is about 5.2 ns at the slow
+corner. The SRAM clock may be advanced by useful skew where a read path
+needs it, since the address and data inputs have several nanoseconds to
+spare.
+
+.. table:: Read path at the slow corner (estimate)
+
+   ================================================  ========
+   item                                              ns
+   ================================================  ========
+   clock period                                      7.142
+   setup uncertainty                                 -0.20
+   SRAM clock to output with 5% late derate          -5.46
+   setup of the capturing scan flop                  -0.30
+   left for the wire to the flop and clock skew      1.18
+   ================================================  ========
+
+The tap table's read data is registered at its pins in the north corner and
+pipelined down to the lanes. Taps are read in a fixed order, and the sweep
+reads them that many cycles ahead without losing throughput.
+
+SRAM hold is worst at the slow corner, not at the fast one. It is about
+1.0 ns on data and address at normal slews and up to 1.4 ns at the edge of
+the table, against about 0.4 ns at the fast corner, while cells slow down
+only about 2.2 times from fast to slow. Hold is therefore timed and repaired
+at the slow, typical and fast corners (design review R9).
+
+CLTU decoding
+-------------
+
+Framing and coding follow the CCSDS recommended standard *TC Synchronization
+and Channel Coding*, section 3 (BCH codeblock) and section 5 (CLTU). A CLTU
+is the 16-bit start sequence (``EB90``), a series of 64-bit codeblocks and a
+tail sequence. A codeblock holds 56 information bits, 7 parity bits from the
+generator ``x^7 + x^6 + x^2 + 1`` sent complemented, and a filler bit of 0.
+The block does not derandomize.
+
+The decoder searches the selected stream for the start sequence. The
+selector has already corrected an inverted stream, whose start sequence
+arrives as its complement (``146F``). Each codeblock is then judged on its
+own, in this order:
+
+1. A codeblock that differs from the tail sequence (``C5C5C5C5C5C5C579``) in
+   at most one of its first 63 bits ends the CLTU. Its frame is sent unless
+   no codeblock came before it.
+2. A 148th codeblock makes the CLTU oversize.
+3. A zero syndrome passes the 7 information bytes unchanged. The syndrome of
+   a single error flips that bit (one of 63), and the codeblock is counted in
+   ``CORRECTED_COUNT``.
+4. Any other syndrome abandons the CLTU.
+
+The tail is compared before the syndrome and allows one bit error, so a
+single error in the tail can neither be corrected into a codeblock nor
+abandon a good frame.
+
+Frame length
+~~~~~~~~~~~~
+
+A frame buffer is 256x32 bits and holds 1,024 bytes. A TC transfer frame of
+the maximum 1,024 octets needs 147 codeblocks, because 146 codeblocks carry
+only 1,022. The 147 codeblocks decode to 1,029 bytes, of which the last five
+are fill (design review R3). Up to 147 codeblocks are therefore normal. The
+first 1,024 bytes are kept and the rest are dropped without a flag. A
+maximum frame thus arrives whole without its fill, and a shorter frame keeps
+its fill bytes for the layer above.
+
+The outcomes of oversize, abandoned and dropped CLTUs are given in
+``interface.rst`` (Frame buffers against the decoder). A CLTU can begin only
+with a free buffer, so a CLTU in progress always owns one. A CLTU that ends
+while the other buffer still holds an unsent frame completes normally, and
+both buffers then hold frames. A tail after no codeblock ends the CLTU and
+counts it in ``CLTU_COUNT``, but sends no frame.
+
+Channel selection
+-----------------
+
+Each channel's soft symbols are written into its own byte lane of the
+256x32 alignment buffer, which holds the last 256 symbols of every channel.
+Every stream is searched for the start sequence and its complement. A
+channel that finds either is aligned, and the complement marks it inverted.
+Its alignment is the buffer position at which the sequence ended, and from
+there its symbols are read out in step with those of the selected channel.
+
+The rules for choosing and switching channels are given in
+``interface.rst`` (Channel selection). Two of them come from the design
+review. Between CLTUs the selector follows the best eligible channel at
+every symbol (R4). A selected channel that dies after a CLTU is therefore
+replaced before the next start sequence arrives, and the first CLTU after
+reset is found on whichever channel locks first. Inside a CLTU a switch is
+allowed only at a codeblock boundary and only to a channel aligned on the
+same start sequence, so the decoder never sees a codeblock assembled from
+two alignments.
+
+A channel that loses carrier or symbol lock and regains it may come back
+with the opposite carrier phase. Its alignment and polarity are therefore
+cleared at the loss (R7), and it can be chosen inside a CLTU again only
+after it has found that CLTU's start sequence.
+
+If the selected channel loses lock inside a CLTU and no other channel is
+aligned, the selection holds. The CLTU then ends at its tail or is
+abandoned at its first uncorrectable codeblock.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``reg_rst_n`` the register domain. Each
+is asserted asynchronously and released through a two-stage synchronizer on
+its own clock. The partitions synchronize ``rst_n`` again on their own
+``clk`` and leave reset in the same cycle as the top's core logic. No port
+accepts a transfer while the logic behind it is in reset.
+
+.. table:: One domain in reset
+
+   =======================  ==========================  ========================
+   item                     core reset alone            register reset alone
+   =======================  ==========================  ========================
+   partitions               loops, NCOs, filters, lock  keep running with their
+                            and SNR cleared, channel    configuration
+                            registers at reset values
+                            (every channel disabled),
+                            samples ignored
+   tap tables               contents kept               contents kept
+   selector, decoder        cleared, no channel         keep running
+                            selected, frames in the
+                            buffers dropped
+   frame stream             ``frm_valid`` low           keeps sending
+   top core registers       at reset values             kept
+   register-port registers  kept                        at reset values
+   =======================  ==========================  ========================
+
+What the AXI4-Lite port does during and after each reset is given in
+``interface.rst`` (Requests against resets).
+
+The core domain's reset state reaches ``reg_clk`` through its own
+synchronizer, which is declared as a crossing. It takes two ``reg_clk``
+edges to arrive, and a request can be accepted after ``rst_n`` has fallen
+and before ``CORE_RESET`` reads 1. That request is completed with SLVERR,
+and every accepted request gets exactly one response (design review R6).
+After a core reset the core side of the register file stays held until it
+has seen the request line low. The state that ``CORE_RESET`` reads is this
+hold, so a stranded request is answered however short the pulse on
+``rst_n`` was, and it is never run late in the core domain.
+
+Clocking
+--------
+
+===========  ==================  ==============  ============================
+clock        ``func``            ``shift``       clocks
+===========  ==================  ==============  ============================
+``clk``      140 MHz (7.142 ns)  20 MHz (50 ns)  every partition register and
+                                                 most of the top
+``reg_clk``  70 MHz (14.284 ns)  20 MHz (50 ns)  the AXI4-Lite side of the
+                                                 register file
+===========  ==================  ==============  ============================
+
+``reg_clk`` is divided from ``clk`` by the receiver's clock generator and
+arrives at its own pin, with its rising edges on every other rising edge of
+``clk``. The constraints make it a second clock in phase with ``clk``, so
+every path between the two is timed at 7.142 ns on the nearest edges. No
+data path needs a synchronizer, and the design never depends on which
+``clk`` edge carries a ``reg_clk`` edge. The only crossing is the core reset
+state into the ``reg_clk`` domain.
+
+We assume the two clocks' rising edges are within 0.1 ns of each other at
+the block's pins. The paths between them are few and lie inside the register
+file. The constraints add that 0.1 ns to the uncertainty between the two
+clocks (0.3 ns setup, 0.15 ns hold) rather than to every path. Inside the
+block the ``reg_clk`` tree is balanced to the ``clk`` tree at the register
+file.
+
+Core-domain skew is at most 0.7 ns and insertion delay at most 5.1 ns at
+partition registers, both measured flat from the ``clk`` pin. The clock pins
+lie at the north centre, and the top's trunk runs along the north band to
+each partition's clock pin. We share the insertion delay between the levels
+as below.
+
+.. table:: Insertion delay at the slow corner (estimate)
+
+   ==============================================  =========  ==========
+   segment                                         budget     expected
+   ==============================================  =========  ==========
+   top trunk to a partition clock pin (1.6 mm)     2.0 ns     1.4 ns
+   partition tree to its registers                 3.1 ns     2.5 ns
+   total at partition registers                    5.1 ns     3.9 ns
+   ==============================================  =========  ==========
+
+Sign-off also holds the registers on the block's port paths close to their
+mean clock arrival. These are the sample registers in all four partitions
+and the top's frame, status and AXI4-Lite registers. The top's trunk
+balances the partitions' port registers against its own.
+
+Modes and scan
+~~~~~~~~~~~~~~
+
+There are two modes, ``func`` and ``shift``. In ``shift`` the tester drives
+``clk`` and ``reg_clk`` at 20 MHz, ``test_mode`` holds every synchronized
+reset inactive and ``scan_en`` opens every clock gate through its test
+enable. In ``func`` both are held low.
+
+Every register is a scan flop. Each partition has four chains and the top's
+own logic has four, and every chain is a top-level chain with its ports on
+the west end. A chain holds at most about 1,200 flops (estimate), which is
+60 us of shift at 20 MHz. No chain mixes ``clk`` and ``reg_clk``, and no
+chain ends on the first stage of a synchronizer. Chains are stitched by
+placement, and a project script shifts a pattern through every chain of the
+routed netlist.
+
+.. table:: Scan chains
+
+   ============  ==========================  ===========
+   chains        registers                   clock
+   ============  ==========================  ===========
+   4N to 4N+3    partition N (N = 0 to 3)    ``clk``
+   16 to 18      top, core domain            ``clk``
+   19            top, register domain        ``reg_clk``
+   ============  ==========================  ===========
+
+The SRAMs are not tested by scan, and their BIST ports are tied off in the
+wrappers.
+
+Floorplan
+---------
+
+The block is a strip of about 5:1 between its two neighbours, with the RF
+front end along the south edge and the command decoder along the north.
+From west to east it holds partitions 0 and 1, the top's own column, and
+partitions 2 and 3. Top wires never cross a partition. They run in a band of
+about 80 um along the north edge, which carries the buses between the
+partitions and the top column with their repeaters, and in a band of about
+20 um along the south edge for the sample input buffers. The channels
+between partitions 0 and 1 and between 2 and 3 are plain and at most 40 um
+wide.
+
+.. table:: Placement along the strip (first sizes, estimate)
+
+   ==============  ================  ===========  ========================
+   instance        x (um)            orientation  pin group on north edge
+   ==============  ================  ===========  ========================
+   ``u_demod0``    0 to 950          R0           east part
+   channel         950 to 990
+   ``u_demod1``    990 to 1,940      R0           east part
+   top column      1,940 to 2,590
+   ``u_demod2``    2,590 to 3,540    MY           west part
+   channel         3,540 to 3,580
+   ``u_demod3``    3,580 to 4,530    MY           west part
+   ==============  ================  ===========  ========================
+
+Partitions 2 and 3 are mirrored so that every partition's pin group lies at
+the end nearer the top column.
+
+Inside a partition
+~~~~~~~~~~~~~~~~~~
+
+The history SRAM lies along the south edge, flipped (MX) so that its pins
+face north into the MAC lanes. Samples enter through the south edge beside
+it and pass through the mixer and CIC just above. The tap SRAM sits in the
+north corner away from the top column with its pins facing south, and its
+read data is registered at its pins. The loops, lock detectors and SNR
+estimator sit between. The configuration, symbol, status, clock and scan
+pins are on the north edge in the part nearer the top column.
+
+Both SRAMs block Metal1 to Metal4 over their footprint, and only Metal5
+crosses them. The history SRAM takes 703 um of the partition's 950 um
+width, which leaves the samples a 247 um gap beside it and keeps the MAC
+lanes in the rows just north of its pins.
+
+Top column
+~~~~~~~~~~
+
+The column is about 650 um wide, so its three SRAMs (416.64 um wide each)
+cannot stand side by side (design review R8). The two frame buffers are
+stacked at its south end, the lower one flipped, and both face one
+channel that holds the decoder's buffer logic. The alignment buffer sits at
+the north end with its pins facing south into the selector. The register
+file and the frame output sit under the north pins beside it, next to the
+clock and reset pins at the north centre.
+
+Pin edges
+~~~~~~~~~
+
+===================  ============================================  =====
+level and edge       pins                                          count
+===================  ============================================  =====
+block, south         ``smpN_*`` below partition N                  100
+block, north         ``frm_*``, ``sts_*``, ``s_axi_*``, and the    146
+                     clocks and resets at the centre
+block, west          ``test_mode``, ``scan_en``, ``scan_in``,      42
+                     ``scan_out``
+partition, south     ``smp_*``                                     25
+partition, north     configuration, symbol, status, clock,         118
+                     reset and scan
+===================  ============================================  =====
+
+Pins on the north and south edges use the vertical layers (Metal2 and
+Metal4) and pins on the west end the horizontal ones. The floorplan script
+places them.
+
+Layers and power
+~~~~~~~~~~~~~~~~
+
+===========  =================  ==============================================
+level        signals            power grid
+===========  =================  ==============================================
+partition    Metal1 to Metal5   Metal5 and TopMetal1, supply pins on
+                                TopMetal1, Metal5 straps across the SRAMs'
+                                Metal4 supply pins
+top          Metal1 to Metal5   TopMetal1 and TopMetal2, joined to the
+                                partitions' TopMetal1 pins from TopMetal2,
+                                the top's SRAMs joined by Metal5 straps over
+                                their own footprint only
+===========  =================  ==============================================
+
+Static IR drop is at most 3% of the supply on each rail for the block. The
+drops of the two levels add, and each level gets 1.5%, which is 18 mV at the
+typical corner's 1.2 V. Current density is held to the kit's DC limits by a
+project script.
+
+Sizes and margins
+-----------------
+
+Cells per level
+~~~~~~~~~~~~~~~
+
+=========================  ==========  ===============  ======  ===========
+level                      estimate    first synthesis  SRAMs   ``cells``
+=========================  ==========  ===============  ======  ===========
+``demod`` (each)           16,000      pending          2       32,000
+``tcdemod`` (own logic)    11,000      pending          3       22,000
+block                      75,000      pending          11
+=========================  ==========  ===============  ======  ===========
+
+``MAC_LANES`` is planned at 2 and may be 1 or 2. It is set once, at the first
+synthesis, to the value that brings the partition nearest 16,000 placed
+cells, and then held. That value and the counts of the first synthesis
+replace the word pending above. The ``cells`` setting is twice each level's
+own estimate, because synthesis settings alone move the count by about half,
+and the sign-off size check allows 1.5 times the setting (design review
+R12).
+
+Partition core
+~~~~~~~~~~~~~~
+
+We define utilization as standard-cell area (buffers and clock tree
+included, fill and decap excluded) over the core area less the macro
+footprints (design review R11). Sign-off's ``utilisation_pct`` counts the
+macros as cells and is a different figure. The CI floorplan script reports
+ours, and the README shows both.
+
+.. table:: Partition core (estimate)
+
+   ======================================================  ==================
+   item                                                    value
+   ======================================================  ==================
+   standard cells, 16,000 at about 20 um2                  320,000 um2
+   history SRAM, 702.83 x 136.97 um                        96,267 um2
+   tap SRAM, 236.8 x 118.78 um                             28,127 um2
+   core at 54%, 320,000 / 0.54 + 124,394                   717,000 um2
+   core chosen (the history SRAM sets the least width)     950 x 760 um
+   area of the core chosen                                 722,000 um2
+   utilization by our definition                           53.5%
+   sign-off's ``utilisation_pct`` (macros included)        61.6%
+   ======================================================  ==================
+
+Strip outline
+~~~~~~~~~~~~~
+
+.. table:: Strip (estimate)
+
+   ============================================  ===============
+   item                                          um
+   ============================================  ===============
+   four partitions                               3,800
+   top column                                    650
+   two channels                                  80
+   core width                                    4,530
+   partition height                              760
+   north and south bands                         100
+   core height                                   860
+   outline with 10 um to the die edge            4,550 x 880
+   ============================================  ===============
+
+The outline is about 5.2:1. The top column (650 x 860 um) holds
+148,466 um2 of SRAM and about 220,000 um2 of the top's own cells, which is
+54% of the rest of its area, and the bands give another 388,000 um2 for
+repeaters.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every partition port is registered inside the partition, so the top has
+nearly a whole cycle for each crossing of the strip. The longest crossing
+runs from the pin group of partition 0 (or 3) to the far side of the
+selector in the top column. That is about 1.8 mm along the north band and
+0.3 mm down the column, 2.1 mm in all, and we budget 2.3 mm to allow for
+detours around the column's SRAMs. The crossings of partitions 1 and 2 are
+about 0.6 mm.
+
+We estimate wire delay from the kit's slow-corner Liberty and the flow's
+per-layer RC. The average signal wire has 2.3 ohm/um and 0.19 fF/um (typical
+values plus 10% for the slow corner's RC). Each repeater stage is taken as
+the buffer's table delay at the segment's load plus the segment's
+distributed RC delay. Repeated with ``sg13g2_buf_8`` about every millimetre,
+such a wire takes 0.51 ns/mm, and a route on Metal5 alone about
+0.21 ns/mm. We budget 0.6 ns/mm, which gives the longest crossing about
+1.4 ns.
+
+.. table:: Longest crossing at the slow corner (estimate)
+
+   ================================================  ==========  ==========
+   item                                              into (ns)   out (ns)
+   ================================================  ==========  ==========
+   launching scan flop, clock to output              0.45        0.45
+   wire inside the partition, pin to register        0.10        0.10
+   crossing, 2.3 mm at 0.6 ns/mm                     1.40        1.40
+   5% derate on the data path                        0.10        0.10
+   clock skew and clock derate across the boundary   1.00        1.00
+   setup of the capturing scan flop                  0.30        0.30
+   setup uncertainty                                 0.20        0.20
+   total                                             3.55        3.55
+   left of the 7.142 ns period                       3.59        3.59
+   ================================================  ==========  ==========
+
+We give the top 65% of the period on these groups and leave the partition
+35%. The partition's share needs 0.6 to 0.75 ns of its 2.5 ns and the top's
+2.8 to 2.95 ns of its 4.64 ns, and each side keeps a similar reserve. The
+sample inputs come from the block's pins through a buffer in the south band.
+Their top share adds about 0.3 ns for the buffer and the band and 0.35 ns
+of skew against the mean clock arrival to the block's 2.9 ns input delay,
+which makes 3.55 ns against the 4.29 ns given.
+
+.. table:: Partition port budgets (``func``, estimate)
+
+   ===================================  ====  =========  =======  =========
+   ports                                dir   max (ns)   share    min (ns)
+   ===================================  ====  =========  =======  =========
+   ``smp_i``, ``smp_q``, ``smp_valid``  in    4.29       60%      0.0
+   ``cfg_addr``, ``cfg_wdata``          in    4.64       65%      0.0
+   ``cfg_wr``, ``cfg_rd``               in    4.64       65%      0.0
+   ``cfg_ack``, ``cfg_rdata``           out   4.64       65%      0.0
+   ``sym_data``, ``sym_valid``          out   4.64       65%      0.0
+   ``stat_*``                           out   4.64       65%      0.0
+   ``scan_in``, ``scan_out``            both  4.64       65%      0.0
+   ===================================  ====  =========  =======  =========
+
+Delays count from the mean clock arrival at the partition's registers. The
+minimum of 0.0 leaves hold across the boundary to the top, where the flat
+timing script checks it with both levels' parasitics. The scan ports take
+the configuration ports' budget in ``func``, because the chains run through
+functional flops. In ``shift`` every partition port and ``scan_en`` have
+input and output delays of 20 ns (40% of the 50 ns period), which covers
+the 4.4 mm from the west end to partition 3 many times over. ``rst_n`` is
+bounded as a reset crossing, and ``test_mode`` and ``scan_en`` are constant
+in ``func``.
+
+Stage margins
+~~~~~~~~~~~~~
+
+Each stage of the flow closes setup against the period less its margin, and
+the margin covers what the later stages add (design review R10). Before the
+clock tree the clocks are ideal, and the margin must hold the skew and the
+clock-path derate that the tree will bring.
+
+Inside a partition a typical path's launch and capture registers share the
+tree down to a branch point inside the partition. With about 2.5 ns of
+partition tree on each side, the 5% derate costs 0.05 x (2.5 + 2.5), about
+0.25 ns, and the local skew is about 0.3 ns, which gives 0.5 ns. Across the
+boundary the two registers share little more than the root buffer, so the
+derate acts on about 6.5 ns of the two clock paths and costs 0.33 ns, and
+the skew can reach the whole 0.7 ns, which gives 1.0 ns. The boundary
+margin applies to the top's own runs and to flat timing. The partition's
+port paths need only the inside margin, because the port budgets above
+already give the boundary's skew to the top.
+
+.. table:: Setup and hold margins by stage (estimate)
+
+   ===========  ===========  ================  ================  =========
+   stage        clocks       partition (ns)    boundary (ns)     hold (ns)
+   ===========  ===========  ================  ================  =========
+   synthesis    ideal        0.50              1.00
+   placement    ideal        0.50              1.00
+   clock tree   propagated   0.15              0.15              0.10
+   routing      extracted    0.05              0.05              0.05
+   ===========  ===========  ================  ================  =========
+
+After the tree the skew and derates are in the timing itself, and the margin
+covers only the routing's detours and coupling (about 2% of the period),
+then the difference between the flow's extraction and sign-off's. The hold
+margin after the tree applies at all three corners. Uncertainty (0.2 ns
+setup, 50 ps hold) and the 5% derates on cells and nets are in the timing at
+every stage from synthesis on.
+
+The placed-slack criterion stays as the bar for fixing long paths in the RTL
+before the first full pass. Paths are reworked until placed slack at the
+slow corner, with scan flops, clock gates, derates and uncertainty in, is
+within about 5% of the period (0.36 ns). RTL freeze waits for the first
+routed pass.
+
+Estimates and what replaces them
+--------------------------------
+
+==========================================  ===================================
+figure                                      replaced by
+==========================================  ===================================
+cells per level, ``MAC_LANES``              the first synthesis of each level
+partition core, utilization, outline        the first placed partition and top
+                                            (the outline enters the limits at
+                                            RTL freeze)
+chain lengths                               scan insertion on the first placed
+                                            netlists
+wire delay, longest crossing, port budgets  the first placed top with
+                                            repeaters, timed with the
+                                            partitions' views
+insertion delay split, boundary skew        the first clock trees of both
+                                            levels, measured flat
+stage margins                               the per-stage correlation record
+SRAM read path and hold                     routed timing of the first
+                                            partition
+==========================================  ===================================
