@@ -194,12 +194,15 @@ The port serves one request at a time, in the order given here.
   ``s_axi_rready``).
 - ``s_axi_wstrb`` and the protection bits are ignored. Every write writes the
   whole register.
-- A response comes at most 1,000 ``reg_clk`` cycles after its request was
-  accepted; most come within 20.
+- A response comes at most 2,000 ``reg_clk`` cycles after its request was
+  accepted; most come within 20. The longest wait is a tap write held by
+  the matched filter, after a register-port reset that left an earlier tap
+  write running.
 - Responses are OKAY (``2'b00``), SLVERR (``2'b10``) for a request stranded
   by a core reset, and DECERR (``2'b11``) for an address outside every
-  region. A read that does not return OKAY gives data 0, and a write that
-  does not return OKAY changes nothing.
+  region. A read that does not return OKAY gives data 0. A write answered
+  with DECERR changes nothing. A write answered with SLVERR may or may not
+  have taken effect, since the core reset can race its acknowledge.
 - A read of an unused offset inside a region gives 0 with OKAY, and a write
   to it is ignored with OKAY. Writes to read-only registers are ignored with
   OKAY.
@@ -239,6 +242,10 @@ Requests against resets
 - A core-domain request accepted before the core reset asserted is
   completed with SLVERR, read data 0. Each accepted request gets exactly one
   response.
+- ``CORE_STATUS.CORE_RESET`` rises within three ``reg_clk`` cycles of the
+  core reset asserting and stays set for a few cycles after the core domain
+  has left reset. A core-domain write that waits out a core reset does not
+  hold back a read of a register-port register.
 
 Register-port registers
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -331,7 +338,8 @@ Top core registers
      - 0
      - a write clears the counters at 0x10C to 0x120; reads 0
 
-Counters are 32 bits wide and wrap.
+Counters are 32 bits wide and wrap. An event in the same cycle as a write
+to ``COUNTER_CLEAR`` is counted after the clear.
 
 Channel registers
 ~~~~~~~~~~~~~~~~~

@@ -1,0 +1,10 @@
+$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
+$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
+rtl/common/clock_gate.sv
+rtl/common/sram_1p_256x32.sv
+rtl/top/channel_select.sv
+rtl/top/cltu_decoder.sv
+rtl/top/frame_output.sv
+tests/unit/top/channel_select_tb.sv
