@@ -162,8 +162,12 @@ Samples
 -------
 
 Each input delivers one complex sample in a cycle in which ``smpN_valid`` is
-high, normally every fourth cycle (35 MS/s). Samples are taken without
-stall in any cycle, at most one in two cycles. A sample is complex baseband:
+high, every fourth cycle (35 MS/s). Samples are taken without stall. Closer
+samples are not supported, because the matched filter's strobe clamp counts
+on four cycles a sample. The loops are designed for a signal of 1,024 LSB
+a rail and an Es/N0 of 10 dB or more, with the receiver's noise limited to
+about 16 symbol rates on each side of the carrier, so that the 12-bit
+samples don't clip. A sample is complex baseband:
 the carrier, or in subcarrier mode the subcarrier, is offset from zero by the
 receiver's residual frequency. Samples that arrive while the channel is
 disabled or the core domain is in reset are ignored.

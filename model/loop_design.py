@@ -1,0 +1,212 @@
+#!/usr/bin/env python3
+"""Register values, loop figures and acquisition runs for the loop design chapter."""
+
+import argparse
+import math
+import sys
+import time
+from concurrent.futures import ProcessPoolExecutor
+
+import numpy as np
+
+import demod_model as dm
+
+TABLE_ROWS = [
+    ("256 ksymbol/s direct", 256e3, 0.0, False),
+    ("256 ksymbol/s direct, acquisition gains", 256e3, 0.0, True),
+    ("100 ksymbol/s direct", 100e3, 0.0, False),
+    ("32 ksymbol/s direct", 32e3, 0.0, False),
+    ("8 ksymbol/s direct", 8e3, 0.0, False),
+    ("8 ksymbol/s, 16 kHz subcarrier", 8e3, 16e3, False),
+    ("2 ksymbol/s, 16 kHz subcarrier", 2e3, 16e3, False),
+    ("500 symbol/s, 8 kHz subcarrier", 500.0, 8e3, False),
+]
+
+FIELDS = ["CTRL", "CARRIER_FREQ", "CIC_CONFIG", "SYMBOL_STEP", "MF_CONFIG", "CARRIER_LOOP",
+          "TIMING_LOOP", "AID_CONFIG", "LOCK_CONFIG", "SQUELCH_CONFIG"]
+
+
+def second_order(kp_total, ki_total):
+    natural = math.sqrt(ki_total)
+    damping = kp_total / (2 * natural)
+    bandwidth = natural / 2 * (damping + 1 / (4 * damping))
+    return natural, damping, bandwidth
+
+
+def carrier_figures(registers, symbol_rate):
+    radians_per_lsb = 2 * math.pi * (dm.CLOCK_RATE / symbol_rate) / 2 ** 32
+    kp_total = 8192 * 2.0 ** (16 - registers.carrier_kp) * radians_per_lsb
+    ki_total = 8192 * 2.0 ** (16 - registers.carrier_ki) * radians_per_lsb
+    return second_order(kp_total, ki_total)
+
+
+def timing_figures(registers, symbol_rate):
+    per_symbol = dm.SAMPLE_RATE / (registers.ratio * symbol_rate)
+    scale = per_symbol / 32
+    return second_order(2.0 ** (1 - registers.timing_kp) * scale, 2.0 ** (1 - registers.timing_ki) * scale)
+
+
+def print_registers():
+    print("Register values")
+    for name, rate, subcarrier, acquisition in TABLE_ROWS:
+        registers = dm.design_registers(rate, subcarrier, acquisition)
+        words = registers.words()
+        print(f"  {name}")
+        print("    " + "  ".join(f"{field}=0x{words[field]:08X}" for field in FIELDS))
+        print(f"    ratio {registers.ratio} shift {registers.cic_shift} taps {registers.tap_count} x "
+              f"{registers.taps[0]} carrier {registers.carrier_kp}/{registers.carrier_ki} timing "
+              f"{registers.timing_kp}/{registers.timing_ki} aid {registers.aid_gain_shift}/{registers.aid_handover}")
+
+
+def print_loops():
+    print("Loop figures (natural frequency and bandwidth per symbol)")
+    for name, rate, subcarrier, acquisition in TABLE_ROWS:
+        registers = dm.design_registers(rate, subcarrier, acquisition)
+        natural, damping, bandwidth = carrier_figures(registers, rate)
+        ramp = 2 * math.pi * 1000 / rate ** 2
+        ramp_error = math.degrees(ramp / natural ** 2) if not subcarrier else 0.0
+        lock_in = damping * natural / math.pi
+        t_natural, t_damping, t_bandwidth = timing_figures(registers, rate)
+        print(f"  {name}: carrier BLT {bandwidth:.4f} ({bandwidth * rate:.0f} Hz) zeta {damping:.2f} "
+              f"lock-in {lock_in:.4f} Rs ramp error {ramp_error:.2f} deg; "
+              f"timing BLT {t_bandwidth:.4f} zeta {t_damping:.2f}")
+
+
+def acquisition_case(case):
+    rate, offset, drift, es_n0, seed, symbols, acquisition, timing_offset, subcarrier = case
+    registers = dm.design_registers(rate, subcarrier, acquisition)
+    generator = dm.SignalGenerator(rate, es_n0_db=es_n0, offset=offset, drift=drift, subcarrier=subcarrier,
+                                   timing_offset=timing_offset, seed=seed)
+    demodulator = dm.Demodulator(registers)
+    trace = demodulator.run(generator, symbols)
+    first = dm.acquisition_symbol(trace)
+    handover = trace.aid_active.index(False) if False in trace.aid_active else None
+    tail = np.array([dm.word_to_hertz(word) for word in trace.freq_word[-200:]])
+    truth = np.array([generator.offset_at(moment) + subcarrier for moment in trace.time[-200:]])
+    final_error = float(np.mean(tail - truth))
+    errors = dm.symbol_errors(trace, generator, first)[0] if first is not None else None
+    return case, handover, first, final_error, errors, trace.least_spacing
+
+
+def run_acquisition(threads, seeds):
+    cases = []
+    for rate in (256e3, 100e3, 32e3, 8e3):
+        for offset, drift in ((60e3, -1000.0), (-60e3, 1000.0), (0.0, 0.0)):
+            for es_n0 in (10.0, 20.0):
+                for seed in range(seeds):
+                    cases.append((rate, offset, drift, es_n0, 10 + seed, 4000, False, 0.5, 0.0))
+    for es_n0 in (10.0, 20.0):
+        for seed in range(seeds):
+            cases.append((256e3, 0.0, 0.0, es_n0, 30 + seed, 1000, True, 0.5, 0.0))
+            for offset in (80.0, -80.0):
+                cases.append((8e3, offset, 0.0, es_n0, 40 + seed, 1000, False, 0.5, 16e3))
+    print("Acquisition runs (handover, acquisition symbol, final error Hz, symbol errors, least spacing)")
+    with ProcessPoolExecutor(max_workers=threads) as pool:
+        for case, handover, first, final_error, errors, spacing in pool.map(acquisition_case, cases):
+            rate, offset, drift, es_n0, seed, symbols, acquisition, _, subcarrier = case
+            label = "acquisition gains, aid off" if acquisition else ""
+            if subcarrier:
+                label = f"{subcarrier / 1e3:g} kHz subcarrier"
+            print(f"  {rate / 1e3:g}k {offset / 1e3:+g} kHz {drift:+g} Hz/s {es_n0:g} dB seed {seed} {label}: "
+                  f"handover {handover} lock {first} error {final_error:+.1f} errors {errors} spacing {spacing}",
+                  flush=True)
+
+
+def snr_case(case):
+    es_n0, seed = case
+    rate = 32e3
+    registers = dm.design_registers(rate)
+    registers.aid_enable = False
+    generator = dm.SignalGenerator(rate, es_n0_db=es_n0, noise_band=2.0, seed=seed)
+    demodulator = dm.Demodulator(registers)
+    trace = demodulator.run(generator, 256 * 12)
+    estimates = np.array(trace.snr[2:]) / 256
+    decibels = 10 * np.log10(np.maximum(estimates, 1e-3))
+    slips = int(np.count_nonzero(np.diff(np.array(trace.carrier_lock[512:], dtype=int)) != 0))
+    return es_n0, float(np.mean(decibels)), float(np.std(decibels)), generator.clipped / generator.index, slips
+
+
+def run_snr(threads):
+    print("SNR estimator (32 ksymbol/s, noise in twice the symbol rate, 256 outputs an estimate)")
+    cases = [(es_n0, 50 + seed) for es_n0 in (3.0, 6.0, 10.0, 15.0, 20.0) for seed in range(2)]
+    with ProcessPoolExecutor(max_workers=threads) as pool:
+        for es_n0, mean, spread, clipped, changes in pool.map(snr_case, cases):
+            print(f"  Es/N0 {es_n0:g} dB: estimate {mean:.2f} dB sd {spread:.2f} dB clipped {clipped:.3f} "
+                  f"lock changes {changes}", flush=True)
+
+
+REGISTER_ADDRESS = {
+    "CTRL": 0x000, "CARRIER_FREQ": 0x001, "CIC_CONFIG": 0x002, "SYMBOL_STEP": 0x003,
+    "MF_CONFIG": 0x004, "CARRIER_LOOP": 0x005, "TIMING_LOOP": 0x006, "AID_CONFIG": 0x007,
+    "LOCK_CONFIG": 0x008, "SQUELCH_CONFIG": 0x009,
+}
+
+STIMULUS = {
+    "direct_256k": dict(rate=256e3, offset=60e3, drift=-1000.0, es_n0=20.0, symbols=1500, allowance=1000),
+    "direct_8k": dict(rate=8e3, offset=60e3, drift=-1000.0, es_n0=20.0, symbols=1700, allowance=1500),
+}
+
+
+def write_stimulus(name, folder):
+    """Samples, register writes and the model's own run for the partition bench."""
+    import os
+    case = STIMULUS[name]
+    os.makedirs(folder, exist_ok=True)
+    registers = dm.design_registers(case["rate"])
+    words = registers.words()
+    with open(os.path.join(folder, "registers.hex"), "w") as output:
+        for field in FIELDS[1:]:
+            output.write(f"{REGISTER_ADDRESS[field]:03x} {words[field]:08x}\n")
+        for index, tap in enumerate(registers.taps):
+            output.write(f"{0x100 + index:03x} {tap & 0xFFFF:08x}\n")
+        output.write(f"{REGISTER_ADDRESS['CTRL']:03x} {words['CTRL']:08x}\n")
+
+    def generator():
+        return dm.SignalGenerator(case["rate"], es_n0_db=case["es_n0"], offset=case["offset"],
+                                  drift=case["drift"], timing_offset=0.3, seed=7)
+
+    source = generator()
+    samples = round(case["symbols"] * dm.SAMPLE_RATE / case["rate"])
+    with open(os.path.join(folder, "samples.hex"), "w") as output:
+        remaining = samples
+        while remaining:
+            count = min(remaining, 1 << 20)
+            real, imag = source.take(count)
+            lines = [f"{a & 0xFFF:03x} {b & 0xFFF:03x}" for a, b in zip(real.tolist(), imag.tolist())]
+            output.write("\n".join(lines) + "\n")
+            remaining -= count
+    np.save(os.path.join(folder, "symbols.npy"), source.symbols)
+
+    model_source = generator()
+    trace = dm.Demodulator(registers).run(model_source, int(case["symbols"] * 0.98))
+    first = dm.acquisition_symbol(trace)
+    with open(os.path.join(folder, "case.txt"), "w") as output:
+        output.write(f"samples {samples}\nallowance {case['allowance']}\nmodel_lock {first}\n"
+                     f"rate {case['rate']}\noffset {case['offset']}\ndrift {case['drift']}\n")
+    print(f"{name}: {samples} samples, model lock at symbol {first}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--seeds", type=int, default=2)
+    parser.add_argument("--skip-runs", action="store_true")
+    parser.add_argument("--stimulus", choices=sorted(STIMULUS))
+    parser.add_argument("--out", default="build/dsp_loops")
+    arguments = parser.parse_args()
+    if arguments.stimulus:
+        write_stimulus(arguments.stimulus, f"{arguments.out}/{arguments.stimulus}")
+        return 0
+    print_registers()
+    print_loops()
+    if arguments.skip_runs:
+        return 0
+    started = time.time()
+    run_snr(arguments.threads)
+    run_acquisition(arguments.threads, arguments.seeds)
+    print(f"Model time {time.time() - started:.0f} s")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

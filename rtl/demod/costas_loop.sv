@@ -1,0 +1,449 @@
+// Polarity-type Costas loop with a two-stage frequency-locked acquisition aid.
+module costas_loop (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               restart,
+  input  logic        [31:0] carrier_freq,
+  input  logic        [4:0]  kp_shift,
+  input  logic        [4:0]  ki_shift,
+  input  logic               aid_enable,
+  input  logic        [4:0]  aid_gain_shift,
+  input  logic        [15:0] aid_handover,
+  input  logic               cic_valid,
+  input  logic signed [15:0] cic_i,
+  input  logic signed [15:0] cic_q,
+  input  logic               mf_valid,
+  input  logic               mf_phase,
+  input  logic signed [15:0] mf_i,
+  input  logic signed [15:0] mf_q,
+  output logic        [31:0] freq_word,
+  output logic               aid_active
+);
+
+  localparam int WIDE_BLOCKS   = 512;
+  localparam int SETTLE_BLOCKS = 256;
+  localparam int WIDE_SCALE    = 16;
+  localparam int NARROW_SCALE  = 23;
+
+  // AID STATE
+  logic               aid_narrow;
+  logic signed [23:0] error_hold;
+  logic signed [47:0] error_scaled;
+  logic signed [47:0] aid_step;
+  logic signed [47:0] aid_integrator;     // 16 fraction bits
+  logic signed [33:0] error_average;      // 8 fraction bits
+  logic signed [25:0] average_whole;
+  logic        [25:0] average_magnitude;
+  logic        [9:0]  wide_blocks;
+  logic        [8:0]  settled_blocks;
+  logic               stage_change;
+  logic               aid_updated;
+  logic               handover;
+
+  // COSTAS ERROR
+  logic               costas_start;
+  logic               error_valid;
+  logic signed [15:0] error;
+  logic signed [15:0] error_next;
+
+  assign costas_start = mf_valid && !mf_phase && !aid_active;
+
+  always_comb begin
+    if (mf_i >= 16'sd0) begin
+      error_next = mf_q;
+    end else if (mf_q == -16'sd32768) begin
+      error_next = 16'sd32767;
+    end else begin
+      error_next = -mf_q;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      error_valid <= 1'b0;
+      error       <= '0;
+    end else if (restart) begin
+      error_valid <= 1'b0;
+      error       <= '0;
+    end else begin
+      error_valid <= costas_start;
+      if (costas_start) begin
+        error <= error_next;
+      end
+    end
+  end
+
+  // LOOP FILTER
+  logic signed [31:0] error_wide;
+  logic signed [47:0] error_high;
+  logic               shift_valid;
+  logic signed [31:0] proportional_next;
+  logic signed [47:0] increment;
+  logic               integrate_valid;
+  logic signed [31:0] proportional;       // held until the next update
+  logic signed [47:0] integrator;         // 16 fraction bits
+  logic               word_valid;
+
+  assign error_wide = {error, 16'd0};
+  assign error_high = {error, 32'd0};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shift_valid       <= 1'b0;
+      proportional_next <= '0;
+      increment         <= '0;
+    end else if (restart) begin
+      shift_valid       <= 1'b0;
+      proportional_next <= '0;
+      increment         <= '0;
+    end else begin
+      shift_valid <= error_valid;
+      if (error_valid) begin
+        proportional_next <= error_wide >>> kp_shift;
+        increment         <= error_high >>> ki_shift;
+      end
+    end
+  end
+
+  // AID SAMPLE PIPELINE
+  logic        [3:0]  block_count;      // CIC samples in the current block
+  logic signed [15:0] sample_i;
+  logic signed [15:0] sample_q;
+  logic signed [15:0] previous_i;
+  logic signed [15:0] previous_q;
+  logic signed [18:0] dump_i;
+  logic signed [18:0] dump_q;
+  logic signed [18:0] previous_dump_i;
+  logic signed [18:0] previous_dump_q;
+  logic               sample_taken;
+  logic               products_first;
+  logic               products_second;
+  logic               product_ready;
+  logic               difference_ready;
+  logic               block_end;
+  logic               sample_block_end;
+  logic               dump_end;
+
+  assign dump_end = block_count[2:0] == 3'd7;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_taken     <= 1'b0;
+      sample_block_end <= 1'b0;
+      sample_i         <= '0;
+      sample_q         <= '0;
+      block_count      <= '0;
+      dump_i           <= '0;
+      dump_q           <= '0;
+    end else if (restart) begin
+      sample_taken     <= 1'b0;
+      sample_block_end <= 1'b0;
+      sample_i         <= '0;
+      sample_q         <= '0;
+      block_count      <= '0;
+      dump_i           <= '0;
+      dump_q           <= '0;
+    end else begin
+      sample_taken     <= 1'b0;
+      sample_block_end <= 1'b0;
+      if (cic_valid && aid_active) begin
+        sample_i         <= cic_i;
+        sample_q         <= cic_q;
+        block_count      <= block_count + 4'd1;
+        sample_block_end <= block_count == 4'd15;
+        sample_taken     <= !aid_narrow || dump_end;
+        if (aid_narrow) begin
+          dump_i <= dump_end ? '0 : dump_i + 19'(cic_i);
+          dump_q <= dump_end ? '0 : dump_q + 19'(cic_q);
+        end
+      end
+    end
+  end
+
+  // The narrow stage needs the completed dump, which the register above has
+  // already cleared, so the closing sum is formed here.
+  logic signed [18:0] closed_dump_i;
+  logic signed [18:0] closed_dump_q;
+  logic signed [18:0] dump_hold_i;
+  logic signed [18:0] dump_hold_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dump_hold_i <= '0;
+      dump_hold_q <= '0;
+    end else if (cic_valid && aid_active && aid_narrow) begin
+      dump_hold_i <= dump_i + 19'(cic_i);
+      dump_hold_q <= dump_q + 19'(cic_q);
+    end
+  end
+
+  assign closed_dump_i = dump_hold_i;
+  assign closed_dump_q = dump_hold_q;
+
+  // CROSS PRODUCT
+  // One 19x19 multiplier, split in two 10-bit halves of the second operand
+  // and summed in the next cycle, forms both products of a sample.
+  logic signed [18:0] multiplier_a;
+  logic signed [18:0] multiplier_b;
+  logic signed [10:0] multiplier_low;
+  logic signed [9:0]  multiplier_high;
+  logic signed [29:0] partial_low;
+  logic signed [28:0] partial_high;
+  logic signed [37:0] product;
+  logic               partial_valid;
+  logic               partial_second;
+  logic               product_second;
+
+  assign multiplier_low  = {2'b00, multiplier_b[8:0]};
+  assign multiplier_high = multiplier_b[18:9];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      products_first  <= 1'b0;
+      products_second <= 1'b0;
+      multiplier_a    <= '0;
+      multiplier_b    <= '0;
+      previous_i      <= '0;
+      previous_q      <= '0;
+      previous_dump_i <= '0;
+      previous_dump_q <= '0;
+    end else if (restart) begin
+      products_first  <= 1'b0;
+      products_second <= 1'b0;
+      multiplier_a    <= '0;
+      multiplier_b    <= '0;
+      previous_i      <= '0;
+      previous_q      <= '0;
+      previous_dump_i <= '0;
+      previous_dump_q <= '0;
+    end else begin
+      products_first  <= sample_taken;
+      products_second <= products_first;
+      if (sample_taken) begin
+        multiplier_a <= aid_narrow ? previous_dump_i : 19'(previous_i);
+        multiplier_b <= aid_narrow ? closed_dump_q : 19'(sample_q);
+      end else if (products_first) begin
+        multiplier_a <= aid_narrow ? previous_dump_q : 19'(previous_q);
+        multiplier_b <= aid_narrow ? closed_dump_i : 19'(sample_i);
+        if (aid_narrow) begin
+          previous_dump_i <= closed_dump_i;
+          previous_dump_q <= closed_dump_q;
+        end else begin
+          previous_i <= sample_i;
+          previous_q <= sample_q;
+        end
+      end
+      if (stage_change) begin
+        previous_dump_i <= '0;
+        previous_dump_q <= '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      partial_valid  <= 1'b0;
+      partial_second <= 1'b0;
+      partial_low    <= '0;
+      partial_high   <= '0;
+      product_ready  <= 1'b0;
+      product_second <= 1'b0;
+      product        <= '0;
+    end else if (restart) begin
+      partial_valid  <= 1'b0;
+      partial_second <= 1'b0;
+      partial_low    <= '0;
+      partial_high   <= '0;
+      product_ready  <= 1'b0;
+      product_second <= 1'b0;
+      product        <= '0;
+    end else begin
+      partial_valid  <= products_first || products_second;
+      partial_second <= products_second;
+      partial_low    <= multiplier_a * multiplier_low;
+      partial_high   <= multiplier_a * multiplier_high;
+      product_ready  <= partial_valid;
+      product_second <= partial_second;
+      product        <= (38'(partial_high) <<< 9) + 38'(partial_low);
+    end
+  end
+
+  // BLOCK SUM AND FREQUENCY ERROR
+  logic signed [41:0] block_sum;
+  logic signed [41:0] block_scaled;
+  logic signed [23:0] frequency_error;
+  logic               error_ready;
+  logic               block_pending;
+
+  assign block_scaled = aid_narrow ? (block_sum >>> NARROW_SCALE) : (block_sum >>> WIDE_SCALE);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      block_sum        <= '0;
+      block_pending    <= 1'b0;
+      difference_ready <= 1'b0;
+      block_end        <= 1'b0;
+    end else if (restart) begin
+      block_sum        <= '0;
+      block_pending    <= 1'b0;
+      difference_ready <= 1'b0;
+      block_end        <= 1'b0;
+    end else begin
+      difference_ready <= product_ready && product_second;
+      block_end        <= 1'b0;
+      if (sample_block_end) begin
+        block_pending <= 1'b1;
+      end
+      if (product_ready && !product_second) begin
+        block_sum <= block_sum + 42'(product);
+      end else if (product_ready && product_second) begin
+        block_sum <= block_sum - 42'(product);
+      end
+      if (block_end) begin
+        block_sum <= '0;
+      end
+      // a block ends once its last products are in, or at once in the
+      // narrow stage when its last sample closed no dump product
+      if (block_pending && !sample_taken && !products_first && !products_second
+          && !partial_valid && !product_ready && !difference_ready && !block_end) begin
+        block_pending <= 1'b0;
+        block_end     <= 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    if (block_scaled > 42'sd8388607) begin
+      frequency_error = 24'sd8388607;
+    end else if (block_scaled < -42'sd8388608) begin
+      frequency_error = -24'sd8388608;
+    end else begin
+      frequency_error = block_scaled[23:0];
+    end
+  end
+
+  // AID INTEGRATOR AND HANDOVER
+  assign error_scaled      = {error_hold, 24'd0};
+  assign aid_step          = error_scaled >>> aid_gain_shift;
+  assign average_whole     = 26'(error_average >>> 8);
+  assign average_magnitude = average_whole[25] ? -average_whole : average_whole;
+  assign stage_change      = aid_updated && !aid_narrow && (wide_blocks == 10'(WIDE_BLOCKS - 1));
+  assign handover          = aid_updated && aid_narrow && (average_magnitude < {10'd0, aid_handover})
+                             && (settled_blocks == 9'(SETTLE_BLOCKS - 1));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      error_ready <= 1'b0;
+      error_hold  <= '0;
+    end else if (restart) begin
+      error_ready <= 1'b0;
+      error_hold  <= '0;
+    end else begin
+      error_ready <= block_end;
+      if (block_end) begin
+        error_hold <= frequency_error;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      aid_active     <= 1'b0;
+      aid_narrow     <= 1'b0;
+      aid_integrator <= '0;
+      error_average  <= '0;
+      wide_blocks    <= '0;
+      settled_blocks <= '0;
+      aid_updated    <= 1'b0;
+    end else if (restart) begin
+      aid_active     <= aid_enable;
+      aid_narrow     <= 1'b0;
+      aid_integrator <= '0;
+      error_average  <= '0;
+      wide_blocks    <= '0;
+      settled_blocks <= '0;
+      aid_updated    <= 1'b0;
+    end else begin
+      aid_updated <= error_ready;
+      if (error_ready) begin
+        aid_integrator <= aid_integrator + aid_step;
+        error_average  <= error_average + 34'(error_hold) - (error_average >>> 8);
+      end
+      if (aid_updated && !aid_narrow) begin
+        wide_blocks <= wide_blocks + 10'd1;
+      end
+      if (aid_updated && aid_narrow) begin
+        if (average_magnitude < {10'd0, aid_handover}) begin
+          settled_blocks <= settled_blocks + 9'd1;
+        end else begin
+          settled_blocks <= '0;
+        end
+      end
+      if (stage_change) begin
+        aid_narrow    <= 1'b1;
+        error_average <= '0;
+      end
+      if (handover) begin
+        aid_active <= 1'b0;
+      end
+    end
+  end
+
+  // INTEGRATOR AND FREQUENCY WORD
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      integrate_valid <= 1'b0;
+      proportional    <= '0;
+      integrator      <= '0;
+    end else if (restart) begin
+      integrate_valid <= 1'b0;
+      proportional    <= '0;
+      integrator      <= '0;
+    end else begin
+      integrate_valid <= shift_valid;
+      if (shift_valid) begin
+        proportional <= proportional_next;
+        integrator   <= integrator + increment;
+      end
+      if (handover) begin
+        integrator <= aid_integrator;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      freq_word  <= '0;
+      word_valid <= 1'b0;
+    end else if (restart) begin
+      freq_word  <= carrier_freq;
+      word_valid <= 1'b0;
+    end else begin
+      word_valid <= integrate_valid;
+      if (aid_updated && aid_active) begin
+        freq_word <= carrier_freq + aid_integrator[47:16];
+      end else if (integrate_valid) begin
+        freq_word <= carrier_freq + proportional + integrator[47:16];
+      end
+    end
+  end
+
+  // UPDATE LATENCY CHECK
+  // Counts cycles from an in-phase output to the word load; assertion only.
+  logic [3:0] latency;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      latency <= '0;
+    end else begin
+      assert (latency <= 4'd7)
+        else $error("costas_loop: frequency word not updated within 7 cycles of the filter output");
+      if (restart || word_valid) begin
+        latency <= '0;
+      end else if (costas_start || latency != 4'd0) begin
+        latency <= latency + 4'd1;
+      end
+    end
+  end
+
+endmodule
