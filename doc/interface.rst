@@ -440,9 +440,14 @@ given in the specification's loop design section.
      - [15:0] tap i, signed; tap 0 multiplies the oldest sample
 
 Setting ``CTRL.ENABLE`` from 0 to 1 restarts the channel: the loops'
-integrators clear, the carrier NCO takes ``CARRIER_FREQ``, and the counters
-and status of the channel clear. While ``ENABLE`` is 0 the channel delivers
-no symbols and its status reads 0.
+integrators clear, the carrier NCO takes ``CARRIER_FREQ``, the counters and
+status of the channel clear, and history samples from before the restart
+count as zero in the matched filter. While ``ENABLE`` is 0 the channel
+delivers no symbols, ``STATUS``, ``FREQ_WORD`` and ``SNR`` read 0, and
+``SYMBOL_COUNT`` holds its value until the next restart.
+
+``RATIO`` is used clamped to 4 to 4,096 and ``TAP_COUNT`` to 1 to 256. The
+registers read back what was written.
 
 Requests against the tap table
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

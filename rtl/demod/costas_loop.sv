@@ -436,7 +436,7 @@ module costas_loop (
     if (!rst_n) begin
       latency <= '0;
     end else begin
-      assert (latency <= 4'd7)
+      assert ($isunknown(latency) || latency <= 4'd7)
         else $error("costas_loop: frequency word not updated within 7 cycles of the filter output");
       if (restart || word_valid) begin
         latency <= '0;

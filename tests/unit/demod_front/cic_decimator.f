@@ -1,0 +1,2 @@
+rtl/demod/cic_decimator.sv
+tests/unit/demod_front/cic_decimator_tb.sv
