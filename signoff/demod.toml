@@ -1,6 +1,9 @@
 include = "signoff/demod.limits.toml"
 design = "designs/demod.json"
 
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
 [files]
 synth = "build/demod/1_synth.v"
 def = "build/demod/6_final.def"
@@ -31,3 +34,42 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "the core reset is asserted asynchronously and released through the partition's own two-stage synchronizer"
+
+# Port budgets of the specification's partition budget table
+[[timing.port]]
+name = "smp_*"
+modes = ["func"]
+input_ns = [0.0, 4.29]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 4.64]
+output_ns = [0.0, 4.64]
+
+[[timing.port]]
+name = "sym_*"
+modes = ["func"]
+output_ns = [0.0, 4.64]
+
+[[timing.port]]
+name = "stat_*"
+modes = ["func"]
+output_ns = [0.0, 4.64]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 4.64]
+output_ns = [0.0, 4.64]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_2"
+load_ff = 20
