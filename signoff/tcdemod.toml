@@ -2,6 +2,14 @@ include = "signoff/tcdemod.limits.toml"
 design = "design.json"
 related_clocks = [["clk", "reg_clk"]]
 
+# The routed partition's views; CI's early run points this at the placed
+# partition's abstract instead (-D views=build/tcdemod/partition).
+[vars]
+views = "build/demod/views"
+
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
 [files]
 synth = "build/tcdemod/1_synth.v"
 def = "build/tcdemod/6_final.def"
@@ -17,9 +25,9 @@ sdc = ["constraints/tcdemod_shift.sdc"]
 
 [[macro]]
 name = "demod"
-lef = "build/demod/views/demod.lef"
+lef = "$views/demod.lef"
 gds = "build/demod/6_final.gds"
-lib = { slow = "build/demod/views/demod_slow.lib", typical = "build/demod/views/demod_typ.lib", fast = "build/demod/views/demod_fast.lib" }
+lib = { slow = "$views/demod_slow.lib", typical = "$views/demod_typ.lib", fast = "$views/demod_fast.lib" }
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
@@ -41,3 +49,21 @@ scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "both resets are asserted asynchronously and released through two-stage synchronizers on their own clocks"
+
+# Port budgets that the locked limits leave to the specification
+[[timing.port]]
+name = "frm_ready"
+modes = ["func"]
+input_ns = [0.0, 3.2]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]

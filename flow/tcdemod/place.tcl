@@ -1,0 +1,138 @@
+set stage_input $::env(FLOW_BUILD)/2_floorplan.odb
+source flow/tcdemod/setup.tcl
+set block [ord::get_db_block]
+set seed $::env(FLOW_SEED)
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# FIRST PLACEMENT
+# A wire-length placement gives the flops the places that the chains follow.
+global_placement -density 0.65 -random_seed $seed -skip_io
+
+# SCAN STITCH
+# Each domain's flops are cut into slices of equal count from south to
+# north, one a chain, and each slice is walked in bands of 40 um, east and
+# west in turn. A synchronizer's first stage is stitched straight ahead of
+# its second stage, so it drives nothing else and never ends a chain.
+proc clock_port {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver "NULL"
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set input [$inst findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [$inst findITerm A]
+        }
+        if {$input eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+set second_stages {}
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] ne "NULL" && [scan_matches [$inst getName] $synchronizer_first_stages]} {
+        set follower [$block findInst [string map {stage1 stage2} [$inst getName]]]
+        if {$follower eq "NULL"} {
+            error "no second stage after [$inst getName]"
+        }
+        dict set second_stages $follower $inst
+    }
+}
+
+set flops {}
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] eq "NULL" || [dict exists $second_stages $inst]} {
+        continue
+    }
+    set domain [clock_port [$inst findITerm CLK]]
+    if {![dict exists $scan_domains $domain]} {
+        error "flop [$inst getName] is clocked from '$domain'"
+    }
+    set group [list $inst]
+    dict for {follower first} $second_stages {
+        if {$first eq $inst} {
+            lappend group $follower
+        }
+    }
+    lassign [$inst getLocation] x y
+    dict lappend flops $domain [list $group $x $y]
+}
+
+set band [expr {40 * [$block getDbUnitsPerMicron]}]
+set chain_file [open $build/scan_chains.txt w]
+dict for {domain chains} $scan_domains {
+    set members [lsort -integer -index 2 [dict get $flops $domain]]
+    set count [llength $chains]
+    set total [llength $members]
+    for {set index 0} {$index < $count} {incr index} {
+        set slice [lrange $members [expr {$index * $total / $count}] [expr {($index + 1) * $total / $count - 1}]]
+        set rows {}
+        foreach member $slice {
+            dict lappend rows [expr {[lindex $member 2] / $band}] $member
+        }
+        set order {}
+        set eastward 1
+        foreach row [lsort -integer [dict keys $rows]] {
+            set walk [lsort -integer -index 1 [dict get $rows $row]]
+            if {!$eastward} {
+                set walk [lreverse $walk]
+            }
+            foreach member $walk {
+                lappend order {*}[lindex $member 0]
+            }
+            set eastward [expr {!$eastward}]
+        }
+
+        set chain [lindex $chains $index]
+        set source [scan_port_net "scan_in\[$chain\]"]
+        foreach inst $order {
+            [$inst findITerm SCD] connect $source
+            set source [scan_output_net $inst]
+            puts $chain_file "$chain [$inst getName]"
+        }
+        scan_drive_port "scan_out\[$chain\]" $source
+        puts "scan: chain $chain on $domain holds [llength $order] flops"
+    }
+}
+close $chain_file
+
+# CHECKS
+read_sdc_strict constraints/tcdemod_func.sdc
+check_constrained $build/reports/3_place.check_setup.rpt
+check_supplies [list $power_net $ground_net] -floorplanning
+
+# PLACEMENT
+global_placement -timing_driven -density 0.65 -random_seed $seed -skip_initial_place
+estimate_parasitics -placement
+report_stage 3_global_place $margin(setup,place)
+write_db $build/3_global_place.odb
+
+# PORT BUFFERS AND REPAIR
+# Test inputs are held by case analysis, so they get their buffers by hand.
+buffer_ports -inputs -outputs
+foreach port {test_mode scan_en} {
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [[$block findBTerm $port] getNet] \
+        -buffer_name ${port}_port_buffer -net_name ${port}_buffered
+}
+repair_design
+detailed_placement
+check_placement -verbose
+check_supplies [list $power_net $ground_net]
+
+estimate_parasitics -placement
+report_stage 3_place $margin(setup,place)
+write_db $build/3_place.odb
+write_def $build/3_place.def

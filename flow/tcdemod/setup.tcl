@@ -1,0 +1,57 @@
+set design tcdemod
+set build $::env(FLOW_BUILD)
+set tech_dir $::env(FLOW_TECH)
+set partition_views $::env(FLOW_PARTITION_VIEWS)
+source $tech_dir/tech.tcl
+source flow/lib/checks.tcl
+source flow/lib/scan.tcl
+source flow/lib/report.tcl
+set_thread_count $::env(FLOW_THREADS)
+
+# LIBRARIES
+# The partition enters as its placed abstract and its slow timing view.
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs {
+    read_lef $lef
+}
+read_lef $partition_views/demod.lef
+foreach lib $libs(slow) {
+    read_liberty $lib
+}
+read_liberty $partition_views/demod_slow.lib
+
+# DESIGN
+if {[info exists stage_input] && [file extension $stage_input] eq ".odb"} {
+    read_db $stage_input
+} else {
+    read_verilog $stage_input
+    link_design $design
+}
+read_sdc_strict constraints/tcdemod_func.sdc
+source $tech_dir/rc.tcl
+
+proc read_list {file} {
+    set channel [open $file]
+    set cells [split [string trim [read $channel]]]
+    close $channel
+    return $cells
+}
+set_dont_use [read_list $tech_dir/dont_use.txt]
+set tie_cells [read_list $tech_dir/cells_tie.txt]
+
+# SCAN
+# Chains 0 to 15 pass through the partitions untouched. The top's own flops
+# form chains 16 to 18 on clk and chain 19 on reg_clk.
+set scan_twins {
+    sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set scan_domains {clk {16 17 18} reg_clk {19}}
+set synchronizer_first_stages {*.stage1*}
+
+# MACROS
+set partition_master demod
+set partitions {u_demod0 R0 u_demod1 R0 u_demod2 MY u_demod3 MY}
+set column_sram RM_IHPSG13_1P_256x32_c2_bm_bist
