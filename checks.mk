@@ -1,0 +1,95 @@
+CHECKS := $(BUILD)/checks
+
+.PHONY: check-scan-demod check-scan-tcdemod check-x-demod check-x-tcdemod check-cells
+
+# NETLISTS
+# Every check takes the placed netlists unless others are named, such as
+# DEMOD_NETLIST=build/demod/6_final.v TCDEMOD_NETLIST=build/tcdemod/6_final.v
+# for the routed ones. The top is always simulated with a partition netlist
+# of the same stage.
+DEMOD_NETLIST ?= $(CHECKS)/demod/3_place.v
+TCDEMOD_NETLIST ?= $(CHECKS)/tcdemod/3_place.v
+
+$(CHECKS)/demod/3_place.v: $(DEMOD)/3_place.odb flow/lib/netlist.tcl
+	mkdir -p $(@D)
+	$(call layout,flow/lib/netlist.tcl,$(@D)/3_place_netlist.log,FLOW_DB=$< FLOW_NETLIST=$@ FLOW_DROP_PORTS=)
+
+$(CHECKS)/tcdemod/3_place.v: private TECH := $(TOP_TECH)
+$(CHECKS)/tcdemod/3_place.v: $(TOP)/3_place.odb $(TOP_TECH)/tech.tcl flow/lib/netlist.tcl
+	mkdir -p $(@D)
+	$(call layout,flow/lib/netlist.tcl,$(@D)/3_place_netlist.log,FLOW_DB=$< FLOW_NETLIST=$@ FLOW_DROP_PORTS=)
+
+# Each run has its own folder, named after the level and the netlist
+check_stage = $(basename $(notdir $(1)))
+CHECK_SCRIPTS := scripts/netlist.py
+
+# KIT MODELS
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+MACROS := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
+SIM_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	$(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/verilog/$(macro).v)
+
+# SCAN SHIFT
+# Every chain is traced from its scan input through the SCD pins, and a
+# pattern longer than the longest chain is shifted through all of them at
+# the 50 ns shift period with test_mode and scan_en high.
+SHIFT_SETTINGS := --set rst_n=1 --set test_mode=1 --set scan_en=1
+
+# $(call scan_flush,folder,top,netlists,clocks and settings)
+define scan_flush
+$(if $(value simulate),,$(error the tool layer defines no simulate macro))
+rm -rf $(1)
+mkdir -p $(1)
+python3 scripts/scan_flush.py trace --top $(2) $(foreach netlist,$(3),--netlist $(netlist)) --models $(SIM_MODELS) \
+	$(4) --chains $(1)/chains.txt --bench $(1)/scan_flush.sv --files $(1)/files.f
+$(call simulate,$(1)/files.f,scan_flush,$(1)/simulation.log)
+python3 scripts/scan_flush.py judge --chains $(1)/chains.txt --log $(1)/simulation.log
+endef
+
+check-scan-demod: $(DEMOD_NETLIST) scripts/scan_flush.py $(CHECK_SCRIPTS)
+	$(call scan_flush,$(CHECKS)/scan-demod-$(call check_stage,$<),demod,$(DEMOD_NETLIST),--clock clk $(SHIFT_SETTINGS))
+
+check-scan-tcdemod: $(TCDEMOD_NETLIST) $(DEMOD_NETLIST) scripts/scan_flush.py $(CHECK_SCRIPTS)
+	$(call scan_flush,$(CHECKS)/scan-tcdemod-$(call check_stage,$<),tcdemod,$(TCDEMOD_NETLIST) $(DEMOD_NETLIST),--clock clk --clock reg_clk $(SHIFT_SETTINGS) --set reg_rst_n=1)
+
+# RESET
+# Both resets are held for 16 core cycles from time 0 with the clocks
+# running and every other input defined, then released. The control outputs
+# are sampled for 512 core cycles from the eighth core cycle after release.
+# By then every two-stage reset synchronizer has released its domain (the
+# slowest, on reg_clk, takes up to four core cycles) and the output
+# registers have been clocked. Data outputs are not checked. scan_out is
+# left out because in func mode it shows the last flop of each chain, which
+# may hold data that is never reset.
+
+# $(call xcheck,folder,top,netlists,ports)
+define xcheck
+$(if $(value simulate),,$(error the tool layer defines no simulate macro))
+rm -rf $(1)
+mkdir -p $(1)
+python3 scripts/xcheck.py bench --top $(2) $(foreach netlist,$(3),--netlist $(netlist)) --models $(SIM_MODELS) \
+	--design design.json --set test_mode=0 --set scan_en=0 $(4) --ignore scan_out --reset-cycles 16 --settle 8 --cycles 512 \
+	--bench $(1)/xcheck.sv --files $(1)/files.f --controls $(1)/controls.txt
+$(call simulate,$(1)/files.f,xcheck,$(1)/simulation.log)
+python3 scripts/xcheck.py judge --controls $(1)/controls.txt --log $(1)/simulation.log
+endef
+
+check-x-demod: $(DEMOD_NETLIST) scripts/xcheck.py $(CHECK_SCRIPTS) design.json
+	$(call xcheck,$(CHECKS)/x-demod-$(call check_stage,$<),demod,$(DEMOD_NETLIST),--control cfg_ack --control sym_valid --control 'stat_*')
+
+TOP_CONTROLS := --set frm_ready=1 --set s_axi_bready=1 --set s_axi_rready=1 \
+	--control frm_valid --control frm_last --control 'sts_*' \
+	--control 's_axi_*ready' --control 's_axi_*valid' --control 's_axi_*resp'
+
+check-x-tcdemod: $(TCDEMOD_NETLIST) $(DEMOD_NETLIST) scripts/xcheck.py $(CHECK_SCRIPTS) design.json
+	$(call xcheck,$(CHECKS)/x-tcdemod-$(call check_stage,$<),tcdemod,$(TCDEMOD_NETLIST) $(DEMOD_NETLIST),$(TOP_CONTROLS))
+
+# CELL LISTS
+# The synthesized netlists and the two named above. The partition is a cell
+# of the top.
+CELL_NETLISTS ?= $(DEMOD)/1_synth.v $(TOP)/1_synth.v $(DEMOD_NETLIST) $(TCDEMOD_NETLIST)
+
+check-cells: $(CELL_NETLISTS) $(TECH)/tech.tcl scripts/check_cells.py $(CHECK_SCRIPTS) design.json
+	python3 scripts/check_cells.py --lists $(wildcard $(TECH)/cells_*.txt) --design design.json --block demod $(CELL_NETLISTS)
