@@ -24,28 +24,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.142, "target_ns": 7.142},
-    {"port": "reg_clk", "period_ns": 14.284, "target_ns": 14.284}
+    {
+      "port": "clk",
+      "period_ns": 7.142,
+      "target_ns": 7.142
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 14.284,
+      "target_ns": 14.284
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "tcdemod_tb",
-    "files": ["tb/tcdemod_tb.sv"],
+    "files": [
+      "tb/axi_lite_checker.sv",
+      "tb/tcdemod_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=timing_acq",
+      "+test=doppler",
+      "+test=dead_channel",
+      "+test=relock_polarity",
+      "+test=tap_reload",
+      "+test=register_port"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/README.rst",
   "macros": [
+    "demod",
     "RM_IHPSG13_2P_256x32_c2_bm_bist",
     "RM_IHPSG13_1P_256x16_c2_bm_bist",
     "RM_IHPSG13_1P_256x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/tcdemod/setup.tcl", "sdc": ["constraints/tcdemod_func.sdc"]},
-  "goal": {"figure": "bench_ksym_per_s", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/tcdemod/setup.tcl",
+    "sdc": [
+      "constraints/tcdemod_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_ksym_per_s",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

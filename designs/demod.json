@@ -38,6 +38,7 @@
       "rtl/top/cltu_decoder.sv",
       "rtl/top/frame_output.sv",
       "rtl/top/tcdemod.sv",
+      "tb/axi_lite_checker.sv",
       "tb/tcdemod_tb.sv"
     ],
     "inc": [],
@@ -47,7 +48,15 @@
     "seconds": 40,
     "instance": "dut.u_demod0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=timing_acq",
+      "+test=doppler",
+      "+test=dead_channel",
+      "+test=relock_polarity",
+      "+test=tap_reload",
+      "+test=register_port"
     ]
   },
   "spec": "doc/specification.rst",

@@ -117,10 +117,19 @@ def build_cltu(frame, codeblocks=None, errors=None):
     return START_SEQUENCE + body + TAIL_SEQUENCE
 
 
+def is_tail(codeblock):
+    """The tail, or the tail with one error in its first 63 bits."""
+    difference = int.from_bytes(codeblock, "big") ^ int.from_bytes(TAIL_SEQUENCE, "big")
+    return bin(difference >> 1).count("1") <= 1
+
+
 def decode_cltu(cltu):
     """Expected decoder result for one CLTU that starts on its start sequence.
 
-    Returns (outcome, corrected codeblocks, frame bytes).
+    Returns (outcome, corrected codeblocks, frame bytes). The tail is checked
+    before correction, and the 148th codeblock is oversize unless it is the
+    tail. A tail straight after the start sequence gives an empty frame,
+    which is counted but not sent.
     """
     if cltu[:2] != START_SEQUENCE:
         raise ValueError("CLTU does not begin with the start sequence")
@@ -131,14 +140,14 @@ def decode_cltu(cltu):
     while position + CODEBLOCK_BYTES <= len(cltu):
         block = cltu[position:position + CODEBLOCK_BYTES]
         position += CODEBLOCK_BYTES
-        status, info = decode_codeblock(block)
-        if status == "uncorrectable":
-            if block == TAIL_SEQUENCE:
-                return FRAME, corrected, data[:BUFFER_BYTES]
-            return ABANDONED, corrected, b""
+        if is_tail(block):
+            return FRAME, corrected, data[:BUFFER_BYTES]
         count += 1
         if count > MAX_CODEBLOCKS:
             return OVERSIZE, corrected, b""
+        status, info = decode_codeblock(block)
+        if status == "uncorrectable":
+            return ABANDONED, corrected, b""
         if status == "corrected":
             corrected += 1
         data += info
@@ -183,6 +192,8 @@ def clean_cltu(frame_maker, data, rng, codeblocks=None, errors=None, attempts=20
         hits = [bit for bit in start_pattern_near(guarded) if bit != 16]
         if not hits:
             return frame, cltu
+        if not data:
+            break
         codeblock = max(0, (hits[0] // 8 - 4) // CODEBLOCK_BYTES)
         first = max(0, codeblock * INFO_BYTES - 5 - INFO_BYTES)
         last = min(len(data), first + 3 * INFO_BYTES)
@@ -216,6 +227,14 @@ def self_check(rng=None):
         failures.append("all-zero codeblock is %s" % encode_codeblock(bytes(INFO_BYTES)).hex())
     if decode_codeblock(TAIL_SEQUENCE)[0] != "uncorrectable":
         failures.append("tail sequence decodes as a codeblock")
+    for position in range(64):
+        if is_tail(flip_bits(TAIL_SEQUENCE, [position])) != (True):
+            failures.append("tail with bit %d inverted not taken as the tail" % position)
+    if is_tail(flip_bits(TAIL_SEQUENCE, [3, 17])):
+        failures.append("tail with two errors taken as the tail")
+    outcome, _, data = decode_cltu(START_SEQUENCE + flip_bits(TAIL_SEQUENCE, [40]))
+    if (outcome, data) != (FRAME, b""):
+        failures.append("a lone tail with one error does not end an empty CLTU")
 
     frame = build_frame(0x2A5, 3, 7, bytes(range(40)))
     if crc16(frame) != 0:

@@ -1,0 +1,2034 @@
+`timescale 1ns / 1ps
+// Self-checking testbench of the four-input telecommand demodulator.
+module tcdemod_tb;
+
+  // SIZES
+  localparam int CHANNELS = 4;
+  localparam int TX_BITS = 1 << 19;
+  localparam int CASE_WORDS = 1 << 14;
+  localparam int CASE_CLTUS = 16;
+  localparam int EXPECT_BYTES = 1 << 16;
+  localparam int FRAME_BYTES = 1024;
+  localparam real TWO_PI = 6.283185307179586;
+
+  // REGISTER MAP
+  localparam logic [14:0] ID_ADDR = 15'h0000;
+  localparam logic [14:0] SCRATCH_ADDR = 15'h0004;
+  localparam logic [14:0] CORE_STATUS_ADDR = 15'h0008;
+  localparam logic [14:0] SELECT_CONFIG_ADDR = 15'h0100;
+  localparam logic [14:0] SELECT_STATUS_ADDR = 15'h0104;
+  localparam logic [14:0] DECODER_STATUS_ADDR = 15'h0108;
+  localparam logic [14:0] CLTU_COUNT_ADDR = 15'h010C;
+  localparam logic [14:0] ABANDONED_COUNT_ADDR = 15'h0110;
+  localparam logic [14:0] OVERSIZE_COUNT_ADDR = 15'h0114;
+  localparam logic [14:0] DROPPED_COUNT_ADDR = 15'h0118;
+  localparam logic [14:0] CORRECTED_COUNT_ADDR = 15'h011C;
+  localparam logic [14:0] FRAME_COUNT_ADDR = 15'h0120;
+  localparam logic [14:0] COUNTER_CLEAR_ADDR = 15'h0124;
+
+  localparam logic [11:0] CTRL = 12'h000;
+  localparam logic [11:0] CARRIER_FREQ = 12'h004;
+  localparam logic [11:0] CIC_CONFIG = 12'h008;
+  localparam logic [11:0] SYMBOL_STEP = 12'h00C;
+  localparam logic [11:0] MF_CONFIG = 12'h010;
+  localparam logic [11:0] CARRIER_LOOP = 12'h014;
+  localparam logic [11:0] TIMING_LOOP = 12'h018;
+  localparam logic [11:0] AID_CONFIG = 12'h01C;
+  localparam logic [11:0] LOCK_CONFIG = 12'h020;
+  localparam logic [11:0] SQUELCH_CONFIG = 12'h024;
+  localparam logic [11:0] STATUS = 12'h030;
+  localparam logic [11:0] FREQ_WORD = 12'h034;
+  localparam logic [11:0] SNR = 12'h038;
+  localparam logic [11:0] SYMBOL_COUNT = 12'h03C;
+  localparam logic [11:0] TAP_BASE = 12'h400;
+
+  localparam int OKAY = 0;
+  localparam int SLVERR = 2;
+  localparam int DECERR = 3;
+  localparam int NO_RESPONSE = -1;
+  localparam int TIMED_OUT = -2;
+
+  localparam logic [31:0] ID_VALUE = 32'h5443_4431;
+
+  // Decoder outcomes in the case files
+  localparam int OUTCOME_FRAME = 0;
+  localparam int OUTCOME_ABANDONED = 1;
+  localparam int OUTCOME_OVERSIZE = 2;
+
+  // LOOP SETTINGS
+  localparam int LOCK_TIMEOUT_SYMBOLS = 3000;  // acquisition allowance after enable
+  localparam int CLTU_PREAMBLE_SYMBOLS = 32;  // idle before each later CLTU
+  localparam int RELOCK_SYMBOLS = 600;        // lock loss or re-lock after a fade
+
+  // CLOCKS AND RESETS
+  real   period_ns = 7.142;
+  string test_name = "";
+  logic  clk = 1'b0;
+  logic  reg_clk = 1'b0;
+  logic  rst_n = 1'b0;
+  logic  reg_rst_n = 1'b0;
+  longint clk_cycle = 0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      $display("BENCH NOTE no +period_ns, using %0.3f ns", period_ns);
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1'b1;
+      reg_clk = !reg_clk;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  always @(posedge clk) clk_cycle <= clk_cycle + 1;
+
+  // DUT PORTS
+  logic [11:0] smp_i [CHANNELS];
+  logic [11:0] smp_q [CHANNELS];
+  logic        smp_valid [CHANNELS];
+
+  logic [7:0]  frm_data;
+  logic        frm_valid;
+  logic        frm_last;
+  logic        frm_ready = 1'b1;
+
+  logic [3:0]  sts_carrier_lock;
+  logic [3:0]  sts_symbol_lock;
+  logic [1:0]  sts_channel;
+  logic        sts_channel_valid;
+  logic        sts_decoding;
+  logic        sts_frame_pending;
+
+  logic [14:0] s_axi_awaddr = '0;
+  logic [2:0]  s_axi_awprot = '0;
+  logic        s_axi_awvalid = 1'b0;
+  logic        s_axi_awready;
+  logic [31:0] s_axi_wdata = '0;
+  logic [3:0]  s_axi_wstrb = 4'hF;
+  logic        s_axi_wvalid = 1'b0;
+  logic        s_axi_wready;
+  logic [1:0]  s_axi_bresp;
+  logic        s_axi_bvalid;
+  logic        s_axi_bready = 1'b0;
+  logic [14:0] s_axi_araddr = '0;
+  logic [2:0]  s_axi_arprot = '0;
+  logic        s_axi_arvalid = 1'b0;
+  logic        s_axi_arready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0]  s_axi_rresp;
+  logic        s_axi_rvalid;
+  logic        s_axi_rready = 1'b0;
+
+  logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [19:0] scan_in = '0;
+  logic [19:0] scan_out;
+
+  initial begin
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      smp_i[ch] = '0;
+      smp_q[ch] = '0;
+      smp_valid[ch] = 1'b0;
+    end
+  end
+
+  tcdemod dut (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .reg_clk           (reg_clk),
+    .reg_rst_n         (reg_rst_n),
+    .smp0_i            (smp_i[0]),
+    .smp0_q            (smp_q[0]),
+    .smp0_valid        (smp_valid[0]),
+    .smp1_i            (smp_i[1]),
+    .smp1_q            (smp_q[1]),
+    .smp1_valid        (smp_valid[1]),
+    .smp2_i            (smp_i[2]),
+    .smp2_q            (smp_q[2]),
+    .smp2_valid        (smp_valid[2]),
+    .smp3_i            (smp_i[3]),
+    .smp3_q            (smp_q[3]),
+    .smp3_valid        (smp_valid[3]),
+    .frm_data          (frm_data),
+    .frm_valid         (frm_valid),
+    .frm_last          (frm_last),
+    .frm_ready         (frm_ready),
+    .sts_carrier_lock  (sts_carrier_lock),
+    .sts_symbol_lock   (sts_symbol_lock),
+    .sts_channel       (sts_channel),
+    .sts_channel_valid (sts_channel_valid),
+    .sts_decoding      (sts_decoding),
+    .sts_frame_pending (sts_frame_pending),
+    .s_axi_awaddr      (s_axi_awaddr),
+    .s_axi_awprot      (s_axi_awprot),
+    .s_axi_awvalid     (s_axi_awvalid),
+    .s_axi_awready     (s_axi_awready),
+    .s_axi_wdata       (s_axi_wdata),
+    .s_axi_wstrb       (s_axi_wstrb),
+    .s_axi_wvalid      (s_axi_wvalid),
+    .s_axi_wready      (s_axi_wready),
+    .s_axi_bresp       (s_axi_bresp),
+    .s_axi_bvalid      (s_axi_bvalid),
+    .s_axi_bready      (s_axi_bready),
+    .s_axi_araddr      (s_axi_araddr),
+    .s_axi_arprot      (s_axi_arprot),
+    .s_axi_arvalid     (s_axi_arvalid),
+    .s_axi_arready     (s_axi_arready),
+    .s_axi_rdata       (s_axi_rdata),
+    .s_axi_rresp       (s_axi_rresp),
+    .s_axi_rvalid      (s_axi_rvalid),
+    .s_axi_rready      (s_axi_rready),
+    .test_mode         (test_mode),
+    .scan_en           (scan_en),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out)
+  );
+
+  // ERRORS
+  int errors = 0;
+  int axi_errors;
+  int axi_accepted;
+  int axi_responses;
+  int axi_dropped_by_reset;
+  logic axi_outstanding;
+
+  task automatic fail(input string message);
+    errors++;
+    $display("BENCH ERROR %t %s: %s", $realtime, test_name, message);
+  endtask
+
+  task automatic note(input string message);
+    $display("BENCH NOTE %t %s: %s", $realtime, test_name, message);
+  endtask
+
+  axi_lite_checker u_axi_checker (
+    .clk              (clk),
+    .reg_clk          (reg_clk),
+    .rst_n            (reg_rst_n),
+    .awaddr           (s_axi_awaddr),
+    .awvalid          (s_axi_awvalid),
+    .awready          (s_axi_awready),
+    .wdata            (s_axi_wdata),
+    .wvalid           (s_axi_wvalid),
+    .wready           (s_axi_wready),
+    .bresp            (s_axi_bresp),
+    .bvalid           (s_axi_bvalid),
+    .bready           (s_axi_bready),
+    .araddr           (s_axi_araddr),
+    .arvalid          (s_axi_arvalid),
+    .arready          (s_axi_arready),
+    .rdata            (s_axi_rdata),
+    .rresp            (s_axi_rresp),
+    .rvalid           (s_axi_rvalid),
+    .rready           (s_axi_rready),
+    .errors           (axi_errors),
+    .accepted         (axi_accepted),
+    .responses        (axi_responses),
+    .dropped_by_reset (axi_dropped_by_reset),
+    .outstanding      (axi_outstanding)
+  );
+
+  // TRANSMITTED BIT STREAM
+  // Every channel reads the same stream at its own rate and delay. Positions
+  // not yet written carry the idle pattern 0x55, a zero on even positions.
+  bit     tx_bits [TX_BITS];
+  longint tx_length = 0;
+
+  function automatic bit stream_bit(input longint index);
+    if (index >= 0 && index < tx_length)
+      return tx_bits[index];
+    return index[0];
+  endfunction
+
+  // SAMPLE SOURCES
+  bit     source_on [CHANNELS];
+  real    symbol_rate [CHANNELS];
+  real    symbol_position [CHANNELS];
+  longint symbol_index [CHANNELS];
+  real    carrier_hz [CHANNELS];
+  real    drift_hz_per_s [CHANNELS];
+  real    carrier_cycles [CHANNELS];
+  bit     flipped [CHANNELS];
+  real    amplitude [CHANNELS];
+  real    amplitude_target [CHANNELS];
+  real    amplitude_step [CHANNELS];
+  real    noise_sigma [CHANNELS];
+  real    noise_pole [CHANNELS];
+  real    noise_i [CHANNELS];
+  real    noise_q [CHANNELS];
+  int     sample_phase = 0;
+
+  initial begin
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      source_on[ch] = 1'b0;
+      symbol_rate[ch] = 256.0e3;
+      symbol_position[ch] = 0.0;
+      symbol_index[ch] = 0;
+      carrier_hz[ch] = 0.0;
+      drift_hz_per_s[ch] = 0.0;
+      carrier_cycles[ch] = 0.0;
+      flipped[ch] = 1'b0;
+      amplitude[ch] = 1024.0;
+      amplitude_target[ch] = 1024.0;
+      amplitude_step[ch] = 0.0;
+      noise_sigma[ch] = 0.0;
+      noise_pole[ch] = 0.0;
+      noise_i[ch] = 0.0;
+      noise_q[ch] = 0.0;
+    end
+  end
+
+  function automatic real magnitude(input real value);
+    return (value < 0.0) ? -value : value;
+  endfunction
+
+  // Tables keep the per-sample cost down: a sine over 4096 points and 65536
+  // unit Gaussian values from Box-Muller, drawn by 16-bit random index
+  localparam int SINE_POINTS = 4096;
+  real sine_table [SINE_POINTS];
+  real gauss_table [65536];
+
+  initial begin
+    real radius;
+    real theta;
+    for (int index = 0; index < SINE_POINTS; index++)
+      sine_table[index] = $sin(TWO_PI * index / SINE_POINTS);
+    for (int index = 0; index < 65536; index += 2) begin
+      radius = $sqrt(-2.0 * $ln(uniform_open()));
+      theta = TWO_PI * uniform_open();
+      gauss_table[index] = radius * $cos(theta);
+      gauss_table[index + 1] = radius * $sin(theta);
+    end
+  end
+
+  function automatic real uniform_open();
+    return (real'($urandom) + 0.5) / 4294967296.0;
+  endfunction
+
+  function automatic logic [11:0] quantize(input real value);
+    real rounded;
+    rounded = $floor(value + 0.5);
+    if (rounded > 2047.0)
+      rounded = 2047.0;
+    if (rounded < -2048.0)
+      rounded = -2048.0;
+    return 12'($rtoi(rounded));
+  endfunction
+
+  function automatic real sample_seconds();
+    return 4.0 * period_ns * 1.0e-9;
+  endfunction
+
+  // One complex sample every fourth clk cycle on every input, driven at the
+  // falling edge like every other input
+  always @(negedge clk) begin
+    real dt;
+    real level;
+    int  angle_index;
+    real value_i;
+    real value_q;
+    logic [31:0] random_word;
+
+    dt = sample_seconds();
+    sample_phase <= (sample_phase + 1) % 4;
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      smp_valid[ch] <= (sample_phase == 0) && source_on[ch];
+      if (sample_phase == 0 && source_on[ch]) begin
+
+        // Data symbol
+        symbol_position[ch] += symbol_rate[ch] * dt;
+        symbol_index[ch] = longint'($floor(symbol_position[ch]));
+        level = stream_bit(symbol_index[ch]) ? 1.0 : -1.0;
+
+        // Fade ramp
+        if (amplitude[ch] != amplitude_target[ch]) begin
+          if (magnitude(amplitude_target[ch] - amplitude[ch]) <= amplitude_step[ch])
+            amplitude[ch] = amplitude_target[ch];
+          else if (amplitude_target[ch] > amplitude[ch])
+            amplitude[ch] += amplitude_step[ch];
+          else
+            amplitude[ch] -= amplitude_step[ch];
+        end
+
+        // Carrier offset and drift
+        drift_step(ch, dt);
+        angle_index = int'((carrier_cycles[ch] + (flipped[ch] ? 0.5 : 0.0)) * SINE_POINTS) % SINE_POINTS;
+        value_i = amplitude[ch] * level * sine_table[(angle_index + SINE_POINTS / 4) % SINE_POINTS];
+        value_q = amplitude[ch] * level * sine_table[angle_index];
+
+        // Gaussian noise through the front end's low-pass
+        if (noise_sigma[ch] > 0.0) begin
+          random_word = $urandom;
+          noise_i[ch] = noise_pole[ch] * noise_i[ch]
+                        + (1.0 - noise_pole[ch]) * noise_sigma[ch] * gauss_table[random_word[15:0]];
+          noise_q[ch] = noise_pole[ch] * noise_q[ch]
+                        + (1.0 - noise_pole[ch]) * noise_sigma[ch] * gauss_table[random_word[31:16]];
+          value_i += noise_i[ch];
+          value_q += noise_q[ch];
+        end
+
+        smp_i[ch] <= quantize(value_i);
+        smp_q[ch] <= quantize(value_q);
+      end
+    end
+  end
+
+  function automatic void drift_step(input int ch, input real dt);
+    carrier_hz[ch] += drift_hz_per_s[ch] * dt;
+    carrier_cycles[ch] += carrier_hz[ch] * dt;
+    carrier_cycles[ch] -= $floor(carrier_cycles[ch]);
+  endfunction
+
+  // Es/N0 refers to the noise density near zero frequency. The one-pole
+  // low-pass keeps that density and cuts the wideband noise, standing for the
+  // receiver's channel filter, so the 12-bit samples do not clip.
+  task automatic set_noise(input int ch, input real esn0_db);
+    real samples_per_symbol;
+    real corner_hz;
+    samples_per_symbol = 1.0 / (symbol_rate[ch] * sample_seconds());
+    noise_sigma[ch] = $sqrt(1024.0 * 1024.0 * samples_per_symbol / (2.0 * $pow(10.0, esn0_db / 10.0)));
+    corner_hz = 4.0 * symbol_rate[ch] + magnitude(carrier_hz[ch]);
+    noise_pole[ch] = $exp(-TWO_PI * corner_hz * sample_seconds());
+  endtask
+
+  task automatic start_source(input int ch, input real rate, input real offset_hz, input real delay_symbols,
+                              input real esn0_db);
+    symbol_rate[ch] = rate;
+    carrier_hz[ch] = offset_hz;
+    drift_hz_per_s[ch] = 0.0;
+    carrier_cycles[ch] = 0.13 * ch;
+    flipped[ch] = 1'b0;
+    amplitude[ch] = 1024.0;
+    amplitude_target[ch] = 1024.0;
+    set_noise(ch, esn0_db);
+    symbol_position[ch] = lead_position() - delay_symbols;
+    symbol_index[ch] = longint'($floor(symbol_position[ch]));
+    source_on[ch] = 1'b1;
+  endtask
+
+  // Ramp to a new amplitude over the given number of symbols, 0 for a step
+  task automatic fade(input int ch, input real level, input real symbols);
+    real samples;
+    samples = symbols / (symbol_rate[ch] * sample_seconds());
+    amplitude_step[ch] = (samples < 1.0) ? 1.0e9 : magnitude(level - amplitude[ch]) / samples;
+    amplitude_target[ch] = level;
+  endtask
+
+  function automatic real lead_position();
+    real lead;
+    lead = 0.0;
+    for (int ch = 0; ch < CHANNELS; ch++)
+      if (source_on[ch] && symbol_position[ch] > lead)
+        lead = symbol_position[ch];
+    return lead;
+  endfunction
+
+  task automatic wait_symbol(input int ch, input longint index);
+    while (symbol_index[ch] < index)
+      @(negedge clk);
+  endtask
+
+  task automatic wait_all_symbols(input longint index);
+    for (int ch = 0; ch < CHANNELS; ch++)
+      if (source_on[ch])
+        wait_symbol(ch, index);
+  endtask
+
+  task automatic wait_clk(input longint cycles);
+    repeat (cycles) @(negedge clk);
+  endtask
+
+  function automatic longint symbol_cycles(input real rate);
+    return longint'(1.0e9 / (rate * period_ns));
+  endfunction
+
+  // CASE FILES
+  logic [15:0] case_words [CASE_WORDS];
+  int          case_count = 0;
+  int          case_outcome [CASE_CLTUS];
+  int          case_corrected [CASE_CLTUS];
+  int          case_cltu_offset [CASE_CLTUS];
+  int          case_cltu_length [CASE_CLTUS];
+  int          case_frame_offset [CASE_CLTUS];
+  int          case_frame_length [CASE_CLTUS];
+
+  task automatic load_case(input string name);
+    string path;
+    int position;
+    path = {"tests/cases/", name, ".hex"};
+    for (int index = 0; index < CASE_WORDS; index++)
+      case_words[index] = 16'hFFFF;
+    $readmemh(path, case_words);
+    case_count = int'(case_words[0]);
+    if (case_count < 1 || case_count > CASE_CLTUS) begin
+      fail($sformatf("case file %s unreadable (count word %h)", path, case_words[0]));
+      case_count = 0;
+      return;
+    end
+    position = 1;
+    for (int k = 0; k < case_count; k++) begin
+      case_outcome[k] = int'(case_words[position]);
+      case_corrected[k] = int'(case_words[position + 1]);
+      case_cltu_length[k] = int'(case_words[position + 2]);
+      case_frame_length[k] = int'(case_words[position + 3]);
+      case_cltu_offset[k] = position + 4;
+      case_frame_offset[k] = position + 4 + case_cltu_length[k];
+      position = case_frame_offset[k] + case_frame_length[k];
+      if (case_outcome[k] > OUTCOME_OVERSIZE || case_cltu_length[k] < 10 || case_frame_length[k] > FRAME_BYTES
+          || position >= CASE_WORDS) begin
+        fail($sformatf("case file %s: CLTU %0d header is malformed", path, k));
+        case_count = 0;
+        return;
+      end
+      for (int index = case_cltu_offset[k]; index < position; index++)
+        if (case_words[index] > 16'h00FF) begin
+          fail($sformatf("case file %s: CLTU %0d byte %0d is %h", path, k, index, case_words[index]));
+          case_count = 0;
+          return;
+        end
+    end
+    if (case_words[position] != 16'hFFFF)
+      fail($sformatf("case file %s holds more than its %0d CLTUs", path, case_count));
+    note($sformatf("case %s: %0d CLTUs", name, case_count));
+  endtask
+
+  // EXPECTED FRAMES
+  typedef struct {
+    int number;
+    int offset;
+    int length;
+    bit required;
+  } expectation_t;
+
+  expectation_t expected_frames [$];
+  logic [7:0]   expect_bytes [EXPECT_BYTES];
+  int           expect_used = 0;
+  int           cltus_sent = 0;
+  int           sent_ended = 0;    // CLTUs ended on their tail
+  int           sent_frames = 0;
+  int           sent_abandoned = 0;
+  int           sent_oversize = 0;
+  int           sent_corrected = 0;
+  int           sent_dropped = 0;
+  longint       cltu_start [256];
+  longint       cltu_end [256];
+
+  // How a sent CLTU is expected to come out
+  localparam int REQUIRED = 0;
+  localparam int DROPPED = 1;   // start sequence found while both frame buffers are full
+
+  // Append case CLTU k to the stream after at least gap idle symbols, ahead of
+  // every channel. Returns its number in this run.
+  task automatic send_cltu(input int k, input int gap_symbols, input int mode, output int number);
+    longint start;
+    longint position;
+    expectation_t entry;
+
+    start = tx_length + gap_symbols;
+    if (start < longint'(lead_position()) + gap_symbols)
+      start = longint'(lead_position()) + gap_symbols;
+    start += start[0];
+    for (position = tx_length; position < start; position++)
+      tx_bits[position] = position[0];
+    for (int index = 0; index < case_cltu_length[k]; index++)
+      for (int bit_number = 7; bit_number >= 0; bit_number--) begin
+        tx_bits[position] = case_words[case_cltu_offset[k] + index][bit_number];
+        position++;
+      end
+    tx_length = position;
+
+    number = cltus_sent;
+    note($sformatf("CLTU %0d (case CLTU %0d) sent at symbols %0d to %0d", number, k, start, position));
+    cltu_start[number % 256] = start;
+    cltu_end[number % 256] = position;
+    cltus_sent++;
+    if (mode == DROPPED) begin
+      sent_dropped++;
+      return;
+    end
+    sent_corrected += case_corrected[k];
+    case (case_outcome[k])
+      OUTCOME_FRAME: begin
+        sent_ended++;
+        if (case_frame_length[k] == 0)
+          return;
+        sent_frames++;
+        entry.number = number;
+        entry.offset = expect_used;
+        entry.length = case_frame_length[k];
+        entry.required = 1'b1;
+        for (int index = 0; index < entry.length; index++)
+          expect_bytes[(expect_used + index) % EXPECT_BYTES] = case_words[case_frame_offset[k] + index][7:0];
+        expect_used += entry.length;
+        expected_frames.push_back(entry);
+      end
+      OUTCOME_ABANDONED: sent_abandoned++;
+      default: sent_oversize++;
+    endcase
+  endtask
+
+  task automatic send_case(input int first, input int last, input int gap_symbols);
+    int number;
+    for (int k = first; k <= last; k++)
+      send_cltu(k, gap_symbols, REQUIRED, number);
+  endtask
+
+  // End the stream at the leading channel, so that no CLTU sent before a core
+  // reset is decoded after it
+  task automatic cut_stream();
+    if (tx_length > longint'(lead_position()))
+      tx_length = longint'(lead_position());
+  endtask
+
+  // Treat every expected frame not yet received as optional
+  task automatic clear_tallies();
+    sent_ended = 0;
+    sent_frames = 0;
+    sent_abandoned = 0;
+    sent_oversize = 0;
+    sent_corrected = 0;
+    sent_dropped = 0;
+  endtask
+
+  task automatic forgive_expected();
+    for (int index = 0; index < expected_frames.size(); index++)
+      expected_frames[index].required = 1'b0;
+  endtask
+
+  // FRAME STREAM MONITOR
+  logic [7:0] rx_bytes [2 * FRAME_BYTES];
+  int         rx_length = 0;
+  int         frames_received = 0;
+  int         frames_matched = 0;
+  logic       held_valid = 1'b0;
+  logic [7:0] held_data;
+  logic       held_last;
+
+  function automatic bit frame_matches(input expectation_t entry);
+    if (entry.length != rx_length)
+      return 1'b0;
+    for (int index = 0; index < rx_length; index++)
+      if (rx_bytes[index] != expect_bytes[(entry.offset + index) % EXPECT_BYTES])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic report_mismatch(input expectation_t entry);
+    int first;
+    first = -1;
+    for (int index = 0; index < rx_length && index < entry.length; index++)
+      if (first < 0 && rx_bytes[index] != expect_bytes[(entry.offset + index) % EXPECT_BYTES])
+        first = index;
+    if (first < 0)
+      first = (rx_length < entry.length) ? rx_length : entry.length;
+    fail($sformatf("frame %0d does not match CLTU %0d: %0d bytes against %0d, first difference at byte %0d (%h against %h)",
+                   frames_received, entry.number, rx_length, entry.length, first,
+                   (first < rx_length) ? rx_bytes[first] : 8'h00,
+                   (first < entry.length) ? expect_bytes[(entry.offset + first) % EXPECT_BYTES] : 8'h00));
+  endtask
+
+  task automatic check_frame();
+    int found;
+    found = -1;
+    for (int index = 0; index < expected_frames.size() && found < 0; index++)
+      if (frame_matches(expected_frames[index]))
+        found = index;
+    if (found < 0) begin
+      if (expected_frames.size() == 0)
+        fail($sformatf("unexpected frame of %0d bytes, first bytes %h %h %h %h", rx_length,
+                       rx_bytes[0], rx_bytes[1], rx_bytes[2], rx_bytes[3]));
+      else
+        report_mismatch(expected_frames[0]);
+      return;
+    end
+    for (int index = 0; index < found; index++)
+      if (expected_frames[0].required) begin
+        fail($sformatf("frame of CLTU %0d missing, the next frame is CLTU %0d's",
+                       expected_frames[0].number, expected_frames[found - index].number));
+        void'(expected_frames.pop_front());
+      end else begin
+        note($sformatf("optional frame of CLTU %0d not delivered", expected_frames[0].number));
+        void'(expected_frames.pop_front());
+      end
+    note($sformatf("frame of CLTU %0d received, %0d bytes", expected_frames[0].number, rx_length));
+    void'(expected_frames.pop_front());
+    frames_matched++;
+  endtask
+
+  // Frame readiness: 0 always ready, 1 random stalls, 2 held low
+  int ready_mode = 0;
+
+  // Sampled mid-cycle: a valid and ready seen together transfer at the next
+  // edge. frm_ready is set first, so the monitor sees what the design samples.
+  always @(negedge clk) begin
+    case (ready_mode)
+      0: frm_ready = 1'b1;
+      1: frm_ready = ($urandom % 4) != 0;
+      default: frm_ready = 1'b0;
+    endcase
+    if (!rst_n) begin
+      if (frm_valid)
+        fail("frm_valid high during core reset");
+      if (rx_length != 0)
+        note($sformatf("core reset cut a frame after %0d bytes", rx_length));
+      rx_length = 0;
+      held_valid = 1'b0;
+    end else begin
+      if (held_valid && !(frm_valid && frm_data == held_data && frm_last == held_last))
+        fail($sformatf("frame stream changed while frm_ready was low: valid %b data %h last %b, held %h %b",
+                       frm_valid, frm_data, frm_last, held_data, held_last));
+      if (frm_valid && frm_ready) begin
+        if (rx_length < 2 * FRAME_BYTES)
+          rx_bytes[rx_length] = frm_data;
+        rx_length++;
+        if (frm_last) begin
+          frames_received++;
+          if (rx_length > FRAME_BYTES)
+            fail($sformatf("frame of %0d bytes, more than a frame buffer", rx_length));
+          else
+            check_frame();
+          rx_length = 0;
+        end
+      end
+      held_valid = frm_valid && !frm_ready;
+      held_data = frm_data;
+      held_last = frm_last;
+    end
+  end
+
+  // STATUS CHECKER
+  bit     check_selection = 1'b1;
+  real    slowest_rate = 256.0e3;
+  longint unlocked_cycles = 0;
+  logic [3:0] last_carrier_lock = '0;
+  logic [3:0] last_symbol_lock = '0;
+  logic [1:0] last_channel = '0;
+  logic       last_channel_valid = 1'b0;
+  logic       last_decoding = 1'b0;
+  longint pending_idle_cycles = 0;
+  bit     seen_channel [CHANNELS] = '{default: 1'b0};
+  bit     record_channels = 1'b0;
+
+  always @(negedge clk) begin
+    if (rst_n) begin
+
+      // A frame on the stream is still pending
+      if (frm_valid && !sts_frame_pending)
+        fail("frm_valid high while sts_frame_pending is low");
+      if (sts_frame_pending && !frm_valid && frm_ready)
+        pending_idle_cycles++;
+      else
+        pending_idle_cycles = 0;
+      if (pending_idle_cycles == 4000)
+        fail("sts_frame_pending high for 4000 cycles with no frame on the stream");
+
+      // Between CLTUs the selection follows the eligible channels. Inside a
+      // CLTU it may hold a channel that lost lock, so that is not checked here.
+      if (check_selection && !sts_decoding && sts_channel_valid
+          && !(sts_carrier_lock[sts_channel] && sts_symbol_lock[sts_channel]))
+        unlocked_cycles++;
+      else
+        unlocked_cycles = 0;
+      if (unlocked_cycles == 8 * symbol_cycles(slowest_rate))
+        fail($sformatf("channel %0d selected between CLTUs for 8 symbols without carrier and symbol lock (locks %b %b)",
+                       sts_channel, sts_carrier_lock, sts_symbol_lock));
+
+      // Lock and selection changes, for diagnosis
+      if (sts_carrier_lock != last_carrier_lock || sts_symbol_lock != last_symbol_lock
+          || sts_channel != last_channel || sts_channel_valid != last_channel_valid
+          || sts_decoding != last_decoding)
+        note($sformatf("carrier lock %b, symbol lock %b, channel %0d valid %b, decoding %b, channel 0 at symbol %0d",
+                       sts_carrier_lock, sts_symbol_lock, sts_channel, sts_channel_valid, sts_decoding,
+                       symbol_index[0]));
+      last_carrier_lock = sts_carrier_lock;
+      last_symbol_lock = sts_symbol_lock;
+      last_channel = sts_channel;
+      last_channel_valid = sts_channel_valid;
+      last_decoding = sts_decoding;
+
+      if (record_channels && sts_decoding && sts_channel_valid)
+        seen_channel[sts_channel] = 1'b1;
+    end
+  end
+
+  task automatic clear_seen_channels();
+    for (int ch = 0; ch < CHANNELS; ch++)
+      seen_channel[ch] = 1'b0;
+  endtask
+
+  function automatic string seen_channels();
+    string text;
+    text = "";
+    for (int ch = 0; ch < CHANNELS; ch++)
+      if (seen_channel[ch])
+        text = {text, $sformatf(" %0d", ch)};
+    return (text == "") ? " none" : text;
+  endfunction
+
+  // AXI4-LITE MASTER
+  int     ready_delay = 0;       // cycles before bready or rready rises
+  int     last_accept_latency = 0;   // reg_clk edges from request to acceptance
+  int     last_response_latency = 0; // reg_clk cycles from acceptance to response
+  event   accept_event;              // raised in the cycle before the accepting edge
+  localparam int ACCEPT_LIMIT = 20000;
+  localparam int RESPONSE_WAIT = 2100;
+
+  // Requests are driven and responses sampled at the falling edge of clk in
+  // the high phase of reg_clk, half a core cycle clear of every edge the
+  // design samples on. A valid and ready seen together there transfer at the
+  // next reg_clk edge.
+  task automatic reg_step();
+    @(posedge reg_clk);
+    @(negedge clk);
+  endtask
+
+  task automatic execute_write(input logic [14:0] address, input logic [31:0] data, output int response,
+                               input logic [3:0] strobe);
+    int cycles;
+    reg_step();
+    s_axi_awaddr = address;
+    s_axi_awprot = 3'($urandom);
+    s_axi_awvalid = 1'b1;
+    s_axi_wdata = data;
+    s_axi_wstrb = strobe;
+    s_axi_wvalid = 1'b1;
+    cycles = 1;
+    while (!(s_axi_awready && s_axi_wready) && reg_rst_n && cycles < ACCEPT_LIMIT) begin
+      reg_step();
+      cycles++;
+    end
+    last_accept_latency = cycles;
+    if (reg_rst_n && cycles < ACCEPT_LIMIT)
+      -> accept_event;
+    reg_step();
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    if (!reg_rst_n) begin
+      response = NO_RESPONSE;
+      return;
+    end
+    if (cycles >= ACCEPT_LIMIT) begin
+      fail($sformatf("write to %h not accepted in %0d cycles", address, ACCEPT_LIMIT));
+      response = TIMED_OUT;
+      return;
+    end
+    cycles = 0;
+    s_axi_bready = (ready_delay == 0);
+    while (!(s_axi_bvalid && s_axi_bready) && reg_rst_n && cycles < RESPONSE_WAIT) begin
+      reg_step();
+      cycles++;
+      if (s_axi_bvalid && cycles > ready_delay)
+        s_axi_bready = 1'b1;
+    end
+    response = int'(s_axi_bresp);
+    if (!reg_rst_n)
+      response = NO_RESPONSE;
+    else if (cycles >= RESPONSE_WAIT) begin
+      fail($sformatf("no write response from %h", address));
+      response = TIMED_OUT;
+    end
+    last_response_latency = cycles;
+    reg_step();
+    s_axi_bready = 1'b0;
+  endtask
+
+  task automatic execute_read(input logic [14:0] address, output logic [31:0] data, output int response);
+    int cycles;
+    reg_step();
+    s_axi_araddr = address;
+    s_axi_arprot = 3'($urandom);
+    s_axi_arvalid = 1'b1;
+    cycles = 1;
+    while (!s_axi_arready && reg_rst_n && cycles < ACCEPT_LIMIT) begin
+      reg_step();
+      cycles++;
+    end
+    last_accept_latency = cycles;
+    if (reg_rst_n && cycles < ACCEPT_LIMIT)
+      -> accept_event;
+    reg_step();
+    s_axi_arvalid = 1'b0;
+    data = '0;
+    if (!reg_rst_n) begin
+      response = NO_RESPONSE;
+      return;
+    end
+    if (cycles >= ACCEPT_LIMIT) begin
+      fail($sformatf("read of %h not accepted in %0d cycles", address, ACCEPT_LIMIT));
+      response = TIMED_OUT;
+      return;
+    end
+    cycles = 0;
+    s_axi_rready = (ready_delay == 0);
+    while (!(s_axi_rvalid && s_axi_rready) && reg_rst_n && cycles < RESPONSE_WAIT) begin
+      reg_step();
+      cycles++;
+      if (s_axi_rvalid && cycles > ready_delay)
+        s_axi_rready = 1'b1;
+    end
+    response = int'(s_axi_rresp);
+    data = s_axi_rdata;
+    if (!reg_rst_n) begin
+      response = NO_RESPONSE;
+      data = '0;
+    end else if (cycles >= RESPONSE_WAIT) begin
+      fail($sformatf("no read response from %h", address));
+      response = TIMED_OUT;
+    end
+    last_response_latency = cycles;
+    reg_step();
+    s_axi_rready = 1'b0;
+  endtask
+
+  // Every request runs through one process, so that the protocol code is
+  // compiled once rather than at each call
+  logic [14:0] request_address = '0;
+  logic [31:0] request_data = '0;
+  logic [3:0]  request_strobe = 4'hF;
+  bit          request_write = 1'b0;
+  bit          request_pending = 1'b0;
+  int          request_response = 0;
+
+  initial
+    forever begin
+      wait (request_pending);
+      if (request_write)
+        execute_write(request_address, request_data, request_response, request_strobe);
+      else
+        execute_read(request_address, request_data, request_response);
+      request_pending = 1'b0;
+    end
+
+  task automatic axi_write(input logic [14:0] address, input logic [31:0] data, output int response,
+                           input logic [3:0] strobe = 4'hF);
+    request_address = address;
+    request_data = data;
+    request_strobe = strobe;
+    request_write = 1'b1;
+    request_pending = 1'b1;
+    wait (!request_pending);
+    response = request_response;
+  endtask
+
+  task automatic axi_read(input logic [14:0] address, output logic [31:0] data, output int response);
+    request_address = address;
+    request_write = 1'b0;
+    request_pending = 1'b1;
+    wait (!request_pending);
+    data = request_data;
+    response = request_response;
+  endtask
+
+  task automatic write_register(input logic [14:0] address, input logic [31:0] data);
+    int response;
+    axi_write(address, data, response);
+    if (response != OKAY)
+      fail($sformatf("write %h to %h: response %0d, expected OKAY", data, address, response));
+  endtask
+
+  task automatic read_register(input logic [14:0] address, output logic [31:0] data);
+    int response;
+    axi_read(address, data, response);
+    if (response != OKAY)
+      fail($sformatf("read of %h: response %0d, expected OKAY", address, response));
+  endtask
+
+  task automatic expect_register(input logic [14:0] address, input logic [31:0] expected,
+                                 input logic [31:0] mask = 32'hFFFF_FFFF, input string name = "");
+    logic [31:0] data;
+    read_register(address, data);
+    if ((data & mask) != (expected & mask))
+      fail($sformatf("%s (%h) reads %h, expected %h under mask %h", name, address, data, expected, mask));
+  endtask
+
+  function automatic logic [14:0] channel_address(input int ch, input logic [11:0] offset);
+    return 15'(32'h1000 * (ch + 1) + offset);
+  endfunction
+
+  task automatic write_channel(input int ch, input logic [11:0] offset, input logic [31:0] data);
+    write_register(channel_address(ch, offset), data);
+  endtask
+
+  task automatic read_channel(input int ch, input logic [11:0] offset, output logic [31:0] data);
+    read_register(channel_address(ch, offset), data);
+  endtask
+
+  // CHANNEL SET-UP
+  int           tap_count [CHANNELS];
+  logic [15:0]  tap_value [CHANNELS][256];
+  logic [31:0]  symbol_step_value [CHANNELS];
+
+  // Registers take words of the nominal 140 MHz clock
+  function automatic logic [31:0] frequency_word(input real hz);
+    real word;
+    word = $floor(hz * 4294967296.0 / 140.0e6 + 0.5);
+    if (word < 0.0)
+      word += 4294967296.0;
+    return 32'(longint'(word));
+  endfunction
+
+  function automatic real word_to_hz(input logic [31:0] word);
+    return real'(signed'(word)) / (4294967296.0 * period_ns * 1.0e-9);
+  endfunction
+
+  // Channel settings of the loop design at the bench rates. The CIC, timing
+  // and filter values follow its formulas, the loop gains its table.
+  localparam int MODE_DIRECT = 0;
+  localparam int MODE_ACQUISITION = 1;   // aid off, acquisition gains until lock (the R1 settings)
+  localparam int MODE_SUBCARRIER = 2;    // 16 kHz subcarrier, aid off
+
+  bit tracking_after_lock [CHANNELS] = '{default: 1'b0};
+
+  task automatic program_channel(input int ch, input real rate, input int mode);
+    real         nominal_hz;
+    int          ratio;
+    int          shift;
+    int          taps;
+    real         gain;
+    logic [31:0] carrier_loop;
+    logic [31:0] aid_config;
+    logic [15:0] tap;
+
+    nominal_hz = 35.0e6;
+    ratio = int'(nominal_hz / (32.0 * rate));
+    if (ratio < 4)
+      ratio = 4;
+    if (ratio > 4096)
+      ratio = 4096;
+    shift = int'($ceil(4.0 * $ln(real'(ratio)) / $ln(2.0) - 1.0e-9)) - 3;
+    taps = int'(nominal_hz / (ratio * rate));
+    if (taps > 256)
+      taps = 256;
+    gain = $pow(real'(ratio), 4.0) / $pow(2.0, real'(shift));
+    tap = 16'(int'(131072.0 / (gain * taps)));
+    tap_count[ch] = taps;
+    symbol_step_value[ch] = 32'(longint'($floor(8589934592.0 * ratio * rate / nominal_hz + 0.5)));
+    if (rate > 200.0e3) begin
+      carrier_loop = 32'h110C;
+      aid_config = 32'h001E_0003;
+    end else if (rate > 50.0e3) begin
+      carrier_loop = 32'h120E;
+      aid_config = 32'h001A_0004;
+    end else if (rate > 16.0e3) begin
+      carrier_loop = 32'h140F;
+      aid_config = 32'h000D_0005;
+    end else begin
+      carrier_loop = 32'h1611;
+      aid_config = 32'h000E_0007;
+    end
+    if (mode == MODE_ACQUISITION)
+      carrier_loop = 32'h100C;
+    if (mode == MODE_SUBCARRIER) begin
+      carrier_loop = 32'h1712;
+      aid_config = 32'h0;
+    end
+
+    write_channel(ch, CTRL, 32'h0);
+    write_channel(ch, CARRIER_FREQ, (mode == MODE_SUBCARRIER) ? frequency_word(16.0e3) : 32'h0);
+    write_channel(ch, CIC_CONFIG, (32'(shift) << 16) | 32'(ratio));
+    write_channel(ch, SYMBOL_STEP, symbol_step_value[ch]);
+    write_channel(ch, MF_CONFIG, (32'd7 << 24) | (32'd14 << 16) | 32'(taps));
+    write_channel(ch, CARRIER_LOOP, carrier_loop);
+    write_channel(ch, TIMING_LOOP, (mode == MODE_ACQUISITION) ? 32'h0804 : 32'h0C06);
+    write_channel(ch, AID_CONFIG, aid_config);
+    write_channel(ch, LOCK_CONFIG, 32'h00C0_0180);
+    write_channel(ch, SQUELCH_CONFIG, 32'h0000_0100);
+    for (int index = 0; index < taps; index++) begin
+      tap_value[ch][index] = tap;
+      write_channel(ch, TAP_BASE + 12'(4 * index), {16'h0, tap});
+    end
+    write_channel(ch, CTRL, (mode == MODE_DIRECT) ? 32'h3 : 32'h1);
+    tracking_after_lock[ch] = (mode == MODE_ACQUISITION);
+  endtask
+
+  // Channels set up with acquisition gains get the tracking gains of the
+  // loop design once locked. Their offsets are inside the Costas loop's
+  // pull-in, so the aid is left off and the runs spend their time on traffic.
+  task automatic wait_lock(input logic [3:0] mask, input real rate, input string what);
+    longint limit;
+    limit = LOCK_TIMEOUT_SYMBOLS * symbol_cycles(rate);
+    for (longint cycle = 0; cycle < limit; cycle++) begin
+      if ((sts_carrier_lock & sts_symbol_lock & mask) == mask) begin
+        note($sformatf("%s: channels %b locked after %0d cycles", what, mask, cycle));
+        for (int ch = 0; ch < CHANNELS; ch++)
+          if (mask[ch] && tracking_after_lock[ch]) begin
+            write_channel(ch, CARRIER_LOOP, 32'h110C);
+            write_channel(ch, TIMING_LOOP, 32'h0C06);
+            tracking_after_lock[ch] = 1'b0;
+          end
+        return;
+      end
+      @(negedge clk);
+    end
+    fail($sformatf("%s: channels %b not locked after %0d symbols (carrier %b symbol %b)", what, mask,
+                   LOCK_TIMEOUT_SYMBOLS, sts_carrier_lock, sts_symbol_lock));
+  endtask
+
+  task automatic check_no_overrun(input logic [3:0] mask);
+    logic [31:0] data;
+    for (int ch = 0; ch < CHANNELS; ch++)
+      if (mask[ch]) begin
+        read_channel(ch, STATUS, data);
+        if (data[4])
+          fail($sformatf("channel %0d STATUS.OVERRUN set (STATUS %h)", ch, data));
+      end
+  endtask
+
+  // Wait until every channel has passed the stream's end and the frames are out
+  task automatic drain(input string what);
+    longint limit;
+    wait_all_symbols(tx_length + 64);
+    limit = 20000;
+    while (limit > 0 && (expected_frames.size() != 0 || frm_valid || sts_frame_pending)) begin
+      @(negedge clk);
+      limit--;
+    end
+    for (int index = 0; index < expected_frames.size(); index++)
+      if (expected_frames[index].required)
+        fail($sformatf("%s: frame of CLTU %0d never received", what, expected_frames[index].number));
+    expected_frames.delete();
+  endtask
+
+  task automatic check_counters(input int cltus, input int abandoned, input int oversize, input int dropped,
+                                input int corrected, input int frames);
+    expect_register(CLTU_COUNT_ADDR, cltus, '1, "CLTU_COUNT");
+    expect_register(ABANDONED_COUNT_ADDR, abandoned, '1, "ABANDONED_COUNT");
+    expect_register(OVERSIZE_COUNT_ADDR, oversize, '1, "OVERSIZE_COUNT");
+    expect_register(DROPPED_COUNT_ADDR, dropped, '1, "DROPPED_COUNT");
+    expect_register(CORRECTED_COUNT_ADDR, corrected, '1, "CORRECTED_COUNT");
+    expect_register(FRAME_COUNT_ADDR, frames, '1, "FRAME_COUNT");
+  endtask
+
+  // RESETS
+  task automatic reset_all();
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    wait_clk(20);
+    #1;
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    wait_core_ready();
+  endtask
+
+  task automatic wait_core_ready();
+    logic [31:0] data;
+    int response;
+    for (int attempt = 0; attempt < 100; attempt++) begin
+      axi_read(CORE_STATUS_ADDR, data, response);
+      if (response == OKAY && data[0] == 1'b0)
+        return;
+    end
+    fail("CORE_STATUS.CORE_RESET still set 100 reads after reset");
+  endtask
+
+  task automatic start_all(input logic [3:0] mask, input real rate, input real esn0_db, input int mode);
+    real offsets [CHANNELS] = '{1200.0, -800.0, 500.0, -2000.0};
+    real delays [CHANNELS] = '{0.0, 1.4, 2.7, 4.3};
+    for (int ch = 0; ch < CHANNELS; ch++)
+      if (mask[ch]) begin
+        start_source(ch, rate, offsets[ch], delays[ch], esn0_db);
+        program_channel(ch, rate, mode);
+      end
+    slowest_rate = rate;
+  endtask
+
+  function automatic real decibels(input logic [15:0] snr);
+    return (snr == 16'h0) ? -99.0 : 10.0 * $log10(real'(snr) / 256.0);
+  endfunction
+
+  // The SNR estimate is renewed every 256 symbols, so selection by SNR
+  // waits for the first one
+  task automatic wait_snr(input logic [3:0] mask, output logic [15:0] snr_value [CHANNELS]);
+    logic [31:0] data;
+    logic [3:0]  ready;
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      ready = '0;
+      for (int ch = 0; ch < CHANNELS; ch++) begin
+        snr_value[ch] = '0;
+        if (mask[ch]) begin
+          read_channel(ch, SNR, data);
+          snr_value[ch] = data[15:0];
+          ready[ch] = (data[15:0] != 16'h0);
+        end
+      end
+      if (ready == mask) begin
+        note($sformatf("SNR %0.1f, %0.1f, %0.1f and %0.1f dB", decibels(snr_value[0]), decibels(snr_value[1]),
+                       decibels(snr_value[2]), decibels(snr_value[3])));
+        return;
+      end
+      wait_clk(32 * symbol_cycles(slowest_rate));
+    end
+    fail($sformatf("no SNR estimate on channels %b after 1280 symbols", mask & ~ready));
+  endtask
+
+  // TESTS
+  task automatic test_workload();
+    logic [31:0] first_count [CHANNELS];
+    logic [31:0] last_count [CHANNELS];
+    longint      first_cycle [CHANNELS];
+    longint      last_cycle [CHANNELS];
+    real         rate;
+    real         least;
+
+    load_case("workload");
+    reset_all();
+    ready_mode = 1;
+
+    start_all(4'hF, 256.0e3, 20.0, MODE_ACQUISITION);
+    wait_lock(4'hF, 256.0e3, "workload");
+    send_case(0, case_count - 1, 16);
+
+    // Throughput over 520 symbols, where one symbol is 0.19%
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      read_channel(ch, SYMBOL_COUNT, first_count[ch]);
+      first_cycle[ch] = clk_cycle;
+    end
+    wait_clk(520 * symbol_cycles(256.0e3));
+    least = 1.0e9;
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      read_channel(ch, SYMBOL_COUNT, last_count[ch]);
+      last_cycle[ch] = clk_cycle;
+      rate = real'(last_count[ch] - first_count[ch]) / (real'(last_cycle[ch] - first_cycle[ch]) * period_ns * 1.0e-6);
+      note($sformatf("channel %0d delivered %0d symbols in %0d cycles, %0.2f ksymbol/s", ch,
+                     last_count[ch] - first_count[ch], last_cycle[ch] - first_cycle[ch], rate));
+      if (magnitude(rate - 256.0) > 0.005 * 256.0)
+        fail($sformatf("channel %0d delivers %0.2f ksymbol/s against 256", ch, rate));
+      if (rate < least)
+        least = rate;
+    end
+    $display("FIGURE ksym_per_s %0.2f", least);
+
+    drain("workload");
+    check_no_overrun(4'hF);
+    check_counters(sent_ended, sent_abandoned, sent_oversize, 0, sent_corrected, sent_frames);
+  endtask
+
+  task automatic wait_cltu_middle(input int number);
+    wait_symbol(0, (cltu_start[number % 256] + cltu_end[number % 256]) / 2);
+  endtask
+
+  task automatic assert_core_reset();
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+  endtask
+
+  // Hold the core reset for a few cycles, release it between edges and wait
+  // until the register port reports the core out of reset
+  task automatic release_core_reset();
+    wait_clk(8);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    wait_core_ready();
+  endtask
+
+  // R6: assert rst_n in each core cycle of an accepted request
+  task automatic sweep_core_reset(input bit write_access);
+    logic [14:0] address;
+    logic [31:0] data;
+    int          response;
+    int          base_latency;
+    int          points;
+    int          responses_before;
+    string       outcomes;
+    logic [31:0] pattern;
+
+    address = channel_address(3, CARRIER_FREQ);
+    write_channel(3, CARRIER_FREQ, 32'h1234_5678);
+    if (write_access)
+      axi_write(address, 32'h1234_5679, response);
+    else
+      axi_read(address, data, response);
+    base_latency = last_response_latency;
+    points = 2 * base_latency + 4;
+    outcomes = "";
+    for (int k = 0; k < points; k++) begin
+      pattern = 32'hA500_0000 | k;
+      write_channel(3, CARRIER_FREQ, pattern);
+      responses_before = axi_responses;
+      fork
+        begin
+          @(accept_event);
+          @(posedge reg_clk);
+          repeat (k) @(posedge clk);
+          assert_core_reset();
+        end
+        begin
+          if (write_access)
+            axi_write(address, ~pattern, response);
+          else
+            axi_read(address, data, response);
+        end
+      join
+      wait_clk(4);
+      if (axi_responses != responses_before + 1)
+        fail($sformatf("core reset %0d cycles after acceptance: %0d responses", k, axi_responses - responses_before));
+      if (response != OKAY && response != SLVERR)
+        fail($sformatf("core reset %0d cycles after acceptance: response %0d", k, response));
+      if (response == OKAY && !write_access && data != pattern)
+        fail($sformatf("core reset %0d cycles after acceptance: OKAY with data %h, expected %h", k, data, pattern));
+      // Three register cycles before the normal response, the core cannot
+      // have answered yet
+      if (response != SLVERR && k < 2 * base_latency - 6)
+        fail($sformatf("core reset %0d cycles after acceptance, %0d before the normal response: response %0d, expected SLVERR",
+                       k, 2 * base_latency - k, response));
+      outcomes = {outcomes, (response == SLVERR) ? "S" : (response == OKAY) ? "O" : "?"};
+      release_core_reset();
+    end
+    note($sformatf("%s sweep over %0d core cycles, normal response after %0d register cycles: %s",
+                   write_access ? "write" : "read", points, base_latency, outcomes));
+  endtask
+
+  task automatic test_core_reset();
+    logic [31:0] data;
+    int          response;
+    int          read_latency;
+    int          write_latency;
+    int          cycles;
+
+    load_case("short");
+    reset_all();
+    write_register(SCRATCH_ADDR, 32'hC0DE_5A5A);
+    start_all(4'hF, 256.0e3, 20.0, MODE_ACQUISITION);
+    wait_lock(4'hF, 256.0e3, "core_reset");
+    send_case(0, 1, 16);
+
+    // Normal acceptance latency of a core-domain access on an idle port
+    read_channel(1, CARRIER_FREQ, data);
+    read_latency = last_accept_latency;
+    write_channel(1, CARRIER_FREQ, data);
+    write_latency = last_accept_latency;
+
+    // Core reset in the middle of CLTU 1
+    wait_cltu_middle(1);
+    forgive_expected();
+    cut_stream();
+    assert_core_reset();
+    for (cycles = 0; cycles < 3; cycles++) begin
+      read_register(CORE_STATUS_ADDR, data);
+      if (data[0])
+        break;
+    end
+    if (!data[0])
+      fail("CORE_STATUS.CORE_RESET not set 3 reads into a core reset");
+    expect_register(SCRATCH_ADDR, 32'hC0DE_5A5A, '1, "SCRATCH in core reset");
+    expect_register(ID_ADDR, ID_VALUE, '1, "ID in core reset");
+
+    // A core-domain request waits for the end of the core reset
+    reg_step();
+    s_axi_araddr = channel_address(1, MF_CONFIG);
+    s_axi_arvalid = 1'b1;
+    for (cycles = 0; cycles < 40; cycles++) begin
+      if (s_axi_arready)
+        fail("core-domain read accepted during core reset");
+      reg_step();
+    end
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    for (cycles = 0; cycles < 200 && !s_axi_arready; cycles++)
+      reg_step();
+    reg_step();
+    s_axi_arvalid = 1'b0;
+    s_axi_rready = 1'b1;
+    for (int wait_cycles = 0; wait_cycles < RESPONSE_WAIT && !s_axi_rvalid; wait_cycles++)
+      reg_step();
+    if (!s_axi_rvalid || s_axi_rresp != 2'b00 || s_axi_rdata != 32'h0000_0020)
+      fail($sformatf("read held over the core reset: valid %b response %0d data %h, expected OKAY 00000020",
+                     s_axi_rvalid, s_axi_rresp, s_axi_rdata));
+    reg_step();
+    s_axi_rready = 1'b0;
+    note($sformatf("read held over the core reset accepted %0d register cycles after release", cycles));
+
+    // Register state after the core reset
+    wait_core_ready();
+    clear_tallies();
+    expect_register(SCRATCH_ADDR, 32'hC0DE_5A5A, '1, "SCRATCH after core reset");
+    expect_register(SELECT_CONFIG_ADDR, 32'h0000_0100, '1, "SELECT_CONFIG after core reset");
+    check_counters(0, 0, 0, 0, 0, 0);
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      expect_register(channel_address(ch, CTRL), 32'h0, '1, "CTRL after core reset");
+      expect_register(channel_address(ch, CIC_CONFIG), 32'h0008_0004, '1, "CIC_CONFIG after core reset");
+      expect_register(channel_address(ch, STATUS), 32'h0, '1, "STATUS after core reset");
+      for (int index = 0; index < tap_count[ch]; index += 11)
+        expect_register(channel_address(ch, TAP_BASE + 12'(4 * index)), {16'h0, tap_value[ch][index]}, 32'hFFFF,
+                        $sformatf("channel %0d TAP[%0d] kept through core reset", ch, index));
+    end
+
+    // Accesses in the first cycle after CORE_STATUS shows the end of reset
+    for (int access = 0; access < 2; access++) begin
+      assert_core_reset();
+      wait_clk(8);
+      #(period_ns * 0.3);
+      rst_n = 1'b1;
+      do
+        read_register(CORE_STATUS_ADDR, data);
+      while (data[0]);
+      if (access == 0) begin
+        axi_read(channel_address(2, CIC_CONFIG), data, response);
+        if (response != OKAY || data != 32'h0008_0004)
+          fail($sformatf("first read after core reset: response %0d data %h", response, data));
+        if (last_accept_latency != read_latency)
+          fail($sformatf("first read after core reset accepted after %0d cycles, normally %0d",
+                         last_accept_latency, read_latency));
+      end else begin
+        axi_write(channel_address(2, CARRIER_FREQ), 32'h0BAD_F00D, response);
+        if (response != OKAY)
+          fail($sformatf("first write after core reset: response %0d", response));
+        if (last_accept_latency != write_latency)
+          fail($sformatf("first write after core reset accepted after %0d cycles, normally %0d",
+                         last_accept_latency, write_latency));
+        expect_register(channel_address(2, CARRIER_FREQ), 32'h0BAD_F00D, '1, "CARRIER_FREQ written first");
+      end
+    end
+
+    // R6 sweeps
+    sweep_core_reset(1'b0);
+    sweep_core_reset(1'b1);
+
+    // Recovery after reprogramming
+    clear_tallies();
+    start_all(4'hF, 256.0e3, 20.0, MODE_ACQUISITION);
+    wait_lock(4'hF, 256.0e3, "core_reset recovery");
+    send_case(2, 2, 16);
+    drain("core_reset");
+    expect_register(SCRATCH_ADDR, 32'hC0DE_5A5A, '1, "SCRATCH at the end");
+    check_counters(sent_ended, sent_abandoned, sent_oversize, 0, sent_corrected, sent_frames);
+    check_no_overrun(4'hF);
+  endtask
+
+  task automatic test_reg_reset();
+    logic [31:0] data;
+    int          response;
+    int          latency;
+
+    load_case("short");
+    reset_all();
+    write_register(SCRATCH_ADDR, 32'h1234_ABCD);
+    start_all(4'hF, 256.0e3, 20.0, MODE_ACQUISITION);
+    wait_lock(4'hF, 256.0e3, "reg_reset");
+    send_case(0, 1, 16);
+    read_register(SCRATCH_ADDR, data);
+    latency = last_accept_latency;
+
+    // A read accepted just before the register-port reset gets no response
+    wait_cltu_middle(0);
+    fork
+      begin
+        @(accept_event);
+        @(posedge reg_clk);
+        #(period_ns * 0.3);
+        reg_rst_n = 1'b0;
+      end
+      axi_read(SCRATCH_ADDR, data, response);
+    join
+    wait_clk(4);
+    if (response != NO_RESPONSE || axi_dropped_by_reset != 1)
+      fail($sformatf("read cut by the register-port reset: response %0d, %0d requests cut", response,
+                     axi_dropped_by_reset));
+
+    // Requests presented during the reset are not taken
+    reg_step();
+    s_axi_araddr = ID_ADDR;
+    s_axi_arvalid = 1'b1;
+    s_axi_awaddr = SCRATCH_ADDR;
+    s_axi_wdata = 32'hFFFF_FFFF;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    repeat (12) reg_step();
+    s_axi_arvalid = 1'b0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    repeat (4) reg_step();
+
+    // First cycle after the reset ends
+    reg_rst_n = 1'b1;
+    axi_read(SCRATCH_ADDR, data, response);
+    if (response != OKAY || data != 32'h0)
+      fail($sformatf("first read after register-port reset: response %0d data %h, expected OKAY 0", response, data));
+    if (last_accept_latency != latency)
+      fail($sformatf("first read after register-port reset accepted after %0d cycles, normally %0d",
+                     last_accept_latency, latency));
+    write_register(SCRATCH_ADDR, 32'h5555_AAAA);
+    expect_register(SCRATCH_ADDR, 32'h5555_AAAA, '1, "SCRATCH after register-port reset");
+
+    // The core domain went on
+    for (int ch = 0; ch < CHANNELS; ch++)
+      expect_register(channel_address(ch, SYMBOL_STEP), symbol_step_value[ch], '1, "SYMBOL_STEP kept");
+    drain("reg_reset");
+    check_counters(sent_ended, sent_abandoned, sent_oversize, 0, sent_corrected, sent_frames);
+    check_no_overrun(4'hF);
+  endtask
+
+  // R1: symbol transitions on the in-phase strobes after enable
+  task automatic test_timing_acq();
+    real offsets [CHANNELS] = '{0.5, 0.47, 0.53, 0.5};
+
+    load_case("short");
+    reset_all();
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      start_source(ch, 256.0e3, 150.0 * ch, 0.0, 20.0);
+      program_channel(ch, 256.0e3, MODE_ACQUISITION);
+      // The timing NCO starts at zero on enable, so its first in-phase strobe
+      // comes half a symbol later. Symbols starting now put that strobe, and
+      // every one after it, half a symbol out of timing.
+      symbol_position[ch] = $ceil(symbol_position[ch]) + offsets[ch] - 0.5;
+    end
+    slowest_rate = 256.0e3;
+    wait_lock(4'hF, 256.0e3, "timing_acq");
+    check_no_overrun(4'hF);
+    send_case(0, 1, 16);
+    drain("timing_acq");
+    check_no_overrun(4'hF);
+    check_counters(sent_ended, sent_abandoned, sent_oversize, 0, sent_corrected, sent_frames);
+  endtask
+
+  // R2: carrier acquisition across the Doppler range. The default run takes
+  // 100 ksymbol/s, the fastest rate whose filter output cannot show the
+  // offset. +rates=all adds 256, 32 and 8 ksymbol/s, and +rates=subcarrier
+  // puts 8 ksymbol/s on a 16 kHz subcarrier on channel 3, 80 Hz off. Both
+  // take minutes.
+  task automatic test_doppler();
+    real         rates [CHANNELS] = '{100.0e3, 256.0e3, 32.0e3, 8.0e3};
+    real         offsets [CHANNELS] = '{60.0e3, -60.0e3, -60.0e3, 60.0e3};
+    real         drifts [CHANNELS] = '{-1.0e3, 1.0e3, 1.0e3, -1.0e3};
+    int          modes [CHANNELS] = '{MODE_DIRECT, MODE_DIRECT, MODE_DIRECT, MODE_DIRECT};
+    logic [3:0]  mask;
+    logic [31:0] data;
+    real         measured;
+    real         tolerance;
+    real         slowest;
+    longint      enabled_cycle [CHANNELS];
+    longint      lock_cycle [CHANNELS];
+    logic [3:0]  locked;
+    string       rate_set;
+
+    mask = 4'b0001;
+    rate_set = "";
+    void'($value$plusargs("rates=%s", rate_set));
+    if (rate_set == "all")
+      mask = 4'b1111;
+    if (rate_set == "subcarrier") begin
+      mask = 4'b1001;
+      offsets[3] = 16.0e3 + 80.0;
+      drifts[3] = 0.0;
+      modes[3] = MODE_SUBCARRIER;
+    end
+    reset_all();
+    check_selection = 1'b0;
+    slowest = 1.0e9;
+    for (int ch = 0; ch < CHANNELS; ch++)
+      if (mask[ch]) begin
+        start_source(ch, rates[ch], offsets[ch], 0.0, 20.0);
+        drift_hz_per_s[ch] = drifts[ch];
+        program_channel(ch, rates[ch], modes[ch]);
+        enabled_cycle[ch] = clk_cycle;
+        if (rates[ch] < slowest)
+          slowest = rates[ch];
+      end
+    slowest_rate = slowest;
+
+    // Lock counts from the start of a period of 32 symbols without a drop,
+    // which must begin within the allowance. A lock that drops sooner, while
+    // the aid is still pulling in, is only noted.
+    locked = '0;
+    for (int ch = 0; ch < CHANNELS; ch++)
+      lock_cycle[ch] = 0;
+    while ((locked & mask) != mask) begin
+      for (int ch = 0; ch < CHANNELS; ch++)
+        if (mask[ch] && !locked[ch]) begin
+          if (!(sts_carrier_lock[ch] && sts_symbol_lock[ch])) begin
+            if (lock_cycle[ch] != 0)
+              note($sformatf("channel %0d dropped lock after %0.1f symbols", ch,
+                             real'(clk_cycle - lock_cycle[ch]) / symbol_cycles(rates[ch])));
+            lock_cycle[ch] = 0;
+          end else if (lock_cycle[ch] == 0)
+            lock_cycle[ch] = clk_cycle;
+          if (lock_cycle[ch] != 0 && clk_cycle - lock_cycle[ch] >= 32 * symbol_cycles(rates[ch])) begin
+            locked[ch] = 1'b1;
+            note($sformatf("channel %0d at %0.0f symbol/s, %0.0f Hz: lock after %0.1f symbols", ch, rates[ch],
+                           carrier_hz[ch], real'(lock_cycle[ch] - enabled_cycle[ch]) / symbol_cycles(rates[ch])));
+          end else if (lock_cycle[ch] == 0
+                       && clk_cycle - enabled_cycle[ch] > LOCK_TIMEOUT_SYMBOLS * symbol_cycles(rates[ch])) begin
+            fail($sformatf("channel %0d at %0.0f symbol/s, %0.0f Hz: no lock within %0d symbols", ch, rates[ch],
+                           carrier_hz[ch], LOCK_TIMEOUT_SYMBOLS));
+            locked[ch] = 1'b1;
+          end
+        end
+      wait_clk(64);
+    end
+
+    // The loop must sit on the true offset, not on an alias
+    for (int ch = 0; ch < CHANNELS; ch++)
+      if (mask[ch]) begin
+        if (!(sts_carrier_lock[ch] && sts_symbol_lock[ch]))
+          fail($sformatf("channel %0d not locked at the end", ch));
+        read_channel(ch, FREQ_WORD, data);
+        measured = word_to_hz(data);
+        tolerance = (0.02 * rates[ch] > 200.0) ? 0.02 * rates[ch] : 200.0;
+        note($sformatf("channel %0d FREQ_WORD %h, %0.1f Hz against %0.1f Hz", ch, data, measured, carrier_hz[ch]));
+        if (magnitude(measured - carrier_hz[ch]) > tolerance)
+          fail($sformatf("channel %0d FREQ_WORD gives %0.1f Hz, offset is %0.1f Hz", ch, measured, carrier_hz[ch]));
+      end
+    check_no_overrun(mask);
+  endtask
+
+  // R3: frames of 1,022 to 1,024 octets and an oversize CLTU on one channel.
+  // +first and +last pick some of the four CLTUs.
+  task automatic test_frame_length();
+    int first;
+    int last;
+    load_case("frame_length");
+    reset_all();
+    start_all(4'b0001, 256.0e3, 20.0, MODE_ACQUISITION);
+    first = 0;
+    last = case_count - 1;
+    void'($value$plusargs("first=%d", first));
+    void'($value$plusargs("last=%d", last));
+    wait_lock(4'b0001, 256.0e3, "frame_length");
+    send_case(first, last, 64);
+    drain("frame_length");
+    check_counters(sent_ended, sent_abandoned, sent_oversize, 0, sent_corrected, sent_frames);
+    check_no_overrun(4'b0001);
+  endtask
+
+  // R4: the selected channel dies between two CLTUs
+  task automatic test_dead_channel();
+    real         esn0 [CHANNELS] = '{20.0, 17.0, 14.0, 12.0};
+    logic [15:0] snr_value [CHANNELS];
+    logic [31:0] data;
+    int          selected;
+    int          next_best;
+    int          number;
+    longint      limit;
+
+    load_case("short");
+    reset_all();
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      start_source(ch, 256.0e3, 400.0 * ch - 700.0, 0.9 * ch, esn0[ch]);
+      program_channel(ch, 256.0e3, MODE_ACQUISITION);
+    end
+    slowest_rate = 256.0e3;
+
+    // First CLTU after reset
+    wait_lock(4'hF, 256.0e3, "dead_channel");
+    clear_seen_channels();
+    record_channels = 1'b1;
+    send_cltu(0, CLTU_PREAMBLE_SYMBOLS, REQUIRED, number);
+    wait_all_symbols(cltu_end[number] + 16);
+    record_channels = 1'b0;
+    note($sformatf("first CLTU decoded from channels%s", seen_channels()));
+    wait_snr(4'hF, snr_value);
+    selected = sts_channel;
+
+    // Selection needs estimates that rank the channels. The loop design
+    // gives 0.4 dB from 10 dB up; 1.5 dB allows for the bench's noise shape.
+    for (int ch = 0; ch < CHANNELS; ch++)
+      if (magnitude(decibels(snr_value[ch]) - esn0[ch]) > 1.5)
+        fail($sformatf("channel %0d at %0.0f dB Es/N0 reads SNR %0.1f dB", ch, esn0[ch], decibels(snr_value[ch])));
+
+    // Squelch the selected channel in the gap
+    next_best = (selected == 0) ? 1 : 0;
+    for (int ch = 0; ch < CHANNELS; ch++)
+      if (ch != selected && snr_value[ch] > snr_value[next_best])
+        next_best = ch;
+    fade(selected, 0.0, 0.0);
+    limit = RELOCK_SYMBOLS * symbol_cycles(256.0e3);
+    while (limit > 0 && sts_carrier_lock[selected] && sts_symbol_lock[selected]) begin
+      @(negedge clk);
+      limit--;
+    end
+    read_channel(selected, STATUS, data);
+    note($sformatf("channel %0d faded: STATUS %h, next best %0d", selected, data, next_best));
+    if (sts_carrier_lock[selected] && sts_symbol_lock[selected] && !data[2])
+      fail($sformatf("channel %0d kept lock with no signal", selected));
+
+    // Second CLTU from the next-best channel
+    clear_seen_channels();
+    record_channels = 1'b1;
+    send_cltu(1, CLTU_PREAMBLE_SYMBOLS, REQUIRED, number);
+    wait_all_symbols(cltu_end[number] + 16);
+    record_channels = 1'b0;
+    if (seen_channels() != $sformatf(" %0d", next_best))
+      fail($sformatf("second CLTU decoded from channels%s, expected %0d", seen_channels(), next_best));
+    drain("dead_channel");
+    check_counters(sent_ended, sent_abandoned, sent_oversize, 0, sent_corrected, sent_frames);
+  endtask
+
+  // R7: a channel re-locks inverted inside a CLTU, then the selected channel
+  // fades. The re-locking channel is the best one not selected (channel 2
+  // unless it is the selected one), so that a selector that kept its stale
+  // polarity would pick it.
+  task automatic test_relock_polarity();
+    real         esn0 [CHANNELS] = '{14.0, 20.0, 17.0, 12.0};
+    longint      codeblock_start;
+    longint      limit;
+    int          number;
+    int          selected;
+    int          relocking;
+
+    load_case("relock");
+    reset_all();
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      start_source(ch, 256.0e3, 500.0 - 300.0 * ch, 0.6 * ch, esn0[ch]);
+      program_channel(ch, 256.0e3, MODE_ACQUISITION);
+    end
+    slowest_rate = 256.0e3;
+    wait_lock(4'hF, 256.0e3, "relock_polarity");
+    send_cltu(0, CLTU_PREAMBLE_SYMBOLS, REQUIRED, number);
+    codeblock_start = cltu_start[number] + 16;
+
+    // A channel fades in codeblock 3 and comes back rotated by 180 degrees
+    wait_symbol(0, codeblock_start + 64 * 3 + 8);
+    selected = sts_channel;
+    relocking = (selected == 2) ? 1 : 2;
+    note($sformatf("codeblock 3 decoded from channel %0d, channel %0d fades", selected, relocking));
+    if (!sts_decoding)
+      fail("not decoding at codeblock 3");
+    fade(relocking, 0.0, 0.0);
+    limit = RELOCK_SYMBOLS * symbol_cycles(256.0e3);
+    while (limit > 0 && sts_carrier_lock[relocking] && sts_symbol_lock[relocking]) begin
+      @(negedge clk);
+      limit--;
+    end
+    if (sts_carrier_lock[relocking] && sts_symbol_lock[relocking])
+      fail($sformatf("channel %0d kept lock through its fade", relocking));
+    flipped[relocking] = 1'b1;
+    fade(relocking, 1024.0, 0.0);
+    limit = RELOCK_SYMBOLS * symbol_cycles(256.0e3);
+    while (limit > 0 && !(sts_carrier_lock[relocking] && sts_symbol_lock[relocking])) begin
+      @(negedge clk);
+      limit--;
+    end
+    if (!(sts_carrier_lock[relocking] && sts_symbol_lock[relocking]))
+      fail($sformatf("channel %0d did not re-lock", relocking));
+    note($sformatf("channel %0d re-locked inverted at codeblock %0d", relocking,
+                   (symbol_index[relocking] - codeblock_start) / 64));
+
+    // The selected channel drops to 0.3 of its level, where it loses lock
+    // while its symbols are still right, and fades out once deselected
+    selected = sts_channel;
+    clear_seen_channels();
+    record_channels = 1'b1;
+    fade(selected, 0.3 * 1024.0, 16.0);
+    limit = RELOCK_SYMBOLS * symbol_cycles(256.0e3);
+    while (limit > 0 && sts_channel == selected) begin
+      @(negedge clk);
+      limit--;
+    end
+    if (sts_channel == selected)
+      fail($sformatf("channel %0d still selected %0d symbols after it lost its level", selected, RELOCK_SYMBOLS));
+    note($sformatf("switched from channel %0d to %0d at codeblock %0d", selected, sts_channel,
+                   (symbol_index[selected] - codeblock_start) / 64));
+    fade(selected, 0.0, 0.0);
+    if (symbol_index[selected] + 64 > cltu_end[number])
+      fail($sformatf("the switch came at symbol %0d, too late in the CLTU", symbol_index[selected] - codeblock_start));
+    wait_all_symbols(cltu_end[number] + 16);
+    record_channels = 1'b0;
+    seen_channel[selected] = 1'b0;
+    note($sformatf("after the fade the CLTU came from channels%s", seen_channels()));
+    if (seen_channel[relocking])
+      fail($sformatf("channel %0d selected with its stale polarity inside the CLTU", relocking));
+    if (seen_channels() == " none")
+      fail("no channel took over from the faded one");
+    drain("relock_polarity");
+    check_counters(sent_ended, sent_abandoned, sent_oversize, 0, sent_corrected, sent_frames);
+  endtask
+
+  // R5: reload the whole tap table of a channel under traffic
+  task automatic test_tap_reload();
+    logic [31:0] status_before;
+    logic [31:0] status_after;
+    logic [31:0] data;
+    logic [15:0] new_taps [256];
+    int          number;
+    longint      last_response;
+
+    load_case("short");
+    reset_all();
+    check_selection = 1'b0;
+    write_register(SELECT_CONFIG_ADDR, 32'h0001_0100);   // manual, channel 0
+    start_all(4'hF, 256.0e3, 20.0, MODE_ACQUISITION);
+    wait_lock(4'hF, 256.0e3, "tap_reload");
+    send_case(0, 0, 16);
+
+    // Polarity of each stream on CLTU 0
+    wait_all_symbols(cltu_start[0] + 64);
+    read_register(SELECT_STATUS_ADDR, status_before);
+    note($sformatf("SELECT_STATUS on CLTU 0: %h", status_before));
+    if (status_before[7:4] != 4'hF || status_before[2:0] != 3'b100)
+      fail($sformatf("SELECT_STATUS %h on CLTU 0, expected channel 0 and all aligned", status_before));
+
+    // Negated taps in use, a pattern beyond TAP_COUNT, written back to back
+    for (int index = 0; index < 256; index++)
+      new_taps[index] = (index < tap_count[2]) ? -tap_value[2][index] : 16'h5A00 + 16'(index);
+    for (int index = 0; index < 256; index++)
+      write_channel(2, TAP_BASE + 12'(4 * index), {16'h0, new_taps[index]});
+    last_response = symbol_index[2];
+    for (int index = 0; index < 256; index++) begin
+      read_channel(2, TAP_BASE + 12'(4 * index), data);
+      if (data[15:0] != new_taps[index])
+        fail($sformatf("channel 2 TAP[%0d] reads %h, written %h", index, data[15:0], new_taps[index]));
+    end
+    for (int index = 0; index < tap_count[2]; index++)
+      tap_value[2][index] = new_taps[index];
+
+    // The next CLTU shows channel 2 inverted
+    send_cltu(1, CLTU_PREAMBLE_SYMBOLS, REQUIRED, number);
+    if (cltu_start[number] < last_response + 64)
+      fail("CLTU 1 starts too close to the last tap write");
+    wait_all_symbols(cltu_start[number] + 64);
+    read_register(SELECT_STATUS_ADDR, status_after);
+    note($sformatf("SELECT_STATUS on CLTU 1: %h", status_after));
+    if (status_after[7:4] != 4'hF)
+      fail($sformatf("CLTU 1 aligned on channels %b, expected all", status_after[7:4]));
+    if (status_after[11:8] != (status_before[11:8] ^ 4'b0100))
+      fail($sformatf("INVERTED went from %b to %b, expected only channel 2 to change",
+                     status_before[11:8], status_after[11:8]));
+    drain("tap_reload");
+    check_no_overrun(4'hF);
+    check_counters(sent_ended, sent_abandoned, sent_oversize, 0, sent_corrected, sent_frames);
+  endtask
+
+  task automatic expect_response(input bit write_access, input logic [14:0] address, input logic [31:0] value,
+                                 input int expected, input string what);
+    logic [31:0] data;
+    int          response;
+    if (write_access)
+      axi_write(address, value, response);
+    else
+      axi_read(address, data, response);
+    if (response != expected)
+      fail($sformatf("%s %h: response %0d, expected %0d", what, address, response, expected));
+    if (!write_access && response == OKAY && data != value)
+      fail($sformatf("%s %h: data %h, expected %h", what, address, data, value));
+  endtask
+
+  task automatic test_register_port();
+    logic [31:0] data;
+    int          response;
+    int          number;
+    int          accept_order;
+    bit          write_taken;
+    bit          read_taken;
+    logic [14:0] unused [6] = '{15'h000C, 15'h00FC, 15'h0128, 15'h0FFC, 15'h1040, 15'h2800};
+    logic [14:0] decerr [3] = '{15'h5000, 15'h6ABC, 15'h7FFC};
+    logic [31:0] masks [10] = '{32'h3, 32'hFFFF_FFFF, 32'h003F_1FFF, 32'hFFFF_FFFF, 32'h1F1F_01FF,
+                                32'h1F1F, 32'h1F1F, 32'hFFFF_001F, 32'hFFFF_FFFF, 32'hFFFF};
+
+    load_case("errors");
+    reset_all();
+
+    // Register-port registers
+    expect_register(ID_ADDR, ID_VALUE, '1, "ID");
+    expect_register(SCRATCH_ADDR, 32'h0, '1, "SCRATCH at reset");
+    expect_register(CORE_STATUS_ADDR, 32'h0, 32'h1, "CORE_STATUS");
+    axi_write(SCRATCH_ADDR, 32'hDEAD_BEEF, response, 4'h0);
+    if (response != OKAY)
+      fail($sformatf("SCRATCH write with no strobes: response %0d", response));
+    expect_register(SCRATCH_ADDR, 32'hDEAD_BEEF, '1, "SCRATCH written with no strobes");
+
+    // Read-only registers ignore writes
+    expect_response(1'b1, ID_ADDR, 32'h0, OKAY, "write to ID");
+    expect_register(ID_ADDR, ID_VALUE, '1, "ID after write");
+    expect_response(1'b1, CORE_STATUS_ADDR, 32'hFFFF_FFFF, OKAY, "write to CORE_STATUS");
+    expect_register(CORE_STATUS_ADDR, 32'h0, 32'h1, "CORE_STATUS after write");
+    expect_response(1'b1, SELECT_STATUS_ADDR, 32'hFFFF_FFFF, OKAY, "write to SELECT_STATUS");
+    expect_response(1'b1, CLTU_COUNT_ADDR, 32'h55, OKAY, "write to CLTU_COUNT");
+    expect_register(CLTU_COUNT_ADDR, 32'h0, '1, "CLTU_COUNT after write");
+    expect_response(1'b1, channel_address(1, SYMBOL_COUNT), 32'h77, OKAY, "write to SYMBOL_COUNT");
+    expect_register(channel_address(1, SYMBOL_COUNT), 32'h0, '1, "SYMBOL_COUNT after write");
+
+    // Unused offsets and addresses outside every region
+    foreach (unused[index]) begin
+      expect_response(1'b1, unused[index], 32'hFFFF_FFFF, OKAY, "write to unused offset");
+      expect_response(1'b0, unused[index], 32'h0, OKAY, "read of unused offset");
+    end
+    foreach (decerr[index]) begin
+      expect_response(1'b1, decerr[index], 32'h1234_5678, DECERR, "write outside the regions");
+      axi_read(decerr[index], data, response);
+      if (response != DECERR || data != 32'h0)
+        fail($sformatf("read of %h: response %0d data %h, expected DECERR 0", decerr[index], response, data));
+    end
+
+    // Reset values and a disabled channel's status
+    expect_register(SELECT_CONFIG_ADDR, 32'h0000_0100, '1, "SELECT_CONFIG at reset");
+    expect_register(COUNTER_CLEAR_ADDR, 32'h0, '1, "COUNTER_CLEAR");
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      expect_register(channel_address(ch, CIC_CONFIG), 32'h0008_0004, '1, "CIC_CONFIG at reset");
+      expect_register(channel_address(ch, MF_CONFIG), 32'h0000_0020, '1, "MF_CONFIG at reset");
+      expect_register(channel_address(ch, STATUS), 32'h0, '1, "STATUS of a disabled channel");
+      expect_register(channel_address(ch, SNR), 32'h0, '1, "SNR of a disabled channel");
+    end
+
+    // Configuration registers hold their fields
+    for (int ch = 1; ch < CHANNELS; ch++)
+      for (int index = 1; index < 10; index++) begin
+        data = $urandom & masks[index];
+        write_channel(ch, 12'(4 * index), data);
+        expect_register(channel_address(ch, 12'(4 * index)), data, masks[index],
+                        $sformatf("channel %0d register %h", ch, 4 * index));
+      end
+
+    // Address and data wait for each other, in either order
+    for (int order = 0; order < 2; order++) begin
+      reg_step();
+      s_axi_awaddr = SCRATCH_ADDR;
+      s_axi_wdata = 32'h0F0F_0F0F + order;
+      if (order == 0)
+        s_axi_awvalid = 1'b1;
+      else
+        s_axi_wvalid = 1'b1;
+      repeat (6) begin
+        if (s_axi_awready || s_axi_wready)
+          fail($sformatf("write accepted with its %s alone", order == 0 ? "address" : "data"));
+        reg_step();
+      end
+      s_axi_awvalid = 1'b1;
+      s_axi_wvalid = 1'b1;
+      while (!(s_axi_awready && s_axi_wready))
+        reg_step();
+      reg_step();
+      s_axi_awvalid = 1'b0;
+      s_axi_wvalid = 1'b0;
+      s_axi_bready = 1'b1;
+      while (!s_axi_bvalid)
+        reg_step();
+      reg_step();
+      s_axi_bready = 1'b0;
+      expect_register(SCRATCH_ADDR, 32'h0F0F_0F0F + order, '1, "SCRATCH written by parts");
+    end
+
+    // A read and a write together on an idle port: the write goes first
+    reg_step();
+    s_axi_awaddr = SCRATCH_ADDR;
+    s_axi_wdata = 32'hA1B2_C3D4;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    s_axi_araddr = SCRATCH_ADDR;
+    s_axi_arvalid = 1'b1;
+    s_axi_bready = 1'b1;
+    s_axi_rready = 1'b1;
+    accept_order = 0;
+    data = '0;
+    for (int cycles = 0; cycles < 400 && accept_order < 3; cycles++) begin
+      write_taken = s_axi_awvalid && s_axi_awready && s_axi_wready;
+      read_taken = s_axi_arvalid && s_axi_arready;
+      if (read_taken && accept_order == 0)
+        fail("read accepted before the write presented with it");
+      if (write_taken)
+        accept_order = 1;
+      if (read_taken)
+        accept_order = (accept_order == 0) ? 2 : 3;
+      if (s_axi_rvalid)
+        data = s_axi_rdata;
+      reg_step();
+      if (write_taken) begin
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+      end
+      if (read_taken)
+        s_axi_arvalid = 1'b0;
+    end
+    while (!s_axi_rvalid && accept_order == 3)
+      reg_step();
+    data = s_axi_rdata;
+    reg_step();
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    if (accept_order != 3 || data != 32'hA1B2_C3D4)
+      fail($sformatf("read and write together: order %0d, read gave %h, expected the written A1B2C3D4",
+                     accept_order, data));
+
+    // Responses held while ready is low
+    ready_delay = 5;
+    expect_register(ID_ADDR, ID_VALUE, '1, "ID with a late rready");
+    write_register(SCRATCH_ADDR, 32'h1357_9BDF);
+    expect_register(channel_address(0, CIC_CONFIG), 32'h0008_0004, '1, "CIC_CONFIG with a late rready");
+    ready_delay = 0;
+
+    // Traffic on channel 0, sent as one stream: three corrected codeblocks,
+    // two frames that fill both buffers while frm_ready is held low, a CLTU
+    // dropped for that, a double error, a tail with one error and a lone tail
+    start_all(4'b0001, 256.0e3, 20.0, MODE_ACQUISITION);
+    wait_lock(4'b0001, 256.0e3, "register_port");
+    send_case(0, 2, 16);
+    send_cltu(3, 16, DROPPED, number);
+    send_case(4, 6, 64);
+    while (frames_received == 0 && symbol_index[0] < cltu_start[1])
+      @(negedge clk);
+    ready_mode = 2;
+    if (frames_received != 1)
+      fail("frame of CLTU 0 not out before CLTU 1 began");
+    expect_register(CORRECTED_COUNT_ADDR, case_corrected[0], '1, "CORRECTED_COUNT");
+    wait_symbol(0, cltu_end[3] + 8);
+    read_register(DECODER_STATUS_ADDR, data);
+    if (data[2:1] != 2'b11)
+      fail($sformatf("DECODER_STATUS %h, expected both buffers full", data));
+    if (!sts_frame_pending || !frm_valid)
+      fail($sformatf("both buffers full: sts_frame_pending %b frm_valid %b", sts_frame_pending, frm_valid));
+    expect_register(DROPPED_COUNT_ADDR, 32'd1, '1, "DROPPED_COUNT");
+    ready_mode = 0;
+    if (symbol_index[0] + 16 > cltu_start[4])
+      fail("CLTU 4 began before the buffers were released");
+    drain("register_port");
+    check_counters(sent_ended, sent_abandoned, sent_oversize, sent_dropped, sent_corrected, sent_frames);
+
+    // Counter clear
+    write_register(COUNTER_CLEAR_ADDR, 32'h1);
+    check_counters(0, 0, 0, 0, 0, 0);
+    expect_register(COUNTER_CLEAR_ADDR, 32'h0, '1, "COUNTER_CLEAR after clear");
+  endtask
+
+  // RUN
+  initial begin
+    longint watchdog_ns;
+    longint watchdog_ms;
+    $timeformat(-9, 1, " ns", 12);
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    // Every run of the set takes under 10 ms of simulated time. The long
+    // runs, frame_length and doppler with +rates, take up to 200 ms.
+    watchdog_ns = (test_name == "frame_length" || $test$plusargs("rates=")) ? 250_000_000 : 20_000_000;
+    if ($value$plusargs("watchdog_ms=%d", watchdog_ms))
+      watchdog_ns = watchdog_ms * 1_000_000;
+    fork
+      begin
+        #(real'(watchdog_ns));
+        fail($sformatf("watchdog at %0d ns: %0d frames received, %0d expected still queued, tx at %0d of %0d",
+                       watchdog_ns, frames_received, expected_frames.size(), longint'(lead_position()), tx_length));
+        finish();
+      end
+    join_none
+
+    note($sformatf("clk period %0.3f ns", period_ns));
+    case (test_name)
+      "workload": test_workload();
+      "core_reset": test_core_reset();
+      "reg_reset": test_reg_reset();
+      "timing_acq": test_timing_acq();
+      "doppler": test_doppler();
+      "frame_length": test_frame_length();
+      "dead_channel": test_dead_channel();
+      "relock_polarity": test_relock_polarity();
+      "tap_reload": test_tap_reload();
+      "register_port": test_register_port();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish();
+  end
+
+  task automatic finish();
+    wait_clk(16);
+    if (axi_outstanding)
+      fail("a register request is still unanswered at the end");
+    errors += axi_errors;
+    $display("BENCH SUMMARY %s: %0d CLTUs sent, %0d frames received, %0d matched, %0d register requests, %0d errors",
+             test_name, cltus_sent, frames_received, frames_matched, axi_accepted, errors);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+endmodule
