@@ -23,11 +23,22 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 
+# Not in the partition: the top's frame and alignment buffers, named so that
+# the partition's bench, which runs inside the top, finds their model
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after a first global placement"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in scan shift test_mode holds the synchronized reset inactive and the tester holds rst_n high, so only the synchronizer's own flops see it"
 
 [[crossing]]
 scheme = "reset"

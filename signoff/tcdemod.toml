@@ -45,6 +45,12 @@ stage = "layout"
 reason = "the top's own scan flops are swapped in after the floorplan and stitched after a first global placement"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "in scan shift test_mode holds the synchronized resets inactive and the tester holds both reset pins high, so only the synchronizers' own flops see them"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
