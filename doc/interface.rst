@@ -236,8 +236,11 @@ Requests against resets
 - While ``reg_rst_n`` is low, ``s_axi_awready``, ``s_axi_wready``,
   ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low. A request
   that was accepted before it asserted gets no response. Whether its write
-  took effect in the core domain is free. The first request after release is
-  accepted normally, in the first cycle in which it is presented.
+  took effect in the core domain is free. The port leaves reset on the
+  second rising edge of ``reg_clk`` after ``reg_rst_n`` rises, through its
+  synchronizer. A request presented in the first cycle after ``reg_rst_n``
+  rises waits for that edge and is then accepted as on an idle port, at
+  most two ``reg_clk`` cycles later than a request on an idle port.
 - While the core domain is in reset, as seen through the core-reset
   synchronizer in the ``reg_clk`` domain (``CORE_STATUS.CORE_RESET``), a
   request to a core-domain address (0x0100 and up, including DECERR
@@ -245,7 +248,9 @@ Requests against resets
   registers are served.
 - A core-domain request accepted before the core reset asserted is
   completed with SLVERR, read data 0. Each accepted request gets exactly one
-  response.
+  response. A core reset that asserts at least three ``reg_clk`` cycles
+  before the response would have been given always turns it into SLVERR. A
+  later one may leave it OKAY.
 - ``CORE_STATUS.CORE_RESET`` rises within three ``reg_clk`` cycles of the
   core reset asserting and stays set for a few cycles after the core domain
   has left reset. A core-domain write that waits out a core reset does not
@@ -494,7 +499,11 @@ channel that found this CLTU's start sequence within 64 symbols of the
 selected channel. A channel that loses carrier or symbol lock loses its
 alignment and polarity and can't be selected inside the current CLTU.
 When the selected channel loses lock inside a CLTU and no other channel is
-aligned, the selection holds until the CLTU ends. With
+aligned, the selection holds until the CLTU ends. Because a switch inside a
+CLTU waits for a codeblock boundary, a codeblock received while the
+selected channel's symbols are already wrong is lost. A CLTU whose start
+sequence ends on two channels must be decoded whichever of them is
+selected while the search switches between them. With
 ``MANUAL`` set, ``MANUAL_CHANNEL`` is selected whatever its state.
 
 Partition ports
