@@ -432,7 +432,8 @@ given in the specification's loop design section.
      - ``SNR``
      - RO
      - 0
-     - [15:0] symbol SNR estimate, linear Es/N0, unsigned 8.8
+     - [15:0] symbol SNR estimate, linear Es/N0, unsigned 8.8; 0 until
+       the first estimate, 512 in-phase outputs after ``ENABLE`` rises
    * - 0x03C
      - ``SYMBOL_COUNT``
      - RO
@@ -494,6 +495,8 @@ squelched. The selector picks the eligible channel with the highest ``SNR``
 and moves from the selected channel only to one whose ``SNR`` exceeds it by
 more than ``SELECT_CONFIG.HYSTERESIS``, or when the selected channel is no
 longer eligible. While the decoder searches, it may switch at any symbol.
+A start sequence found on a channel that is not selected stays ready for
+64 symbols, so a switch to that channel in that time still starts the CLTU.
 Inside a CLTU it switches only at codeblock boundaries, and only to a
 channel that found this CLTU's start sequence within 64 symbols of the
 selected channel. A channel that loses carrier or symbol lock loses its

@@ -261,6 +261,26 @@ saturated at 0xFFFF (24 dB), and 0 when 2 M2^2 - M4 is not positive. The
 square root and the divide are bit-serial, 20 and 28 steps, once every 256
 symbols.
 
+The first window after a restart is dropped, so the first estimate follows
+the 512th in-phase output. That window holds the matched filter's empty
+history and the timing loop's pull-in, and the amplitude spread of those
+outputs reads as noise. In the top-level testbench at 256 ksymbol/s with
+acquisition gains, a channel at 20 dB Es/N0 read 15.9 dB from its first
+window and 20.1 dB from its second, and the first-window error grows with
+Es/N0, so two channels could be ranked the wrong way. In the model runs at
+256 ksymbol/s (acquisition gains, 12 to 30 dB) and with the aid at 8 and
+32 ksymbol/s and a 60 kHz offset, the second window read within the spread of
+the later ones. A window can still overlap the end of the aid's pull-in. In
+the 8 ksymbol/s partition run below, the second window read 18.4 dB before
+lock at symbol 779, and the estimate that the channel held at lock read
+20.4 dB.
+
+The unit bench in ``tests/unit/demod_snr`` drives the estimator with in-phase
+outputs at set Es/N0. It checks every estimate bit for bit against the
+arithmetic above, checks that the first window after a restart gives none,
+and requires the mean of eight estimates to lie within 0.4 dB of the set
+Es/N0 from 10 dB up to saturation and to rise with it.
+
 Register values
 ---------------
 
@@ -502,7 +522,7 @@ symbols sent.
      - 779
      - 810
      - 0 of 921
-     - 20.1 dB
+     - 20.4 dB
 
 ``tests/unit/demod_loops/run.sh`` builds and runs these two cases and two
 unit benches. The Costas bench checks the loop filter's words against the

@@ -320,6 +320,7 @@ class Demodulator:
         self.snr_m2 = 0
         self.snr_m4 = 0
         self.snr = 0
+        self.snr_settled = False
 
     # front end
 
@@ -433,10 +434,16 @@ class Demodulator:
         self.snr_m4 += power * power
         self.snr_count += 1
         if self.snr_count == 1 << SNR_BLOCK_SHIFT:
-            self.snr = snr_estimate(self.snr_m2 >> SNR_BLOCK_SHIFT, self.snr_m4 >> SNR_BLOCK_SHIFT)
+            estimate = snr_estimate(self.snr_m2 >> SNR_BLOCK_SHIFT, self.snr_m4 >> SNR_BLOCK_SHIFT)
             self.snr_count = 0
             self.snr_m2 = 0
             self.snr_m4 = 0
+
+            # The first window after a restart holds the pull-in and is dropped
+            if not self.snr_settled:
+                self.snr_settled = True
+                return False
+            self.snr = estimate
             return True
         return False
 

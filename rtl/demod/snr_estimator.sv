@@ -54,6 +54,7 @@ module snr_estimator (
   logic        [19:0] second_moment;
   logic        [39:0] fourth_moment;
   logic signed [41:0] radicand;
+  logic               settled;        // first window after a restart is done
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -70,6 +71,7 @@ module snr_estimator (
       second_moment <= '0;
       fourth_moment <= '0;
       radicand      <= '0;
+      settled       <= 1'b0;
     end else if (restart) begin
       step          <= '0;
       magnitude_i   <= '0;
@@ -84,6 +86,7 @@ module snr_estimator (
       second_moment <= '0;
       fourth_moment <= '0;
       radicand      <= '0;
+      settled       <= 1'b0;
     end else begin
       if (step != 4'd0) begin
         step <= step + 4'd1;
@@ -129,9 +132,10 @@ module snr_estimator (
           multiplier_b  <= power_sum[27:8];
           power_sum     <= '0;
           square_sum    <= '0;
-            end
+        end
         4'd13: begin
           radicand <= {1'b0, product, 1'b0} - {2'b00, fourth_moment};
+          settled  <= 1'b1;
           step     <= 4'd0;
         end
         default: begin
@@ -161,13 +165,17 @@ module snr_estimator (
   assign division_shifted  = {division_remainder, numerator[27]};
   assign quotient_bit      = division_shifted >= 22'(noise);
 
+  // The first window after a restart holds the loops' pull-in and the
+  // filter's empty history, which read as amplitude noise and pull the
+  // estimate far down. It is dropped, so the first estimate follows the
+  // 512th in-phase output.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       radicand_ready <= 1'b0;
     end else if (restart) begin
       radicand_ready <= 1'b0;
     end else begin
-      radicand_ready <= step == 4'd13;
+      radicand_ready <= (step == 4'd13) && settled;
     end
   end
 

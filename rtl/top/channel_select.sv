@@ -99,6 +99,7 @@ module channel_select (
   logic [3:0][7:0] start_addr;
   logic [3:0][6:0] age;
   logic [3:0]      member;
+  logic [3:0]      start_ready;   // start found in the search and not yet taken
   logic [3:0][7:0] write_ptr;
   logic [3:0]      record;
   logic            window_open;
@@ -108,7 +109,7 @@ module channel_select (
   // CLTU's start sequence, so data that looks like one is ignored.
   assign window_open = (age[channel] <= WINDOW);
   assign record      = detect & ({4{!decoding}} | (~member & {4{window_open}}));
-  assign start_now   = channel_valid && detect[channel] && !decoding;
+  assign start_now   = channel_valid && (detect[channel] || start_ready[channel]) && !decoding;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -118,6 +119,7 @@ module channel_select (
       start_addr  <= '0;
       age         <= '0;
       member      <= '0;
+      start_ready <= '0;
       start_found <= 1'b0;
     end else begin
       start_found <= start_now;
@@ -133,6 +135,19 @@ module channel_select (
           age[ch]        <= '0;
         end else if (sym_valid_q[ch] && (age[ch] != AGE_LIMIT)) begin
           age[ch] <= age[ch] + 7'd1;
+        end
+
+        // A start found on a channel that is not selected stays ready for
+        // the window, so a search that swaps channels as the start sequence
+        // ends on each of them still takes the CLTU. A start taken clears
+        // them all, in its own cycle and the next, so that the same start
+        // sequence is never taken twice.
+        if (!locked[ch] || decoding || start_now || start_found) begin
+          start_ready[ch] <= 1'b0;
+        end else if (record[ch]) begin
+          start_ready[ch] <= 1'b1;
+        end else if (age[ch] > WINDOW) begin
+          start_ready[ch] <= 1'b0;
         end
 
         // Lock loss clears the alignment and polarity

@@ -247,6 +247,28 @@ module channel_select_tb;
     end
   end
 
+  // One start for each start sequence taken
+  logic start_before = 1'b0;
+
+  always @(posedge clk) begin
+    if (start_found && (start_before || decoding)) fail("start taken twice");
+    start_before <= start_found;
+  end
+
+  // Channel selected as each of channels 0 and 1 finds a start sequence
+  bit       watch_starts = 1'b0;
+  bit [1:0] found_while_selected = '0;
+  bit [1:0] found_elsewhere = '0;
+
+  always @(posedge clk) begin
+    for (int ch = 0; ch < 2; ch++) begin
+      if (watch_starts && u_select.detect[ch]) begin
+        if (channel_valid && channel == 2'(ch)) found_while_selected[ch] = 1'b1;
+        else found_elsewhere[ch] = 1'b1;
+      end
+    end
+  end
+
   task automatic wait_symbols(input int count);
     repeat (count * PERIOD) @(posedge clk);
   endtask
@@ -264,6 +286,7 @@ module channel_select_tb;
   // TESTS
 
   int cltu_end;
+  int start_last;
   bit used_channel2;
   logic [1:0] last_channel;
 
@@ -338,6 +361,31 @@ module channel_select_tb;
     cltu_end = queue_cltu(3);
     wait_until_symbol(cltu_end + 80);
     manual = 1'b0;
+
+    // The search swaps 1 to 0 to 1 while the start sequence ends on channel 0
+    // and then on channel 1, so each channel finds it while the other one is
+    // selected
+    quiet      = '{0, 0, 1, 1};
+    delay      = '{0, 1, 30, 60};
+    hysteresis = 16'd0;
+    level      = '{2000, 2001, 0, 0};
+    wait_symbols(4);
+    expect_channel(1, "before the swap case");
+    cltu_end = queue_cltu(3);
+    start_last = cltu_end - 3 * 64 - 64 - 1;
+    watch_starts = 1'b1;
+    wait_until_symbol(start_last + delay[0]);
+    level = '{2001, 2000, 0, 0};
+    wait_until_symbol(start_last + delay[1] + 1);
+    watch_starts = 1'b0;
+    level = '{2000, 2001, 0, 0};
+    wait_until_symbol(cltu_end + 80);
+    if (found_while_selected != 2'b00 || found_elsewhere != 2'b11) begin
+      fail($sformatf("swap case not reached: found on %b while selected, on %b while not", found_while_selected,
+                     found_elsewhere));
+    end
+    if (cltu_count != frames_expected) fail("CLTU lost while the search swapped channels");
+    hysteresis = 16'd256;
 
     wait_symbols(20);
     if (cltu_count != frames_expected) fail($sformatf("%0d CLTUs ended, %0d sent", cltu_count, frames_expected));

@@ -1,0 +1,2 @@
+rtl/demod/snr_estimator.sv
+tests/unit/demod_snr/snr_estimator_tb.sv
