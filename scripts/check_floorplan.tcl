@@ -66,14 +66,12 @@ proc macros_of {pattern} {
 # UTILIZATION
 # The plan's figure counts standard cells, buffers and clock tree included,
 # fill and decap left out, over the core less the macro footprints. The
-# sign-off figure counts macros and every cell over the whole core.
+# sign-off figure counts macros and the same cells over the whole core.
 set cell_area 0.0
-set all_cell_area 0.0
 set unplaced 0
 foreach inst $cells {
     set master [$inst getMaster]
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-    set all_cell_area [expr {$all_cell_area + $area}]
     if {![$inst isPlaced]} { incr unplaced }
     if {[string match {*fill*} [$master getName]] || [string match {*decap*} [$master getName]]} continue
     set cell_area [expr {$cell_area + $area}]
@@ -86,7 +84,7 @@ foreach inst $macros {
     set macro_area [expr {$macro_area + ($x1 - $x0) * ($y1 - $y0)}]
 }
 set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
-set signoff_utilization [expr {100.0 * ($all_cell_area + $macro_area) / $core_area}]
+set signoff_utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 puts [format "utilization %.1f %% (cells over core less macros), utilisation_pct %.1f %% (sign-off)" \
     $utilization $signoff_utilization]
 expect {$unplaced == 0} "every cell is placed ($unplaced unplaced)"
@@ -186,10 +184,10 @@ proc is_register {inst} {
     expr {![$master isBlock] && [$master findMTerm CLK] ne "NULL" && [$master findMTerm D] ne "NULL"}
 }
 
-# Repair adds buffers and inverter pairs on chain wires.
+# Repair adds buffers, delay cells and inverter pairs on chain wires.
 proc is_repeater {inst} {
     set name [[$inst getMaster] getName]
-    expr {[string match {sg13g2_buf_*} $name] || [string match {sg13g2_inv_*} $name]}
+    expr {[string match {sg13g2_buf_*} $name] || [string match {sg13g2_dlygate*} $name] || [string match {sg13g2_inv_*} $name]}
 }
 
 proc repeater_output {inst} {
@@ -329,13 +327,16 @@ proc check_full_scan {} {
 # ROUTING LAYERS
 # Any signal wiring already in the layout stays on Metal1 to Metal5.
 set high_wires 0
+set decoder [odb::new_dbWireDecoder]
+set layer_codes [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+    $odb::dbWireDecoder_VWIRE $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [odb::getShapes $wire] {
-        set layer [$shape getTechLayer]
-        if {$layer ne "NULL" && [$layer getName] ni $routing_layers} { incr high_wires }
+    $decoder begin $wire
+    while {[set code [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$code in $layer_codes && [[$decoder getLayer] getName] ni $routing_layers} { incr high_wires }
     }
 }
 expect {$high_wires == 0} "no signal wire above Metal5 ($high_wires found)"

@@ -1,0 +1,161 @@
+PHYS := $(BUILD)/checks/phys
+PHYS_CORNERS := slow typ fast
+PHYS_MODES := func shift
+PHYS_SUPPLIES := VDD VSS
+
+.PHONY: check-phys check-flat check-clock-flat check-channels check-correlation check-margins check-current
+
+check-phys: check-flat check-clock-flat check-channels check-correlation check-margins check-current
+
+# These targets read the layouts that exist and never name a database as a
+# prerequisite, so that none of them starts the layout flow. A missing input
+# fails its check.
+
+# Every layout tool run here gets one thread
+check-flat-% check-clock-flat-% check-channels-% check-correlation-% check-margins-% check-current-%: THREADS := 1
+
+# $(call phys_run,log,command): the verdict lines of a check, or the end of
+# its log when it gives none
+define phys_run
+$(2) > $(1) 2>&1; status=$$?; grep -E '^(PASS|FAIL|  )' $(1); \
+	if ! grep -qE '^(PASS|FAIL)' $(1); then tail -20 $(1); echo "FAIL no verdict in $(1)"; status=1; fi; \
+	exit $$status
+endef
+
+# INPUTS
+# Each level's final netlist and extraction, with % standing for the corner
+PHYS_TOP_NETLIST ?= $(TOP)/6_final.v
+PHYS_TOP_SPEF ?= $(TOP)/6_final_%.spef
+PHYS_DEMOD_NETLIST ?= $(DEMOD)/6_final.v
+PHYS_DEMOD_SPEF ?= $(DEMOD)/6_final_%.spef
+
+# Each level's own sign-off run
+PHYS_DEMOD_SIGNOFF ?= $(DEMOD)/signoff-full
+PHYS_TOP_SIGNOFF ?= $(TOP)/signoff-full
+SIGNOFF_SLOW := slow_1p08V_125C
+
+# $(call flat_env,mode,corner,reports)
+flat_env = PHYS_TECH=$(TECH) PHYS_MODE=$(1) PHYS_CORNER=$(2) PHYS_REPORTS=$(3) \
+	PHYS_TOP_NETLIST=$(PHYS_TOP_NETLIST) PHYS_PARTITION_NETLIST=$(PHYS_DEMOD_NETLIST) \
+	PHYS_TOP_SPEF=$(subst %,$(2),$(PHYS_TOP_SPEF)) PHYS_PARTITION_SPEF=$(subst %,$(2),$(PHYS_DEMOD_SPEF))
+
+# FLAT TIMING
+# The top with the partition's netlist under its four instances, in each
+# mode at each corner
+FLAT_CHECKS := $(foreach mode,$(PHYS_MODES),$(foreach corner,$(PHYS_CORNERS),check-flat-$(mode)-$(corner)))
+.PHONY: $(FLAT_CHECKS)
+check-flat: $(FLAT_CHECKS)
+
+$(FLAT_CHECKS): check-flat-%:
+	mkdir -p $(PHYS)/flat
+	$(call phys_run,$(PHYS)/flat/$*.log,env $(call flat_env,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(PHYS)/flat/$*) \
+		sta -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl)
+
+# CLOCK TARGETS
+# Insertion delay and skew of the core clock at the partition registers,
+# measured flat from the clk pin at each corner
+CLOCK_CHECKS := $(foreach corner,$(PHYS_CORNERS),check-clock-flat-$(corner))
+.PHONY: $(CLOCK_CHECKS)
+check-clock-flat: $(CLOCK_CHECKS)
+
+$(CLOCK_CHECKS): check-clock-flat-%:
+	mkdir -p $(PHYS)/clock
+	$(call phys_run,$(PHYS)/clock/$*.log,env $(call flat_env,func,$*,$(PHYS)/clock/$*) \
+		sta -no_init -no_splash -threads $(THREADS) -exit scripts/clock_flat.tcl)
+
+# CHANNELS AND UTILIZATION
+# The floorplan check on the routed layouts. It measures the channels
+# between the partitions at the top and the utilization of both levels.
+PHYS_DEMOD_DEF ?= $(DEMOD)/6_final.def
+PHYS_TOP_DEF ?= $(TOP)/6_final.def
+.PHONY: check-channels-demod check-channels-tcdemod
+check-channels: check-channels-demod check-channels-tcdemod
+
+check-channels-demod:
+	mkdir -p $(PHYS)/channels
+	$(call check_floorplan,demod,$(PHYS_DEMOD_DEF),) > $(PHYS)/channels/demod.log 2>&1; status=$$?; \
+		python3 scripts/floorplan_verdict.py --level demod --log $(PHYS)/channels/demod.log --status $$status
+
+check-channels-tcdemod:
+	mkdir -p $(PHYS)/channels
+	$(call check_floorplan,tcdemod,$(PHYS_TOP_DEF),$(PARTITION_VIEWS)/demod.lef) > $(PHYS)/channels/tcdemod.log 2>&1; status=$$?; \
+		python3 scripts/floorplan_verdict.py --level tcdemod --log $(PHYS)/channels/tcdemod.log --status $$status
+
+# CORRELATION
+# The flow's estimate from the routes in each final database against the
+# level's extraction at the slow corner, whose RC the estimate carries
+PHYS_DEMOD_EXTRACTION ?= $(subst %,slow,$(PHYS_DEMOD_SPEF))
+PHYS_TOP_EXTRACTION ?= $(subst %,slow,$(PHYS_TOP_SPEF))
+.PHONY: check-correlation-demod check-correlation-tcdemod
+check-correlation: check-correlation-demod check-correlation-tcdemod
+
+# $(call correlation,level,database,extraction,extra libraries)
+define correlation
+mkdir -p $(PHYS)/correlation/$(1)
+$(call layout,scripts/route_estimate.tcl,$(PHYS)/correlation/$(1).log,PHYS_TECH=$(TECH) PHYS_DB=$(2) PHYS_OUTPUT=$(PHYS)/correlation/$(1) PHYS_EXTRA_LIBS="$(4)")
+python3 scripts/check_correlation.py --level $(1) --lengths $(PHYS)/correlation/$(1)/lengths.tsv \
+	--estimate $(PHYS)/correlation/$(1)/estimate.spef --extraction $(3)
+endef
+
+check-correlation-demod:
+	$(call correlation,demod,$(DEMOD)/6_final.odb,$(PHYS_DEMOD_EXTRACTION),)
+
+check-correlation-tcdemod:
+	$(call correlation,tcdemod,$(TOP)/6_final.odb,$(PHYS_TOP_EXTRACTION),$(PARTITION_VIEWS)/demod_slow.lib)
+
+# STAGE MARGINS
+# Setup slack of every endpoint at placement, after the tree and after
+# global route, each timed from its stage's database as its step timed it,
+# against the slack that sign-off gave the same endpoint. The table goes to
+# $(PHYS)/margins/LEVEL.rst.
+.PHONY: check-margins-demod check-margins-tcdemod
+check-margins: check-margins-demod check-margins-tcdemod
+
+# $(call stage_slack,level,build,stage,database,sdc,extra libraries)
+define stage_slack
+$(call layout,scripts/stage_slack.tcl,$(PHYS)/margins/$(1)_$(3).log,PHYS_TECH=$(TECH) PHYS_STAGE=$(3) PHYS_DB=$(2)/$(4).odb \
+	PHYS_SDC=$(5) PHYS_EXTRA_LIBS="$(6)" PHYS_OUTPUT=$(PHYS)/margins/$(1)_$(3).rpt)
+endef
+
+# $(call margins,level,build,sdc,sign-off,extra libraries)
+define margins
+mkdir -p $(PHYS)/margins
+$(call stage_slack,$(1),$(2),place,3_place,$(3),$(5))
+$(call stage_slack,$(1),$(2),cts,4_cts,$(3),$(5))
+$(call stage_slack,$(1),$(2),grt,5_1_grt,$(3),$(5))
+python3 scripts/check_margins.py --level $(1) --margins $(TECH)/tech.tcl \
+	--stage place:$(PHYS)/margins/$(1)_place.rpt:$(2)/reports/3_place.txt \
+	--stage cts:$(PHYS)/margins/$(1)_cts.rpt:$(2)/reports/4_cts.txt \
+	--stage grt:$(PHYS)/margins/$(1)_grt.rpt:$(2)/reports/5_1_grt.txt \
+	--signoff $(4)/timing/func/$(SIGNOFF_SLOW)/sta.tsv --layout $(2)/6_final.def \
+	--signoff-layout $(4)/layout/final.def --table $(PHYS)/margins/$(1).rst
+endef
+
+check-margins-demod:
+	$(call margins,demod,$(DEMOD),constraints/demod_func.sdc,$(PHYS_DEMOD_SIGNOFF),)
+
+check-margins-tcdemod:
+	$(call margins,tcdemod,$(TOP),constraints/tcdemod_func.sdc,$(PHYS_TOP_SIGNOFF),$(PARTITION_VIEWS)/demod_slow.lib)
+
+# CURRENT DENSITY
+# The sign-off's current in each supply segment against the kit's DC limits,
+# on the supply shapes of the layout that the sign-off analysed
+.PHONY: check-current-demod check-current-tcdemod
+check-current: check-current-demod check-current-tcdemod
+
+# $(call current,level,sign-off,final def)
+define current
+@test -d $(2)/ir || { echo "FAIL current $(1): no sign-off IR output in $(2)/ir"; exit 1; }
+mkdir -p $(PHYS)/current
+env PHYS_DB=$(2)/layout/final.odb PHYS_OUTPUT=$(PHYS)/current/$(1)_supply.tsv \
+	openroad -no_splash -threads $(THREADS) -exit scripts/supply_shapes.tcl > $(PHYS)/current/$(1)_supply.log 2>&1 \
+	|| (tail -20 $(PHYS)/current/$(1)_supply.log; false)
+python3 scripts/check_current.py --level $(1) --ir $(2)/ir --nets $(PHYS_SUPPLIES) --lef $(TECH_LEF) \
+	--shapes $(PHYS)/current/$(1)_supply.tsv --layout $(3) --signoff-layout $(2)/layout/final.def
+endef
+
+check-current-demod:
+	$(call current,demod,$(PHYS_DEMOD_SIGNOFF),$(PHYS_DEMOD_DEF))
+
+check-current-tcdemod:
+	$(call current,tcdemod,$(PHYS_TOP_SIGNOFF),$(PHYS_TOP_DEF))
