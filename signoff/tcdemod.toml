@@ -15,6 +15,12 @@ synth = "build/tcdemod/1_synth.v"
 def = "build/tcdemod/6_final.def"
 gds = "build/tcdemod/6_final.gds"
 
+# The kit's extra DRC rules run on one core each and take hours on a die of
+# over 6 mm2; a release leaves them out above 10,000 cells, and so does this
+# level's every run. The partition's runs keep them.
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tcdemod_func.sdc"]
