@@ -11,7 +11,7 @@ endef
 # LAYOUT
 # $(call layout,script,log,environment)
 define layout
-env FLOW_TECH=$(TECH) FLOW_THREADS=$(THREADS) FLOW_SEED=$(SEED) $(3) \
+env FLOW_TECH=$(TECH) FLOW_THREADS=$(THREADS) FLOW_SEED=$(SEED) FLOW_TOOL_HOOKS=tools/layout.tcl $(3) \
 	laypnr -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1 || (tail -30 $(2); false)
 endef
 
@@ -37,4 +37,11 @@ space := $(empty) $(empty)
 # paths through links, so it runs in the folder's real path.
 define equivalence
 folder=$$(realpath $(1)) && cd $$folder && eqcheck --config job.yaml > run.log 2>&1; status=$$?; tail -1 $$folder/run.log; exit $$status
+endef
+
+# SIMULATION
+# $(call simulate,file list,top,log): four states from X, with the cells'
+# timing off and the SRAMs' functional models
+define simulate
+poppy sim -f $(1) --top $(2) -nospecify +define+FUNCTIONAL --threads 2 --build-threads 2 > $(3) 2>&1 || (tail -20 $(3); false)
 endef
