@@ -8,13 +8,15 @@ all: demod-place
 include tools/tools.mk
 -include $(TECH)/tech.mk
 -include flow/tcdemod.mk
+include checks.mk
+include phys.mk
 
 # The partition's sources are the design's files outside rtl/top
 DEMOD_FILES ?= $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if not f.startswith("rtl/top/")))')
 DEMOD_SDC ?= constraints/demod_func.sdc
 FLOW_LIB := $(wildcard flow/lib/*.tcl)
 
-.PHONY: all tech demod-synth demod-floorplan demod-place ci-demod eq-demod picture-demod clean-demod
+.PHONY: all tech demod demod-synth demod-floorplan demod-place demod-cts demod-grt demod-route demod-final demod-gds demod-views ci-demod eq-demod picture-demod clean-demod
 
 # TECHNOLOGY
 tech: $(TECH)/tech.tcl
@@ -23,9 +25,24 @@ $(TECH)/tech.tcl $(TECH)/tech.mk &: flow/tech/generate.py design.json
 	python3 flow/tech/generate.py --design design.json --out $(TECH)
 
 # DEMOD
+HANDOFF := $(DEMOD)/views
+DEMOD_CORNERS := slow typ fast
+DEMOD_MODES := func shift
+HANDOFF_LIBS := $(foreach corner,$(DEMOD_CORNERS),$(HANDOFF)/demod_$(corner).lib)
+HANDOFF_SPEFS := $(foreach corner,$(DEMOD_CORNERS),$(HANDOFF)/demod_$(corner).spef)
+HANDOFF_SDCS := $(foreach mode,$(DEMOD_MODES),$(HANDOFF)/demod_$(mode).sdc)
+HANDOFF_VIEWS := $(HANDOFF)/demod.lef $(HANDOFF_LIBS) $(HANDOFF)/demod.v $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
+
 demod-synth: $(DEMOD)/1_synth.v
 demod-floorplan: $(DEMOD)/2_floorplan.odb
 demod-place: $(DEMOD)/3_place.odb
+demod-cts: $(DEMOD)/4_cts.odb
+demod-grt: $(DEMOD)/5_1_grt.odb
+demod-route: $(DEMOD)/5_2_route.odb
+demod-final: $(DEMOD)/6_final.odb
+demod-gds: $(DEMOD)/6_final.gds
+demod-views: $(HANDOFF_VIEWS)
+demod: demod-gds demod-views
 
 $(DEMOD)/synth/demod.v: $(DEMOD_FILES) constraints/demod_func.sdc tools/synth.tcl $(TECH)/tech.tcl
 	mkdir -p $(DEMOD)/synth
@@ -41,6 +58,44 @@ $(DEMOD)/2_floorplan.odb: $(DEMOD)/1_synth.v flow/demod/setup.tcl flow/demod/flo
 
 $(DEMOD)/3_place.odb: $(DEMOD)/2_floorplan.odb flow/demod/place.tcl
 	$(call layout,flow/demod/place.tcl,$(DEMOD)/3_place.log,FLOW_BUILD=$(DEMOD) FLOW_SDC=$(DEMOD_SDC))
+
+$(DEMOD)/3_place.def: $(DEMOD)/3_place.odb
+
+$(DEMOD)/4_cts.odb: $(DEMOD)/3_place.odb flow/demod/cts.tcl constraints/demod_shift.sdc tools/layout.tcl
+	$(call layout,flow/demod/cts.tcl,$(DEMOD)/4_cts.log,FLOW_BUILD=$(DEMOD) FLOW_SDC=$(DEMOD_SDC) FLOW_SHIFT_SDC=constraints/demod_shift.sdc)
+
+$(DEMOD)/5_1_grt.odb: $(DEMOD)/4_cts.odb flow/demod/grt.tcl flow/demod/route_settings.tcl
+	$(call layout,flow/demod/grt.tcl,$(DEMOD)/5_1_grt.log,FLOW_BUILD=$(DEMOD) FLOW_SDC=$(DEMOD_SDC))
+
+$(DEMOD)/5_2_route.odb: $(DEMOD)/5_1_grt.odb flow/demod/route.tcl flow/demod/route_settings.tcl
+	$(call layout,flow/demod/route.tcl,$(DEMOD)/5_2_route.log,FLOW_BUILD=$(DEMOD) FLOW_SDC=$(DEMOD_SDC))
+
+# The final stage also writes the DEF, the netlist, the parasitics of each
+# corner and the constraints of each mode.
+$(DEMOD)/6_final.odb: $(DEMOD)/5_2_route.odb flow/demod/finish.tcl
+	$(call layout,flow/demod/finish.tcl,$(DEMOD)/6_final.log,FLOW_BUILD=$(DEMOD) FLOW_SDC=$(DEMOD_SDC) FLOW_SHIFT_SDC=constraints/demod_shift.sdc)
+
+$(DEMOD)/6_final.def: $(DEMOD)/6_final.odb
+
+# GDS
+$(DEMOD)/6_final.gds: $(DEMOD)/6_final.def flow/lib/gds.py
+	klayout -zz -r flow/lib/gds.py -rd design=$< -rd out=$@ -rd map=$(KLAYOUT_MAP) \
+		-rd lefs="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" -rd gds="$(CELL_GDS) $(MACRO_GDS)" \
+		> $(DEMOD)/6_final_gds.log 2>&1 || (tail -20 $(DEMOD)/6_final_gds.log; false)
+
+# HAND-OFF VIEWS
+# Each corner's timing view is written in a session that has only that
+# corner loaded, from its own extracted parasitics. The slow session also
+# writes the abstract.
+$(HANDOFF_LIBS): $(HANDOFF)/demod_%.lib: $(DEMOD)/6_final.odb flow/demod/abstract.tcl constraints/demod_func.sdc
+	mkdir -p $(HANDOFF)
+	$(call layout,flow/demod/abstract.tcl,$(HANDOFF)/abstract_$*.log,FLOW_BUILD=$(DEMOD) FLOW_VIEWS=$(HANDOFF) FLOW_CORNER=$* FLOW_DB=$(DEMOD)/6_final.odb FLOW_SPEF=$(DEMOD)/6_final_$*.spef)
+
+$(HANDOFF)/demod.lef: $(HANDOFF)/demod_slow.lib
+
+$(HANDOFF)/demod.v $(HANDOFF_SPEFS) $(HANDOFF_SDCS): $(HANDOFF)/demod%: $(DEMOD)/6_final.odb
+	mkdir -p $(HANDOFF)
+	cp $(DEMOD)/6_final$* $@
 
 # CI runs the partition through placement, which stops on an unconstrained
 # endpoint, a constraint that matches nothing, an illegal macro or a supply
@@ -64,11 +119,11 @@ $(EQ)/passed: $(DEMOD)/3_place.odb $(DEMOD)/synth/demod.v $(call job_template,de
 	touch $@
 
 # PICTURE
-picture-demod: $(DEMOD)/3_place.png
+picture-demod: $(DEMOD)/3_place.png $(DEMOD)/6_final.png
 
-$(DEMOD)/3_place.png: $(DEMOD)/3_place.odb flow/lib/picture.tcl
-	env FLOW_TECH=$(TECH) FLOW_DEF=$(DEMOD)/3_place.def FLOW_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
-		openroad -no_splash -exit flow/lib/picture.tcl > $(DEMOD)/picture.log 2>&1
+$(DEMOD)/3_place.png $(DEMOD)/6_final.png: $(DEMOD)/%.png: $(DEMOD)/%.def flow/lib/picture.tcl
+	env FLOW_TECH=$(TECH) FLOW_DEF=$< FLOW_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+		openroad -no_splash -exit flow/lib/picture.tcl > $(DEMOD)/picture_$*.log 2>&1
 	test -s $@
 
 clean-demod:

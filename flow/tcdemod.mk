@@ -1,22 +1,28 @@
 TOP := $(BUILD)/tcdemod
-PARTITION_VIEWS := $(TOP)/partition
 TOP_TECH := $(TOP)/tech
+PLACED_VIEWS := $(TOP)/partition
+ROUTED_VIEWS := $(DEMOD)/views
+
+# The top follows the routed partition's views once they exist, and its
+# placed abstract before. Either can be named on the command line.
+PARTITION_VIEWS ?= $(if $(wildcard $(ROUTED_VIEWS)/demod.lef),$(ROUTED_VIEWS),$(PLACED_VIEWS))
+PARTITION_GDS := $(DEMOD)/6_final.gds
 
 # The top's own sources are the design's files outside rtl/demod
 TOP_FILES ?= $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if not f.startswith("rtl/demod/")))')
 
-.PHONY: tcdemod-partition tcdemod-synth tcdemod-floorplan tcdemod-place ci-tcdemod early-tcdemod check-floorplan clean-tcdemod
+.PHONY: tcdemod tcdemod-partition tcdemod-synth tcdemod-floorplan tcdemod-place tcdemod-cts tcdemod-grt tcdemod-route tcdemod-eco tcdemod-final tcdemod-gds tcdemod-views ci-tcdemod early-tcdemod check-floorplan clock-tcdemod timing-tcdemod signoff-tcdemod clean-tcdemod
 
 # PLACED PARTITION VIEWS
-# The top is placed against the placed partition's abstract and slow view,
-# so that it can follow the partition before the partition is routed.
-tcdemod-partition: $(PARTITION_VIEWS)/demod.lef $(PARTITION_VIEWS)/demod_slow.lib
+# The top can be placed against the placed partition's abstract and timing
+# views, so that it can follow the partition before the partition is routed.
+tcdemod-partition: $(PLACED_VIEWS)/demod.lef $(PLACED_VIEWS)/demod_slow.lib $(PLACED_VIEWS)/demod_typ.lib $(PLACED_VIEWS)/demod_fast.lib
 
-$(PARTITION_VIEWS)/demod_%.lib: $(DEMOD)/3_place.odb flow/demod/abstract.tcl constraints/demod_func.sdc
-	mkdir -p $(PARTITION_VIEWS)
-	$(call layout,flow/demod/abstract.tcl,$(PARTITION_VIEWS)/abstract_$*.log,FLOW_BUILD=$(DEMOD) FLOW_VIEWS=$(PARTITION_VIEWS) FLOW_DB=$(DEMOD)/3_place.odb FLOW_CORNER=$*)
+$(PLACED_VIEWS)/demod_%.lib: $(DEMOD)/3_place.odb flow/demod/abstract.tcl constraints/demod_func.sdc
+	mkdir -p $(PLACED_VIEWS)
+	$(call layout,flow/demod/abstract.tcl,$(PLACED_VIEWS)/abstract_$*.log,FLOW_BUILD=$(DEMOD) FLOW_VIEWS=$(PLACED_VIEWS) FLOW_DB=$(DEMOD)/3_place.odb FLOW_CORNER=$*)
 
-$(PARTITION_VIEWS)/demod.lef: $(PARTITION_VIEWS)/demod_slow.lib
+$(PLACED_VIEWS)/demod.lef: $(PLACED_VIEWS)/demod_slow.lib
 
 # TOP SYNTHESIS
 # Synthesis sees the partition as a cell of its slow view, through a copy
@@ -51,6 +57,97 @@ $(TOP)/3_place.odb: $(TOP)/2_floorplan.odb flow/tcdemod/place.tcl
 
 $(TOP)/3_place.def: $(TOP)/3_place.odb
 $(DEMOD)/3_place.def: $(DEMOD)/3_place.odb
+
+# The stages from the clock tree on time all three corners, with the
+# partition's view of each.
+TOP_CORNERS := slow typ fast
+TOP_MODES := func shift
+TOP_ENV = FLOW_BUILD=$(TOP) FLOW_PARTITION_VIEWS=$(PARTITION_VIEWS)
+TOP_LIBS := $(foreach corner,$(TOP_CORNERS),$(PARTITION_VIEWS)/demod_$(corner).lib)
+TOP_FLOW_LIB := flow/lib/top_clock.tcl flow/lib/top_report.tcl
+
+tcdemod-cts: $(TOP)/4_cts.odb
+tcdemod-grt: $(TOP)/5_1_grt.odb
+tcdemod-route: $(TOP)/5_2_route.odb
+tcdemod-eco: $(TOP)/5_3_eco.odb
+tcdemod-final: $(TOP)/6_final.odb
+tcdemod-gds: $(TOP)/6_final.gds
+
+$(TOP)/4_cts.odb: $(TOP)/3_place.odb flow/tcdemod/cts.tcl constraints/tcdemod_shift.sdc $(TOP_LIBS) $(TOP_FLOW_LIB)
+	$(call layout,flow/tcdemod/cts.tcl,$(TOP)/4_cts.log,$(TOP_ENV))
+
+$(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb flow/tcdemod/grt.tcl flow/tcdemod/route_settings.tcl flow/lib/top_antenna.tcl
+	$(call layout,flow/tcdemod/grt.tcl,$(TOP)/5_1_grt.log,$(TOP_ENV))
+
+$(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb flow/tcdemod/route.tcl
+	$(call layout,flow/tcdemod/route.tcl,$(TOP)/5_2_route.log,$(TOP_ENV))
+
+# The routed layout is timed on extracted parasitics and its last
+# violations repaired and routed again.
+$(TOP)/5_3_eco.odb: $(TOP)/5_2_route.odb flow/tcdemod/eco.tcl flow/lib/top_eco.tcl flow/lib/parasitics.tcl
+	$(call layout,flow/tcdemod/eco.tcl,$(TOP)/5_3_eco.log,$(TOP_ENV))
+
+# The final stage writes the DEF, the netlist, the parasitics of each
+# corner and the constraints of each mode beside the database.
+$(TOP)/6_final.odb $(TOP)/6_final.def &: $(TOP)/5_3_eco.odb flow/tcdemod/finish.tcl flow/lib/parasitics.tcl
+	$(call layout,flow/tcdemod/finish.tcl,$(TOP)/6_final.log,$(TOP_ENV))
+
+# GDS
+# The kit's cells and SRAMs come from the kit, and the partition's four
+# copies from its own GDS.
+$(TOP)/6_final.gds: $(TOP)/6_final.def flow/tcdemod/gds.py $(PARTITION_GDS) $(PARTITION_VIEWS)/demod.lef
+	klayout -zz -r flow/tcdemod/gds.py -rd design=$< -rd out=$@ -rd map=$(KLAYOUT_MAP) \
+		-rd lefs="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(abspath $(PARTITION_VIEWS)/demod.lef)" \
+		-rd gds="$(CELL_GDS) $(MACRO_GDS)" -rd blocks="$(PARTITION_GDS)" \
+		> $(TOP)/6_final_gds.log 2>&1 || (tail -20 $(TOP)/6_final_gds.log; false)
+
+# HAND-OFF VIEWS
+# Each corner's timing view is written in a session that has only that
+# corner loaded, from its own extracted parasitics. The slow session also
+# writes the abstract.
+TOP_HANDOFF := $(TOP)/views
+TOP_HANDOFF_LIBS := $(foreach corner,$(TOP_CORNERS),$(TOP_HANDOFF)/tcdemod_$(corner).lib)
+TOP_HANDOFF_SPEFS := $(foreach corner,$(TOP_CORNERS),$(TOP_HANDOFF)/tcdemod_$(corner).spef)
+TOP_HANDOFF_SDCS := $(foreach mode,$(TOP_MODES),$(TOP_HANDOFF)/tcdemod_$(mode).sdc)
+TOP_HANDOFF_VIEWS := $(TOP_HANDOFF)/tcdemod.gds $(TOP_HANDOFF)/tcdemod.lef $(TOP_HANDOFF_LIBS) \
+	$(TOP_HANDOFF)/tcdemod.v $(TOP_HANDOFF_SPEFS) $(TOP_HANDOFF_SDCS)
+
+tcdemod-views: $(TOP_HANDOFF_VIEWS)
+tcdemod: tcdemod-views
+
+$(TOP_HANDOFF_LIBS): $(TOP_HANDOFF)/tcdemod_%.lib: $(TOP)/6_final.odb flow/tcdemod/views.tcl constraints/tcdemod_func.sdc
+	mkdir -p $(TOP_HANDOFF)
+	$(call layout,flow/tcdemod/views.tcl,$(TOP_HANDOFF)/views_$*.log,$(TOP_ENV) FLOW_VIEWS=$(TOP_HANDOFF) FLOW_CORNER=$*)
+
+$(TOP_HANDOFF)/tcdemod.lef: $(TOP_HANDOFF)/tcdemod_slow.lib
+
+$(TOP_HANDOFF)/tcdemod.v $(TOP_HANDOFF_SPEFS) $(TOP_HANDOFF_SDCS): $(TOP_HANDOFF)/tcdemod%: $(TOP)/6_final.odb
+	mkdir -p $(TOP_HANDOFF)
+	cp $(TOP)/6_final$* $@
+
+$(TOP_HANDOFF)/tcdemod.gds: $(TOP)/6_final.gds
+	mkdir -p $(TOP_HANDOFF)
+	cp $< $@
+
+# CLOCK TARGETS
+# Skew and insertion delay of the core clock at every register, measured
+# flat with both levels' netlists and parasitics, at each corner.
+TOP_CLOCK_CHECKS := $(foreach corner,$(TOP_CORNERS),$(TOP)/reports/clock_check_$(corner).txt)
+clock-tcdemod: $(TOP_CLOCK_CHECKS)
+
+$(TOP_CLOCK_CHECKS): $(TOP)/reports/clock_check_%.txt: $(TOP)/6_final.odb flow/tcdemod/clock_check.tcl flow/lib/top_clock.tcl $(PARTITION_VIEWS)/demod.v
+	$(call layout,flow/tcdemod/clock_check.tcl,$(TOP)/clock_check_$*.log,$(TOP_ENV) FLOW_CORNER=$*)
+
+# SIGN-OFF TIMING
+# Slack, limits and clocks alone, to judge a layout between runs.
+timing-tcdemod: $(TOP)/6_final.def
+	signoff run signoff/tcdemod.toml -j $(THREADS) --only slack,electrical,clocks -D views=$(PARTITION_VIEWS) --out $(TOP)/signoff-timing
+
+# SIGN-OFF
+# The whole sign-off of the top, on its GDS and the routed partition's
+# views and GDS.
+signoff-tcdemod: $(TOP_HANDOFF_VIEWS)
+	signoff run signoff/tcdemod.toml -j $(THREADS) -D views=$(PARTITION_VIEWS) --out $(TOP)/signoff-full
 
 # CI runs the top through placement on the partition's placed views, then
 # holds its constraints to the limits before routing.

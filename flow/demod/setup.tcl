@@ -6,6 +6,8 @@ source flow/lib/checks.tcl
 source flow/lib/scan.tcl
 source flow/lib/report.tcl
 source flow/lib/regions.tcl
+source flow/lib/parasitics.tcl
+source $::env(FLOW_TOOL_HOOKS)
 set_thread_count $::env(FLOW_THREADS)
 
 # LIBRARIES
@@ -14,8 +16,22 @@ read_lef $cell_lef
 foreach lef $macro_lefs {
     read_lef $lef
 }
-foreach lib $libs(slow) {
-    read_liberty $lib
+# The later stages time and repair at every corner, the earlier ones at
+# the slow corner alone
+if {![info exists corners]} {
+    set corners slow
+}
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib $libs($corner) {
+            read_liberty -corner $corner $lib
+        }
+    }
+} else {
+    foreach lib $libs($corners) {
+        read_liberty $lib
+    }
 }
 
 # DESIGN

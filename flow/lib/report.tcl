@@ -41,12 +41,72 @@ proc report_stage {stage {margin ""}} {
             [format "setup_wns_ns %.3f" $wns] \
             [format "setup_tns_ns %.3f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] \
             [format "setup_margin_ns %.3f" $margin] \
-            [format "setup_wns_to_margin_ns %.3f" [expr {$wns - $margin}]]
+            [format "setup_wns_to_margin_ns %.3f" [expr {$wns - $margin}]] \
+            [format "hold_wns_ns %.3f" [sta::time_sta_ui [sta::worst_slack_cmd min]]] \
+            [format "hold_tns_ns %.3f" [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
         report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $reports/$stage.setup.rpt
         report_checks -path_delay max -group_path_count 200 -format end -digits 3 > $reports/$stage.endpoints.rpt
+        report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded -digits 3 > $reports/$stage.hold.rpt
         report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/$stage.limits.rpt
     }
     set summary [open $reports/$stage.txt w]
+    puts $summary [join $lines \n]
+    close $summary
+    puts "$stage: [join $lines {, }]"
+}
+
+# Clock latency and skew of the built tree at each corner.
+proc report_clock_tree {stage} {
+    set file $::build/reports/$stage.clock.rpt
+    sta::redirect_file_begin $file
+    foreach corner $::corners {
+        puts "CORNER $corner"
+        report_clock_latency -corner $corner -digits 3
+        report_clock_skew -setup -corner $corner -digits 3
+        report_clock_skew -hold -corner $corner -digits 3
+    }
+    sta::redirect_file_end
+    puts "$stage: clock tree in $file"
+}
+
+# The macros of the design.
+proc sram_instances {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend found [$inst getName]
+        }
+    }
+    return $found
+}
+
+# The worst read path out of each SRAM at the slow corner and the worst
+# hold check into it at each corner, with their clock arrivals.
+proc report_sram_paths {stage srams} {
+    set file $::build/reports/$stage.sram.rpt
+    sta::redirect_file_begin $file
+    foreach sram $srams {
+        puts "SRAM $sram"
+        report_checks -path_delay max -from [get_pins $sram/*CLK] -format full_clock_expanded -digits 3
+        foreach corner $::corners {
+            puts "HOLD AT $corner"
+            report_checks -path_delay min -to [get_pins $sram/*] -corner $corner -format full_clock_expanded -digits 3
+        }
+    }
+    sta::redirect_file_end
+    puts "$stage: SRAM paths in $file"
+}
+
+# Worst setup and hold slack at each corner.
+proc report_corners {stage} {
+    set lines {}
+    foreach corner $::corners {
+        set scene [sta::find_scene $corner]
+        lappend lines \
+            [format "setup_wns_%s_ns %.3f" $corner [sta::time_sta_ui [sta::worst_slack_scene $scene max]]] \
+            [format "hold_wns_%s_ns %.3f" $corner [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+    }
+    set summary [open $::build/reports/$stage.corners.txt w]
     puts $summary [join $lines \n]
     close $summary
     puts "$stage: [join $lines {, }]"

@@ -6,20 +6,38 @@ source $tech_dir/tech.tcl
 source flow/lib/checks.tcl
 source flow/lib/scan.tcl
 source flow/lib/report.tcl
+source flow/lib/top_report.tcl
+source flow/lib/top_clock.tcl
+source $::env(FLOW_TOOL_HOOKS)
 set_thread_count $::env(FLOW_THREADS)
 
 # LIBRARIES
-# The partition enters as its placed abstract and its slow timing view.
+# The partition enters as its abstract and one timing view a corner. The
+# stages up to placement time the slow corner alone, the later ones all
+# three.
 read_lef $tech_lef
 read_lef $cell_lef
 foreach lef $macro_lefs {
     read_lef $lef
 }
 read_lef $partition_views/demod.lef
-foreach lib $libs(slow) {
-    read_liberty $lib
+if {![info exists corners]} {
+    set corners slow
 }
-read_liberty $partition_views/demod_slow.lib
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib $libs($corner) {
+            read_liberty -corner $corner $lib
+        }
+        read_liberty -corner $corner $partition_views/demod_$corner.lib
+    }
+} else {
+    foreach lib $libs($corners) {
+        read_liberty $lib
+    }
+    read_liberty $partition_views/demod_$corners.lib
+}
 
 # DESIGN
 if {[info exists stage_input] && [file extension $stage_input] eq ".odb"} {
@@ -28,7 +46,9 @@ if {[info exists stage_input] && [file extension $stage_input] eq ".odb"} {
     read_verilog $stage_input
     link_design $design
 }
-read_sdc_strict constraints/tcdemod_func.sdc
+set func_sdc constraints/tcdemod_func.sdc
+set shift_sdc constraints/tcdemod_shift.sdc
+read_sdc_strict $func_sdc
 source $tech_dir/rc.tcl
 
 proc read_list {file} {

@@ -20,6 +20,10 @@ CLOCK_LAYERS = ("Metal3", "Metal5")
 GRID_LAYERS = ("Metal1", "Metal5", "TopMetal1")
 CELL_PITCH = {"x": 0.48, "y": 0.42}
 
+# The kit's extraction rules are nominal. The slow and fast corners scale
+# capacitance by the spread of its other rule sets, as sign-off does.
+EXTRACTION_SCALE = {"slow": 1.12, "typ": 1.0, "fast": 0.88}
+
 # Setup and hold margins in ns that each stage keeps for the stages after
 # it, as the specification's stage margins give them for a partition.
 MARGINS = {
@@ -140,11 +144,17 @@ def main():
     tech_lef = cells_ref / "lef" / "sg13g2_tech.lef"
     cell_lef = cells_ref / "lef" / "sg13g2_stdcell.lef"
     config = kit / "libs.tech" / "librelane" / "config.tcl"
-    for path in (tech_lef, cell_lef, config):
+    extraction_rules = kit / "libs.tech" / "librelane" / "openrcx" / "IHP_rcx_patterns.rules"
+    klayout_map = kit / "libs.tech" / "klayout" / "tech" / "sg13g2.map"
+    cell_gds = cells_ref / "gds" / "sg13g2_stdcell.gds"
+    for path in (tech_lef, cell_lef, config, extraction_rules, klayout_map, cell_gds):
         if not path.is_file():
             fail(f"missing {path}")
 
-    macros = json.loads(Path(args.design).read_text()).get("macros", [])
+    # The project's own hardened blocks, each with its design file, are
+    # not in the kit
+    own_blocks = {path.stem for path in (Path(args.design).parent / "designs").glob("*.json")}
+    macros = [m for m in json.loads(Path(args.design).read_text()).get("macros", []) if m not in own_blocks]
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
 
@@ -235,6 +245,12 @@ def main():
     rc.append(f"set_wire_rc -clock -resistance {clock_res:.6e} -capacitance {clock_cap:.6e}")
     write(out / "rc.tcl", rc)
 
+    # Via resistance comes from the technology LEF, as at sign-off
+    extraction = [f"set extraction_rules {extraction_rules}"]
+    for corner, scale in EXTRACTION_SCALE.items():
+        extraction.append(f"set extraction_scale({corner}) {scale}")
+    write(out / "extraction.tcl", extraction)
+
     tracks = []
     for layer in routing:
         if order.index(layer["name"]) <= order.index(SIGNAL_LAYERS[1]):
@@ -253,6 +269,8 @@ def main():
         f"set cell_lef {cell_lef}",
         f"set macro_lefs {tcl_list(macro_lefs)}",
         f"set macro_gds {tcl_list(macro_gds)}",
+        f"set cell_gds {cell_gds}",
+        f"set klayout_map {klayout_map}",
     ]
     for corner, files in libs.items():
         setup.append(f"set libs({corner}) {tcl_list(files)}")
@@ -276,6 +294,9 @@ def main():
         f"TECH_LEF := {tech_lef}",
         f"CELL_LEF := {cell_lef}",
         f"MACRO_LEFS := {' '.join(map(str, macro_lefs))}",
+        f"MACRO_GDS := {' '.join(map(str, macro_gds))}",
+        f"CELL_GDS := {cell_gds}",
+        f"KLAYOUT_MAP := {klayout_map}",
     ]
     for corner, files in libs.items():
         make.append(f"LIBS_{corner.upper()} := {' '.join(map(str, files))}")

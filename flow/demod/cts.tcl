@@ -1,0 +1,64 @@
+set stage_input $::env(FLOW_BUILD)/3_place.odb
+set corners {slow typ fast}
+source flow/demod/setup.tcl
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+estimate_parasitics -placement
+
+# CLOCK TREE
+# The kit's Liberty allows a fanout of 8 on clock nets too, so leaf clusters
+# hold eight sinks at most. A cluster may span 100 um, because at 60 um most
+# held only four or five sinks and the tree took 1,179 buffers instead of
+# 670. The skew limit is the partition's share of the core skew, and the
+# tree below the clock gate is balanced with the rest.
+set clock_buffers [lsearch -all -inline [read_list $tech_dir/cells_clock.txt] sg13g2_buf_*]
+set partition_skew 0.3
+clock_tree_synthesis \
+    -root_buf sg13g2_buf_16 \
+    -buf_list $clock_buffers \
+    -sink_clustering_size 8 \
+    -sink_clustering_max_diameter 100 \
+    -balance_levels \
+    {*}[clock_tree_limits $partition_skew]
+
+# CONSTRAINTS ON THE BUILT TREE
+# Port delays now count from the tree's mean arrival at the registers.
+set ::clock_tree_built 1
+read_sdc_strict $::env(FLOW_SDC)
+source $tech_dir/rc.tcl
+estimate_parasitics -placement
+report_clock_tree 4_1_cts
+
+# SRAM CLOCKS
+# The SRAM clock pins stay on the tree, balanced with the registers. Their
+# read paths keep about 1 ns at the slow corner, so an earlier SRAM clock
+# would gain nothing there, and the hold into them is repaired below.
+report_sram_paths 4_1_cts [sram_instances]
+
+# REPAIR
+repair_design
+repair_timing -setup -setup_margin $margin(setup,cts)
+# SRAM address and data hold is worst at the slow corner, so hold is
+# repaired at all three corners with the stage's margin.
+repair_timing -hold -hold_margin $margin(hold,cts)
+detailed_placement
+global_connect
+check_placement -verbose
+estimate_parasitics -placement
+report_stage 4_cts $margin(setup,cts)
+
+# SHIFT MODE
+# Scan shift frees scan_en, so the chains' own short paths get their hold
+# repair here. Setup in this mode has the 50 ns period to spare.
+set_mode shift
+read_sdc_strict $::env(FLOW_SHIFT_SDC)
+source $tech_dir/rc.tcl
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $margin(hold,cts)
+detailed_placement
+global_connect
+check_placement -verbose
+check_supplies [list $power_net $ground_net]
+estimate_parasitics -placement
+report_stage 4_cts_shift 0.0
+
+write_db $build/4_cts.odb

@@ -1,0 +1,44 @@
+set stage_input $::env(FLOW_BUILD)/4_cts.odb
+set corners {slow typ fast}
+set ::clock_tree_built 1
+source flow/tcdemod/setup.tcl
+source flow/lib/top_antenna.tcl
+source flow/tcdemod/route_settings.tcl
+
+# PARTITION EDGES
+# Diodes beside the partitions' inputs and the gates that they drive stand
+# in for the antenna areas that the abstracts leave out.
+set diode [read_list $tech_dir/cells_antenna.txt]
+puts "antenna: [protect_block_pins $partition_master $diode] diodes at the partition edges"
+global_connect
+detailed_placement
+check_placement -verbose
+
+# GLOBAL ROUTE
+global_route -congestion_report_file $build/reports/5_1_grt.congestion.rpt
+estimate_parasitics -global_routing
+report_stage 5_1_grt_first $margin(setup,route)
+report_top_corners 5_1_grt_first
+
+# REPAIR ON ROUTED ESTIMATES
+# Hold keeps the tree's margin here, because extraction takes up to 0.1 ns
+# of hold at the fast corner from the global-route estimate.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $margin(setup,route)
+repair_timing -hold -hold_margin $margin(hold,cts)
+detailed_placement
+global_connect
+global_route -end_incremental -congestion_report_file $build/reports/5_1_grt.congestion.rpt
+
+# ANTENNAS
+repair_antennas $diode -ratio_margin 20
+global_connect
+check_placement -verbose
+check_antennas -report_file $build/reports/5_1_grt.antenna.rpt
+
+estimate_parasitics -global_routing
+report_stage 5_1_grt $margin(setup,route)
+report_top_corners 5_1_grt
+report_top_clocks 5_1_grt
+write_db $build/5_1_grt.odb

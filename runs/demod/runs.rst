@@ -1,0 +1,21 @@
+Partition runs
+==============
+
+Every run used 8 threads and seed 1. Setup figures are at the slow corner
+and hold figures the worst of the three corners, from the flow's own
+extraction unless the run was signed off. Cell area counts standard cells
+with buffers and the clock tree, without fill. No run had global-route
+overflow or a detailed-route marker.
+
+.. table::
+
+   ===  ===============================  =========  ========  =======  ========  ========  =====  ==========  ================================
+   run  change                           stage      WNS (ns)  TNS      hold      overflow  DRC    cell area   record
+                                                                       (ns)                        (um2)
+   ===  ===============================  =========  ========  =======  ========  ========  =====  ==========  ================================
+   1    first pass, 60 um leaf clusters  routed     0.734     0.0      0.041     0         0      550,500     ``first_route.rst``
+   1    the same, at sign-off            signed     0.955     0.0      0.049               0                 ``signoff_first.rst``
+   2    100 um leaf clusters             routed     0.833     0.0      0.033     0         0      552,977     ``clock_clusters.rst``
+   3    hold to 0.15 ns on the routes    routed     0.547     0.0      0.071     0         0      554,359     ``hold_margin.rst``
+   3    the same, at sign-off            signed     0.661     0.0      0.091                                 ``hold_margin.rst``
+   ===  ===============================  =========  ========  =======  ========  ========  =====  ==========  ================================

@@ -1,0 +1,66 @@
+Top layout runs
+===============
+
+Every run used seed 1 and four threads. Setup is the worst slack at the
+slow corner and hold the worst at any corner, both from the flow's own
+extraction. Overflow counts gcell edges over their physical capacity, and
+DRC the detailed router's markers. Cell area excludes fill and the
+partitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - partition views
+     - stage reached
+     - setup WNS (ns)
+     - setup TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - cells
+     - cell area (um2)
+   * - ``placed_abstract.rst``
+     - placed
+     - final, extracted
+     - +0.731
+     - 0
+     - +0.021
+     - 0
+     - 0
+     - 9,671
+     - 170,035
+   * - ``routed_views.rst``, first pass
+     - routed
+     - final, extracted
+     - +0.352
+     - 0
+     - -0.027
+     - 0
+     - 0
+     - 10,020
+     - not kept
+   * - ``routed_views.rst``, ECO stage
+     - routed
+     - GDS and hand-off views
+     - +0.744
+     - 0
+     - +0.089
+     - 0
+     - 0
+     - 10,055
+     - 173,092
+   * - ``signoff_full.rst``, on the partition's next routed views
+     - routed
+     - GDS, hand-off views, whole sign-off
+     - +0.860
+     - 0
+     - +0.089
+     - 0
+     - 0
+     - 9,956
+     - 171,967
+
+Global routing ended each run with no edge over its physical capacity. The
+layer adjustments leave some 500 edges along the north edge of the die over
+the adjusted capacity, every one of them with free tracks.
