@@ -153,7 +153,7 @@ signoff-tcdemod: $(TOP_HANDOFF_VIEWS)
 # holds its constraints to the limits before routing.
 ci-tcdemod: early-tcdemod
 
-early-tcdemod: $(TOP)/3_place.def
+early-tcdemod: $(TOP)/3_place.def $(foreach corner,slow typ fast,$(PARTITION_VIEWS)/demod_$(corner).lib)
 	signoff run signoff/tcdemod.toml --early $(TOP)/3_place.def -D views=$(PARTITION_VIEWS) --out $(BUILD)/ci/tcdemod-early
 
 # FLOORPLAN AND SCAN TARGETS
