@@ -552,21 +552,35 @@ Sizes and margins
 Cells per level
 ~~~~~~~~~~~~~~~
 
-=========================  ==========  ===============  ======  ===========
-level                      estimate    first synthesis  SRAMs   ``cells``
-=========================  ==========  ===============  ======  ===========
-``demod`` (each)           16,000      pending          2       32,000
-``tcdemod`` (own logic)    11,000      pending          3       22,000
-block                      75,000      pending          11
-=========================  ==========  ===============  ======  ===========
+=========================  ========  ==============  ==============  =====  =========
+level                      plan      first           frozen RTL,     SRAMs  ``cells``
+                                     synthesis       routed
+=========================  ========  ==============  ==============  =====  =========
+``demod`` (each)           16,000    30,692 (2       31,393 synth.,  2      32,000
+                                     lanes), 29,408  35,687 placed
+                                     (1 lane)
+``tcdemod`` (own logic)    11,000    6,580           6,371 synth.,   3      22,000
+                                                     about 10,000
+                                                     placed
+block                      75,000    124,000         about 152,800   11
+                                                     placed
+=========================  ========  ==============  ==============  =====  =========
 
-``MAC_LANES`` is planned at 2 and may be 1 or 2. It is set once, at the first
-synthesis, to the value that brings the partition nearest 16,000 placed
-cells, and then held. That value and the counts of the first synthesis
-replace the word pending above. The ``cells`` setting is twice each level's
-own estimate, because synthesis settings alone move the count by about half,
-and the sign-off size check allows 1.5 times the setting (design review
-R12).
+``MAC_LANES`` was planned at 2 and may be 1 or 2. It was set once, at the
+first synthesis, to the value that brings the partition nearest 16,000
+placed cells. That is 1 (29,408 cells against 30,692 with two lanes), and
+it is held. One lane still serves the top rate: it allows 128 taps an
+output there, and the loop design uses about 34.
+
+The first synthesis put the partition at about twice the plan and the top
+at about 0.6 times it, so the plan's sizes are corrected here and nothing
+was padded or cut. Most of the partition's cells are arithmetic that the
+plan's 20 um2 a cell did not foresee: the CIC's 61-bit integrators and
+combs (about 5,900 cells), the Costas loop with its acquisition aid (about
+5,600) and the SNR estimator (about 4,100). The ``cells`` setting (twice the
+plan's own estimate) still covers both levels, since the sign-off's size
+check allows 1.5 times it (design review R12). The placed counts include
+scan, the clock trees, hold buffers and repair.
 
 Partition core
 ~~~~~~~~~~~~~~

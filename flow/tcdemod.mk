@@ -169,3 +169,11 @@ check-floorplan: $(DEMOD)/3_place.def $(TOP)/3_place.def
 
 clean-tcdemod:
 	rm -rf $(TOP)
+
+# PICTURE
+picture-tcdemod: $(TOP)/6_final.png
+
+$(TOP)/6_final.png: $(TOP)/6_final.def flow/lib/picture.tcl
+	env FLOW_TECH=$(TECH) FLOW_DEF=$< FLOW_IMAGE=$@ FLOW_EXTRA_LEFS="$(PARTITION_VIEWS)/demod.lef" QT_QPA_PLATFORM=offscreen \
+		openroad -no_splash -exit flow/lib/picture.tcl > $(TOP)/picture_6_final.log 2>&1
+	test -s $@

@@ -4,7 +4,13 @@ read_lef $cell_lef
 foreach lef $macro_lefs {
     read_lef $lef
 }
+if {[info exists ::env(FLOW_EXTRA_LEFS)]} {
+    foreach lef $::env(FLOW_EXTRA_LEFS) {
+        read_lef $lef
+    }
+}
 read_def $::env(FLOW_DEF)
 
 # The image is drawn by a viewer that runs without a display
-gui::show "save_image -width 1200 $::env(FLOW_IMAGE)" false
+set width [expr {[info exists ::env(FLOW_IMAGE_WIDTH)] ? $::env(FLOW_IMAGE_WIDTH) : 1200}]
+gui::show "save_image -width $width $::env(FLOW_IMAGE)" false
