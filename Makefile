@@ -78,8 +78,10 @@ $(DEMOD)/6_final.odb: $(DEMOD)/5_2_route.odb flow/demod/finish.tcl
 $(DEMOD)/6_final.def: $(DEMOD)/6_final.odb
 
 # GDS
-$(DEMOD)/6_final.gds: $(DEMOD)/6_final.def flow/lib/gds.py
-	klayout -zz -r flow/lib/gds.py -rd design=$< -rd out=$@ -rd map=$(KLAYOUT_MAP) \
+# The DEF is written beside the database in the same step, so the GDS
+# depends on the database, whose rule has a recipe that make follows.
+$(DEMOD)/6_final.gds: $(DEMOD)/6_final.odb flow/lib/gds.py
+	klayout -zz -r flow/lib/gds.py -rd design=$(DEMOD)/6_final.def -rd out=$@ -rd map=$(KLAYOUT_MAP) \
 		-rd lefs="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" -rd gds="$(CELL_GDS) $(MACRO_GDS)" \
 		> $(DEMOD)/6_final_gds.log 2>&1 || (tail -20 $(DEMOD)/6_final_gds.log; false)
 
@@ -121,10 +123,43 @@ $(EQ)/passed: $(DEMOD)/3_place.odb $(DEMOD)/synth/demod.v $(call job_template,de
 # PICTURE
 picture-demod: $(DEMOD)/3_place.png $(DEMOD)/6_final.png
 
-$(DEMOD)/3_place.png $(DEMOD)/6_final.png: $(DEMOD)/%.png: $(DEMOD)/%.def flow/lib/picture.tcl
-	env FLOW_TECH=$(TECH) FLOW_DEF=$< FLOW_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+$(DEMOD)/3_place.png $(DEMOD)/6_final.png: $(DEMOD)/%.png: $(DEMOD)/%.odb flow/lib/picture.tcl
+	env FLOW_TECH=$(TECH) FLOW_DEF=$(DEMOD)/$*.def FLOW_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 		openroad -no_splash -exit flow/lib/picture.tcl > $(DEMOD)/picture_$*.log 2>&1
 	test -s $@
 
 clean-demod:
 	rm -rf $(DEMOD)
+
+# SIGN-OFF
+# Every level from its sources to GDS and views, the sign-off command on
+# each, one at a time, then the project's own checks on the routed netlists.
+# A failing step doesn't stop the others, and the target fails if any did.
+SIGNOFF_OUT := $(BUILD)/signoff
+ROUTED_NETLISTS := DEMOD_NETLIST=$(DEMOD)/6_final.v TCDEMOD_NETLIST=$(TOP)/6_final.v
+CELL_NETLISTS_ALL := $(DEMOD)/1_synth.v $(TOP)/1_synth.v $(DEMOD)/6_final.v $(TOP)/6_final.v
+
+.PHONY: signoff signoff-demod-run signoff-tcdemod-run signoff-checks
+
+signoff:
+	$(MAKE) demod tcdemod
+	status=0; \
+	$(MAKE) signoff-demod-run || status=1; \
+	$(MAKE) signoff-tcdemod-run || status=1; \
+	$(MAKE) signoff-checks || status=1; \
+	exit $$status
+
+signoff-demod-run:
+	signoff run signoff/demod.toml -j $(THREADS) --out $(SIGNOFF_OUT)/demod
+
+signoff-tcdemod-run:
+	signoff run signoff/tcdemod.toml -j $(THREADS) --out $(SIGNOFF_OUT)/tcdemod
+
+signoff-checks:
+	status=0; \
+	for target in check-scan-demod check-scan-tcdemod check-x-demod check-x-tcdemod; do \
+		$(MAKE) $$target $(ROUTED_NETLISTS) || status=1; \
+	done; \
+	$(MAKE) check-cells CELL_NETLISTS="$(CELL_NETLISTS_ALL)" || status=1; \
+	$(MAKE) check-phys PHYS_DEMOD_SIGNOFF=$(SIGNOFF_OUT)/demod PHYS_TOP_SIGNOFF=$(SIGNOFF_OUT)/tcdemod || status=1; \
+	exit $$status
