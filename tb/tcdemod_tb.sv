@@ -65,9 +65,17 @@ module tcdemod_tb;
   string test_name = "";
   logic  clk = 1'b0;
   logic  reg_clk = 1'b0;
-  logic  rst_n = 1'b0;
-  logic  reg_rst_n = 1'b0;
+  logic  rst_n = 1'b1;
+  logic  reg_rst_n = 1'b1;
   longint clk_cycle = 0;
+
+  // Both resets fall before the first clock edge, so that flops with an
+  // asynchronous reset see an edge even from a random start
+  initial begin
+    #(period_ns / 4.0);
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+  end
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
@@ -1481,6 +1489,65 @@ module tcdemod_tb;
     drain("timing_acq");
     check_no_overrun(4'hF);
     check_counters(sent_ended, sent_abandoned, sent_oversize, 0, sent_corrected, sent_frames);
+    check_strobe_clamp();
+  endtask
+
+  // Strobe clamp at every step of M = ceil(64 / RATIO). With no signal the
+  // timing loop adds nothing, so a SYMBOL_STEP of all ones runs the timing
+  // NCO at the clamp: one strobe every M CIC samples, one symbol every 2 M.
+  // A RATIO below 4 is used as 4. Each channel takes every ratio in turn.
+  task automatic check_strobe_clamp();
+    int          ratios [13] = '{1, 4, 5, 6, 7, 8, 10, 11, 13, 16, 22, 32, 64};
+    int          ratio [CHANNELS];
+    real         period [CHANNELS];
+    real         longest;
+    real         expected;
+    logic [31:0] data;
+    logic [31:0] first_count [CHANNELS];
+    logic [31:0] last_count;
+    longint      first_cycle [CHANNELS];
+    int          least;
+
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      amplitude[ch] = 0.0;
+      amplitude_target[ch] = 0.0;
+      noise_sigma[ch] = 0.0;
+      write_channel(ch, MF_CONFIG, 32'h070E_0010);
+    end
+    foreach (ratios[index]) begin
+      longest = 0.0;
+      for (int ch = 0; ch < CHANNELS; ch++) begin
+        ratio[ch] = ratios[(index + 3 * ch) % 13];
+        least = (ratio[ch] < 4) ? 16 : (64 + ratio[ch] - 1) / ratio[ch];
+        period[ch] = 8.0 * least * ((ratio[ch] < 4) ? 4 : ratio[ch]);
+        if (period[ch] > longest)
+          longest = period[ch];
+        write_channel(ch, CTRL, 32'h0);
+        write_channel(ch, CIC_CONFIG, 32'h0008_0000 | 32'(ratio[ch]));
+        write_channel(ch, SYMBOL_STEP, 32'hFFFF_FFFF);
+        write_channel(ch, CTRL, 32'h1);
+
+        // The timing NCO restarts from zero, so no strobe and no symbol
+        // come in the first 256 cycles
+        read_channel(ch, SYMBOL_COUNT, data);
+        if (data != 32'h0)
+          fail($sformatf("channel %0d SYMBOL_COUNT %0d just after restart", ch, data));
+      end
+      wait_clk(longint'(2.0 * longest));
+      for (int ch = 0; ch < CHANNELS; ch++) begin
+        read_channel(ch, SYMBOL_COUNT, first_count[ch]);
+        first_cycle[ch] = clk_cycle;
+      end
+      wait_clk(longint'(12.0 * longest));
+      for (int ch = 0; ch < CHANNELS; ch++) begin
+        read_channel(ch, SYMBOL_COUNT, last_count);
+        expected = real'(clk_cycle - first_cycle[ch]) / period[ch];
+        if (magnitude(real'(last_count - first_count[ch]) - expected) > 1.0)
+          fail($sformatf("channel %0d at RATIO %0d: %0d symbols in %0d cycles, expected %0.1f at the clamp",
+                         ch, ratio[ch], last_count - first_count[ch], clk_cycle - first_cycle[ch], expected));
+      end
+    end
+    check_no_overrun(4'hF);
   endtask
 
   // R2: carrier acquisition across the Doppler range. The default run takes
@@ -1949,8 +2016,10 @@ module tcdemod_tb;
 
     // Traffic on channel 0, sent as one stream: three corrected codeblocks,
     // two frames that fill both buffers while frm_ready is held low, a CLTU
-    // dropped for that, a double error, a tail with one error and a lone tail
+    // dropped for that, a double error, a tail with one error and a lone tail.
+    // The channel has no noise, so its SNR estimate saturates.
     start_all(4'b0001, 256.0e3, 20.0, MODE_ACQUISITION);
+    noise_sigma[0] = 0.0;
     wait_lock(4'b0001, 256.0e3, "register_port");
     send_case(0, 2, 16);
     send_cltu(3, 16, DROPPED, number);
@@ -1978,6 +2047,74 @@ module tcdemod_tb;
     write_register(COUNTER_CLEAR_ADDR, 32'h1);
     check_counters(0, 0, 0, 0, 0, 0);
     expect_register(COUNTER_CLEAR_ADDR, 32'h0, '1, "COUNTER_CLEAR after clear");
+
+    check_disable(0);
+  endtask
+
+  // ENABLE falling and rising on a locked channel that is the only one
+  task automatic check_disable(input int ch);
+    logic [31:0] data;
+    logic [31:0] held_count;
+    logic [31:0] status;
+
+    // Running state
+    read_channel(ch, STATUS, status);
+    if (status[1:0] != 2'b11 || status[4:2] != 3'b000)
+      fail($sformatf("channel %0d STATUS %h while locked", ch, status));
+    read_channel(ch, FREQ_WORD, data);
+    if (data == 32'h0)
+      fail($sformatf("channel %0d FREQ_WORD 0 with a %0.0f Hz offset", ch, carrier_hz[ch]));
+    expect_register(channel_address(ch, SNR), 32'h0000_FFFF, '1, "SNR of a channel without noise");
+    if (sts_carrier_lock != 4'(1 << ch) || sts_symbol_lock != 4'(1 << ch))
+      fail($sformatf("locks %b %b with only channel %0d enabled", sts_carrier_lock, sts_symbol_lock, ch));
+    read_register(SELECT_STATUS_ADDR, data);
+    if (data[2:0] != {1'b1, 2'(ch)} || !data[4 + ch])
+      fail($sformatf("SELECT_STATUS %h, expected channel %0d selected and aligned", data, ch));
+
+    // Disabled: status reads 0 and the symbol count holds
+    write_channel(ch, CTRL, 32'h0);
+    expect_register(channel_address(ch, STATUS), 32'h0, '1, "STATUS of a disabled channel");
+    expect_register(channel_address(ch, FREQ_WORD), 32'h0, '1, "FREQ_WORD of a disabled channel");
+    expect_register(channel_address(ch, SNR), 32'h0, '1, "SNR of a disabled channel");
+    read_channel(ch, SYMBOL_COUNT, held_count);
+    if (held_count == 32'd0)
+      fail($sformatf("channel %0d SYMBOL_COUNT 0 after the whole run", ch));
+    wait_clk(8 * symbol_cycles(256.0e3));
+    expect_register(channel_address(ch, SYMBOL_COUNT), held_count, '1, "SYMBOL_COUNT held while disabled");
+
+    // No eligible channel left, so none is selected, and the lock loss
+    // cleared the alignment
+    if (sts_channel_valid || sts_carrier_lock != 4'h0 || sts_symbol_lock != 4'h0)
+      fail($sformatf("every channel disabled: channel valid %b, locks %b %b", sts_channel_valid,
+                     sts_carrier_lock, sts_symbol_lock));
+    read_register(SELECT_STATUS_ADDR, data);
+    if (data[2] || data[11:4] != 8'h0)
+      fail($sformatf("SELECT_STATUS %h with every channel disabled, expected none valid or aligned", data));
+
+    // MANUAL selects its channel whatever its state (channels 0 and 3)
+    for (int manual_channel = 0; manual_channel < CHANNELS; manual_channel += 3) begin
+      data = 32'h0001_0000 | (32'(manual_channel) << 17) | 32'h0000_1234;
+      write_register(SELECT_CONFIG_ADDR, data);
+      expect_register(SELECT_CONFIG_ADDR, data, '1, "SELECT_CONFIG in manual");
+      wait_clk(8);
+      if (!sts_channel_valid || sts_channel != 2'(manual_channel))
+        fail($sformatf("MANUAL_CHANNEL %0d: sts_channel %0d valid %b", manual_channel, sts_channel, sts_channel_valid));
+      read_register(SELECT_STATUS_ADDR, data);
+      if (data[2:0] != {1'b1, 2'(manual_channel)})
+        fail($sformatf("SELECT_STATUS %h with MANUAL_CHANNEL %0d", data, manual_channel));
+    end
+    write_register(SELECT_CONFIG_ADDR, 32'h0000_0100);
+    wait_clk(8);
+    if (sts_channel_valid)
+      fail("a channel stays selected after MANUAL is cleared with none eligible");
+
+    // ENABLE rising restarts the channel
+    write_channel(ch, CARRIER_FREQ, 32'h0012_3456);
+    write_channel(ch, CTRL, 32'h1);
+    expect_register(channel_address(ch, FREQ_WORD), 32'h0012_3456, '1, "FREQ_WORD after restart");
+    expect_register(channel_address(ch, STATUS), 32'h4, '1, "STATUS after restart");
+    expect_register(channel_address(ch, SNR), 32'h0, '1, "SNR after restart");
+    expect_register(channel_address(ch, SYMBOL_COUNT), 32'h0, '1, "SYMBOL_COUNT just after restart");
   endtask
 
   // RUN
