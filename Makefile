@@ -15,6 +15,9 @@ include phys.mk
 DEMOD_FILES ?= $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if not f.startswith("rtl/top/")))')
 DEMOD_SDC ?= constraints/demod_func.sdc
 FLOW_LIB := $(wildcard flow/lib/*.tcl)
+# The partition's stages read only these, so the top's own procedures in
+# flow/lib leave the partition as it is
+DEMOD_LIB := $(addprefix flow/lib/,checks.tcl scan.tcl report.tcl regions.tcl parasitics.tcl)
 
 .PHONY: all tech demod demod-synth demod-floorplan demod-place demod-cts demod-grt demod-route demod-final demod-gds demod-views ci-demod eq-demod picture-demod clean-demod
 
@@ -52,7 +55,7 @@ $(DEMOD)/synth/demod.v: $(DEMOD_FILES) constraints/demod_func.sdc tools/synth.tc
 $(DEMOD)/1_synth.v: $(DEMOD)/synth/demod.v
 	cp $< $@
 
-$(DEMOD)/2_floorplan.odb: $(DEMOD)/1_synth.v flow/demod/setup.tcl flow/demod/floorplan.tcl flow/demod/pdn.tcl $(DEMOD_SDC) $(FLOW_LIB)
+$(DEMOD)/2_floorplan.odb: $(DEMOD)/1_synth.v flow/demod/setup.tcl flow/demod/floorplan.tcl flow/demod/pdn.tcl $(DEMOD_SDC) $(DEMOD_LIB)
 	mkdir -p $(DEMOD)/reports
 	$(call layout,flow/demod/floorplan.tcl,$(DEMOD)/2_floorplan.log,FLOW_BUILD=$(DEMOD) FLOW_NETLIST=$< FLOW_SDC=$(DEMOD_SDC))
 
@@ -141,8 +144,11 @@ CELL_NETLISTS_ALL := $(DEMOD)/1_synth.v $(TOP)/1_synth.v $(DEMOD)/6_final.v $(TO
 
 .PHONY: signoff signoff-demod-run signoff-tcdemod-run signoff-checks
 
+# The top is made in a make of its own, so that it reads the routed
+# partition's views, which don't exist when this one starts.
 signoff:
-	$(MAKE) demod tcdemod
+	$(MAKE) demod
+	$(MAKE) tcdemod PARTITION_VIEWS=$(DEMOD)/views
 	status=0; \
 	$(MAKE) signoff-demod-run || status=1; \
 	$(MAKE) signoff-tcdemod-run || status=1; \
@@ -153,7 +159,7 @@ signoff-demod-run:
 	signoff run signoff/demod.toml -j $(THREADS) --out $(SIGNOFF_OUT)/demod
 
 signoff-tcdemod-run:
-	signoff run signoff/tcdemod.toml -j $(THREADS) --out $(SIGNOFF_OUT)/tcdemod
+	signoff run signoff/tcdemod.toml -j $(THREADS) -D views=$(DEMOD)/views --out $(SIGNOFF_OUT)/tcdemod
 
 signoff-checks:
 	status=0; \

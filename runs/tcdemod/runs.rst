@@ -50,9 +50,9 @@ partitions.
      - 0
      - 10,055
      - 173,092
-   * - ``signoff_full.rst``, on the partition's next routed views
-     - routed
-     - GDS, hand-off views, whole sign-off
+   * - ``signoff_full.rst``, whole sign-off, stopped in DRC
+     - routed, second
+     - GDS and hand-off views
      - +0.860
      - 0
      - +0.089
@@ -60,6 +60,16 @@ partitions.
      - 0
      - 9,956
      - 171,967
+   * - ``signoff_full.rst``, last build
+     - routed, third
+     - GDS and hand-off views
+     - +0.696
+     - 0
+     - +0.084
+     - 0
+     - 0
+     - 9,997
+     - 172,832
 
 Global routing ended each run with no edge over its physical capacity. The
 layer adjustments leave some 500 edges along the north edge of the die over
