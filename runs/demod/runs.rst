@@ -18,4 +18,6 @@ overflow or a detailed-route marker.
    2    100 um leaf clusters             routed     0.833     0.0      0.033     0         0      552,977     ``clock_clusters.rst``
    3    hold to 0.15 ns on the routes    routed     0.547     0.0      0.071     0         0      554,359     ``hold_margin.rst``
    3    the same, at sign-off            signed     0.661     0.0      0.091                                 ``hold_margin.rst``
+   4    SNR estimator RTL change         routed     0.771     0.0      0.095     0         0      556,146     ``stale_gds.rst``
+   4    the same, at sign-off            signed     0.972     0.0      0.102                                 ``stale_gds.rst``
    ===  ===============================  =========  ========  =======  ========  ========  =====  ==========  ================================
