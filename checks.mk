@@ -25,7 +25,9 @@ CHECK_SCRIPTS := scripts/netlist.py
 
 # KIT MODELS
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-MACROS := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
+# The kit's macros: the design's own hardened blocks have a design file of
+# their own and are simulated as their netlist
+MACROS := $(filter-out $(basename $(notdir $(wildcard designs/*.json))),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))'))
 SIM_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
