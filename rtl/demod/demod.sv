@@ -51,6 +51,7 @@ module demod #(
   // The registers, the port registers and the counters stay on clk.
   clock_gate u_datapath_gate (
     .clk     (clk),
+    .rst_n   (reset_n),
     .enable  (enable || tap_busy),
     .scan_en (scan_en),
     .gclk    (datapath_clk)

@@ -53,6 +53,7 @@ module cltu_decoder (
   // on the edge that starts the next CLTU, which the gate does not pass.
   clock_gate u_block_gate (
     .clk     (clk),
+    .rst_n   (rst_n),
     .enable  (decoding),
     .scan_en (scan_en),
     .gclk    (block_clk)

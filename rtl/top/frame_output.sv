@@ -27,6 +27,7 @@ module frame_output (
   // byte is still passed, because the buffer is released on that edge.
   clock_gate u_out_gate (
     .clk     (clk),
+    .rst_n   (rst_n),
     .enable  (frame_pending),
     .scan_en (scan_en),
     .gclk    (out_clk)
