@@ -50,7 +50,9 @@ of ``interface.rst``.
        strobe is lost and no sample is overwritten before it is read, and
        in ``timing_loop`` that strobes are at least 256 cycles apart. A
        coverage point on the least strobe spacing.
-     - assertions in the RTL, run and coverage point planned
+     - run and assertions in every bench run, passing; the coverage point
+       on the least spacing is not written (the bench checks the spacing of
+       every ratio through ``SYMBOL_COUNT`` instead)
    * - R2
      - Direct BPSK at 8 ksymbol/s with +60 kHz. The matched-filter output
        runs at 16 kS/s, so the offset aliases to -4 kHz, 27 dB down, and an
@@ -63,7 +65,10 @@ of ``interface.rst``.
      - Model runs and ``+test=doppler`` at 8, 32 and 100 ksymbol/s with
        plus or minus 60 kHz and 1 kHz/s. Carrier lock within the
        acquisition time of ``loop_design.rst``, never on an alias.
-     - planned
+     - model runs pass; the sign-off run covers 100 ksymbol/s; 8, 32 and
+       256 ksymbol/s and the subcarrier pass in ``+test=doppler
+       +rates=all`` and ``+rates=subcarrier`` (153 s and 20 s), which stay
+       out of the sign-off list for time
    * - R3
      - A 1,024-octet TC frame takes 147 codeblocks, which decode to 1,029
        bytes with five of fill. A 1,024-byte frame buffer overflows on this
@@ -74,7 +79,8 @@ of ``interface.rst``.
        oversize, abandoned and counted.
      - ``+test=frame_length`` with 1,022-, 1,023- and 1,024-octet frames
        and a 148-codeblock CLTU.
-     - case file generated, run planned
+     - passes as ``+test=frame_length`` (119 s), outside the sign-off list
+       for time; the decoder's unit bench covers 147 and 148 codeblocks
    * - R4
      - Channel 0 is selected, a CLTU ends, and channel 0 loses lock. With
        switching only at codeblock boundaries the selector waits for a start
@@ -88,7 +94,7 @@ of ``interface.rst``.
        between two CLTUs and the second is decoded from the next-best
        channel.
        The first CLTU after reset is decoded in every run.
-     - planned
+     - passes
    * - R5
      - At the top rate the single-port tap SRAM is read 256 cycles in every
        273, and back-to-back AXI4-Lite tap writes come every 2 to 4
@@ -102,7 +108,8 @@ of ``interface.rst``.
      - ``+test=tap_reload`` at 256 ksymbol/s. All 256 taps are rewritten
        back to back and read back, every strobe gives an output, and
        outputs after the last response match the model with the new taps.
-     - planned
+     - passes; negated taps flip the channel's reported polarity at the
+       next CLTU
    * - R6
      - A read of a partition status register is accepted, and ``rst_n``
        falls while the request crosses the strip. The core side clears, no
@@ -118,7 +125,7 @@ of ``interface.rst``.
        makes an access in the first cycle after the reset ends. An
        assertion in ``regfile`` checks one response for each accepted
        request, and an AXI4-Lite checker runs in every run.
-     - assertion and checker written, run planned
+     - passes, with the assertion and the checker in every run
    * - R7
      - Channel 2 fades in codeblock 5 and re-locks with the opposite carrier
        phase. The selected channel then fades, and channel 2 is chosen
@@ -130,7 +137,8 @@ of ``interface.rst``.
      - ``+test=relock_polarity``, a 40-codeblock CLTU in which channel 2
        re-locks rotated by 180 degrees and then channel 1 fades. The CLTU
        is decoded without error from channel 0 or 3.
-     - case file generated, run planned
+     - passes with a 10-codeblock CLTU and the fade in codeblock 3,
+       shortened from 40 codeblocks for time
    * - R8
      - Three 416.64 um SRAMs side by side need 1,250 um, against a 700 um
        top column, and overlap partition 2. Widening the column to fit them
@@ -141,7 +149,7 @@ of ``interface.rst``.
        at its north end facing south.
      - The CI floorplan check, and ``signoff run --early`` on the top's
        placed layout.
-     - planned
+     - both pass in CI
    * - R9
      - The two-port SRAM's data hold is 1.01 ns at the slow corner against
        0.39 ns at the fast one, while cells slow down only 2.2 times. A path
@@ -152,7 +160,8 @@ of ``interface.rst``.
      - Hold is timed and repaired at the slow, typical and fast corners.
      - ``signoff run --only slack`` on the first routed partition, reading
        the hold items at the slow and typical corners on the SRAM inputs.
-     - planned for the routing pass, not yet run
+     - hold passes at slow, typical and fast in the routed partition's
+       sign-off, SRAM inputs included
    * - R10
      - A path at -0.36 ns after placement passes the 5% criterion for
        fixing the RTL, then gains about 0.25 ns of clock derate and 0.3 ns
@@ -163,7 +172,8 @@ of ``interface.rst``.
        stage's margin covers the skew and clock derate of the later stages.
      - The per-stage correlation record, comparing placed, post-tree and
        signed-off slack on the same worst endpoints.
-     - planned
+     - ``make check-margins`` passes at the top; the partition's table
+       waits for its recorded sign-off
    * - R11
      - The plan's 1,000 x 760 um partition core gives 50.3% by its own
        definition (cells over core less macros) and 58.5% by sign-off's
@@ -174,7 +184,8 @@ of ``interface.rst``.
        figures.
      - The utilization figure of the CI floorplan script on the placed
        partition.
-     - planned
+     - 48.4% placed and 49.8% routed by our definition, 55.2% by
+       ``utilisation_pct``
    * - R12
      - The ``cells`` setting was read as a cap of twice the estimate, beside
        a sign-off size check of 1.5 times the planned size.

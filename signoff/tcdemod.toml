@@ -62,6 +62,13 @@ modes = ["shift"]
 reason = "in scan shift test_mode holds the synchronized resets inactive and the tester holds both reset pins high, so only the synchronizers' own flops see them"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_demod*.rst_n"]
+modes = ["func"]
+reason = "each partition takes the raw core reset at its rst_n pin and releases it through its own two-stage synchronizer, whose reset crossing passes at the partition's level"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]

@@ -1,0 +1,17 @@
+Runs
+====
+
+Each level keeps its table of layout runs (stage reached, setup WNS and
+TNS, hold, global-route overflow, detailed-route markers, area) and a short
+record of each run that decided something, failed ones included:
+
+- ``demod/runs.rst``: the partition's runs. Records: ``first_route.rst``,
+  ``clock_clusters.rst``, ``hold_margin.rst``, ``signoff_first.rst``,
+  ``signoff_partial.rst``, ``stale_gds.rst``.
+- ``tcdemod/runs.rst``: the top's runs. Records: ``placed_abstract.rst``,
+  ``register_clock.rst``, ``routed_views.rst``, ``signoff_full.rst``.
+- ``frozen.rst``: the layouts built from a clean build folder at the RTL
+  freeze, with their sign-off results and the project's own checks.
+
+The sign-off command's recorded figures go to ``runs/signoff.csv`` once a
+whole run of a level has been recorded.
