@@ -20,4 +20,5 @@ overflow or a detailed-route marker.
    3    the same, at sign-off            signed     0.661     0.0      0.091                                 ``hold_margin.rst``
    4    SNR estimator RTL change         routed     0.771     0.0      0.095     0         0      556,146     ``stale_gds.rst``
    4    the same, at sign-off            signed     0.972     0.0      0.102                                 ``stale_gds.rst``
+   5    clock gate RTL change            routed     0.656     0.0      0.088     0         0      552,018
    ===  ===============================  =========  ========  =======  ========  ========  =====  ==========  ================================
