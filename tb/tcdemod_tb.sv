@@ -267,6 +267,15 @@ module tcdemod_tb;
   real    noise_q [CHANNELS];
   int     sample_phase = 0;
 
+  // A mirrored channel takes the samples of another, a whole number of
+  // samples later, so that two partitions can be compared bit for bit
+  localparam int HISTORY_SAMPLES = 1024;
+  int          mirror_source [CHANNELS] = '{default: -1};
+  int          mirror_lag [CHANNELS] = '{default: 0};
+  logic [11:0] history_i [CHANNELS][HISTORY_SAMPLES];
+  logic [11:0] history_q [CHANNELS][HISTORY_SAMPLES];
+  longint      sample_count = 0;
+
   initial begin
     for (int ch = 0; ch < CHANNELS; ch++) begin
       source_on[ch] = 1'b0;
@@ -337,6 +346,7 @@ module tcdemod_tb;
     real value_i;
     real value_q;
     logic [31:0] random_word;
+    int  slot;
 
     dt = sample_seconds();
     sample_phase <= (sample_phase + 1) % 4;
@@ -376,10 +386,17 @@ module tcdemod_tb;
           value_q += noise_q[ch];
         end
 
-        smp_i[ch] <= quantize(value_i);
-        smp_q[ch] <= quantize(value_q);
+        slot = int'(sample_count % HISTORY_SAMPLES);
+        history_i[ch][slot] = quantize(value_i);
+        history_q[ch][slot] = quantize(value_q);
+        if (mirror_source[ch] >= 0)
+          slot = int'((sample_count - mirror_lag[ch]) & (HISTORY_SAMPLES - 1));
+        smp_i[ch] <= history_i[(mirror_source[ch] >= 0) ? mirror_source[ch] : ch][slot];
+        smp_q[ch] <= history_q[(mirror_source[ch] >= 0) ? mirror_source[ch] : ch][slot];
       end
     end
+    if (sample_phase == 0)
+      sample_count++;
   end
 
   function automatic void drift_step(input int ch, input real dt);
@@ -445,6 +462,11 @@ module tcdemod_tb;
 
   task automatic wait_clk(input longint cycles);
     repeat (cycles) @(negedge clk);
+  endtask
+
+  task automatic wait_until_cycle(input longint cycle);
+    while (clk_cycle < cycle)
+      @(negedge clk);
   endtask
 
   function automatic longint symbol_cycles(input real rate);
@@ -988,7 +1010,7 @@ module tcdemod_tb;
 
   bit tracking_after_lock [CHANNELS] = '{default: 1'b0};
 
-  task automatic program_channel(input int ch, input real rate, input int mode);
+  task automatic program_channel(input int ch, input real rate, input int mode, input bit enable = 1'b1);
     real         nominal_hz;
     int          ratio;
     int          shift;
@@ -1046,7 +1068,8 @@ module tcdemod_tb;
       tap_value[ch][index] = tap;
       write_channel(ch, TAP_BASE + 12'(4 * index), {16'h0, tap});
     end
-    write_channel(ch, CTRL, (mode == MODE_DIRECT) ? 32'h3 : 32'h1);
+    if (enable)
+      write_channel(ch, CTRL, (mode == MODE_DIRECT) ? 32'h3 : 32'h1);
     tracking_after_lock[ch] = (mode == MODE_ACQUISITION);
   endtask
 
@@ -1550,33 +1573,127 @@ module tcdemod_tb;
     check_no_overrun(4'hF);
   endtask
 
-  // R2: carrier acquisition across the Doppler range. The default run takes
+  // R2: carrier acquisition across the Doppler range. Channel 0 takes
   // 100 ksymbol/s, the fastest rate whose filter output cannot show the
-  // offset. +rates=all adds 256, 32 and 8 ksymbol/s, and +rates=subcarrier
-  // puts 8 ksymbol/s on a 16 kHz subcarrier on channel 3, 80 Hz off. Both
-  // take minutes.
+  // offset. Channels 1 to 3 take one 256 ksymbol/s signal with the opposite
+  // offset, each a fixed number of samples after the one before and enabled
+  // that much later, so their partitions must agree bit for bit. They are
+  // compared until past the first SNR estimate, then disabled. +rates=all
+  // gives channels 1 to 3 their own rates of 256, 32 and 8 ksymbol/s, and
+  // +rates=subcarrier puts 8 ksymbol/s on a 16 kHz subcarrier on channel 3,
+  // 80 Hz off. Both take minutes.
+  localparam int LOCKSTEP_SPACING = 512;  // cycles between mirrored enables
+  localparam int LOCKSTEP_SYMBOLS = 544;
+  localparam int LOCKSTEP_REGISTERS = 4;
+  localparam int LOCKSTEP_SHIFT_SNAPSHOTS = 16;
+
+  bit     lockstep_on = 1'b0;
+  longint lockstep_start = 0;
+
+  task automatic lockstep_write(input logic [3:0] group, input logic [31:0] data, input longint start);
+    int position;
+    position = 0;
+    for (int ch = 0; ch < CHANNELS; ch++)
+      if (group[ch]) begin
+        wait_until_cycle(start + position * LOCKSTEP_SPACING);
+        if (clk_cycle != start + position * LOCKSTEP_SPACING)
+          fail($sformatf("channel %0d: lockstep write %0d cycles late", ch,
+                         clk_cycle - start - position * LOCKSTEP_SPACING));
+        write_channel(ch, CTRL, data);
+        position++;
+      end
+  endtask
+
+  // Reads at the same point after each channel's enable
+  task automatic lockstep_snapshot(input logic [3:0] group, output logic [31:0] values [CHANNELS][LOCKSTEP_REGISTERS]);
+    logic [11:0] offsets [LOCKSTEP_REGISTERS] = '{FREQ_WORD, STATUS, SNR, SYMBOL_COUNT};
+    string       names [LOCKSTEP_REGISTERS] = '{"FREQ_WORD", "STATUS", "SNR", "SYMBOL_COUNT"};
+    longint      start;
+    int          position;
+    int          first;
+
+    start = lockstep_start + ((clk_cycle + 64 - lockstep_start) / 4) * 4;
+    position = 0;
+    first = -1;
+    for (int ch = 0; ch < CHANNELS; ch++)
+      if (group[ch]) begin
+        wait_until_cycle(start + position * LOCKSTEP_SPACING);
+        if (clk_cycle != start + position * LOCKSTEP_SPACING)
+          fail($sformatf("channel %0d: lockstep read %0d cycles late", ch,
+                         clk_cycle - start - position * LOCKSTEP_SPACING));
+        for (int index = 0; index < LOCKSTEP_REGISTERS; index++)
+          read_channel(ch, offsets[index], values[ch][index]);
+        if (first < 0)
+          first = ch;
+        else
+          for (int index = 0; index < LOCKSTEP_REGISTERS; index++)
+            if (values[ch][index] != values[first][index])
+              fail($sformatf("channel %0d %s %h, channel %0d read %h at the same point after enable", ch,
+                             names[index], values[ch][index], first, values[first][index]));
+        position++;
+      end
+  endtask
+
+  // Lock outputs of a mirrored channel repeat those of its source
+  localparam int LOCK_HISTORY_CYCLES = 4096;
+  logic [1:0] lock_history [CHANNELS][LOCK_HISTORY_CYCLES];
+  bit         lockstep_failed = 1'b0;
+
+  always @(negedge clk) begin
+    int slot;
+    int earlier;
+    int source;
+    if (lockstep_on) begin
+      slot = int'(clk_cycle % LOCK_HISTORY_CYCLES);
+      for (int ch = 0; ch < CHANNELS; ch++)
+        lock_history[ch][slot] = {sts_carrier_lock[ch], sts_symbol_lock[ch]};
+      for (int ch = 0; ch < CHANNELS; ch++) begin
+        source = mirror_source[ch];
+        earlier = int'((clk_cycle - 4 * mirror_lag[ch]) & (LOCK_HISTORY_CYCLES - 1));
+        if (source >= 0 && !lockstep_failed && clk_cycle >= lockstep_start + 4 * mirror_lag[ch]
+            && lock_history[ch][slot] != lock_history[source][earlier]) begin
+          lockstep_failed = 1'b1;
+          fail($sformatf("channel %0d carrier and symbol lock %b, channel %0d had %b at the same point", ch,
+                         lock_history[ch][slot], source, lock_history[source][earlier]));
+        end
+      end
+    end
+  end
+
   task automatic test_doppler();
-    real         rates [CHANNELS] = '{100.0e3, 256.0e3, 32.0e3, 8.0e3};
-    real         offsets [CHANNELS] = '{60.0e3, -60.0e3, -60.0e3, 60.0e3};
-    real         drifts [CHANNELS] = '{-1.0e3, 1.0e3, 1.0e3, -1.0e3};
+    real         rates [CHANNELS] = '{100.0e3, 256.0e3, 256.0e3, 256.0e3};
+    real         offsets [CHANNELS] = '{60.0e3, -60.0e3, -60.0e3, -60.0e3};
+    real         drifts [CHANNELS] = '{-1.0e3, 1.0e3, 1.0e3, 1.0e3};
     int          modes [CHANNELS] = '{MODE_DIRECT, MODE_DIRECT, MODE_DIRECT, MODE_DIRECT};
     logic [3:0]  mask;
+    logic [3:0]  group;
     logic [31:0] data;
+    logic [31:0] values [CHANNELS][LOCKSTEP_REGISTERS];
     real         measured;
     real         tolerance;
     real         slowest;
     longint      enabled_cycle [CHANNELS];
     longint      lock_cycle [CHANNELS];
     logic [3:0]  locked;
+    int          first;
+    int          position;
     string       rate_set;
 
-    mask = 4'b0001;
+    mask = 4'b1111;
+    group = 4'b1110;
     rate_set = "";
     void'($value$plusargs("rates=%s", rate_set));
-    if (rate_set == "all")
-      mask = 4'b1111;
+    if (rate_set == "all") begin
+      group = 4'b0000;
+      rates[2] = 32.0e3;
+      rates[3] = 8.0e3;
+      offsets[3] = 60.0e3;
+      drifts[3] = -1.0e3;
+    end
     if (rate_set == "subcarrier") begin
       mask = 4'b1001;
+      group = 4'b0000;
+      rates[3] = 8.0e3;
       offsets[3] = 16.0e3 + 80.0;
       drifts[3] = 0.0;
       modes[3] = MODE_SUBCARRIER;
@@ -1584,16 +1701,36 @@ module tcdemod_tb;
     reset_all();
     check_selection = 1'b0;
     slowest = 1.0e9;
+    first = -1;
     for (int ch = 0; ch < CHANNELS; ch++)
       if (mask[ch]) begin
         start_source(ch, rates[ch], offsets[ch], 0.0, 20.0);
         drift_hz_per_s[ch] = drifts[ch];
-        program_channel(ch, rates[ch], modes[ch]);
+        program_channel(ch, rates[ch], modes[ch], !group[ch]);
         enabled_cycle[ch] = clk_cycle;
         if (rates[ch] < slowest)
           slowest = rates[ch];
       end
     slowest_rate = slowest;
+
+    // Mirrored enables on a sample boundary
+    if (group != 4'b0000) begin
+      lockstep_start = ((clk_cycle + 64) / 4) * 4;
+      position = 0;
+      for (int ch = 0; ch < CHANNELS; ch++)
+        if (group[ch]) begin
+          if (first < 0)
+            first = ch;
+          else begin
+            mirror_source[ch] = first;
+            mirror_lag[ch] = position * LOCKSTEP_SPACING / 4;
+          end
+          enabled_cycle[ch] = lockstep_start + position * LOCKSTEP_SPACING;
+          position++;
+        end
+      lockstep_on = 1'b1;
+      lockstep_write(group, 32'h3, lockstep_start);
+    end
 
     // Lock counts from the start of a period of 32 symbols without a drop,
     // which must begin within the allowance. A lock that drops sooner, while
@@ -1601,33 +1738,83 @@ module tcdemod_tb;
     locked = '0;
     for (int ch = 0; ch < CHANNELS; ch++)
       lock_cycle[ch] = 0;
-    while ((locked & mask) != mask) begin
-      for (int ch = 0; ch < CHANNELS; ch++)
-        if (mask[ch] && !locked[ch]) begin
-          if (!(sts_carrier_lock[ch] && sts_symbol_lock[ch])) begin
-            if (lock_cycle[ch] != 0)
-              note($sformatf("channel %0d dropped lock after %0.1f symbols", ch,
-                             real'(clk_cycle - lock_cycle[ch]) / symbol_cycles(rates[ch])));
-            lock_cycle[ch] = 0;
-          end else if (lock_cycle[ch] == 0)
-            lock_cycle[ch] = clk_cycle;
-          if (lock_cycle[ch] != 0 && clk_cycle - lock_cycle[ch] >= 32 * symbol_cycles(rates[ch])) begin
-            locked[ch] = 1'b1;
-            note($sformatf("channel %0d at %0.0f symbol/s, %0.0f Hz: lock after %0.1f symbols", ch, rates[ch],
-                           carrier_hz[ch], real'(lock_cycle[ch] - enabled_cycle[ch]) / symbol_cycles(rates[ch])));
-          end else if (lock_cycle[ch] == 0
-                       && clk_cycle - enabled_cycle[ch] > LOCK_TIMEOUT_SYMBOLS * symbol_cycles(rates[ch])) begin
-            fail($sformatf("channel %0d at %0.0f symbol/s, %0.0f Hz: no lock within %0d symbols", ch, rates[ch],
-                           carrier_hz[ch], LOCK_TIMEOUT_SYMBOLS));
-            locked[ch] = 1'b1;
+    fork
+      while ((locked & mask) != mask) begin
+        for (int ch = 0; ch < CHANNELS; ch++)
+          if (mask[ch] && !locked[ch]) begin
+            if (!(sts_carrier_lock[ch] && sts_symbol_lock[ch])) begin
+              if (lock_cycle[ch] != 0)
+                note($sformatf("channel %0d dropped lock after %0.1f symbols", ch,
+                               real'(clk_cycle - lock_cycle[ch]) / symbol_cycles(rates[ch])));
+              lock_cycle[ch] = 0;
+            end else if (lock_cycle[ch] == 0)
+              lock_cycle[ch] = clk_cycle;
+            if (lock_cycle[ch] != 0 && clk_cycle - lock_cycle[ch] >= 32 * symbol_cycles(rates[ch])) begin
+              locked[ch] = 1'b1;
+              note($sformatf("channel %0d at %0.0f symbol/s, %0.0f Hz: lock after %0.1f symbols", ch, rates[ch],
+                             carrier_hz[ch], real'(lock_cycle[ch] - enabled_cycle[ch]) / symbol_cycles(rates[ch])));
+            end else if (lock_cycle[ch] == 0
+                         && clk_cycle - enabled_cycle[ch] > LOCK_TIMEOUT_SYMBOLS * symbol_cycles(rates[ch])) begin
+              fail($sformatf("channel %0d at %0.0f symbol/s, %0.0f Hz: no lock within %0d symbols", ch, rates[ch],
+                             carrier_hz[ch], LOCK_TIMEOUT_SYMBOLS));
+              locked[ch] = 1'b1;
+            end
           end
+        wait_clk(64);
+      end
+
+      // Mirrored channels are compared every few symbols and disabled once
+      // locked and past their first SNR estimate
+      if (group != 4'b0000) begin
+        values[first][3] = 0;
+        while ((locked & group) != group || (values[first][3] < LOCKSTEP_SYMBOLS
+               && clk_cycle - lockstep_start < LOCK_TIMEOUT_SYMBOLS * symbol_cycles(rates[first]))) begin
+          lockstep_snapshot(group, values);
+          wait_clk(4 * symbol_cycles(rates[first]));
         end
-      wait_clk(64);
-    end
+        for (int ch = 0; ch < CHANNELS; ch++)
+          if (group[ch]) begin
+            measured = word_to_hz(values[ch][0]);
+            tolerance = 0.02 * rates[ch];
+            note($sformatf("channel %0d FREQ_WORD %h, %0.1f Hz against %0.1f Hz, SNR %0.1f dB after %0d symbols", ch,
+                           values[ch][0], measured, carrier_hz[first], decibels(values[ch][2][15:0]), values[ch][3]));
+            if (magnitude(measured - carrier_hz[first]) > tolerance)
+              fail($sformatf("channel %0d FREQ_WORD gives %0.1f Hz, offset is %0.1f Hz", ch, measured,
+                             carrier_hz[first]));
+            if (values[ch][1][1:0] != 2'b11 || values[ch][1][4])
+              fail($sformatf("channel %0d STATUS %h, expected locks and no overrun", ch, values[ch][1]));
+            if (values[ch][3] >= LOCKSTEP_SYMBOLS && values[ch][2] == 32'h0)
+              fail($sformatf("channel %0d SNR 0 after %0d symbols", ch, values[ch][3]));
+          end
+        lockstep_write(group, 32'h0, lockstep_start + ((clk_cycle + 64 - lockstep_start) / 4) * 4);
+
+        // With SHIFT 0 and a 32 LSB input the CIC output keeps its nominal
+        // level, and its low bits, dropped at SHIFT 5, reach the aid
+        amplitude[first] = 32.0;
+        amplitude_target[first] = 32.0;
+        noise_sigma[first] = noise_sigma[first] / 32.0;
+        for (int ch = 0; ch < CHANNELS; ch++)
+          if (group[ch])
+            write_channel(ch, CIC_CONFIG, 32'h0000_0004);
+        lockstep_start = lockstep_start + ((clk_cycle + 64 - lockstep_start) / 4) * 4;
+        lockstep_write(group, 32'h3, lockstep_start);
+        for (int snapshot = 0; snapshot < LOCKSTEP_SHIFT_SNAPSHOTS; snapshot++) begin
+          wait_clk(4 * symbol_cycles(rates[first]));
+          lockstep_snapshot(group, values);
+        end
+        note($sformatf("channels %b at CIC SHIFT 0: FREQ_WORD %h after %0d symbols", group, values[first][0],
+                       values[first][3]));
+        lockstep_write(group, 32'h0, lockstep_start + ((clk_cycle + 64 - lockstep_start) / 4) * 4);
+        wait_clk(64);
+        lockstep_on = 1'b0;
+        for (int ch = 0; ch < CHANNELS; ch++)
+          mirror_source[ch] = -1;
+      end
+    join
 
     // The loop must sit on the true offset, not on an alias
     for (int ch = 0; ch < CHANNELS; ch++)
-      if (mask[ch]) begin
+      if (mask[ch] && !group[ch]) begin
         if (!(sts_carrier_lock[ch] && sts_symbol_lock[ch]))
           fail($sformatf("channel %0d not locked at the end", ch));
         read_channel(ch, FREQ_WORD, data);
@@ -1637,7 +1824,7 @@ module tcdemod_tb;
         if (magnitude(measured - carrier_hz[ch]) > tolerance)
           fail($sformatf("channel %0d FREQ_WORD gives %0.1f Hz, offset is %0.1f Hz", ch, measured, carrier_hz[ch]));
       end
-    check_no_overrun(mask);
+    check_no_overrun(mask & ~group);
   endtask
 
   // R3: frames of 1,022 to 1,024 octets and an oversize CLTU on one channel.
