@@ -740,6 +740,27 @@ slow corner, with scan flops, clock gates, derates and uncertainty in, is
 within about 5% of the period (0.36 ns). RTL freeze waits for the first
 routed pass.
 
+RTL freeze and outline
+----------------------
+
+The RTL is frozen at commit cedc32a. Later changes to ``rtl/`` go through
+the review and an ECO, as the statement of work describes.
+
+The first routed layouts of the frozen RTL (``runs/frozen.rst``) give a
+partition die of 1,232.6 x 1,031.9 um at 49.8% by our utilization, because
+the floorplan leaves 15% of the cell area for the tree and repair. At
+exactly 54%, the routed partition's 552,018 um2 of cells and 124,394 um2 of
+SRAM need a core of 1,146,600 um2:
+
+=======================================  ===================================
+item                                     at 54%
+=======================================  ===================================
+partition core                           about 1,170 x 980 um
+partition die (19 and 15 um margins)     about 1,189 x 995 um, 1.18 mm2
+strip (four partitions, the 730 um of    about 5,490 x 1,093 um, 6.00 mm2,
+column and channels, 98 um of bands)     5.0:1
+=======================================  ===================================
+
 Estimates and what replaces them
 --------------------------------
 
