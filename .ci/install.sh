@@ -13,7 +13,8 @@ if [ ${#need_apt[@]} -gt 0 ]; then
 fi
 
 # Installed EDA tools; a missing one fails the run
-for tool in signoff gatesyn laypnr poppy eqcheck openroad verilator yosys; do
+bash tools/check_tools.sh
+for tool in signoff openroad verilator yosys klayout; do
   command -v "$tool" >/dev/null || { echo "missing tool: $tool"; exit 1; }
 done
 [ -d "${PDK_ROOT:-/opt/pdk}/ihp-sg13g2" ] || { echo "missing IHP SG13G2 kit"; exit 1; }
