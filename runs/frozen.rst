@@ -49,14 +49,34 @@ commit 37926ca) passed lock, design, size, structure, crossings, equiv,
 antenna, grid, placement, bench, parasitics, electrical, slack, corners,
 coverage, macros, LVS, routing, exceptions, constrained, clocks, sdc, power
 and IR (0.03% drop fed at the partition's pins, about 37.5 mW at the typical
-corner from the workload's activity). DEMOD_REST
+corner from the workload's activity), DRC with the extra rules, and rtl.
+gatesim passed 16 of 18 items: ``relock_polarity`` from random start 3
+fails on the synthesized and the final netlist alike, where the selector's
+switch from channel 0 to channel 1 at codeblock 7 ends the CLTU as
+abandoned::
+
+    fail final/test=relock_polarity: fails from seed3: BENCH FAIL, after:
+      BENCH ERROR 3603267.6 ns relock_polarity: frame of CLTU 0 never received
+
+Its mutant and record checks had not ended when this record was written.
+A separate mutant run of the partition on the bench of commit 89085cd
+caught 21 of 30 (bar 26) and 13 of 20 in control logic (bar 14).
 
 The top was checked by parts on the same build
 (``--only timing,placement,macros,grid,routing,antenna,structure,crossings,equiv,size``):
 everything passed except crossings, which found the raw core reset reaching
 the partitions' ``rst_n`` pins with no entry; the entry was added with its
 reason (commit 37926ca) and crossings then passed. Its DRC ran by ``--only
-drc`` and TOP_DRC_STATE.
+drc``: the main rules gave 1,024 markers of ``metal1_pin_Offgrid`` near
+x = 5,483 to 5,576 um, at pin shapes of the mirrored partitions that fall
+off the 5 nm grid, and nothing else::
+
+    OPEN  drc          3 of 4 items passed, 3524 s
+        fail rule/metal1_pin_Offgrid: 1024 of '3.1 metal1_pin_Offgrid: ...'
+            at (5483.15, 958.70) in tcdemod, (5483.75, 958.70) in tcdemod, ...
+
+The likely fix is to place the mirrored partitions so that their mirrored
+pin shapes stay on the grid, or to draw the partition's pins on it.
 
 The project's own checks on the routed netlists and layouts of this build:
 
