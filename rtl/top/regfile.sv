@@ -392,8 +392,11 @@ module regfile (
   logic        accept;
   logic        response;
 
+  logic        accept_core;
+
   assign accept   = (s_axi_awvalid && s_axi_awready) || (s_axi_arvalid && s_axi_arready);
   assign response = (s_axi_bvalid && s_axi_bready) || (s_axi_rvalid && s_axi_rready);
+  assign accept_core = (s_axi_awvalid && s_axi_awready && !aw_local) || (s_axi_arvalid && s_axi_arready && !ar_local);
 
   always_ff @(posedge reg_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
@@ -404,6 +407,7 @@ module regfile (
       assert (!(response && !request_open)) else $error("response without an accepted request");
       assert (!(s_axi_bvalid && s_axi_rvalid)) else $error("two responses at once");
       assert (open_cycles < 12'd2000) else $error("request open for 2,000 cycles");
+      assert (!(accept_core && !rst_n)) else $error("core-domain request accepted while the core is in reset");
 
       if (accept) begin
         request_open <= 1'b1;
