@@ -1,6 +1,6 @@
 CHECKS := $(BUILD)/checks
 
-.PHONY: check-scan-demod check-scan-tcdemod check-x-demod check-x-tcdemod check-cells
+.PHONY: check-scan-demod check-scan-tcdemod check-x-demod check-x-tcdemod check-cells check-reset-crossing
 
 # NETLISTS
 # Every check takes the placed netlists unless others are named, such as
@@ -95,3 +95,14 @@ CELL_NETLISTS ?= $(DEMOD)/1_synth.v $(TOP)/1_synth.v $(DEMOD_NETLIST) $(TCDEMOD_
 
 check-cells: $(CELL_NETLISTS) $(TECH)/tech.tcl scripts/check_cells.py $(CHECK_SCRIPTS) design.json
 	python3 scripts/check_cells.py --lists $(wildcard $(TECH)/cells_*.txt) --design design.json --block demod $(CELL_NETLISTS)
+
+# RESETS AGAINST THE CLOCK CROSSING
+# No register cleared or set asynchronously by one clock's reset may be
+# read by a register of the other clock. Run on the synthesized top and on
+# the netlist named by RESET_NETLIST.
+RESET_NETLIST ?= $(TOP)/1_synth.v
+
+check-reset-crossing: $(RESET_NETLIST) $(TECH)/tech.tcl scripts/check_reset_crossing.tcl
+	env CHECK_TECH=$(TECH) CHECK_NETLIST=$(RESET_NETLIST) CHECK_REPORTS=$(CHECKS)/reset_crossing/$(call check_stage,$(RESET_NETLIST)) \
+		CHECK_PARTITION_LIB=$(PARTITION_VIEWS)/demod_slow.lib \
+		sta -no_init -no_splash -threads 1 -exit scripts/check_reset_crossing.tcl
