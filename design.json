@@ -2,7 +2,7 @@
   "top": "tcdemod",
   "files": [
     "rtl/common/reset_sync.sv",
-    "rtl/common/sync_bit.sv",
+    "rtl/common/sync_reset.sv",
     "rtl/common/clock_gate.sv",
     "rtl/common/sram_2p_256x32.sv",
     "rtl/common/sram_1p_256x16.sv",

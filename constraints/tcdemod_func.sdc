@@ -87,20 +87,11 @@ set_output_delay {*}$register_outside -max 1.0 [get_ports {scan_out[19]}]
 set_output_delay {*}$register_outside -min 0.0 [get_ports {scan_out[19]}]
 
 # RESETS
-# rst_n and reg_rst_n are asserted asynchronously and released through
-# two-stage synchronizers, the partitions' included. Each is bounded at one
-# core period from the pin, without clock latency, and has no hold check.
-# The zero input delay only names the clock of the partitions' reset pins,
-# whose timing views check rst_n against clk, and the bound replaces it.
+# rst_n is sampled on clk by a two-stage synchronizer, and reg_rst_n is
+# asserted asynchronously and released through a two-stage synchronizer on
+# reg_clk. Each pin is bounded at one core period, without clock latency,
+# and has no hold check. The zero input delays only name their clocks.
 set_input_delay {*}$core_outside 0.0 [get_ports rst_n]
 set_input_delay {*}$register_outside 0.0 [get_ports reg_rst_n]
 set_max_delay 7.142 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
-
-# CORE RESET INTO THE REGISTER DOMAIN
-# The core reset state is set asynchronously and read on reg_clk through its
-# own two-stage synchronizer. Its path into the first stage is bounded at one
-# core period without clock latency, and has no hold check.
-set core_reset_capture [get_pins -hierarchical {*core_reset_sync*stage1*/D}]
-set_max_delay 7.142 -ignore_clock_latency -to $core_reset_capture
-set_false_path -hold -to $core_reset_capture

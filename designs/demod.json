@@ -2,7 +2,6 @@
   "top": "demod",
   "files": [
     "rtl/common/reset_sync.sv",
-    "rtl/common/sync_bit.sv",
     "rtl/common/clock_gate.sv",
     "rtl/common/sram_2p_256x32.sv",
     "rtl/common/sram_1p_256x16.sv",
@@ -33,6 +32,7 @@
   "bench": {
     "top": "tcdemod_tb",
     "files": [
+      "rtl/common/sync_reset.sv",
       "rtl/top/regfile.sv",
       "rtl/top/channel_select.sv",
       "rtl/top/cltu_decoder.sv",

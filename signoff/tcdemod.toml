@@ -62,17 +62,16 @@ modes = ["shift"]
 reason = "in scan shift test_mode holds the synchronized resets inactive and the tester holds both reset pins high, so only the synchronizers' own flops see them"
 
 [[crossing]]
-scheme = "other"
+scheme = "synchroniser"
 from = ["rst_n"]
-to = ["u_demod*.rst_n"]
 modes = ["func"]
-reason = "each partition takes the raw core reset at its rst_n pin and releases it through its own two-stage synchronizer, whose reset crossing passes at the partition's level"
+reason = "the core reset is sampled on clk by a two-stage synchronizer and applied to the partitions and the top's core logic on clock edges"
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "reg_rst_n"]
+from = ["reg_rst_n"]
 modes = ["func"]
-reason = "both resets are asserted asynchronously and released through two-stage synchronizers on their own clocks"
+reason = "the register-port reset is asserted asynchronously and released through a two-stage synchronizer on reg_clk"
 
 # Port budgets that the locked limits leave to the specification
 [[timing.port]]

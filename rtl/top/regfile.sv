@@ -2,8 +2,10 @@
 module regfile (
   input  logic             reg_clk,
   input  logic             reg_rst_n,
+  input  logic             reg_clear_n,  // reg_rst_n on reg_clk edges only
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             core_stop_n,  // core reset seen, not yet applied
 
   // AXI4-Lite
   input  logic [14:0]      s_axi_awaddr,
@@ -89,15 +91,10 @@ module regfile (
   logic        access_none;
   logic [31:0] local_rdata;
 
-  // Core reset state, seen through its own synchronizer
-  sync_bit #(
-    .RESET_VALUE (1'b1)
-  ) u_core_reset_sync (
-    .clk      (reg_clk),
-    .rst_n    (reg_rst_n),
-    .async_in (core_held),
-    .sync_out (core_reset)
-  );
+  // Core reset state. Its sources change on clk edges only, so the port
+  // reads them directly. A core reset is seen here two cycles before it
+  // is applied, and stays seen until the core side is released.
+  assign core_reset = !core_stop_n || !rst_n || core_held;
 
   // Core-domain addresses wait while the core is in reset
   assign aw_local = (s_axi_awaddr[14:8] == 7'd0);
@@ -131,7 +128,6 @@ module regfile (
       s_axi_rresp   <= RESP_OKAY;
       s_axi_rdata   <= '0;
       scratch       <= '0;
-      req_valid     <= 1'b0;
       core_busy_q   <= 1'b1;
       resp_valid_q  <= 1'b1;
     end else begin
@@ -190,7 +186,6 @@ module regfile (
         // A request stranded by a core reset ends with SLVERR
         PORT_CORE: begin
           if (req_valid ? (resp_valid_q || core_reset) : core_reset) begin
-            req_valid <= 1'b0;
             if (req_write) begin
               port_state   <= PORT_WRITE_RESP;
               s_axi_bvalid <= 1'b1;
@@ -201,8 +196,6 @@ module regfile (
               s_axi_rresp  <= (req_valid && resp_valid_q) ? RESP_OKAY : RESP_SLVERR;
               s_axi_rdata  <= (req_valid && resp_valid_q) ? resp_rdata : 32'd0;
             end
-          end else if (!req_valid && !core_busy_q && !resp_valid_q) begin
-            req_valid <= 1'b1;
           end
         end
 
@@ -225,13 +218,31 @@ module regfile (
     end
   end
 
-  // Request payload, stable while the request level is high
-  always_ff @(posedge reg_clk or negedge reg_rst_n) begin
-    if (!reg_rst_n) begin
-      req_write <= 1'b0;
-      req_addr  <= '0;
-      req_wdata <= '0;
-    end else if (port_state == PORT_WRITE) begin
+  // REQUEST TO THE CORE (reg_clk)
+
+  // The request level and its payload cross to clk and are never cleared
+  // asynchronously, so a register-port reset cannot change them between
+  // edges. The level is raised once the core side is idle and dropped with
+  // the response. While the port is in reset it keeps its value until the
+  // clear arrives on a reg_clk edge.
+  logic req_raise;
+  logic req_drop;
+
+  assign req_raise = (port_state == PORT_CORE) && !req_valid && !core_reset && !core_busy_q && !resp_valid_q;
+  assign req_drop  = (port_state == PORT_CORE) && (req_valid ? (resp_valid_q || core_reset) : core_reset);
+
+  always_ff @(posedge reg_clk) begin
+    if (!reg_clear_n) begin
+      req_valid <= 1'b0;
+    end else if (req_raise) begin
+      req_valid <= 1'b1;
+    end else if (req_drop) begin
+      req_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge reg_clk) begin
+    if (port_state == PORT_WRITE) begin
       req_write <= 1'b1;
       req_addr  <= s_axi_awaddr[14:2];
       req_wdata <= s_axi_wdata;
@@ -243,12 +254,9 @@ module regfile (
 
   // CORE REQUEST HAND-OFF (clk)
 
-  // The request level is sampled by one register before any decision, so a
-  // register-port reset, which clears it asynchronously, reaches one flop
-  // only. After a core reset the core side stays held until it has seen
-  // the request level low, so a request already answered with SLVERR is
-  // never run late. core_held feeds the core reset synchronizer, so the
-  // register port always sees the hold.
+  // After a core reset the core side stays held until it has seen the
+  // request level low, so a request already answered with SLVERR is never
+  // run late. No request starts once the core reset has been seen.
   logic       req_valid_q;
   logic       start;
   logic       start_top;
@@ -260,16 +268,13 @@ module regfile (
   logic [9:0]  word;
   logic [5:0]  count_carry;
 
-  assign start     = !core_held && req_valid_q && !core_busy && !resp_valid && !(start_top && |count_carry);
+  assign start     = core_stop_n && !core_held && req_valid_q && !core_busy && !resp_valid && !(start_top && |count_carry);
   assign start_top = (req_addr[14:12] == 3'd0);
   assign word      = req_addr[11:2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       req_valid_q  <= 1'b1;
-      core_held    <= 1'b1;
-      core_busy    <= 1'b0;
-      resp_valid   <= 1'b0;
       target       <= '0;
       target_write <= 1'b0;
       cfg_wr       <= '0;
@@ -283,23 +288,36 @@ module regfile (
       cfg_wr      <= '0;
       cfg_rd      <= '0;
 
+      if (start && !start_top) begin
+        target                            <= 2'(req_addr[14:12] - 3'd1);
+        target_write                      <= req_write;
+        cfg_wr[req_addr[13:12] - 2'd1]    <= req_write;
+        cfg_rd[req_addr[13:12] - 2'd1]    <= !req_write;
+        cfg_addr[req_addr[13:12] - 2'd1]  <= word;
+        cfg_wdata[req_addr[13:12] - 2'd1] <= req_wdata;
+      end
+    end
+  end
+
+  // Request state read by the register port. It is cleared through the D
+  // inputs, so it changes on clk edges only.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      core_held  <= 1'b1;
+      core_busy  <= 1'b0;
+      resp_valid <= 1'b0;
+    end else begin
       if (!req_valid_q) begin
         core_held  <= 1'b0;
         resp_valid <= 1'b0;
       end
 
-      if (start) begin
-        if (start_top) begin
-          resp_valid <= 1'b1;
-        end else begin
-          core_busy            <= 1'b1;
-          target               <= 2'(req_addr[14:12] - 3'd1);
-          target_write         <= req_write;
-          cfg_wr[req_addr[13:12] - 2'd1]    <= req_write;
-          cfg_rd[req_addr[13:12] - 2'd1]    <= !req_write;
-          cfg_addr[req_addr[13:12] - 2'd1]  <= word;
-          cfg_wdata[req_addr[13:12] - 2'd1] <= req_wdata;
-        end
+      if (start && start_top) begin
+        resp_valid <= 1'b1;
+      end
+
+      if (start && !start_top) begin
+        core_busy <= 1'b1;
       end
 
       if (core_busy && cfg_ack_q[target]) begin

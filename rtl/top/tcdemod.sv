@@ -63,21 +63,49 @@ module tcdemod (
 
   // RESETS
 
+  // The core reset is sampled and applied on clock edges. The register
+  // port stops taking core-domain requests when rst_n is seen, and the
+  // partitions and the top's core logic enter reset two cycles later, after
+  // the last request that the port could still accept. The top's core logic
+  // leaves reset with the partitions, two cycles after their pins.
+  logic core_stop_n;
+  logic partition_rst_n;
   logic core_rst_n;
-  logic port_rst_n;
 
-  reset_sync u_core_reset (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .test_mode  (test_mode),
-    .rst_sync_n (core_rst_n)
+  sync_reset #(
+    .DELAY (2),
+    .HOLD  (2)
+  ) u_core_reset (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_mode   (test_mode),
+    .rst_sync_n  (core_stop_n),
+    .rst_delay_n (partition_rst_n),
+    .rst_hold_n  (core_rst_n)
   );
+
+  // The register port's handshakes drop as soon as reg_rst_n is asserted.
+  // Its requests to the core are cleared on reg_clk edges only.
+  logic port_rst_n;
+  logic port_clear_n;
 
   reset_sync u_port_reset (
     .clk        (reg_clk),
     .rst_n      (reg_rst_n),
     .test_mode  (test_mode),
     .rst_sync_n (port_rst_n)
+  );
+
+  sync_reset #(
+    .DELAY (2),
+    .HOLD  (0)
+  ) u_port_clear (
+    .clk         (reg_clk),
+    .rst_n       (port_rst_n),
+    .test_mode   (test_mode),
+    .rst_sync_n  (port_clear_n),
+    .rst_delay_n (),
+    .rst_hold_n  ()
   );
 
   // PARTITIONS
@@ -104,10 +132,9 @@ module tcdemod (
   assign smp_q     = {smp3_q, smp2_q, smp1_q, smp0_q};
   assign smp_valid = {smp3_valid, smp2_valid, smp1_valid, smp0_valid};
 
-  // Each partition takes the raw core reset and synchronizes it itself
   demod u_demod0 (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (partition_rst_n),
     .test_mode         (test_mode),
     .scan_en           (scan_en),
     .scan_in           (scan_in[3:0]),
@@ -132,7 +159,7 @@ module tcdemod (
 
   demod u_demod1 (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (partition_rst_n),
     .test_mode         (test_mode),
     .scan_en           (scan_en),
     .scan_in           (scan_in[7:4]),
@@ -157,7 +184,7 @@ module tcdemod (
 
   demod u_demod2 (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (partition_rst_n),
     .test_mode         (test_mode),
     .scan_en           (scan_en),
     .scan_in           (scan_in[11:8]),
@@ -182,7 +209,7 @@ module tcdemod (
 
   demod u_demod3 (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (partition_rst_n),
     .test_mode         (test_mode),
     .scan_en           (scan_en),
     .scan_in           (scan_in[15:12]),
@@ -232,8 +259,10 @@ module tcdemod (
   regfile u_regfile (
     .reg_clk         (reg_clk),
     .reg_rst_n       (port_rst_n),
+    .reg_clear_n     (port_clear_n),
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .core_stop_n      (core_stop_n),
     .s_axi_awaddr    (s_axi_awaddr),
     .s_axi_awvalid   (s_axi_awvalid),
     .s_axi_awready   (s_axi_awready),
