@@ -334,11 +334,49 @@ abandoned at its first uncorrectable codeblock.
 Resets
 ------
 
-``rst_n`` resets the core domain and ``reg_rst_n`` the register domain. Each
-is asserted asynchronously and released through a two-stage synchronizer on
-its own clock. The partitions synchronize ``rst_n`` again on their own
-``clk`` and leave reset in the same cycle as the top's core logic. No port
-accepts a transfer while the logic behind it is in reset.
+``rst_n`` resets the core domain and ``reg_rst_n`` the register domain. No
+port accepts a transfer while the logic behind it is in reset.
+
+The core reset is sampled on ``clk`` by a two-stage synchronizer and is
+asserted and released on clock edges only. The register port stops taking
+core-domain requests as soon as the synchronizer shows the reset. The
+partitions and the top's core logic enter reset two cycles later, after the
+last request that the port could still accept, so the port never accepts a
+core-domain request while the core is in reset. Each partition synchronizes
+its reset pin again and leaves reset two cycles after it. The top's core
+logic is held for those two cycles too, so both leave reset together. The
+whole sequence is:
+
+=============================================  ==============================
+event                                          ``clk`` rising edge
+=============================================  ==============================
+``rst_n`` falls                                between edges 0 and 1
+``CORE_RESET`` reads 1, no core request taken  2
+partitions and top core logic in reset         4
+``rst_n`` rises                                between edges n and n + 1
+partition pins released                        n + 4
+partitions and top core logic leave reset      n + 6
+=============================================  ==============================
+
+``clk`` must run while ``rst_n`` is low, and ``rst_n`` must stay low for at
+least three ``clk`` cycles to be seen. A shorter pulse is either missed
+whole or taken whole.
+
+``reg_rst_n`` is asserted asynchronously, so the AXI4-Lite handshakes drop
+at once, and released through a two-stage synchronizer on ``reg_clk``. The
+registers whose outputs cross to ``clk`` (the request level, address, data
+and direction) have no asynchronous reset. The request level is cleared
+through its D input two ``reg_clk`` edges after the port's reset asserts,
+and the payload is only loaded when a request is taken. In the other
+direction, the core-side request state that ``reg_clk`` reads (held, busy
+and response valid) is cleared through its D inputs by the core reset. So
+every register that one clock reads from the other changes on a clock edge
+only, and the crossing is timed like any other path. A register cleared
+asynchronously could otherwise be caught half-cleared by the other clock,
+which neither timing analysis nor an RTL simulation shows. The project's
+reset-crossing check (``make check-reset-crossing``) times through every
+asynchronous clear and set and fails if any reaches a register of the
+other clock.
 
 .. table:: One domain in reset
 
@@ -362,15 +400,15 @@ accepts a transfer while the logic behind it is in reset.
 What the AXI4-Lite port does during and after each reset is given in
 ``interface.rst`` (Requests against resets).
 
-The core domain's reset state reaches ``reg_clk`` through its own
-synchronizer, which is declared as a crossing. It takes two ``reg_clk``
-edges to arrive, and a request can be accepted after ``rst_n`` has fallen
-and before ``CORE_RESET`` reads 1. That request is completed with SLVERR,
-and every accepted request gets exactly one response (design review R6).
-After a core reset the core side of the register file stays held until it
-has seen the request line low. The state that ``CORE_RESET`` reads is this
-hold, so a stranded request is answered however short the pulse on
-``rst_n`` was, and it is never run late in the core domain.
+A core-domain request that the port accepted before it saw the core reset
+is completed with SLVERR, and every accepted request gets exactly one
+response (design review R6). After a core reset the core side of the
+register file stays held until it has seen the request level low, and
+``CORE_RESET`` reads this hold too. A stranded request is therefore never
+run late in the core domain. After a register-port reset the port raises a
+new request only once the core side reads idle, with no request busy and no
+response pending, so an acknowledge left over from before the reset is
+dropped and never completes a new request.
 
 Clocking
 --------
@@ -388,14 +426,15 @@ clock        ``func``            ``shift``       clocks
 arrives at its own pin, with its rising edges on every other rising edge of
 ``clk``. The constraints make it a second clock in phase with ``clk``, so
 every path between the two is timed at 7.142 ns on the nearest edges. No
-data path needs a synchronizer, and the design never depends on which
-``clk`` edge carries a ``reg_clk`` edge. The only crossing is the core reset
-state into the ``reg_clk`` domain.
+path between them needs a synchronizer, and the design never depends on
+which ``clk`` edge carries a ``reg_clk`` edge.
 
-We assume the two clocks' rising edges are within 0.1 ns of each other at
-the block's pins. The paths between them are few and lie inside the register
-file. The constraints add that 0.1 ns to the uncertainty between the two
-clocks (0.3 ns setup, 0.15 ns hold) rather than to every path. Inside the
+The chip must deliver the two clocks' rising edges to the block's pins
+within 0.3 ns of each other (``integration.rst``). The paths between them
+are few and lie inside the register file. The constraints add the 0.3 ns to
+the uncertainty between the two clocks (0.5 ns setup, 0.35 ns hold) rather
+than to every path, so a hold repair on a path between them leaves room for
+that skew. Inside the
 block the ``reg_clk`` tree is balanced to the ``clk`` tree at the register
 file.
 

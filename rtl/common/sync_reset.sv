@@ -8,7 +8,7 @@ module sync_reset #(
   input  logic test_mode,
   output logic rst_sync_n,
   output logic rst_delay_n,
-  output logic rst_hold_n   // asserted with rst_delay_n
+  output logic rst_hold_n   // asserted with rst_delay_n, without a gap for a short pulse
 );
 
   logic [1:0]            sync_stage;
@@ -20,7 +20,7 @@ module sync_reset #(
   always_ff @(posedge clk) begin
     sync_stage  <= {sync_stage[0], rst_n};
     delay_stage <= {delay_stage[DELAY+HOLD-2:0], sync_stage[1]};
-    hold_stage  <= delay_stage[DELAY-2] && delay_stage[DELAY+HOLD-2];
+    hold_stage  <= &delay_stage[DELAY+HOLD-2:DELAY-2];
   end
 
   // Scan test holds every copy inactive
