@@ -23,11 +23,12 @@ pin          ``func``            ``shift``       source
 
 The rising edges of ``reg_clk`` must coincide with every other rising edge
 of ``clk`` at the block's pins. Either phase of the divider serves, because
-every path between the two clocks is timed at one ``clk`` period. The block
-assumes the two pins' rising edges are within 0.1 ns of each other at every
-corner, and it reserves that skew in the uncertainty between the two clocks.
-A larger skew comes straight out of the slack of the register file's
-crossing paths.
+every path between the two clocks is timed at one ``clk`` period. The two
+pins' rising edges must be within 0.3 ns of each other at every corner,
+divider and clock buffers included. The block reserves that skew in the
+setup and hold uncertainty between the two clocks. A larger skew comes
+straight out of the slack of the register file's crossing paths, and a
+slower clock does not help the hold side.
 
 Both clocks are timed with a 50% duty cycle. The block uses only rising
 edges, so the duty cycle matters only for the cells' minimum pulse widths.
@@ -44,15 +45,20 @@ Resets
 ------
 
 ``rst_n`` resets the core domain and ``reg_rst_n`` the register domain. Both
-are active low. They may be asserted at any time, asynchronously, and
-released in any cycle, because each is synchronized inside the block. They
-may be used alone or together, in either order, and a pulse of any length
-that meets the cells' minimum pulse width resets its domain. Both clocks
-must run from before the release of either reset.
+are active low and may be asserted and released at any time without regard
+to the clocks. They may be used alone or together, in either order.
 
-- The core logic leaves reset two ``clk`` edges after ``rst_n`` rises, and
-  the register domain two ``reg_clk`` edges after ``reg_rst_n`` rises.
-  Software can wait for ``CORE_STATUS.CORE_RESET`` to read 0 before it
+- ``rst_n`` is sampled on ``clk``, so ``clk`` must run while it is low, and
+  it must stay low for at least three ``clk`` cycles. The core logic enters
+  reset four ``clk`` edges after ``rst_n`` falls and leaves it six edges
+  after ``rst_n`` rises. ``frm_valid`` and the status outputs keep their
+  values until then.
+- ``reg_rst_n`` takes the AXI4-Lite port into reset at once, whatever the
+  clock does, and any pulse that meets the cells' minimum pulse width
+  resets the register domain. The port leaves reset two ``reg_clk`` edges
+  after ``reg_rst_n`` rises, and ``reg_clk`` must run from before that
+  release.
+- Software can wait for ``CORE_STATUS.CORE_RESET`` to read 0 before it
   programs the channels.
 - ``test_mode`` and ``scan_en`` must be held low in functional operation.
 
@@ -105,8 +111,9 @@ What the chip provides
 ----------------------
 
 - ``clk`` and the divided ``reg_clk`` as above, with their rising edges
-  within 0.1 ns at the block's pins.
-- Reset drivers that meet the widths above, and ``test_mode`` and
+  within 0.3 ns at the block's pins.
+- Reset drivers that meet the widths above, ``clk`` running while
+  ``rst_n`` is low, and ``test_mode`` and
   ``scan_en`` tied low outside scan test.
 - Drivers at least as strong as ``sg13g2_buf_2`` on every input, and no more
   than 20 fF on any output.

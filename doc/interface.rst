@@ -17,11 +17,19 @@ the block, and its rising edges coincide with every other rising edge of
 ``clk`` at the pins. In scan shift both run at 20 MHz from the tester.
 
 ``rst_n`` resets the core domain and ``reg_rst_n`` the register domain. Both
-are active low, asserted asynchronously, and released inside the block
-through a two-stage synchronizer on their own clock. The partition receives
-``rst_n`` from the top and synchronizes it again on its own ``clk``, so a
-partition leaves reset two ``clk`` edges after the pin is released, in the
-same cycle as the top's core logic.
+are active low.
+
+``rst_n`` is sampled on ``clk`` through a two-stage synchronizer. With
+``rst_n`` falling between rising edges 0 and 1 of ``clk``,
+``CORE_STATUS.CORE_RESET`` reads 1 from edge 2, the register port takes no
+core-domain request from then on, and the partitions and the top's core
+logic are in reset from edge 4. With ``rst_n`` rising between edges n and
+n + 1, they leave reset at edge n + 6, all in the same cycle. ``rst_n``
+must be low for at least three ``clk`` cycles.
+
+``reg_rst_n`` is asserted asynchronously and released through a two-stage
+synchronizer on ``reg_clk``. The port leaves reset on the second rising
+edge of ``reg_clk`` after ``reg_rst_n`` rises.
 
 While ``test_mode`` is high every synchronized reset is held inactive, and
 ``scan_en`` opens every clock gate.
@@ -236,25 +244,28 @@ Requests against resets
 - While ``reg_rst_n`` is low, ``s_axi_awready``, ``s_axi_wready``,
   ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low. A request
   that was accepted before it asserted gets no response. Whether its write
-  took effect in the core domain is free. The port leaves reset on the
-  second rising edge of ``reg_clk`` after ``reg_rst_n`` rises, through its
-  synchronizer. A request presented in the first cycle after ``reg_rst_n``
-  rises waits for that edge and is then accepted as on an idle port, at
-  most two ``reg_clk`` cycles later than a request on an idle port.
-- While the core domain is in reset, as seen through the core-reset
-  synchronizer in the ``reg_clk`` domain (``CORE_STATUS.CORE_RESET``), a
-  request to a core-domain address (0x0100 and up, including DECERR
-  addresses) is not accepted: it waits. Requests to the register-port
-  registers are served.
-- A core-domain request accepted before the core reset asserted is
-  completed with SLVERR, read data 0. Each accepted request gets exactly one
-  response. A core reset that asserts at least three ``reg_clk`` cycles
-  before the response would have been given always turns it into SLVERR. A
-  later one may leave it OKAY.
-- ``CORE_STATUS.CORE_RESET`` rises within three ``reg_clk`` cycles of the
-  core reset asserting and stays set for a few cycles after the core domain
-  has left reset. A core-domain write that waits out a core reset does not
-  hold back a read of a register-port register.
+  took effect in the core domain is free, but it never changes any other
+  register. A request presented in the first cycle after ``reg_rst_n``
+  rises waits for the port to leave reset and is then accepted as on an
+  idle port, at most two ``reg_clk`` cycles later than a request on an idle
+  port.
+- After a register-port reset, a core-domain request is passed to the core
+  only once the core has finished any request from before the reset. That
+  request's acknowledge is dropped, so every response after the reset
+  belongs to its own request. A request can therefore wait up to the
+  longest core-domain access (a held tap access) after a register-port
+  reset.
+- From the cycle in which ``CORE_STATUS.CORE_RESET`` reads 1, a request to
+  a core-domain address (0x0100 and up, including DECERR addresses) is not
+  accepted: it waits. Requests to the register-port registers are served.
+  No core-domain request is accepted while the core is in reset.
+- A core-domain request accepted before ``CORE_RESET`` rose is completed
+  with SLVERR, read data 0, unless its response was already on its way.
+  Each accepted request gets exactly one response.
+- ``CORE_STATUS.CORE_RESET`` stays 1 until the core has left reset and has
+  seen no request pending, a few cycles after edge n + 6. A core-domain
+  write that waits out a core reset does not hold back a read of a
+  register-port register.
 
 Register-port registers
 ~~~~~~~~~~~~~~~~~~~~~~~
