@@ -55,9 +55,9 @@ to the clocks. They may be used alone or together, in either order.
   values until then.
 - ``reg_rst_n`` takes the AXI4-Lite port into reset at once, whatever the
   clock does, and any pulse that meets the cells' minimum pulse width
-  resets the register domain. The port leaves reset two ``reg_clk`` edges
-  after ``reg_rst_n`` rises, and ``reg_clk`` must run from before that
-  release.
+  resets the register domain. The port leaves reset four ``reg_clk`` edges
+  after ``reg_rst_n`` rises, and ``reg_clk`` must run from before
+  ``reg_rst_n`` rises until that release.
 - Software can wait for ``CORE_STATUS.CORE_RESET`` to read 0 before it
   programs the channels.
 - ``test_mode`` and ``scan_en`` must be held low in functional operation.

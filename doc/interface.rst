@@ -27,9 +27,12 @@ logic are in reset from edge 4. With ``rst_n`` rising between edges n and
 n + 1, they leave reset at edge n + 6, all in the same cycle. ``rst_n``
 must be low for at least three ``clk`` cycles.
 
-``reg_rst_n`` is asserted asynchronously and released through a two-stage
-synchronizer on ``reg_clk``. The port leaves reset on the second rising
-edge of ``reg_clk`` after ``reg_rst_n`` rises.
+``reg_rst_n`` drops the AXI4-Lite handshakes at once, through gates at the
+pins. Inside, the port's registers are cleared and released on ``reg_clk``
+edges, through a two-stage reset synchronizer followed by a two-stage
+sampler, so any pulse that reaches the first synchronizer clears the whole
+port. The port leaves reset on the fourth rising edge of ``reg_clk`` after
+``reg_rst_n`` rises.
 
 While ``test_mode`` is high every synchronized reset is held inactive, and
 ``scan_en`` opens every clock gate.

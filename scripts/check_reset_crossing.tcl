@@ -66,8 +66,38 @@ if {$found} {
     report_checks -through [all_registers -async_pins] -path_delay max -group_path_count 5 -format full -digits 3 >> $reports/reset_crossing.rpt
 }
 
+# PATHS FROM THE RESET PINS THROUGH ASYNCHRONOUS PINS
+# A register cleared straight from a reset pin changes at any time, so it
+# may only drive output pins and the stages of a synchronizer. Anything
+# else in its fan-out can be caught half-changed by its own clock.
+set allowed {*.stage2* *.sync_stage\[0\]* *_sync.stage1*}
+set paths [find_timing_paths -from [get_ports {rst_n reg_rst_n}] -through [all_registers -async_pins] \
+    -path_delay max -group_path_count 10000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+set channel [open $reports/reset_crossing.rpt a]
+set reached 0
+foreach path $paths {
+    set pin [$path pin]
+    set name [get_full_name $pin]
+    if {[llength [get_ports -quiet $name]]} {
+        continue
+    }
+    set ok 0
+    foreach pattern $allowed {
+        if {[string match $pattern $name]} {
+            set ok 1
+        }
+    }
+    if {!$ok} {
+        incr reached
+        puts $channel "  reached from a reset pin: $name"
+    }
+}
+close $channel
+puts "  registers reached from a reset pin through an asynchronous clear or set: $reached"
+incr found $reached
+
 if {$found} {
-    puts "FAIL reset crossing: $found endpoints reached through an asynchronous clear or set of the other clock ($reports/reset_crossing.rpt)"
+    puts "FAIL reset crossing: $found endpoints reached through an asynchronous clear or set ($reports/reset_crossing.rpt)"
     exit 1
 }
-puts "PASS reset crossing: no asynchronous clear or set reaches a register of the other clock"
+puts "PASS reset crossing: no asynchronous clear or set reaches a register of the other clock, and the reset pins reach only synchronizers and output pins"

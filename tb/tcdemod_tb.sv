@@ -1476,8 +1476,8 @@ module tcdemod_tb;
     axi_read(SCRATCH_ADDR, data, response);
     if (response != OKAY || data != 32'h0)
       fail($sformatf("first read after register-port reset: response %0d data %h, expected OKAY 0", response, data));
-    // The port's release synchronizer may hold the first request two cycles
-    if (last_accept_latency > latency + 2)
+    // The port's two release synchronizers may hold the first request four cycles
+    if (last_accept_latency > latency + 4)
       fail($sformatf("first read after register-port reset accepted after %0d cycles, normally %0d",
                      last_accept_latency, latency));
     write_register(SCRATCH_ADDR, 32'h5555_AAAA);

@@ -7,6 +7,7 @@ module sync_reset #(
   input  logic rst_n,
   input  logic test_mode,
   output logic rst_sync_n,
+  output logic rst_stop_n,  // asserted with rst_sync_n, released with rst_hold_n
   output logic rst_delay_n,
   output logic rst_hold_n   // asserted with rst_delay_n, without a gap for a short pulse
 );
@@ -25,6 +26,7 @@ module sync_reset #(
 
   // Scan test holds every copy inactive
   assign rst_sync_n  = sync_stage[1] | test_mode;
+  assign rst_stop_n  = (sync_stage[1] && (&delay_stage) && hold_stage) | test_mode;
   assign rst_delay_n = delay_stage[DELAY-1] | test_mode;
   assign rst_hold_n  = hold_stage | test_mode;
 

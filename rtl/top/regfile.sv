@@ -116,20 +116,36 @@ module regfile (
     endcase
   end
 
-  always_ff @(posedge reg_clk or negedge reg_rst_n) begin
-    if (!reg_rst_n) begin
-      port_state    <= PORT_IDLE;
-      s_axi_awready <= 1'b0;
-      s_axi_wready  <= 1'b0;
-      s_axi_arready <= 1'b0;
-      s_axi_bvalid  <= 1'b0;
-      s_axi_bresp   <= RESP_OKAY;
-      s_axi_rvalid  <= 1'b0;
-      s_axi_rresp   <= RESP_OKAY;
-      s_axi_rdata   <= '0;
-      scratch       <= '0;
-      core_busy_q   <= 1'b1;
-      resp_valid_q  <= 1'b1;
+  // Every register of the port is cleared through its D input on a reg_clk
+  // edge. Only the handshake outputs see reg_rst_n at once, through a gate
+  // at the pins, so no register that feeds the core can be caught in the
+  // middle of an asynchronous clear.
+  logic awready_q;
+  logic wready_q;
+  logic arready_q;
+  logic bvalid_q;
+  logic rvalid_q;
+
+  assign s_axi_awready = awready_q && reg_rst_n;
+  assign s_axi_wready  = wready_q && reg_rst_n;
+  assign s_axi_arready = arready_q && reg_rst_n;
+  assign s_axi_bvalid  = bvalid_q && reg_rst_n;
+  assign s_axi_rvalid  = rvalid_q && reg_rst_n;
+
+  always_ff @(posedge reg_clk) begin
+    if (!reg_clear_n) begin
+      port_state   <= PORT_IDLE;
+      awready_q    <= 1'b0;
+      wready_q     <= 1'b0;
+      arready_q    <= 1'b0;
+      bvalid_q     <= 1'b0;
+      s_axi_bresp  <= RESP_OKAY;
+      rvalid_q     <= 1'b0;
+      s_axi_rresp  <= RESP_OKAY;
+      s_axi_rdata  <= '0;
+      scratch      <= '0;
+      core_busy_q  <= 1'b1;
+      resp_valid_q <= 1'b1;
     end else begin
       core_busy_q  <= core_busy;
       resp_valid_q <= resp_valid;
@@ -137,79 +153,85 @@ module regfile (
       case (port_state)
         PORT_IDLE: begin
           if (write_go) begin
-            port_state    <= PORT_WRITE;
-            s_axi_awready <= 1'b1;
-            s_axi_wready  <= 1'b1;
+            port_state <= PORT_WRITE;
+            awready_q  <= 1'b1;
+            wready_q   <= 1'b1;
           end else if (read_go) begin
-            port_state    <= PORT_READ;
-            s_axi_arready <= 1'b1;
+            port_state <= PORT_READ;
+            arready_q  <= 1'b1;
           end
         end
 
-        // Handshake cycle: address and data are taken here
+        // Handshake cycle: address and data are taken here. A request that
+        // a reset master has withdrawn is dropped.
         PORT_WRITE: begin
-          s_axi_awready <= 1'b0;
-          s_axi_wready  <= 1'b0;
-          if (access_local) begin
+          awready_q <= 1'b0;
+          wready_q  <= 1'b0;
+          if (!(s_axi_awvalid && s_axi_wvalid)) begin
+            port_state <= PORT_IDLE;
+          end else if (access_local) begin
             if (access_addr[7:2] == 6'h01) begin
               scratch <= s_axi_wdata;
             end
-            port_state   <= PORT_WRITE_RESP;
-            s_axi_bvalid <= 1'b1;
-            s_axi_bresp  <= RESP_OKAY;
+            port_state  <= PORT_WRITE_RESP;
+            bvalid_q    <= 1'b1;
+            s_axi_bresp <= RESP_OKAY;
           end else if (access_none) begin
-            port_state   <= PORT_WRITE_RESP;
-            s_axi_bvalid <= 1'b1;
-            s_axi_bresp  <= RESP_DECERR;
+            port_state  <= PORT_WRITE_RESP;
+            bvalid_q    <= 1'b1;
+            s_axi_bresp <= RESP_DECERR;
           end else begin
             port_state <= PORT_CORE;
           end
         end
 
         PORT_READ: begin
-          s_axi_arready <= 1'b0;
-          if (access_local) begin
-            port_state   <= PORT_READ_RESP;
-            s_axi_rvalid <= 1'b1;
-            s_axi_rresp  <= RESP_OKAY;
-            s_axi_rdata  <= local_rdata;
+          arready_q <= 1'b0;
+          if (!s_axi_arvalid) begin
+            port_state <= PORT_IDLE;
+          end else if (access_local) begin
+            port_state  <= PORT_READ_RESP;
+            rvalid_q    <= 1'b1;
+            s_axi_rresp <= RESP_OKAY;
+            s_axi_rdata <= local_rdata;
           end else if (access_none) begin
-            port_state   <= PORT_READ_RESP;
-            s_axi_rvalid <= 1'b1;
-            s_axi_rresp  <= RESP_DECERR;
-            s_axi_rdata  <= '0;
+            port_state  <= PORT_READ_RESP;
+            rvalid_q    <= 1'b1;
+            s_axi_rresp <= RESP_DECERR;
+            s_axi_rdata <= '0;
           end else begin
             port_state <= PORT_CORE;
           end
         end
 
-        // A request stranded by a core reset ends with SLVERR
+        // A request stranded by a core reset ends with SLVERR. A response
+        // already on its way wins.
         PORT_CORE: begin
           if (req_valid ? (resp_valid_q || core_reset) : core_reset) begin
             if (req_write) begin
-              port_state   <= PORT_WRITE_RESP;
-              s_axi_bvalid <= 1'b1;
-              s_axi_bresp  <= (req_valid && resp_valid_q) ? RESP_OKAY : RESP_SLVERR;
+              port_state  <= PORT_WRITE_RESP;
+              bvalid_q    <= 1'b1;
+              s_axi_bresp <= (req_valid && resp_valid_q) ? RESP_OKAY : RESP_SLVERR;
             end else begin
-              port_state   <= PORT_READ_RESP;
-              s_axi_rvalid <= 1'b1;
-              s_axi_rresp  <= (req_valid && resp_valid_q) ? RESP_OKAY : RESP_SLVERR;
-              s_axi_rdata  <= (req_valid && resp_valid_q) ? resp_rdata : 32'd0;
+              port_state  <= PORT_READ_RESP;
+              rvalid_q    <= 1'b1;
+              s_axi_rresp <= (req_valid && resp_valid_q) ? RESP_OKAY : RESP_SLVERR;
+              s_axi_rdata <= (req_valid && resp_valid_q) ? resp_rdata : 32'd0;
             end
           end
         end
 
         PORT_WRITE_RESP: begin
           if (s_axi_bready) begin
-            port_state   <= PORT_IDLE;
-            s_axi_bvalid <= 1'b0;
+            port_state <= PORT_IDLE;
+            bvalid_q   <= 1'b0;
           end
         end
 
         PORT_READ_RESP: begin
           if (s_axi_rready) begin
-            port_state   <= PORT_IDLE;
-            s_axi_rvalid <= 1'b0;
+            port_state <= PORT_IDLE;
+            rvalid_q   <= 1'b0;
           end
         end
 
@@ -220,11 +242,8 @@ module regfile (
 
   // REQUEST TO THE CORE (reg_clk)
 
-  // The request level and its payload cross to clk and are never cleared
-  // asynchronously, so a register-port reset cannot change them between
-  // edges. The level is raised once the core side is idle and dropped with
-  // the response. While the port is in reset it keeps its value until the
-  // clear arrives on a reg_clk edge.
+  // The level is raised once the core side is idle and dropped with the
+  // response. The payload is only loaded when a request is taken.
   logic req_raise;
   logic req_drop;
 

@@ -79,13 +79,15 @@ module tcdemod (
     .clk         (clk),
     .rst_n       (rst_n),
     .test_mode   (test_mode),
-    .rst_sync_n  (core_stop_n),
+    .rst_sync_n  (),
+    .rst_stop_n  (core_stop_n),
     .rst_delay_n (partition_rst_n),
     .rst_hold_n  (core_rst_n)
   );
 
   // The register port's handshakes drop as soon as reg_rst_n is asserted.
-  // Its requests to the core are cleared on reg_clk edges only.
+  // Its registers, the requests to the core among them, are cleared on
+  // reg_clk edges only.
   logic port_rst_n;
   logic port_clear_n;
 
@@ -104,6 +106,7 @@ module tcdemod (
     .rst_n       (port_rst_n),
     .test_mode   (test_mode),
     .rst_sync_n  (port_clear_n),
+    .rst_stop_n  (),
     .rst_delay_n (),
     .rst_hold_n  ()
   );
