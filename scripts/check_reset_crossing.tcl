@@ -70,15 +70,20 @@ if {$found} {
 # A register cleared straight from a reset pin changes at any time, so it
 # may only drive output pins and the stages of a synchronizer. Anything
 # else in its fan-out can be caught half-changed by its own clock.
-set allowed {*.stage2* *.sync_stage\[0\]* *_sync.stage1*}
-set paths [find_timing_paths -from [get_ports {rst_n reg_rst_n}] -through [all_registers -async_pins] \
+set allowed {*.stage2* *.sync_stage?0?* *_sync.stage1*}
+set async_pins [all_registers -async_pins]
+set recovery {}
+foreach pin $async_pins {
+    lappend recovery [string map {\\ ""} [get_full_name $pin]]
+}
+set paths [find_timing_paths -from [get_ports {rst_n reg_rst_n}] -through $async_pins \
     -path_delay max -group_path_count 10000 -endpoint_path_count 1 -unique_paths_to_endpoint]
 set channel [open $reports/reset_crossing.rpt a]
 set reached 0
 foreach path $paths {
     set pin [$path pin]
-    set name [get_full_name $pin]
-    if {[llength [get_ports -quiet $name]]} {
+    set name [string map {\\ ""} [get_full_name $pin]]
+    if {[llength [get_ports -quiet $name]] || [lsearch -exact $recovery $name] >= 0} {
         continue
     }
     set ok 0
