@@ -106,3 +106,17 @@ check-reset-crossing: $(RESET_NETLIST) $(TECH)/tech.tcl scripts/check_reset_cros
 	env CHECK_TECH=$(TECH) CHECK_NETLIST=$(RESET_NETLIST) CHECK_REPORTS=$(CHECKS)/reset_crossing/$(call check_stage,$(RESET_NETLIST)) \
 		CHECK_PARTITION_LIB=$(PARTITION_VIEWS)/demod_slow.lib \
 		sta -no_init -no_splash -threads 1 -exit scripts/check_reset_crossing.tcl
+
+# RESET ASSERTION TIMING
+# The core reset is applied on a clock edge and reaches the registers
+# through their asynchronous clears. Flat, with timing through the clears,
+# each change it causes at an SRAM input or an output pin must settle within
+# the cycle. Reads the routed netlists and extraction of both levels.
+RESET_TIMING_CHECKS := $(foreach corner,$(PHYS_CORNERS),check-reset-timing-$(corner))
+.PHONY: check-reset-timing $(RESET_TIMING_CHECKS)
+check-reset-timing: $(RESET_TIMING_CHECKS)
+
+$(RESET_TIMING_CHECKS): check-reset-timing-%:
+	mkdir -p $(PHYS)/reset
+	$(call phys_run,$(PHYS)/reset/$*.log,env $(call flat_env,func,$*,$(PHYS)/reset/$*) \
+		sta -no_init -no_splash -threads 2 -exit scripts/reset_timing.tcl)

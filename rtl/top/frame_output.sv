@@ -72,9 +72,6 @@ module frame_output (
       queue_tail <= 1'b0;
       byte_lane  <= '0;
       sent_count <= '0;
-      frm_valid  <= 1'b0;
-      frm_last   <= 1'b0;
-      frm_data   <= '0;
     end else begin
       // Read data reaches the queue three cycles after the request
       fetch_pipe <= {fetch_pipe[1:0], read_en};
@@ -92,18 +89,9 @@ module frame_output (
         default: queued <= queued;
       endcase
 
-      // Output register
-      if (frame_taken) begin
-        frm_valid <= 1'b0;
-        frm_last  <= 1'b0;
-      end else if (load_byte) begin
-        frm_valid  <= 1'b1;
-        frm_last   <= last_byte;
-        frm_data   <= queue[queue_head][8 * byte_lane +: 8];
+      if (load_byte && !frame_taken) begin
         byte_lane  <= byte_lane + 2'd1;
         sent_count <= sent_count + 11'd1;
-      end else if (frm_ready) begin
-        frm_valid <= 1'b0;
       end
 
       if (word_done) begin
@@ -118,6 +106,27 @@ module frame_output (
         byte_lane  <= '0;
         sent_count <= '0;
       end
+    end
+  end
+
+  // OUTPUT REGISTER
+  // The pins are cleared through the D inputs, on the edge after the core
+  // reset is applied, so they change within their output budget. The gate
+  // is open while the reset is asserted.
+  always_ff @(posedge out_clk) begin
+    if (!rst_n) begin
+      frm_valid <= 1'b0;
+      frm_last  <= 1'b0;
+      frm_data  <= '0;
+    end else if (frame_taken) begin
+      frm_valid <= 1'b0;
+      frm_last  <= 1'b0;
+    end else if (load_byte) begin
+      frm_valid <= 1'b1;
+      frm_last  <= last_byte;
+      frm_data  <= queue[queue_head][8 * byte_lane +: 8];
+    end else if (frm_ready) begin
+      frm_valid <= 1'b0;
     end
   end
 

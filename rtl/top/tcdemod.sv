@@ -389,7 +389,8 @@ module tcdemod (
 
   // STATUS OUTPUTS
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  // Cleared through the D inputs, so the pins change within their budget
+  always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       sts_carrier_lock  <= '0;
       sts_symbol_lock   <= '0;
