@@ -24,8 +24,19 @@ are active low.
 ``CORE_STATUS.CORE_RESET`` reads 1 from edge 2, the register port takes no
 core-domain request from then on, and the partitions and the top's core
 logic are in reset from edge 4. With ``rst_n`` rising between edges n and
-n + 1, they leave reset at edge n + 6, all in the same cycle. ``rst_n``
-must be low for at least three ``clk`` cycles.
+n + 1, they leave reset at edge n + 6, all in the same cycle. The edge
+numbers assume that ``rst_n`` meets the first stage's setup time at edge 1
+(or n + 1). Otherwise every event comes one edge later. ``rst_n`` must be
+low for at least three ``clk`` cycles.
+
+The output registers of the frame stream and the status pins are cleared
+on edge 5, the first edge after the core enters reset, so every pin changes
+within its output budget. A frame being sent at that moment is cut:
+``frm_valid`` falls without ``frm_last``, and the receiver must drop the
+partial frame. The chip drives ``rst_n`` and can tell this case from a new
+frame. ``CORE_STATUS.CORE_RESET`` reads 0 again from edge n + 8 when no
+request is pending, and it reads the state of the core alone, so a
+register-port reset does not change it.
 
 ``reg_rst_n`` drops the AXI4-Lite handshakes at once, through gates at the
 pins. Inside, the port's registers are cleared and released on ``reg_clk``
@@ -60,7 +71,7 @@ edge of the clock named in the table. Outputs are driven from registers.
      - in
      - 1
      -
-     - core reset, active low, asynchronous assertion
+     - core reset, active low, sampled on ``clk``
    * - ``reg_clk``
      - in
      - 1
@@ -70,7 +81,8 @@ edge of the clock named in the table. Outputs are driven from registers.
      - in
      - 1
      -
-     - register-port reset, active low, asynchronous assertion
+     - register-port reset, active low, asynchronous assertion, synchronous
+       release
    * - ``smpN_i``, ``smpN_q`` (N = 0 to 3)
      - in
      - 12
@@ -263,8 +275,10 @@ Requests against resets
   accepted: it waits. Requests to the register-port registers are served.
   No core-domain request is accepted while the core is in reset.
 - A core-domain request accepted before ``CORE_RESET`` rose is completed
-  with SLVERR, read data 0, unless its response was already on its way.
-  Each accepted request gets exactly one response.
+  with SLVERR, read data 0. If its response from the core is valid at the
+  same ``reg_clk`` edge at which ``CORE_RESET`` is first seen, the response
+  wins and is given with OKAY. Each accepted request gets exactly one
+  response.
 - ``CORE_STATUS.CORE_RESET`` stays 1 until the core has left reset and has
   seen no request pending, a few cycles after edge n + 6. A core-domain
   write that waits out a core reset does not hold back a read of a
@@ -474,7 +488,10 @@ Requests against the tap table
 
 The tap table is a single-port SRAM that the matched filter reads during
 each sweep. A tap write or read from the register port is held until the
-filter leaves the SRAM idle, then done and acknowledged. The write response
+filter leaves the SRAM idle, then done and acknowledged. With one MAC lane,
+as built, a sweep reads the tap SRAM in every second cycle only, so a held
+access is served within two cycles of reaching the partition, whatever the
+strobe spacing. The write response
 comes only after the tap has been written. An output whose sweep overlaps a
 reload may use old or new values for any tap; every output whose sweep
 starts after the write response of the last tap uses the new table only.
@@ -493,11 +510,12 @@ Frame buffers against the decoder
 - At its 148th codeblock, unless that codeblock is the tail, a CLTU is
   oversize whatever the codeblock holds: the decoder abandons it,
   counts it in ``OVERSIZE_COUNT``, frees its buffer without sending a frame
-  and searches again.
+  and waits for the next start sequence.
 - A codeblock with more than one error that is not the tail sequence
   abandons the CLTU: counted in ``ABANDONED_COUNT``, buffer freed, no frame.
 - A start sequence found while both frame buffers hold frames not yet sent
-  is counted in ``DROPPED_COUNT`` and ignored; the decoder keeps searching.
+  is counted in ``DROPPED_COUNT`` and ignored; the decoder waits for the
+  next one.
 - A frame buffer is free again once its last byte has been taken on the
   frame stream.
 
@@ -538,7 +556,7 @@ Every partition port is registered inside the partition.
    * - ``clk``, ``rst_n``
      - in
      - 1
-     - core clock, raw core reset from the top
+     - core clock, core reset from a register of the top
    * - ``test_mode``, ``scan_en``
      - in
      - 1

@@ -83,12 +83,11 @@ unit                function
 ==================  ==========================================================
 ``regfile``         AXI4-Lite slave on ``reg_clk``, register-port and top
                     core registers, one configuration bus on ``clk`` to each
-                    partition, core reset state read through its own
-                    synchronizer
+                    partition
 ``channel_select``  alignment buffer, start sequence search in every stream,
                     alignment and polarity of each channel, best-channel
                     choice with hysteresis
-``cltu_decoder``    start sequence search on the selected stream, BCH(63,56)
+``cltu_decoder``    started by the selector at a start sequence, BCH(63,56)
                     single-error correction, tail detection, writes into the
                     frame buffers
 ``frame_output``    reads a completed frame buffer out on ``frm_data`` with
@@ -108,10 +107,12 @@ Each SRAM wrapper ties the BIST inputs off, ties ``A_DLY`` and ``B_DLY`` to
 wrapper             contents                               used for
 ==================  =====================================  ====================
 ``reset_sync``      two stages, asynchronous assertion,    ``rst_n`` in each
-                    held inactive by ``test_mode``         partition and the
-                                                           top, ``reg_rst_n``
-``sync_bit``        two stages                             core reset state
-                                                           into ``reg_clk``
+                    held inactive by ``test_mode``         partition,
+                                                           ``reg_rst_n`` in the
+                                                           top
+``sync_reset``      two stages, synchronous assertion      ``rst_n`` in the top,
+                    and release, delayed and held copies,  the register port's
+                    held inactive by ``test_mode``         clear
 ``clock_gate``      ``sg13g2_slgcp_1``, opened by          partition datapath,
                     ``scan_en``                            top units
 ``sram_2p_256x32``  ``RM_IHPSG13_2P_256x32_c2_bm_bist``,   sample history
@@ -207,8 +208,17 @@ by the history depth, and the MAC idles between sweeps.
 
 The tap SRAM is single-port. A host tap read or write is held until a cycle
 in which the sweep does not read the tap table, then done and acknowledged
-(design review R5). At the top rate with 256 taps the table is idle for
-about 17 cycles in every 273 on average.
+(design review R5). With one lane, as built, each tap takes two cycles and
+the table is read in the first of them only, so a host access waits at most
+one cycle whatever the strobe spacing. With two lanes the table is read in
+every cycle of a sweep. At ratio 4 the clamp then allows strobes exactly 256
+cycles apart, so sweeps of 256 taps could run back to back for as long as
+noise or a wrong rate holds the step at its clamp, and a held access would
+never be served. A two-lane build must therefore clamp the step at ratio 4
+to one strobe in 16.5 CIC samples. Every second spacing is then at least 17
+samples (272 cycles), which leaves 16 idle cycles in every two sweeps and
+still covers the 17.09 samples an output of 256 ksymbol/s needs. The
+one-lane build keeps the clamp at 16 samples.
 
 Loop latencies
 ~~~~~~~~~~~~~~
@@ -266,10 +276,14 @@ tail sequence. A codeblock holds 56 information bits, 7 parity bits from the
 generator ``x^7 + x^6 + x^2 + 1`` sent complemented, and a filler bit of 0.
 The block does not derandomize.
 
-The decoder searches the selected stream for the start sequence. The
-selector has already corrected an inverted stream, whose start sequence
-arrives as its complement (``146F``). Each codeblock is then judged on its
-own, in this order:
+Only the selector looks for the start sequence. It searches every channel
+for ``EB90`` and its complement (``146F``), which gives the channel's
+alignment and polarity, and starts the decoder when the selected channel
+has one. The decoder has no search of its own. It reads the selected
+channel from the alignment buffer, beginning with the first symbol of the
+first codeblock, with the polarity already corrected, so a channel that
+re-locks inverted between CLTUs is corrected once. Each codeblock is then
+judged on its own, in this order:
 
 1. A codeblock that differs from the tail sequence (``C5C5C5C5C5C5C579``) in
    at most one of its first 63 bits ends the CLTU. Its frame is sent unless
@@ -733,8 +747,8 @@ the configuration ports' budget in ``func``, because the chains run through
 functional flops. In ``shift`` every partition port and ``scan_en`` have
 input and output delays of 20 ns (40% of the 50 ns period), which covers
 the 4.4 mm from the west end to partition 3 many times over. ``rst_n`` is
-bounded as a reset crossing, and ``test_mode`` and ``scan_en`` are constant
-in ``func``.
+driven from a register of the top's core reset sequence and is bounded at
+one period, and ``test_mode`` and ``scan_en`` are constant in ``func``.
 
 Stage margins
 ~~~~~~~~~~~~~
