@@ -126,6 +126,10 @@ def is_tail(codeblock):
 def decode_cltu(cltu):
     """Expected decoder result for one CLTU that starts on its start sequence.
 
+    The selector alone finds the start sequence and the channel's polarity,
+    so the decoder sees the CLTU in its sent polarity from the first
+    codeblock on. The start sequence in front is only checked here, never
+    searched for, and an inverted CLTU is refused.
     Returns (outcome, corrected codeblocks, frame bytes). The tail is checked
     before correction, and the 148th codeblock is oversize unless it is the
     tail. A tail straight after the start sequence gives an empty frame,
