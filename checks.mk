@@ -112,7 +112,7 @@ check-reset-crossing: $(RESET_NETLIST) $(TECH)/tech.tcl scripts/check_reset_cros
 # through their asynchronous clears. Flat, with timing through the clears,
 # each change it causes at an SRAM input or an output pin must settle within
 # the cycle. Reads the routed netlists and extraction of both levels.
-RESET_TIMING_CHECKS := $(foreach corner,$(PHYS_CORNERS),check-reset-timing-$(corner))
+RESET_TIMING_CHECKS := check-reset-timing-slow check-reset-timing-typ check-reset-timing-fast
 .PHONY: check-reset-timing $(RESET_TIMING_CHECKS)
 check-reset-timing: $(RESET_TIMING_CHECKS)
 

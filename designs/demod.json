@@ -56,7 +56,10 @@
       "+test=dead_channel",
       "+test=relock_polarity",
       "+test=tap_reload",
-      "+test=register_port"
+      "+test=register_port",
+      "+test=relock_all",
+      "+test=reset_crossing",
+      "+test=tap_clamp"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1959,11 +1959,14 @@ module tcdemod_tb;
     note($sformatf("channel %0d re-locked inverted at codeblock %0d", relocking,
                    (symbol_index[relocking] - codeblock_start) / 64));
 
-    // The selected channel drops to 0.3 of its level, where it loses lock
-    // while its symbols are still right, and fades out once deselected
+    // The selected channel drops to 0.3 of its level with its noise, so that
+    // its symbols stay right until the selector leaves it at a codeblock
+    // boundary, and fades out once deselected. With the noise kept it falls
+    // to 3.5 dB, and a codeblock with two errors can come before the switch.
     selected = sts_channel;
     clear_seen_channels();
     record_channels = 1'b1;
+    noise_sigma[selected] = 0.3 * noise_sigma[selected];
     fade(selected, 0.3 * 1024.0, 16.0);
     limit = RELOCK_SYMBOLS * symbol_cycles(256.0e3);
     while (limit > 0 && sts_channel == selected) begin
@@ -2304,6 +2307,529 @@ module tcdemod_tb;
     expect_register(channel_address(ch, SYMBOL_COUNT), 32'h0, '1, "SYMBOL_COUNT just after restart");
   endtask
 
+  // EVERY CHANNEL RE-LOCKS AHEAD OF A CLTU
+
+  // Late lock is placed by holding the lock thresholds out of reach while
+  // the loops re-acquire, then restoring them a few symbols before the start
+  // sequence ends. The detectors take one in-phase output to follow.
+  localparam logic [31:0] LOCK_THRESHOLDS = 32'h00C0_0180;
+  localparam logic [31:0] LOCK_HELD_OFF = 32'h7FFF_7FFF;
+  localparam int RELOCK_GAP_SYMBOLS = 96;       // signals back to the start sequence
+  localparam int LATE_LOCK_SYMBOLS = 4;         // thresholds restored before the start sequence ends
+
+  longint relock_symbol [CHANNELS];
+  bit     relock_watch = 1'b0;
+  longint relock_reference = 0;
+
+  // Symbol of each channel's input, counted from the end of the start
+  // sequence, at which carrier and symbol lock came back
+  always @(negedge clk)
+    if (relock_watch)
+      for (int ch = 0; ch < CHANNELS; ch++)
+        if (relock_symbol[ch] == longint'(-1_000_000) && sts_carrier_lock[ch] && sts_symbol_lock[ch])
+          relock_symbol[ch] = symbol_index[ch] - relock_reference;
+
+  task automatic lose_all_signals(input string what);
+    longint limit;
+    for (int ch = 0; ch < CHANNELS; ch++)
+      fade(ch, 0.0, 0.0);
+    limit = RELOCK_SYMBOLS * symbol_cycles(256.0e3);
+    while (limit > 0 && (sts_carrier_lock | sts_symbol_lock) != 4'h0) begin
+      @(negedge clk);
+      limit--;
+    end
+    if ((sts_carrier_lock | sts_symbol_lock) != 4'h0)
+      fail($sformatf("%s: locks %b %b kept with no signal", what, sts_carrier_lock, sts_symbol_lock));
+    else
+      note($sformatf("%s: every channel lost carrier and symbol lock", what));
+  endtask
+
+  // Every channel comes back rotated by 180 degrees
+  task automatic restore_signals();
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      flipped[ch] = !flipped[ch];
+      fade(ch, 1024.0, 0.0);
+    end
+  endtask
+
+  task automatic start_relock_watch(input longint reference);
+    relock_reference = reference;
+    for (int ch = 0; ch < CHANNELS; ch++)
+      relock_symbol[ch] = -1_000_000;
+    relock_watch = 1'b1;
+  endtask
+
+  // Decode one CLTU while the channels re-lock and report which channels
+  // carried it and how each stream's polarity was found
+  task automatic decode_after_relock(input int number, input int frames_before, inout logic [31:0] status_before,
+                                     input bit need_inverted, input string what);
+    logic [31:0] status;
+    string       relocks;
+
+    wait_all_symbols(cltu_start[number % 256] + 64);
+    read_register(SELECT_STATUS_ADDR, status);
+    wait_all_symbols(cltu_end[number % 256] + 16);
+    record_channels = 1'b0;
+    relock_watch = 1'b0;
+    relocks = "";
+    for (int ch = 0; ch < CHANNELS; ch++)
+      relocks = {relocks, $sformatf(" %0d", relock_symbol[ch])};
+    note($sformatf("%s: lock back at symbols%s from the end of the start sequence, CLTU from channels%s, SELECT_STATUS %h (before %h)",
+                   what, relocks, seen_channels(), status, status_before));
+    drain(what);
+    if (frames_received != frames_before + 1)
+      fail($sformatf("%s: %0d frames for one CLTU", what, frames_received - frames_before));
+
+    // The case needs the decoding channel's polarity to be found again.
+    // Stream polarity follows the carrier NCO's phase, which holds through
+    // the outage, so the rotation inverts it.
+    for (int ch = 0; ch < CHANNELS; ch++)
+      if (seen_channel[ch] && !(status[4 + ch] && status[8 + ch] != status_before[8 + ch]
+                                && (status[8 + ch] || !need_inverted)))
+        fail($sformatf("%s: CLTU decoded from channel %0d without its polarity found again%s (SELECT_STATUS %h, before %h)",
+                       what, ch, need_inverted ? string'(" as inverted") : string'(""), status, status_before));
+    status_before = status;
+  endtask
+
+  task automatic test_relock_all();
+    real         esn0 [CHANNELS] = '{17.0, 20.0, 15.0, 12.0};
+    logic [31:0] status;
+    int          number;
+    int          frames_before;
+
+    load_case("short");
+    reset_all();
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      start_source(ch, 256.0e3, 500.0 - 300.0 * ch, 0.6 * ch, esn0[ch]);
+      program_channel(ch, 256.0e3, MODE_ACQUISITION);
+    end
+    slowest_rate = 256.0e3;
+    wait_lock(4'hF, 256.0e3, "relock_all");
+    send_cltu(0, CLTU_PREAMBLE_SYMBOLS, REQUIRED, number);
+    wait_all_symbols(cltu_start[number] + 64);
+    read_register(SELECT_STATUS_ADDR, status);
+    drain("relock_all first CLTU");
+
+    // Streams found inverted are turned upright, which a Costas loop cannot
+    // see, so that every stream comes back inverted after the outage
+    for (int ch = 0; ch < CHANNELS; ch++)
+      if (status[8 + ch]) begin
+        flipped[ch] = !flipped[ch];
+        status[8 + ch] = 1'b0;
+      end
+
+    // Signals return during the acquisition sequence, well ahead of the start
+    lose_all_signals("relock_all");
+    restore_signals();
+    frames_before = frames_received;
+    send_cltu(1, RELOCK_GAP_SYMBOLS, REQUIRED, number);
+    start_relock_watch(cltu_start[number] + 16);
+    clear_seen_channels();
+    record_channels = 1'b1;
+    decode_after_relock(number, frames_before, status, 1'b1, "relock_all early lock");
+    for (int ch = 0; ch < CHANNELS; ch++)
+      if (relock_symbol[ch] > -16)
+        fail($sformatf("channel %0d locked at symbol %0d, not during the acquisition sequence", ch, relock_symbol[ch]));
+
+    // Lock held off until the start sequence is nearly over
+    lose_all_signals("relock_all late");
+    for (int ch = 0; ch < CHANNELS; ch++)
+      write_channel(ch, LOCK_CONFIG, LOCK_HELD_OFF);
+    restore_signals();
+    frames_before = frames_received;
+    send_cltu(2, RELOCK_GAP_SYMBOLS, REQUIRED, number);
+    start_relock_watch(cltu_start[number] + 16);
+    clear_seen_channels();
+    record_channels = 1'b1;
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      wait_symbol(ch, cltu_start[number] + 16 - LATE_LOCK_SYMBOLS);
+      write_channel(ch, LOCK_CONFIG, LOCK_THRESHOLDS);
+    end
+    decode_after_relock(number, frames_before, status, 1'b0, "relock_all late lock");
+    for (int ch = 0; ch < CHANNELS; ch++)
+      if (relock_symbol[ch] < -LATE_LOCK_SYMBOLS || relock_symbol[ch] > 0)
+        fail($sformatf("channel %0d locked at symbol %0d, outside the last %0d symbols of the start sequence", ch,
+                       relock_symbol[ch], LATE_LOCK_SYMBOLS));
+
+    check_counters(sent_ended, sent_abandoned, sent_oversize, 0, sent_corrected, sent_frames);
+    check_no_overrun(4'hF);
+  endtask
+
+  // RESETS AGAINST THE REGISTER CROSSING
+
+  localparam int KNOWN_LIMIT = 80;
+  localparam int KNOWN_TAPS = 8;
+
+  logic [14:0] known_address [KNOWN_LIMIT];
+  logic [31:0] known_value [KNOWN_LIMIT];
+  logic [31:0] known_mask [KNOWN_LIMIT];
+  int          known_count = 0;
+
+  task automatic know_register(input logic [14:0] address, input logic [31:0] value, input logic [31:0] mask);
+    write_register(address, value & mask);
+    known_address[known_count] = address;
+    known_value[known_count] = value & mask;
+    known_mask[known_count] = mask;
+    known_count++;
+  endtask
+
+  function automatic int known_index(input logic [14:0] address);
+    for (int index = 0; index < known_count; index++)
+      if (known_address[index] == address)
+        return index;
+    return -1;
+  endfunction
+
+  // Read back every known register. The target may hold its old or its new
+  // value, and is then known by what it reads.
+  task automatic check_known(input int target, input logic [31:0] new_value, input string what);
+    logic [31:0] data;
+    for (int index = 0; index < known_count; index++) begin
+      read_register(known_address[index], data);
+      data = data & known_mask[index];
+      if (index == target && data == (new_value & known_mask[index]))
+        known_value[index] = data;
+      else if (data != known_value[index])
+        fail($sformatf("%s: %h reads %h, expected %h%s", what, known_address[index], data, known_value[index],
+                       (index == target) ? $sformatf(" or %h", new_value & known_mask[index]) : ""));
+    end
+  endtask
+
+  // A register-port reset in each core cycle of a write crossing to clk, in
+  // the middle of the cycle and just before its closing edge
+  task automatic sweep_port_reset(input int target, input string name);
+    real         phases [2] = '{0.3, 0.95};
+    logic [31:0] value;
+    int          response;
+    int          points;
+    int          taken;
+
+    value = $urandom & known_mask[target];
+    axi_write(known_address[target], value, response);
+    if (response != OKAY)
+      fail($sformatf("%s: write response %0d", name, response));
+    known_value[target] = value;
+    points = 2 * last_response_latency + 4;
+    taken = 0;
+    foreach (phases[phase])
+      for (int k = 0; k < points; k++) begin
+        value = ($urandom & known_mask[target]) ^ 32'h1;
+        write_register(SCRATCH_ADDR, 32'h600D_0000 | k);
+        fork
+          begin
+            @(accept_event);
+            @(posedge reg_clk);
+            repeat (k) @(posedge clk);
+            #(period_ns * phases[phase]);
+            reg_rst_n = 1'b0;
+          end
+          axi_write(known_address[target], value, response);
+        join
+        if (response != OKAY && response != NO_RESPONSE)
+          fail($sformatf("%s: register-port reset %0d cycles into the write, response %0d", name, k, response));
+        repeat (4) @(posedge reg_clk);
+        #(period_ns * 0.3);
+        reg_rst_n = 1'b1;
+        expect_register(SCRATCH_ADDR, 32'h0, '1, "SCRATCH after a register-port reset");
+        check_known(target, value, $sformatf("%s, reset %0d cycles into the write at %0.2f", name, k, phases[phase]));
+        if (known_value[target] == (value & known_mask[target]))
+          taken++;
+      end
+    note($sformatf("%s: %0d register-port resets over %0d core cycles, the write took effect in %0d", name,
+                   2 * points, points, taken));
+  endtask
+
+  // Core-domain requests back to back, each checked against the values that
+  // a core reset leaves in place
+  bit traffic_on = 1'b0;
+  bit traffic_done = 1'b0;
+  int traffic_okay = 0;
+  int traffic_slverr = 0;
+
+  task automatic core_traffic();
+    logic [31:0] data;
+    int          response;
+    int          kind;
+    logic [14:0] address;
+    logic [31:0] expected;
+
+    kind = 0;
+    traffic_done = 1'b0;
+    while (traffic_on) begin
+      case (kind % 4)
+        0: begin
+          address = channel_address(1, CIC_CONFIG);
+          expected = 32'h0008_0004;
+        end
+        1: begin
+          address = channel_address(2, CARRIER_FREQ);
+          expected = 32'h0;
+        end
+        2: begin
+          address = SELECT_CONFIG_ADDR;
+          expected = 32'h0000_0100;
+        end
+        default: begin
+          address = SELECT_CONFIG_ADDR;
+          expected = 32'h0000_0100;
+        end
+      endcase
+      if (kind % 2 == 0)
+        axi_read(address, data, response);
+      else
+        axi_write(address, expected, response);
+      if (response == SLVERR)
+        traffic_slverr++;
+      else if (response == OKAY)
+        traffic_okay++;
+      else
+        fail($sformatf("request %0d to %h in core-reset traffic: response %0d", kind, address, response));
+      if (kind % 2 == 0 && response == OKAY && data != expected)
+        fail($sformatf("read of %h in core-reset traffic: %h, expected %h", address, data, expected));
+      kind++;
+    end
+    traffic_done = 1'b1;
+  endtask
+
+  task automatic test_reset_crossing();
+    logic [31:0] masks [10] = '{32'h3, 32'hFFFF_FFFF, 32'h003F_1FFF, 32'hFFFF_FFFF, 32'h1F1F_01FF,
+                                32'h1F1F, 32'h1F1F, 32'hFFFF_001F, 32'hFFFF_FFFF, 32'hFFFF};
+    real         phases [4];
+    logic [31:0] data;
+    int          response;
+    int          read_accept;
+    int          resets;
+
+    load_case("short");
+    reset_all();
+
+    // Every writable core-domain register gets a value of its own
+    know_register(SELECT_CONFIG_ADDR, 32'h0006_0000 | $urandom, 32'h0006_FFFF);
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      know_register(channel_address(ch, CTRL), 32'h0, masks[0]);
+      for (int index = 1; index < 10; index++)
+        know_register(channel_address(ch, 12'(4 * index)), $urandom, masks[index]);
+      for (int index = 0; index < KNOWN_TAPS; index++)
+        know_register(channel_address(ch, TAP_BASE + 12'(4 * index)), $urandom, 32'hFFFF);
+    end
+    check_known(-1, 32'h0, "registers as written");
+
+    // Register-port reset alone while a write crosses: a channel register,
+    // a top core register and a tap
+    sweep_port_reset(known_index(channel_address(1, CARRIER_FREQ)), "CARRIER_FREQ of channel 1");
+    sweep_port_reset(known_index(SELECT_CONFIG_ADDR), "SELECT_CONFIG");
+    sweep_port_reset(known_index(channel_address(2, TAP_BASE + 12'(4 * 3))), "TAP[3] of channel 2");
+
+    // A core-domain access presented in the first cycle after rst_n rises,
+    // at each phase of reg_clk
+    phases = '{0.1, 0.5 * period_ns, period_ns + 0.1, 1.5 * period_ns};
+    read_channel(1, MF_CONFIG, data);
+    read_accept = last_accept_latency;
+    foreach (phases[phase]) begin
+      rst_n = 1'b0;
+      wait_clk(8);
+      @(posedge reg_clk);
+      #(phases[phase]);
+      rst_n = 1'b1;
+      axi_read(channel_address(1, MF_CONFIG), data, response);
+      if (response != OKAY || data != 32'h0000_0020)
+        fail($sformatf("read in the first cycle after the core reset (phase %0.1f ns): response %0d data %h", phases[phase],
+                       response, data));
+      note($sformatf("read in the first cycle after the core reset (phase %0.1f ns) accepted after %0d cycles, normally %0d",
+                     phases[phase], last_accept_latency, read_accept));
+      axi_write(channel_address(2, SYMBOL_STEP), 32'h0F00_0000 | phase, response);
+      if (response != OKAY)
+        fail($sformatf("write after the core reset (phase %0.1f ns): response %0d", phases[phase], response));
+      expect_register(channel_address(2, SYMBOL_STEP), 32'h0F00_0000 | phase, '1, "SYMBOL_STEP after the core reset");
+    end
+    write_channel(2, SYMBOL_STEP, 32'h0);
+
+    // Core reset just after a reg_clk edge, in every register cycle of
+    // back-to-back core-domain requests and at each phase
+    traffic_on = 1'b1;
+    traffic_okay = 0;
+    traffic_slverr = 0;
+    resets = 0;
+    fork
+      core_traffic();
+    join_none
+    for (int cycle = 0; cycle < 16; cycle++)
+      foreach (phases[phase]) begin
+        @(accept_event);
+        repeat (cycle) @(posedge reg_clk);
+        @(posedge reg_clk);
+        #(phases[phase]);
+        rst_n = 1'b0;
+        resets++;
+        wait_clk(6);
+        #(period_ns * 0.3);
+        rst_n = 1'b1;
+        wait_clk(64);
+      end
+    traffic_on = 1'b0;
+    wait (traffic_done);
+    note($sformatf("%0d core resets against back-to-back requests: %0d OKAY and %0d SLVERR responses", resets,
+                   traffic_okay, traffic_slverr));
+    if (traffic_slverr == 0)
+      fail("no request was stranded by the core resets, so the sweep missed the crossing");
+    if (axi_accepted != axi_responses + axi_dropped_by_reset)
+      fail($sformatf("%0d requests accepted, %0d answered and %0d cut by register-port resets", axi_accepted,
+                     axi_responses, axi_dropped_by_reset));
+  endtask
+
+  // TAP TABLE AT THE STROBE CLAMP
+
+  // The frozen design has one MAC lane, so TAP_COUNT is at most 128 at
+  // ratio 4, and a sweep of 256 cycles needs a tap in at most half of its
+  // cycles. A held tap access therefore finds the table idle within one
+  // strobe interval (256 cycles, 128 register cycles) on top of the normal
+  // response time of a channel register.
+  localparam int MAC_LANES = 1;
+  localparam int CLAMP_TAPS = 128 * MAC_LANES;
+  localparam int STROBE_INTERVAL_REGISTER_CYCLES = 128;
+
+  int tap_response_bound = 0;
+  int tap_response_longest = 0;
+
+  task automatic timed_tap(input int ch, input int index, input bit write_access, input logic [15:0] value);
+    logic [31:0] data;
+    int          response;
+    string       access;
+    access = write_access ? string'("write") : string'("read");
+    if (write_access)
+      axi_write(channel_address(ch, TAP_BASE + 12'(4 * index)), {16'h0, value}, response);
+    else
+      axi_read(channel_address(ch, TAP_BASE + 12'(4 * index)), data, response);
+    if (response != OKAY)
+      fail($sformatf("tap %0d %s at the clamp: response %0d", index, access, response));
+    if (!write_access && data[15:0] != value)
+      fail($sformatf("TAP[%0d] of channel %0d reads %h at the clamp, written %h", index, ch, data[15:0], value));
+    if (last_response_latency > tap_response_longest)
+      tap_response_longest = last_response_latency;
+    if (last_response_latency > tap_response_bound)
+      fail($sformatf("tap %0d %s at the clamp answered after %0d register cycles, bound %0d", index,
+                     access, last_response_latency, tap_response_bound));
+  endtask
+
+  // Symbols over 64 clamp periods of 512 cycles, and no lost strobe
+  task automatic check_at_clamp(input int ch, input string what);
+    logic [31:0] first_count;
+    logic [31:0] last_count;
+    longint      first_cycle;
+    real         expected;
+    wait_clk(8 * 512);
+    read_channel(ch, SYMBOL_COUNT, first_count);
+    first_cycle = clk_cycle;
+    wait_clk(64 * 512);
+    read_channel(ch, SYMBOL_COUNT, last_count);
+    expected = real'(clk_cycle - first_cycle) / 512.0;
+    note($sformatf("%s: %0d symbols in %0d cycles, %0.1f at the clamp", what, last_count - first_count,
+                   clk_cycle - first_cycle, expected));
+    if (magnitude(real'(last_count - first_count) - expected) > 1.0)
+      fail($sformatf("%s: channel %0d not at the strobe clamp", what, ch));
+    check_no_overrun(4'(1 << ch));
+  endtask
+
+  task automatic test_tap_clamp();
+    logic [31:0] data;
+    logic [15:0] new_taps [256];
+    int          response;
+    int          register_latency;
+    int          read_accept;
+    int          write_latency;
+    int          points;
+    int          index;
+    int          number;
+    logic [31:0] mf_config;
+    logic [31:0] cic_config;
+    string       point;
+
+    load_case("short");
+    reset_all();
+    start_all(4'hF, 256.0e3, 20.0, MODE_ACQUISITION);
+    wait_lock(4'hF, 256.0e3, "tap_clamp");
+    read_channel(0, CIC_CONFIG, cic_config);
+    register_latency = last_response_latency;
+    read_accept = last_accept_latency;
+    tap_response_bound = register_latency + STROBE_INTERVAL_REGISTER_CYCLES;
+
+    // Channel 0 at ratio 4 with the step at its clamp and the most taps
+    if (cic_config[12:0] != 13'd4)
+      fail($sformatf("channel 0 CIC_CONFIG %h, expected ratio 4", cic_config));
+    mf_config = (32'd7 << 24) | (32'd14 << 16) | 32'(CLAMP_TAPS);
+    write_channel(0, MF_CONFIG, mf_config);
+    write_channel(0, SYMBOL_STEP, 32'hFFFF_FFFF);
+    check_at_clamp(0, "tap_clamp before the reload");
+
+    // Whole table written and read back, every response within the bound
+    for (index = 0; index < 256; index++)
+      new_taps[index] = 16'(index * 40503 + 7);
+    for (index = 0; index < 256; index++)
+      timed_tap(0, index, 1'b1, new_taps[index]);
+    for (index = 0; index < 256; index++)
+      timed_tap(0, index, 1'b0, new_taps[index]);
+    note($sformatf("tap accesses at the clamp answered within %0d register cycles, bound %0d (channel register %0d)",
+                   tap_response_longest, tap_response_bound, register_latency));
+    check_at_clamp(0, "tap_clamp after the reload");
+
+    // Register-port reset for four register cycles while a tap write is held,
+    // swept over every core cycle of the write. The next reads must not take
+    // the held write's acknowledge.
+    axi_write(channel_address(0, TAP_BASE + 12'(4 * 9)), 32'h0000_1111, response);
+    write_latency = last_response_latency;
+    new_taps[9] = 16'h1111;
+    points = 2 * write_latency + 4;
+    for (int k = 0; k < 2 * points; k++) begin
+      index = 9 + k % 7;
+      point = $sformatf("register-port reset %0d cycles into a tap write at %0.2f", k % points, (k < points) ? 0.3 : 0.95);
+      fork
+        begin
+          @(accept_event);
+          @(posedge reg_clk);
+          repeat (k % points) @(posedge clk);
+          #(period_ns * ((k < points) ? 0.3 : 0.95));
+          reg_rst_n = 1'b0;
+        end
+        axi_write(channel_address(0, TAP_BASE + 12'(4 * index)), 32'h0000_A000 | k, response);
+      join
+      if (response != OKAY && response != NO_RESPONSE)
+        fail($sformatf("%s: write response %0d", point, response));
+      repeat (4) @(posedge reg_clk);
+      #(period_ns * 0.3);
+      reg_rst_n = 1'b1;
+      axi_read(channel_address(0, MF_CONFIG), data, response);
+      if (response != OKAY || data != mf_config)
+        fail($sformatf("%s: MF_CONFIG read gives response %0d data %h, expected OKAY %h", point, response, data,
+                       mf_config));
+
+      // CORE_RESET restarts at 1 with the port, so a core-domain request also
+      // waits for the two stages of its synchronizer
+      if (last_accept_latency > read_accept + 4)
+        fail($sformatf("%s: first read accepted after %0d cycles, normally %0d", point, last_accept_latency,
+                       read_accept));
+      expect_response(1'b0, channel_address(0, CIC_CONFIG), cic_config, OKAY, {point, ": CIC_CONFIG"});
+      axi_read(channel_address(0, TAP_BASE + 12'(4 * index)), data, response);
+      if (response != OKAY || (data[15:0] != new_taps[index] && data[15:0] != (16'hA000 | 16'(k))))
+        fail($sformatf("%s: TAP[%0d] gives response %0d data %h", point, index, response, data));
+      new_taps[index] = data[15:0];
+    end
+    note($sformatf("register-port reset swept twice over %0d core cycles of a tap write taking %0d register cycles",
+                   points, write_latency));
+
+    // Nominal rate again: the channel restarts, re-locks and still answers
+    program_channel(0, 256.0e3, MODE_ACQUISITION);
+    wait_lock(4'h1, 256.0e3, "tap_clamp after the clamp");
+    expect_register(channel_address(0, SYMBOL_STEP), symbol_step_value[0], '1, "SYMBOL_STEP after the clamp");
+    for (index = 0; index < tap_count[0]; index += 5)
+      timed_tap(0, index, 1'b0, tap_value[0][index]);
+    for (index = tap_count[0]; index < 256; index += 37)
+      timed_tap(0, index, 1'b0, new_taps[index]);
+    send_cltu(0, CLTU_PREAMBLE_SYMBOLS, REQUIRED, number);
+    drain("tap_clamp");
+    check_no_overrun(4'hF);
+    check_counters(sent_ended, sent_abandoned, sent_oversize, 0, sent_corrected, sent_frames);
+  endtask
+
   // RUN
   initial begin
     longint watchdog_ns;
@@ -2337,6 +2863,9 @@ module tcdemod_tb;
       "relock_polarity": test_relock_polarity();
       "tap_reload": test_tap_reload();
       "register_port": test_register_port();
+      "relock_all": test_relock_all();
+      "reset_crossing": test_reset_crossing();
+      "tap_clamp": test_tap_clamp();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish();
