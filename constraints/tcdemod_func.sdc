@@ -95,3 +95,10 @@ set_input_delay {*}$core_outside 0.0 [get_ports rst_n]
 set_input_delay {*}$register_outside 0.0 [get_ports reg_rst_n]
 set_max_delay 7.142 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+
+# PARTITION RESET
+# The partitions' reset pins come from one register of the core reset
+# sequence. The clears behind them must settle at the tap tables' inputs
+# within the cycle (make check-reset-timing), so the route along the strip
+# is held to 1.6 ns from the register's clock pin.
+set_max_delay 1.6 -ignore_clock_latency -to [get_pins u_demod*/rst_n]
