@@ -116,16 +116,19 @@ of ``interface.rst``.
        read data returns, and with ``reg_rst_n`` high the port never
        answers. The host hangs until the register domain is reset.
      - function
-     - The core reset state reaches ``reg_clk`` through its own
-       synchronizer, declared as a crossing. A request accepted before it
-       asserts is completed with SLVERR, and no core-domain request is
-       accepted while it is set.
+     - A request accepted before the core reset is seen is completed with
+       SLVERR, and no core-domain request is accepted while it is seen.
+       Since the second review (S2 below) the core reset is sampled on
+       ``clk`` and the port sees it two cycles before it is applied, with
+       no synchronizer into ``reg_clk``.
      - ``+test=core_reset`` asserts ``rst_n`` in every cycle of an
        accepted read and write and expects exactly one response each, then
        makes an access in the first cycle after the reset ends. An
        assertion in ``regfile`` checks one response for each accepted
        request, and an AXI4-Lite checker runs in every run.
-     - passes, with the assertion and the checker in every run
+     - passes, with the assertion and the checker in every run;
+       ``+test=reset_crossing`` adds resets on every phase against
+       ``reg_clk``
    * - R7
      - Channel 2 fades in codeblock 5 and re-locks with the opposite carrier
        phase. The selected channel then fades, and channel 2 is chosen
@@ -138,7 +141,11 @@ of ``interface.rst``.
        re-locks rotated by 180 degrees and then channel 1 fades. The CLTU
        is decoded without error from channel 0 or 3.
      - passes with a 10-codeblock CLTU and the fade in codeblock 3,
-       shortened from 40 codeblocks for time
+       shortened from 40 codeblocks for time. From random start 3 the gate
+       level run failed on the frozen layout, because the faded channel
+       kept its noise at 0.3 of its level (3.5 dB) and its last codeblock
+       before the switch had 4 hard errors. The fade now lowers the noise
+       with the level, as the finding describes.
    * - R8
      - Three 416.64 um SRAMs side by side need 1,250 um, against a 700 um
        top column, and overlap partition 2. Widening the column to fit them
@@ -196,3 +203,151 @@ of ``interface.rst``.
        its own logic only.
      - No test needed.
      - not applicable
+
+Second review
+-------------
+
+A second reading of the plan against the statement of work gave five more
+cases. We wrote a directed run, an assertion or a timing check for each and
+ran it on the design as it stood (RTL of commit ``cedc32a`` with the
+assertion of S2 added) before any change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 9 23 24 12
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - S1
+     - Every channel loses lock between two CLTUs and re-locks in the next
+       acquisition sequence. If the decoder searched its own stream from
+       the selection, it would miss the start sequence. If it also took
+       the complement as inverted, a channel that re-locked inverted would
+       be corrected twice.
+     - function
+     - None needed in the RTL. Only the selector searches, and the decoder
+       reads from the first codeblock with the polarity corrected once. The
+       specification said that the decoder searched, which was wrong, and
+       now states the rule. The CLTU model refuses an inverted CLTU.
+     - ``+test=relock_all``: all four channels come back inverted, once
+       early and once 4 symbols before the start sequence ends.
+     - already handled, passes
+   * - S2
+     - ``reg_rst_n`` falls while a write crosses to ``clk``. The request,
+       address and data registers clear asynchronously at slightly
+       different times, and ``clk`` can take a half-cleared request. The
+       other way, the core reset reached the port two ``reg_clk`` edges
+       late, so core requests were accepted while the core was in reset.
+     - function
+     - The core reset is sampled on ``clk``. The port stops taking core
+       requests when it is seen, and the core is reset two cycles later.
+       Every register of the port is cleared through its D input, and
+       only the handshakes drop at once, through gates at the pins. The
+       core-side state that ``reg_clk`` reads is cleared the same way.
+     - An assertion in ``regfile`` that no core request is accepted in
+       reset (fired 20 times in 64 resets before the fix).
+       ``+test=reset_crossing``. ``make check-reset-crossing`` times
+       through every asynchronous clear (2,082 endpoints on the frozen
+       top, none now).
+     - fixed
+   * - S3
+     - At ratio 4 a timing step held at its clamp gives strobes 256 cycles
+       apart, sweeps run back to back, and a held tap write is never
+       served, so the register port hangs.
+     - function
+     - None needed as built. With one MAC lane the sweep reads the tap
+       SRAM in every second cycle only. The specification gives the clamp
+       of 16.5 samples that a two-lane build would need.
+     - ``+test=tap_clamp``: the step at its clamp, 512 tap accesses each
+       answered within 10 cycles against a bound of 134.
+     - already handled, passes; two lanes not built
+   * - S4
+     - A tap write is held in partition 0 when ``reg_rst_n`` alone is
+       asserted. After release the next read could take the old
+       acknowledge as its own and return wrong data with OKAY.
+     - function
+     - None needed. After a register-port reset the port passes no core
+       request until the core side reads idle, so the old acknowledge is
+       dropped.
+     - ``+test=tap_clamp``, second part: the reset swept over 24 cycles
+       of the hold at two phases, then known registers read back.
+     - already handled, passes
+   * - S5
+     - The chip may deliver ``reg_clk`` 0.2 ns after ``clk``. A path
+       between them repaired to zero hold slack then fails by 0.15 ns, and
+       nothing in the block's sign-off shows it.
+     - function
+     - The integration notes require the two clock pins within 0.3 ns.
+       The constraints add it to the setup and hold uncertainty between
+       the two clocks (0.5 and 0.35 ns), so the flow repairs for it.
+     - The top's timing at every corner and ``make check-flat``.
+     - fixed in the constraints; timing on the next top layout
+
+The fix of S2 changed the reset plan, so the changed plan was reviewed
+again with only the statement of work and the plan documents in hand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 9 23 24 12
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - S6
+     - Unit and wrapper tables, the interface's port table and the port
+       budget text still described the asynchronous core reset. Built from
+       them, the port would accept requests up to edge 6 with the core in
+       reset from edge 4.
+     - function
+     - The documents now describe the sampled reset.
+     - Reading of the documents.
+     - fixed
+   * - S7
+     - A one-cycle ``rst_n`` pulse left the request gate open between the
+       synchronizer's release and the start of the held core reset, so a
+       request could be taken at edge 4 as the core entered reset.
+     - function
+     - The gate is held from the synchronizer until the core is released,
+       and the held reset has no gap for a short pulse.
+     - The assertion of S2 in every run.
+     - fixed
+   * - S8
+     - ``reg_rst_n`` falling in the setup window of the edge that takes a
+       write: the handshake registers clear at once, and the load of the
+       crossing registers can split between two requests.
+     - function
+     - Every register of the port is cleared on a clock edge, and the
+       handshakes are gated by ``reg_rst_n`` at the pins. A request taken
+       as the reset falls may be carried out whole, never in part.
+     - ``make check-reset-crossing`` also fails any register reached from
+       a reset pin through an asynchronous clear, other than a
+       synchronizer stage.
+     - fixed
+   * - S9
+     - The partitions clear asynchronously from their reset pin. A held
+       tap write in flight when the core reset is applied can meet the
+       clear inside the tap SRAM's setup window and write a wrong address.
+       The output pins can change outside their budget the same way.
+     - function
+     - The frame and status output registers are cleared through their D
+       inputs. The partitions' reset route along the strip is bounded, so
+       the clears settle within the cycle at the tap tables.
+     - ``make check-reset-timing``, flat through the asynchronous clears,
+       to the tap tables and the output pins: -0.981 ns at the tap tables
+       before the route bound.
+     - open until the next top layout
+   * - S10
+     - The register that drives the partitions' reset pins is a scan flop
+       and would toggle the pins during shift.
+     - sign-off
+     - None needed: ``test_mode`` holds that output inactive, as it does
+       every synchronized reset.
+     - ``make check-scan-tcdemod`` shifts through every chain.
+     - already handled
