@@ -11,8 +11,8 @@ include tools/tools.mk
 include checks.mk
 include phys.mk
 
-# The partition's sources are the design's files outside rtl/top
-DEMOD_FILES ?= $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if not f.startswith("rtl/top/")))')
+# The partition's sources are those of its own design file
+DEMOD_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/demod.json"))["files"]))')
 DEMOD_SDC ?= constraints/demod_func.sdc
 FLOW_LIB := $(wildcard flow/lib/*.tcl)
 # The partition's stages read only these, so the top's own procedures in

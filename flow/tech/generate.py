@@ -126,7 +126,11 @@ def tech_layers(path):
 
 
 def write(path, lines):
-    path.write_text("".join(f"{line}\n" for line in lines))
+    text = "".join(f"{line}\n" for line in lines)
+    # An unchanged file keeps its date, so that make redoes no stage for it
+    if path.exists() and path.read_text() == text:
+        return
+    path.write_text(text)
 
 
 def main():
