@@ -7,11 +7,12 @@ record of each run that decided something, failed ones included:
 
 - ``demod/runs.rst``: the partition's runs. Records: ``first_route.rst``,
   ``clock_clusters.rst``, ``hold_margin.rst``, ``signoff_first.rst``,
-  ``signoff_partial.rst``, ``stale_gds.rst``.
+  ``signoff_partial.rst``, ``stale_gds.rst``, ``signoff_whole.rst``.
 - ``tcdemod/runs.rst``: the top's runs. Records: ``placed_abstract.rst``,
   ``register_clock.rst``, ``routed_views.rst``, ``signoff_full.rst``.
 - ``frozen.rst``: the layouts built from a clean build folder at the RTL
   freeze, with their sign-off results and the project's own checks.
 
-The sign-off command's recorded figures go to ``runs/signoff.csv`` once a
-whole run of a level has been recorded.
+``signoff.csv`` is written by the sign-off command's ``--record`` run and is
+committed as it came out. It holds the partition's figures from the whole
+run of ``demod/signoff_whole.rst``.

@@ -1,0 +1,15 @@
+name,figure,value
+demod,bench_ksym_per_s,255.9
+demod,cell_area_um2,552018
+demod,core_area_um2,1.23385e+06
+demod,die_area_um2,1.27201e+06
+demod,excepted_endpoints,8
+demod,exceptions,7
+demod,hold_slack_ns,0.113913
+demod,max_delays_ns,7.142
+demod,period_ns,7.142
+demod,power_mw,37.3891
+demod,setup_slack_ns,0.775455
+demod,synth_cells,31521
+demod,timed_endpoints,25855
+demod,wire_length_um,1.3678e+06
