@@ -89,10 +89,14 @@ PHYS_TOP_EXTRACTION ?= $(subst %,slow,$(PHYS_TOP_SPEF))
 .PHONY: check-correlation-demod check-correlation-tcdemod
 check-correlation: check-correlation-demod check-correlation-tcdemod
 
+# Each level's estimate takes the layer values its own flow used
+PHYS_RC_demod := rc.tcl
+PHYS_RC_tcdemod := rc_top.tcl
+
 # $(call correlation,level,database,extraction,extra libraries)
 define correlation
 mkdir -p $(PHYS)/correlation/$(1)
-$(call layout,scripts/route_estimate.tcl,$(PHYS)/correlation/$(1).log,PHYS_TECH=$(TECH) PHYS_DB=$(2) PHYS_OUTPUT=$(PHYS)/correlation/$(1) PHYS_EXTRA_LIBS="$(4)")
+$(call layout,scripts/route_estimate.tcl,$(PHYS)/correlation/$(1).log,PHYS_TECH=$(TECH) PHYS_RC=$(PHYS_RC_$(1)) PHYS_DB=$(2) PHYS_OUTPUT=$(PHYS)/correlation/$(1) PHYS_EXTRA_LIBS="$(4)")
 python3 scripts/check_correlation.py --level $(1) --lengths $(PHYS)/correlation/$(1)/lengths.tsv \
 	--estimate $(PHYS)/correlation/$(1)/estimate.spef --extraction $(3)
 endef
@@ -113,7 +117,7 @@ check-margins: check-margins-demod check-margins-tcdemod
 
 # $(call stage_slack,level,build,stage,database,sdc,extra libraries)
 define stage_slack
-$(call layout,scripts/stage_slack.tcl,$(PHYS)/margins/$(1)_$(3).log,PHYS_TECH=$(TECH) PHYS_STAGE=$(3) PHYS_DB=$(2)/$(4).odb \
+$(call layout,scripts/stage_slack.tcl,$(PHYS)/margins/$(1)_$(3).log,PHYS_TECH=$(TECH) PHYS_RC=$(PHYS_RC_$(1)) PHYS_STAGE=$(3) PHYS_DB=$(2)/$(4).odb \
 	PHYS_SDC=$(5) PHYS_EXTRA_LIBS="$(6)" PHYS_OUTPUT=$(PHYS)/margins/$(1)_$(3).rpt)
 endef
 

@@ -12,11 +12,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_clock_uncertainty -setup 0.2 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
-# The two clocks' edges may lie 0.1 ns apart at the pins, which is added to
-# the paths between them alone.
+# The specification allows up to 0.3 ns of skew between the two clock pins
 foreach {launch capture} {clk reg_clk reg_clk clk} {
-    set_clock_uncertainty -setup 0.3 -from [get_clocks $launch] -to [get_clocks $capture]
-    set_clock_uncertainty -hold 0.15 -from [get_clocks $launch] -to [get_clocks $capture]
+    set_clock_uncertainty -setup 0.5 -from [get_clocks $launch] -to [get_clocks $capture]
+    set_clock_uncertainty -hold 0.35 -from [get_clocks $launch] -to [get_clocks $capture]
 }
 
 # DERATES

@@ -11,7 +11,7 @@ PARTITION_GDS := $(DEMOD)/6_final.gds
 # The top's own sources are the design's files outside rtl/demod
 TOP_FILES ?= $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if not f.startswith("rtl/demod/")))')
 
-.PHONY: tcdemod tcdemod-partition tcdemod-synth tcdemod-floorplan tcdemod-place tcdemod-cts tcdemod-grt tcdemod-route tcdemod-eco tcdemod-final tcdemod-gds tcdemod-views ci-tcdemod early-tcdemod check-floorplan clock-tcdemod timing-tcdemod signoff-tcdemod clean-tcdemod
+.PHONY: tcdemod tcdemod-partition tcdemod-synth tcdemod-floorplan tcdemod-place tcdemod-cts tcdemod-grt tcdemod-route tcdemod-eco tcdemod-final tcdemod-gds tcdemod-views ci-tcdemod early-tcdemod check-floorplan clock-tcdemod timing-tcdemod decks-tcdemod signoff-tcdemod clean-tcdemod
 
 # PLACED PARTITION VIEWS
 # The top can be placed against the placed partition's abstract and timing
@@ -143,10 +143,25 @@ $(TOP_CLOCK_CHECKS): $(TOP)/reports/clock_check_%.txt: $(TOP)/6_final.odb flow/t
 timing-tcdemod: $(TOP)/6_final.def
 	signoff run signoff/tcdemod.toml -j $(THREADS) --only slack,electrical,clocks -D views=$(PARTITION_VIEWS) --out $(TOP)/signoff-timing
 
+# LAYOUT DECKS
+# The top's DRC and LVS check inside the partition unless the partition's own
+# sign-off has passed both on the same GDS. The kit's single-port SRAM draws
+# some Metal1 pin shapes 1 nm off the 5 nm grid, which the partition's run
+# takes inside the kit's black box and the top's would count four times. So
+# the partition's decks run first, under build/signoff where the top's run
+# finds them, and a failed run leaves no report behind.
+PARTITION_DECKS := $(BUILD)/signoff/demod-decks
+
+$(PARTITION_DECKS)/report.json: $(PARTITION_GDS)
+	signoff run signoff/demod.toml -j $(THREADS) --only drc,lvs --out $(PARTITION_DECKS) || (rm -f $@; false)
+
+decks-tcdemod: $(TOP)/6_final.gds $(PARTITION_DECKS)/report.json
+	signoff run signoff/tcdemod.toml -j $(THREADS) --only drc,lvs -D views=$(PARTITION_VIEWS) --out $(TOP)/signoff-decks
+
 # SIGN-OFF
 # The whole sign-off of the top, on its GDS and the routed partition's
 # views and GDS.
-signoff-tcdemod: $(TOP_HANDOFF_VIEWS)
+signoff-tcdemod: $(TOP_HANDOFF_VIEWS) $(PARTITION_DECKS)/report.json
 	signoff run signoff/tcdemod.toml -j $(THREADS) -D views=$(PARTITION_VIEWS) --out $(TOP)/signoff-full
 
 # CI runs the top through placement on the partition's placed views, then

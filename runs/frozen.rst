@@ -67,16 +67,18 @@ The top was checked by parts on the same build
 everything passed except crossings, which found the raw core reset reaching
 the partitions' ``rst_n`` pins with no entry; the entry was added with its
 reason (commit 37926ca) and crossings then passed. Its DRC ran by ``--only
-drc``: the main rules gave 1,024 markers of ``metal1_pin_Offgrid`` near
-x = 5,483 to 5,576 um, at pin shapes of the mirrored partitions that fall
-off the 5 nm grid, and nothing else::
+drc``: the main rules gave 1,024 markers of ``metal1_pin_Offgrid``, and
+nothing else. The report names only the first three, all in partition 3::
 
     OPEN  drc          3 of 4 items passed, 3524 s
         fail rule/metal1_pin_Offgrid: 1024 of '3.1 metal1_pin_Offgrid: ...'
             at (5483.15, 958.70) in tcdemod, (5483.75, 958.70) in tcdemod, ...
 
-The likely fix is to place the mirrored partitions so that their mirrored
-pin shapes stay on the grid, or to draw the partition's pins on it.
+We first took them for pin shapes of the mirrored partitions. They are
+256 in each of the four partitions, all inside the kit's tap SRAM, whose
+layout has vertices 1 nm off the 5 nm grid. The top's run checked inside
+the partitions because the partition's passing DRC and LVS did not exist
+yet when it started (``tcdemod/offgrid_drc.rst``).
 
 The project's own checks on the routed netlists and layouts of this build:
 

@@ -7,7 +7,7 @@ foreach lib [concat $libs(slow) $::env(PHYS_EXTRA_LIBS)] {
     read_liberty $lib
 }
 read_db $::env(PHYS_DB)
-source $::env(PHYS_TECH)/rc.tcl
+source $::env(PHYS_TECH)/$::env(PHYS_RC)
 
 # ESTIMATE
 # The flow's own estimate from the routes in the database, with the

@@ -14,7 +14,7 @@ if {$stage ne "place"} {
     set ::clock_tree_built 1
 }
 read_sdc $::env(PHYS_SDC)
-source $::env(PHYS_TECH)/rc.tcl
+source $::env(PHYS_TECH)/$::env(PHYS_RC)
 if {$stage eq "grt"} {
     estimate_parasitics -global_routing
 } else {

@@ -81,3 +81,32 @@ proc report_net_fanout {port stage} {
     }
     puts "$stage: $port drives $sinks pins through $buffers buffers, largest fanout $largest"
 }
+
+# Worst setup and hold slack of the paths from each of clk and reg_clk to
+# the other, at each corner, and the worst path of each path group. The
+# bounded crossing into the core reset synchronizer is a group of its own.
+proc report_clock_pairs {stage} {
+    set file $::build/reports/$stage.clock_pairs.rpt
+    set lines {}
+    sta::redirect_file_begin $file
+    foreach {launch capture} {clk reg_clk reg_clk clk} {
+        foreach corner $::corners {
+            foreach {check delay} {setup max hold min} {
+                set paths [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] \
+                    -path_delay $delay -corner $corner -group_path_count 1]
+                if {![llength $paths]} {
+                    error "$stage: no $check path from $launch to $capture at $corner"
+                }
+                set slack [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]
+                lappend lines [format "%s_%s_to_%s_%s_ns %.3f" $check $launch $capture $corner $slack]
+                report_checks -from [get_clocks $launch] -to [get_clocks $capture] \
+                    -path_delay $delay -corner $corner -format full_clock_expanded -digits 3
+            }
+        }
+    }
+    sta::redirect_file_end
+    set summary [open $::build/reports/$stage.clock_pairs.txt w]
+    puts $summary [join $lines \n]
+    close $summary
+    puts "$stage: [join $lines {, }]"
+}

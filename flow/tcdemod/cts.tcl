@@ -20,7 +20,7 @@ clock_tree_synthesis \
 
 set ::clock_tree_built 1
 read_sdc_strict $func_sdc
-source $tech_dir/rc.tcl
+source $tech_dir/rc_top.tcl
 estimate_parasitics -placement
 
 # REGISTER PORT CLOCK
@@ -56,6 +56,7 @@ check_placement -verbose
 estimate_parasitics -placement
 report_stage 4_cts $margin(setup,cts)
 report_top_corners 4_cts
+report_clock_pairs 4_cts
 report_top_srams 4_cts
 
 # SHIFT MODE
@@ -63,7 +64,7 @@ report_top_srams 4_cts
 # its buffer tree here, and the chains' short paths their hold repair.
 set_mode shift
 read_sdc_strict $shift_sdc
-source $tech_dir/rc.tcl
+source $tech_dir/rc_top.tcl
 estimate_parasitics -placement
 repair_design
 repair_timing -hold -hold_margin $margin(hold,cts)

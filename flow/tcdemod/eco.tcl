@@ -19,6 +19,7 @@ foreach corner $corners {
 }
 report_stage 5_3_eco_before $margin(setup,route)
 report_top_corners 5_3_eco_before
+report_clock_pairs 5_3_eco_before
 
 # REPAIR
 set before [instance_places]

@@ -30,6 +30,7 @@ foreach corner $corners {
 }
 report_stage 6_final $margin(setup,route)
 report_top_corners 6_final
+report_clock_pairs 6_final
 report_top_clocks 6_final
 report_top_srams 6_final
 write_sdc $build/6_final_func.sdc
@@ -39,4 +40,5 @@ set_mode shift
 read_sdc_strict $shift_sdc
 report_stage 6_final_shift 0.0
 report_top_corners 6_final_shift
+report_clock_pairs 6_final_shift
 write_sdc $build/6_final_shift.sdc

@@ -89,10 +89,19 @@ place_macro -macro_name [lindex $frame_buffers 0] -location [list $frame_buffer_
 place_macro -macro_name [lindex $frame_buffers 1] -location [list $frame_buffer_x $upper_buffer_y] -orientation R0 -exact
 place_macro -macro_name $align_buffer -location [list $align_buffer_x $align_buffer_y] -orientation R0 -exact
 
+# A mirrored macro keeps its shapes on the manufacturing grid only if its
+# size is on the grid as well as its origin.
+set grid [expr {round($manufacturing_grid * $dbu)}]
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        $inst setPlacementStatus FIRM
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    set box [$inst getBBox]
+    foreach value [list [$box xMin] [$box yMin] [$master getWidth] [$master getHeight]] {
+        if {$value % $grid} {
+            error "[$inst getName] ([$master getName]) is off the $manufacturing_grid um grid"
+        }
     }
+    $inst setPlacementStatus FIRM
 }
 
 # ROWS AND KEEP-OUTS

@@ -15,6 +15,20 @@ CORNERS = {
 # RC of the sign-off's slow corner lies about 11% above the kit's nominal fit
 RC_SCALE = 1.11
 
+# Nominal capacitance in pF/um that replaces the kit's fit for a layer in
+# the top's estimate. The kit's fit gives Metal5 0.086 fF/um, half its
+# Metal4 value, while its extraction rules give a Metal5 wire 0.04 fF/um to
+# ground and 0.12 fF/um more for each neighbour at the least spacing. The
+# top's long nets run on Metal5 beside other wires in the north band. On the
+# frozen layouts, with nets over 100 um, the estimate placed 582 mm (top)
+# and 198 mm (partition) on Metal5 and fell 17.1 pF and 4.9 pF short of the
+# slow extraction. That is 0.029 and 0.025 fF/um more on Metal5 at the slow
+# corner, so 0.110 nominal (0.122 slow) serves both and brings each level's
+# total within 1% of the extraction. Only the top takes it (rc_top.tcl). The
+# partition keeps the kit's fit, with which its layout reads -5.6%, inside
+# the specification's 10%.
+TOP_CAPACITANCE = {"Metal5": 1.10e-4}
+
 SIGNAL_LAYERS = ("Metal2", "Metal5")
 CLOCK_LAYERS = ("Metal3", "Metal5")
 GRID_LAYERS = ("Metal1", "Metal5", "TopMetal1")
@@ -226,28 +240,39 @@ def main():
     signal = order[order.index(SIGNAL_LAYERS[0]):order.index(SIGNAL_LAYERS[1]) + 1]
 
     kit_layers, kit_vias = kit_layer_rc(config)
-    rc = []
-    for name in signal:
-        values = kit_layers.get(name)
-        if not values or "res" not in values or "cap" not in values:
+    for name in TOP_CAPACITANCE:
+        if name not in kit_layers:
             fail(f"the kit gives no RC for {name}")
-        rc.append(f"set_layer_rc -layer {name} -resistance {values['res'] * RC_SCALE:.6e} -capacitance {values['cap'] * RC_SCALE:.6e}")
-    for name, values in sorted(kit_vias.items()):
-        if name in [layer["name"] for layer in routing] or name == "Cont":
-            continue
-        rc.append(f"set_layer_rc -via {name} -resistance {values['res'] * RC_SCALE:.6e}")
+    top_layers = {name: dict(values) for name, values in kit_layers.items()}
+    for name, cap in TOP_CAPACITANCE.items():
+        top_layers[name]["cap"] = cap
 
-    def mean_rc(names):
-        res = sum(kit_layers[n]["res"] for n in names) / len(names) * RC_SCALE
-        cap = sum(kit_layers[n]["cap"] for n in names) / len(names) * RC_SCALE
-        return res, cap
+    def layer_rc(layers):
+        rc = []
+        for name in signal:
+            values = layers.get(name)
+            if not values or "res" not in values or "cap" not in values:
+                fail(f"the kit gives no RC for {name}")
+            rc.append(f"set_layer_rc -layer {name} -resistance {values['res'] * RC_SCALE:.6e} -capacitance {values['cap'] * RC_SCALE:.6e}")
+        for name, values in sorted(kit_vias.items()):
+            if name in [layer["name"] for layer in routing] or name == "Cont":
+                continue
+            rc.append(f"set_layer_rc -via {name} -resistance {values['res'] * RC_SCALE:.6e}")
 
-    # Most signal wire runs on the two lowest signal layers
-    signal_res, signal_cap = mean_rc(signal[:2])
-    clock_res, clock_cap = mean_rc(order[order.index(CLOCK_LAYERS[0]):order.index(CLOCK_LAYERS[1]) + 1])
-    rc.append(f"set_wire_rc -signal -resistance {signal_res:.6e} -capacitance {signal_cap:.6e}")
-    rc.append(f"set_wire_rc -clock -resistance {clock_res:.6e} -capacitance {clock_cap:.6e}")
-    write(out / "rc.tcl", rc)
+        def mean_rc(names):
+            res = sum(layers[n]["res"] for n in names) / len(names) * RC_SCALE
+            cap = sum(layers[n]["cap"] for n in names) / len(names) * RC_SCALE
+            return res, cap
+
+        # Most signal wire runs on the two lowest signal layers
+        signal_res, signal_cap = mean_rc(signal[:2])
+        clock_res, clock_cap = mean_rc(order[order.index(CLOCK_LAYERS[0]):order.index(CLOCK_LAYERS[1]) + 1])
+        rc.append(f"set_wire_rc -signal -resistance {signal_res:.6e} -capacitance {signal_cap:.6e}")
+        rc.append(f"set_wire_rc -clock -resistance {clock_res:.6e} -capacitance {clock_cap:.6e}")
+        return rc
+
+    write(out / "rc.tcl", layer_rc(kit_layers))
+    write(out / "rc_top.tcl", layer_rc(top_layers))
 
     # Via resistance comes from the technology LEF, as at sign-off
     extraction = [f"set extraction_rules {extraction_rules}"]

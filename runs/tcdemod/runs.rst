@@ -70,6 +70,17 @@ partitions.
      - 0
      - 9,997
      - 172,832
+   * - ``clock_skew.rst``, ``estimate_rc.rst`` and ``offgrid_drc.rst``,
+       rebuilt from the frozen synthesis
+     - routed, frozen
+     - GDS and hand-off views
+     - +0.179
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 10,346
+     - 178,004
 
 Global routing ended each run with no edge over its physical capacity. The
 layer adjustments leave some 500 edges along the north edge of the die over
