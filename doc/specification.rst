@@ -796,8 +796,17 @@ routed pass.
 RTL freeze and outline
 ----------------------
 
-The RTL is frozen at commit cedc32a. Later changes to ``rtl/`` go through
-the review and an ECO, as the statement of work describes.
+The partition's RTL is frozen at commit cedc32a, and the top's at commit
+7c83aca. The first freeze, at cedc32a, covered both levels. The second
+design review (``design_review.rst``, S1 to S10) then changed the top's
+reset handling, register port and output registers, and the changed plan
+was reviewed again before the top was laid out anew, so the top's freeze
+moved to the commit that closed those changes. The partition's RTL has not
+changed since cedc32a, and the committed flow rebuilds its layout of that
+commit unchanged (``runs/demod/rebuild.rst``). Any later change to
+``rtl/`` goes through the review, and one asked for as an ECO leaves the
+frozen RTL and scripts as they are and comes as a patch and a script on the
+frozen database.
 
 The first routed layouts of the frozen RTL (``runs/frozen.rst``) give a
 partition die of 1,232.6 x 1,031.9 um at 49.8% by our utilization, because

@@ -7,7 +7,8 @@ record of each run that decided something, failed ones included:
 
 - ``demod/runs.rst``: the partition's runs. Records: ``first_route.rst``,
   ``clock_clusters.rst``, ``hold_margin.rst``, ``signoff_first.rst``,
-  ``signoff_partial.rst``, ``stale_gds.rst``, ``signoff_whole.rst``.
+  ``signoff_partial.rst``, ``stale_gds.rst``, ``signoff_whole.rst``,
+  ``rebuild.rst``.
 - ``tcdemod/runs.rst``: the top's runs. Records: ``placed_abstract.rst``,
   ``register_clock.rst``, ``routed_views.rst``, ``signoff_full.rst``,
   ``offgrid_drc.rst``, ``estimate_rc.rst``, ``clock_skew.rst``.
