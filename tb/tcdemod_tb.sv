@@ -689,6 +689,13 @@ module tcdemod_tb;
   // Frame readiness: 0 always ready, 1 random stalls, 2 held low
   int ready_mode = 0;
 
+  // The core is reset four clk edges after rst_n falls and clears the frame
+  // pins on the fifth, so frm_valid is judged from then on
+  int reset_edges = 0;
+
+  always @(posedge clk)
+    reset_edges <= rst_n ? 0 : reset_edges + 1;
+
   // Sampled mid-cycle: a valid and ready seen together transfer at the next
   // edge. frm_ready is set first, so the monitor sees what the design samples.
   always @(negedge clk) begin
@@ -698,7 +705,7 @@ module tcdemod_tb;
       default: frm_ready = 1'b0;
     endcase
     if (!rst_n) begin
-      if (frm_valid)
+      if (frm_valid && reset_edges >= 5)
         fail("frm_valid high during core reset");
       if (rx_length != 0)
         note($sformatf("core reset cut a frame after %0d bytes", rx_length));

@@ -195,11 +195,21 @@ module cic_decimator (
 
   // CHECKS
 
-  input_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || restart)
+  // Checks start once reset has acted. The flag is kept for the assertions
+  // alone, so that a random state before the first reset is not judged.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  input_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen || restart)
     mix_valid |-> (mix_i >= -16'sd4096 && mix_i < 16'sd4096 && mix_q >= -16'sd4096 && mix_q < 16'sd4096))
     else $error("cic_decimator: input beyond 13 bits");
 
-  comb_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || restart)
+  comb_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen || restart)
     take |-> !(comb_busy || scale_i || scale_q))
     else $error("cic_decimator: output due while the combs are busy");
 

@@ -430,13 +430,22 @@ module costas_loop (
 
   // UPDATE LATENCY CHECK
   // Counts cycles from an in-phase output to the word load; assertion only.
+  // Checks start once reset has acted, so that a random state before the
+  // first reset is not judged.
+  bit         reset_seen = 1'b0;
   logic [3:0] latency;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       latency <= '0;
     end else begin
-      assert ($isunknown(latency) || latency <= 4'd7)
+      assert (!reset_seen || $isunknown(latency) || latency <= 4'd7)
         else $error("costas_loop: frequency word not updated within 7 cycles of the filter output");
       if (restart || word_valid) begin
         latency <= '0;

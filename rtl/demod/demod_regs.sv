@@ -230,11 +230,21 @@ module demod_regs (
 
   // CHECKS
 
-  one_strobe: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // Checks start once reset has acted. The flag is kept for the assertions
+  // alone, so that a random state before the first reset is not judged.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  one_strobe: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(cfg_wr && cfg_rd))
     else $error("demod_regs: write and read strobes together");
 
-  one_request: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  one_request: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     (cfg_wr || cfg_rd) |-> !tap_busy)
     else $error("demod_regs: request while a tap access is open");
 

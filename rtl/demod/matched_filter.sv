@@ -502,6 +502,16 @@ module matched_filter #(
 
   // CHECKS
 
+  // Checks start once reset has acted. The flag is kept for the assertions
+  // alone, so that a random state before the first reset is not judged.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A history read of a slot written again since the sweep's strobe, or in
   // the same cycle, reads the wrong sample. The slot's distance after the
   // newest sample tells how many writes it can take.
@@ -511,15 +521,15 @@ module matched_filter #(
   assign writes_since_strobe = write_sequence - history_read_newest + 10'(in_valid) - 10'd1;
   assign writes_allowed = 9'(8'(history_read_slot - history_read_newest[7:0] - 8'd1)) + 9'd1;
 
-  history_read_in_time: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || restart)
+  history_read_in_time: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen || restart)
     history_read |-> (writes_since_strobe < 10'(writes_allowed)))
     else $error("matched_filter: history slot %0d overwritten before its read", history_read_slot);
 
-  no_strobe_lost: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || restart)
+  no_strobe_lost: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen || restart)
     !strobe_lost)
     else $error("matched_filter: strobe lost while another was pending");
 
-  strobe_with_sample: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || restart)
+  strobe_with_sample: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen || restart)
     mf_strobe |-> cic_valid)
     else $error("matched_filter: strobe without a sample");
 

@@ -165,7 +165,17 @@ module nco_mixer (
 
   // CHECKS
 
-  sample_spacing: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || restart)
+  // Checks start once reset has acted. The flag is kept for the assertions
+  // alone, so that a random state before the first reset is not judged.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  sample_spacing: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen || restart)
     !(smp_valid && step[0]))
     else $error("nco_mixer: samples in consecutive cycles");
 

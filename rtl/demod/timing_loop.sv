@@ -239,16 +239,24 @@ module timing_loop (
   end
 
   // UPDATE LATENCY AND STROBE SPACING CHECKS
-  // Cycle counters for the assertions only.
+  // Cycle counters for the assertions only. Checks start once reset has
+  // acted, so that a random state before the first reset is not judged.
+  bit         reset_seen = 1'b0;
   logic [3:0] latency;
   logic [8:0] since_strobe;
   logic       strobe_seen;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       latency <= '0;
     end else begin
-      assert ($isunknown(latency) || latency <= 4'd7)
+      assert (!reset_seen || $isunknown(latency) || latency <= 4'd7)
         else $error("timing_loop: step not updated within 7 cycles of the filter output");
       if (restart || step_valid) begin
         latency <= '0;
@@ -263,7 +271,7 @@ module timing_loop (
       since_strobe <= '0;
       strobe_seen  <= 1'b0;
     end else begin
-      assert ($isunknown({mf_strobe, strobe_seen, since_strobe}) || !(mf_strobe && strobe_seen && since_strobe < 9'd256))
+      assert (!reset_seen || $isunknown({mf_strobe, strobe_seen, since_strobe}) || !(mf_strobe && strobe_seen && since_strobe < 9'd256))
         else $error("timing_loop: strobes %0d cycles apart", since_strobe);
       if (restart) begin
         since_strobe <= '0;

@@ -409,8 +409,18 @@ module channel_select (
 
   // ASSERTIONS
 
+  // Checks start once reset has acted. The flag is kept for the assertions
+  // alone, so that a random state before the first reset is not judged.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(|(sym_valid_q & pending))) else $error("a symbol arrived before the last one of its channel was written");
     end
   end
