@@ -69,8 +69,10 @@ if {$found} {
 # PATHS FROM THE RESET PINS THROUGH ASYNCHRONOUS PINS
 # A register cleared straight from a reset pin changes at any time, so it
 # may only drive output pins and the stages of a synchronizer. Anything
-# else in its fan-out can be caught half-changed by its own clock.
-set allowed {*.stage2* *.sync_stage?0?* *_sync.stage1*}
+# else in its fan-out can be caught half-changed by its own clock. A scan
+# data input is only taken in shift, where test_mode holds every reset
+# inactive.
+set allowed {*.stage2* *.sync_stage?0?* *_sync.stage1* */SCD}
 set async_pins [all_registers -async_pins]
 set recovery {}
 foreach pin $async_pins {
