@@ -11,7 +11,8 @@ record of each run that decided something, failed ones included:
   ``rebuild.rst``.
 - ``tcdemod/runs.rst``: the top's runs. Records: ``placed_abstract.rst``,
   ``register_clock.rst``, ``routed_views.rst``, ``signoff_full.rst``,
-  ``offgrid_drc.rst``, ``estimate_rc.rst``, ``clock_skew.rst``.
+  ``offgrid_drc.rst``, ``estimate_rc.rst``, ``clock_skew.rst``,
+  ``reset_crossing.rst``.
 - ``frozen.rst``: the layouts built from a clean build folder at the RTL
   freeze, with their sign-off results and the project's own checks.
 

@@ -82,6 +82,28 @@ partitions.
      - 10,346
      - 178,004
 
+   * - ``reset_crossing.rst``, new resets and the partitions' reset route
+       bound, before the clock-pin skew
+     - routed, frozen
+     - GDS and hand-off views
+     - +0.089
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - 10,595
+     - 183,195
+   * - ``reset_crossing.rst``, all fixes of the round (sign-off layout)
+     - routed, frozen
+     - GDS and hand-off views
+     - +0.203
+     - 0
+     - +0.094
+     - 0
+     - 0
+     - 10,135
+     - 175,240
+
 Global routing ended each run with no edge over its physical capacity. The
 layer adjustments leave some 500 edges along the north edge of the die over
 the adjusted capacity, every one of them with free tracks.
