@@ -167,5 +167,8 @@ signoff-checks:
 		$(MAKE) $$target $(ROUTED_NETLISTS) || status=1; \
 	done; \
 	$(MAKE) check-cells CELL_NETLISTS="$(CELL_NETLISTS_ALL)" || status=1; \
+	$(MAKE) check-reset-crossing || status=1; \
+	$(MAKE) check-reset-crossing RESET_NETLIST=$(TOP)/6_final.v || status=1; \
+	$(MAKE) check-reset-timing || status=1; \
 	$(MAKE) check-phys PHYS_DEMOD_SIGNOFF=$(SIGNOFF_OUT)/demod PHYS_TOP_SIGNOFF=$(SIGNOFF_OUT)/tcdemod || status=1; \
 	exit $$status
