@@ -55,11 +55,11 @@
       "+test=doppler",
       "+test=dead_channel",
       "+test=relock_polarity",
-      "+test=tap_reload",
       "+test=register_port",
       "+test=relock_all",
       "+test=reset_crossing",
-      "+test=tap_clamp"
+      "+test=tap_reload,tap_clamp",
+      "+test=mirror"
     ]
   },
   "spec": "doc/specification.rst",

@@ -262,8 +262,9 @@ assertion of S2 added) before any change.
      - None needed as built. With one MAC lane the sweep reads the tap
        SRAM in every second cycle only. The specification gives the clamp
        of 16.5 samples that a two-lane build would need.
-     - ``+test=tap_clamp``: the step at its clamp, 512 tap accesses each
-       answered within 10 cycles against a bound of 134.
+     - ``tap_clamp`` (run ``+test=tap_reload,tap_clamp``): the step at
+       its clamp, 512 tap accesses each answered within 10 cycles against
+       a bound of 134.
      - already handled, passes; two lanes not built
    * - S4
      - A tap write is held in partition 0 when ``reg_rst_n`` alone is
@@ -273,8 +274,8 @@ assertion of S2 added) before any change.
      - None needed. After a register-port reset the port passes no core
        request until the core side reads idle, so the old acknowledge is
        dropped.
-     - ``+test=tap_clamp``, second part: the reset swept over 24 cycles
-       of the hold at two phases, then known registers read back.
+     - ``tap_clamp``, second part: the reset swept over 24 cycles of the
+       hold at two phases, then known registers read back.
      - already handled, passes
    * - S5
      - The chip may deliver ``reg_clk`` 0.2 ns after ``clk``. A path

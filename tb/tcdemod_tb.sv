@@ -2837,16 +2837,338 @@ module tcdemod_tb;
     check_counters(sent_ended, sent_abandoned, sent_oversize, 0, sent_corrected, sent_frames);
   endtask
 
+  // MIRRORED CHANNELS AND REGISTER FIELDS
+
+  localparam int CHANNEL_REGISTERS = 10;
+
+  // Every configuration field of every channel. Each register is read twice
+  // after a write elsewhere has changed the data on its bus, because a decode
+  // fault that also loads the field on a read shows only in the second read.
+  task automatic check_register_fields();
+    logic [31:0] masks [CHANNEL_REGISTERS] = '{32'h3, 32'hFFFF_FFFF, 32'h003F_1FFF, 32'hFFFF_FFFF, 32'h1F1F_01FF,
+                                               32'h1F1F, 32'h1F1F, 32'hFFFF_001F, 32'hFFFF_FFFF, 32'hFFFF};
+    logic [31:0] resets [CHANNEL_REGISTERS] = '{32'h0, 32'h0, 32'h0008_0004, 32'h0, 32'h0000_0020,
+                                                32'h0, 32'h0, 32'h0, 32'h0, 32'h0};
+    logic [31:0] values [CHANNELS][CHANNEL_REGISTERS];
+
+    for (int ch = 0; ch < CHANNELS; ch++)
+      for (int index = 0; index < CHANNEL_REGISTERS; index++) begin
+        values[ch][index] = (index == 0) ? 32'h2 : ($urandom & masks[index]);
+        write_channel(ch, 12'(4 * index), values[ch][index]);
+      end
+    for (int ch = 0; ch < CHANNELS; ch++)
+      for (int index = 0; index < CHANNEL_REGISTERS; index++) begin
+        write_register(SCRATCH_ADDR, ~values[ch][index]);
+        for (int pass = 1; pass <= 2; pass++)
+          expect_register(channel_address(ch, 12'(4 * index)), values[ch][index], masks[index],
+                          $sformatf("channel %0d register %h, read %0d after other write data", ch, 4 * index, pass));
+      end
+
+    // Reset values, after every field held something else
+    reset_all();
+    for (int ch = 0; ch < CHANNELS; ch++)
+      for (int index = 0; index < CHANNEL_REGISTERS; index++)
+        expect_register(channel_address(ch, 12'(4 * index)), resets[index], '1,
+                        $sformatf("channel %0d register %h after reset", ch, 4 * index));
+  endtask
+
+  // Take a snapshot of the group every few symbols for the given time
+  task automatic compare_group(input logic [3:0] group, input int symbols,
+                               output logic [31:0] values [CHANNELS][LOCKSTEP_REGISTERS]);
+    for (int count = 0; count < symbols; count += 4) begin
+      lockstep_snapshot(group, values);
+      wait_clk(4 * symbol_cycles(256.0e3));
+    end
+  endtask
+
+  function automatic longint next_lockstep_start();
+    return lockstep_start + ((clk_cycle + 64 - lockstep_start) / 4) * 4;
+  endfunction
+
+  task automatic watch_symbol_lock(input int symbols);
+    repeat (symbols * symbol_cycles(256.0e3)) begin
+      @(negedge clk);
+      if (sts_symbol_lock != 4'h0) begin
+        fail($sformatf("symbol lock %b on an unmodulated carrier", sts_symbol_lock));
+        break;
+      end
+    end
+  endtask
+
+  // Each channel on its own signal for a while, enabled and then disabled.
+  // Channel 3 has noise alone.
+  task automatic own_signals(input int symbols);
+    lockstep_on = 1'b0;
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      mirror_source[ch] = -1;
+      start_source(ch, 256.0e3, 900.0 * ch - 1500.0, 0.3 * ch, 12.0 + 2.0 * ch);
+      write_channel(ch, CTRL, 32'h3);
+    end
+    amplitude[3] = 0.0;
+    amplitude_target[3] = 0.0;
+    repeat (symbols * symbol_cycles(256.0e3)) begin
+      @(negedge clk);
+      if (sts_symbol_lock[3]) begin
+        fail("symbol lock on channel 3, which has noise alone");
+        break;
+      end
+    end
+    for (int ch = 0; ch < CHANNELS; ch++)
+      write_channel(ch, CTRL, 32'h0);
+  endtask
+
+  // Channel 0's signal on every channel, repeated 128 samples later by each
+  // of channels 1 to 3
+  task automatic mirror_group(input real offset_hz, input real drift);
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      start_source(ch, 256.0e3, offset_hz, 0.0, 20.0);
+      drift_hz_per_s[ch] = drift;
+      if (ch > 0) begin
+        mirror_source[ch] = 0;
+        mirror_lag[ch] = ch * LOCKSTEP_SPACING / 4;
+      end
+    end
+  endtask
+
+  // One register of each channel in the group written at the same point
+  // after that channel's enable
+  task automatic lockstep_config(input logic [3:0] group, input logic [11:0] offset, input logic [31:0] data);
+    longint start;
+    int     position;
+    start = next_lockstep_start();
+    position = 0;
+    for (int ch = 0; ch < CHANNELS; ch++)
+      if (group[ch]) begin
+        wait_until_cycle(start + position * LOCKSTEP_SPACING);
+        if (clk_cycle != start + position * LOCKSTEP_SPACING)
+          fail($sformatf("channel %0d: lockstep write %0d cycles late", ch,
+                         clk_cycle - start - position * LOCKSTEP_SPACING));
+        write_channel(ch, offset, data);
+        position++;
+      end
+  endtask
+
+  // Squelch thresholds at the energy level of the signal. The highest
+  // threshold that channel 0 does not squelch at is found first. The mirrored
+  // channels then take thresholds just below it, and release thresholds just
+  // above it, at the same points, so that a level off by a few LSB in one
+  // channel shows in its STATUS.
+  task automatic check_squelch_level(input logic [3:0] group);
+    logic [31:0] values [CHANNELS][LOCKSTEP_REGISTERS];
+    logic [31:0] data;
+    int          low;
+    int          high;
+    int          middle;
+
+    low = 256;
+    high = 2048;
+    while (high - low > 1) begin
+      middle = (low + high) / 2;
+      write_channel(0, SQUELCH_CONFIG, 32'(middle));
+      wait_clk(6 * symbol_cycles(256.0e3));
+      read_channel(0, STATUS, data);
+      if (data[2]) begin
+        high = middle;
+        write_channel(0, SQUELCH_CONFIG, 32'h1);
+        wait_clk(2 * symbol_cycles(256.0e3));
+      end else
+        low = middle;
+    end
+    note($sformatf("channel 0 squelches at a threshold of %0d", high));
+
+    lockstep_config(group, SQUELCH_CONFIG, 32'h1);
+    wait_clk(4 * symbol_cycles(256.0e3));
+    for (int below = 3; below >= 0; below--) begin
+      lockstep_config(group, SQUELCH_CONFIG, 32'(low - below));
+      compare_group(group, 8, values);
+    end
+    lockstep_config(group, SQUELCH_CONFIG, 32'hFFFF);
+    compare_group(group, 4, values);
+    for (int above = 4; above >= 0; above--) begin
+      lockstep_config(group, SQUELCH_CONFIG, 32'((low + above + 1) / 2));
+      compare_group(group, 8, values);
+    end
+  endtask
+
+  // Channels 1 to 3 repeat channel 0's samples, each 128 samples later and
+  // enabled that much later, so that all four partitions must agree bit for
+  // bit through acquisition, squelch thresholds at the signal level,
+  // restarts with a short filter and CIC SHIFT 0. Faults common to all four
+  // are left to the register, noise, saturation and carrier checks.
+  task automatic test_mirror();
+    logic [3:0]  group;
+    logic [31:0] values [CHANNELS][LOCKSTEP_REGISTERS];
+    logic [31:0] data;
+    logic [31:0] cic_config;
+    int          restart_taps [4] = '{18, 19, 20, 53};
+
+    reset_all();
+    check_register_fields();
+    check_selection = 1'b0;
+    slowest_rate = 256.0e3;
+    group = 4'hF;
+
+    // Own signals first. Channel 3 gets noise alone and must never show
+    // symbol lock.
+    for (int ch = 0; ch < CHANNELS; ch++)
+      program_channel(ch, 256.0e3, MODE_DIRECT, 1'b0);
+    own_signals(40);
+
+    // Acquisition with the aid from -60 kHz
+    mirror_group(-60.0e3, 1.0e3);
+    lockstep_start = ((clk_cycle + 64) / 4) * 4;
+    lockstep_on = 1'b1;
+    lockstep_write(group, 32'h3, lockstep_start);
+    values[0][3] = 0;
+    while (values[0][3] < LOCKSTEP_SYMBOLS && clk_cycle - lockstep_start < LOCK_TIMEOUT_SYMBOLS * symbol_cycles(256.0e3))
+    begin
+      lockstep_snapshot(group, values);
+      wait_clk(4 * symbol_cycles(256.0e3));
+    end
+    note($sformatf("mirrored acquisition: STATUS %h FREQ_WORD %h SNR %h after %0d symbols", values[0][1], values[0][0],
+                   values[0][2], values[0][3]));
+    if (values[0][1][1:0] != 2'b11 || values[0][2] == 32'h0)
+      fail($sformatf("mirrored channels not locked with an SNR estimate: STATUS %h SNR %h", values[0][1], values[0][2]));
+    check_squelch_level(group);
+    lockstep_write(group, 32'h0, next_lockstep_start());
+    for (int ch = 0; ch < CHANNELS; ch++)
+      write_channel(ch, SQUELCH_CONFIG, 32'h0000_0100);
+
+    // Restarts with a filter longer than the history written since. The
+    // first strobe comes with the 18th sample, so 19 taps leave one slot
+    // that must count as zero. Each follows own signals at eight times the
+    // level, so that what the histories held before differs between the
+    // channels and would dominate the first output. The aid is off, so that
+    // the carrier loop takes that output. Taps beyond the programmed filter,
+    // up to the 53 of the longest, are written first, because the tap SRAMs
+    // may start with different contents.
+    for (int ch = 0; ch < CHANNELS; ch++)
+      for (int index = tap_count[ch]; index < 53; index++) begin
+        tap_value[ch][index] = tap_value[ch][0];
+        write_channel(ch, TAP_BASE + 12'(4 * index), {16'h0, tap_value[ch][index]});
+      end
+    foreach (restart_taps[index]) begin
+      own_signals(20);
+      for (int ch = 0; ch < CHANNELS; ch++)
+        write_channel(ch, MF_CONFIG, (32'd7 << 24) | (32'd14 << 16) | 32'(restart_taps[index]));
+      mirror_group(-2.0e3, 0.0);
+      amplitude[0] = 128.0;
+      amplitude_target[0] = 128.0;
+      lockstep_start = next_lockstep_start();
+      lockstep_on = 1'b1;
+      lockstep_write(group, 32'h1, lockstep_start);
+      compare_group(group, 24, values);
+      lockstep_write(group, 32'h0, next_lockstep_start());
+    end
+    for (int ch = 0; ch < CHANNELS; ch++)
+      write_channel(ch, MF_CONFIG, (32'd7 << 24) | (32'd14 << 16) | 32'(tap_count[ch]));
+
+    // CIC SHIFT 0 at 32 LSB, where the low bits reach the aid
+    read_channel(0, CIC_CONFIG, cic_config);
+    amplitude[0] = 32.0;
+    amplitude_target[0] = 32.0;
+    set_noise(0, 20.0);
+    noise_sigma[0] = noise_sigma[0] / 32.0;
+    for (int ch = 0; ch < CHANNELS; ch++)
+      write_channel(ch, CIC_CONFIG, 32'h0000_0004);
+    lockstep_start = next_lockstep_start();
+    lockstep_on = 1'b1;
+    lockstep_write(group, 32'h3, lockstep_start);
+    compare_group(group, 64, values);
+    lockstep_write(group, 32'h0, next_lockstep_start());
+
+    // CIC SHIFT 0 at full level without noise. The CIC output saturates on
+    // both signs, and the hard-limited signal keeps its sign, so it must
+    // still lock.
+    amplitude[0] = 1024.0;
+    amplitude_target[0] = 1024.0;
+    noise_sigma[0] = 0.0;
+    lockstep_start = next_lockstep_start();
+    lockstep_on = 1'b1;
+    lockstep_write(group, 32'h1, lockstep_start);
+    compare_group(group, 100, values);
+    if (values[0][1][1:0] != 2'b11)
+      fail($sformatf("saturated CIC output: STATUS %h after %0d symbols, expected locks", values[0][1], values[0][3]));
+    lockstep_write(group, 32'h0, next_lockstep_start());
+
+    // Unmodulated carrier. In-phase and mid-phase energies are equal, so
+    // symbol lock must stay low even at a threshold of 8. The filter is cut
+    // to 16 taps, so that its first output already has a full history, and
+    // OUT_SHIFT 12 puts one stray update of the in-phase energy (about
+    // 3,600) far above the threshold. The channels are restarted at several
+    // offsets to the samples.
+    lockstep_on = 1'b0;
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      mirror_source[ch] = -1;
+      start_source(ch, 1.0, -2.0e3 + 300.0 * ch, 0.0, 20.0);
+      noise_sigma[ch] = 0.0;
+      write_channel(ch, CIC_CONFIG, cic_config);
+      write_channel(ch, MF_CONFIG, (32'd7 << 24) | (32'd12 << 16) | 32'd16);
+      write_channel(ch, LOCK_CONFIG, 32'h0008_0180);
+    end
+    for (int offset = 0; offset < 4; offset++) begin
+      for (int ch = 0; ch < CHANNELS; ch++) begin
+        write_channel(ch, CTRL, 32'h0);
+        wait_clk(offset);
+        write_channel(ch, CTRL, 32'h1);
+      end
+      watch_symbol_lock(24);
+    end
+    if (sts_carrier_lock != 4'hF)
+      fail($sformatf("carrier lock %b on an unmodulated carrier, expected all", sts_carrier_lock));
+    for (int ch = 0; ch < CHANNELS; ch++)
+      write_channel(ch, CTRL, 32'h0);
+
+    // No samples and thresholds of 0. Without a filter output no lock
+    // decision is taken, so both locks stay low.
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      source_on[ch] = 1'b0;
+      write_channel(ch, LOCK_CONFIG, 32'h0);
+      write_channel(ch, CTRL, 32'h1);
+    end
+    repeat (2000) begin
+      @(negedge clk);
+      if (sts_carrier_lock != 4'h0 || sts_symbol_lock != 4'h0) begin
+        fail($sformatf("locks %b %b on channels without samples", sts_carrier_lock, sts_symbol_lock));
+        break;
+      end
+    end
+    for (int ch = 0; ch < CHANNELS; ch++)
+      write_channel(ch, CTRL, 32'h0);
+
+    wait_clk(64);
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      read_channel(ch, STATUS, data);
+      if (data != 32'h0)
+        fail($sformatf("channel %0d STATUS %h while disabled", ch, data));
+    end
+  endtask
+
+  // Tests named in one run, separated by commas
+  function automatic void split_tests(input string names, ref string tests[$]);
+    int first;
+    first = 0;
+    for (int index = 0; index <= names.len(); index++)
+      if (index == names.len() || names[index] == ",") begin
+        tests.push_back(names.substr(first, index - 1));
+        first = index + 1;
+      end
+  endfunction
+
   // RUN
+  // A run may chain tests (+test=tap_reload,tap_clamp), because the
+  // sign-off takes twelve runs at most
   initial begin
     longint watchdog_ns;
     longint watchdog_ms;
+    string  tests[$];
     $timeformat(-9, 1, " ns", 12);
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
-    // Every run of the set takes under 10 ms of simulated time. The long
+    split_tests(test_name, tests);
+    // Every test of the set takes under 10 ms of simulated time. The long
     // runs, frame_length and doppler with +rates, take up to 200 ms.
-    watchdog_ns = (test_name == "frame_length" || $test$plusargs("rates=")) ? 250_000_000 : 20_000_000;
+    watchdog_ns = (test_name == "frame_length" || $test$plusargs("rates=")) ? 250_000_000 : 20_000_000 * tests.size();
     if ($value$plusargs("watchdog_ms=%d", watchdog_ms))
       watchdog_ns = watchdog_ms * 1_000_000;
     fork
@@ -2859,22 +3181,28 @@ module tcdemod_tb;
     join_none
 
     note($sformatf("clk period %0.3f ns", period_ns));
-    case (test_name)
-      "workload": test_workload();
-      "core_reset": test_core_reset();
-      "reg_reset": test_reg_reset();
-      "timing_acq": test_timing_acq();
-      "doppler": test_doppler();
-      "frame_length": test_frame_length();
-      "dead_channel": test_dead_channel();
-      "relock_polarity": test_relock_polarity();
-      "tap_reload": test_tap_reload();
-      "register_port": test_register_port();
-      "relock_all": test_relock_all();
-      "reset_crossing": test_reset_crossing();
-      "tap_clamp": test_tap_clamp();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (tests[index]) begin
+      // Each chained test counts from its own reset
+      if (index != 0)
+        clear_tallies();
+      case (tests[index])
+        "workload": test_workload();
+        "core_reset": test_core_reset();
+        "reg_reset": test_reg_reset();
+        "timing_acq": test_timing_acq();
+        "doppler": test_doppler();
+        "frame_length": test_frame_length();
+        "dead_channel": test_dead_channel();
+        "relock_polarity": test_relock_polarity();
+        "tap_reload": test_tap_reload();
+        "register_port": test_register_port();
+        "relock_all": test_relock_all();
+        "reset_crossing": test_reset_crossing();
+        "tap_clamp": test_tap_clamp();
+        "mirror": test_mirror();
+        default: fail($sformatf("unknown test %s", tests[index]));
+      endcase
+    end
     finish();
   end
 
