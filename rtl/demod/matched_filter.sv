@@ -509,6 +509,8 @@ module matched_filter #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reset_seen <= 1'b1;
+    end else begin
+      reset_seen <= reset_seen;
     end
   end
 
