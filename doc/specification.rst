@@ -796,15 +796,15 @@ routed pass.
 RTL freeze and outline
 ----------------------
 
-The RTL is frozen at commit 104ee03. The first freeze, at cedc32a, covered
+The RTL is frozen at commit b05bd05. The first freeze, at cedc32a, covered
 both levels. The second design review (``design_review.rst``, S1 to S10)
 then changed the top's reset handling, register port and output registers
 (commits 033580b to 7c83aca), and the changed plan was reviewed again
-before the top was laid out anew. Commit 104ee03 made the assertions of
-both levels wait for a reset, which changes no synthesized cell. The
-partition's logic has not changed since cedc32a: its netlist from the RTL
-of 104ee03 is identical to that of cedc32a, and the committed flow rebuilds
-its layout of that commit unchanged (``runs/demod/rebuild.rst``). Any later change to
+before the top was laid out anew. Commits 104ee03 and b05bd05 made the
+assertions of both levels wait for a reset, which changes no synthesized
+cell. The partition's logic has not changed since cedc32a: its netlist from
+the RTL of b05bd05 is identical to that of cedc32a, and the committed flow
+rebuilds its layout of that commit unchanged (``runs/demod/rebuild.rst``). Any later change to
 ``rtl/`` goes through the review, and one asked for as an ECO leaves the
 frozen RTL and scripts as they are and comes as a patch and a script on the
 frozen database.
