@@ -8,7 +8,7 @@ demod,exceptions,7
 demod,hold_slack_ns,0.113913
 demod,max_delays_ns,7.142
 demod,period_ns,7.142
-demod,power_mw,37.3891
+demod,power_mw,37.3897
 demod,setup_slack_ns,0.775455
 demod,synth_cells,31521
 demod,timed_endpoints,25855
