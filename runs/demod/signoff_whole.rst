@@ -56,3 +56,54 @@ the run is OPEN on two items:
      - 1.272 mm2
    * - synthesized cells
      - 31,521
+
+Second whole run: PASS
+----------------------
+
+The same layout was signed off again, on twelve threads, with the bench,
+RTL and pending list of commit b05bd05: the second review's runs, the
+mirror run for the mutant survivors, the corrected R7 fade, the top's new
+resets around the partition, and assertions that wait for a reset. The RTL
+change since cedc32a synthesizes to the same partition netlist, checksum
+for checksum, so the layout stands.
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 123 s
+   PASS  lvs          11 of 11 items passed, 630 s
+   PASS  ir           2 of 2 items passed, 1308 s
+   PASS  gatesim      24 of 24 items passed, 1382 s
+   PASS  drc          3 of 3 items passed, 1764 s
+   PASS  mutants      2 of 2 items passed, 2201 s
+   SIGNOFF PASS demod: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - first run
+     - second run
+   * - gatesim
+     - 16 of 18
+     - 24 of 24 (twelve runs, four starts, two netlists)
+   * - mutants, all
+     - 21 of 30 (bar 26)
+     - 26 of 30
+   * - mutants, control logic
+     - 13 of 20 (bar 14)
+     - 15 of 20
+   * - coverage, lines and branches
+     - 99.3% and 98.2%
+     - 99.5% and 98.7%
+   * - IR drop, VDD and VSS
+     - 0.03%
+     - 0.030% and 0.027%
+   * - verdict
+     - FAIL (a stale pending row; open gatesim and mutants)
+     - PASS
+
+The four surviving mutants of the main draw change an always-open datapath
+gate, the acquisition aid's dump value, and the matched filter's phase
+flag and accumulator at a restart; the bench's reasoning for each stands in
+the run's ``mutants.csv`` and in the top's pending row. The run took 44
+minutes and rewrote the partition's figures in ``runs/signoff.csv``.
