@@ -102,8 +102,13 @@ for checksum, so the layout stands.
      - FAIL (a stale pending row; open gatesim and mutants)
      - PASS
 
-The four surviving mutants of the main draw change an always-open datapath
-gate, the acquisition aid's dump value, and the matched filter's phase
-flag and accumulator at a restart; the bench's reasoning for each stands in
-the run's ``mutants.csv`` and in the top's pending row. The run took 44
+Four mutants of the main draw survive: the datapath gate kept open out of
+reset (11), the lowest bit of the acquisition aid's dump value (19), the
+matched filter's phase flag inverted when a result is stored (24), and one
+accumulator bit at a restart (30). For 11, 19 and 30 the bench's analysis
+found no difference that reaches a port (a disabled channel reads 0, the
+aid's last bit moves the frequency word by a few LSB at most, and the
+restart value is reloaded before use). Mutant 24 was caught by a hang in
+the run before the mirror run was added and survives here; it has not been
+analysed yet and stays listed as a weakness. The run took 44
 minutes and rewrote the partition's figures in ``runs/signoff.csv``.
