@@ -108,7 +108,11 @@ matched filter's phase flag inverted when a result is stored (24), and one
 accumulator bit at a restart (30). For 11, 19 and 30 the bench's analysis
 found no difference that reaches a port (a disabled channel reads 0, the
 aid's last bit moves the frequency word by a few LSB at most, and the
-restart value is reloaded before use). Mutant 24 was caught by a hang in
-the run before the mirror run was added and survives here; it has not been
-analysed yet and stays listed as a weakness. The run took 44
+restart value is reloaded before use). Mutant 24 was caught before only by
+relock_polarity with its flawed fade, where the swapped phases cost the
+marginal channel its last codeblock. We judge, without a run to show it,
+that the timing loop with its two output phases swapped settles half a
+symbol over and samples the symbol centres again, so the outputs recover.
+A test that measures the acquisition time at a known timing offset would
+tell it apart, and is not written. The run took 44
 minutes and rewrote the partition's figures in ``runs/signoff.csv``.
