@@ -12,10 +12,10 @@ record of each run that decided something, failed ones included:
 - ``tcdemod/runs.rst``: the top's runs. Records: ``placed_abstract.rst``,
   ``register_clock.rst``, ``routed_views.rst``, ``signoff_full.rst``,
   ``offgrid_drc.rst``, ``estimate_rc.rst``, ``clock_skew.rst``,
-  ``reset_crossing.rst``.
+  ``reset_crossing.rst``, ``signoff_whole.rst``.
 - ``frozen.rst``: the layouts built from a clean build folder at the RTL
   freeze, with their sign-off results and the project's own checks.
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` run and is
-committed as it came out. It holds the partition's figures from the whole
-run of ``demod/signoff_whole.rst``.
+committed as it came out. It holds each level's figures from its last whole
+run (``demod/signoff_whole.rst``, ``tcdemod/signoff_whole.rst``).
