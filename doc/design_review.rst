@@ -19,10 +19,13 @@ none         no fault
 ===========  ====================================================
 
 Testbench runs are named by their ``+test`` argument. The runs
-``+test=workload``, ``+test=reg_reset`` and ``+test=register_port`` answer
-no single finding. They measure the throughput and give the activity for
-power, test the register reset alone, and test the AXI4-Lite ordering rules
-of ``interface.rst``.
+``+test=workload``, ``+test=reg_reset``, ``+test=register_port`` and
+``+test=mirror`` answer no single finding. They measure the throughput and
+give the activity for power, test the register reset alone, test the
+AXI4-Lite ordering rules of ``interface.rst``, and compare the four
+channels bit for bit with every register field read back. A run may chain
+tests, such as ``+test=tap_reload,tap_clamp``, because the sign-off takes
+twelve runs at most.
 
 .. list-table::
    :header-rows: 1
@@ -105,7 +108,8 @@ of ``interface.rst``.
        until the sweep leaves the tap SRAM idle, and the write response
        follows the write. An output whose sweep overlaps a reload may use
        old or new taps.
-     - ``+test=tap_reload`` at 256 ksymbol/s. All 256 taps are rewritten
+     - ``tap_reload`` (run ``+test=tap_reload,tap_clamp``) at 256
+       ksymbol/s. All 256 taps are rewritten
        back to back and read back, every strobe gives an output, and
        outputs after the last response match the model with the new taps.
      - passes; negated taps flip the channel's reported polarity at the
