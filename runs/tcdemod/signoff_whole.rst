@@ -65,6 +65,9 @@ sixth, in the control draw, inverts the condition that loads the register
 file's target partition; the target is loaded again from the same request
 in every other cycle, so it holds the right value when it is read.
 
-Not run on this layout: the project's stage-margin check stops on its own
-consistency test (the post-tree stage, re-timed, reads -0.062 ns where the
-flow's report gave +0.028 ns), so its table was not compared.
+Not compared on this layout: the project's stage-margin check stops on
+its own consistency test. The post-tree stage, re-timed from the saved
+database, reads -0.062 ns where the flow's report gave +0.028 ns. The tree
+step reports the functional mode and then builds the ``scan_en`` tree and
+repairs shift-mode hold, which changes the database after the report. The
+report has to move after that repair, on the next layout.
