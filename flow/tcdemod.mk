@@ -73,8 +73,9 @@ tcdemod-eco: $(TOP)/5_3_eco.odb
 tcdemod-final: $(TOP)/6_final.odb
 tcdemod-gds: $(TOP)/6_final.gds
 
-$(TOP)/4_cts.odb: $(TOP)/3_place.odb flow/tcdemod/cts.tcl constraints/tcdemod_shift.sdc $(TOP_LIBS) $(TOP_FLOW_LIB)
+$(TOP)/4_cts.odb: $(TOP)/3_place.odb flow/tcdemod/cts.tcl flow/tcdemod/cts_report.tcl constraints/tcdemod_shift.sdc $(TOP_LIBS) $(TOP_FLOW_LIB)
 	$(call layout,flow/tcdemod/cts.tcl,$(TOP)/4_cts.log,$(TOP_ENV))
+	$(call layout,flow/tcdemod/cts_report.tcl,$(TOP)/4_cts_report.log,$(TOP_ENV))
 
 $(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb flow/tcdemod/grt.tcl flow/tcdemod/route_settings.tcl flow/lib/top_antenna.tcl
 	$(call layout,flow/tcdemod/grt.tcl,$(TOP)/5_1_grt.log,$(TOP_ENV))
