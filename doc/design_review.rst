@@ -290,8 +290,8 @@ assertion of S2 added) before any change.
        The constraints add it to the setup and hold uncertainty between
        the two clocks (0.5 and 0.35 ns), so the flow repairs for it.
      - The top's timing at every corner and ``make check-flat``.
-     - fixed; the worst path between the clocks meets by +0.203 ns
-       (setup, slow) and +0.149 ns (hold, fast)
+     - fixed; the worst path between the clocks meets by +0.263 ns
+       (setup, slow) and +0.208 ns (hold, fast)
 
 The fix of S2 changed the reset plan, so the changed plan was reviewed
 again with only the statement of work and the plan documents in hand.
@@ -347,7 +347,7 @@ again with only the statement of work and the plan documents in hand.
        the clears settle within the cycle at the tap tables.
      - ``make check-reset-timing``, flat through the asynchronous clears,
        to the tap tables and the output pins: -0.981 ns at the tap tables
-       before the route bound, +0.647 ns after it (slow).
+       before the route bound, +0.621 ns after it (slow).
      - fixed
    * - S10
      - The register that drives the partitions' reset pins is a scan flop

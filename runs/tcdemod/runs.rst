@@ -93,7 +93,19 @@ partitions.
      - 0
      - 10,595
      - 183,195
-   * - ``reset_crossing.rst``, all fixes of the round (sign-off layout)
+   * - ``signoff_whole.rst``, the top's layer values in every step
+       (sign-off layout, commit 3e0de9e)
+     - routed, frozen
+     - GDS and hand-off views
+     - +0.253
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 10,179
+     - 174,957
+   * - ``reset_crossing.rst``, all fixes of the round (first sign-off
+       layout, commit ebbea63)
      - routed, frozen
      - GDS and hand-off views
      - +0.203

@@ -1,13 +1,18 @@
 Whole sign-off of the top
 =========================
 
-The top's layout of the new resets (seed 1, four threads, built at commit
-ebbea63 from the RTL of 7c83aca, ``reset_crossing.rst``) was signed off in
-one whole run with ``--record``, on twelve threads, with the RTL, bench
-and pending list of commit b05bd05, after the partition's own whole run had
-passed on the GDS that the top reads (``../demod/signoff_whole.rst``). The
-RTL changes after 7c83aca touch assertions only and synthesize to the same
-netlist. The run took 20 minutes.
+The top's layout of the new resets was signed off in a whole run with
+``--record``, on twelve threads, after the partition's own whole run had
+passed on the GDS that the top reads (``../demod/signoff_whole.rst``).
+The first such run read the layout built at commit ebbea63 (RTL and bench
+of b05bd05). That layout estimated with the kit's Metal5 value in every step
+but the tree, and its stage-margin check stopped on its own consistency
+test, so the top was built again at commit 3e0de9e, with the top's layer
+values in every step and the tree step's functional figures taken from the
+database it saves (seed 1, four threads, same synthesized netlist), and
+signed off again. Both runs gave the same verdict. The figures below are
+those of the second, which ``runs/signoff.csv`` holds. Each run took about
+20 minutes.
 
 .. code-block:: text
 
@@ -33,10 +38,10 @@ passing run. The figures went to ``runs/signoff.csv``.
      - this run
    * - setup slack, worst corner
      - +0.466 ns (flow)
-     - +0.438 ns
+     - +0.537 ns (first run +0.438 ns)
    * - hold slack, worst corner
      - +0.066 ns (flow)
-     - +0.096 ns
+     - +0.089 ns (first run +0.096 ns)
    * - DRC
      - 1,024 off-grid markers inside the kit's SRAMs
      - no marker
@@ -45,10 +50,10 @@ passing run. The figures went to ``runs/signoff.csv``.
      - passes
    * - IR drop, VDD and VSS
      - not run
-     - 0.096% and 0.112%
+     - 0.099% and 0.098%
    * - power, workload, typical corner
      - not run
-     - 160.7 mW
+     - 161.1 mW
    * - gatesim
      - not run
      - 24 of 24
@@ -65,9 +70,16 @@ sixth, in the control draw, inverts the condition that loads the register
 file's target partition; the target is loaded again from the same request
 in every other cycle, so it holds the right value when it is read.
 
-Not compared on this layout: the project's stage-margin check stops on
-its own consistency test. The post-tree stage, re-timed from the saved
-database, reads -0.062 ns where the flow's report gave +0.028 ns. The tree
-step reports the functional mode and then builds the ``scan_en`` tree and
-repairs shift-mode hold, which changes the database after the report. The
-report has to move after that repair, on the next layout.
+On the first layout the project's stage-margin check stopped on its own
+consistency test. The post-tree stage, re-timed from the saved database,
+read -0.062 ns where the flow's report gave +0.028 ns, because the tree
+step reported the functional mode and then built the ``scan_en`` tree and
+repaired shift-mode hold. Its global-route stage read 0.123 ns against
+0.239 ns, because that step estimated with the kit's Metal5 value. On the
+second layout the check passes at every stage:
+
+.. code-block:: text
+
+   PASS margins tcdemod placed: worst slack -0.298 ns, margin 0.50 ns, 4573 of 4655 endpoints meet it, 0 of those fail at sign-off
+   PASS margins tcdemod post-tree: worst slack -0.012 ns, margin 0.15 ns, 4653 of 4655 endpoints meet it, 0 of those fail at sign-off
+   PASS margins tcdemod global route: worst slack 0.204 ns, margin 0.05 ns, 4655 of 4655 endpoints meet it, 0 of those fail at sign-off
