@@ -1597,7 +1597,10 @@ module tcdemod_tb;
   bit     lockstep_on = 1'b0;
   longint lockstep_start = 0;
 
-  task automatic lockstep_write(input logic [3:0] group, input logic [31:0] data, input longint start);
+  // One register of each channel in the group, written LOCKSTEP_SPACING
+  // cycles apart from start
+  task automatic lockstep_register(input logic [3:0] group, input logic [11:0] offset, input logic [31:0] data,
+                                   input longint start);
     int position;
     position = 0;
     for (int ch = 0; ch < CHANNELS; ch++)
@@ -1606,9 +1609,13 @@ module tcdemod_tb;
         if (clk_cycle != start + position * LOCKSTEP_SPACING)
           fail($sformatf("channel %0d: lockstep write %0d cycles late", ch,
                          clk_cycle - start - position * LOCKSTEP_SPACING));
-        write_channel(ch, CTRL, data);
+        write_channel(ch, offset, data);
         position++;
       end
+  endtask
+
+  task automatic lockstep_write(input logic [3:0] group, input logic [31:0] data, input longint start);
+    lockstep_register(group, CTRL, data, start);
   endtask
 
   // Reads at the same point after each channel's enable
@@ -2881,6 +2888,16 @@ module tcdemod_tb;
     end
   endtask
 
+  // Enable the group in lock-step with ctrl and compare it for the given
+  // number of symbols
+  task automatic lockstep_enable(input logic [3:0] group, input logic [31:0] ctrl, input int symbols,
+                                 output logic [31:0] values [CHANNELS][LOCKSTEP_REGISTERS]);
+    lockstep_start = next_lockstep_start();
+    lockstep_on = 1'b1;
+    lockstep_write(group, ctrl, lockstep_start);
+    compare_group(group, symbols, values);
+  endtask
+
   function automatic longint next_lockstep_start();
     return lockstep_start + ((clk_cycle + 64 - lockstep_start) / 4) * 4;
   endfunction
@@ -2933,19 +2950,7 @@ module tcdemod_tb;
   // One register of each channel in the group written at the same point
   // after that channel's enable
   task automatic lockstep_config(input logic [3:0] group, input logic [11:0] offset, input logic [31:0] data);
-    longint start;
-    int     position;
-    start = next_lockstep_start();
-    position = 0;
-    for (int ch = 0; ch < CHANNELS; ch++)
-      if (group[ch]) begin
-        wait_until_cycle(start + position * LOCKSTEP_SPACING);
-        if (clk_cycle != start + position * LOCKSTEP_SPACING)
-          fail($sformatf("channel %0d: lockstep write %0d cycles late", ch,
-                         clk_cycle - start - position * LOCKSTEP_SPACING));
-        write_channel(ch, offset, data);
-        position++;
-      end
+    lockstep_register(group, offset, data, next_lockstep_start());
   endtask
 
   // Squelch thresholds at the energy level of the signal. The highest
@@ -3054,10 +3059,7 @@ module tcdemod_tb;
       mirror_group(-2.0e3, 0.0);
       amplitude[0] = 128.0;
       amplitude_target[0] = 128.0;
-      lockstep_start = next_lockstep_start();
-      lockstep_on = 1'b1;
-      lockstep_write(group, 32'h1, lockstep_start);
-      compare_group(group, 24, values);
+      lockstep_enable(group, 32'h1, 24, values);
       lockstep_write(group, 32'h0, next_lockstep_start());
     end
     for (int ch = 0; ch < CHANNELS; ch++)
@@ -3071,10 +3073,7 @@ module tcdemod_tb;
     noise_sigma[0] = noise_sigma[0] / 32.0;
     for (int ch = 0; ch < CHANNELS; ch++)
       write_channel(ch, CIC_CONFIG, 32'h0000_0004);
-    lockstep_start = next_lockstep_start();
-    lockstep_on = 1'b1;
-    lockstep_write(group, 32'h3, lockstep_start);
-    compare_group(group, 64, values);
+    lockstep_enable(group, 32'h3, 64, values);
     lockstep_write(group, 32'h0, next_lockstep_start());
 
     // CIC SHIFT 0 at full level without noise. The CIC output saturates on
@@ -3083,10 +3082,7 @@ module tcdemod_tb;
     amplitude[0] = 1024.0;
     amplitude_target[0] = 1024.0;
     noise_sigma[0] = 0.0;
-    lockstep_start = next_lockstep_start();
-    lockstep_on = 1'b1;
-    lockstep_write(group, 32'h1, lockstep_start);
-    compare_group(group, 100, values);
+    lockstep_enable(group, 32'h1, 100, values);
     if (values[0][1][1:0] != 2'b11)
       fail($sformatf("saturated CIC output: STATUS %h after %0d symbols, expected locks", values[0][1], values[0][3]));
     lockstep_write(group, 32'h0, next_lockstep_start());

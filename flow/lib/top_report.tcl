@@ -83,8 +83,7 @@ proc report_net_fanout {port stage} {
 }
 
 # Worst setup and hold slack of the paths from each of clk and reg_clk to
-# the other, at each corner, and the worst path of each path group. The
-# bounded crossing into the core reset synchronizer is a group of its own.
+# the other, at each corner, and the worst path of each path group.
 proc report_clock_pairs {stage} {
     set file $::build/reports/$stage.clock_pairs.rpt
     set lines {}
