@@ -62,3 +62,7 @@ load_ff = 20
 [[goal]]
 figure = "bench_ksym_per_s"
 min = 255.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 6010000
