@@ -19,7 +19,7 @@ FLOW_LIB := $(wildcard flow/lib/*.tcl)
 # flow/lib leave the partition as it is
 DEMOD_LIB := $(addprefix flow/lib/,checks.tcl scan.tcl report.tcl regions.tcl parasitics.tcl)
 
-.PHONY: all tech demod demod-synth demod-floorplan demod-place demod-cts demod-grt demod-route demod-final demod-gds demod-views ci-demod eq-demod picture-demod clean-demod
+.PHONY: all tech demod demod-synth demod-floorplan demod-place demod-cts demod-grt demod-route demod-eco demod-final demod-gds demod-views ci-demod eq-demod picture-demod clean-demod
 
 # TECHNOLOGY
 tech: $(TECH)/tech.tcl
@@ -42,6 +42,7 @@ demod-place: $(DEMOD)/3_place.odb
 demod-cts: $(DEMOD)/4_cts.odb
 demod-grt: $(DEMOD)/5_1_grt.odb
 demod-route: $(DEMOD)/5_2_route.odb
+demod-eco: $(DEMOD)/5_3_eco.odb
 demod-final: $(DEMOD)/6_final.odb
 demod-gds: $(DEMOD)/6_final.gds
 demod-views: $(HANDOFF_VIEWS)
@@ -73,9 +74,14 @@ $(DEMOD)/5_1_grt.odb: $(DEMOD)/4_cts.odb flow/demod/grt.tcl flow/demod/route_set
 $(DEMOD)/5_2_route.odb: $(DEMOD)/5_1_grt.odb flow/demod/route.tcl flow/demod/route_settings.tcl
 	$(call layout,flow/demod/route.tcl,$(DEMOD)/5_2_route.log,FLOW_BUILD=$(DEMOD) FLOW_SDC=$(DEMOD_SDC))
 
+# The routed layout is timed on extracted parasitics and its last
+# violations repaired and routed again.
+$(DEMOD)/5_3_eco.odb: $(DEMOD)/5_2_route.odb flow/demod/eco.tcl flow/lib/eco.tcl
+	$(call layout,flow/demod/eco.tcl,$(DEMOD)/5_3_eco.log,FLOW_BUILD=$(DEMOD) FLOW_SDC=$(DEMOD_SDC))
+
 # The final stage also writes the DEF, the netlist, the parasitics of each
 # corner and the constraints of each mode.
-$(DEMOD)/6_final.odb: $(DEMOD)/5_2_route.odb flow/demod/finish.tcl
+$(DEMOD)/6_final.odb: $(DEMOD)/5_3_eco.odb flow/demod/finish.tcl flow/lib/finish.tcl
 	$(call layout,flow/demod/finish.tcl,$(DEMOD)/6_final.log,FLOW_BUILD=$(DEMOD) FLOW_SDC=$(DEMOD_SDC) FLOW_SHIFT_SDC=constraints/demod_shift.sdc)
 
 $(DEMOD)/6_final.def: $(DEMOD)/6_final.odb

@@ -91,7 +91,7 @@ check-correlation: check-correlation-demod check-correlation-tcdemod
 
 # Each level's estimate takes the layer values its own flow used
 PHYS_RC_demod := rc.tcl
-PHYS_RC_tcdemod := rc_top.tcl
+PHYS_RC_tcdemod := rc.tcl
 
 # $(call correlation,level,database,extraction,extra libraries)
 define correlation

@@ -85,19 +85,19 @@ $(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb flow/tcdemod/route.tcl
 
 # The routed layout is timed on extracted parasitics and its last
 # violations repaired and routed again.
-$(TOP)/5_3_eco.odb: $(TOP)/5_2_route.odb flow/tcdemod/eco.tcl flow/lib/top_eco.tcl flow/lib/parasitics.tcl
+$(TOP)/5_3_eco.odb: $(TOP)/5_2_route.odb flow/tcdemod/eco.tcl flow/lib/eco.tcl flow/lib/parasitics.tcl
 	$(call layout,flow/tcdemod/eco.tcl,$(TOP)/5_3_eco.log,$(TOP_ENV))
 
 # The final stage writes the DEF, the netlist, the parasitics of each
 # corner and the constraints of each mode beside the database.
-$(TOP)/6_final.odb $(TOP)/6_final.def &: $(TOP)/5_3_eco.odb flow/tcdemod/finish.tcl flow/lib/parasitics.tcl
+$(TOP)/6_final.odb $(TOP)/6_final.def &: $(TOP)/5_3_eco.odb flow/tcdemod/finish.tcl flow/lib/finish.tcl flow/lib/parasitics.tcl
 	$(call layout,flow/tcdemod/finish.tcl,$(TOP)/6_final.log,$(TOP_ENV))
 
 # GDS
 # The kit's cells and SRAMs come from the kit, and the partition's four
 # copies from its own GDS.
-$(TOP)/6_final.gds: $(TOP)/6_final.def flow/tcdemod/gds.py $(PARTITION_GDS) $(PARTITION_VIEWS)/demod.lef
-	klayout -zz -r flow/tcdemod/gds.py -rd design=$< -rd out=$@ -rd map=$(KLAYOUT_MAP) \
+$(TOP)/6_final.gds: $(TOP)/6_final.def flow/lib/gds.py $(PARTITION_GDS) $(PARTITION_VIEWS)/demod.lef
+	klayout -zz -r flow/lib/gds.py -rd design=$< -rd out=$@ -rd map=$(KLAYOUT_MAP) \
 		-rd lefs="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(abspath $(PARTITION_VIEWS)/demod.lef)" \
 		-rd gds="$(CELL_GDS) $(MACRO_GDS)" -rd blocks="$(PARTITION_GDS)" \
 		> $(TOP)/6_final_gds.log 2>&1 || (tail -20 $(TOP)/6_final_gds.log; false)

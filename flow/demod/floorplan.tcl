@@ -6,8 +6,10 @@ set units [$block getDbUnitsPerMicron]
 
 # SIZE
 # The core holds the synthesized cells, what the scan swap adds to each
-# flop, and 15% for the clock tree and timing repair, at 54% of the core
-# less the macro footprints.
+# flop, and what the clock tree, repair and hold fixing add, at 54% of the
+# core less the macro footprints. The routed partition of commit cedc32a
+# held 552,018 um2 of cells against 520,841 um2 synthesized with scan
+# twins, 6.0% more.
 set cell_area 0.0
 set scan_area 0.0
 set macro_area 0.0
@@ -24,7 +26,7 @@ foreach inst [$block getInsts] {
         set scan_area [expr {$scan_area + double([$twin getWidth]) * [$twin getHeight] / $units / $units - $area}]
     }
 }
-set later_growth 0.15
+set later_growth 0.06
 set utilization 0.54
 set core_area [expr {($cell_area + $scan_area) * (1 + $later_growth) / $utilization + $macro_area}]
 
@@ -50,8 +52,10 @@ if {$core_width < $least_width} {
     set core_width $least_width
     set core_height [expr {$core_area / $core_width}]
 }
-set core_width [expr {ceil($core_width / $site_width / 2) * 2 * $site_width}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+# Rounded down to whole rows and site pairs, so the routed partition stays
+# at 54% or a little above
+set core_width [expr {floor($core_width / $site_width / 2) * 2 * $site_width}]
+set core_height [expr {floor($core_height / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 puts [format "outline: cells %.0f um2, scan %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \

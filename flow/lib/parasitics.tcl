@@ -18,3 +18,18 @@ proc scale_spef {source target scale} {
         error "$source has no capacitance unit"
     }
 }
+
+# Extracts the routed layout, writes the nominal SPEF as NAME.spef and each
+# corner's scaled copy beside it, and reads each copy into its corner.
+proc extract_corners {name corners} {
+    global build tech_dir
+    uplevel #0 [list source $tech_dir/extraction.tcl]
+    global extraction_rules extraction_scale
+    define_process_corner -ext_model_index 0 nominal
+    extract_parasitics -ext_model_file $extraction_rules
+    write_spef $build/$name.spef
+    foreach corner $corners {
+        scale_spef $build/$name.spef $build/${name}_$corner.spef $extraction_scale($corner)
+        read_spef -corner $corner $build/${name}_$corner.spef
+    }
+}

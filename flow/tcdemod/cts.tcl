@@ -20,7 +20,7 @@ clock_tree_synthesis \
 
 set ::clock_tree_built 1
 read_sdc_strict $func_sdc
-source $tech_dir/rc_top.tcl
+source $tech_dir/rc.tcl
 estimate_parasitics -placement
 
 # REGISTER PORT CLOCK
@@ -64,7 +64,7 @@ report_top_srams 4_cts
 # its buffer tree here, and the chains' short paths their hold repair.
 set_mode shift
 read_sdc_strict $shift_sdc
-source $tech_dir/rc_top.tcl
+source $tech_dir/rc.tcl
 estimate_parasitics -placement
 repair_design
 repair_timing -hold -hold_margin $margin(hold,cts)

@@ -3,20 +3,13 @@ set corners {slow typ fast}
 set ::clock_tree_built 1
 source flow/tcdemod/setup.tcl
 source flow/lib/parasitics.tcl
-source flow/lib/top_eco.tcl
+source flow/lib/eco.tcl
 source flow/tcdemod/route_settings.tcl
 
 # EXTRACTED TIMING
 # The routed layout is timed as sign-off times it, with extracted
 # parasitics at each corner, and repaired against the routing margins.
-source $tech_dir/extraction.tcl
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $build/5_3_eco.spef
-foreach corner $corners {
-    scale_spef $build/5_3_eco.spef $build/5_3_eco_$corner.spef $extraction_scale($corner)
-    read_spef -corner $corner $build/5_3_eco_$corner.spef
-}
+extract_corners 5_3_eco $corners
 report_stage 5_3_eco_before $margin(setup,route)
 report_top_corners 5_3_eco_before
 report_clock_pairs 5_3_eco_before
@@ -32,6 +25,7 @@ repair_design
 repair_timing -hold -hold_margin $margin(hold,route)
 detailed_placement
 global_connect
+report_changes 5_3_eco $before
 puts "eco: [clear_changed_wires $before] nets to route again"
 global_route -end_incremental -congestion_report_file $build/reports/5_3_eco.congestion.rpt
 

@@ -49,7 +49,7 @@ if {[info exists stage_input] && [file extension $stage_input] eq ".odb"} {
 set func_sdc constraints/tcdemod_func.sdc
 set shift_sdc constraints/tcdemod_shift.sdc
 read_sdc_strict $func_sdc
-source $tech_dir/rc_top.tcl
+source $tech_dir/rc.tcl
 
 proc read_list {file} {
     set channel [open $file]

@@ -36,7 +36,7 @@ puts $channel [join $kept "\n"]
 close $channel
 set ::clock_tree_built 1
 read_sdc $undriven
-source $tech_dir/rc_top.tcl
+source $tech_dir/rc.tcl
 read_spef $build/6_final_$corner.spef
 
 # VIEWS

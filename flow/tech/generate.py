@@ -16,18 +16,15 @@ CORNERS = {
 RC_SCALE = 1.11
 
 # Nominal capacitance in pF/um that replaces the kit's fit for a layer in
-# the top's estimate. The kit's fit gives Metal5 0.086 fF/um, half its
-# Metal4 value, while its extraction rules give a Metal5 wire 0.04 fF/um to
-# ground and 0.12 fF/um more for each neighbour at the least spacing. The
-# top's long nets run on Metal5 beside other wires in the north band. On the
-# frozen layouts, with nets over 100 um, the estimate placed 582 mm (top)
-# and 198 mm (partition) on Metal5 and fell 17.1 pF and 4.9 pF short of the
-# slow extraction. That is 0.029 and 0.025 fF/um more on Metal5 at the slow
-# corner, so 0.110 nominal (0.122 slow) serves both and brings each level's
-# total within 1% of the extraction. Only the top takes it (rc_top.tcl). The
-# partition keeps the kit's fit, with which its layout reads -5.6%, inside
-# the specification's 10%.
-TOP_CAPACITANCE = {"Metal5": 1.10e-4}
+# the estimate. The kit's fit gives Metal5 0.086 fF/um, half its Metal4
+# value, while its extraction rules give a Metal5 wire 0.04 fF/um to ground
+# and 0.12 fF/um more for each neighbour at the least spacing. On the
+# layouts of commits cedc32a and ebbea63, with nets over 100 um, the
+# estimate placed 582 mm (top) and 198 mm (partition) on Metal5 and fell
+# 17.1 pF and 4.9 pF short of the slow extraction. That is 0.029 and
+# 0.025 fF/um more on Metal5 at the slow corner, so 0.110 nominal (0.122
+# slow) serves both levels.
+METAL_CAPACITANCE = {"Metal5": 1.10e-4}
 
 SIGNAL_LAYERS = ("Metal2", "Metal5")
 CLOCK_LAYERS = ("Metal3", "Metal5")
@@ -240,12 +237,12 @@ def main():
     signal = order[order.index(SIGNAL_LAYERS[0]):order.index(SIGNAL_LAYERS[1]) + 1]
 
     kit_layers, kit_vias = kit_layer_rc(config)
-    for name in TOP_CAPACITANCE:
+    for name in METAL_CAPACITANCE:
         if name not in kit_layers:
             fail(f"the kit gives no RC for {name}")
-    top_layers = {name: dict(values) for name, values in kit_layers.items()}
-    for name, cap in TOP_CAPACITANCE.items():
-        top_layers[name]["cap"] = cap
+    layers_rc = {name: dict(values) for name, values in kit_layers.items()}
+    for name, cap in METAL_CAPACITANCE.items():
+        layers_rc[name]["cap"] = cap
 
     def layer_rc(layers):
         rc = []
@@ -271,8 +268,7 @@ def main():
         rc.append(f"set_wire_rc -clock -resistance {clock_res:.6e} -capacitance {clock_cap:.6e}")
         return rc
 
-    write(out / "rc.tcl", layer_rc(kit_layers))
-    write(out / "rc_top.tcl", layer_rc(top_layers))
+    write(out / "rc.tcl", layer_rc(layers_rc))
 
     # Via resistance comes from the technology LEF, as at sign-off
     extraction = [f"set extraction_rules {extraction_rules}"]

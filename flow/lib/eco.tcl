@@ -31,3 +31,29 @@ proc clear_changed_wires {before} {
     }
     return [dict size $nets]
 }
+
+# Prints how many cells a repair added, removed, resized and moved since
+# the places were taken.
+proc report_changes {stage before} {
+    set added 0
+    set resized 0
+    set moved 0
+    set now {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        dict set now $name 1
+        if {![dict exists $before $name]} {
+            incr added
+            continue
+        }
+        set old [dict get $before $name]
+        if {[lindex $old 0] ne $master} {
+            incr resized
+        } elseif {[lrange $old 1 end] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+            incr moved
+        }
+    }
+    set removed [llength [lmap name [dict keys $before] {if {[dict exists $now $name]} continue; set name}]]
+    puts [format "%s changes: %d cells added, %d removed, %d resized, %d moved" $stage $added $removed $resized $moved]
+}
