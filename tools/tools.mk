@@ -9,10 +9,14 @@ grep -h "FLOW-040\|FLOW-042" $(2)/synth.log
 endef
 
 # LAYOUT
+# The placer and router give the same layout again only at the same thread
+# count, so layout runs keep their own, whatever THREADS the rest is given.
+LAYOUT_THREADS ?= 8
+
 # $(call layout,script,log,environment)
 define layout
-env FLOW_TECH=$(TECH) FLOW_THREADS=$(THREADS) FLOW_SEED=$(SEED) FLOW_TOOL_HOOKS=tools/layout.tcl $(3) \
-	laypnr -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1 || (tail -30 $(2); false)
+env FLOW_TECH=$(TECH) FLOW_THREADS=$(LAYOUT_THREADS) FLOW_SEED=$(SEED) FLOW_TOOL_HOOKS=tools/layout.tcl $(3) \
+	laypnr -threads $(LAYOUT_THREADS) -no_splash -exit $(1) > $(2) 2>&1 || (tail -30 $(2); false)
 endef
 
 # EQUIVALENCE
