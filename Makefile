@@ -161,11 +161,13 @@ signoff:
 	$(MAKE) signoff-checks || status=1; \
 	exit $$status
 
+# SIGNOFF_FLAGS passes --record, --release or both to each run
+SIGNOFF_FLAGS ?=
 signoff-demod-run:
-	signoff run signoff/demod.toml -j $(THREADS) --out $(SIGNOFF_OUT)/demod
+	signoff run signoff/demod.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/demod
 
 signoff-tcdemod-run:
-	signoff run signoff/tcdemod.toml -j $(THREADS) -D views=$(DEMOD)/views --out $(SIGNOFF_OUT)/tcdemod
+	signoff run signoff/tcdemod.toml -j $(THREADS) $(SIGNOFF_FLAGS) -D views=$(DEMOD)/views --out $(SIGNOFF_OUT)/tcdemod
 
 signoff-checks:
 	status=0; \

@@ -13,6 +13,7 @@ check-phys: check-flat check-clock-flat check-channels check-correlation check-m
 
 # Every layout tool run here gets one thread
 check-flat-% check-clock-flat-% check-channels-% check-correlation-% check-margins-% check-current-%: THREADS := 1
+check-flat-% check-clock-flat-% check-channels-% check-correlation-% check-margins-% check-current-%: LAYOUT_THREADS := 1
 
 # $(call phys_run,log,command): the verdict lines of a check, or the end of
 # its log when it gives none
