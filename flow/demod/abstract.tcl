@@ -33,7 +33,7 @@ set channel [open constraints/demod_func.sdc]
 set text [string map [list "\\\n" " "] [read $channel]]
 close $channel
 set kept [lsearch -all -inline -not -regexp [split $text "\n"] {^\s*set_driving_cell\M}]
-set undriven $views/demod_func_$corner.sdc
+set undriven $build/[file tail $views]_func_$corner.sdc
 set channel [open $undriven w]
 puts $channel [join $kept "\n"]
 close $channel

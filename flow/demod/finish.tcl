@@ -15,10 +15,10 @@ report_stage 6_final $margin(setup,route)
 report_corners 6_final
 report_clock_tree 6_final
 report_sram_paths 6_final [sram_instances]
-write_sdc $build/6_final_func.sdc
+write_handoff_sdc $build/6_final_func.sdc
 
 # SHIFT MODE
 set_mode shift
 read_sdc_strict $::env(FLOW_SHIFT_SDC)
 report_corners 6_final_shift
-write_sdc $build/6_final_shift.sdc
+write_handoff_sdc $build/6_final_shift.sdc

@@ -12,3 +12,18 @@ proc finish_layout {} {
     write_def $build/6_final.def
     write_verilog $build/6_final.v
 }
+
+# Writes the constraints as read, for the hand-off. The writer names the
+# slow library on each driving cell, which stops a session at another
+# corner, so the library name is taken out.
+proc write_handoff_sdc {file} {
+    write_sdc $file
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    set count [regsub -all { -library \S+} $text {} text]
+    set channel [open $file w]
+    puts -nonewline $channel $text
+    close $channel
+    puts "$file: library taken from $count lines"
+}

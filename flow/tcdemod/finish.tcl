@@ -15,7 +15,7 @@ report_top_corners 6_final
 report_clock_pairs 6_final
 report_top_clocks 6_final
 report_top_srams 6_final
-write_sdc $build/6_final_func.sdc
+write_handoff_sdc $build/6_final_func.sdc
 
 # SHIFT MODE
 set_mode shift
@@ -23,4 +23,4 @@ read_sdc_strict $shift_sdc
 report_stage 6_final_shift 0.0
 report_top_corners 6_final_shift
 report_clock_pairs 6_final_shift
-write_sdc $build/6_final_shift.sdc
+write_handoff_sdc $build/6_final_shift.sdc

@@ -14,31 +14,58 @@ proc snap {value pitch direction} {
     return [format %.3f [expr {$steps * $pitch}]]
 }
 
+# NORTH BAND
+# The band carries the buses of partitions 0 and 1 (and 2 and 3) to the top
+# column, on the horizontal layers that global route leaves them. Every
+# partition pin but the clock and the samples has a net in it.
+set band_capacity {Metal3 0.5 Metal5 0.85}
+set tracks_per_um 0.0
+foreach {layer share} $band_capacity {
+    set pitch [expr {[[[ord::get_db_tech] findLayer $layer] getPitch] / double($dbu)}]
+    set tracks_per_um [expr {$tracks_per_um + $share / $pitch}]
+}
+set band_nets 0
+foreach name {u_demod0 u_demod1} {
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        set pin [[$iterm getMTerm] getName]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $pin eq "clk" || [string match smp_* $pin]} continue
+        incr band_nets
+    }
+}
+set north_band [snap [expr {$band_nets / $tracks_per_um}] $row_height up]
+puts [format "north band: %d nets at %.2f tracks a micron, %.2f um" $band_nets $tracks_per_um $north_band]
+
 # STRIP OUTLINE
 # The partition's own outline sets the strip. From west to east: partitions
-# 0 and 1, the top column, partitions 2 and 3, with a band for repeaters along
-# the north edge and one for the sample buffers along the south edge.
+# 0 and 1, the top column, partitions 2 and 3, with the north band and a
+# band for the sample buffers along the south edge. The core stops one row
+# and two sites inside the die, so the rows' wells and the grid's via stacks
+# stay inside the outline.
 set partition_outline [[ord::get_db] findMaster $partition_master]
 set partition_width [expr {[$partition_outline getWidth] / double($dbu)}]
 set partition_height [expr {[$partition_outline getHeight] / double($dbu)}]
 set channel_limit 40.0
 set column_width 650.0
-set north_band [snap 80.0 $row_height down]
-set south_band [snap 20.0 $row_height down]
+set south_band [snap 15.0 $row_height up]
+set edge_x [expr {2 * $site_width}]
+set edge_y $row_height
 
-set partition_x0 0.0
+set partition_x0 $edge_x
 set partition_x1 [snap [expr {$partition_x0 + $partition_width + $channel_limit}] $site_width down]
 set column_x [snap [expr {$partition_x1 + $partition_width}] $site_width up]
 set partition_x2 [snap [expr {$column_x + $column_width}] $site_width up]
 set partition_x3 [snap [expr {$partition_x2 + $partition_width + $channel_limit}] $site_width down]
-set die_width [snap [expr {$partition_x3 + $partition_width}] $site_width up]
-set partition_y $south_band
+set core_x1 [snap [expr {$partition_x3 + $partition_width}] $site_width up]
+set die_width [expr {$core_x1 + $edge_x}]
+set partition_y [expr {$edge_y + $south_band}]
 set north_band_y [snap [expr {$partition_y + $partition_height}] $row_height up]
-set die_height [expr {$north_band_y + $north_band}]
+set core_y1 [expr {$north_band_y + $north_band}]
+set die_height [expr {$core_y1 + $edge_y}]
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list 0 0 $die_width $die_height]
+    -core_area [list $edge_x $edge_y $core_x1 $core_y1]
 source $tech_dir/tracks.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 

@@ -11,12 +11,12 @@ set_voltage_domain -name CORE -power $power_net -ground $ground_net
 # TopMetal1 runs north to south and TopMetal2 east to west over the whole
 # strip. The TopMetal2 pitch is chosen so that one pair of straps lies inside
 # each band, because the band rows are cut off from the column by the
-# partitions and reach the grid only there.
+# partitions and reach the grid only there. Offsets count from the core.
 set strap_width 2.2
 set strap_spacing 2.0
 set pair_height [expr {2 * $strap_width + $strap_spacing}]
 set south_pair [expr {($south_band - $pair_height) / 2}]
-set north_pair [expr {$north_band_y + ($north_band - $pair_height) / 2}]
+set north_pair [expr {$north_band_y - $edge_y + ($north_band - $pair_height) / 2}]
 set pair_count [expr {round(($north_pair - $south_pair) / 75.6)}]
 set horizontal_pitch [format %.2f [expr {($north_pair - $south_pair) / $pair_count}]]
 

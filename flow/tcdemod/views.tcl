@@ -30,7 +30,7 @@ set channel [open constraints/tcdemod_func.sdc]
 set text [string map [list "\\\n" " "] [read $channel]]
 close $channel
 set kept [lsearch -all -inline -not -regexp [split $text "\n"] {^\s*set_driving_cell\M}]
-set undriven $views/tcdemod_func_$corner.sdc
+set undriven $build/views_func_$corner.sdc
 set channel [open $undriven w]
 puts $channel [join $kept "\n"]
 close $channel
