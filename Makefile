@@ -34,7 +34,7 @@ DEMOD_MODES := func shift
 HANDOFF_LIBS := $(foreach corner,$(DEMOD_CORNERS),$(HANDOFF)/demod_$(corner).lib)
 HANDOFF_SPEFS := $(foreach corner,$(DEMOD_CORNERS),$(HANDOFF)/demod_$(corner).spef)
 HANDOFF_SDCS := $(foreach mode,$(DEMOD_MODES),$(HANDOFF)/demod_$(mode).sdc)
-HANDOFF_VIEWS := $(HANDOFF)/demod.lef $(HANDOFF_LIBS) $(HANDOFF)/demod.v $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
+HANDOFF_VIEWS := $(HANDOFF)/demod.gds $(HANDOFF)/demod.lef $(HANDOFF_LIBS) $(HANDOFF)/demod.v $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
 
 demod-synth: $(DEMOD)/1_synth.v
 demod-floorplan: $(DEMOD)/2_floorplan.odb
@@ -101,6 +101,10 @@ $(HANDOFF)/demod.lef: $(HANDOFF)/demod_slow.lib
 $(HANDOFF)/demod.v $(HANDOFF_SPEFS) $(HANDOFF_SDCS): $(HANDOFF)/demod%: $(DEMOD)/6_final.odb
 	mkdir -p $(HANDOFF)
 	cp $(DEMOD)/6_final$* $@
+
+$(HANDOFF)/demod.gds: $(DEMOD)/6_final.gds
+	mkdir -p $(HANDOFF)
+	cp $< $@
 
 # CI runs the partition through placement, which stops on an unconstrained
 # endpoint, a constraint that matches nothing, an illegal macro or a supply
