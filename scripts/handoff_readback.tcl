@@ -97,11 +97,19 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -d
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 > $reports/hold.rpt
 
 # PORTS
+# An input that nothing reads has no path, and the timer's slack on it
+# means nothing, so it is written as unread.
 set channel [open $reports/ports.tsv w]
 puts $channel "port\tdirection\tsetup_ns\thold_ns"
 foreach port [concat [all_inputs] [all_outputs]] {
-    puts $channel [join [list [get_name $port] [get_property $port direction] \
-        [get_property $port slack_max] [get_property $port slack_min]] \t]
+    set net [get_nets -quiet [get_name $port]]
+    if {[get_property $port direction] eq "input"
+        && (![llength $net] || ![llength [get_pins -quiet -of_objects $net -filter "direction == input"]])} {
+        set slacks {unread unread}
+    } else {
+        set slacks [list [get_property $port slack_max] [get_property $port slack_min]]
+    }
+    puts $channel [join [concat [get_name $port] [get_property $port direction] $slacks] \t]
 }
 close $channel
 
