@@ -6,7 +6,7 @@ READBACK_TOP_VIEWS ?= $(TOP)/views
 READBACK_VIEWS_demod = $(READBACK_DEMOD_VIEWS)
 READBACK_VIEWS_tcdemod = $(READBACK_TOP_VIEWS)
 
-.PHONY: readback-demod readback-tcdemod
+.PHONY: readback-demod readback-tcdemod integration-notes
 
 # HAND-OFF READ-BACK
 # Each level's views are read as chip integration reads them, in a fresh
@@ -52,3 +52,23 @@ readback-demod-gds readback-tcdemod-gds: readback-%-gds:
 	$(call readback_run,$(READBACK)/$*/gds.log,\
 		klayout -b -r scripts/handoff_gds.py -rd gds=$(READBACK_VIEWS_$*)/$*.gds -rd lef=$(READBACK_VIEWS_$*)/$*.lef \
 		-rd top=$* -rd report=$(READBACK)/$*/gds.txt)
+
+# INTEGRATION NOTES
+# The measured tables of doc/integration.rst are written from the routed
+# DEFs, the read-back of the hand-off views, the flat clock and floorplan
+# checks, and each level's sign-off run, which this target does not start.
+# The runs go first and a failed one doesn't stop the notes, but a figure
+# that none of them gave stops the generator. INTEGRATION_BUILD names the
+# build in the document.
+INTEGRATION_DEMOD_SIGNOFF ?= $(SIGNOFF_OUT)/demod
+INTEGRATION_TOP_SIGNOFF ?= $(SIGNOFF_OUT)/tcdemod
+INTEGRATION_BUILD ?= the layouts in $(BUILD) at commit $(shell git rev-parse --short HEAD)
+
+integration-notes:
+	-$(MAKE) -k readback-demod readback-tcdemod check-clock-flat check-channels
+	python3 scripts/integration_figures.py --doc doc/integration.rst --build "$(INTEGRATION_BUILD)" \
+		--demod-def $(DEMOD)/6_final.def --top-def $(TOP)/6_final.def \
+		--demod-views $(READBACK_DEMOD_VIEWS) --top-views $(READBACK_TOP_VIEWS) --readback $(READBACK) \
+		--clock $(PHYS)/clock --channels $(PHYS)/channels \
+		--demod-signoff $(INTEGRATION_DEMOD_SIGNOFF) --top-signoff $(INTEGRATION_TOP_SIGNOFF) \
+		--demod-limits signoff/demod.limits.toml --top-limits signoff/tcdemod.limits.toml

@@ -1,14 +1,58 @@
 TCDEM integration notes
 =======================
 
-TCDEM is a hard block of about 4.55 x 0.88 mm (an estimate until RTL freeze)
-that sits between the RF front end on its south side and the command decoder
-on its north side. It takes complex samples from the receiver's four inputs
-along the south edge and delivers decoded TC frames and status along the
-north edge. Software reaches its registers over AXI4-Lite, also on the north
-edge. Every port and register is specified in ``interface.rst``, and the
-floorplan and the derivation of the figures below are in
-``specification.rst``.
+TCDEM is a hard block in a strip of about 5:1 that sits between the RF front
+end on its south side and the command decoder on its north side. It takes
+complex samples from the receiver's four inputs along the south edge and
+delivers decoded TC frames and status along the north edge. Software reaches
+its registers over AXI4-Lite, also on the north edge. Every port and register
+is specified in the TCDEM interface, and the floorplan and the derivation of
+the budgets below are in the TCDEM specification (Floorplan, Sizes and
+margins).
+
+The tables between ``begin generated`` and ``end generated`` comments are
+written by ``make integration-notes`` (``scripts/integration_figures.py``)
+from the routed layouts, the read-back of the hand-off views, the flat clock
+and floorplan checks and each level's sign-off run. The list below names
+the build and its inputs, and each table the run it comes from. The text
+around the tables gives rules, not measured figures, so it stays true when
+they are refreshed.
+
+.. begin generated sources
+
+The tables below were written from the layouts rebuilt at commit b240134, whose flow figures equal those of the signed-off layouts (run record Hand-off views read back):
+
+- routed DEFs ``build/tcdemod/6_final.def`` and ``build/demod/6_final.def``;
+- hand-off views ``build/views-fixed/tcdemod`` and ``build/views-fixed/demod``, read back into ``build/readback-fixed``;
+- flat clock and floorplan checks in ``build/checks/phys/clock`` and ``build/checks/phys/channels``;
+- sign-off runs ``build/signoff-ir-tcdemod`` and ``build/signoff-ir-demod``.
+
+.. end generated sources
+
+Outline
+-------
+
+From west to east the strip holds partitions 0 and 1 (placed R0), the top's
+own column, and partitions 2 and 3 (mirrored, MY). Every partition is the
+same hardened ``demod``, and the top's views contain all four, so the chip
+needs only the views of ``tcdemod``.
+
+.. begin generated outline
+
+===========  ===================  ==========  ======  =================  =======================
+level        die (um)             area (mm2)  aspect  outline goal       GDS beyond the die (um)
+===========  ===================  ==========  ======  =================  =======================
+``tcdemod``  5,660.64 x 1,130.22  6.398       5.01:1  6.010 mm2 at most  0.63
+``demod``    1,232.64 x 1,031.94  1.272       1.19:1  1.185 mm2 at most  0.00
+===========  ===================  ==========  ======  =================  =======================
+
+Dies from the routed DEFs, GDS extent from the read-back (``make readback-LEVEL``). The channels measure 39.84 um between partitions 0 and 1 and 39.84 um between partitions 2 and 3 (``make check-channels``).
+
+.. end generated outline
+
+The last column gives how far the GDS reaches past the die area that the
+abstract declares. Until it reads 0, the chip must keep that much clear
+around the block's outline.
 
 Clocks
 ------
@@ -23,122 +67,247 @@ pin          ``func``            ``shift``       source
 
 The rising edges of ``reg_clk`` must coincide with every other rising edge
 of ``clk`` at the block's pins. Either phase of the divider serves, because
-every path between the two clocks is timed at one ``clk`` period. The two
-pins' rising edges must be within 0.3 ns of each other at every corner,
-divider and clock buffers included. The block reserves that skew in the
-setup and hold uncertainty between the two clocks. A larger skew comes
-straight out of the slack of the register file's crossing paths, and a
-slower clock does not help the hold side.
+every path between the two clocks is timed at one ``clk`` period.
 
-Both clocks are timed with a 50% duty cycle. The block uses only rising
-edges, so the duty cycle matters only for the cells' minimum pulse widths.
-Jitter is covered by the 0.2 ns setup uncertainty of the block's own
-constraints.
+The two pins' rising edges must be within 0.3 ns of each other at every
+corner, divider and clock buffers included. The block's constraints reserve
+that skew in the uncertainty between the two clocks (0.5 ns setup and
+0.35 ns hold, against 0.2 ns and 0.05 ns within a clock). A larger skew
+comes straight out of the slack of the register file's crossing paths, and
+a slower clock does not help the hold side.
 
-The block's timing views give the insertion delay from each clock pin to its
-registers, about 3.9 ns at partition registers (estimate, at most 5.1 ns).
-The port budgets below count from the mean clock arrival at the block's
-registers, so the chip balances its own registers on these paths to the
-block's registers rather than to its clock pins.
+Both clocks are timed with a 50% duty cycle, and only rising edges are used.
+Jitter is covered by the 0.2 ns setup uncertainty.
+
+The insertion delay from the ``clk`` pin is measured flat, with both levels'
+netlists and parasitics, at every corner. The limit is 5.1 ns at the
+partition registers and the skew limit 0.7 ns over the core domain.
+
+.. begin generated clocks
+
+======  =====================================  ===============  =====================  ========================================  ====================================
+corner  insertion at partition registers (ns)  skew there (ns)  core-domain skew (ns)  ``clk`` pin to partition clock pins (ns)  ``reg_clk`` after ``clk``, mean (ns)
+======  =====================================  ===============  =====================  ========================================  ====================================
+slow    2.346 to 2.526                         0.180            0.324                  0.969 to 1.019                            +0.119
+typ     1.467 to 1.564                         0.097            0.189                  0.608 to 0.630                            +0.093
+fast    0.962 to 1.031                         0.069            0.140                  0.398 to 0.410                            +0.108
+======  =====================================  ===============  =====================  ========================================  ====================================
+
+Insertion and skew from the flat clock check (``make check-clock-flat``), the partitions' clock pins and the register clocks from the read-back of the top's views (``make readback-tcdemod``).
+
+.. end generated clocks
+
+The port budgets below count from the mean clock arrival at the block's own
+registers, so the chip balances its registers on these paths to the block's
+registers rather than to its clock pins. The timing views carry these
+latencies in their arcs.
 
 Resets
 ------
 
 ``rst_n`` resets the core domain and ``reg_rst_n`` the register domain. Both
 are active low and may be asserted and released at any time without regard
-to the clocks. They may be used alone or together, in either order.
+to the clocks, alone or together, in either order. The edge-by-edge
+sequences are in the TCDEM interface (Clocks and resets, Requests against
+resets). The chip must keep to these rules:
 
-- ``rst_n`` is sampled on ``clk``, so ``clk`` must run while it is low, and
-  it must stay low for at least three ``clk`` cycles. The core logic enters
-  reset four ``clk`` edges after ``rst_n`` falls and leaves it six edges
-  after ``rst_n`` rises. ``frm_valid`` and the status outputs keep their
-  values until then.
-- ``reg_rst_n`` takes the AXI4-Lite port into reset at once, whatever the
-  clock does, and any pulse that meets the cells' minimum pulse width
-  resets the register domain. The port leaves reset four ``reg_clk`` edges
-  after ``reg_rst_n`` rises, and ``reg_clk`` must run from before
-  ``reg_rst_n`` rises until that release.
-- Software can wait for ``CORE_STATUS.CORE_RESET`` to read 0 before it
+- ``clk`` runs while ``rst_n`` is low, and ``rst_n`` stays low for at least
+  three ``clk`` cycles. A shorter pulse is either missed whole or taken
+  whole.
+- ``reg_clk`` runs from before ``reg_rst_n`` rises until the port leaves
+  reset, four ``reg_clk`` edges later. Any pulse on ``reg_rst_n`` that
+  meets the cells' minimum pulse width resets the register domain.
+- Software waits for ``CORE_STATUS.CORE_RESET`` to read 0 before it
   programs the channels.
-- ``test_mode`` and ``scan_en`` must be held low in functional operation.
+- ``test_mode`` and ``scan_en`` are held low in functional operation.
+
+Both reset pins are bounded at one ``clk`` period, without clock latency,
+and have no hold check.
 
 Pins
 ----
 
-==========================================  ============  =====  ===========
-pins                                        side          count  clock
-==========================================  ============  =====  ===========
-``smpN_i``, ``smpN_q``, ``smpN_valid``      south         100    ``clk``
-``frm_data``, ``frm_valid``, ``frm_last``   north         10     ``clk``
-``frm_ready``                               north         1      ``clk``
-``sts_*``                                   north         13     ``clk``
-``s_axi_*``                                 north         118    ``reg_clk``
-``clk``, ``reg_clk``                        north centre  2
-``rst_n``, ``reg_rst_n``                    north centre  2
-``test_mode``, ``scan_en``                  west          2
-``scan_in``, ``scan_out``                   west          40     ``clk``,
-                                                                 ``reg_clk``
-==========================================  ============  =====  ===========
+Samples enter on the south edge, below the partition that takes them. The
+frame stream, status, AXI4-Lite port, clocks and resets are on the north
+edge, with the clocks and resets at its centre. Scan and the test controls
+are on the west end. North and south pins use the vertical layers and west
+pins the horizontal ones.
 
-The sample pins of input N lie below partition N, counted from the west.
-Partitions 0 and 1 lie west of the top's column and partitions 2 and 3 east
-of it, so the receiver's four input paths should be laid out in that order.
+.. begin generated pins-tcdemod
+
+=====  =====================  =========  =====  ============================  ======
+edge   pins                   direction  count  position along the edge (um)  layer
+=====  =====================  =========  =====  ============================  ======
+north  ``sts_carrier_lock``   output     4      2801.28 to 2807.04            Metal4
+north  ``sts_channel``        output     2      2808.96 to 2810.88            Metal4
+north  ``sts_channel_valid``  output     1      2812.80                       Metal4
+north  ``sts_decoding``       output     1      2814.72                       Metal4
+north  ``sts_frame_pending``  output     1      2816.64                       Metal4
+north  ``sts_symbol_lock``    output     4      2818.56 to 2824.32            Metal4
+north  ``clk``                input      1      2826.24                       Metal4
+north  ``rst_n``              input      1      2828.16                       Metal4
+north  ``reg_clk``            input      1      2830.08                       Metal4
+north  ``reg_rst_n``          input      1      2832.00                       Metal4
+north  ``frm_data``           output     8      2833.92 to 2847.36            Metal4
+north  ``frm_last``           output     1      2849.28                       Metal4
+north  ``frm_ready``          input      1      2851.20                       Metal4
+north  ``frm_valid``          output     1      2853.12                       Metal4
+north  ``s_axi_araddr``       input      15     2855.04 to 2881.92            Metal4
+north  ``s_axi_arprot``       input      3      2883.84 to 2887.68            Metal4
+north  ``s_axi_arready``      output     1      2889.60                       Metal4
+north  ``s_axi_arvalid``      input      1      2891.52                       Metal4
+north  ``s_axi_awaddr``       input      15     2893.44 to 2920.32            Metal4
+north  ``s_axi_awprot``       input      3      2922.24 to 2926.08            Metal4
+north  ``s_axi_awready``      output     1      2928.00                       Metal4
+north  ``s_axi_awvalid``      input      1      2929.92                       Metal4
+north  ``s_axi_bready``       input      1      2931.84                       Metal4
+north  ``s_axi_bresp``        output     2      2933.76 to 2935.68            Metal4
+north  ``s_axi_bvalid``       output     1      2937.60                       Metal4
+north  ``s_axi_rdata``        output     32     2939.52 to 2999.04            Metal4
+north  ``s_axi_rready``       input      1      3000.96                       Metal4
+north  ``s_axi_rresp``        output     2      3002.88 to 3004.80            Metal4
+north  ``s_axi_rvalid``       output     1      3006.72                       Metal4
+north  ``s_axi_wdata``        input      32     3008.64 to 3068.16            Metal4
+north  ``s_axi_wready``       output     1      3070.08                       Metal4
+north  ``s_axi_wstrb``        input      4      3072.00 to 3077.76            Metal4
+north  ``s_axi_wvalid``       input      1      3079.68                       Metal4
+south  ``smp0_valid``         input      1      875.04                        Metal4
+south  ``smp0_q``             input      12     979.68 to 1044.96             Metal4
+south  ``smp0_i``             input      12     987.36 to 1045.92             Metal4
+south  ``smp1_valid``         input      1      2147.52                       Metal4
+south  ``smp1_q``             input      12     2252.16 to 2317.44            Metal4
+south  ``smp1_i``             input      12     2259.84 to 2318.40            Metal4
+south  ``smp2_i``             input      12     3342.24 to 3400.80            Metal4
+south  ``smp2_q``             input      12     3343.20 to 3408.48            Metal4
+south  ``smp2_valid``         input      1      3513.12                       Metal4
+south  ``smp3_i``             input      12     4614.72 to 4673.28            Metal4
+south  ``smp3_q``             input      12     4615.68 to 4680.96            Metal4
+south  ``smp3_valid``         input      1      4785.60                       Metal4
+west   ``scan_out``           output     20     1076.04 to 1099.98            Metal3
+west   ``scan_in``            input      20     1101.24 to 1125.18            Metal3
+west   ``scan_en``            input      1      1126.44                       Metal3
+west   ``test_mode``          input      1      1127.70                       Metal3
+=====  =====================  =========  =====  ============================  ======
+
+From the routed DEF of ``tcdemod``. Positions are pin centres, from the west end on the north and south edges and from the south end on the others.
+
+.. end generated pins-tcdemod
+
+The partition's own pins are listed for its abstract. The top places
+partitions 2 and 3 mirrored, so their north pin groups lie at the west end
+of their outlines.
+
+.. begin generated pins-demod
+
+=====  =====================  =========  =====  ============================  ======
+edge   pins                   direction  count  position along the edge (um)  layer
+=====  =====================  =========  =====  ============================  ======
+north  ``cfg_ack``            output     1      616.80                        Metal4
+north  ``cfg_addr``           input      10     617.76 to 626.40              Metal4
+north  ``cfg_rd``             input      1      627.36                        Metal4
+north  ``cfg_rdata``          output     32     628.32 to 682.08              Metal4
+north  ``cfg_wdata``          input      32     641.76 to 692.64              Metal4
+north  ``cfg_wr``             input      1      688.80                        Metal4
+north  ``scan_en``            input      1      689.76                        Metal4
+north  ``stat_carrier_lock``  output     1      690.72                        Metal4
+north  ``stat_snr``           output     16     691.68 to 773.28              Metal4
+north  ``stat_squelch``       output     1      693.60                        Metal4
+north  ``stat_symbol_lock``   output     1      694.56                        Metal4
+north  ``sym_valid``          output     1      695.52                        Metal4
+north  ``rst_n``              input      1      696.48                        Metal4
+north  ``test_mode``          input      1      708.96                        Metal4
+north  ``clk``                input      1      711.84                        Metal4
+north  ``scan_out``           output     4      714.72 to 723.36              Metal4
+north  ``stat_snr_valid``     output     1      778.08                        Metal4
+north  ``sym_data``           output     8      788.64 to 822.24              Metal4
+north  ``scan_in``            input      4      1203.36 to 1212.00            Metal4
+south  ``smp_valid``          input      1      875.04                        Metal4
+south  ``smp_q``              input      12     979.68 to 1044.96             Metal4
+south  ``smp_i``              input      12     987.36 to 1045.92             Metal4
+=====  =====================  =========  =====  ============================  ======
+
+From the routed DEF of ``demod``. Positions are pin centres, from the west end on the north and south edges and from the south end on the others.
+
+.. end generated pins-demod
 
 Port timing
 -----------
 
-Budgets hold at the slow corner in ``func``. Every delay counts from the
-mean clock arrival at the block's registers, and every minimum delay is 0.
+Budgets hold in ``func``. Every delay counts from the mean clock arrival at
+the block's registers, and every minimum delay is 0. The block is timed
+with an ``sg13g2_buf_2`` driving each input, clocks included, and 20 fF on
+each port. Every output is driven from a register. In ``shift`` every port,
+``scan_en`` included, has input and output delays of 20 ns (40% of the
+50 ns period).
 
-=========================================  ===========  ==========  ===========
-ports                                      clock        input (ns)  output (ns)
-=========================================  ===========  ==========  ===========
-``smpN_i``, ``smpN_q``, ``smpN_valid``     ``clk``      2.9
-``frm_ready``                              ``clk``      3.2
-``frm_data``, ``frm_valid``, ``frm_last``  ``clk``                  3.2
-``sts_*``                                  ``clk``                  3.2
-``s_axi_*``                                ``reg_clk``  7.1         7.1
-=========================================  ===========  ==========  ===========
+Slack is that of the worst port of each row: setup at the slow corner, and
+hold at the worst of the slow, typical and fast corners, because the SRAMs'
+hold is worst at slow. The reset pins, whose zero delay only names their
+clock, are left out.
 
-The block is timed with an ``sg13g2_buf_2`` driving each input, clocks
-included, and 20 fF on each output. Every output is driven from a register.
-In ``shift`` every port, ``scan_en`` included, has input and output delays
-of 20 ns (40% of the 50 ns period). In ``func`` the scan ports take the
-budgets of the other ports on their clock (2.9 ns in and 3.2 ns out on
-``clk``, 7.1 ns on ``reg_clk``).
+.. begin generated ports-tcdemod
 
-What the chip provides
-----------------------
+====================  ===  =============  ===========  ===========  ======================  =============================
+ports                 dir  count          clock        budget (ns)  setup slack, slow (ns)  hold slack, worst corner (ns)
+====================  ===  =============  ===========  ===========  ======================  =============================
+``frm_ready``         in   1              ``clk``      3.2          +0.708                  +0.231 (fast)
+``smpN_*``            in   100            ``clk``      2.9          +2.197                  +0.102 (fast)
+``scan_in``           in   19             ``clk``      1            +1.757                  +0.261 (fast)
+``frm_*``, ``sts_*``  out  23             ``clk``      3.2          +2.201                  +0.187 (fast)
+``scan_out``          out  19             ``clk``      1            +2.133                  +0.465 (fast)
+``s_axi_*``           in   77, 14 unread  ``reg_clk``  7.1          +2.069                  +0.090 (fast)
+``scan_in``           in   1              ``reg_clk``  1            +9.556                  +0.683 (fast)
+``s_axi_*``           out  41             ``reg_clk``  7.1          +5.577                  +0.162 (fast)
+``scan_out``          out  1              ``reg_clk``  1            +10.284                 +0.778 (fast)
+====================  ===  =============  ===========  ===========  ======================  =============================
 
-- ``clk`` and the divided ``reg_clk`` as above, with their rising edges
-  within 0.3 ns at the block's pins.
-- Reset drivers that meet the widths above, ``clk`` running while
-  ``rst_n`` is low, and ``test_mode`` and
-  ``scan_en`` tied low outside scan test.
-- Drivers at least as strong as ``sg13g2_buf_2`` on every input, and no more
-  than 20 fF on any output.
-- Supply to every TopMetal2 strap of the block, with the chip's own drop up
-  to those straps kept outside the block's share.
-- No chip routing over the block's outline. Its signals use Metal1 to
-  Metal5, and TopMetal1 and TopMetal2 carry its supply grid.
-- Memory test, if the chip needs it. The SRAMs' BIST ports are tied off
-  inside the block, and scan does not test the SRAMs.
+Budgets as the handed-off ``tcdemod_func.sdc`` gives them, slack from the read-back of ``tcdemod``'s views (``make readback-tcdemod``).
+
+.. end generated ports-tcdemod
+
+The partition's ports against its own budgets, which the top's crossings of
+the strip are derived from:
+
+.. begin generated ports-demod
+
+==============================================  ===  =====  =======  ===========  ======================  =============================
+ports                                           dir  count  clock    budget (ns)  setup slack, slow (ns)  hold slack, worst corner (ns)
+==============================================  ===  =====  =======  ===========  ======================  =============================
+``cfg_*``, ``scan_in``                          in   48     ``clk``  4.64         +0.719                  +0.114 (fast)
+``smp_*``                                       in   25     ``clk``  4.29         +1.344                  +0.088 (fast)
+``cfg_*``, ``scan_out``, ``stat_*``, ``sym_*``  out  66     ``clk``  4.64         +1.228                  +0.190 (fast)
+==============================================  ===  =====  =======  ===========  ======================  =============================
+
+Budgets as the handed-off ``demod_func.sdc`` gives them, slack from the read-back of ``demod``'s views (``make readback-demod``).
+
+.. end generated ports-demod
 
 Power
 -----
 
 The block has one supply, ``VDD``, with ground ``VSS``, at 1.08 to 1.32 V
 across the corners (1.2 V typical). Its supply pins are the straps of its
-TopMetal2 grid, which run east to west along the strip. The partitions have
-their own grid on Metal5 and TopMetal1 and are joined to the top's grid from
-TopMetal2, so the chip sees only the TopMetal2 straps.
+TopMetal2 grid, which run east to west along the strip. The partitions
+have their own grid on Metal5 and TopMetal1 and are joined to the top's
+grid from TopMetal2, so the chip sees only the TopMetal2 straps.
 
 Static IR drop inside the block is at most 3% of the supply on each rail,
-measured from the TopMetal2 straps, and is shared as 1.5% in the partitions
-and 1.5% in the top. The chip's own drop up to the straps is outside that
-3%. The block's power at the typical corner comes from the sign-off power
-run on the workload and is recorded in ``runs/`` for each level. It has not
-been measured yet.
+measured from the TopMetal2 straps. The drops of the two levels add, so
+each level has a share of 1.5%. The chip's own drop up to the straps is
+outside those 3%.
+
+.. begin generated power
+
+===========  =================================  =====  ===================  ============================
+level        static IR drop                     share  power, typical (mW)  sign-off run
+===========  =================================  =====  ===================  ============================
+``demod``    VDD 0.030%, VSS 0.027%             1.5%   37.4                 ``build/signoff-ir-demod``
+``tcdemod``  VDD 0.099%, VSS 0.098% (estimate)  1.5%   11.5 (estimate)      ``build/signoff-ir-tcdemod``
+===========  =================================  =====  ===================  ============================
+
+From each level's sign-off run. The partition's figures are for one copy. For ``tcdemod`` the sign-off notes: the power of demod is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates.
+
+.. end generated power
 
 Scan
 ----
@@ -148,42 +317,75 @@ its ``scan_out`` pin on the west end. In ``shift`` the tester drives both
 clocks at 20 MHz with ``test_mode`` and ``scan_en`` high. ``test_mode``
 holds every synchronized reset inactive, and ``scan_en`` opens every clock
 gate. Capture runs at the shift frequency with ``scan_en`` low and
-``test_mode`` high. Only ``func`` and ``shift`` are timed.
+``test_mode`` high. Only ``func`` and ``shift`` are timed. No chain mixes
+the two clocks, and the SRAMs are not tested by scan.
 
-==========  ===========================  ===========  =====================
-chains      registers                    clock        flops (estimate)
-==========  ===========================  ===========  =====================
-0 to 15     partition N holds chains     ``clk``      at most about 1,200
-            4N to 4N+3
-16 to 18    top, core domain             ``clk``      at most about 1,200
-19          top, register domain         ``reg_clk``  a few hundred
-==========  ===========================  ===========  =====================
+.. begin generated scan
 
-A load of the longest chain takes about 60 us at 20 MHz. ``scan_out`` is
-driven low until the chains are stitched.
+========  ===================================  ===========  ===================
+chains    registers                            clock        flops in each chain
+========  ===================================  ===========  ===================
+0 to 15   partition N holds chains 4N to 4N+3  ``clk``      1,065 to 1,066
+16 to 18  top, core domain                     ``clk``      467 to 468
+19        top, register domain                 ``reg_clk``  129
+========  ===================================  ===========  ===================
+
+Traced on the routed DEFs by the floorplan check (``make check-channels``). The longest chain, 1,066 flops, loads in 53.3 us at 20 MHz.
+
+.. end generated scan
+
+What the chip provides
+----------------------
+
+- ``clk`` and the divided ``reg_clk`` as above, with their rising edges
+  within 0.3 ns at the block's pins.
+- Reset drivers that meet the rules above, ``clk`` running while ``rst_n``
+  is low, and ``test_mode`` and ``scan_en`` tied low outside scan test.
+- Drivers at least as strong as ``sg13g2_buf_2`` on every input, and no
+  more than 20 fF on any output.
+- Supply to every TopMetal2 strap of the block, with the chip's own drop up
+  to those straps kept outside the block's share.
+- No chip routing over the block's outline, and the clearance that the
+  outline table gives. The block's signals use Metal1 to Metal5, and
+  TopMetal1 and TopMetal2 carry its supply grid.
+- Memory test, if the chip needs it. The SRAMs' BIST ports are tied off
+  inside the block.
 
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout, for the partition
-(``demod``) and the top (``tcdemod``). The top's views contain the four
-partitions, so the chip needs only those of ``tcdemod``.
+``make demod`` and ``make tcdemod`` build the views from a clean checkout
+into ``build/demod/views`` and ``build/tcdemod/views``.
 
-==========================  ===================================================
-view                        contents
-==========================  ===================================================
-GDS                         the top with the partitions and SRAMs merged in
-LEF                         abstract with pins, obstructions on every layer
-                            and the TopMetal2 supply straps
-Liberty                     ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
-                            ``fast_1p32V_m40C``, each written in a session of
-                            its own
-netlist                     routed Verilog netlist with the scan chains
-SPEF                        one for each corner, with maximum RC at slow,
-                            minimum RC at fast and nominal RC at typical
-SDC                         ``func`` and ``shift``
-==========================  ===================================================
+==============================  ===============================================
+view                            contents
+==============================  ===============================================
+``LEVEL.gds``                   the level with its cells and SRAMs merged in,
+                                and at the top the four partitions
+``LEVEL.lef``                   abstract with pins, obstructions over every
+                                layer the level uses and its supply pins
+``LEVEL_slow.lib``,             timing views at ``slow_1p08V_125C``,
+``LEVEL_typ.lib``,              ``typ_1p20V_25C`` and ``fast_1p32V_m40C``, each
+``LEVEL_fast.lib``              written in a session of its own
+``LEVEL.v``                     routed netlist with the scan chains
+``LEVEL_slow.spef`` and the     parasitics of each corner: maximum RC at slow,
+others                          minimum at fast and nominal at typical
+``LEVEL_func.sdc``,             the constraints of each mode as the flow read
+``LEVEL_shift.sdc``             them, written out with every value resolved
+==============================  ===============================================
 
-The Liberty views carry the clock insertion delays and the port timing of
-the routed block. They are written from constraints without the input
-driving cells, because the chip supplies its own drivers.
+The timing views are written from constraints without the input driving
+cells, because the chip supplies its own drivers. The files
+``LEVEL_func_CORNER.sdc`` in the same folder are the flow's working copies
+for those views and are not part of the hand-off.
+
+Each level's views are read back in fresh OpenROAD sessions, as the chip
+would read them, by ``make readback-demod`` and ``make readback-tcdemod``.
+Known limits of the current views, from that read-back
+(``runs/handoff_views.rst``):
+
+- The handed-off SDC names the slow library in its ``set_driving_cell``
+  lines, so it reads only in a session that has loaded that library. At
+  the typical and fast corners remove the ``-library`` option first.
+- The top's GDS reaches past its abstract's outline, as the outline table
+  gives.
