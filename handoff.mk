@@ -36,18 +36,23 @@ readback-tcdemod: $(filter readback-tcdemod-%,$(READBACK_SESSIONS)) readback-tcd
 session_word = $(word $(1),$(subst -, ,$*))
 session_reports = $(READBACK)/$(call session_word,1)/$(call session_word,2)_$(call session_word,3)
 
+# Each run clears its reports first, so a failed session leaves no figures
+# of an earlier one behind.
 $(READBACK_SESSIONS): readback-%:
+	rm -rf $(session_reports)
 	mkdir -p $(READBACK)/$(call session_word,1)
 	$(call readback_run,$(session_reports).log,env $(call readback_env,$(call session_word,1),$(session_reports)) \
 		READBACK_MODE=$(call session_word,2) READBACK_CORNER=$(call session_word,3) \
 		openroad -no_splash -threads 1 -exit scripts/handoff_readback.tcl)
 
 readback-demod-abstract readback-tcdemod-abstract: readback-%-abstract:
+	rm -rf $(READBACK)/$*/abstract
 	mkdir -p $(READBACK)/$*
 	$(call readback_run,$(READBACK)/$*/abstract.log,\
 		env $(call readback_env,$*,$(READBACK)/$*/abstract) openroad -no_splash -threads 1 -exit scripts/handoff_abstract.tcl)
 
 readback-demod-gds readback-tcdemod-gds: readback-%-gds:
+	rm -f $(READBACK)/$*/gds.txt
 	mkdir -p $(READBACK)/$*
 	$(call readback_run,$(READBACK)/$*/gds.log,\
 		klayout -b -r scripts/handoff_gds.py -rd gds=$(READBACK_VIEWS_$*)/$*.gds -rd lef=$(READBACK_VIEWS_$*)/$*.lef \
