@@ -15,6 +15,8 @@ record of each run that decided something, failed ones included:
   ``reset_crossing.rst``, ``signoff_whole.rst``.
 - ``frozen.rst``: the layouts built from a clean build folder at the RTL
   freeze, with their sign-off results and the project's own checks.
+- ``handoff_views.rst``: both levels' hand-off views read back in fresh
+  sessions and timed against the flow's and sign-off's figures.
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` run and is
 committed as it came out. It holds each level's figures from its last whole
