@@ -81,7 +81,10 @@ Jitter is covered by the 0.2 ns setup uncertainty.
 
 The insertion delay from the ``clk`` pin is measured flat, with both levels'
 netlists and parasitics, at every corner. The limit is 5.1 ns at the
-partition registers and the skew limit 0.7 ns over the core domain.
+partition registers and the skew limit 0.7 ns over the core domain. The
+``reg_clk`` tree is balanced to the ``clk`` tree at the register file, and
+the last column gives the mean arrival of the ``reg_clk`` registers after
+that of the top's own ``clk`` registers. Skew between the pins adds to it.
 
 .. begin generated clocks
 
@@ -368,8 +371,9 @@ view                            contents
 ``LEVEL_typ.lib``,              ``typ_1p20V_25C`` and ``fast_1p32V_m40C``, each
 ``LEVEL_fast.lib``              written in a session of its own
 ``LEVEL.v``                     routed netlist with the scan chains
-``LEVEL_slow.spef`` and the     parasitics of each corner: maximum RC at slow,
-others                          minimum at fast and nominal at typical
+``LEVEL_slow.spef`` and the     parasitics of each corner, the flow's
+others                          extraction scaled by 1.12 at slow, 1.0 at
+                                typical and 0.88 at fast
 ``LEVEL_func.sdc``,             the constraints of each mode as the flow read
 ``LEVEL_shift.sdc``             them, written out with every value resolved
 ==============================  ===============================================
@@ -381,8 +385,8 @@ for those views and are not part of the hand-off.
 
 Each level's views are read back in fresh OpenROAD sessions, as the chip
 would read them, by ``make readback-demod`` and ``make readback-tcdemod``.
-Known limits of the current views, from that read-back
-(``runs/handoff_views.rst``):
+Known limits of the current views, from that read-back (run record
+"Hand-off views read back"):
 
 - The handed-off SDC names the slow library in its ``set_driving_cell``
   lines, so it reads only in a session that has loaded that library. At
