@@ -237,16 +237,48 @@ The Liberty views give an area of 1,222,022 um2 for the partition and
 6,033,697 um2 for the top, 3.9% and 5.7% below the die area. Tools that
 size a floorplan from Liberty area will under-count the block.
 
-Interim partition
------------------
+Interim layouts
+---------------
 
-A copy of the partition's interim layout at 54.2% (a later flow, with its
-own ECO stage) was read back the same way. Its views have the same two
-faults (no GDS in the views folder, SDC unreadable at typical and fast),
-and with the copied SDC its read-back equals its flow's figures at every
-corner: +0.760 ns setup at slow, +0.111 ns hold at fast, and +6.652 and
-+0.100 ns in ``shift``. Its abstract agrees with its netlist and its GDS
-with its abstract.
+Copies of the interim layouts of the partition at 54.2% and of its top (a
+later flow, not yet committed, with an ECO stage in the partition) were read
+back the same way, with their own ``--only slack,power,ir`` sign-off runs.
+Their views have the same faults: no GDS in the partition's views folder,
+an SDC that reads only at the slow corner, and a top GDS that reaches
+0.63 um past its outline. With the SDC copied as above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setup, func slow: flow
+     - read-back
+     - sign-off
+     - hold, func fast: flow
+     - read-back
+     - sign-off
+   * - ``demod`` (1,187.52 x 994.14 um)
+     - +0.760
+     - +0.760
+     - +0.968
+     - +0.111
+     - +0.111
+     - +0.120
+   * - ``tcdemod`` (5,480.16 x 1,092.42 um)
+     - +0.315
+     - +0.315
+     - +0.639
+     - +0.087
+     - +0.087
+     - +0.090
+
+The read-back equals the flow within 1 ps at every corner and in both
+modes, except the top's reset bound at typical and fast, as above. The partition's gap to
+sign-off splits as before: +0.857 ns with sign-off's SPEF, +0.968 ns with
+its cell library as well. ``make integration-notes`` wrote every table of
+the integration notes from these layouts and runs in about a minute. The
+committed notes keep the rebuild of b240134, the layouts that the last
+whole sign-offs of both levels judged.
 
 Fixes proposed for the flow
 ---------------------------
