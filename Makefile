@@ -10,6 +10,7 @@ include tools/tools.mk
 -include flow/tcdemod.mk
 include checks.mk
 include phys.mk
+include handoff.mk
 
 # The partition's sources are those of its own design file
 DEMOD_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/demod.json"))["files"]))')
@@ -34,7 +35,7 @@ DEMOD_MODES := func shift
 HANDOFF_LIBS := $(foreach corner,$(DEMOD_CORNERS),$(HANDOFF)/demod_$(corner).lib)
 HANDOFF_SPEFS := $(foreach corner,$(DEMOD_CORNERS),$(HANDOFF)/demod_$(corner).spef)
 HANDOFF_SDCS := $(foreach mode,$(DEMOD_MODES),$(HANDOFF)/demod_$(mode).sdc)
-HANDOFF_VIEWS := $(HANDOFF)/demod.lef $(HANDOFF_LIBS) $(HANDOFF)/demod.v $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
+HANDOFF_VIEWS := $(HANDOFF)/demod.gds $(HANDOFF)/demod.lef $(HANDOFF_LIBS) $(HANDOFF)/demod.v $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
 
 demod-synth: $(DEMOD)/1_synth.v
 demod-floorplan: $(DEMOD)/2_floorplan.odb
@@ -107,6 +108,10 @@ $(HANDOFF)/demod.lef: $(HANDOFF)/demod_slow.lib
 $(HANDOFF)/demod.v $(HANDOFF_SPEFS) $(HANDOFF_SDCS): $(HANDOFF)/demod%: $(DEMOD)/6_final.odb
 	mkdir -p $(HANDOFF)
 	cp $(DEMOD)/6_final$* $@
+
+$(HANDOFF)/demod.gds: $(DEMOD)/6_final.gds
+	mkdir -p $(HANDOFF)
+	cp $< $@
 
 # CI runs the partition through placement, which stops on an unconstrained
 # endpoint, a constraint that matches nothing, an illegal macro or a supply
