@@ -21,4 +21,6 @@ overflow or a detailed-route marker.
    4    SNR estimator RTL change         routed     0.771     0.0      0.095     0         0      556,146     ``stale_gds.rst``
    4    the same, at sign-off            signed     0.972     0.0      0.102                                 ``stale_gds.rst``
    5    clock gate RTL change            routed     0.656     0.0      0.088     0         0      552,018
+   6    core at 54%, one Metal5 RC, ECO  ECO        0.760     0.0      0.111     0         0      552,840    ``outline_54.rst``
+   6    the same, at sign-off            signed     0.968     0.0      0.120               0                 ``outline_54.rst``
    ===  ===============================  =========  ========  =======  ========  ========  =====  ==========  ================================
