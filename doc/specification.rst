@@ -803,25 +803,36 @@ then changed the top's reset handling, register port and output registers
 before the top was laid out anew. Commits 104ee03 and b05bd05 made the
 assertions of both levels wait for a reset, which changes no synthesized
 cell. The partition's logic has not changed since cedc32a: its netlist from
-the RTL of b05bd05 is identical to that of cedc32a, and the committed flow
-rebuilds its layout of that commit unchanged (``runs/demod/rebuild.rst``). Any later change to
+the RTL of b05bd05 is identical to that of cedc32a. Its layout was laid out
+anew at 54% from that netlist (below). Any later change to
 ``rtl/`` goes through the review, and one asked for as an ECO leaves the
 frozen RTL and scripts as they are and comes as a patch and a script on the
 frozen database.
 
-The first routed layouts of the frozen RTL (``runs/frozen.rst``) give a
+The first routed layouts of the frozen RTL (``runs/frozen.rst``) gave a
 partition die of 1,232.6 x 1,031.9 um at 49.8% by our utilization, because
-the floorplan leaves 15% of the cell area for the tree and repair. At
-exactly 54%, the routed partition's 552,018 um2 of cells and 124,394 um2 of
-SRAM need a core of 1,146,600 um2:
+the floorplan left 15% of the cell area for the tree and repair. The routed
+partition needed 6.0% over its synthesized cells with their scan twins, so
+the floorplan now sizes the core with that growth at 54% and rounds it down
+to whole rows and site pairs (``runs/demod/outline_54.rst``). The top's
+north band is sized from the partitions' buses that it carries (234 nets of
+partitions 0 and 1 on Metal3 and Metal5 at the share that global route
+leaves them, 3.21 tracks a micron, 75.6 um), and its core stops one row and
+two sites inside the die, so that the rows' wells and the grid's via stacks
+stay inside the outline.
 
 =======================================  ===================================
-item                                     at 54%
+item                                     routed
 =======================================  ===================================
-partition core                           about 1,170 x 980 um
-partition die (19 and 15 um margins)     about 1,189 x 995 um, 1.18 mm2
-strip (four partitions, the 730 um of    about 5,490 x 1,093 um, 6.00 mm2,
-column and channels, 98 um of bands)     5.0:1
+partition core                           1,168.32 x 979.02 um
+partition die                            1,187.52 x 994.14 um, 1.181 mm2
+                                         (limit 1.185 mm2)
+partition utilization                    54.2% by our definition, 59.2% by
+                                         sign-off's ``utilisation_pct``
+strip                                    5,482.08 x 1,092.42 um, 5.989 mm2
+                                         (limit 6.010 mm2), 5.02:1
+bands                                    north 75.6 um and south 15.1 um of
+                                         rows, one row to each die edge
 =======================================  ===================================
 
 Estimates and what replaces them
