@@ -301,6 +301,33 @@ Fixes proposed for the flow
   Liberty for each corner (``[[corner]]`` with ``lib``), so that sign-off
   times with the library that the flow and the views use.
 
+Fixes made
+----------
+
+All four were taken, in commits ``926c87e`` (flow) and ``57f75b4`` (sign-off
+configuration); the library strip is a procedure of the flow library's
+finishing file (``write_handoff_sdc``). The partition
+and the top were built again from them (eight threads, seed 1) and read back
+with ``make readback-demod readback-tcdemod``:
+
+.. code-block:: text
+
+   readback demod func fast: setup_wns_ns 1.760; hold_wns_ns 0.111; ...
+   readback demod shift fast: setup_wns_ns 6.956; hold_wns_ns 0.100; ...
+   PASS abstract demod: LEF, three Liberty views and netlist agree on every port
+   PASS gds demod: one top cell inside the abstract's outline, every cell drawn, every pin labelled
+   readback tcdemod func slow: setup_wns_ns 0.403; hold_wns_ns 0.290; ...
+   readback tcdemod func fast: setup_wns_ns 1.475; hold_wns_ns 0.095; ...
+   PASS abstract tcdemod: LEF, three Liberty views and netlist agree on every port
+   PASS gds tcdemod: one top cell inside the abstract's outline, every cell drawn, every pin labelled
+
+Every session now reads at every corner, and the top's GDS lies inside its
+outline (5,482.08 x 1,092.42 um, the core one row and two sites inside).
+With the kit's own cell Liberty, a sign-off run of the 54% partition
+(``--only corners,slack,clocks,electrical``) read setup +0.857 ns and hold
++0.105 ns, against +0.968 and +0.120 with the platform's older copy, and the
+flow's own +0.760 and +0.111.
+
 What was not read
 -----------------
 
