@@ -2,6 +2,8 @@ import argparse
 import re
 import sys
 
+from report_input import InputError, plain, read_pairs
+
 LIMIT_PCT = 10.0
 MIN_LENGTH_UM = 100.0
 
@@ -11,10 +13,6 @@ UNITS_PF = {"PF": 1.0, "FF": 1e-3}
 def fail(message):
     print(f"FAIL correlation: {message}")
     sys.exit(1)
-
-
-def plain(name):
-    return name.replace("\\", "")
 
 
 # Total capacitance of each net in pF, from the D_NET lines
@@ -29,7 +27,7 @@ def read_spef(path):
                 if line.startswith("*C_UNIT"):
                     fields = line.split()
                     if len(fields) != 3 or fields[2].upper() not in UNITS_PF:
-                        fail(f"{path}: capacitance unit not understood: {line.strip()}")
+                        raise InputError(f"{path}: capacitance unit not understood: {line.strip()}")
                     scale = float(fields[1]) * UNITS_PF[fields[2].upper()]
                 elif line.startswith("*NAME_MAP"):
                     in_map = True
@@ -37,7 +35,7 @@ def read_spef(path):
                     in_map = False
                     fields = line.split()
                     if len(fields) != 3 or scale is None:
-                        fail(f"{path}: net line not understood: {line.strip()}")
+                        raise InputError(f"{path}: net line not understood: {line.strip()}")
                     name = names.get(fields[1], fields[1])
                     totals[plain(name)] = float(fields[2]) * scale
                 elif in_map and line.startswith("*"):
@@ -47,29 +45,24 @@ def read_spef(path):
                         continue
                     names[fields[0]] = fields[1]
     except OSError as error:
-        fail(f"cannot read {path}: {error}")
+        raise InputError(f"cannot read {path}: {error}")
     if not totals:
-        fail(f"{path} holds no net")
+        raise InputError(f"{path} holds no net")
     return totals
 
 
 def read_lengths(path):
-    lengths = {}
-    try:
-        with open(path) as table:
-            for number, line in enumerate(table, 1):
-                fields = line.rstrip("\n").split("\t")
-                if len(fields) != 2:
-                    fail(f"{path}:{number}: line not understood")
-                lengths[plain(fields[0])] = float(fields[1])
-    except OSError as error:
-        fail(f"cannot read {path}: {error}")
-    if not lengths:
-        fail(f"{path} holds no routed net")
-    return lengths
+    return read_pairs(path, "routed net")
 
 
 def main():
+    try:
+        run()
+    except InputError as error:
+        fail(str(error))
+
+
+def run():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
     parser.add_argument("--lengths", required=True)

@@ -4,6 +4,7 @@ import re
 import sys
 
 import layouts
+from report_input import InputError, plain
 
 STAGES = {"place": "placed", "cts": "post-tree", "grt": "global route"}
 MARGIN_STAGES = {"place": "place", "cts": "cts", "grt": "route"}
@@ -31,13 +32,13 @@ def read_endpoints(path):
                     continue
                 match = ENDPOINT.match(line)
                 if not match:
-                    fail(f"{path}:{number}: line not understood: {line}")
-                name, value = match.group(1), float(match.group(4))
+                    raise InputError(f"{path}:{number}: line not understood: {line}")
+                name, value = plain(match.group(1)), float(match.group(4))
                 slack[name] = min(value, slack.get(name, value))
     except OSError as error:
-        fail(f"cannot read {path}: {error}")
+        raise InputError(f"cannot read {path}: {error}")
     if not slack:
-        fail(f"{path} lists no endpoint")
+        raise InputError(f"{path} lists no endpoint")
     return slack
 
 
@@ -49,47 +50,70 @@ def read_summary(path):
                 if len(fields) == 2 and fields[0] == "setup_wns_ns":
                     return float(fields[1])
     except OSError as error:
-        fail(f"cannot read {path}: {error}")
-    fail(f"{path} gives no setup_wns_ns")
+        raise InputError(f"cannot read {path}: {error}")
+    raise InputError(f"{path} gives no setup_wns_ns")
 
 
-def read_margins(path):
+# Margin of each check and stage, such as margins["setup", "place"]
+def read_margins(path, stages=MARGIN_STAGES.values()):
     margins = {}
     try:
         with open(path) as setup:
             for line in setup:
-                match = re.match(r"^set margin\(setup,(\w+)\)\s+(\S+)$", line.strip())
+                match = re.match(r"^set margin\((setup|hold),(\w+)\)\s+(\S+)$", line.strip())
                 if match:
-                    margins[match.group(1)] = float(match.group(2))
+                    margins[match.group(1), match.group(2)] = float(match.group(3))
     except OSError as error:
-        fail(f"cannot read {path}: {error}")
-    for stage in MARGIN_STAGES.values():
-        if stage not in margins:
-            fail(f"{path} sets no setup margin for {stage}")
+        raise InputError(f"cannot read {path}: {error}")
+    for check in ("setup", "hold"):
+        for stage in stages:
+            if (check, stage) not in margins:
+                raise InputError(f"{path} sets no {check} margin for {stage}")
     return margins
 
 
-# Setup, recovery and output checks of the sign-off's own timing facts
-def read_signoff(path):
+# The sign-off's own timing facts: setup, recovery and output checks for
+# "max", their hold counterparts for "min". Each endpoint's check and
+# startpoint go into details when it is given.
+def read_signoff(path, side="max", details=None):
     slack = {}
     try:
         with open(path) as facts:
             for number, line in enumerate(facts, 1):
                 fields = line.rstrip("\n").split("\t")
-                if fields[0] != "slack" or fields[1] != "max":
+                if fields[0] != "slack" or fields[1] != side:
                     continue
                 if len(fields) < 6:
-                    fail(f"{path}:{number}: slack line not understood")
+                    raise InputError(f"{path}:{number}: slack line not understood")
                 value = float(fields[4])
-                slack[fields[5]] = min(value, slack.get(fields[5], value))
-    except OSError as error:
-        fail(f"cannot read {path}: {error}")
+                name = plain(fields[5])
+                slack[name] = min(value, slack.get(name, value))
+                if details is not None:
+                    details[name] = (fields[2], plain(fields[6]) if len(fields) > 6 else "")
+    except (OSError, ValueError) as error:
+        raise InputError(f"cannot read {path}: {error}")
     if not slack:
-        fail(f"{path} holds no setup slack")
+        raise InputError(f"{path} holds no {side} slack")
     return slack
 
 
+# The endpoints that both timed, those of them that met the stage's margin,
+# and those of the latter that fail at sign-off
+def held(slack, signoff, margin):
+    common = [name for name in slack if name in signoff]
+    met = [name for name in common if slack[name] >= margin]
+    missed = [name for name in met if signoff[name] < 0.0]
+    return common, met, missed
+
+
 def main():
+    try:
+        run()
+    except InputError as error:
+        fail(str(error))
+
+
+def run():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
     parser.add_argument("--margins", required=True, help="the technology set-up's tech.tcl")
@@ -122,7 +146,7 @@ def main():
         reported = read_summary(summary)
         if abs(worst - reported) > AGREEMENT_NS:
             fail(f"{args.level} {STAGES[kind]}: worst slack {worst:.3f} ns here, {reported:.3f} ns in {summary}")
-        stages.append((kind, slack, margins[MARGIN_STAGES[kind]]))
+        stages.append((kind, slack, margins["setup", MARGIN_STAGES[kind]]))
 
     # ENDPOINTS
     # The worst at sign-off and at each stage, each of which every stage
@@ -139,9 +163,7 @@ def main():
     failures = 0
     lines = []
     for kind, slack, margin in stages:
-        common = [name for name in slack if name in signoff]
-        met = [name for name in common if slack[name] >= margin]
-        missed = [name for name in met if signoff[name] < 0.0]
+        common, met, missed = held(slack, signoff, margin)
         closest = min((signoff[name] for name in met), default=float("nan"))
         verdict = "PASS" if not missed else "FAIL"
         if missed:

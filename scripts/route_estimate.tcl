@@ -1,6 +1,7 @@
 set output $::env(PHYS_OUTPUT)
 file mkdir $output
 source $::env(PHYS_TECH)/tech.tcl
+source scripts/net_lengths.tcl
 
 # DESIGN
 foreach lib [concat $libs(slow) $::env(PHYS_EXTRA_LIBS)] {
@@ -15,16 +16,4 @@ source $::env(PHYS_TECH)/$::env(PHYS_RC)
 estimate_parasitics -global_routing -spef_file $output/estimate.spef
 
 # ROUTED LENGTHS
-set block [ord::get_db_block]
-set units [$block getDbUnitsPerMicron]
-set channel [open $output/lengths.tsv w]
-set routed 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    puts $channel [format "%s\t%.3f" [$net getName] [expr {[$wire getLength] / double($units)}]]
-    incr routed
-}
-close $channel
-puts "route estimate: $routed routed nets, estimate in $output/estimate.spef"
+puts "route estimate: [write_net_lengths $output/lengths.tsv routed] routed nets, estimate in $output/estimate.spef"
