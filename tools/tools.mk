@@ -8,6 +8,12 @@ gatesyn tools/synth.tcl $(1) $(2) $(3) $(4) $(TECH) $(THREADS) > $(2)/synth.log 
 grep -h "FLOW-040\|FLOW-042" $(2)/synth.log
 endef
 
+# $(call synthesis_slack,top,netlist,sdc,technology,output): the setup slack
+# of every endpoint by synthesis's own estimate
+define synthesis_slack
+gatesyn tools/synth_slack.tcl $(1) $(2) $(3) $(4) $(5) > $(5).log 2>&1 || (tail -20 $(5).log; false)
+endef
+
 # LAYOUT
 # $(call layout,script,log,environment)
 define layout
