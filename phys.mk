@@ -115,10 +115,13 @@ check-correlation-tcdemod:
 .PHONY: check-margins-demod check-margins-tcdemod
 check-margins: check-margins-demod check-margins-tcdemod
 
-# $(call stage_slack,level,build,stage,database,sdc,extra libraries)
+# $(call stage_slack,level,build,stage,database,sdc,extra libraries[,output,corner,delay,environment]):
+# the endpoints go to output.rpt, by default $(PHYS)/margins/LEVEL_STAGE,
+# timed at the slow corner for setup unless corner and delay (max or min)
+# are given. A % in the extra libraries stands for the corner.
 define stage_slack
-$(call layout,scripts/stage_slack.tcl,$(PHYS)/margins/$(1)_$(3).log,PHYS_TECH=$(TECH) PHYS_RC=$(PHYS_RC_$(1)) PHYS_STAGE=$(3) PHYS_DB=$(2)/$(4).odb \
-	PHYS_SDC=$(5) PHYS_EXTRA_LIBS="$(6)" PHYS_OUTPUT=$(PHYS)/margins/$(1)_$(3).rpt)
+$(call layout,scripts/stage_slack.tcl,$(or $(7),$(PHYS)/margins/$(1)_$(3)).log,PHYS_TECH=$(TECH) PHYS_RC=$(PHYS_RC_$(1)) PHYS_STAGE=$(3) PHYS_DB=$(2)/$(4).odb \
+	PHYS_SDC=$(5) PHYS_EXTRA_LIBS="$(6)" PHYS_CORNER=$(or $(8),slow) PHYS_DELAY=$(or $(9),max) PHYS_OUTPUT=$(or $(7),$(PHYS)/margins/$(1)_$(3)).rpt $(10))
 endef
 
 # $(call margins,level,build,sdc,sign-off,extra libraries)
@@ -163,3 +166,62 @@ check-current-demod:
 
 check-current-tcdemod:
 	$(call current,tcdemod,$(PHYS_TOP_SIGNOFF),$(PHYS_TOP_DEF))
+
+# CORRELATION RECORD
+# Each stage's own estimate of the long nets and of the worst endpoints,
+# setup at the slow corner and hold at the fast one, against the signed-off
+# extraction and timing of the same objects, with the stage's margin. The
+# levels named in RECORD_LEVELS are recorded in RECORD_DOCUMENT, from the
+# build and sign-off folders below.
+RECORD := $(PHYS)/record
+RECORD_DOCUMENT ?= runs/correlation.rst
+RECORD_LEVELS ?= demod tcdemod
+RECORD_DEMOD_BUILD ?= $(DEMOD)
+RECORD_TOP_BUILD ?= $(TOP)
+SIGNOFF_FAST := fast_1p32V_m40C
+RECORD_DATABASES := floorplan:2_floorplan place:3_place cts:4_cts grt:5_1_grt route:5_2_route eco:5_3_eco
+
+.PHONY: correlation-record correlation-record-demod correlation-record-tcdemod
+
+correlation-record: $(addprefix correlation-record-,$(RECORD_LEVELS))
+	python3 scripts/correlation_record.py document --levels demod tcdemod --recorded $(RECORD_LEVELS) \
+		--sections $(RECORD) --output $(RECORD_DOCUMENT)
+
+correlation-record-%: THREADS := 1
+
+# $(call record_database,stage)
+record_database = $(patsubst $(1):%,%,$(filter $(1):%,$(RECORD_DATABASES)))
+
+# A level's stages after synthesis: an ECO stage where the build has one
+record_stages = floorplan place cts grt route $(if $(wildcard $(1)/5_3_eco.odb),eco)
+
+# The stages' own summaries that the record's worst setup slack must match.
+# The extraction of the routed database is reported by the ECO stage where
+# there is one, else by the final stage.
+record_summaries = $(foreach item,floorplan:2_floorplan place:3_place cts:4_cts grt:5_1_grt \
+	$(if $(wildcard $(1)/5_3_eco.odb),route:5_3_eco_before eco:6_final,route:6_final),\
+	$(if $(shell grep -s setup_wns_ns $(1)/reports/$(lastword $(subst :, ,$(item))).txt),--summary $(firstword $(subst :, ,$(item))):$(1)/reports/$(lastword $(subst :, ,$(item))).txt))
+
+# $(call record_level,level,build,sdc,sign-off,technology for synthesis,extra libraries,extra lefs)
+define record_level
+rm -rf $(RECORD)/$(1) $(RECORD)/$(1).rst $(RECORD)/$(1).rst.sources
+mkdir -p $(RECORD)/$(1)
+$(call synthesis_slack,$(1),$(2)/1_synth.v,$(3),$(5),$(RECORD)/$(1)/synth_setup.tsv)
+$(foreach stage,$(call record_stages,$(2)),
+$(call stage_slack,$(1),$(2),$(stage),$(call record_database,$(stage)),$(3),$(6),$(RECORD)/$(1)/$(stage)_setup,slow,max,$(if $(filter-out floorplan,$(stage)),PHYS_NETS=$(RECORD)/$(1)/$(stage)_nets))
+$(call stage_slack,$(1),$(2),$(stage),$(call record_database,$(stage)),$(3),$(6),$(RECORD)/$(1)/$(stage)_hold,fast,min))
+$(call layout,scripts/routed_lengths.tcl,$(RECORD)/$(1)/signoff_lengths.log,PHYS_TECH=$(TECH) PHYS_DEF=$(4)/layout/final.def \
+	PHYS_EXTRA_LEFS="$(7)" PHYS_OUTPUT=$(RECORD)/$(1)/signoff_lengths.tsv)
+python3 scripts/correlation_record.py level --level $(1) --stages synth $(call record_stages,$(2)) --work $(RECORD)/$(1) \
+	$(call record_summaries,$(2)) --margins $(TECH)/tech.tcl --build $(2) \
+	--read $(2)/1_synth.v $(foreach stage,$(call record_stages,$(2)),$(2)/$(call record_database,$(stage)).odb) $(2)/6_final.def \
+	--signoff $(4) --signoff-setup $(4)/timing/func/$(SIGNOFF_SLOW)/sta.tsv --signoff-hold $(4)/timing/func/$(SIGNOFF_FAST)/sta.tsv \
+	--signoff-spef $(4)/parasitics/$(SIGNOFF_SLOW).spef --signoff-lengths $(RECORD)/$(1)/signoff_lengths.tsv \
+	--layout $(2)/6_final.def --signoff-layout $(4)/layout/final.def --section $(RECORD)/$(1).rst
+endef
+
+correlation-record-demod:
+	$(call record_level,demod,$(RECORD_DEMOD_BUILD),constraints/demod_func.sdc,$(PHYS_DEMOD_SIGNOFF),$(TECH),,)
+
+correlation-record-tcdemod:
+	$(call record_level,tcdemod,$(RECORD_TOP_BUILD),constraints/tcdemod_func.sdc,$(PHYS_TOP_SIGNOFF),$(TOP_TECH),$(PARTITION_VIEWS)/demod_%.lib,$(PARTITION_VIEWS)/demod.lef)

@@ -1,0 +1,386 @@
+import argparse
+import datetime
+import hashlib
+import json
+import os
+import subprocess
+import sys
+
+import layouts
+from check_correlation import MIN_LENGTH_UM, read_lengths, read_spef
+from check_margins import AGREEMENT_NS, grid, held, read_endpoints, read_margins, read_signoff, read_summary
+from report_input import InputError, read_pairs
+
+# Stage, its name in the record, the set-up's margin it closes against, and
+# which estimates it has. The floorplan closes against placement's margin,
+# as the flow's own floorplan report does.
+STAGES = {
+    "synth": ("synthesis", "synth", {"setup"}),
+    "floorplan": ("floorplan", "place", {"setup", "hold"}),
+    "place": ("placement", "place", {"setup", "hold", "nets"}),
+    "cts": ("clock tree", "cts", {"setup", "hold", "nets"}),
+    "grt": ("global route", "route", {"setup", "hold", "nets"}),
+    "route": ("detailed route", "route", {"setup", "hold", "nets"}),
+    "eco": ("ECO", "route", {"setup", "hold", "nets"}),
+}
+
+# What each stage's wire length is
+LENGTHS = {
+    "place": "pin half perimeter",
+    "cts": "pin half perimeter",
+    "grt": "global routes",
+    "route": "drawn wires",
+    "eco": "drawn wires",
+}
+
+# Why a stage has no figure
+MISSING = {
+    "nets": {
+        "synth": "no placement",
+        "floorplan": "no placement",
+    },
+    "hold": {
+        "synth": "synthesis times no hold",
+    },
+}
+
+# Synthesis leaves the reset nets to the layout, unbuffered, so it has no
+# estimate of the recovery and removal checks, nor of any other path that
+# a reset register launches (the clock gate's enable).
+RESET_CHECKS = ("recovery", "removal")
+
+CORNERS = {"setup": "slow", "hold": "fast"}
+WORST_AT_SIGNOFF = 10
+WORST_AT_STAGE = 3
+
+# The loss from a stage to sign-off counts on the endpoints that sign-off
+# finds closest to failing, which are those that the margins protect
+CRITICAL = 100
+
+
+def stage_slack(work, stage, check):
+    if stage == "synth":
+        return read_pairs(os.path.join(work, "synth_setup.tsv"), "endpoint")
+    return read_endpoints(os.path.join(work, f"{stage}_{check}.rpt"))
+
+
+def digest(path):
+    sha = hashlib.sha256()
+    try:
+        with open(path, "rb") as data:
+            for block in iter(lambda: data.read(1 << 20), b""):
+                sha.update(block)
+    except OSError as error:
+        raise InputError(f"cannot read {path}: {error}")
+    return sha.hexdigest()[:12]
+
+
+def stamp(path):
+    moment = datetime.datetime.fromtimestamp(os.path.getmtime(path), datetime.timezone.utc)
+    return moment.strftime("%Y-%m-%d %H:%M UTC")
+
+
+def signed(value):
+    return "" if value is None else f"{value:+.3f}"
+
+
+# NETS
+# Totals over the nets routed over 100 um at sign-off that the stage has
+def compare_nets(work, stage, long_nets, extraction, routed):
+    estimate = read_spef(os.path.join(work, f"{stage}_nets", "estimate.spef"))
+    lengths = read_lengths(os.path.join(work, f"{stage}_nets", "lengths.tsv"))
+    found = [name for name in long_nets if name in estimate and name in lengths]
+    if not found:
+        raise InputError(f"{stage}: none of the {len(long_nets)} long nets has an estimate")
+    capacitance = sum(estimate[name] for name in found)
+    extracted = sum(extraction[name] for name in found)
+    length = sum(lengths[name] for name in found)
+    drawn = sum(routed[name] for name in found)
+    return {
+        "found": len(found),
+        "capacitance": capacitance,
+        "extracted": extracted,
+        "capacitance_pct": 100.0 * (capacitance - extracted) / extracted,
+        "length": length,
+        "drawn": drawn,
+        "length_pct": 100.0 * (length - drawn) / drawn,
+    }
+
+
+# SLACK
+def compare_slack(slack, signoff, margin):
+    common, met, missed = held(slack, signoff, margin)
+    critical = sorted(signoff, key=signoff.get)[:CRITICAL]
+    losses = [(slack[name] - signoff[name], name) for name in critical if name in slack]
+    loss, lost_at = max(losses) if losses else (None, None)
+    return {
+        "worst": min(slack.values()),
+        "margin": margin,
+        "common": len(common),
+        "met": len(met),
+        "missed": sorted(missed, key=signoff.get),
+        "loss": loss,
+        "lost_at": lost_at,
+        "closest": min((signoff[name] for name in met), default=None),
+    }
+
+
+def level_section(args):
+    margins = read_margins(args.margins, {STAGES[stage][1] for stage in args.stages})
+
+    # The sign-off must have timed the layout that the stages led to
+    try:
+        difference = layouts.compare(args.layout, args.signoff_layout)
+    except (OSError, ValueError) as error:
+        raise InputError(f"cannot compare layouts: {error}")
+    if difference:
+        raise InputError(f"the sign-off timed another layout ({difference})")
+
+    details = {}
+    signoff = {
+        "setup": read_signoff(args.signoff_setup, "max", details),
+        "hold": read_signoff(args.signoff_hold, "min"),
+    }
+    extraction = read_spef(args.signoff_spef)
+    routed = read_lengths(args.signoff_lengths)
+    long_nets = sorted(name for name, length in routed.items() if length > MIN_LENGTH_UM)
+    absent = [name for name in long_nets if name not in extraction]
+    if absent:
+        raise InputError(f"{len(absent)} nets over {MIN_LENGTH_UM:.0f} um have no extracted capacitance, such as {absent[0]}")
+    if not long_nets:
+        raise InputError(f"no net over {MIN_LENGTH_UM:.0f} um in {args.signoff_lengths}")
+
+    summaries = dict(item.split(":", 1) for item in args.summary)
+    nets = {}
+    slacks = {"setup": {}, "hold": {}}
+    results = {"setup": {}, "hold": {}}
+    verdicts = []
+    for stage in args.stages:
+        name, margin_stage, kinds = STAGES[stage]
+        if "nets" in kinds:
+            nets[stage] = compare_nets(args.work, stage, long_nets, extraction, routed)
+        for check in ("setup", "hold"):
+            if check not in kinds:
+                continue
+            slack = stage_slack(args.work, stage, check)
+            if stage == "synth":
+                resets = {start for role, start in details.values() if role in RESET_CHECKS}
+                slack = {end: value for end, value in slack.items()
+                         if end not in details or (details[end][0] not in RESET_CHECKS and details[end][1] not in resets)}
+            if check == "setup" and stage in summaries:
+                reported = read_summary(summaries[stage])
+                if abs(min(slack.values()) - reported) > AGREEMENT_NS:
+                    raise InputError(f"{name}: worst setup {min(slack.values()):.3f} ns here, "
+                                     f"{reported:.3f} ns in {summaries[stage]}")
+            slacks[check][stage] = slack
+            result = compare_slack(slack, signoff[check], margins[check, margin_stage])
+            results[check][stage] = result
+            verdict = "PASS" if not result["missed"] else "FAIL"
+            verdicts.append(verdict)
+            print(f"{verdict} record {args.level} {name} {check}: margin {result['margin']:.2f} ns, "
+                  f"{result['met']} of {result['common']} endpoints meet it, {len(result['missed'])} of those fail at sign-off")
+
+    # TEXT
+    text = [args.level, "-" * len(args.level), ""]
+    text += [f"{len(long_nets)} nets are routed over {MIN_LENGTH_UM:.0f} um in the signed-off layout, "
+             f"{sum(routed[name] for name in long_nets) / 1000:.1f} mm with "
+             f"{sum(extraction[name] for name in long_nets):.2f} pF extracted at the slow corner. "
+             f"Each stage's totals cover the nets it already has.", ""]
+    rows = []
+    for stage in args.stages:
+        name = STAGES[stage][0]
+        if stage in nets:
+            figures = nets[stage]
+            rows.append([name, str(figures["found"]), f"{figures['capacitance']:.2f}", f"{figures['extracted']:.2f}",
+                         f"{figures['capacitance_pct']:+.1f}", LENGTHS[stage], f"{figures['length'] / 1000:.1f}",
+                         f"{figures['drawn'] / 1000:.1f}", f"{figures['length_pct']:+.1f}"])
+        else:
+            reason = f"none ({MISSING['nets'][stage]})"
+            rows.append([name, reason, "", "", "", "", "", "", ""])
+    text.append(grid(["stage", "nets", "estimate (pF)", "extracted (pF)", "difference (%)", "length by",
+                      "estimate (mm)", "routed (mm)", "difference (%)"], rows))
+
+    for check in ("setup", "hold"):
+        corner = CORNERS[check]
+        text += ["", f"{check.capitalize()} slack at the {corner} corner (ns). A margin holds when no endpoint that met it "
+                 f"at the stage fails at sign-off. The loss is the most that one of the {CRITICAL} worst endpoints at "
+                 f"sign-off lost from the stage to sign-off.", ""]
+        rows = []
+        for stage in args.stages:
+            name = STAGES[stage][0]
+            if stage not in results[check]:
+                rows.append([name, f"none ({MISSING[check][stage]})", "", "", "", "", "", ""])
+                continue
+            result = results[check][stage]
+            rows.append([name, f"{result['margin']:.2f}", f"{result['worst']:+.3f}", str(result["common"]), str(result["met"]),
+                         str(len(result["missed"])), signed(result["loss"]), "held" if not result["missed"] else "not held"])
+        text.append(grid(["stage", "margin", "worst", "endpoints", "meeting margin", "failing at sign-off", "largest loss",
+                          "verdict"], rows))
+        text += ["", "The largest loss of each stage:", ""]
+        text += [f"- {STAGES[stage][0]}: ``{result['lost_at']}``" for stage, result in results[check].items()
+                 if result["lost_at"] is not None]
+
+        # Worst endpoints at sign-off and at each stage
+        chosen = sorted(signoff[check], key=signoff[check].get)[:WORST_AT_SIGNOFF]
+        for stage, slack in slacks[check].items():
+            timed = sorted((end for end in slack if end in signoff[check]), key=slack.get)
+            chosen += [end for end in timed[:WORST_AT_STAGE] if end not in chosen]
+        chosen.sort(key=signoff[check].get)
+        rows = []
+        for end in chosen:
+            row = [f"``{end}``"]
+            for stage in args.stages:
+                if stage not in results[check]:
+                    continue
+                value = slacks[check][stage].get(end)
+                row.append("" if value is None else f"{value:+.3f}")
+            row.append(f"{signoff[check][end]:+.3f}")
+            rows.append(row)
+        headings = ["endpoint"] + [STAGES[stage][0] for stage in args.stages if stage in results[check]] + ["signed off"]
+        text += ["", f"{check.capitalize()} slack of the worst endpoints at sign-off and at each stage (ns); "
+                 f"an empty cell is an endpoint that the stage does not have yet.", ""]
+        text.append(grid(headings, rows))
+        missed = [(STAGES[stage][0], end) for stage, result in results[check].items() for end in result["missed"]]
+        if missed:
+            text += ["", f"Endpoints that met a stage's {check} margin and fail at sign-off:", ""]
+            text += [f"- {name}: ``{end}``, {slacks[check][stage_key(name)][end]:+.3f} ns at the stage, "
+                     f"{signoff[check][end]:+.3f} ns signed off" for name, end in missed[:20]]
+            if len(missed) > 20:
+                text.append(f"- and {len(missed) - 20} more")
+    return "\n".join(text) + "\n", verdicts
+
+
+def stage_key(name):
+    return next(key for key, (label, margin, kinds) in STAGES.items() if label == name)
+
+
+# SOURCES
+# What the record read: the checkout, each stage file, the sign-off run
+def sources_section(args):
+    commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True)
+    changes = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True, text=True)
+    if commit.returncode != 0:
+        raise InputError(f"git rev-parse failed: {commit.stderr.strip()}")
+    state = "with uncommitted changes" if changes.stdout.strip() else "clean"
+    lines = [f"``{args.level}``: checkout at commit {commit.stdout.strip()} ({state}); build ``{args.build}``; "
+             f"sign-off run ``{args.signoff}``."]
+    try:
+        with open(os.path.join(args.signoff, "report.json")) as report:
+            run = json.load(report)
+        verdict = run["verdict"]
+        checks = sorted(run["checks"])
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        raise InputError(f"cannot read the sign-off run's report.json: {error}")
+    lines.append(f"The sign-off run ran {', '.join(checks)} (verdict {verdict}, "
+                 f"written {stamp(os.path.join(args.signoff, 'report.json'))}).")
+    rows = [[f"``{os.path.relpath(path, args.build)}``", stamp(path), digest(path)] for path in args.read]
+    return " ".join(lines) + "\n\n" + grid(["stage file", "written", "sha256"], rows)
+
+
+INTRODUCTION = """\
+Correlation by stage
+====================
+
+Each stage of the flow closes timing on its own estimate of the wires and
+clocks, and keeps a margin for what the later stages add (design review
+R10). This record compares every stage's estimate with the signed-off
+extraction and timing of the same nets and endpoints, at both levels, and
+shows whether each stage's margin held. It is generated by
+``scripts/correlation_record.py`` (``make correlation-record``) from the
+build and sign-off folders named below.
+
+- Nets are those routed over 100 um in the signed-off layout. A stage's
+  capacitance is each net's total in the stage's own parasitics, against
+  the sign-off's extraction at the slow corner, and both carry the slow
+  corner's RC. A stage's wire length is its own measure, against the drawn
+  length: the half perimeter of the pins at placement and after the tree,
+  the global routes at global route, and the drawn wires after detailed
+  routing. A net that a stage does not have yet, such as a buffer's output
+  added later, stays out of that stage's totals.
+- Slack is that of ``func``, setup at the slow corner and hold at the fast
+  one. Each stage is timed as its own step timed it, one corner a session:
+  synthesis by its own wire estimate on its netlist as it stands, the
+  floorplan with ideal clocks and no wires, placement on placement
+  estimates, the tree with propagated clocks, global route on its routes,
+  and detailed route on the flow's own extraction.
+- Synthesis times no hold, and it leaves the reset nets to the layout
+  unbuffered, so the paths that a reset register or pin launches
+  (recovery and removal checks, and the clock gate's enable) are left out
+  of its figures. The reset nets are buffered at placement, so the
+  floorplan's recovery checks read far short. Synthesis and the floorplan
+  place nothing and have no estimate of the nets.
+- A margin holds when no endpoint that met it at the stage fails at
+  sign-off. The floorplan is held to placement's margin, as the flow's own
+  floorplan report is.
+"""
+
+
+def document(args):
+    text = [INTRODUCTION, "Runs read", "---------", ""]
+    sections = []
+    for level in args.levels:
+        section = os.path.join(args.sections, f"{level}.rst")
+        if level not in args.recorded:
+            text += [f"``{level}`` is not recorded in this version of the record.", ""]
+            continue
+        try:
+            with open(section + ".sources") as sources:
+                text += [sources.read(), ""]
+            with open(section) as body:
+                sections.append(body.read())
+        except OSError as error:
+            print(f"FAIL record: {level}: {error}")
+            sys.exit(1)
+    with open(args.output, "w") as output:
+        output.write("\n".join(text) + "\n" + "\n".join(sections))
+    print(f"record: {args.output} with {len(sections)} of {len(args.levels)} levels")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    level = commands.add_parser("level", help="one level's section")
+    level.add_argument("--level", required=True)
+    level.add_argument("--stages", nargs="+", required=True, choices=list(STAGES))
+    level.add_argument("--work", required=True, help="folder of the stage reports")
+    level.add_argument("--summary", action="append", default=[], metavar="STAGE:REPORT",
+                       help="a stage's own summary, whose worst setup slack the record must agree with")
+    level.add_argument("--margins", required=True, help="the technology set-up's tech.tcl")
+    level.add_argument("--build", required=True)
+    level.add_argument("--read", nargs="+", required=True, help="the stage files read, for the list of sources")
+    level.add_argument("--signoff", required=True, help="the sign-off run's folder")
+    level.add_argument("--signoff-setup", required=True)
+    level.add_argument("--signoff-hold", required=True)
+    level.add_argument("--signoff-spef", required=True)
+    level.add_argument("--signoff-lengths", required=True)
+    level.add_argument("--layout", required=True, help="the level's final DEF")
+    level.add_argument("--signoff-layout", required=True, help="the layout that the sign-off exported")
+    level.add_argument("--section", required=True)
+
+    whole = commands.add_parser("document", help="the record from the levels' sections")
+    whole.add_argument("--levels", nargs="+", required=True)
+    whole.add_argument("--recorded", nargs="+", required=True, help="the levels whose sections were just written")
+    whole.add_argument("--sections", required=True)
+    whole.add_argument("--output", required=True)
+    args = parser.parse_args()
+
+    if args.command == "document":
+        document(args)
+        return
+    try:
+        section, verdicts = level_section(args)
+        sources = sources_section(args)
+    except InputError as error:
+        print(f"FAIL record {args.level}: {error}")
+        sys.exit(1)
+    with open(args.section, "w") as output:
+        output.write(section)
+    with open(args.section + ".sources", "w") as output:
+        output.write(sources)
+    print(f"record {args.level}: margins held at {verdicts.count('PASS')} of {len(verdicts)} stage checks, "
+          f"section in {args.section}")
+
+
+if __name__ == "__main__":
+    main()
