@@ -217,7 +217,7 @@ python3 scripts/correlation_record.py level --level $(1) --stages synth $(call r
 	--read $(2)/1_synth.v $(foreach stage,$(call record_stages,$(2)),$(2)/$(call record_database,$(stage)).odb) $(2)/6_final.def \
 	--signoff $(4) --signoff-setup $(4)/timing/func/$(SIGNOFF_SLOW)/sta.tsv --signoff-hold $(4)/timing/func/$(SIGNOFF_FAST)/sta.tsv \
 	--signoff-spef $(4)/parasitics/$(SIGNOFF_SLOW).spef --signoff-lengths $(RECORD)/$(1)/signoff_lengths.tsv \
-	--layout $(2)/6_final.def --signoff-layout $(4)/layout/final.def --section $(RECORD)/$(1).rst
+	--layout $(2)/6_final.def --signoff-layout $(4)/layout/final.def --section $(RECORD)/$(1).rst --document $(RECORD_DOCUMENT)
 endef
 
 correlation-record-demod:

@@ -258,7 +258,8 @@ def stage_key(name):
 # What the record read: the checkout, each stage file, the sign-off run
 def sources_section(args):
     commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True)
-    changes = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True, text=True)
+    changes = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no", "--", ".", f":!{args.document}"],
+                             capture_output=True, text=True)
     if commit.returncode != 0:
         raise InputError(f"git rev-parse failed: {commit.stderr.strip()}")
     state = "with uncommitted changes" if changes.stdout.strip() else "clean"
@@ -357,6 +358,7 @@ def main():
     level.add_argument("--layout", required=True, help="the level's final DEF")
     level.add_argument("--signoff-layout", required=True, help="the layout that the sign-off exported")
     level.add_argument("--section", required=True)
+    level.add_argument("--document", required=True, help="the record, which regeneration changes")
 
     whole = commands.add_parser("document", help="the record from the levels' sections")
     whole.add_argument("--levels", nargs="+", required=True)
