@@ -183,8 +183,9 @@ twelve runs at most.
        stage's margin covers the skew and clock derate of the later stages.
      - The per-stage correlation record, comparing placed, post-tree and
        signed-off slack on the same worst endpoints.
-     - ``make check-margins`` passes at the top; the partition's table
-       waits for its recorded sign-off
+     - ``make check-margins`` passes at both levels, and the run record
+       "Correlation by stage" shows every stage's setup and hold margin
+       held at both levels on the layouts and sign-off runs that it names
    * - R11
      - The plan's 1,000 x 760 um partition core gives 50.3% by its own
        definition (cells over core less macros) and 58.5% by sign-off's

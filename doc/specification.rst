@@ -841,7 +841,10 @@ wire delay, longest crossing, port budgets  the first placed top with
                                             partitions' views
 insertion delay split, boundary skew        the first clock trees of both
                                             levels, measured flat
-stage margins                               the per-stage correlation record
+stage margins                               the run record "Correlation by
+                                            stage", regenerated from the build
+                                            and sign-off runs by
+                                            ``make correlation-record``
 SRAM read path and hold                     routed timing of the first
                                             partition
 ==========================================  ===================================
