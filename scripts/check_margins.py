@@ -42,16 +42,16 @@ def read_endpoints(path):
     return slack
 
 
-def read_summary(path):
+def read_summary(path, key="setup_wns_ns"):
     try:
         with open(path) as summary:
             for line in summary:
                 fields = line.split()
-                if len(fields) == 2 and fields[0] == "setup_wns_ns":
+                if len(fields) == 2 and fields[0] == key:
                     return float(fields[1])
     except OSError as error:
         raise InputError(f"cannot read {path}: {error}")
-    raise InputError(f"{path} gives no setup_wns_ns")
+    raise InputError(f"{path} gives no {key}")
 
 
 # Margin of each check and stage, such as margins["setup", "place"]

@@ -167,11 +167,17 @@ def level_section(args):
                 resets = {start for role, start in details.values() if role in RESET_CHECKS}
                 slack = {end: value for end, value in slack.items()
                          if end not in details or (details[end][0] not in RESET_CHECKS and details[end][1] not in resets)}
-            if check == "setup" and stage in summaries:
-                reported = read_summary(summaries[stage])
-                if abs(min(slack.values()) - reported) > AGREEMENT_NS:
-                    raise InputError(f"{name}: worst setup {min(slack.values()):.3f} ns here, "
-                                     f"{reported:.3f} ns in {summaries[stage]}")
+            # The stage's own report of the same figure, where it gives one:
+            # setup in its summary, hold at the fast corner beside it
+            if stage in summaries:
+                report, key = summaries[stage], "setup_wns_ns"
+                if check == "hold":
+                    report, key = report.replace(".txt", ".corners.txt"), "hold_wns_fast_ns"
+                if check == "setup" or os.path.exists(report):
+                    reported = read_summary(report, key)
+                    if abs(min(slack.values()) - reported) > AGREEMENT_NS:
+                        raise InputError(f"{name}: worst {check} {min(slack.values()):.3f} ns here, "
+                                         f"{reported:.3f} ns in {report}")
             slacks[check][stage] = slack
             result = compare_slack(slack, signoff[check], margins[check, margin_stage])
             results[check][stage] = result
@@ -303,7 +309,9 @@ build and sign-off folders named below.
   synthesis by its own wire estimate on its netlist as it stands, the
   floorplan with ideal clocks and no wires, placement on placement
   estimates, the tree with propagated clocks, global route on its routes,
-  and detailed route on the flow's own extraction.
+  and detailed route on the flow's own extraction. Where a stage reports
+  its worst setup or fast-corner hold slack itself, the record's figure
+  agrees with it within 0.05 ns, or the record is not written.
 - Synthesis times no hold, and it leaves the reset nets to the layout
   unbuffered, so the paths that a reset register or pin launches
   (recovery and removal checks, and the clock gate's enable) are left out
