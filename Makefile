@@ -171,4 +171,5 @@ signoff-checks:
 	$(MAKE) check-reset-crossing RESET_NETLIST=$(TOP)/6_final.v || status=1; \
 	$(MAKE) check-reset-timing || status=1; \
 	$(MAKE) check-phys PHYS_DEMOD_SIGNOFF=$(SIGNOFF_OUT)/demod PHYS_TOP_SIGNOFF=$(SIGNOFF_OUT)/tcdemod || status=1; \
+	$(MAKE) correlation-record PHYS_DEMOD_SIGNOFF=$(SIGNOFF_OUT)/demod PHYS_TOP_SIGNOFF=$(SIGNOFF_OUT)/tcdemod || status=1; \
 	exit $$status

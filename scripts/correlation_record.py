@@ -275,10 +275,10 @@ def sources_section(args):
         with open(os.path.join(args.signoff, "report.json")) as report:
             run = json.load(report)
         verdict = run["verdict"]
-        checks = sorted(run["checks"])
+        checks = "every check" if not run.get("not_run") else "only " + ", ".join(sorted(run["checks"]))
     except (OSError, ValueError, KeyError, TypeError) as error:
         raise InputError(f"cannot read the sign-off run's report.json: {error}")
-    lines.append(f"The sign-off run ran {', '.join(checks)} (verdict {verdict}, "
+    lines.append(f"The sign-off run ran {checks} (verdict {verdict}, "
                  f"written {stamp(os.path.join(args.signoff, 'report.json'))}).")
     rows = [[f"``{os.path.relpath(path, args.build)}``", stamp(path), digest(path)] for path in args.read]
     return " ".join(lines) + "\n\n" + grid(["stage file", "written", "sha256"], rows)
