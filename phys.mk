@@ -195,7 +195,8 @@ record_database = $(patsubst $(1):%,%,$(filter $(1):%,$(RECORD_DATABASES)))
 # A level's stages after synthesis: an ECO stage where the build has one
 record_stages = floorplan place cts grt route $(if $(wildcard $(1)/5_3_eco.odb),eco)
 
-# The stages' own summaries that the record's worst setup slack must match.
+# The stages' own summaries, whose worst setup and fast-corner hold slack
+# the record's must match.
 # The extraction of the routed database is reported by the ECO stage where
 # there is one, else by the final stage.
 record_summaries = $(foreach item,floorplan:2_floorplan place:3_place cts:4_cts grt:5_1_grt \
@@ -224,4 +225,4 @@ correlation-record-demod:
 	$(call record_level,demod,$(RECORD_DEMOD_BUILD),constraints/demod_func.sdc,$(PHYS_DEMOD_SIGNOFF),$(TECH),,)
 
 correlation-record-tcdemod:
-	$(call record_level,tcdemod,$(RECORD_TOP_BUILD),constraints/tcdemod_func.sdc,$(PHYS_TOP_SIGNOFF),$(TOP_TECH),$(PARTITION_VIEWS)/demod_%.lib,$(PARTITION_VIEWS)/demod.lef)
+	$(call record_level,tcdemod,$(RECORD_TOP_BUILD),constraints/tcdemod_func.sdc,$(PHYS_TOP_SIGNOFF),$(RECORD_TOP_BUILD)/tech,$(PARTITION_VIEWS)/demod_%.lib,$(PARTITION_VIEWS)/demod.lef)
