@@ -189,6 +189,7 @@ correlation-record: $(addprefix correlation-record-,$(RECORD_LEVELS))
 		--sections $(RECORD) --output $(RECORD_DOCUMENT)
 
 correlation-record-%: THREADS := 1
+correlation-record-%: LAYOUT_THREADS := 1
 
 # $(call record_database,stage)
 record_database = $(patsubst $(1):%,%,$(filter $(1):%,$(RECORD_DATABASES)))
