@@ -51,7 +51,7 @@
       "+test=workload",
       "+test=core_reset",
       "+test=reg_reset",
-      "+test=timing_acq",
+      "+test=timing_acq,timing_lock",
       "+test=doppler",
       "+test=dead_channel",
       "+test=relock_polarity",

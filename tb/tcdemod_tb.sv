@@ -1317,12 +1317,58 @@ module tcdemod_tb;
                    write_access ? "write" : "read", points, base_latency, outcomes));
   endtask
 
+  // A core reset in each core cycle of an accepted tap write. The tap table
+  // keeps its contents through the reset, so whether the write took effect
+  // shows the edge at which the partition entered reset. Every partition
+  // enters reset at the same edge and is reached in the same number of
+  // cycles, so the outcomes must agree across channels.
+  task automatic sweep_core_reset_tap(input int ch, output string outcomes);
+    logic [14:0] address;
+    logic [31:0] data;
+    logic [15:0] value;
+    int          response;
+    int          points;
+
+    address = channel_address(ch, TAP_BASE + 12'(4 * 5));
+    write_register(address, 32'h0000_1111);
+    points = 2 * last_response_latency + 4;
+    outcomes = "";
+    for (int k = 0; k < points; k++) begin
+      value = 16'h2200 + 16'(k);
+      write_register(address, 32'h0000_1111);
+      fork
+        begin
+          @(accept_event);
+          @(posedge reg_clk);
+          repeat (k) @(posedge clk);
+          assert_core_reset();
+        end
+        axi_write(address, {16'h0, value}, response);
+      join
+      wait_clk(4);
+      if (response != OKAY && response != SLVERR)
+        fail($sformatf("core reset %0d cycles into a tap write: response %0d", k, response));
+      release_core_reset();
+      read_register(address, data);
+      if (data[15:0] != value && data[15:0] != 16'h1111)
+        fail($sformatf("core reset %0d cycles into a tap write: TAP[5] of channel %0d reads %h, expected %h or 1111",
+                       k, ch, data[15:0], value));
+      if (response == OKAY && data[15:0] != value)
+        fail($sformatf("core reset %0d cycles into a tap write answered OKAY: TAP[5] of channel %0d reads %h",
+                       k, ch, data[15:0]));
+      outcomes = {outcomes, (data[15:0] == value) ? "W" : "-"};
+    end
+    note($sformatf("channel %0d tap write cut by a core reset over %0d core cycles: %s", ch, points, outcomes));
+  endtask
+
   task automatic test_core_reset();
     logic [31:0] data;
     int          response;
     int          read_latency;
     int          write_latency;
     int          cycles;
+    string       first_outcomes;
+    string       last_outcomes;
 
     load_case("short");
     reset_all();
@@ -1423,6 +1469,15 @@ module tcdemod_tb;
     sweep_core_reset(1'b0);
     sweep_core_reset(1'b1);
 
+    // Partitions 0 and 3 enter reset in the same cycle
+    sweep_core_reset_tap(0, first_outcomes);
+    sweep_core_reset_tap(3, last_outcomes);
+    if (last_outcomes != first_outcomes)
+      fail($sformatf("a core reset cuts a tap write at another cycle in channel 3 (%s) than in channel 0 (%s)",
+                     last_outcomes, first_outcomes));
+    if (first_outcomes.len() == 0 || first_outcomes[0] != "-" || first_outcomes[first_outcomes.len() - 1] != "W")
+      fail($sformatf("tap write sweep does not span the write: %s", first_outcomes));
+
     // Recovery after reprogramming
     clear_tallies();
     start_all(4'hF, 256.0e3, 20.0, MODE_ACQUISITION);
@@ -1520,6 +1575,70 @@ module tcdemod_tb;
     check_no_overrun(4'hF);
     check_counters(sent_ended, sent_abandoned, sent_oversize, 0, sent_corrected, sent_frames);
     check_strobe_clamp();
+  endtask
+
+  // Lock from on-time symbols. The idle pattern has a transition at every
+  // symbol, so the mid-phase outputs are near zero and the carrier detector
+  // sets the pace. Its average of 64 in-phase outputs must reach
+  // CARRIER_THRESHOLD (384). Strobes fall on CIC samples, up to half a sample
+  // of 34 off the symbol, so the in-phase energy is taken at 85% of the
+  // nominal 1,024, which needs 37 outputs. The first comes half a symbol after
+  // ENABLE, and one symbol is left for the first output's half history and
+  // the pipeline. Outputs taken in the wrong phase start the tracking loop
+  // on its unstable point, half a symbol out, where the in-phase energy of
+  // the idle pattern is near zero.
+  localparam real ON_TIME_LEVEL = 0.85 * 1024.0;
+
+  task automatic test_timing_lock();
+    real    offsets [CHANNELS] = '{0.0, 0.02, -0.02, 0.0};
+    longint enabled_cycle [CHANNELS];
+    longint lock_cycle [CHANNELS];
+    real    symbols;
+    real    bound;
+
+    bound = $ceil($ln(1.0 - 384.0 / ON_TIME_LEVEL) / $ln(1.0 - 1.0 / 64.0)) - 0.5 + 1.0;
+    reset_all();
+    check_selection = 1'b0;
+    slowest_rate = 256.0e3;
+
+    // Tracking gains, so that a loop started half a symbol out is slow to
+    // leave, and the symbols set when the enable is accepted
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      start_source(ch, 256.0e3, 0.0, 0.0, 30.0);
+      carrier_cycles[ch] = 0.0;
+      program_channel(ch, 256.0e3, MODE_ACQUISITION, 1'b0);
+      write_channel(ch, CARRIER_LOOP, 32'h110C);
+      write_channel(ch, TIMING_LOOP, 32'h0C06);
+      fork
+        begin
+          @(accept_event);
+          enabled_cycle[ch] = clk_cycle;
+          symbol_position[ch] = $ceil(symbol_position[ch]) + offsets[ch] - 0.5;
+        end
+        write_channel(ch, CTRL, 32'h1);
+      join
+      lock_cycle[ch] = 0;
+    end
+
+    while (clk_cycle - enabled_cycle[CHANNELS - 1] < longint'(2.0 * bound) * symbol_cycles(256.0e3)) begin
+      for (int ch = 0; ch < CHANNELS; ch++)
+        if (lock_cycle[ch] == 0 && sts_carrier_lock[ch] && sts_symbol_lock[ch])
+          lock_cycle[ch] = clk_cycle;
+      @(negedge clk);
+    end
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      symbols = real'(lock_cycle[ch] - enabled_cycle[ch]) / symbol_cycles(256.0e3);
+      if (lock_cycle[ch] == 0)
+        fail($sformatf("channel %0d on time by %0.2f symbol: no lock within %0.0f symbols", ch, offsets[ch],
+                       2.0 * bound));
+      else if (symbols > bound)
+        fail($sformatf("channel %0d on time by %0.2f symbol: lock after %0.1f symbols, bound %0.1f", ch,
+                       offsets[ch], symbols, bound));
+      else
+        note($sformatf("channel %0d on time by %0.2f symbol: lock after %0.1f symbols, bound %0.1f", ch,
+                       offsets[ch], symbols, bound));
+    end
+    check_no_overrun(4'hF);
   endtask
 
   // Strobe clamp at every step of M = ceil(64 / RATIO). With no signal the
@@ -2995,6 +3114,32 @@ module tcdemod_tb;
     end
   endtask
 
+  // The signal drops to a quarter of its level at 21 dB, and the estimate of
+  // the first SNR window wholly after the drop is compared. Its noise term,
+  // the divisor of the estimate, is then below 16, so the lowest bits of the
+  // dividend reach the quotient.
+  localparam int SNR_WINDOW = 256;
+
+  task automatic check_weak_signal(input logic [3:0] group);
+    logic [31:0] values [CHANNELS][LOCKSTEP_REGISTERS];
+    longint      target;
+
+    set_noise(0, 21.0);
+    noise_sigma[0] = noise_sigma[0] / 4.0;
+    amplitude[0] = 256.0;
+    amplitude_target[0] = 256.0;
+    lockstep_snapshot(group, values);
+    target = ((longint'(values[0][3]) + 2) / SNR_WINDOW + 2) * SNR_WINDOW + 4;
+    while (values[0][3] < target) begin
+      wait_clk((target - longint'(values[0][3])) * symbol_cycles(256.0e3));
+      lockstep_snapshot(group, values);
+    end
+    note($sformatf("quarter-level signal at 21 dB: SNR %h (%0.1f dB) after %0d symbols", values[0][2],
+                   decibels(values[0][2][15:0]), values[0][3]));
+    if (magnitude(decibels(values[0][2][15:0]) - 21.0) > 1.5)
+      fail($sformatf("quarter-level signal at 21 dB: SNR %0.1f dB", decibels(values[0][2][15:0])));
+  endtask
+
   // Channels 1 to 3 repeat channel 0's samples, each 128 samples later and
   // enabled that much later, so that all four partitions must agree bit for
   // bit through acquisition, squelch thresholds at the signal level,
@@ -3035,6 +3180,7 @@ module tcdemod_tb;
     if (values[0][1][1:0] != 2'b11 || values[0][2] == 32'h0)
       fail($sformatf("mirrored channels not locked with an SNR estimate: STATUS %h SNR %h", values[0][1], values[0][2]));
     check_squelch_level(group);
+    check_weak_signal(group);
     lockstep_write(group, 32'h0, next_lockstep_start());
     for (int ch = 0; ch < CHANNELS; ch++)
       write_channel(ch, SQUELCH_CONFIG, 32'h0000_0100);
@@ -3186,6 +3332,7 @@ module tcdemod_tb;
         "core_reset": test_core_reset();
         "reg_reset": test_reg_reset();
         "timing_acq": test_timing_acq();
+        "timing_lock": test_timing_lock();
         "doppler": test_doppler();
         "frame_length": test_frame_length();
         "dead_channel": test_dead_channel();
