@@ -2045,7 +2045,8 @@ module tcdemod_tb;
   // R7: a channel re-locks inverted inside a CLTU, then the selected channel
   // fades. The re-locking channel is the best one not selected (channel 2
   // unless it is the selected one), so that a selector that kept its stale
-  // polarity would pick it.
+  // polarity would pick it. The CLTU has 10 codeblocks, or the review's 40
+  // with +relock_case=relock_long.
   task automatic test_relock_polarity();
     real         esn0 [CHANNELS] = '{14.0, 20.0, 17.0, 12.0};
     longint      codeblock_start;
@@ -2053,8 +2054,11 @@ module tcdemod_tb;
     int          number;
     int          selected;
     int          relocking;
+    string       case_name;
 
-    load_case("relock");
+    case_name = "relock";
+    void'($value$plusargs("relock_case=%s", case_name));
+    load_case(case_name);
     reset_all();
     for (int ch = 0; ch < CHANNELS; ch++) begin
       start_source(ch, 256.0e3, 500.0 - 300.0 * ch, 0.6 * ch, esn0[ch]);

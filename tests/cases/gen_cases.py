@@ -97,6 +97,11 @@ def relock():
     return [record(random_frame(70, 0, rng), rng)]
 
 
+def relock_long():
+    rng = random.Random(414)
+    return [record(random_frame(280, 0, rng), rng, note="280-octet frame (R7)")]
+
+
 def errors():
     rng = random.Random(505)
     return [
@@ -123,6 +128,7 @@ CASES = {
     "short": short,
     "frame_length": frame_length,
     "relock": relock,
+    "relock_long": relock_long,
     "errors": errors,
 }
 
