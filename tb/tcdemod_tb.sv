@@ -449,7 +449,12 @@ module tcdemod_tb;
     return lead;
   endfunction
 
+  // A waiting task is woken once a cycle only for its last few cycles
   task automatic wait_symbol(input int ch, input longint index);
+    real cycles;
+    cycles = (real'(index) - symbol_position[ch]) * 4.0 / (symbol_rate[ch] * sample_seconds());
+    if (source_on[ch] && cycles > 64.0)
+      wait_clk(longint'(cycles) - 16);
     while (symbol_index[ch] < index)
       @(negedge clk);
   endtask
@@ -460,8 +465,23 @@ module tcdemod_tb;
         wait_symbol(ch, index);
   endtask
 
+  // A long wait sleeps from one falling edge to the middle of the cycle
+  // before its last, timed by the measured clock period
+  real clk_period_seen = 0.0;
+  real last_fall = 0.0;
+
+  always @(negedge clk) begin
+    clk_period_seen = $realtime - last_fall;
+    last_fall = $realtime;
+  end
+
   task automatic wait_clk(input longint cycles);
-    repeat (cycles) @(negedge clk);
+    if (cycles > 8 && clk_period_seen > 0.0) begin
+      @(negedge clk);
+      #((real'(cycles) - 1.5) * clk_period_seen);
+      @(negedge clk);
+    end else
+      repeat (cycles) @(negedge clk);
   endtask
 
   task automatic wait_until_cycle(input longint cycle);
@@ -1116,7 +1136,7 @@ module tcdemod_tb;
   // Wait until every channel has passed the stream's end and the frames are out
   task automatic drain(input string what);
     longint limit;
-    wait_all_symbols(tx_length + 64);
+    wait_all_symbols(tx_length + 16);
     limit = 20000;
     while (limit > 0 && (expected_frames.size() != 0 || frm_valid || sts_frame_pending)) begin
       @(negedge clk);
