@@ -1725,10 +1725,9 @@ module tcdemod_tb;
   // offset, each a fixed number of samples after the one before and enabled
   // that much later, so their partitions must agree bit for bit. They are
   // compared until past the first SNR estimate, then disabled. +rates=all
-  // gives channels 1 to 3 their own rates of 256, 32 and 8 ksymbol/s, which
-  // takes a minute. +rates=subcarrier keeps channel 0 and puts 8 ksymbol/s
-  // on a 16 kHz subcarrier, 80 Hz off, on channel 3, and the test
-  // doppler_subcarrier runs that channel 3 alone.
+  // gives channels 1 to 3 their own rates of 256, 32 and 8 ksymbol/s, and
+  // +rates=subcarrier puts 8 ksymbol/s on a 16 kHz subcarrier on channel 3,
+  // 80 Hz off. Both take minutes.
   localparam int LOCKSTEP_SPACING = 512;  // cycles between mirrored enables
   localparam int LOCKSTEP_SYMBOLS = 544;
   localparam int LOCKSTEP_REGISTERS = 4;
@@ -1814,7 +1813,7 @@ module tcdemod_tb;
     end
   end
 
-  task automatic test_doppler(input string rate_set);
+  task automatic test_doppler();
     real         rates [CHANNELS] = '{100.0e3, 256.0e3, 256.0e3, 256.0e3};
     real         offsets [CHANNELS] = '{60.0e3, -60.0e3, -60.0e3, -60.0e3};
     real         drifts [CHANNELS] = '{-1.0e3, 1.0e3, 1.0e3, 1.0e3};
@@ -1831,9 +1830,12 @@ module tcdemod_tb;
     logic [3:0]  locked;
     int          first;
     int          position;
+    string       rate_set;
 
     mask = 4'b1111;
     group = 4'b1110;
+    rate_set = "";
+    void'($value$plusargs("rates=%s", rate_set));
     if (rate_set == "all") begin
       group = 4'b0000;
       rates[2] = 32.0e3;
@@ -1841,8 +1843,8 @@ module tcdemod_tb;
       offsets[3] = 60.0e3;
       drifts[3] = -1.0e3;
     end
-    if (rate_set == "subcarrier" || rate_set == "subcarrier_alone") begin
-      mask = (rate_set == "subcarrier") ? 4'b1001 : 4'b1000;
+    if (rate_set == "subcarrier") begin
+      mask = 4'b1001;
       group = 4'b0000;
       rates[3] = 8.0e3;
       offsets[3] = 16.0e3 + 80.0;
@@ -3326,14 +3328,12 @@ module tcdemod_tb;
     longint watchdog_ns;
     longint watchdog_ms;
     string  tests[$];
-    string  rate_set;
     $timeformat(-9, 1, " ns", 12);
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     split_tests(test_name, tests);
-    // Every test of the set takes under 17 ms of simulated time, the
-    // relock_long case 11 ms. The long runs, frame_length and doppler with
-    // +rates, take up to 200 ms.
+    // Every test of the set takes under 10 ms of simulated time. The long
+    // runs, frame_length and doppler with +rates, take up to 200 ms.
     watchdog_ns = (test_name == "frame_length" || $test$plusargs("rates=")) ? 250_000_000 : 20_000_000 * tests.size();
     if ($value$plusargs("watchdog_ms=%d", watchdog_ms))
       watchdog_ns = watchdog_ms * 1_000_000;
@@ -3357,12 +3357,7 @@ module tcdemod_tb;
         "reg_reset": test_reg_reset();
         "timing_acq": test_timing_acq();
         "timing_lock": test_timing_lock();
-        "doppler": begin
-          rate_set = "";
-          void'($value$plusargs("rates=%s", rate_set));
-          test_doppler(rate_set);
-        end
-        "doppler_subcarrier": test_doppler("subcarrier_alone");
+        "doppler": test_doppler();
         "frame_length": test_frame_length();
         "dead_channel": test_dead_channel();
         "relock_polarity": test_relock_polarity();
