@@ -15,6 +15,9 @@ record of each run that decided something, failed ones included:
   ``reset_crossing.rst``, ``signoff_whole.rst``.
 - ``frozen.rst``: the layouts built from a clean build folder at the RTL
   freeze, with their sign-off results and the project's own checks.
+- ``bench_mutants.rst``: the bench's runs for the mutant survivors at both
+  levels, the bench's run time, and the cases run by hand outside the
+  sign-off runs.
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` run and is
 committed as it came out. It holds each level's figures from its last whole
