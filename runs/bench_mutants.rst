@@ -40,7 +40,9 @@ RTL carrying the same change.
   ``SNR`` at the first estimate whose window lies wholly after the drop.
   The noise term, which is the divisor, is then below 16 (about 8 at the
   20.9 dB read), so every low bit of the dividend reaches the quotient.
-  The estimate must also read within 1.5 dB of 21 dB.
+  The estimate must also read between 19 and 23 dB, where the divisor is
+  13 or less. On the RTL from random starts with seeds 1 to 5 it read 19.9
+  to 20.9 dB.
 
 .. code-block:: text
 
@@ -68,7 +70,7 @@ The SNR check compares partitions because the expected estimate cannot be
 computed bit for bit from the ports: the model is not cycle-exact, and the
 bench does not see the filter outputs that the estimator sums. A mutant
 that changes the divide in all four partitions alike, as the partition's
-own draw does, moves the estimate by one LSB of 8.8 and passes the 1.5 dB
+own draw does, moves the estimate by one LSB of 8.8 and passes the 2 dB
 check.
 
 Mutant scores

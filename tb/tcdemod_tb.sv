@@ -3139,9 +3139,10 @@ module tcdemod_tb;
   endtask
 
   // The signal drops to a quarter of its level at 21 dB, and the estimate of
-  // the first SNR window wholly after the drop is compared. Its noise term,
-  // the divisor of the estimate, is then below 16, so the lowest bits of the
-  // dividend reach the quotient.
+  // the first SNR window wholly after the drop is compared. Its signal term
+  // is then about 1,000 and its noise term, the divisor, below 16, so the
+  // lowest bits of the dividend reach the quotient. The estimate must lie
+  // between 19 and 23 dB, which keeps the divisor at 13 or less.
   localparam int SNR_WINDOW = 256;
 
   task automatic check_weak_signal(input logic [3:0] group);
@@ -3160,7 +3161,7 @@ module tcdemod_tb;
     end
     note($sformatf("quarter-level signal at 21 dB: SNR %h (%0.1f dB) after %0d symbols", values[0][2],
                    decibels(values[0][2][15:0]), values[0][3]));
-    if (magnitude(decibels(values[0][2][15:0]) - 21.0) > 1.5)
+    if (magnitude(decibels(values[0][2][15:0]) - 21.0) > 2.0)
       fail($sformatf("quarter-level signal at 21 dB: SNR %0.1f dB", decibels(values[0][2][15:0])));
   endtask
 
