@@ -282,3 +282,9 @@ Not done
   about a symbol; gatesim was not run on the new bench.
 - Bench time was not measured inside a whole sign-off, where the other
   checks load the machine.
+- The tap-write sweep assumes that the register file reaches every
+  partition in the same number of cycles. That holds as built, but the
+  specification states only that the partitions enter reset together. A
+  change that moved all four partitions' reset alike would pass it.
+- The README's list of weaknesses and the review table's R1 and R7 rows
+  still describe the bench before these runs.
