@@ -50,8 +50,8 @@ folder=$$(realpath $(1)) && cd $$folder && eqcheck --config job.yaml > run.log 2
 endef
 
 # SIMULATION
-# $(call simulate,file list,top,log): four states from X, with the cells'
-# timing off and the SRAMs' functional models
+# $(call simulate,file list,top,log,plusargs): four states from X, with the
+# cells' timing off and the SRAMs' functional models
 define simulate
-poppy sim -f $(1) --top $(2) -nospecify +define+FUNCTIONAL --threads 2 --build-threads 2 > $(3) 2>&1 || (tail -20 $(3); false)
+poppy sim -f $(1) --top $(2) -nospecify +define+FUNCTIONAL --threads 2 --build-threads 2 $(4) > $(3) 2>&1 || (tail -20 $(3); false)
 endef
