@@ -120,3 +120,28 @@ $(RESET_TIMING_CHECKS): check-reset-timing-%:
 	mkdir -p $(PHYS)/reset
 	$(call phys_run,$(PHYS)/reset/$*.log,env $(call flat_env,func,$*,$(PHYS)/reset/$*) \
 		sta -no_init -no_splash -threads 2 -exit scripts/reset_timing.tcl)
+
+# HAND-RUN CASES
+# The bench's cases that stay outside the sign-off runs for their length,
+# run on the RTL at seed 1: R3's frame lengths, R2's Doppler at every rate
+# and on a subcarrier, and R7 with a 40-codeblock CLTU. A case passes when
+# its last line is BENCH PASS.
+HAND := $(CHECKS)/hand
+HAND_CASES := frame_length doppler_rates doppler_subcarrier relock_long
+HAND_ARGS_frame_length := +test=frame_length
+HAND_ARGS_doppler_rates := +test=doppler +rates=all
+HAND_ARGS_doppler_subcarrier := +test=doppler +rates=subcarrier
+HAND_ARGS_relock_long := +test=relock_polarity +relock_case=relock_long
+BENCH_FILES := $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+
+.PHONY: hand-cases $(addprefix hand-,$(HAND_CASES))
+hand-cases: $(addprefix hand-,$(HAND_CASES))
+
+$(HAND)/files.f: design.json
+	mkdir -p $(HAND)
+	printf '%s\n' $(SIM_MODELS) $(abspath $(BENCH_FILES)) > $@
+
+$(addprefix hand-,$(HAND_CASES)): hand-%: $(HAND)/files.f
+	$(call simulate,$(HAND)/files.f,tcdemod_tb,$(HAND)/$*.log,$(HAND_ARGS_$*) +period_ns=7.142)
+	tail -1 $(HAND)/$*.log | grep -qx 'BENCH PASS' || (tail -5 $(HAND)/$*.log; echo "FAIL hand case $*"; false)
+	echo "PASS hand case $*: $$(grep -h 'BENCH SUMMARY' $(HAND)/$*.log | tail -1)"
