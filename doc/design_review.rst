@@ -69,8 +69,8 @@ twelve runs at most.
        plus or minus 60 kHz and 1 kHz/s. Carrier lock within the
        acquisition time of ``loop_design.rst``, never on an alias.
      - model runs pass; the sign-off run covers 100 ksymbol/s; 8, 32 and
-       256 ksymbol/s and the subcarrier pass in ``+test=doppler
-       +rates=all`` and ``+rates=subcarrier`` (153 s and 20 s), which stay
+       256 ksymbol/s and the subcarrier pass in ``make hand-cases``
+       (``+test=doppler +rates=all`` and ``+rates=subcarrier``), which stay
        out of the sign-off list for time
    * - R3
      - A 1,024-octet TC frame takes 147 codeblocks, which decode to 1,029
@@ -82,8 +82,9 @@ twelve runs at most.
        oversize, abandoned and counted.
      - ``+test=frame_length`` with 1,022-, 1,023- and 1,024-octet frames
        and a 148-codeblock CLTU.
-     - passes as ``+test=frame_length`` (119 s), outside the sign-off list
-       for time; the decoder's unit bench covers 147 and 148 codeblocks
+     - passes as ``+test=frame_length`` in ``make hand-cases``, outside the
+       sign-off list for time; the decoder's unit bench covers 147 and 148
+       codeblocks
    * - R4
      - Channel 0 is selected, a CLTU ends, and channel 0 loses lock. With
        switching only at codeblock boundaries the selector waits for a start
@@ -144,8 +145,11 @@ twelve runs at most.
      - ``+test=relock_polarity``, a 40-codeblock CLTU in which channel 2
        re-locks rotated by 180 degrees and then channel 1 fades. The CLTU
        is decoded without error from channel 0 or 3.
-     - passes with a 10-codeblock CLTU and the fade in codeblock 3,
-       shortened from 40 codeblocks for time. From random start 3 the gate
+     - the sign-off run passes with a 10-codeblock CLTU and the fade in
+       codeblock 3, shortened for time; the 40-codeblock CLTU
+       (``+relock_case=relock_long`` in ``make hand-cases``) passes, channel 2
+       re-locking inverted at codeblock 4 and the selector leaving the
+       fading channel 1 for channel 0 at codeblock 6. From random start 3 the gate
        level run failed on the frozen layout, because the faded channel
        kept its noise at 0.3 of its level (3.5 dB) and its last codeblock
        before the switch had 4 hard errors. The fade now lowers the noise
