@@ -20,12 +20,12 @@ they are refreshed.
 
 .. begin generated sources
 
-The tables below were written from the layouts rebuilt at commit b240134, whose flow figures equal those of the signed-off layouts (run record Hand-off views read back):
+The tables below were written from the layouts built and signed off at commit 812a49e (make signoff, sign-off runs recorded in runs/signoff.csv):
 
 - routed DEFs ``build/tcdemod/6_final.def`` and ``build/demod/6_final.def``;
-- hand-off views ``build/views-fixed/tcdemod`` and ``build/views-fixed/demod``, read back into ``build/readback-fixed``;
+- hand-off views ``build/tcdemod/views`` and ``build/demod/views``, read back into ``build/readback``;
 - flat clock and floorplan checks in ``build/checks/phys/clock`` and ``build/checks/phys/channels``;
-- sign-off runs ``build/signoff-ir-tcdemod`` and ``build/signoff-ir-demod``.
+- sign-off runs ``build/signoff/tcdemod`` and ``build/signoff/demod``.
 
 .. end generated sources
 
@@ -42,8 +42,8 @@ needs only the views of ``tcdemod``.
 ===========  ===================  ==========  ======  =================  =======================
 level        die (um)             area (mm2)  aspect  outline goal       GDS beyond the die (um)
 ===========  ===================  ==========  ======  =================  =======================
-``tcdemod``  5,660.64 x 1,130.22  6.398       5.01:1  6.010 mm2 at most  0.63
-``demod``    1,232.64 x 1,031.94  1.272       1.19:1  1.185 mm2 at most  0.00
+``tcdemod``  5,482.08 x 1,092.42  5.989       5.02:1  6.010 mm2 at most  0.00
+``demod``    1,187.52 x 994.14    1.181       1.19:1  1.185 mm2 at most  0.00
 ===========  ===================  ==========  ======  =================  =======================
 
 Dies from the routed DEFs, GDS extent from the read-back (``make readback-LEVEL``). The channels measure 39.84 um between partitions 0 and 1 and 39.84 um between partitions 2 and 3 (``make check-channels``).
@@ -91,9 +91,9 @@ that of the top's own ``clk`` registers. Skew between the pins adds to it.
 ======  =====================================  ===============  =====================  ========================================  ====================================
 corner  insertion at partition registers (ns)  skew there (ns)  core-domain skew (ns)  ``clk`` pin to partition clock pins (ns)  ``reg_clk`` after ``clk``, mean (ns)
 ======  =====================================  ===============  =====================  ========================================  ====================================
-slow    2.346 to 2.526                         0.180            0.324                  0.969 to 1.019                            +0.119
-typ     1.467 to 1.564                         0.097            0.189                  0.608 to 0.630                            +0.093
-fast    0.962 to 1.031                         0.069            0.140                  0.398 to 0.410                            +0.108
+slow    1.958 to 2.078                         0.120            0.220                  0.691 to 0.756                            +0.302
+typ     1.213 to 1.314                         0.100            0.149                  0.429 to 0.482                            +0.170
+fast    0.797 to 0.870                         0.073            0.104                  0.277 to 0.318                            +0.131
 ======  =====================================  ===============  =====================  ========================================  ====================================
 
 Insertion and skew from the flat clock check (``make check-clock-flat``), the partitions' clock pins and the register clocks from the read-back of the top's views (``make readback-tcdemod``).
@@ -141,55 +141,55 @@ pins the horizontal ones.
 =====  =====================  =========  =====  ============================  ======
 edge   pins                   direction  count  position along the edge (um)  layer
 =====  =====================  =========  =====  ============================  ======
-north  ``sts_carrier_lock``   output     4      2801.28 to 2807.04            Metal4
-north  ``sts_channel``        output     2      2808.96 to 2810.88            Metal4
-north  ``sts_channel_valid``  output     1      2812.80                       Metal4
-north  ``sts_decoding``       output     1      2814.72                       Metal4
-north  ``sts_frame_pending``  output     1      2816.64                       Metal4
-north  ``sts_symbol_lock``    output     4      2818.56 to 2824.32            Metal4
-north  ``clk``                input      1      2826.24                       Metal4
-north  ``rst_n``              input      1      2828.16                       Metal4
-north  ``reg_clk``            input      1      2830.08                       Metal4
-north  ``reg_rst_n``          input      1      2832.00                       Metal4
-north  ``frm_data``           output     8      2833.92 to 2847.36            Metal4
-north  ``frm_last``           output     1      2849.28                       Metal4
-north  ``frm_ready``          input      1      2851.20                       Metal4
-north  ``frm_valid``          output     1      2853.12                       Metal4
-north  ``s_axi_araddr``       input      15     2855.04 to 2881.92            Metal4
-north  ``s_axi_arprot``       input      3      2883.84 to 2887.68            Metal4
-north  ``s_axi_arready``      output     1      2889.60                       Metal4
-north  ``s_axi_arvalid``      input      1      2891.52                       Metal4
-north  ``s_axi_awaddr``       input      15     2893.44 to 2920.32            Metal4
-north  ``s_axi_awprot``       input      3      2922.24 to 2926.08            Metal4
-north  ``s_axi_awready``      output     1      2928.00                       Metal4
-north  ``s_axi_awvalid``      input      1      2929.92                       Metal4
-north  ``s_axi_bready``       input      1      2931.84                       Metal4
-north  ``s_axi_bresp``        output     2      2933.76 to 2935.68            Metal4
-north  ``s_axi_bvalid``       output     1      2937.60                       Metal4
-north  ``s_axi_rdata``        output     32     2939.52 to 2999.04            Metal4
-north  ``s_axi_rready``       input      1      3000.96                       Metal4
-north  ``s_axi_rresp``        output     2      3002.88 to 3004.80            Metal4
-north  ``s_axi_rvalid``       output     1      3006.72                       Metal4
-north  ``s_axi_wdata``        input      32     3008.64 to 3068.16            Metal4
-north  ``s_axi_wready``       output     1      3070.08                       Metal4
-north  ``s_axi_wstrb``        input      4      3072.00 to 3077.76            Metal4
-north  ``s_axi_wvalid``       input      1      3079.68                       Metal4
-south  ``smp0_valid``         input      1      875.04                        Metal4
-south  ``smp0_q``             input      12     979.68 to 1044.96             Metal4
-south  ``smp0_i``             input      12     987.36 to 1045.92             Metal4
-south  ``smp1_valid``         input      1      2147.52                       Metal4
-south  ``smp1_q``             input      12     2252.16 to 2317.44            Metal4
-south  ``smp1_i``             input      12     2259.84 to 2318.40            Metal4
-south  ``smp2_i``             input      12     3342.24 to 3400.80            Metal4
-south  ``smp2_q``             input      12     3343.20 to 3408.48            Metal4
-south  ``smp2_valid``         input      1      3513.12                       Metal4
-south  ``smp3_i``             input      12     4614.72 to 4673.28            Metal4
-south  ``smp3_q``             input      12     4615.68 to 4680.96            Metal4
-south  ``smp3_valid``         input      1      4785.60                       Metal4
-west   ``scan_out``           output     20     1076.04 to 1099.98            Metal3
-west   ``scan_in``            input      20     1101.24 to 1125.18            Metal3
-west   ``scan_en``            input      1      1126.44                       Metal3
-west   ``test_mode``          input      1      1127.70                       Metal3
+north  ``sts_carrier_lock``   output     4      2712.00 to 2717.76            Metal4
+north  ``sts_channel``        output     2      2719.68 to 2721.60            Metal4
+north  ``sts_channel_valid``  output     1      2723.52                       Metal4
+north  ``sts_decoding``       output     1      2725.44                       Metal4
+north  ``sts_frame_pending``  output     1      2727.36                       Metal4
+north  ``sts_symbol_lock``    output     4      2729.28 to 2735.04            Metal4
+north  ``clk``                input      1      2736.96                       Metal4
+north  ``rst_n``              input      1      2738.88                       Metal4
+north  ``reg_clk``            input      1      2740.80                       Metal4
+north  ``reg_rst_n``          input      1      2742.72                       Metal4
+north  ``frm_data``           output     8      2744.64 to 2758.08            Metal4
+north  ``frm_last``           output     1      2760.00                       Metal4
+north  ``frm_ready``          input      1      2761.92                       Metal4
+north  ``frm_valid``          output     1      2763.84                       Metal4
+north  ``s_axi_araddr``       input      15     2765.76 to 2792.64            Metal4
+north  ``s_axi_arprot``       input      3      2794.56 to 2798.40            Metal4
+north  ``s_axi_arready``      output     1      2800.32                       Metal4
+north  ``s_axi_arvalid``      input      1      2802.24                       Metal4
+north  ``s_axi_awaddr``       input      15     2804.16 to 2831.04            Metal4
+north  ``s_axi_awprot``       input      3      2832.96 to 2836.80            Metal4
+north  ``s_axi_awready``      output     1      2838.72                       Metal4
+north  ``s_axi_awvalid``      input      1      2840.64                       Metal4
+north  ``s_axi_bready``       input      1      2842.56                       Metal4
+north  ``s_axi_bresp``        output     2      2844.48 to 2846.40            Metal4
+north  ``s_axi_bvalid``       output     1      2848.32                       Metal4
+north  ``s_axi_rdata``        output     32     2850.24 to 2909.76            Metal4
+north  ``s_axi_rready``       input      1      2911.68                       Metal4
+north  ``s_axi_rresp``        output     2      2913.60 to 2915.52            Metal4
+north  ``s_axi_rvalid``       output     1      2917.44                       Metal4
+north  ``s_axi_wdata``        input      32     2919.36 to 2978.88            Metal4
+north  ``s_axi_wready``       output     1      2980.80                       Metal4
+north  ``s_axi_wstrb``        input      4      2982.72 to 2988.48            Metal4
+north  ``s_axi_wvalid``       input      1      2990.40                       Metal4
+south  ``smp0_valid``         input      1      886.56                        Metal4
+south  ``smp0_q``             input      12     985.44 to 1050.72             Metal4
+south  ``smp0_i``             input      12     994.08 to 1052.64             Metal4
+south  ``smp1_valid``         input      1      2113.92                       Metal4
+south  ``smp1_q``             input      12     2212.80 to 2278.08            Metal4
+south  ``smp1_i``             input      12     2221.44 to 2280.00            Metal4
+south  ``smp2_i``             input      12     3202.08 to 3260.64            Metal4
+south  ``smp2_q``             input      12     3204.00 to 3269.28            Metal4
+south  ``smp2_valid``         input      1      3368.16                       Metal4
+south  ``smp3_i``             input      12     4429.44 to 4488.00            Metal4
+south  ``smp3_q``             input      12     4431.36 to 4496.64            Metal4
+south  ``smp3_valid``         input      1      4595.52                       Metal4
+west   ``scan_out``           output     20     1038.24 to 1062.18            Metal3
+west   ``scan_in``            input      20     1063.44 to 1087.38            Metal3
+west   ``scan_en``            input      1      1088.64                       Metal3
+west   ``test_mode``          input      1      1089.90                       Metal3
 =====  =====================  =========  =====  ============================  ======
 
 From the routed DEF of ``tcdemod``. Positions are pin centres, from the west end on the north and south edges and from the south end on the others.
@@ -205,28 +205,28 @@ of their outlines.
 =====  =====================  =========  =====  ============================  ======
 edge   pins                   direction  count  position along the edge (um)  layer
 =====  =====================  =========  =====  ============================  ======
-north  ``cfg_ack``            output     1      616.80                        Metal4
-north  ``cfg_addr``           input      10     617.76 to 626.40              Metal4
-north  ``cfg_rd``             input      1      627.36                        Metal4
-north  ``cfg_rdata``          output     32     628.32 to 682.08              Metal4
-north  ``cfg_wdata``          input      32     641.76 to 692.64              Metal4
-north  ``cfg_wr``             input      1      688.80                        Metal4
-north  ``scan_en``            input      1      689.76                        Metal4
-north  ``stat_carrier_lock``  output     1      690.72                        Metal4
-north  ``stat_snr``           output     16     691.68 to 773.28              Metal4
-north  ``stat_squelch``       output     1      693.60                        Metal4
-north  ``stat_symbol_lock``   output     1      694.56                        Metal4
-north  ``sym_valid``          output     1      695.52                        Metal4
-north  ``rst_n``              input      1      696.48                        Metal4
-north  ``test_mode``          input      1      708.96                        Metal4
-north  ``clk``                input      1      711.84                        Metal4
-north  ``scan_out``           output     4      714.72 to 723.36              Metal4
-north  ``stat_snr_valid``     output     1      778.08                        Metal4
-north  ``sym_data``           output     8      788.64 to 822.24              Metal4
-north  ``scan_in``            input      4      1203.36 to 1212.00            Metal4
-south  ``smp_valid``          input      1      875.04                        Metal4
-south  ``smp_q``              input      12     979.68 to 1044.96             Metal4
-south  ``smp_i``              input      12     987.36 to 1045.92             Metal4
+north  ``cfg_ack``            output     1      594.72                        Metal4
+north  ``cfg_addr``           input      10     595.68 to 604.32              Metal4
+north  ``cfg_rd``             input      1      605.28                        Metal4
+north  ``cfg_rdata``          output     32     606.24 to 660.00              Metal4
+north  ``cfg_wdata``          input      32     624.48 to 669.60              Metal4
+north  ``cfg_wr``             input      1      666.72                        Metal4
+north  ``scan_en``            input      1      667.68                        Metal4
+north  ``stat_squelch``       output     1      668.64                        Metal4
+north  ``stat_carrier_lock``  output     1      670.56                        Metal4
+north  ``stat_snr``           output     16     671.52 to 755.04              Metal4
+north  ``stat_symbol_lock``   output     1      672.48                        Metal4
+north  ``sym_valid``          output     1      673.44                        Metal4
+north  ``rst_n``              input      1      677.28                        Metal4
+north  ``test_mode``          input      1      690.72                        Metal4
+north  ``scan_out``           output     4      713.76 to 723.36              Metal4
+north  ``stat_snr_valid``     output     1      758.88                        Metal4
+north  ``sym_data``           output     8      764.64 to 797.28              Metal4
+north  ``clk``                input      1      988.32                        Metal4
+north  ``scan_in``            input      4      1158.24 to 1166.88            Metal4
+south  ``smp_valid``          input      1      885.60                        Metal4
+south  ``smp_q``              input      12     984.48 to 1049.76             Metal4
+south  ``smp_i``              input      12     993.12 to 1051.68             Metal4
 =====  =====================  =========  =====  ============================  ======
 
 From the routed DEF of ``demod``. Positions are pin centres, from the west end on the north and south edges and from the south end on the others.
@@ -253,15 +253,15 @@ clock, are left out.
 ====================  ===  =============  ===========  ===========  ======================  =============================
 ports                 dir  count          clock        budget (ns)  setup slack, slow (ns)  hold slack, worst corner (ns)
 ====================  ===  =============  ===========  ===========  ======================  =============================
-``frm_ready``         in   1              ``clk``      3.2          +0.708                  +0.231 (fast)
-``smpN_*``            in   100            ``clk``      2.9          +2.197                  +0.102 (fast)
-``scan_in``           in   19             ``clk``      1            +1.757                  +0.261 (fast)
-``frm_*``, ``sts_*``  out  23             ``clk``      3.2          +2.201                  +0.187 (fast)
-``scan_out``          out  19             ``clk``      1            +2.133                  +0.465 (fast)
-``s_axi_*``           in   77, 14 unread  ``reg_clk``  7.1          +2.069                  +0.090 (fast)
-``scan_in``           in   1              ``reg_clk``  1            +9.556                  +0.683 (fast)
-``s_axi_*``           out  41             ``reg_clk``  7.1          +5.577                  +0.162 (fast)
-``scan_out``          out  1              ``reg_clk``  1            +10.284                 +0.778 (fast)
+``frm_ready``         in   1              ``clk``      3.2          +1.166                  +0.150 (fast)
+``smpN_*``            in   100            ``clk``      2.9          +2.658                  +0.102 (fast)
+``scan_in``           in   19             ``clk``      1            +1.660                  +0.268 (fast)
+``frm_*``, ``sts_*``  out  23             ``clk``      3.2          +2.053                  +0.164 (fast)
+``scan_out``          out  19             ``clk``      1            +1.449                  +0.485 (fast)
+``s_axi_*``           in   77, 14 unread  ``reg_clk``  7.1          +2.178                  +0.095 (fast)
+``scan_in``           in   1              ``reg_clk``  1            +10.063                 +0.585 (fast)
+``s_axi_*``           out  41             ``reg_clk``  7.1          +5.668                  +0.166 (fast)
+``scan_out``          out  1              ``reg_clk``  1            +9.849                  +0.868 (fast)
 ====================  ===  =============  ===========  ===========  ======================  =============================
 
 Budgets as the handed-off ``tcdemod_func.sdc`` gives them, slack from the read-back of ``tcdemod``'s views (``make readback-tcdemod``).
@@ -276,9 +276,9 @@ the strip are derived from:
 ==============================================  ===  =====  =======  ===========  ======================  =============================
 ports                                           dir  count  clock    budget (ns)  setup slack, slow (ns)  hold slack, worst corner (ns)
 ==============================================  ===  =====  =======  ===========  ======================  =============================
-``cfg_*``, ``scan_in``                          in   48     ``clk``  4.64         +0.719                  +0.114 (fast)
-``smp_*``                                       in   25     ``clk``  4.29         +1.344                  +0.088 (fast)
-``cfg_*``, ``scan_out``, ``stat_*``, ``sym_*``  out  66     ``clk``  4.64         +1.228                  +0.190 (fast)
+``cfg_*``, ``scan_in``                          in   48     ``clk``  4.64         +0.994                  +0.132 (fast)
+``smp_*``                                       in   25     ``clk``  4.29         +1.393                  +0.154 (fast)
+``cfg_*``, ``scan_out``, ``stat_*``, ``sym_*``  out  66     ``clk``  4.64         +1.341                  +0.179 (fast)
 ==============================================  ===  =====  =======  ===========  ======================  =============================
 
 Budgets as the handed-off ``demod_func.sdc`` gives them, slack from the read-back of ``demod``'s views (``make readback-demod``).
@@ -301,14 +301,14 @@ outside those 3%.
 
 .. begin generated power
 
-===========  =================================  =====  ===================  ============================
-level        static IR drop                     share  power, typical (mW)  sign-off run
-===========  =================================  =====  ===================  ============================
-``demod``    VDD 0.030%, VSS 0.027%             1.5%   37.4                 ``build/signoff-ir-demod``
-``tcdemod``  VDD 0.099%, VSS 0.098% (estimate)  1.5%   11.5 (estimate)      ``build/signoff-ir-tcdemod``
-===========  =================================  =====  ===================  ============================
+===========  ======================  =====  ===================  =========================
+level        static IR drop          share  power, typical (mW)  sign-off run
+===========  ======================  =====  ===================  =========================
+``demod``    VDD 0.044%, VSS 0.026%  1.5%   37.5                 ``build/signoff/demod``
+``tcdemod``  VDD 0.083%, VSS 0.080%  1.5%   161.4                ``build/signoff/tcdemod``
+===========  ======================  =====  ===================  =========================
 
-From each level's sign-off run. The partition's figures are for one copy. For ``tcdemod`` the sign-off notes: the power of demod is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates.
+From each level's sign-off run. The partition's figures are for one copy.
 
 .. end generated power
 
@@ -379,17 +379,11 @@ others                          extraction scaled by 1.12 at slow, 1.0 at
 ==============================  ===============================================
 
 The timing views are written from constraints without the input driving
-cells, because the chip supplies its own drivers. The files
-``LEVEL_func_CORNER.sdc`` in the same folder are the flow's working copies
-for those views and are not part of the hand-off.
+cells, because the chip supplies its own drivers. The handed-off SDC names
+no library on its driving cells, so it reads at every corner.
 
 Each level's views are read back in fresh OpenROAD sessions, as the chip
-would read them, by ``make readback-demod`` and ``make readback-tcdemod``.
-Known limits of the current views, from that read-back (run record
-"Hand-off views read back"):
-
-- The handed-off SDC names the slow library in its ``set_driving_cell``
-  lines, so it reads only in a session that has loaded that library. At
-  the typical and fast corners remove the ``-library`` option first.
-- The top's GDS reaches past its abstract's outline, as the outline table
-  gives.
+would read them, by ``make readback-demod`` and ``make readback-tcdemod``
+(run record "Hand-off views read back"). Every session reads at every
+corner, the abstracts, timing views and netlists agree on every port, and
+each GDS lies inside its abstract's outline.

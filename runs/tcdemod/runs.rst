@@ -115,6 +115,28 @@ partitions.
      - 0
      - 10,135
      - 175,240
+   * - ``strip_54.rst``, first build on the partition at 54%, core equal
+       to the die
+     - routed, 54%
+     - GDS and hand-off views
+     - +0.315
+     - 0
+     - +0.087
+     - 0
+     - 0
+     - 9,794
+     - 173,560
+   * - ``strip_54.rst``, core one row and two sites inside the die, north
+       band sized from its buses (signed off, commit 812a49e)
+     - routed, 54%
+     - GDS and hand-off views
+     - +0.402
+     - 0
+     - +0.095
+     - 0
+     - 0
+     - 10,078
+     - 172,384
 
 Global routing ended each run with no edge over its physical capacity. The
 layer adjustments leave some 500 edges along the north edge of the die over
