@@ -72,12 +72,12 @@ $(DEMOD)/4_cts.odb: $(DEMOD)/3_place.odb flow/demod/cts.tcl constraints/demod_sh
 $(DEMOD)/5_1_grt.odb: $(DEMOD)/4_cts.odb flow/demod/grt.tcl flow/demod/route_settings.tcl
 	$(call layout,flow/demod/grt.tcl,$(DEMOD)/5_1_grt.log,FLOW_BUILD=$(DEMOD) FLOW_SDC=$(DEMOD_SDC))
 
-$(DEMOD)/5_2_route.odb: $(DEMOD)/5_1_grt.odb flow/demod/route.tcl flow/demod/route_settings.tcl
+$(DEMOD)/5_2_route.odb: $(DEMOD)/5_1_grt.odb flow/demod/route.tcl flow/demod/route_settings.tcl flow/lib/route.tcl
 	$(call layout,flow/demod/route.tcl,$(DEMOD)/5_2_route.log,FLOW_BUILD=$(DEMOD) FLOW_SDC=$(DEMOD_SDC))
 
 # The routed layout is timed on extracted parasitics and its last
 # violations repaired and routed again.
-$(DEMOD)/5_3_eco.odb: $(DEMOD)/5_2_route.odb flow/demod/eco.tcl flow/lib/eco.tcl
+$(DEMOD)/5_3_eco.odb: $(DEMOD)/5_2_route.odb flow/demod/eco.tcl flow/lib/eco.tcl flow/lib/route.tcl
 	$(call layout,flow/demod/eco.tcl,$(DEMOD)/5_3_eco.log,FLOW_BUILD=$(DEMOD) FLOW_SDC=$(DEMOD_SDC))
 
 # The final stage also writes the DEF, the netlist, the parasitics of each

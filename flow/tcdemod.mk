@@ -80,12 +80,12 @@ $(TOP)/4_cts.odb: $(TOP)/3_place.odb flow/tcdemod/cts.tcl flow/tcdemod/cts_repor
 $(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb flow/tcdemod/grt.tcl flow/tcdemod/route_settings.tcl flow/lib/top_antenna.tcl
 	$(call layout,flow/tcdemod/grt.tcl,$(TOP)/5_1_grt.log,$(TOP_ENV))
 
-$(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb flow/tcdemod/route.tcl
+$(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb flow/tcdemod/route.tcl flow/lib/route.tcl
 	$(call layout,flow/tcdemod/route.tcl,$(TOP)/5_2_route.log,$(TOP_ENV))
 
 # The routed layout is timed on extracted parasitics and its last
 # violations repaired and routed again.
-$(TOP)/5_3_eco.odb: $(TOP)/5_2_route.odb flow/tcdemod/eco.tcl flow/lib/eco.tcl flow/lib/parasitics.tcl
+$(TOP)/5_3_eco.odb: $(TOP)/5_2_route.odb flow/tcdemod/eco.tcl flow/lib/eco.tcl flow/lib/route.tcl flow/lib/parasitics.tcl
 	$(call layout,flow/tcdemod/eco.tcl,$(TOP)/5_3_eco.log,$(TOP_ENV))
 
 # The final stage writes the DEF, the netlist, the parasitics of each

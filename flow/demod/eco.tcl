@@ -1,6 +1,7 @@
 set stage_input $::env(FLOW_BUILD)/5_2_route.odb
 set corners {slow typ fast}
 source flow/demod/setup.tcl
+source flow/lib/route.tcl
 source flow/lib/eco.tcl
 set ::clock_tree_built 1
 read_sdc_strict $::env(FLOW_SDC)
@@ -21,23 +22,9 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $margin(setup,route)
 repair_timing -hold -hold_margin $margin(hold,route)
-detailed_placement
-global_connect
-report_changes 5_3_eco $before
-puts "eco: [clear_changed_wires $before] nets to route again"
-global_route -end_incremental -congestion_report_file $build/reports/5_3_eco.congestion.rpt
 
-# DETAILED ROUTE
-set top_layer [lindex $signal_layers end]
-detailed_route \
-    -output_drc $build/reports/5_3_eco.drc.rpt \
-    -bottom_routing_layer Metal1 \
-    -top_routing_layer $top_layer \
-    -or_seed $::env(FLOW_SEED) \
-    -droute_end_iter 64 \
-    -verbose 1
-check_antennas -report_file $build/reports/5_3_eco.antenna.rpt
-check_placement -verbose
+# ROUTE THE CHANGED NETS
+route_changes 5_3_eco $before
 write_db $build/5_3_eco.odb
 
 # REPAIRED TIMING

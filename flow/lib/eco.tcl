@@ -57,3 +57,16 @@ proc report_changes {stage before} {
     set removed [llength [lmap name [dict keys $before] {if {[dict exists $now $name]} continue; set name}]]
     puts [format "%s changes: %d cells added, %d removed, %d resized, %d moved" $stage $added $removed $resized $moved]
 }
+
+# Legalizes the repaired cells, clears the wires of every net whose cells
+# changed since the places were taken, and routes those nets again.
+proc route_changes {stage before} {
+    global build
+    detailed_placement
+    global_connect
+    report_changes $stage $before
+    puts "eco: [clear_changed_wires $before] nets to route again"
+    global_route -end_incremental -congestion_report_file $build/reports/$stage.congestion.rpt
+    route_detail $stage
+    check_placement -verbose
+}

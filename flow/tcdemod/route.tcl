@@ -3,19 +3,12 @@ set corners {slow typ fast}
 set ::clock_tree_built 1
 source flow/tcdemod/setup.tcl
 source flow/tcdemod/route_settings.tcl
+source flow/lib/route.tcl
 
 # GUIDES
 global_route -congestion_report_file $build/reports/5_2_route.congestion.rpt
 
 # DETAILED ROUTE
-set top_layer [lindex $signal_layers end]
-detailed_route \
-    -output_drc $build/reports/5_2_route.drc.rpt \
-    -bottom_routing_layer Metal1 \
-    -top_routing_layer $top_layer \
-    -or_seed $::env(FLOW_SEED) \
-    -droute_end_iter 64 \
-    -verbose 1
-check_antennas -report_file $build/reports/5_2_route.antenna.rpt
+route_detail 5_2_route
 
 write_db $build/5_2_route.odb
