@@ -111,8 +111,8 @@ check-correlation-tcdemod:
 # STAGE MARGINS
 # Setup slack of every endpoint at placement, after the tree and after
 # global route, each timed from its stage's database as its step timed it,
-# against the slack that sign-off gave the same endpoint. The table goes to
-# $(PHYS)/margins/LEVEL.rst.
+# against the slack that sign-off gave the same endpoint, judged by path
+# class. The table goes to $(PHYS)/margins/LEVEL.rst.
 .PHONY: check-margins-demod check-margins-tcdemod
 check-margins: check-margins-demod check-margins-tcdemod
 
@@ -171,9 +171,10 @@ check-current-tcdemod:
 # CORRELATION RECORD
 # Each stage's own estimate of the long nets and of the worst endpoints,
 # setup at the slow corner and hold at the fast one, against the signed-off
-# extraction and timing of the same objects, with the stage's margin. The
-# levels named in RECORD_LEVELS are recorded in RECORD_DOCUMENT, from the
-# build and sign-off folders below.
+# extraction and timing of the same objects, with the stage's margin for
+# each path class. The levels named in RECORD_LEVELS are recorded in
+# RECORD_DOCUMENT, from the build and sign-off folders below. A missed
+# margin fails the last step, after the document is written.
 RECORD := $(PHYS)/record
 RECORD_DOCUMENT ?= runs/correlation.rst
 RECORD_LEVELS ?= demod tcdemod
@@ -207,7 +208,7 @@ record_summaries = $(foreach item,floorplan:2_floorplan place:3_place cts:4_cts 
 
 # $(call record_level,level,build,sdc,sign-off,technology for synthesis,extra libraries,extra lefs)
 define record_level
-rm -rf $(RECORD)/$(1) $(RECORD)/$(1).rst $(RECORD)/$(1).rst.sources
+rm -rf $(RECORD)/$(1) $(RECORD)/$(1).rst $(RECORD)/$(1).rst.sources $(RECORD)/$(1).rst.misses
 mkdir -p $(RECORD)/$(1)
 $(call synthesis_slack,$(1),$(2)/1_synth.v,$(3),$(5),$(RECORD)/$(1)/synth_setup.tsv)
 $(foreach stage,$(call record_stages,$(2)),

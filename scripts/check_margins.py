@@ -13,6 +13,26 @@ MARGIN_STAGES = {"place": "place", "cts": "cts", "grt": "route"}
 # to within this much, or the stage was not timed as the flow timed it.
 AGREEMENT_NS = 0.05
 
+# A margin is judged on the endpoints whose slack at the stage lies within
+# this much of it
+WINDOW_NS = 1.0
+
+# Path classes of each level, in the order the record lists them
+CLASSES = {
+    "demod": ("inside", "ports"),
+    "tcdemod": ("own", "crossing", "boundary"),
+}
+ALL_CLASSES = {kind for kinds in CLASSES.values() for kind in kinds}
+
+# The top's partition instances
+PARTITION = re.compile(r"^u_demod\d+/")
+
+# The SRAMs and clock gates have no clock-sink line. Every one of them is on
+# the core clock, so a pin of one takes that clock.
+CORE_CLOCK = "clk"
+
+MARGIN = re.compile(r"^set margin\((setup|hold),(\w+)(?:,(\w+))?\)\s+(\S+)$")
+
 ENDPOINT = re.compile(r"^(\S+)(?: \([^)]*\))?\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+(-?\d+\.\d+) \((MET|VIOLATED)\)$")
 HEADER = re.compile(r"^(\S+ group .+|\s*Required\s+Actual|Endpoint\s+Delay\s+Delay\s+Slack|-+|No paths found\.)$")
 
@@ -54,27 +74,53 @@ def read_summary(path, key="setup_wns_ns"):
     raise InputError(f"{path} gives no {key}")
 
 
-# Margin of each check and stage, such as margins["setup", "place"]
-def read_margins(path, stages=MARGIN_STAGES.values()):
-    margins = {}
+# Margin of each check, stage and class, such as margins["setup", "place",
+# "inside"]. A stage without class lines gives its one margin to every class.
+def read_margins(path, classes, stages=MARGIN_STAGES.values()):
+    by_stage = {}
+    by_class = {}
     try:
         with open(path) as setup:
-            for line in setup:
-                match = re.match(r"^set margin\((setup|hold),(\w+)\)\s+(\S+)$", line.strip())
-                if match:
-                    margins[match.group(1), match.group(2)] = float(match.group(3))
+            for number, line in enumerate(setup, 1):
+                line = line.strip()
+                if not line.startswith("set margin("):
+                    continue
+                match = MARGIN.match(line)
+                if not match:
+                    raise InputError(f"{path}:{number}: margin line not understood: {line}")
+                check, stage, kind, value = match.groups()
+                try:
+                    value = float(value)
+                except ValueError:
+                    raise InputError(f"{path}:{number}: margin is not a number: {line}")
+                if kind is None:
+                    by_stage[check, stage] = value
+                elif kind not in ALL_CLASSES:
+                    raise InputError(f"{path}:{number}: no path class {kind}")
+                else:
+                    by_class[check, stage, kind] = value
     except OSError as error:
         raise InputError(f"cannot read {path}: {error}")
+
+    margins = {}
     for check in ("setup", "hold"):
         for stage in stages:
-            if (check, stage) not in margins:
-                raise InputError(f"{path} sets no {check} margin for {stage}")
+            given = [key for key in by_class if key[:2] == (check, stage)]
+            for kind in classes:
+                if given:
+                    if (check, stage, kind) not in by_class:
+                        raise InputError(f"{path} sets {check} margins by class for {stage}, but none for {kind}")
+                    margins[check, stage, kind] = by_class[check, stage, kind]
+                elif (check, stage) in by_stage:
+                    margins[check, stage, kind] = by_stage[check, stage]
+                else:
+                    raise InputError(f"{path} sets no {check} margin for {stage}")
     return margins
 
 
 # The sign-off's own timing facts: setup, recovery and output checks for
-# "max", their hold counterparts for "min". Each endpoint's check and
-# startpoint go into details when it is given.
+# "max", their hold counterparts for "min". The check and startpoint of each
+# endpoint's worst path go into details when it is given.
 def read_signoff(path, side="max", details=None):
     slack = {}
     try:
@@ -87,7 +133,9 @@ def read_signoff(path, side="max", details=None):
                     raise InputError(f"{path}:{number}: slack line not understood")
                 value = float(fields[4])
                 name = plain(fields[5])
-                slack[name] = min(value, slack.get(name, value))
+                if name in slack and slack[name] <= value:
+                    continue
+                slack[name] = value
                 if details is not None:
                     details[name] = (fields[2], plain(fields[6]) if len(fields) > 6 else "")
     except (OSError, ValueError) as error:
@@ -97,13 +145,104 @@ def read_signoff(path, side="max", details=None):
     return slack
 
 
-# The endpoints that both timed, those of them that met the stage's margin,
-# and those of the latter that fail at sign-off
-def held(slack, signoff, margin):
-    common = [name for name in slack if name in signoff]
+# The clock of every register instance, from the sign-off's clock sinks
+def read_clocks(path):
+    clocks = {}
+    try:
+        with open(path) as facts:
+            for number, line in enumerate(facts, 1):
+                fields = line.rstrip("\n").split("\t")
+                if fields[0] != "sink":
+                    continue
+                if len(fields) != 4:
+                    raise InputError(f"{path}:{number}: sink line not understood")
+                instance = plain(fields[2]).rsplit("/", 1)[0]
+                if clocks.get(instance, fields[1]) != fields[1]:
+                    raise InputError(f"{path}:{number}: {instance} is clocked by both {clocks[instance]} and {fields[1]}")
+                clocks[instance] = fields[1]
+    except OSError as error:
+        raise InputError(f"cannot read {path}: {error}")
+    if not clocks:
+        raise InputError(f"{path} lists no clock sink")
+    return clocks
+
+
+# The class of one path, by the rules of the record's table of classes
+def path_class(level, end, start, clocks):
+    if level == "demod":
+        return "ports" if "/" not in end or "/" not in start else "inside"
+    if PARTITION.match(end) or PARTITION.match(start):
+        return "boundary"
+    if "/" in end and "/" in start:
+        capture = clocks.get(end.rsplit("/", 1)[0], CORE_CLOCK)
+        launch = clocks.get(start.rsplit("/", 1)[0], CORE_CLOCK)
+        if capture != launch:
+            return "crossing"
+    return "own"
+
+
+# The class of every endpoint, from its worst path at sign-off
+def classify(level, details, clocks):
+    if level not in CLASSES:
+        raise InputError(f"no path classes for level {level}")
+    return {end: path_class(level, end, start, clocks) for end, (check, start) in details.items()}
+
+
+# One class at one stage: the endpoints that both timed, those that met the
+# margin and those of the latter that fail at sign-off, and the window of
+# endpoints near the margin with the largest loss in it. Losses are rounded
+# to the 1 ps that the stage reports give, so that a loss equal to the margin
+# holds.
+def judge(slack, signoff, classes, kind, margin):
+    common = [name for name in slack if name in signoff and classes[name] == kind]
     met = [name for name in common if slack[name] >= margin]
     missed = [name for name in met if signoff[name] < 0.0]
-    return common, met, missed
+    window = [name for name in common if round(abs(slack[name] - margin), 6) <= WINDOW_NS]
+    lost_at = max(window, key=lambda name: slack[name] - signoff[name], default=None)
+    loss = None if lost_at is None else round(slack[lost_at] - signoff[lost_at], 3)
+    return {
+        "kind": kind,
+        "margin": margin,
+        "worst": min((slack[name] for name in common), default=None),
+        "common": len(common),
+        "met": len(met),
+        "missed": sorted(missed, key=signoff.get),
+        "window": len(window),
+        "loss": loss,
+        "lost_at": lost_at,
+        "headroom": None if loss is None else round(margin - loss, 3),
+        "held": not missed and (loss is None or loss <= margin),
+    }
+
+
+# A margin as the set-up gives it, to at least 10 ps
+def margin_text(value):
+    return f"{value:.2f}" if round(value, 2) == value else f"{value:.3f}"
+
+
+# The verdict in words
+def verdict_text(result, signoff, details):
+    text = (f"margin {margin_text(result['margin'])} ns, {result['common']} endpoints, {result['met']} meet it and "
+            f"{len(result['missed'])} of those fail at sign-off; ")
+    if result["lost_at"] is None:
+        return text + f"no endpoint within {WINDOW_NS:.1f} ns of the margin"
+    end = result["lost_at"]
+    return text + (f"{result['window']} within {WINDOW_NS:.1f} ns of it, largest loss {result['loss']:.3f} ns "
+                   f"(headroom {result['headroom']:.3f} ns) at {end} from {details[end][1]}")
+
+
+# Why a class missed its margin
+def miss_text(result, signoff, details):
+    reasons = []
+    if result["lost_at"] is not None and result["loss"] > result["margin"]:
+        end = result["lost_at"]
+        reasons.append(f"loss {result['loss']:.3f} ns over the {margin_text(result['margin'])} ns margin "
+                       f"at {end} from {details[end][1]}")
+    if result["missed"]:
+        end = result["missed"][0]
+        reasons.append(f"{len(result['missed'])} endpoints met the margin and fail at sign-off, "
+                       f"the worst {end} at {signoff[end]:.3f} ns")
+    return " and ".join(reasons)
 
 
 def main():
@@ -133,8 +272,12 @@ def run():
     if difference:
         fail(f"the sign-off timed another layout ({difference})")
 
-    margins = read_margins(args.margins)
-    signoff = read_signoff(args.signoff)
+    if args.level not in CLASSES:
+        fail(f"no path classes for level {args.level}")
+    margins = read_margins(args.margins, CLASSES[args.level])
+    details = {}
+    signoff = read_signoff(args.signoff, "max", details)
+    classes = classify(args.level, details, read_clocks(args.signoff))
 
     stages = []
     for item in args.stage:
@@ -146,43 +289,48 @@ def run():
         reported = read_summary(summary)
         if abs(worst - reported) > AGREEMENT_NS:
             fail(f"{args.level} {STAGES[kind]}: worst slack {worst:.3f} ns here, {reported:.3f} ns in {summary}")
-        stages.append((kind, slack, margins["setup", MARGIN_STAGES[kind]]))
+        stages.append((kind, slack))
 
     # ENDPOINTS
     # The worst at sign-off and at each stage, each of which every stage
     # must have timed.
     chosen = set(sorted(signoff, key=signoff.get)[:args.worst])
-    for kind, slack, margin in stages:
+    for kind, slack in stages:
         chosen |= set(name for name in sorted(slack, key=slack.get)[:5] if name in signoff)
-    for kind, slack, margin in stages:
+    for kind, slack in stages:
         absent = sorted(name for name in chosen if name not in slack)
         if absent:
             fail(f"{args.level} {STAGES[kind]} did not time {len(absent)} chosen endpoints, such as {absent[0]}")
 
     # MARGINS
-    failures = 0
+    misses = []
     lines = []
-    for kind, slack, margin in stages:
-        common, met, missed = held(slack, signoff, margin)
-        closest = min((signoff[name] for name in met), default=float("nan"))
-        verdict = "PASS" if not missed else "FAIL"
-        if missed:
-            failures += 1
-        lines.append((STAGES[kind], margin, min(slack.values()), len(common), len(met), len(missed), closest))
-        print(f"{verdict} margins {args.level} {STAGES[kind]}: worst slack {min(slack.values()):.3f} ns, "
-              f"margin {margin:.2f} ns, {len(met)} of {len(common)} "
-              f"endpoints meet it, {len(missed)} of those fail at sign-off, whose least signed-off slack is {closest:.3f} ns")
-        for name in sorted(missed, key=signoff.get)[:5]:
-            print(f"  {name}: {slack[name]:.3f} ns at {STAGES[kind]}, {signoff[name]:.3f} ns at sign-off")
+    for kind, slack in stages:
+        for path_kind in CLASSES[args.level]:
+            result = judge(slack, signoff, classes, path_kind, margins["setup", MARGIN_STAGES[kind], path_kind])
+            name = f"{STAGES[kind]} {path_kind}"
+            if not result["held"]:
+                misses.append(f"{name}: {miss_text(result, signoff, details)}")
+            lines.append((name, result))
+            print(f"{'PASS' if result['held'] else 'FAIL'} margins {args.level} {name}: "
+                  f"{verdict_text(result, signoff, details)}")
+            for end in result["missed"][:5]:
+                print(f"  {end}: {slack[end]:.3f} ns at {STAGES[kind]}, {signoff[end]:.3f} ns at sign-off")
 
     # TABLE
     os.makedirs(os.path.dirname(os.path.abspath(args.table)), exist_ok=True)
     rows = sorted(chosen, key=signoff.get)
-    headings = ["endpoint"] + [STAGES[kind] for kind, slack, margin in stages] + ["signed off"]
-    cells = [[f"``{name}``"] + [f"{slack[name]:.3f}" for kind, slack, margin in stages] + [f"{signoff[name]:.3f}"] for name in rows]
-    summary = [["stage", "margin", "worst slack", "endpoints", "meeting margin", "failing at sign-off", "least signed-off slack"]]
-    summary += [[stage, f"{margin:.2f}", f"{worst:.3f}", str(common), str(met), str(missed), f"{closest:.3f}"]
-                for stage, margin, worst, common, met, missed, closest in lines]
+    headings = ["endpoint", "class"] + [STAGES[kind] for kind, slack in stages] + ["signed off"]
+    cells = [[f"``{name}``", classes[name]] + [f"{slack[name]:.3f}" for kind, slack in stages] + [f"{signoff[name]:.3f}"]
+             for name in rows]
+    summary = [["stage and class", "margin", "worst slack", "endpoints", "meeting margin", "failing at sign-off",
+                "in window", "largest loss", "headroom", "verdict"]]
+    for name, result in lines:
+        summary.append([name, margin_text(result["margin"]), "" if result["worst"] is None else f"{result['worst']:.3f}",
+                        str(result["common"]), str(result["met"]), str(len(result["missed"])), str(result["window"]),
+                        f"no endpoint within {WINDOW_NS:.0f} ns" if result["loss"] is None else f"{result['loss']:.3f}",
+                        "" if result["headroom"] is None else f"{result['headroom']:.3f}",
+                        "held" if result["held"] else "miss"])
     with open(args.table, "w") as table:
         table.write(f"Setup slack of the worst endpoints of ``{args.level}`` in ns at the slow corner, generated by\n"
                     f"``scripts/check_margins.py``.\n\n")
@@ -190,8 +338,10 @@ def run():
         table.write("\n")
         table.write(grid(summary[0], summary[1:]))
     print(f"margins {args.level}: table of {len(rows)} endpoints in {args.table}")
-    if failures:
-        sys.exit(1)
+    if misses:
+        for line in misses:
+            print(f"FAIL margins {args.level} {line}")
+        fail(f"{args.level}: {len(misses)} stage margins missed")
 
 
 # A reStructuredText simple table

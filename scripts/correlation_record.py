@@ -1,4 +1,5 @@
 import argparse
+import collections
 import datetime
 import hashlib
 import json
@@ -8,7 +9,8 @@ import sys
 
 import layouts
 from check_correlation import MIN_LENGTH_UM, read_lengths, read_spef
-from check_margins import AGREEMENT_NS, grid, held, read_endpoints, read_margins, read_signoff, read_summary
+from check_margins import (AGREEMENT_NS, CLASSES, WINDOW_NS, classify, grid, judge, read_clocks, read_endpoints,
+                           margin_text, miss_text, read_margins, read_signoff, read_summary, verdict_text)
 from report_input import InputError, read_pairs
 
 # Stage, its name in the record, the set-up's margin it closes against, and
@@ -53,10 +55,6 @@ CORNERS = {"setup": "slow", "hold": "fast"}
 WORST_AT_SIGNOFF = 10
 WORST_AT_STAGE = 3
 
-# The loss from a stage to sign-off counts on the endpoints that sign-off
-# finds closest to failing, which are those that the margins protect
-CRITICAL = 100
-
 
 def stage_slack(work, stage, check):
     if stage == "synth":
@@ -78,10 +76,6 @@ def digest(path):
 def stamp(path):
     moment = datetime.datetime.fromtimestamp(os.path.getmtime(path), datetime.timezone.utc)
     return moment.strftime("%Y-%m-%d %H:%M UTC")
-
-
-def signed(value):
-    return "" if value is None else f"{value:+.3f}"
 
 
 # NETS
@@ -107,26 +101,16 @@ def compare_nets(work, stage, long_nets, extraction, routed):
     }
 
 
-# SLACK
-def compare_slack(slack, signoff, margin):
-    common, met, missed = held(slack, signoff, margin)
-    critical = sorted(signoff, key=signoff.get)[:CRITICAL]
-    losses = [(slack[name] - signoff[name], name) for name in critical if name in slack]
-    loss, lost_at = max(losses) if losses else (None, None)
-    return {
-        "worst": min(slack.values()),
-        "margin": margin,
-        "common": len(common),
-        "met": len(met),
-        "missed": sorted(missed, key=signoff.get),
-        "loss": loss,
-        "lost_at": lost_at,
-        "closest": min((signoff[name] for name in met), default=None),
-    }
+# A loss, headroom or slack in the tables
+def figure(value):
+    return "" if value is None else f"{value:+.3f}"
 
 
 def level_section(args):
-    margins = read_margins(args.margins, {STAGES[stage][1] for stage in args.stages})
+    if args.level not in CLASSES:
+        raise InputError(f"no path classes for level {args.level}")
+    level_classes = CLASSES[args.level]
+    margins = read_margins(args.margins, level_classes, {STAGES[stage][1] for stage in args.stages})
 
     # The sign-off must have timed the layout that the stages led to
     try:
@@ -136,10 +120,15 @@ def level_section(args):
     if difference:
         raise InputError(f"the sign-off timed another layout ({difference})")
 
-    details = {}
+    # Each check's endpoints are classed by their worst path at its corner
+    details = {"setup": {}, "hold": {}}
     signoff = {
-        "setup": read_signoff(args.signoff_setup, "max", details),
-        "hold": read_signoff(args.signoff_hold, "min"),
+        "setup": read_signoff(args.signoff_setup, "max", details["setup"]),
+        "hold": read_signoff(args.signoff_hold, "min", details["hold"]),
+    }
+    classes = {
+        "setup": classify(args.level, details["setup"], read_clocks(args.signoff_setup)),
+        "hold": classify(args.level, details["hold"], read_clocks(args.signoff_hold)),
     }
     extraction = read_spef(args.signoff_spef)
     routed = read_lengths(args.signoff_lengths)
@@ -155,6 +144,7 @@ def level_section(args):
     slacks = {"setup": {}, "hold": {}}
     results = {"setup": {}, "hold": {}}
     verdicts = []
+    misses = []
     for stage in args.stages:
         name, margin_stage, kinds = STAGES[stage]
         if "nets" in kinds:
@@ -164,9 +154,10 @@ def level_section(args):
                 continue
             slack = stage_slack(args.work, stage, check)
             if stage == "synth":
-                resets = {start for role, start in details.values() if role in RESET_CHECKS}
+                setup = details["setup"]
+                resets = {start for role, start in setup.values() if role in RESET_CHECKS}
                 slack = {end: value for end, value in slack.items()
-                         if end not in details or (details[end][0] not in RESET_CHECKS and details[end][1] not in resets)}
+                         if end not in setup or (setup[end][0] not in RESET_CHECKS and setup[end][1] not in resets)}
             # The stage's own report of the same figure, where it gives one:
             # setup in its summary, hold at the fast corner beside it
             if stage in summaries:
@@ -179,12 +170,16 @@ def level_section(args):
                         raise InputError(f"{name}: worst {check} {min(slack.values()):.3f} ns here, "
                                          f"{reported:.3f} ns in {report}")
             slacks[check][stage] = slack
-            result = compare_slack(slack, signoff[check], margins[check, margin_stage])
-            results[check][stage] = result
-            verdict = "PASS" if not result["missed"] else "FAIL"
-            verdicts.append(verdict)
-            print(f"{verdict} record {args.level} {name} {check}: margin {result['margin']:.2f} ns, "
-                  f"{result['met']} of {result['common']} endpoints meet it, {len(result['missed'])} of those fail at sign-off")
+            results[check][stage] = []
+            for path_kind in level_classes:
+                result = judge(slack, signoff[check], classes[check], path_kind, margins[check, margin_stage, path_kind])
+                results[check][stage].append(result)
+                verdicts.append(result["held"])
+                label = f"{args.level} {name} {path_kind} {check}"
+                print(f"{'PASS' if result['held'] else 'FAIL'} record {label}: "
+                      f"{verdict_text(result, signoff[check], details[check])}")
+                if not result["held"]:
+                    misses.append(f"{label}: {miss_text(result, signoff[check], details[check])}")
 
     # TEXT
     text = [args.level, "-" * len(args.level), ""]
@@ -208,23 +203,35 @@ def level_section(args):
 
     for check in ("setup", "hold"):
         corner = CORNERS[check]
-        text += ["", f"{check.capitalize()} slack at the {corner} corner (ns). A margin holds when no endpoint that met it "
-                 f"at the stage fails at sign-off. The loss is the most that one of the {CRITICAL} worst endpoints at "
-                 f"sign-off lost from the stage to sign-off.", ""]
+        counted = collections.Counter(classes[check].values())
+        counts = ", ".join(f"{counted[path_kind]} {path_kind}" for path_kind in level_classes)
+        text += ["", f"{check.capitalize()} slack at the {corner} corner (ns), by stage and path class. Sign-off "
+                 f"classes its endpoints as {counts}.", ""]
         rows = []
         for stage in args.stages:
             name = STAGES[stage][0]
             if stage not in results[check]:
-                rows.append([name, f"none ({MISSING[check][stage]})", "", "", "", "", "", ""])
+                rows.append([name, "", f"none ({MISSING[check][stage]})", "", "", "", "", "", "", "", ""])
                 continue
-            result = results[check][stage]
-            rows.append([name, f"{result['margin']:.2f}", f"{result['worst']:+.3f}", str(result["common"]), str(result["met"]),
-                         str(len(result["missed"])), signed(result["loss"]), "held" if not result["missed"] else "not held"])
-        text.append(grid(["stage", "margin", "worst", "endpoints", "meeting margin", "failing at sign-off", "largest loss",
-                          "verdict"], rows))
-        text += ["", "The largest loss of each stage:", ""]
-        text += [f"- {STAGES[stage][0]}: ``{result['lost_at']}``" for stage, result in results[check].items()
-                 if result["lost_at"] is not None]
+            for result in results[check][stage]:
+                if result["lost_at"] is None:
+                    loss, headroom = f"no endpoint within {WINDOW_NS:.0f} ns", ""
+                else:
+                    loss, headroom = figure(result["loss"]), figure(result["headroom"])
+                rows.append([name, result["kind"], margin_text(result["margin"]), figure(result["worst"]),
+                             str(result["common"]), str(result["met"]), str(len(result["missed"])),
+                             str(result["window"]), loss, headroom, "held" if result["held"] else "miss"])
+        text.append(grid(["stage", "class", "margin", "worst", "endpoints", "meeting margin", "failing at sign-off",
+                          "in window", "largest loss", "headroom", "verdict"], rows))
+        text += ["", "The largest loss in each window:", ""]
+        for stage, stage_results in results[check].items():
+            for result in stage_results:
+                end = result["lost_at"]
+                if end is None:
+                    continue
+                text.append(f"- {STAGES[stage][0]}, {result['kind']}: ``{end}`` from ``{details[check][end][1]}``, "
+                            f"{slacks[check][stage][end]:+.3f} ns at the stage and {signoff[check][end]:+.3f} ns "
+                            f"signed off")
 
         # Worst endpoints at sign-off and at each stage
         chosen = sorted(signoff[check], key=signoff[check].get)[:WORST_AT_SIGNOFF]
@@ -234,7 +241,7 @@ def level_section(args):
         chosen.sort(key=signoff[check].get)
         rows = []
         for end in chosen:
-            row = [f"``{end}``"]
+            row = [f"``{end}``", classes[check][end]]
             for stage in args.stages:
                 if stage not in results[check]:
                     continue
@@ -242,22 +249,20 @@ def level_section(args):
                 row.append("" if value is None else f"{value:+.3f}")
             row.append(f"{signoff[check][end]:+.3f}")
             rows.append(row)
-        headings = ["endpoint"] + [STAGES[stage][0] for stage in args.stages if stage in results[check]] + ["signed off"]
+        headings = ["endpoint", "class"] + [STAGES[stage][0] for stage in args.stages if stage in results[check]]
+        headings.append("signed off")
         text += ["", f"{check.capitalize()} slack of the worst endpoints at sign-off and at each stage (ns); "
                  f"an empty cell is an endpoint that the stage does not have yet.", ""]
         text.append(grid(headings, rows))
-        missed = [(STAGES[stage][0], end) for stage, result in results[check].items() for end in result["missed"]]
+        missed = [(stage, end) for stage, stage_results in results[check].items()
+                  for result in stage_results for end in result["missed"]]
         if missed:
             text += ["", f"Endpoints that met a stage's {check} margin and fail at sign-off:", ""]
-            text += [f"- {name}: ``{end}``, {slacks[check][stage_key(name)][end]:+.3f} ns at the stage, "
-                     f"{signoff[check][end]:+.3f} ns signed off" for name, end in missed[:20]]
+            text += [f"- {STAGES[stage][0]}: ``{end}``, {slacks[check][stage][end]:+.3f} ns at the stage, "
+                     f"{signoff[check][end]:+.3f} ns signed off" for stage, end in missed[:20]]
             if len(missed) > 20:
                 text.append(f"- and {len(missed) - 20} more")
-    return "\n".join(text) + "\n", verdicts
-
-
-def stage_key(name):
-    return next(key for key, (label, margin, kinds) in STAGES.items() if label == name)
+    return "\n".join(text) + "\n", verdicts, misses
 
 
 # SOURCES
@@ -284,7 +289,7 @@ def sources_section(args):
     return " ".join(lines) + "\n\n" + grid(["stage file", "written", "sha256"], rows)
 
 
-INTRODUCTION = """\
+INTRODUCTION = f"""\
 Correlation by stage
 ====================
 
@@ -292,9 +297,9 @@ Each stage of the flow closes timing on its own estimate of the wires and
 clocks, and keeps a margin for what the later stages add (design review
 R10). This record compares every stage's estimate with the signed-off
 extraction and timing of the same nets and endpoints, at both levels, and
-shows whether each stage's margin held. It is generated by
-``scripts/correlation_record.py`` (``make correlation-record``) from the
-build and sign-off folders named below.
+shows whether each stage's margin held for each class of path. It is
+generated by ``scripts/correlation_record.py`` (``make correlation-record``)
+from the build and sign-off folders named below.
 
 - Nets are those routed over 100 um in the signed-off layout. A stage's
   capacitance is each net's total in the stage's own parasitics, against
@@ -318,15 +323,49 @@ build and sign-off folders named below.
   of its figures. The reset nets are buffered at placement, so the
   floorplan's recovery checks read far short. Synthesis and the floorplan
   place nothing and have no estimate of the nets.
-- A margin holds when no endpoint that met it at the stage fails at
-  sign-off. The floorplan is held to placement's margin, as the flow's own
-  floorplan report is.
+
+Path classes
+------------
+
+Every endpoint takes one class from its worst path at sign-off, at the
+corner of the check. The classes are tried in the order of the table, and
+the technology set-up gives each class its own margin at each stage. A
+stage that has no margins by class gives its one margin to every class.
+
+.. table:: Path classes
+
+   =========  ==========  ====================================================
+   level      class       worst path to the endpoint
+   =========  ==========  ====================================================
+   demod      ports       starts at an input port or ends at an output port
+   demod      inside      any other path
+   tcdemod    boundary    starts or ends at a pin of a partition instance
+   tcdemod    crossing    runs between a register on ``clk`` and one on
+                          ``reg_clk``
+   tcdemod    own         any other path, the top's ports included
+   =========  ==========  ====================================================
+
+A register's clock is the one that the sign-off lists for its clock pin.
+The SRAMs and clock gates are not in that list, and they are taken to be on
+``clk``, which clocks every one of them.
+
+A stage's margin for a class is judged on a window, the endpoints of the
+class whose slack at the stage lies within {WINDOW_NS:.1f} ns of the margin.
+The loss of an endpoint is its slack at the stage less its signed-off slack,
+and the headroom is the margin less the largest loss in the window. The
+margin holds when that loss is no larger than the margin and no endpoint
+that met the margin at the stage fails at sign-off. A window without
+endpoints is shown as such and counts as held. The floorplan is held to
+placement's margins, and global route and the ECO to those of detailed
+routing, as the flow's own reports are. A margin that is missed fails the
+record once it is written.
 """
 
 
 def document(args):
     text = [INTRODUCTION, "Runs read", "---------", ""]
     sections = []
+    misses = []
     for level in args.levels:
         section = os.path.join(args.sections, f"{level}.rst")
         if level not in args.recorded:
@@ -337,12 +376,19 @@ def document(args):
                 text += [sources.read(), ""]
             with open(section) as body:
                 sections.append(body.read())
+            with open(section + ".misses") as missed:
+                misses += [line.rstrip("\n") for line in missed if line.strip()]
         except OSError as error:
             print(f"FAIL record: {level}: {error}")
             sys.exit(1)
     with open(args.output, "w") as output:
         output.write("\n".join(text) + "\n" + "\n".join(sections))
     print(f"record: {args.output} with {len(sections)} of {len(args.levels)} levels")
+    if misses:
+        for line in misses:
+            print(f"FAIL record {line}")
+        print(f"FAIL record: {len(misses)} stage margins missed")
+        sys.exit(1)
 
 
 def main():
@@ -379,7 +425,7 @@ def main():
         document(args)
         return
     try:
-        section, verdicts = level_section(args)
+        section, verdicts, misses = level_section(args)
         sources = sources_section(args)
     except InputError as error:
         print(f"FAIL record {args.level}: {error}")
@@ -388,7 +434,11 @@ def main():
         output.write(section)
     with open(args.section + ".sources", "w") as output:
         output.write(sources)
-    print(f"record {args.level}: margins held at {verdicts.count('PASS')} of {len(verdicts)} stage checks, "
+
+    # A miss fails the whole record once its document is written
+    with open(args.section + ".misses", "w") as output:
+        output.write("".join(line + "\n" for line in misses))
+    print(f"record {args.level}: margins held at {verdicts.count(True)} of {len(verdicts)} stage and class checks, "
           f"section in {args.section}")
 
 
