@@ -2,6 +2,8 @@ set design demod
 set build $::env(FLOW_BUILD)
 set tech_dir $::env(FLOW_TECH)
 source $tech_dir/tech.tcl
+source flow/lib/margins.tcl
+level_margins demod
 source flow/lib/checks.tcl
 source flow/lib/scan.tcl
 source flow/lib/report.tcl

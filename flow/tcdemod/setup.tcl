@@ -3,6 +3,8 @@ set build $::env(FLOW_BUILD)
 set tech_dir $::env(FLOW_TECH)
 set partition_views $::env(FLOW_PARTITION_VIEWS)
 source $tech_dir/tech.tcl
+source flow/lib/margins.tcl
+level_margins tcdemod
 source flow/lib/checks.tcl
 source flow/lib/scan.tcl
 source flow/lib/report.tcl
