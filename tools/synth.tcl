@@ -1,6 +1,8 @@
 lassign $argv top out_dir sdc file_list tech_dir threads
 
 source $tech_dir/tech.tcl
+source flow/lib/margins.tcl
+level_margins $top
 set_thread_count $threads
 
 # LIBRARIES
