@@ -7,7 +7,7 @@ import layouts
 from report_input import InputError, plain
 
 STAGES = {"place": "placed", "cts": "post-tree", "grt": "global route"}
-MARGIN_STAGES = {"place": "place", "cts": "cts", "grt": "route"}
+MARGIN_STAGES = {"place": "place", "cts": "cts", "grt": "grt"}
 
 # A stage's timing must agree with the worst slack that its own step reported
 # to within this much, or the stage was not timed as the flow timed it.
@@ -105,6 +105,9 @@ def read_margins(path, classes, stages=MARGIN_STAGES.values()):
     margins = {}
     for check in ("setup", "hold"):
         for stage in stages:
+            # Synthesis times no hold, so it keeps no hold margin
+            if check == "hold" and stage == "synth":
+                continue
             given = [key for key in by_class if key[:2] == (check, stage)]
             for kind in classes:
                 if given:

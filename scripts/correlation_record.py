@@ -21,7 +21,7 @@ STAGES = {
     "floorplan": ("floorplan", "place", {"setup", "hold"}),
     "place": ("placement", "place", {"setup", "hold", "nets"}),
     "cts": ("clock tree", "cts", {"setup", "hold", "nets"}),
-    "grt": ("global route", "route", {"setup", "hold", "nets"}),
+    "grt": ("global route", "grt", {"setup", "hold", "nets"}),
     "route": ("detailed route", "route", {"setup", "hold", "nets"}),
     "eco": ("ECO", "route", {"setup", "hold", "nets"}),
 }

@@ -4,7 +4,8 @@ source $::env(PHYS_TECH)/tech.tcl
 source scripts/net_lengths.tcl
 
 # DESIGN
-foreach lib [concat $libs(slow) $::env(PHYS_EXTRA_LIBS)] {
+set corner slow
+foreach lib [concat $libs($corner) $::env(PHYS_EXTRA_LIBS)] {
     read_liberty $lib
 }
 read_db $::env(PHYS_DB)
@@ -12,7 +13,7 @@ source $::env(PHYS_TECH)/$::env(PHYS_RC)
 
 # ESTIMATE
 # The flow's own estimate from the routes in the database, with the
-# set-up's layer values, which carry the slow corner's RC.
+# set-up's layer values at the slow corner.
 estimate_parasitics -global_routing -spef_file $output/estimate.spef
 
 # ROUTED LENGTHS

@@ -7,13 +7,26 @@ source flow/lib/parasitics.tcl
 source scripts/net_lengths.tcl
 
 # DESIGN
-# Each stage is timed as its own step timed it, one corner a session: with
-# ideal clocks and no wires at the floorplan, placement estimates before
-# and after the tree, global-route estimates once routed globally, and the
-# flow's own extraction once routed in detail. A % in the extra libraries
-# stands for the corner.
-foreach lib [concat $libs($corner) [string map [list % $corner] $::env(PHYS_EXTRA_LIBS)]] {
-    read_liberty $lib
+# Each stage is timed as its own step timed it: with ideal clocks and no
+# wires at the floorplan, placement estimates before and after the tree,
+# global-route estimates once routed globally, and the flow's own
+# extraction once routed in detail. The stages up to placement load one
+# corner and the later ones all three, and so do their records, because
+# the port budgets' reference pins are chosen over the corners loaded. A %
+# in the extra libraries stands for the corner.
+if {$stage in {floorplan place}} {
+    set corners $corner
+} else {
+    set corners {slow typ fast}
+}
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
+}
+foreach stage_corner $corners {
+    set corner_option [expr {[llength $corners] > 1 ? [list -corner $stage_corner] : {}}]
+    foreach lib [concat $libs($stage_corner) [string map [list % $stage_corner] $::env(PHYS_EXTRA_LIBS)]] {
+        read_liberty {*}$corner_option $lib
+    }
 }
 read_db $::env(PHYS_DB)
 if {$stage ni {floorplan place}} {
@@ -47,13 +60,13 @@ switch $stage {
     route - eco {
         source $::env(PHYS_TECH)/extraction.tcl
         set scratch [file rootname $output]
+        set_cut_resistance $extraction_cuts
         define_process_corner -ext_model_index 0 nominal
         extract_parasitics -ext_model_file $extraction_rules
         write_spef $scratch.nominal.spef
-        scale_spef $scratch.nominal.spef $scratch.$corner.spef $extraction_scale($corner)
-        read_spef $scratch.$corner.spef
-        if {$nets ne ""} {
-            file copy -force $scratch.$corner.spef $nets/estimate.spef
+        foreach stage_corner $corners {
+            scale_spef $scratch.nominal.spef $scratch.$stage_corner.spef $extraction_scale($stage_corner)
+            read_spef -corner $stage_corner $scratch.$stage_corner.spef
         }
         set kind routed
     }
@@ -61,14 +74,23 @@ switch $stage {
         error "unknown stage $stage"
     }
 }
+# The nets are measured at the slow corner. With several corners the
+# estimate is written one file a corner.
 if {$nets ne ""} {
+    if {$kind eq "routed"} {
+        file copy -force $scratch.slow.spef $nets/estimate.spef
+    } elseif {[llength $corners] > 1} {
+        file rename -force $nets/estimate_slow.spef $nets/estimate.spef
+        file delete $nets/estimate_typ.spef $nets/estimate_fast.spef
+    }
     puts "stage $stage: [write_net_lengths $nets/lengths.tsv $kind] nets measured, parasitics in $nets/estimate.spef"
 }
 
 # ENDPOINTS
 # Every endpoint with its worst slack. The timing is brought up to date
 # first, so that its messages stay out of the report.
+set corner_option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
 set worst [sta::time_sta_ui [sta::worst_slack_cmd $delay]]
-report_checks -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 -format end -digits 4 > $output
+report_checks -path_delay $delay {*}$corner_option -group_path_count 1000000 -endpoint_path_count 1 -format end -digits 4 > $output
 set check [expr {$delay eq "max" ? "setup" : "hold"}]
-puts [format "stage slack %s: worst %s at %s %.4f ns, endpoints in %s" $stage $check $corner $worst $output]
+puts [format "stage slack %s: worst %s %.4f ns over the corners loaded, endpoints at %s in %s" $stage $check $worst $corner $output]

@@ -40,6 +40,8 @@ repair_timing -setup -setup_margin $margin(setup,cts)
 # SRAM address and data hold is worst at the slow corner, so hold is
 # repaired at all three corners with the stage's margin.
 repair_timing -hold -hold_margin $margin(hold,cts)
+# Setup is repaired once more around the new delay cells, which stay
+repair_timing -setup -setup_margin $margin(setup,cts) -skip_buffer_removal
 detailed_placement
 global_connect
 check_placement -verbose

@@ -9,16 +9,13 @@ source flow/demod/route_settings.tcl
 # GLOBAL ROUTE
 global_route -congestion_report_file $build/reports/5_1_grt.congestion.rpt
 estimate_parasitics -global_routing
-report_stage 5_1_grt_first $margin(setup,route)
+report_stage 5_1_grt_first $margin(setup,grt)
 
 # REPAIR ON ROUTED ESTIMATES
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $margin(setup,route)
-# Hold on the global routes reads up to 0.07 ns better at the fast corner
-# than after extraction (the history SRAM's write address), so it is
-# repaired to 0.1 ns above the routing stage's margin.
-repair_timing -hold -hold_margin [expr {$margin(hold,route) + 0.1}]
+repair_timing -setup -setup_margin $margin(setup,grt)
+repair_timing -hold -hold_margin $margin(hold,grt)
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $build/reports/5_1_grt.congestion.rpt
@@ -32,5 +29,5 @@ check_placement -verbose
 check_antennas -report_file $build/reports/5_1_grt.antenna.rpt
 
 estimate_parasitics -global_routing
-report_stage 5_1_grt $margin(setup,route)
+report_stage 5_1_grt $margin(setup,grt)
 write_db $build/5_1_grt.odb

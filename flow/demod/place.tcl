@@ -27,6 +27,8 @@ write_db $build/3_global_place.odb
 
 # REPAIR
 repair_design
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $margin(setup,place)
 detailed_placement
 check_placement -verbose
 check_supplies [list $power_net $ground_net]

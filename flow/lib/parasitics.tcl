@@ -19,12 +19,26 @@ proc scale_spef {source target scale} {
     }
 }
 
+# Gives each cut layer its resistance in ohm in the database, where the
+# estimates' values stand until extraction.
+proc set_cut_resistance {cuts} {
+    set tech [ord::get_db_tech]
+    foreach {name ohms} $cuts {
+        set layer [$tech findLayer $name]
+        if {$layer eq "NULL"} {
+            error "no cut layer $name"
+        }
+        $layer setResistance $ohms
+    }
+}
+
 # Extracts the routed layout, writes the nominal SPEF as NAME.spef and each
 # corner's scaled copy beside it, and reads each copy into its corner.
 proc extract_corners {name corners} {
     global build tech_dir
     uplevel #0 [list source $tech_dir/extraction.tcl]
-    global extraction_rules extraction_scale
+    global extraction_rules extraction_scale extraction_cuts
+    set_cut_resistance $extraction_cuts
     define_process_corner -ext_model_index 0 nominal
     extract_parasitics -ext_model_file $extraction_rules
     write_spef $build/$name.spef

@@ -17,16 +17,14 @@ check_placement -verbose
 # GLOBAL ROUTE
 global_route -congestion_report_file $build/reports/5_1_grt.congestion.rpt
 estimate_parasitics -global_routing
-report_stage 5_1_grt_first $margin(setup,route)
+report_stage 5_1_grt_first $margin(setup,grt)
 report_top_corners 5_1_grt_first
 
 # REPAIR ON ROUTED ESTIMATES
-# Hold keeps the tree's margin here, because extraction takes up to 0.1 ns
-# of hold at the fast corner from the global-route estimate.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $margin(setup,route)
-repair_timing -hold -hold_margin $margin(hold,cts)
+repair_timing -setup -setup_margin $margin(setup,grt)
+repair_top_hold grt $func_sdc
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $build/reports/5_1_grt.congestion.rpt
@@ -38,7 +36,7 @@ check_placement -verbose
 check_antennas -report_file $build/reports/5_1_grt.antenna.rpt
 
 estimate_parasitics -global_routing
-report_stage 5_1_grt $margin(setup,route)
+report_stage 5_1_grt $margin(setup,grt)
 report_top_corners 5_1_grt
 report_top_clocks 5_1_grt
 write_db $build/5_1_grt.odb

@@ -1,4 +1,5 @@
 set stage_input $::env(FLOW_BUILD)/2_floorplan.odb
+set corners {slow fast}
 source flow/tcdemod/setup.tcl
 set block [ord::get_db_block]
 set seed $::env(FLOW_SEED)
@@ -128,6 +129,25 @@ foreach port {test_mode scan_en} {
         -buffer_name ${port}_port_buffer -net_name ${port}_buffered
 }
 repair_design
+estimate_parasitics -placement
+
+# REGISTER-PORT CROSSINGS
+# The paths between clk and reg_clk carry 0.35 ns of hold uncertainty, and
+# the tree balances the two clocks at the register file, so their hold is
+# repaired here on ideal clocks, at the fast corner too. Their delay cells
+# then stand before setup is repaired. Left to the tree, they took up to
+# 1.0 ns of the setup slack of the same endpoints. The paths inside each
+# clock are kept out of this one repair, and the exclusion is taken back
+# at once.
+foreach clock {clk reg_clk} {
+    set_false_path -hold -from [get_clocks $clock] -to [get_clocks $clock]
+}
+repair_timing -hold -hold_margin $margin(hold,cts,crossing)
+foreach clock {clk reg_clk} {
+    unset_path_exceptions -hold -from [get_clocks $clock] -to [get_clocks $clock]
+}
+
+repair_timing -setup -setup_margin $margin(setup,place)
 detailed_placement
 check_placement -verbose
 check_supplies [list $power_net $ground_net]

@@ -12,9 +12,6 @@ CORNERS = {
     "fast": ("fast_1p32V_m40C", "fast_1p32V_m55C"),
 }
 
-# RC of the sign-off's slow corner lies about 11% above the kit's nominal fit
-RC_SCALE = 1.11
-
 # Nominal capacitance in pF/um that replaces the kit's fit for a layer in
 # the estimate. The kit's fit gives Metal5 0.086 fF/um, half its Metal4
 # value, while its extraction rules give a Metal5 wire 0.04 fF/um to ground
@@ -26,6 +23,28 @@ RC_SCALE = 1.11
 # slow) serves both levels.
 METAL_CAPACITANCE = {"Metal5": 1.10e-4}
 
+# The kit's fit of each layer's resistance and capacitance serves the
+# estimates at the slow corner scaled by 1.11, with the cuts at the fit's
+# own small values. Sign-off extracts its wires with the kit's extraction
+# rules and its cuts with the technology LEF's 20 ohm (Via1 to Via4), and
+# on the layouts of release 1.0 the global-route estimate so set came
+# within 0.05 ns of sign-off's setup slack.
+RC_SCALE = 1.11
+
+# Resistance in kohm/um of a placed net, before it has layers, vias
+# included. Sign-off's extraction of the release 1.0 layouts gives the
+# nets over 300 um 0.99 ohm/um (top) and 1.23 ohm/um (partition), weighted
+# by length, where the kit's fit for Metal2 and Metal3 gives 2.26. Long
+# nets carry the wire delay that placement must foresee.
+PLACED_RESISTANCE = 1.1e-3
+
+# Corners whose estimates serve hold alone. They take the lower values:
+# the extraction rules' resistance of a plain wire on every layer, and for
+# placed nets the capacitance of Metal4 and Metal5, where long nets run.
+# With the slow corner's values there, the release 1.0 layouts lost up to
+# 0.35 ns of hold from the tree to sign-off on long nets.
+HOLD_CORNERS = ("typ", "fast")
+
 SIGNAL_LAYERS = ("Metal2", "Metal5")
 CLOCK_LAYERS = ("Metal3", "Metal5")
 GRID_LAYERS = ("Metal1", "Metal5", "TopMetal1")
@@ -36,12 +55,28 @@ CELL_PITCH = {"x": 0.48, "y": 0.42}
 EXTRACTION_SCALE = {"slow": 1.12, "typ": 1.0, "fast": 0.88}
 
 # Setup and hold margins in ns that each stage keeps for the stages after
-# it, as the specification's stage margins give them for a partition.
+# it, by path class: inside a partition and at its ports, and at the top
+# its own paths, the crossings between clk and reg_clk and the paths across
+# the partition boundary. Each covers the largest loss from the stage to
+# sign-off that the correlation record measured in its class, with the
+# headroom that the specification's margin table gives. Synthesis times no
+# hold, and before the tree no stage repairs it, so the placement's hold
+# margins bound the estimate only.
+MARGIN_CLASSES = {
+    "demod": ("inside", "ports"),
+    "tcdemod": ("own", "crossing", "boundary"),
+}
 MARGINS = {
-    "synth": (0.50, 0.0),
-    "place": (0.50, 0.0),
-    "cts": (0.15, 0.10),
-    "route": (0.05, 0.05),
+    "synth": {"inside": (0.50, None), "ports": (0.50, None),
+              "own": (0.50, None), "crossing": (0.50, None), "boundary": (0.50, None)},
+    "place": {"inside": (0.50, 0.60), "ports": (0.60, 0.40),
+              "own": (0.70, 1.00), "crossing": (0.50, 0.40), "boundary": (0.50, 0.40)},
+    "cts": {"inside": (0.30, 0.20), "ports": (0.30, 0.20),
+            "own": (0.30, 0.15), "crossing": (0.30, 0.15), "boundary": (0.15, 0.15)},
+    "grt": {"inside": (0.05, 0.20), "ports": (0.05, 0.20),
+            "own": (0.10, 0.15), "crossing": (0.10, 0.15), "boundary": (0.05, 0.15)},
+    "route": {"inside": (0.05, 0.05), "ports": (0.05, 0.05),
+              "own": (0.10, 0.05), "crossing": (0.05, 0.05), "boundary": (0.05, 0.05)},
 }
 
 # Cells that no step may choose
@@ -111,6 +146,47 @@ def kit_layer_rc(config):
     if not layers or not vias:
         fail(f"no layer RC found in {config}")
     return layers, vias
+
+
+def rules_resistance(path, names):
+    """Resistance in kohm/um of a least-width wire on each metal of the
+    extraction rules, which number the metals from the bottom."""
+    resistance = {}
+    lines = Path(path).read_text().splitlines()
+    for index, line in enumerate(lines):
+        words = line.split()
+        if words[:1] == ["Metal"] and words[2:] == ["RESOVER", "0"] and words[1].isdigit():
+            first = lines[index + 2].split() if index + 2 < len(lines) else []
+            if not lines[index + 1].startswith("DIST") or len(first) != 4:
+                fail(f"{path}:{index + 1}: unexpected resistance table")
+            number = int(words[1])
+            if 0 < number <= len(names):
+                resistance[names[number - 1]] = float(first[3])
+    missing = [n for n in names if n not in resistance]
+    if missing:
+        fail(f"{path} gives no resistance for {missing}")
+    return resistance
+
+
+def cut_resistance(path):
+    """Resistance in ohm of one cut on each cut layer of the technology LEF."""
+    cuts = {}
+    current = None
+    for line in Path(path).read_text().splitlines():
+        words = line.replace(";", " ").split()
+        if not words:
+            continue
+        if words[0] == "LAYER" and len(words) == 2:
+            current = {"name": words[1]}
+        elif current is not None and words[0] == "TYPE":
+            current["type"] = words[1]
+        elif current is not None and current.get("type") == "CUT" and words[0] == "RESISTANCE":
+            cuts[current["name"]] = float(words[1])
+        elif words[0] == "END" and current is not None and words[1:] == [current["name"]]:
+            current = None
+    if not cuts:
+        fail(f"no cut resistance in {path}")
+    return cuts
 
 
 def tech_layers(path):
@@ -237,41 +313,69 @@ def main():
     signal = order[order.index(SIGNAL_LAYERS[0]):order.index(SIGNAL_LAYERS[1]) + 1]
 
     kit_layers, kit_vias = kit_layer_rc(config)
-    for name in METAL_CAPACITANCE:
-        if name not in kit_layers:
-            fail(f"the kit gives no RC for {name}")
-    layers_rc = {name: dict(values) for name, values in kit_layers.items()}
     for name, cap in METAL_CAPACITANCE.items():
-        layers_rc[name]["cap"] = cap
+        kit_layers.setdefault(name, {})["cap"] = cap
+    for name in signal:
+        if "res" not in kit_layers.get(name, {}) or "cap" not in kit_layers.get(name, {}):
+            fail(f"the kit gives no RC for {name}")
+    clock = order[order.index(CLOCK_LAYERS[0]):order.index(CLOCK_LAYERS[1]) + 1]
+    vias = sorted(name for name in kit_vias if name != "Cont" and name not in order)
 
-    def layer_rc(layers):
-        rc = []
+    def mean(names, kind):
+        return sum(kit_layers[n][kind] for n in names) / len(names)
+
+    def mean_of(values, names):
+        return sum(values[n] for n in names) / len(names)
+
+    # Each corner's capacitance is scaled from the slow corner's as the
+    # extraction scales it. A session with several corners sets each, and
+    # one with a single corner names it in corners (the flow) or corner
+    # (the views and the records).
+    rc = ["proc set_estimate_rc {corner args} {", "    switch $corner {"]
+    wire_resistance = rules_resistance(extraction_rules, order)
+    for corner, scale in EXTRACTION_SCALE.items():
+        cap_scale = RC_SCALE * scale / EXTRACTION_SCALE["slow"]
+        hold = corner in HOLD_CORNERS
+        rc.append(f"        {corner} {{")
         for name in signal:
-            values = layers.get(name)
-            if not values or "res" not in values or "cap" not in values:
-                fail(f"the kit gives no RC for {name}")
-            rc.append(f"set_layer_rc -layer {name} -resistance {values['res'] * RC_SCALE:.6e} -capacitance {values['cap'] * RC_SCALE:.6e}")
-        for name, values in sorted(kit_vias.items()):
-            if name in [layer["name"] for layer in routing] or name == "Cont":
-                continue
-            rc.append(f"set_layer_rc -via {name} -resistance {values['res'] * RC_SCALE:.6e}")
+            resistance = wire_resistance[name] if hold else kit_layers[name]["res"] * RC_SCALE
+            rc.append(f"            set_layer_rc {{*}}$args -layer {name} -resistance {resistance:.6e} -capacitance {kit_layers[name]['cap'] * cap_scale:.6e}")
+        for name in vias:
+            rc.append(f"            set_layer_rc {{*}}$args -via {name} -resistance {kit_vias[name]['res'] * RC_SCALE:.6e}")
+        # Most signal wire runs on the two lowest signal layers, and the
+        # long nets on the two highest
+        if hold:
+            placed_res = mean_of(wire_resistance, signal[:2])
+            placed_cap = mean(signal[-2:], "cap") * cap_scale
+        else:
+            placed_res = PLACED_RESISTANCE
+            placed_cap = mean(signal[:2], "cap") * cap_scale
+        rc.append(f"            set_wire_rc {{*}}$args -signal -resistance {placed_res:.6e} -capacitance {placed_cap:.6e}")
+        rc.append(f"            set_wire_rc {{*}}$args -clock -resistance {mean(clock, 'res') * RC_SCALE:.6e} -capacitance {mean(clock, 'cap') * cap_scale:.6e}")
+        rc.append("        }")
+    rc += [
+        "        default {",
+        '            error "no estimate for corner $corner"',
+        "        }",
+        "    }",
+        "}",
+        "if {[info exists corners] && [llength $corners] > 1} {",
+        "    foreach rc_corner $corners {",
+        "        set_estimate_rc $rc_corner -corner $rc_corner",
+        "    }",
+        "} elseif {[info exists corners]} {",
+        "    set_estimate_rc $corners",
+        "} else {",
+        "    set_estimate_rc $corner",
+        "}",
+    ]
+    write(out / "rc.tcl", rc)
 
-        def mean_rc(names):
-            res = sum(layers[n]["res"] for n in names) / len(names) * RC_SCALE
-            cap = sum(layers[n]["cap"] for n in names) / len(names) * RC_SCALE
-            return res, cap
-
-        # Most signal wire runs on the two lowest signal layers
-        signal_res, signal_cap = mean_rc(signal[:2])
-        clock_res, clock_cap = mean_rc(order[order.index(CLOCK_LAYERS[0]):order.index(CLOCK_LAYERS[1]) + 1])
-        rc.append(f"set_wire_rc -signal -resistance {signal_res:.6e} -capacitance {signal_cap:.6e}")
-        rc.append(f"set_wire_rc -clock -resistance {clock_res:.6e} -capacitance {clock_cap:.6e}")
-        return rc
-
-    write(out / "rc.tcl", layer_rc(layers_rc))
-
-    # Via resistance comes from the technology LEF, as at sign-off
+    # The estimates' cut values replace the technology's in the database,
+    # so the extraction puts the technology LEF's back, as sign-off does
+    cuts = cut_resistance(tech_lef)
     extraction = [f"set extraction_rules {extraction_rules}"]
+    extraction.append("set extraction_cuts {" + " ".join(f"{name} {cuts[name]:g}" for name in sorted(cuts)) + "}")
     for corner, scale in EXTRACTION_SCALE.items():
         extraction.append(f"set extraction_scale({corner}) {scale}")
     write(out / "extraction.tcl", extraction)
@@ -309,9 +413,13 @@ def main():
         f"set power_net VDD",
         f"set ground_net VSS",
     ]
-    for stage, (setup_margin, hold_margin) in MARGINS.items():
-        setup.append(f"set margin(setup,{stage}) {setup_margin}")
-        setup.append(f"set margin(hold,{stage}) {hold_margin}")
+    for level, classes in MARGIN_CLASSES.items():
+        setup.append(f"set margin_classes({level}) {{{' '.join(classes)}}}")
+    for stage, by_class in MARGINS.items():
+        for kind, (setup_margin, hold_margin) in by_class.items():
+            setup.append(f"set margin(setup,{stage},{kind}) {setup_margin:.2f}")
+            if hold_margin is not None:
+                setup.append(f"set margin(hold,{stage},{kind}) {hold_margin:.2f}")
     write(out / "tech.tcl", setup)
 
     # SETTINGS FOR MAKE
