@@ -219,6 +219,32 @@ def judge(slack, signoff, classes, kind, margin):
 
 
 # A margin as the set-up gives it, to at least 10 ps
+# The project's own open items are the rows of signoff/pending whose key
+# has no colon; the sign-off command's own rows have one. A margin that
+# misses is open, not failed, while its key stands there with a reason.
+def read_pending(path):
+    rows = {}
+    try:
+        with open(path) as pending:
+            for number, line in enumerate(pending, 1):
+                line = line.strip()
+                if not line or line.startswith("#"):
+                    continue
+                key, _, reason = line.partition(" ")
+                if ":" in key:
+                    continue
+                if not reason.strip():
+                    raise InputError(f"{path}:{number}: no reason for {key}")
+                rows[key] = reason.strip()
+    except OSError as error:
+        raise InputError(f"cannot read {path}: {error}")
+    return rows
+
+
+def miss_key(level, stage, kind, check):
+    return f"margin-{level}-{stage}-{kind}-{check}"
+
+
 def margin_text(value):
     return f"{value:.2f}" if round(value, 2) == value else f"{value:.3f}"
 
@@ -265,7 +291,9 @@ def run():
     parser.add_argument("--signoff-layout", required=True, help="the layout that the sign-off exported")
     parser.add_argument("--worst", type=int, default=20)
     parser.add_argument("--table", required=True)
+    parser.add_argument("--pending", default="signoff/pending", help="the project's list of open items")
     args = parser.parse_args()
+    pending = read_pending(args.pending)
 
     # The sign-off must have timed the layout that the stages led to
     try:
@@ -312,11 +340,15 @@ def run():
         for path_kind in CLASSES[args.level]:
             result = judge(slack, signoff, classes, path_kind, margins["setup", MARGIN_STAGES[kind], path_kind])
             name = f"{STAGES[kind]} {path_kind}"
-            if not result["held"]:
+            key = miss_key(args.level, kind, path_kind, "setup")
+            verdict = "PASS" if result["held"] else "OPEN" if key in pending else "FAIL"
+            if verdict == "FAIL":
                 misses.append(f"{name}: {miss_text(result, signoff, details)}")
+            elif verdict == "PASS" and key in pending:
+                misses.append(f"{name}: held, so {key} must leave signoff/pending")
             lines.append((name, result))
-            print(f"{'PASS' if result['held'] else 'FAIL'} margins {args.level} {name}: "
-                  f"{verdict_text(result, signoff, details)}")
+            print(f"{verdict} margins {args.level} {name}: "
+                  f"{verdict_text(result, signoff, details)}{' (' + key + ' is pending)' if verdict == 'OPEN' else ''}")
             for end in result["missed"][:5]:
                 print(f"  {end}: {slack[end]:.3f} ns at {STAGES[kind]}, {signoff[end]:.3f} ns at sign-off")
 

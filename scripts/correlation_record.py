@@ -10,7 +10,7 @@ import sys
 import layouts
 from check_correlation import MIN_LENGTH_UM, read_lengths, read_spef
 from check_margins import (AGREEMENT_NS, CLASSES, WINDOW_NS, classify, grid, judge, read_clocks, read_endpoints,
-                           margin_text, miss_text, read_margins, read_signoff, read_summary, verdict_text)
+                           margin_text, miss_key, miss_text, read_margins, read_pending, read_signoff, read_summary, verdict_text)
 from report_input import InputError, read_pairs
 
 # Stage, its name in the record, the set-up's margin it closes against, and
@@ -179,7 +179,8 @@ def level_section(args):
                 print(f"{'PASS' if result['held'] else 'FAIL'} record {label}: "
                       f"{verdict_text(result, signoff[check], details[check])}")
                 if not result["held"]:
-                    misses.append(f"{label}: {miss_text(result, signoff[check], details[check])}")
+                    key = miss_key(args.level, stage, path_kind, check)
+                    misses.append(f"{key}\t{label}: {miss_text(result, signoff[check], details[check])}")
 
     # TEXT
     text = [args.level, "-" * len(args.level), ""]
@@ -358,7 +359,8 @@ that met the margin at the stage fails at sign-off. A window without
 endpoints is shown as such and counts as held. The floorplan is held to
 placement's margins, and global route and the ECO to those of detailed
 routing, as the flow's own reports are. A margin that is missed fails the
-record once it is written.
+record once it is written, unless the project's list of open items
+(``signoff/pending``) names it with its cause, when it is open.
 """
 
 
@@ -384,11 +386,34 @@ def document(args):
     with open(args.output, "w") as output:
         output.write("\n".join(text) + "\n" + "\n".join(sections))
     print(f"record: {args.output} with {len(sections)} of {len(args.levels)} levels")
-    if misses:
-        for line in misses:
-            print(f"FAIL record {line}")
-        print(f"FAIL record: {len(misses)} stage margins missed")
+    # A miss whose key stands in the pending list is open; any other fails
+    # the record, and so does a pending row of a recorded level that misses
+    # nothing.
+    try:
+        pending = read_pending(args.pending)
+    except InputError as error:
+        print(f"FAIL record: {error}")
         sys.exit(1)
+    failed = 0
+    missed_keys = set()
+    for line in misses:
+        key, _, text = line.partition("\t")
+        missed_keys.add(key)
+        if key in pending:
+            print(f"OPEN record {text} ({key} is pending)")
+        else:
+            print(f"FAIL record {text}")
+            failed += 1
+    for key in sorted(pending):
+        level = key.split("-")[1] if key.startswith("margin-") and key.count("-") >= 4 else None
+        if level in args.recorded and key not in missed_keys:
+            print(f"FAIL record: {key} stands in {args.pending}, but that margin holds")
+            failed += 1
+    if failed:
+        print(f"FAIL record: {failed} of the stage margins and pending rows fail, {len(misses)} margins missed")
+        sys.exit(1)
+    if misses:
+        print(f"OPEN record: {len(misses)} stage margins missed, each in {args.pending}")
 
 
 def main():
@@ -419,6 +444,7 @@ def main():
     whole.add_argument("--recorded", nargs="+", required=True, help="the levels whose sections were just written")
     whole.add_argument("--sections", required=True)
     whole.add_argument("--output", required=True)
+    whole.add_argument("--pending", default="signoff/pending", help="the project's list of open items")
     args = parser.parse_args()
 
     if args.command == "document":
