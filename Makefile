@@ -11,6 +11,7 @@ include tools/tools.mk
 include checks.mk
 include phys.mk
 include handoff.mk
+include decks.mk
 
 # The partition's sources are those of its own design file
 DEMOD_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/demod.json"))["files"]))')
