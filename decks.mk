@@ -31,8 +31,8 @@ decks-drc-tcdemod: $(DECKS_GDS) scripts/decks.py
 	$(PYTHON_EXE) $(KIT_DRC)/run_drc.py --path=$(abspath $(DECKS_GDS)) --topcell=$(DECKS_CELL) \
 		--run_dir=$(abspath $(DECKS_OUT)/drc/run) --mp=$(DECKS_PARTS) --density_thr=1 --no_density \
 		> $(DECKS_OUT)/drc/drc.log 2>&1; \
-	python3 scripts/decks.py drc --run $(DECKS_OUT)/drc/run --runner-log $(DECKS_OUT)/drc/drc.log \
-		--top $(DECKS_CELL) --seconds $$(( $$(date +%s) - start )) --out $(DECKS_OUT)/drc/summary.txt
+	$(PYTHON_EXE) scripts/decks.py drc --run $(DECKS_OUT)/drc/run --runner-log $(DECKS_OUT)/drc/drc.log \
+		--gds $(DECKS_GDS) --top $(DECKS_CELL) --seconds $$(( $$(date +%s) - start )) --out $(DECKS_OUT)/drc/summary.txt
 
 # STRICT ANTENNA DECK
 # The kit's antenna deck counts a net as protected when any diode joins it,

@@ -108,6 +108,84 @@ def check_input(args):
     print("PASS " + line)
 
 
+class KitVertices:
+    """The off-grid vertices of the kit's SRAMs, and where each SRAM is placed."""
+
+    def __init__(self, gds_path, grid=5):
+        import klayout.db as db
+
+        self.db = db
+        self.layout = db.Layout()
+        self.layout.read(gds_path)
+        self.grid = grid
+        self.vertices = {}
+        self.places = {}
+
+    def macro_vertices(self, name):
+        if name not in self.vertices:
+            layout = self.layout
+            cell = layout.cell(name)
+            found = set()
+            for index in layout.layer_indexes():
+                shapes = cell.begin_shapes_rec(index)
+                while not shapes.at_end():
+                    shape = shapes.shape()
+                    if shape.is_polygon() or shape.is_box() or shape.is_path():
+                        polygon = shape.polygon.transformed(shapes.trans())
+                        for point in polygon.each_point_hull():
+                            if point.x % self.grid or point.y % self.grid:
+                                found.add((point.x, point.y))
+                    shapes.next()
+            self.vertices[name] = found
+        return self.vertices[name]
+
+    def macro_places(self, name):
+        """Each kit SRAM under a cell, with its transformation into that cell."""
+        if name not in self.places:
+            places = []
+
+            def walk(cell, transformation):
+                for instance in cell.each_inst():
+                    child = instance.cell
+                    if child.name.startswith(("sg13g2_", "VIA")):
+                        continue
+                    for element in range(instance.size()):
+                        placed = transformation * self.element_trans(instance, element)
+                        if child.name.startswith(KIT_MACRO_PREFIX):
+                            places.append((child.name, placed))
+                        else:
+                            walk(child, placed)
+
+            cell = self.layout.cell(name)
+            if cell is not None:
+                if name.startswith(KIT_MACRO_PREFIX):
+                    places.append((name, self.db.DCplxTrans()))
+                else:
+                    walk(cell, self.db.DCplxTrans())
+            self.places[name] = places
+        return self.places[name]
+
+    def element_trans(self, instance, element):
+        if instance.size() == 1:
+            return instance.dcplx_trans
+        columns = instance.na
+        step = instance.da * (element % columns) + instance.db * (element // columns)
+        return self.db.DCplxTrans(step) * instance.dcplx_trans
+
+    def macro_at(self, cell, shape):
+        """The kit SRAM whose own off-grid vertex the marker sits on, if any."""
+        points = re.findall(r"(-?[\d.]+),(-?[\d.]+)", shape)
+        if not points:
+            return None
+        x, y = (float(value) for value in points[0])
+        dbu = self.layout.dbu
+        for name, placed in self.macro_places(cell):
+            local = placed.inverted() * self.db.DPoint(x, y)
+            if (round(local.x / dbu), round(local.y / dbu)) in self.macro_vertices(name):
+                return name
+        return None
+
+
 # KIT DRC
 # The kit's runner splits the deck into one KLayout run a table, plus one
 # for the extra rules, and merges their reports. A run that stops early
@@ -137,17 +215,20 @@ def check_drc(args):
     for report in reports:
         found += markers(report)
 
-    # An off-grid marker in a cell of the kit's SRAMs is the kit's own
-    # drawing (its single-port SRAMs draw Metal1 pins 1 nm off the 5 nm
-    # grid), which the surrounding layout can't cause and the project can't
-    # change. Such markers are listed but not counted. A variant cell, which
-    # a placement off the grid would make, and every other rule still count.
+    # An off-grid marker at a vertex that the kit's SRAM layout itself draws
+    # off the grid is the kit's (its single-port SRAMs draw Metal1 pins 1 nm
+    # off the 5 nm grid), and the project can't change it. Such markers are
+    # listed but not counted. Each is traced back into the frame of the SRAM
+    # that covers it and must meet one of that SRAM's own off-grid vertices,
+    # so a macro placed off the grid, or any other rule, still counts.
+    kit_vertex = KitVertices(args.gds) if any(rule.endswith("_Offgrid") for rule, _, _ in found) else None
     counts = Counter()
     kit = Counter()
     details = []
     for rule, cell, values in found:
-        if rule.endswith("_Offgrid") and cell.startswith(KIT_MACRO_PREFIX) and "$" not in cell:
-            kit[(rule, cell)] += 1
+        macro = kit_vertex.macro_at(cell, first_shape(values)) if kit_vertex and rule.endswith("_Offgrid") else None
+        if macro:
+            kit[(rule, macro)] += 1
             continue
         counts[rule] += 1
         details.append("%s in %s at %s" % (rule, cell, first_shape(values)))
@@ -218,6 +299,7 @@ def main():
     drc = commands.add_parser("drc")
     drc.add_argument("--run", required=True)
     drc.add_argument("--runner-log", required=True)
+    drc.add_argument("--gds", required=True)
 
     antenna = commands.add_parser("antenna")
     antenna.add_argument("--report", required=True)
