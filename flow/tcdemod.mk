@@ -52,7 +52,9 @@ $(TOP)/2_floorplan.odb: $(TOP)/1_synth.v flow/tcdemod/setup.tcl flow/tcdemod/flo
 	mkdir -p $(TOP)/reports
 	$(call layout,flow/tcdemod/floorplan.tcl,$(TOP)/2_floorplan.log,FLOW_BUILD=$(TOP) FLOW_NETLIST=$< FLOW_PARTITION_VIEWS=$(PARTITION_VIEWS))
 
-$(TOP)/3_place.odb: $(TOP)/2_floorplan.odb flow/tcdemod/place.tcl
+# Placement repairs the crossings' hold at the fast corner too, so it
+# reads the partition's fast view beside the slow one.
+$(TOP)/3_place.odb: $(TOP)/2_floorplan.odb flow/tcdemod/place.tcl $(PARTITION_VIEWS)/demod_fast.lib
 	$(call layout,flow/tcdemod/place.tcl,$(TOP)/3_place.log,FLOW_BUILD=$(TOP) FLOW_PARTITION_VIEWS=$(PARTITION_VIEWS))
 
 $(TOP)/3_place.def: $(TOP)/3_place.odb
