@@ -753,39 +753,48 @@ one period, and ``test_mode`` and ``scan_en`` are constant in ``func``.
 Stage margins
 ~~~~~~~~~~~~~
 
-Each stage of the flow closes setup against the period less its margin, and
-the margin covers what the later stages add (design review R10). Before the
-clock tree the clocks are ideal, and the margin must hold the skew and the
-clock-path derate that the tree will bring.
+Each stage of the flow closes timing against the period less its margin,
+and the margin covers what the later stages add (design review R10). The
+margins are set by path class, because the classes lose in different ways:
+the partition's paths inside and at its ports, and at the top its own
+paths, the crossings between ``clk`` and ``reg_clk``, and the paths across
+the partition boundary. A class's margin at a stage is at least the largest
+loss from that stage to sign-off among the class's endpoints within 1 ns
+of the margin, in the run record "Correlation by stage", and a repair
+closes against the largest margin of its level's classes. The figures
+below come from the record of the builds in the run record "Stage margins
+for release 1.1", whose last build the release reproduces. They replace the
+first estimate, which gave 0.5 ns inside a partition and 1.0 ns across the
+boundary before the tree from the clock derate and skew.
 
-Inside a partition a typical path's launch and capture registers share the
-tree down to a branch point inside the partition. With about 2.5 ns of
-partition tree on each side, the 5% derate costs 0.05 x (2.5 + 2.5), about
-0.25 ns, and the local skew is about 0.3 ns, which gives 0.5 ns. Across the
-boundary the two registers share little more than the root buffer, so the
-derate acts on about 6.5 ns of the two clock paths and costs 0.33 ns, and
-the skew can reach the whole 0.7 ns, which gives 1.0 ns. The boundary
-margin applies to the top's own runs and to flat timing. The partition's
-port paths need only the inside margin, because the port budgets above
-already give the boundary's skew to the top.
+.. table:: Setup and hold margins by stage and path class (ns)
 
-.. table:: Setup and hold margins by stage (estimate)
+   ==============  ============  ============  ============  ============  ============
+   stage           inside        ports         own           crossing      boundary
+   ==============  ============  ============  ============  ============  ============
+   synthesis       0.50          0.50          0.50          0.50          0.50
+   floorplan       0.50 / 0.60   0.60 / 0.40   1.30 / 1.00   0.50 / 0.40   0.50 / 0.40
+   placement       0.50 / 0.60   0.60 / 0.40   0.70 / 1.00   0.50 / 0.40   0.50 / 0.40
+   clock tree      0.30 / 0.18   0.30 / 0.18   0.30 / 0.15   0.30 / 0.15   0.15 / 0.15
+   global route    0.05 / 0.18   0.05 / 0.18   0.10 / 0.15   0.10 / 0.15   0.05 / 0.15
+   routed, ECO     0.05 / 0.05   0.05 / 0.05   0.10 / 0.05   0.05 / 0.05   0.05 / 0.05
+   ==============  ============  ============  ============  ============  ============
 
-   ===========  ===========  ================  ================  =========
-   stage        clocks       partition (ns)    boundary (ns)     hold (ns)
-   ===========  ===========  ================  ================  =========
-   synthesis    ideal        0.50              1.00
-   placement    ideal        0.50              1.00
-   clock tree   propagated   0.15              0.15              0.10
-   routing      extracted    0.05              0.05              0.05
-   ===========  ===========  ================  ================  =========
-
-After the tree the skew and derates are in the timing itself, and the margin
-covers only the routing's detours and coupling (about 2% of the period),
-then the difference between the flow's extraction and sign-off's. The hold
-margin after the tree applies at all three corners. Uncertainty (0.2 ns
-setup, 50 ps hold) and the 5% derates on cells and nets are in the timing at
-every stage from synthesis on.
+Each cell gives setup / hold. Synthesis times no hold, and before the tree
+no stage repairs hold, so the floorplan's and placement's hold margins
+bound the ideal-clock estimate only (the top's reset removal paths lose up
+to 0.9 ns of it once the tree and its repairs are in). The floorplan has
+no wires, so its margins hold the whole wire delay (the top's own paths
+lose up to 1.2 ns of it), and no repair reads them. After the tree the skew and derates are in
+the timing, and the margins cover the later repairs: hold delay cells that
+land on D pins shared with long paths, resized reset buffer chains, and
+global routes that the detailed router shortens. Uncertainty (0.2 ns
+setup, 50 ps hold, 0.5 and 0.35 ns between the two clocks) and the 5%
+derates are in the timing at every stage from synthesis on. The estimates
+of the typical and fast corners serve hold and take the lower wire values
+(the extraction rules' resistance, and for placed nets the capacitance of
+Metal4 and Metal5). The slow corner's placed nets take 1.1 ohm/um, what
+sign-off extracts on nets over 300 um.
 
 The placed-slack criterion stays as the bar for fixing long paths in the RTL
 before the first full pass. Paths are reworked until placed slack at the

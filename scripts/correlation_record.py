@@ -14,11 +14,10 @@ from check_margins import (AGREEMENT_NS, CLASSES, WINDOW_NS, classify, grid, jud
 from report_input import InputError, read_pairs
 
 # Stage, its name in the record, the set-up's margin it closes against, and
-# which estimates it has. The floorplan closes against placement's margin,
-# as the flow's own floorplan report does.
+# which estimates it has.
 STAGES = {
     "synth": ("synthesis", "synth", {"setup"}),
-    "floorplan": ("floorplan", "place", {"setup", "hold"}),
+    "floorplan": ("floorplan", "floorplan", {"setup", "hold"}),
     "place": ("placement", "place", {"setup", "hold", "nets"}),
     "cts": ("clock tree", "cts", {"setup", "hold", "nets"}),
     "grt": ("global route", "grt", {"setup", "hold", "nets"}),
@@ -356,9 +355,9 @@ The loss of an endpoint is its slack at the stage less its signed-off slack,
 and the headroom is the margin less the largest loss in the window. The
 margin holds when that loss is no larger than the margin and no endpoint
 that met the margin at the stage fails at sign-off. A window without
-endpoints is shown as such and counts as held. The floorplan is held to
-placement's margins, and global route and the ECO to those of detailed
-routing, as the flow's own reports are. A margin that is missed fails the
+endpoints is shown as such and counts as held. The floorplan, which has
+no wires, keeps margins of its own, and the ECO is held to those of
+detailed routing. A margin that is missed fails the
 record once it is written, unless the project's list of open items
 (``signoff/pending``) names it with its cause, when it is open.
 """

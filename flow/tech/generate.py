@@ -60,8 +60,9 @@ EXTRACTION_SCALE = {"slow": 1.12, "typ": 1.0, "fast": 0.88}
 # the partition boundary. Each covers the largest loss from the stage to
 # sign-off that the correlation record measured in its class, with the
 # headroom that the specification's margin table gives. Synthesis times no
-# hold, and before the tree no stage repairs it, so the placement's hold
-# margins bound the estimate only.
+# hold, and before the tree no stage repairs it, so the floorplan's and
+# placement's hold margins bound the estimate only. The floorplan has no
+# wires, so its margins hold the whole wire delay, and no repair reads them.
 MARGIN_CLASSES = {
     "demod": ("inside", "ports"),
     "tcdemod": ("own", "crossing", "boundary"),
@@ -69,6 +70,8 @@ MARGIN_CLASSES = {
 MARGINS = {
     "synth": {"inside": (0.50, None), "ports": (0.50, None),
               "own": (0.50, None), "crossing": (0.50, None), "boundary": (0.50, None)},
+    "floorplan": {"inside": (0.50, 0.60), "ports": (0.60, 0.40),
+                  "own": (1.30, 1.00), "crossing": (0.50, 0.40), "boundary": (0.50, 0.40)},
     "place": {"inside": (0.50, 0.60), "ports": (0.60, 0.40),
               "own": (0.70, 1.00), "crossing": (0.50, 0.40), "boundary": (0.50, 0.40)},
     "cts": {"inside": (0.30, 0.18), "ports": (0.30, 0.18),

@@ -1,0 +1,193 @@
+Stage margins for release 1.1
+=============================
+
+Release 1.0's correlation record, judged by path class
+(``margin_classes_1_0.rst``), missed 26 of 65 stage and class checks. We
+read each large loss in the stage's own timing and in sign-off's timing of
+the same endpoint, side by side, found five causes, removed four of them
+in the flow, and then set each class's margin from what the new flow still
+loses. Every figure below comes from a build of the flow in the table of
+builds, timed by ``signoff run --only slack``, with the record made by
+``make correlation-record`` from those folders. The release runs build the
+chosen one again (``release_1_1.rst``).
+
+Causes
+------
+
+**The extraction's cut resistance.** The estimates' RC file sets each cut
+layer to the kit's fitted 2.2 ohm, and ``set_layer_rc -via`` writes that
+value into the database, where the flow's own extraction read it. Sign-off
+extracts with the technology LEF's 20 ohm on Via1 to Via4. The top's clock
+trunk ``clknet_0_clk`` summed 960 ohm in the flow's fast SPEF and 2,355 ohm
+in sign-off's, and the register file's clock pins arrived 0.18 ns later at
+sign-off::
+
+    flow extraction   0.866 ^ u_regfile.cfg_wr[1]$_DFF_PP0_/CLK
+    sign-off          1.049 ^ u_regfile.cfg_wr[1]$_DFF_PP0_/CLK
+    hold slack        +0.634 (flow)   +0.465 (sign-off)
+
+That made the 1.0 misses after routing (crossing hold 0.170 ns, boundary
+0.102 ns). The extraction now puts the LEF's values back before it
+extracts (``set_cut_resistance`` in ``flow/lib/parasitics.tcl``, values
+from the technology set-up).
+
+**Estimates at the hold corners.** The estimate used the slow corner's RC
+at every corner. At the fast corner that overstates wire delay by about
+40% on long nets, so hold read optimistic before routing. On the top's
+scan input ``scan_in[16]``, the placement estimate after the tree put
+0.222 pF on two long nets that route at 0.163 and 0.127 pF::
+
+    tree stage   +0.923 ns hold at u_cltu_decoder.buffer_rdata_q[3]/SCD
+    sign-off     +0.541 ns
+
+The typical and fast corners now take the extraction rules' wire
+resistance (0.44 ohm/um) and, for placed nets, the capacitance of Metal4
+and Metal5, where long nets run, each scaled by the corner's extraction
+factor. Re-timed on the same databases, the top's hold loss after the tree
+fell from 0.35 to 0.08 to 0.10 ns in every class.
+
+**Placed-net resistance.** The placed estimate gave every net the kit's
+fit for Metal2 and Metal3, 2.26 ohm/um. Sign-off extracts 0.99 (top) and
+1.23 (partition) ohm/um, vias included and weighted by length, on nets
+over 300 um. Placement now uses 1.1 ohm/um at the slow corner. The top's
+partition reset pins, held to 1.6 ns, had read -0.099 ns placed and +1.229
+ns signed off; placement also repairs setup against its margin now, which
+it did not before, and its worst went from -0.099 to +0.394 ns.
+
+**Hold delay cells added after the stage.** The top's register-port
+crossings end at registers whose D pins also take short paths (the write
+data, or their own output through the enable mux). The tree stage's hold
+repair put delay cells at those pins, which lengthened the crossing's long
+decode path by up to 1.2 ns after placement had judged it::
+
+    1.0, placement   +2.864 ns setup at u_regfile.cfg_wdata[89]/D
+    1.0, sign-off    +0.907 ns (hold4240, dlygate4sd3_1, 0.674 ns, and three buffers)
+
+The top's placement now repairs the hold of its clk/reg_clk crossings at
+the slow and fast corners before it repairs setup, on ideal clocks, which
+the tree keeps because it balances reg_clk to clk at the register file.
+The tree stage repairs setup once more around its delay cells
+(``-skip_buffer_removal``), and the top repairs hold with its crossings and
+its paths within each clock at their own margins (``repair_top_hold``).
+The crossing class's largest loss at placement fell from 0.557 to 0.130 ns.
+
+**Later repairs of the reset trees.** The core reset sequence drives some
+1,500 reset pins at each level through buffer chains that repair builds.
+Global route and the ECO stage resize those buffers (the global-route
+repair resized 1,093 cells of the partition in one run), which moves their
+removal slack after the tree has judged it::
+
+    tree stage   +0.997 ns removal at u_regfile.count_high[19]/RESET_B
+    sign-off     +0.785 ns (rebuffer1456 buf_1 fanout 8 became buf_2 fanout 5, plus fanout3219)
+
+Neither a repair that changes failing paths alone after the tree nor a
+larger margin removed this. It is the loss that sets the hold margins after
+the tree, and at the top it still exceeds the tree stage's margin (below).
+
+Before and after
+----------------
+
+Largest loss among each class's endpoints within 1 ns of the margin (ns),
+release 1.0 with its margins against the release 1.1 flow with the margins
+of the specification's table. Setup at the slow corner, hold at the fast.
+
+.. table:: Largest loss by stage and class
+
+   ==================  ========  ============  ============  ============  ============
+   stage               class     1.0 setup     1.1 setup     1.0 hold      1.1 hold
+   ==================  ========  ============  ============  ============  ============
+   synthesis           inside    0.246         0.061
+   synthesis           own       0.183         0.433
+   synthesis           crossing  0.471         -0.188
+   floorplan           own       0.078         1.179         0.050 (miss)  0.117
+   placement           inside    0.324         0.063         0.522 (miss)  0.172
+   placement           ports     0.099         0.283         0.375 (miss)  0.104
+   placement           own       0.037         0.101         0.436 (miss)  0.279
+   placement           crossing  0.557 (miss)  0.161         0.372 (miss)  0.089
+   placement           boundary  -0.213        -0.645        0.474 (miss)  0.225
+   clock tree          inside    0.094         -0.015        0.320 (miss)  0.131
+   clock tree          ports     0.072         -0.043        0.252 (miss)  0.073
+   clock tree          own       -0.097        0.184         0.350 (miss)  0.148
+   clock tree          crossing  0.286 (miss)  0.148         0.338 (miss)  0.021
+   clock tree          boundary  -1.089        -0.916        0.617 (miss)  0.147
+   global route        inside    0.044         -0.410        0.151 (miss)  0.128
+   global route        ports     0.034         -0.031        0.096 (miss)  0.078
+   global route        own       -0.056        -0.068        0.399 (miss)  0.141
+   global route        crossing  -0.060        -0.081        0.056 (miss)  0.076
+   global route        boundary  -0.466        -0.925        0.383 (miss)  0.158 (miss)
+   detailed route      own       -0.042        0.000         0.054 (miss)  0.015
+   detailed route      crossing  -0.144        -0.052        0.169 (miss)  0.009
+   detailed route      boundary  -0.782        -0.888        0.102 (miss)  0.018
+   ==================  ========  ============  ============  ============  ============
+
+A miss is judged against the margins of its release: 1.0's, the same for
+every class (``margin_classes_1_0.rst``), and 1.1's, which the
+specification's table gives. A larger loss with a larger margin can hold,
+such as the top's own paths at the floorplan, which has no wires.
+
+Attempts on what still misses
+-----------------------------
+
+The margins drive the repairs (each repair closes against the largest of
+its level's classes), so a change of margin changes the layout and its
+losses. Each attempt below was a whole build of both levels, timed at
+sign-off and recorded.
+
+.. table:: Builds that decided the margins
+
+   ======  ===========================================  ===============  ===============  ======  ==========================================
+   build   change                                       demod (ns)       tcdemod (ns)     misses  the largest after the tree
+   ======  ===========================================  ===============  ===============  ======  ==========================================
+   10      estimates, placement repair, 1.0 margins     +0.674 / +0.078  +0.353 / +0.089  22      top own hold 0.405 at global route
+   11      top crossing hold at placement               as 10            +0.451 / +0.077  23      top crossing setup 0.408 at the tree
+   12      typical and fast estimates for hold          +0.681 / +0.102  +0.662 / +0.095  19      top own hold 0.213 at the tree
+   13      margins by class, hold 0.15 to 0.25          +0.752 / +0.140  +0.547 / +0.203  4       top crossing setup 0.866 at synthesis
+   15      top hold repaired by class                   +0.745 / +0.110  +0.688 / +0.190  4       top tree stage left at -0.466 setup    
+   16      setup repaired again after hold              +1.017 / +0.117  +0.718 / +0.137  5       top own setup 0.273 at the tree
+   18      every margin raised to the largest loss      +0.965 / +0.168  +0.741 / +0.180  3       top own hold 0.404 at the tree
+   22      partition hold 0.20, top as 16               +0.832 / +0.167  +0.617 / +0.109  3       top own hold 0.167 at the tree
+   24      partition hold 0.18 (chosen)                 +1.011 / +0.125  +0.690 / +0.126  2       top boundary hold 0.158 at global route
+   ======  ===========================================  ===============  ===============  ======  ==========================================
+
+Sign-off slack is setup / hold at its worst corner. Misses count every
+stage and class, before the tree too.
+
+Raising the top's hold margins added delay cells at the same D pins that
+the crossings end on, and moved the losses to the crossing's setup (builds
+13 and 18). A partition hold margin of 0.20 ns held every partition class
+but took its utilization to 56.1%, over the floorplan check's 56%, so the
+partition keeps 0.18 ns (55.2%). The floorplan, which has no wires, got
+margins of its own (the top's own paths lose up to 1.2 ns from it); no
+repair reads them, and the layout of build 24 is unchanged by them.
+
+Still missing
+-------------
+
+One of the 65 checks misses in the chosen build:
+
+- Top, boundary paths, hold at global route: loss 0.158 ns against 0.15
+  at ``u_demod1/scan_in[1]`` from ``scan_in[5]`` (+0.646 ns at global
+  route, +0.488 ns signed off). The 2 mm scan input net from the west end
+  is rebuffered after global route. It stands in ``signoff/pending``, and
+  the record reads it as open.
+
+Where the stages close
+----------------------
+
+Every stage after the tree closes setup in every class. Before it, the
+top's placement leaves its own paths at +0.653 ns against 0.70 and its
+boundary paths at +0.397 against 0.50 (the partitions' reset pins, which
+sign-off reads 0.9 ns better), and synthesis and the floorplan close
+neither level (reset nets unbuffered, no wires). The top's tree stage
+leaves its own paths' hold at +0.081 ns against 0.15, after the setup
+repair that follows the hold repair; global route restores it to +0.150.
+
+The record's check of the open list was seen to work on this build: with
+an empty list it failed, with the row above it read open and passed, and
+with a row for a margin that holds it failed.
+
+Not checked
+-----------
+
+The builds above were timed by ``signoff run --only slack`` alone. The
+other sign-off checks ran on the release runs only.
