@@ -184,12 +184,15 @@ twelve runs at most.
      - milestone
      - The 5% criterion stays only as the bar for RTL fixes before the
        first full pass, and RTL freeze waits for the routed pass. Each
-       stage's margin covers the skew and clock derate of the later stages.
-     - The per-stage correlation record, comparing placed, post-tree and
-       signed-off slack on the same worst endpoints.
-     - ``make check-margins`` passes at both levels, and the run record
-       "Correlation by stage" shows every stage's setup and hold margin
-       held at both levels on the layouts and sign-off runs that it names
+       stage's margin, set by path class from the correlation record,
+       covers what the later stages take, and the estimates take the
+       corner's wire values and sign-off's cut resistance.
+     - The per-stage correlation record, judging each stage's margin by
+       path class on the endpoints within 1 ns of it.
+     - The run record "Correlation by stage" holds 64 of 65 stage and class
+       margins at both levels (the top's boundary hold at global route
+       misses by 8 ps and is open in ``signoff/pending``); the run record
+       "Stage margins for release 1.1" gives the causes and the attempts
    * - R11
      - The plan's 1,000 x 760 um partition core gives 50.3% by its own
        definition (cells over core less macros) and 58.5% by sign-off's

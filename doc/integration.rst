@@ -20,7 +20,7 @@ they are refreshed.
 
 .. begin generated sources
 
-The tables below were written from the layouts built and signed off at commit 812a49e (make signoff, sign-off runs recorded in runs/signoff.csv):
+The tables below were written from the layouts of the recorded make signoff of commit 089c527:
 
 - routed DEFs ``build/tcdemod/6_final.def`` and ``build/demod/6_final.def``;
 - hand-off views ``build/tcdemod/views`` and ``build/demod/views``, read back into ``build/readback``;
@@ -91,9 +91,9 @@ that of the top's own ``clk`` registers. Skew between the pins adds to it.
 ======  =====================================  ===============  =====================  ========================================  ====================================
 corner  insertion at partition registers (ns)  skew there (ns)  core-domain skew (ns)  ``clk`` pin to partition clock pins (ns)  ``reg_clk`` after ``clk``, mean (ns)
 ======  =====================================  ===============  =====================  ========================================  ====================================
-slow    1.958 to 2.078                         0.120            0.220                  0.691 to 0.756                            +0.302
-typ     1.213 to 1.314                         0.100            0.149                  0.429 to 0.482                            +0.170
-fast    0.797 to 0.870                         0.073            0.104                  0.277 to 0.318                            +0.131
+slow    2.170 to 2.338                         0.168            0.188                  0.852 to 0.900                            +0.128
+typ     1.394 to 1.502                         0.108            0.109                  0.556 to 0.594                            +0.067
+fast    0.949 to 1.030                         0.081            0.101                  0.382 to 0.414                            +0.060
 ======  =====================================  ===============  =====================  ========================================  ====================================
 
 Insertion and skew from the flat clock check (``make check-clock-flat``), the partitions' clock pins and the register clocks from the read-back of the top's views (``make readback-tcdemod``).
@@ -253,15 +253,15 @@ clock, are left out.
 ====================  ===  =============  ===========  ===========  ======================  =============================
 ports                 dir  count          clock        budget (ns)  setup slack, slow (ns)  hold slack, worst corner (ns)
 ====================  ===  =============  ===========  ===========  ======================  =============================
-``frm_ready``         in   1              ``clk``      3.2          +1.166                  +0.150 (fast)
-``smpN_*``            in   100            ``clk``      2.9          +2.658                  +0.102 (fast)
-``scan_in``           in   19             ``clk``      1            +1.660                  +0.268 (fast)
-``frm_*``, ``sts_*``  out  23             ``clk``      3.2          +2.053                  +0.164 (fast)
-``scan_out``          out  19             ``clk``      1            +1.449                  +0.485 (fast)
-``s_axi_*``           in   77, 14 unread  ``reg_clk``  7.1          +2.178                  +0.095 (fast)
-``scan_in``           in   1              ``reg_clk``  1            +10.063                 +0.585 (fast)
-``s_axi_*``           out  41             ``reg_clk``  7.1          +5.668                  +0.166 (fast)
-``scan_out``          out  1              ``reg_clk``  1            +9.849                  +0.868 (fast)
+``frm_ready``         in   1              ``clk``      3.2          +0.996                  +0.181 (fast)
+``smpN_*``            in   100            ``clk``      2.9          +2.429                  +0.192 (fast)
+``scan_in``           in   19             ``clk``      1            +1.974                  +0.201 (fast)
+``frm_*``, ``sts_*``  out  23             ``clk``      3.2          +1.988                  +0.289 (fast)
+``scan_out``          out  19             ``clk``      1            +2.126                  +0.454 (fast)
+``s_axi_*``           in   77, 14 unread  ``reg_clk``  7.1          +2.414                  +0.163 (fast)
+``scan_in``           in   1              ``reg_clk``  1            +9.929                  +0.714 (fast)
+``s_axi_*``           out  41             ``reg_clk``  7.1          +5.539                  +0.177 (fast)
+``scan_out``          out  1              ``reg_clk``  1            +9.798                  +0.901 (fast)
 ====================  ===  =============  ===========  ===========  ======================  =============================
 
 Budgets as the handed-off ``tcdemod_func.sdc`` gives them, slack from the read-back of ``tcdemod``'s views (``make readback-tcdemod``).
@@ -276,9 +276,9 @@ the strip are derived from:
 ==============================================  ===  =====  =======  ===========  ======================  =============================
 ports                                           dir  count  clock    budget (ns)  setup slack, slow (ns)  hold slack, worst corner (ns)
 ==============================================  ===  =====  =======  ===========  ======================  =============================
-``cfg_*``, ``scan_in``                          in   48     ``clk``  4.64         +0.994                  +0.132 (fast)
-``smp_*``                                       in   25     ``clk``  4.29         +1.393                  +0.154 (fast)
-``cfg_*``, ``scan_out``, ``stat_*``, ``sym_*``  out  66     ``clk``  4.64         +1.341                  +0.179 (fast)
+``cfg_*``, ``scan_in``                          in   48     ``clk``  4.64         +0.996                  +0.133 (fast)
+``smp_*``                                       in   25     ``clk``  4.29         +1.323                  +0.230 (fast)
+``cfg_*``, ``scan_out``, ``stat_*``, ``sym_*``  out  66     ``clk``  4.64         +1.152                  +0.207 (fast)
 ==============================================  ===  =====  =======  ===========  ======================  =============================
 
 Budgets as the handed-off ``demod_func.sdc`` gives them, slack from the read-back of ``demod``'s views (``make readback-demod``).
@@ -304,8 +304,8 @@ outside those 3%.
 ===========  ======================  =====  ===================  =========================
 level        static IR drop          share  power, typical (mW)  sign-off run
 ===========  ======================  =====  ===================  =========================
-``demod``    VDD 0.044%, VSS 0.026%  1.5%   37.5                 ``build/signoff/demod``
-``tcdemod``  VDD 0.083%, VSS 0.080%  1.5%   161.4                ``build/signoff/tcdemod``
+``demod``    VDD 0.048%, VSS 0.033%  1.5%   37.8                 ``build/signoff/demod``
+``tcdemod``  VDD 0.097%, VSS 0.102%  1.5%   162.7                ``build/signoff/tcdemod``
 ===========  ======================  =====  ===================  =========================
 
 From each level's sign-off run. The partition's figures are for one copy.

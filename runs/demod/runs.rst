@@ -23,4 +23,6 @@ overflow or a detailed-route marker.
    5    clock gate RTL change            routed     0.656     0.0      0.088     0         0      552,018
    6    core at 54%, one Metal5 RC, ECO  ECO        0.760     0.0      0.111     0         0      552,840    ``outline_54.rst``
    6    the same, at sign-off            signed     0.968     0.0      0.120               0                 ``outline_54.rst``
+   7    estimates, margins by class      ECO        0.996     0.0      0.133     0         0      562,673    ``../stage_margins.rst``
+   7    the same, at sign-off            signed     1.011     0.0      0.125               0                 ``../release_1_1.rst``
    ===  ===============================  =========  ========  =======  ========  ========  =====  ==========  ================================

@@ -137,7 +137,19 @@ partitions.
      - 0
      - 10,078
      - 172,384
+   * - ``../stage_margins.rst``, estimates and margins by class
+       (recorded for release 1.1, commit 089c527)
+     - routed, 54%
+     - GDS and hand-off views
+     - +0.399
+     - 0
+     - +0.126
+     - 0
+     - 0
+     - 9,668
+     - 170,142
 
 Global routing ended each run with no edge over its physical capacity. The
-layer adjustments leave some 500 edges along the north edge of the die over
-the adjusted capacity, every one of them with free tracks.
+layer adjustments leave some 300 to 500 edges along the north edge of the
+die over the adjusted capacity (284 in the last run), every one of them
+with free tracks.
