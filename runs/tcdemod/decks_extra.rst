@@ -158,14 +158,22 @@ The summary checks were also seen to fail:
 Release 1.1 GDS
 ---------------
 
-Not run yet. Once the release 1.1 layout is built into ``build/``, both
-decks run on its top GDS with::
+Both decks ran on the top's GDS of release 1.1, built by the flow of
+commit 089c527 (routed DEF ``1ac332bae1c4``; the recorded and the release
+runs built the same layout, whose GDS differs from this one in its dates
+alone), from the repository's checkout with::
 
-    make -j 2 decks-extra-tcdemod
+    make -j 2 decks-extra-tcdemod DECKS_GDS=.../tcdemod/6_final.gds DECKS_OUT=.../decks11
 
-which uses four cores and takes about 85 minutes, set by the extra rules.
-Its summaries are in ``build/tcdemod/decks/drc/summary.txt`` and
-``build/tcdemod/decks/antenna/summary.txt``.
+on four cores, beside the recorded sign-off run. The GDS's sha256 begins
+``7925ddac5ea9``.
+
+.. code-block:: text
+
+   PASS drc tcdemod: 0 markers (none), 7002 s; 38 parts; 2560 off-grid markers inside the kit's SRAMs
+     the kit's: metal1_pin_Offgrid in RM_IHPSG13_1P_256x16_c2_bm_bist, 1024
+     the kit's: metal1_pin_Offgrid in RM_IHPSG13_1P_256x32_c2_bm_bist, 1536
+   PASS antenna tcdemod: 0 markers (none), 896 s; 0 standing at ratio 220 or less
 
 .. list-table::
    :header-rows: 1
@@ -173,11 +181,17 @@ Its summaries are in ``build/tcdemod/decks/drc/summary.txt`` and
    * - release 1.1 top GDS
      - value
    * - commit that built it, sha256
-     - not run
+     - 089c527 (the release commit ec433a1 adds records only),
+       ``7925ddac5ea9``
    * - kit DRC with extra rules, markers by rule, wall time
-     - not run
+     - none but the kit SRAMs' 2,560 off-grid pins, as at 1.0; 7,002 s on
+       three parts and one core for the extra rules, beside the sign-off
+       run
    * - strict antenna deck, markers by rule, wall time
-     - not run
+     - none, 896 s; the worst gate's ratio was not measured on this GDS
+
+The sign-off's own DRC of the top ran the extra rules too in both 1.1
+runs, because the top has 9,675 cells, under the configuration's 10,000.
 
 Not run
 -------
