@@ -218,7 +218,6 @@ def judge(slack, signoff, classes, kind, margin):
     }
 
 
-# A margin as the set-up gives it, to at least 10 ps
 # The project's own open items are the rows of signoff/pending whose key
 # has no colon; the sign-off command's own rows have one. A margin that
 # misses is open, not failed, while its key stands there with a reason.
@@ -245,6 +244,7 @@ def miss_key(level, stage, kind, check):
     return f"margin-{level}-{stage}-{kind}-{check}"
 
 
+# A margin as the set-up gives it, to at least 10 ps
 def margin_text(value):
     return f"{value:.2f}" if round(value, 2) == value else f"{value:.3f}"
 

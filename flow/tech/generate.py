@@ -171,29 +171,9 @@ def rules_resistance(path, names):
     return resistance
 
 
-def cut_resistance(path):
-    """Resistance in ohm of one cut on each cut layer of the technology LEF."""
-    cuts = {}
-    current = None
-    for line in Path(path).read_text().splitlines():
-        words = line.replace(";", " ").split()
-        if not words:
-            continue
-        if words[0] == "LAYER" and len(words) == 2:
-            current = {"name": words[1]}
-        elif current is not None and words[0] == "TYPE":
-            current["type"] = words[1]
-        elif current is not None and current.get("type") == "CUT" and words[0] == "RESISTANCE":
-            cuts[current["name"]] = float(words[1])
-        elif words[0] == "END" and current is not None and words[1:] == [current["name"]]:
-            current = None
-    if not cuts:
-        fail(f"no cut resistance in {path}")
-    return cuts
-
-
 def tech_layers(path):
-    """Routing layers of the technology LEF with direction and pitch, bottom first."""
+    """Layers of the technology LEF, bottom first, with their type and, where
+    given, direction, pitch and a cut's resistance in ohm."""
     layers = []
     current = None
     for line in Path(path).read_text().splitlines():
@@ -202,15 +182,14 @@ def tech_layers(path):
             continue
         if words[0] == "LAYER" and len(words) == 2:
             current = {"name": words[1]}
-        elif current is not None and words[0] == "TYPE":
-            current["type"] = words[1]
-            if words[1] == "ROUTING":
-                layers.append(current)
-        elif current is not None and words[0] == "DIRECTION":
-            current["direction"] = words[1]
+            layers.append(current)
+        elif current is not None and words[0] in ("TYPE", "DIRECTION"):
+            current[words[0].lower()] = words[1]
         elif current is not None and words[0] == "PITCH" and "pitch" not in current:
             current["pitch"] = float(words[1])
-        elif words[0] == "END" and current is not None and len(words) > 1 and words[1] == current["name"]:
+        elif current is not None and words[0] == "RESISTANCE" and len(words) == 2:
+            current["resistance"] = float(words[1])
+        elif words[0] == "END" and current is not None and words[1:2] == [current["name"]]:
             current = None
     return layers
 
@@ -307,7 +286,8 @@ def main():
     write(out / "dont_use_synth.txt", barred + scan + delay + clock_gates)
 
     # LAYERS
-    routing = tech_layers(tech_lef)
+    lef_layers = tech_layers(tech_lef)
+    routing = [layer for layer in lef_layers if layer.get("type") == "ROUTING"]
     by_name = {layer["name"]: layer for layer in routing}
     for name in SIGNAL_LAYERS + CLOCK_LAYERS + GRID_LAYERS:
         if name not in by_name:
@@ -376,7 +356,10 @@ def main():
 
     # The estimates' cut values replace the technology's in the database,
     # so the extraction puts the technology LEF's back, as sign-off does
-    cuts = cut_resistance(tech_lef)
+    cuts = {layer["name"]: layer["resistance"] for layer in lef_layers
+            if layer.get("type") == "CUT" and "resistance" in layer}
+    if not cuts:
+        fail(f"no cut resistance in {tech_lef}")
     extraction = [f"set extraction_rules {extraction_rules}"]
     extraction.append("set extraction_cuts {" + " ".join(f"{name} {cuts[name]:g}" for name in sorted(cuts)) + "}")
     for corner, scale in EXTRACTION_SCALE.items():
