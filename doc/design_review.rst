@@ -365,3 +365,92 @@ again with only the statement of work and the plan documents in hand.
        every synchronized reset.
      - ``make check-scan-tcdemod`` shifts through every chain.
      - already handled
+
+North band
+----------
+
+The top's floorplan change for the north band (the band's rows, the north
+pin row, and the scan pins split between the two bands) was reviewed with
+only the statement of work and the changed plan in hand. The reviewer
+worked the pin rows against the edges and tracks, the scan chains' routes
+and lengths, the band's tracks against its nets at each stretch, and the
+supply of the cut rows. The pin counts, the pitches of the north and west
+rows, the bands west of partition 1's pin group and east of partition 2's,
+the south band's tracks, shift timing and the IR drop of cut rows passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 9 23 24 12
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - N1
+     - Over partition 2's pin group the band keeps eight rows with their
+       stacks, 226.7 tracks, and carries partitions 2 and 3's buses, the
+       16 scan nets of chains 8 to 15 (which climb the column to reach the
+       partitions' north pins) and the test controls: about 232 nets.
+     - sign-off
+     - The scan nets of partitions 2 and 3 climb the channel between them
+       through fixed buffers at its foot and head. The global router
+       reserves the pin-access share of Metal2 and Metal3 over the rows
+       only, so the cleared areas offer those layers in full.
+     - The top's global route at the flow's seed (no edge over the
+       adjusted capacity) and over seeds 1 to 6; ``make check-floorplan``
+       (scan nets through the channel's head and foot).
+     - fixed
+   * - N2
+     - Across the column from partition 1 to the register file the band
+       kept all 20 rows, 202.7 tracks, against about 220 nets of
+       partitions 0 and 1.
+     - sign-off
+     - The band keeps its lowest eight rows there too, up to 28 um east
+       of the alignment buffer, and the lanes beside the buffer have no
+       rows from its pin edge up.
+     - The top's global route; ``make check-floorplan`` (no band row above
+       the eighth over the cleared spans).
+     - fixed
+   * - N3
+     - The south-band scan pins, centred on the band's rows as the plan
+       said, would reach 19.32 um, above the partitions' south edge at
+       18.90 um.
+     - minor
+     - The plan states the script's placement, from four Metal3 tracks
+       above the die's edge (1.68 to 17.64 um).
+     - ``make check-floorplan`` (scan pins in their bands).
+     - fixed in the plan
+   * - N4
+     - Chain 18, the top's northern slice, takes in the band's registers
+       east of the column, so the north band also carries scan nets east
+       of it, which the plan denied.
+     - minor
+     - The plan says so, and the two to four nets of its links stand in
+       the band's count.
+     - The top's global route.
+     - fixed in the plan
+   * - N5
+     - The partition port budgets still gave 4.4 mm as the longest scan
+       net. Through the south band it is about 6 mm.
+     - minor
+     - The figure is corrected. The shift budgets of 20 ns cover it.
+     - The ``shift`` mode's timing at sign-off and ``make
+       check-scan-tcdemod``.
+     - fixed in the plan
+   * - N6
+     - The plan gave the IR-drop share as 18 mV at 1.2 V, while the
+       targets stand at the slow corner's 1.08 V, where 1.5% is 16.2 mV.
+     - minor
+     - The plan gives 16.2 mV. The limits hold the percentage.
+     - Sign-off's IR drop at both levels.
+     - fixed in the plan
+   * - N7
+     - The outline table still gave 75.6 um of band rows everywhere, and
+       the floorplan check held no target for the band rows, the north
+       pin span or the scan bands.
+     - minor
+     - The table is corrected, and the check holds all three.
+     - ``make check-floorplan``.
+     - fixed

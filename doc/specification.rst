@@ -454,8 +454,8 @@ file.
 
 Core-domain skew is at most 0.7 ns and insertion delay at most 5.1 ns at
 partition registers, both measured flat from the ``clk`` pin. The clock pins
-lie at the north centre, and the top's trunk runs along the north band to
-each partition's clock pin. We share the insertion delay between the levels
+lie on the north edge over the column, and the top's trunk runs along the
+north band to each partition's clock pin. We share the insertion delay between the levels
 as below.
 
 .. table:: Insertion delay at the slow corner (estimate)
@@ -491,13 +491,22 @@ routed netlist.
 
 .. table:: Scan chains
 
-   ============  ==========================  ===========
-   chains        registers                   clock
-   ============  ==========================  ===========
-   4N to 4N+3    partition N (N = 0 to 3)    ``clk``
-   16 to 18      top, core domain            ``clk``
-   19            top, register domain        ``reg_clk``
-   ============  ==========================  ===========
+   ============  ==========================  ===========  ====================
+   chains        registers                   clock        ports on the west end
+   ============  ==========================  ===========  ====================
+   0 to 7        partitions 0 and 1          ``clk``      north band
+   8 to 15       partitions 2 and 3          ``clk``      south band
+   16, 17        top, core domain, south     ``clk``      south band
+   18            top, core domain, north     ``clk``      north band
+   19            top, register domain        ``reg_clk``  north band
+   ============  ==========================  ===========  ====================
+
+The top's core-domain flops are cut into three slices of equal count from
+south to north, one a chain (16 to 18). The chains of partitions 2 and 3 and
+the top's two southern chains leave from the south band, which takes 20
+scan nets off the band west of the column. The scan pins of partitions 2
+and 3 are on their north edges, so their nets still reach the north band,
+through the channel between the two partitions (below).
 
 The SRAMs are not tested by scan, and their BIST ports are tied off in the
 wrappers.
@@ -556,8 +565,48 @@ cannot stand side by side (design review R8). The two frame buffers are
 stacked at its south end, the lower one flipped, and both face one
 channel that holds the decoder's buffer logic. The alignment buffer sits at
 the north end with its pins facing south into the selector. The register
-file and the frame output sit under the north pins beside it, next to the
-clock and reset pins at the north centre.
+file and the frame output sit beside it, under the north pins, which stand
+east of the buffer with the clock and reset pins among them.
+
+North band
+~~~~~~~~~~
+
+The north band is 20 rows (75.6 um) high. Every row has a via stack from
+Metal1 to each TopMetal1 strap that it crosses, every 75.6 um, and each
+stack takes about one Metal3 and one Metal5 track from its gcell. A band of
+20 rows therefore loses some 40 tracks at every strap, which its size (234
+nets at 3.21 tracks a micron) did not allow for. The band's rows are cut
+where the buses are densest:
+
+- Over the pin groups of partitions 1 and 2 (1,823 to 2,416 um and 3,066
+  to 3,659 um), and across the column from partition 1 to 28 um east of the
+  alignment buffer (2,901 um), the band keeps only its lowest eight rows
+  (30.2 um), for the antenna diodes, port registers and repeaters at the
+  partition edge. The 45.4 um above have no rows, so no cells and no
+  stacks. Partitions 0 and 1's buses cross the column there to the
+  register file.
+- Beside the alignment buffer, where the buses turn down to the selector
+  under it, the 40 um lane west of the buffer and 28 um east of it have no
+  rows from the buffer's pin edge up to the kept rows. At the column's east
+  edge a corridor of 36 um has none from half the buffer's height. Each
+  takes in the strap pair next to it.
+- West of partition 1's pin group, east of partition 2's, and over the
+  register file, the band keeps all its rows.
+
+The global router reserves 65% of Metal2 and 50% of Metal3 for pin access
+over the rows alone, so the cleared areas, the corridors and the channels
+offer those layers in full.
+
+The scan nets of partitions 2 and 3 (chains 8 to 15) climb the channel
+between the two partitions, not the column. Each passes a fixed buffer at
+the channel's foot in the south band and one at its head in the north band,
+so the column's east edge carries only the buses. Chain 18, the northern
+slice of the top's flops, also takes in the band's registers east of the
+column, and its links add two to four nets to the band there.
+
+The cleared rows hold no cells, so they draw no current. The grid's straps
+stay as they are over them, and rails cut short at a corridor reach a
+strap on their other side.
 
 Pin edges
 ~~~~~~~~~
@@ -567,17 +616,41 @@ level and edge       pins                                          count
 ===================  ============================================  =====
 block, south         ``smpN_*`` below partition N                  100
 block, north         ``frm_*``, ``sts_*``, ``s_axi_*``, and the    146
-                     clocks and resets at the centre
-block, west          ``test_mode``, ``scan_en``, ``scan_in``,      42
-                     ``scan_out``
+                     clocks and resets, over the column
+block, west, north   ``test_mode``, ``scan_en``, ``scan_in`` and   22
+band                 ``scan_out`` of chains 0 to 7, 18 and 19
+block, west, south   ``scan_in`` and ``scan_out`` of chains 8 to   20
+band                 17
 partition, south     ``smp_*``                                     25
 partition, north     configuration, symbol, status, clock,         118
                      reset and scan
 ===================  ============================================  =====
 
-Pins on the north and south edges use the vertical layers (Metal2 and
-Metal4) and pins on the west end the horizontal ones. The floorplan script
+Pins on the north and south edges use the vertical Metal4 and pins on the
+west end the horizontal Metal3. The floorplan script
 places them.
+
+.. table:: Block pin rows
+
+   ===================  ========  ==========  =======================================
+   row                  layer     pitch (um)  place
+   ===================  ========  ==========  =======================================
+   north, 146 pins      Metal4    0.96        centred between the alignment buffer's
+                                              east edge and partition 2, over the
+                                              register file (139.2 um)
+   west, north band     Metal3    1.26        from two pitches below the die's north
+                                              edge downward (26.5 um)
+   west, south band     Metal3    0.84        from four Metal3 tracks above the die's
+                                              south edge upward (1.68 to 17.64 um)
+   south, samples       Metal4    that of     straight below the partition pin that
+                                  the         each feeds
+                                  partition
+   ===================  ========  ==========  =======================================
+
+The north pins take every other Metal4 track, the south-band scan pins
+every other Metal3 track and the north-band scan pins every third. The
+north row (139.2 um) fits the 193 um between the alignment buffer and
+partition 2, and the south-band group ends 1.26 um below the partitions.
 
 Layers and power
 ~~~~~~~~~~~~~~~~
@@ -595,8 +668,8 @@ top          Metal1 to Metal5   TopMetal1 and TopMetal2, joined to the
 ===========  =================  ==============================================
 
 Static IR drop is at most 3% of the supply on each rail for the block. The
-drops of the two levels add, and each level gets 1.5%, which is 18 mV at the
-typical corner's 1.2 V. Current density is held to the kit's DC limits by a
+drops of the two levels add, and each level gets 1.5%, which is 16.2 mV at
+the slow corner's 1.08 V. Current density is held to the kit's DC limits by a
 project script.
 
 Sizes and margins
@@ -746,7 +819,9 @@ timing script checks it with both levels' parasitics. The scan ports take
 the configuration ports' budget in ``func``, because the chains run through
 functional flops. In ``shift`` every partition port and ``scan_en`` have
 input and output delays of 20 ns (40% of the 50 ns period), which covers
-the 4.4 mm from the west end to partition 3 many times over. ``rst_n`` is
+the longest scan net many times over: about 6 mm from the west end along
+the south band, up the channel between partitions 2 and 3 and back along
+the north band to partition 2's pin group. ``rst_n`` is
 driven from a register of the top's core reset sequence and is bounded at
 one period, and ``test_mode`` and ``scan_en`` are constant in ``func``.
 
@@ -828,7 +903,11 @@ north band is sized from the partitions' buses that it carries (234 nets of
 partitions 0 and 1 on Metal3 and Metal5 at the share that global route
 leaves them, 3.21 tracks a micron, 75.6 um), and its core stops one row and
 two sites inside the die, so that the rows' wells and the grid's via stacks
-stay inside the outline.
+stay inside the outline. The supply stacks of every row also narrow the
+band's tracks at each TopMetal1 strap, so over the pin groups of partitions
+1 and 2 the band keeps rows only along the partition edge, and the scan
+chains that end east of the column leave from the south band
+(``runs/tcdemod/north_edge.rst``).
 
 =======================================  ===================================
 item                                     routed
@@ -841,7 +920,10 @@ partition utilization                    54.2% by our definition, 59.2% by
 strip                                    5,482.08 x 1,092.42 um, 5.989 mm2
                                          (limit 6.010 mm2), 5.02:1
 bands                                    north 75.6 um and south 15.1 um of
-                                         rows, one row to each die edge
+                                         rows, one row to each die edge; the
+                                         north band keeps 30.2 um of rows
+                                         from 1,823 to 2,901 um and from
+                                         3,066 to 3,659 um
 =======================================  ===================================
 
 Estimates and what replaces them
