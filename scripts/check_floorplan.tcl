@@ -422,9 +422,90 @@ if {$level eq "tcdemod"} {
             lassign [dict get $partition $index] x0 y0 x1 y1
             check_side "smp${index}_*" south [list $x0 $x1]
         }
-        foreach pattern {frm_* sts_* s_axi_*} { check_side $pattern north }
-        foreach port {clk rst_n reg_clk reg_rst_n} { check_side $port north [list $column_x0 $column_x1] }
+        foreach pattern {frm_* sts_* s_axi_* clk rst_n reg_clk reg_rst_n} {
+            check_side $pattern north [list [lindex $align_box 2] $column_x1]
+        }
         foreach pattern {test_mode scan_en scan_in* scan_out*} { check_side $pattern west }
+
+        # Scan pins by band: the chains of partitions 2 and 3 and the top's
+        # two southern chains leave from the south band, the rest and the
+        # test controls from the north band.
+        set misplaced {}
+        foreach bterm [concat [port_group scan_in*] [port_group scan_out*] [port_group test_mode] [port_group scan_en]] {
+            set chain -1
+            regexp {\[([0-9]+)\]} [$bterm getName] -> chain
+            set south [expr {$chain >= 8 && $chain <= 17}]
+            lassign [box_um [[lindex [$bterm getBPins] 0] getBBox]] x0 y0 x1 y1
+            if {($south && $y1 > $partition_bottom) || (!$south && $y0 < $partition_top)} {
+                lappend misplaced [$bterm getName]
+            }
+        }
+        expect {[llength $misplaced] == 0} "scan pins stand in their bands ([llength $misplaced] not, such as [lindex $misplaced 0])"
+
+        # North band rows: over the pin groups of partitions 1 and 2, and
+        # across the column from partition 1 to the alignment buffer's east
+        # edge, the band keeps its lowest eight rows only.
+        set kept_top [expr {$partition_top + 8 * 3.78 + 0.01}]
+        set cleared {}
+        foreach index {1 2} {
+            set pins {}
+            foreach iterm [[$block findInst u_demod$index] getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+                lassign [box_um [$iterm getBBox]] x0 y0 x1 y1
+                if {$y1 >= $partition_top - 0.01} { lappend pins $x0 $x1 }
+            }
+            set pins [lsort -real $pins]
+            lappend cleared [expr {$index == 1 ? [lindex $pins 0] : $column_x1}] \
+                [expr {$index == 1 ? [lindex $align_box 2] : [lindex $pins end]}]
+        }
+        set band_rows 0
+        foreach row [$block getRows] {
+            lassign [box_um [$row getBBox]] x0 y0 x1 y1
+            if {$y0 < $kept_top} continue
+            foreach {clear_x0 clear_x1} $cleared {
+                if {$x1 > $clear_x0 + 0.01 && $x0 < $clear_x1 - 0.01} { incr band_rows }
+            }
+        }
+        expect {$band_rows == 0} [format "no band row above the eighth from %.2f to %.2f um and from %.2f to %.2f um (%d found)" {*}$cleared $band_rows]
+
+        # The scan nets of partitions 2 and 3 pass fixed buffers at the foot
+        # and head of the channel between them, on their way to the ports.
+        set channel_x [expr {([lindex [dict get $partition 2] 2] + [lindex [dict get $partition 3] 0]) / 2}]
+        set routed 0
+        set scan_pins 0
+        foreach index {2 3} {
+            foreach iterm [[$block findInst u_demod$index] getITerms] {
+                set pin [[$iterm getMTerm] getName]
+                if {![string match {scan_in*} $pin] && ![string match {scan_out*} $pin]} continue
+                incr scan_pins
+                set ends {}
+                set net [$iterm getNet]
+                set from [$iterm getInst]
+                for {set step 0} {$step < 40 && $net ne "NULL"} {incr step} {
+                    set next "NULL"
+                    foreach other [$net getITerms] {
+                        set inst [$other getInst]
+                        if {$inst eq $from || ![is_repeater $inst]} continue
+                        set towards_port [expr {[string match {scan_in*} $pin] ? [$other isOutputSignal] : [$other isInputSignal]}]
+                        if {!$towards_port} continue
+                        lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+                        set at_channel [expr {abs(($x0 + $x1) / 2 - $channel_x) <= 60.0 && [$inst getPlacementStatus] in {FIRM FIXED}}]
+                        if {$at_channel && [string match {scan_head*} [$inst getName]]} { lappend ends head }
+                        if {$at_channel && [string match {scan_foot*} [$inst getName]]} { lappend ends foot }
+                        foreach inner [$inst getITerms] {
+                            if {$inner ne $other && [$inner getNet] ne "NULL" && [[$inner getNet] getSigType] eq "SIGNAL"} {
+                                set next [$inner getNet]
+                            }
+                        }
+                        set from $inst
+                    }
+                    set net $next
+                }
+                if {$ends eq {head foot}} { incr routed }
+            }
+        }
+        expect {$scan_pins == 16 && $routed == $scan_pins} "scan nets of partitions 2 and 3 through the channel's head and foot ($routed of $scan_pins)"
     }
 
     # Partition obstructions keep top wires off the partitions.

@@ -153,11 +153,94 @@ foreach {west east} [list $partition_x0 $partition_x1 $partition_x2 $partition_x
     }
 }
 
+# BAND ROWS
+# Every row has a via stack from Metal1 up to each TopMetal1 strap that it
+# crosses, and in the band these stacks take Metal3 and Metal5 tracks from
+# the buses at every strap. Where the buses are densest, the band keeps rows
+# only along the partition edge, for the diodes, port registers and
+# repeaters: over the pin groups of partitions 1 and 2, and across the
+# column from partition 1 to the register file, which partitions 0 and 1's
+# buses cross. Where the buses turn down into the column, beside the
+# alignment buffer and at the column's east edge, two corridors have no rows
+# at all, each wide enough to take in the strap pair next to it.
+proc clear_rows {x0 y0 x1 y1} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set clear_x0 [expr {round($x0 * $dbu)}]
+    set clear_x1 [expr {round($x1 * $dbu)}]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] < round($y0 * $dbu) || [$box yMin] >= round($y1 * $dbu)} continue
+        if {[$box xMax] <= $clear_x0 || [$box xMin] >= $clear_x1} continue
+        set name [$row getName]
+        set site [$row getSite]
+        set orient [$row getOrient]
+        set pitch [$row getSpacing]
+        set y [$box yMin]
+        set row_x0 [$box xMin]
+        set row_x1 [$box xMax]
+        odb::dbRow_destroy $row
+        set sites [expr {($clear_x0 - $row_x0) / $pitch}]
+        if {$sites > 0} {
+            odb::dbRow_create $block ${name}_west $site $row_x0 $y $orient HORIZONTAL $sites $pitch
+        }
+        set east_x [expr {$row_x0 + (($clear_x1 - $row_x0 + $pitch - 1) / $pitch) * $pitch}]
+        set sites [expr {($row_x1 - $east_x) / $pitch}]
+        if {$sites > 0} {
+            odb::dbRow_create $block ${name}_east $site $east_x $y $orient HORIZONTAL $sites $pitch
+        }
+    }
+}
+
+proc north_pin_span {name} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set inst [$block findInst $name]
+    set top [[$inst getBBox] yMax]
+    set edges {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        set box [$iterm getBBox]
+        if {[$box yMax] < $top} continue
+        lappend edges [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]
+    }
+    set edges [lsort -real $edges]
+    return [list [lindex $edges 0] [lindex $edges end]]
+}
+
+set band_rows_kept 8
+set kept_top [expr {$north_band_y + $band_rows_kept * $row_height}]
+set west_pins [north_pin_span u_demod1]
+set east_pins [north_pin_span u_demod2]
+set align_box [[$block findInst $align_buffer] getBBox]
+set align_x1 [expr {[$align_box xMax] / double($dbu)}]
+set buffer_corridor 28.0
+set edge_corridor 36.0
+set register_file_x [expr {$align_x1 + $buffer_corridor}]
+clear_rows [lindex $west_pins 0] $kept_top $register_file_x $core_y1
+clear_rows $partition_x2 $kept_top [lindex $east_pins 1] $core_y1
+
+# The corridors beside the alignment buffer reach down to its pins, where
+# the buses turn into the selector, and the column's edge corridor to half
+# the buffer's height.
+set align_x0 [expr {[$align_box xMin] / double($dbu)}]
+set align_y0 [expr {[$align_box yMin] / double($dbu)}]
+clear_rows $column_x $align_y0 $align_x0 $kept_top
+clear_rows $align_x1 $align_y0 $register_file_x $kept_top
+set corridor_y0 [expr {([$align_box yMin] + [$align_box yMax]) / 2.0 / $dbu}]
+clear_rows [expr {$partition_x2 - $edge_corridor}] $corridor_y0 $partition_x2 $kept_top
+puts [format "band rows: %d kept from %.2f to %.2f um and from %.2f to %.2f um" $band_rows_kept \
+    [lindex $west_pins 0] $register_file_x $partition_x2 [lindex $east_pins 1]]
+
 # PINS
 # Samples leave the south edge straight below the partition pin that they
-# feed. Frame, status and register ports sit on the north edge over the top
-# column, with the clocks and resets at its centre, and scan on the west end
-# inside the north band.
+# feed. Frame, status and register ports sit on the north edge over the
+# register file east of the alignment buffer, on every other Metal4 track,
+# with the clocks and resets among them. Scan stands on the west end. The
+# chains of partitions 2 and 3 and the top's two southern chains leave from
+# the south band, so that the north band carries only the chains that end
+# west of the column.
 set pin_layer_vertical Metal4
 set pin_layer_horizontal Metal3
 set pin_pitch 1.92
@@ -202,16 +285,50 @@ foreach channel {0 1 2 3} {
 set west_of_centre [port_names "sts_*"]
 set centre [list clk rst_n reg_clk reg_rst_n]
 set east_of_centre [concat [port_names "frm_*"] [port_names "s_axi_*"]]
-set centre_x [expr {$column_x + $column_width / 2}]
-set x [expr {$centre_x - $pin_pitch * ([llength $west_of_centre] + 2)}]
-foreach port [concat $west_of_centre $centre $east_of_centre] {
+set north_ports [concat $west_of_centre $centre $east_of_centre]
+set north_pin_pitch 0.96
+set row_width [expr {$north_pin_pitch * ([llength $north_ports] - 1)}]
+if {$row_width > $partition_x2 - $align_x1} {
+    error [format "%d north pins need %.2f um east of the alignment buffer, which leaves %.2f um" \
+        [llength $north_ports] $row_width [expr {$partition_x2 - $align_x1}]]
+}
+set x [expr {($align_x1 + $partition_x2 - $row_width) / 2}]
+foreach port $north_ports {
     place_pin -pin_name $port -layer $pin_layer_vertical -location [list $x $die_height] -force_to_die_boundary
-    set x [expr {$x + $pin_pitch}]
+    set x [expr {$x + $north_pin_pitch}]
+}
+
+set south_chains [lrange [dict get $scan_domains clk] 0 1]
+foreach port [port_names "scan_in*"] {
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+        if {[[$iterm getInst] getName] in {u_demod2 u_demod3}} {
+            regexp {\[([0-9]+)\]} $port -> chain
+            lappend south_chains $chain
+        }
+    }
+}
+set south_scan {}
+foreach port [concat [port_names "scan_in*"] [port_names "scan_out*"]] {
+    regexp {\[([0-9]+)\]} $port -> chain
+    if {$chain in $south_chains} {
+        lappend south_scan $port
+    }
+}
+set south_scan_pitch 0.84
+set group_height [expr {([llength $south_scan] - 1) * $south_scan_pitch}]
+if {$group_height > $partition_y - 2 * $south_scan_pitch} {
+    error "[llength $south_scan] scan pins do not fit the south band"
+}
+set y [expr {($partition_y - $group_height) / 2}]
+foreach port $south_scan {
+    place_pin -pin_name $port -layer $pin_layer_horizontal -location [list 0 $y] -force_to_die_boundary
+    set y [expr {$y + $south_scan_pitch}]
 }
 
 set scan_pin_pitch 1.26
 set y [expr {$die_height - 2 * $scan_pin_pitch}]
 foreach port [concat {test_mode scan_en} [port_names "scan_in*"] [port_names "scan_out*"]] {
+    if {$port in $south_scan} continue
     place_pin -pin_name $port -layer $pin_layer_horizontal -location [list 0 $y] -force_to_die_boundary
     set y [expr {$y - $scan_pin_pitch}]
 }

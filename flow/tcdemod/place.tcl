@@ -110,6 +110,93 @@ dict for {domain chains} $scan_domains {
 }
 close $chain_file
 
+# SCAN ROUTE
+# The scan nets of partitions 2 and 3 climb the channel between them, not
+# the column, so that the column's east edge carries only the buses. Each
+# gets a fixed buffer at the channel's foot in the south band and one at its
+# head in the north band. Repairs buffer the legs between them.
+proc free_spot {y x master taken} {
+    set block [ord::get_db_block]
+    set width [$master getWidth]
+    set site [expr {round(0.48 * [$block getDbUnitsPerMicron])}]
+    set x [expr {($x / $site) * $site}]
+    foreach row [$block getRows] {
+        if {[[$row getBBox] yMin] == $y} {
+            set row_box [$row getBBox]
+            break
+        }
+    }
+    set blocked $taken
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ni {FIRM FIXED LOCKED}} continue
+        set box [$inst getBBox]
+        if {[$box yMin] <= $y && [$box yMax] > $y} {
+            lappend blocked [list [$box xMin] [$box xMax]]
+        }
+    }
+    while {1} {
+        set clear 1
+        foreach span $blocked {
+            if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
+                set x [expr {(([lindex $span 1] + $site - 1) / $site) * $site}]
+                set clear 0
+            }
+        }
+        if {$clear} { return $x }
+    }
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set row_pitch [expr {round(3.78 * $dbu)}]
+set west_box [[$block findInst u_demod2] getBBox]
+set east_box [[$block findInst u_demod3] getBBox]
+set channel_x [expr {([$west_box xMax] + [$east_box xMin]) / 2}]
+set foot_y [expr {[$west_box yMin] - 2 * $row_pitch}]
+set head_y [expr {[$west_box yMax] + $row_pitch}]
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+set channel_buffers {}
+set feet {}
+set heads {}
+foreach bterm [lsort -dictionary -index 0 [lmap b [$block getBTerms] {list [$b getName] $b}]] {
+    lassign $bterm port bterm
+    if {![string match {scan_in\[*} $port] && ![string match {scan_out\[*} $port]} continue
+    set net [$bterm getNet]
+    set pin ""
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getInst] getName] in {u_demod2 u_demod3}} {
+            set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+    }
+    if {$pin eq ""} continue
+    set foot_x [free_spot $foot_y [expr {$channel_x - 40 * $dbu}] $buffer_master $feet]
+    set head_x [free_spot $head_y [expr {$channel_x - 40 * $dbu}] $buffer_master $heads]
+    set foot_at [list [expr {$foot_x / double($dbu)}] [expr {$foot_y / double($dbu)}]]
+    set head_at [list [expr {$head_x / double($dbu)}] [expr {$head_y / double($dbu)}]]
+    if {[$bterm getIoType] eq "INPUT"} {
+        set head [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $pin] -location $head_at -buffer_name scan_head -net_name scan_channel]
+        set foot [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins [$head getName]/A] -location $foot_at -buffer_name scan_foot -net_name scan_channel]
+    } else {
+        set head [insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] -location $head_at -buffer_name scan_head -net_name scan_channel]
+        set foot [insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [[[$head findITerm X] getNet] getName]] -location $foot_at -buffer_name scan_foot -net_name scan_channel]
+    }
+    foreach inst [list $head $foot] {
+        set y [expr {$inst eq $head ? $head_y : $foot_y}]
+        foreach row [$block getRows] {
+            if {[[$row getBBox] yMin] == $y} {
+                $inst setOrient [$row getOrient]
+                break
+            }
+        }
+        $inst setLocation [expr {$inst eq $head ? $head_x : $foot_x}] $y
+        $inst setPlacementStatus FIRM
+        lappend channel_buffers [$inst getName]
+    }
+    lappend feet [list $foot_x [expr {$foot_x + [$buffer_master getWidth]}]]
+    lappend heads [list $head_x [expr {$head_x + [$buffer_master getWidth]}]]
+}
+set_dont_touch $channel_buffers
+puts "scan route: [llength $channel_buffers] buffers at the channel between partitions 2 and 3"
+
 # CHECKS
 read_sdc_strict constraints/tcdemod_func.sdc
 check_constrained $build/reports/3_place.check_setup.rpt
