@@ -113,19 +113,19 @@ close $chain_file
 # SCAN ROUTE
 # The scan nets of partitions 2 and 3 climb the channel between them, not
 # the column, so that the column's east edge carries only the buses. Each
-# gets a fixed buffer at the channel's foot in the south band and one at its
-# head in the north band. Repairs buffer the legs between them.
+# gets a fixed buffer at the channel's foot in the south band and one at
+# its head in the north band.
+#
+# Every scan net also runs along its band through fixed strong buffers, one
+# near the west end and then every 500 um. The router's estimate put up to
+# twice the extracted capacitance on these long nets. Behind the port
+# buffers and weak repeaters that repair chose, that read as up to 0.3 ns of
+# hold at global route that sign-off did not see.
 proc free_spot {y x master taken} {
     set block [ord::get_db_block]
     set width [$master getWidth]
     set site [expr {round(0.48 * [$block getDbUnitsPerMicron])}]
     set x [expr {($x / $site) * $site}]
-    foreach row [$block getRows] {
-        if {[[$row getBBox] yMin] == $y} {
-            set row_box [$row getBBox]
-            break
-        }
-    }
     set blocked $taken
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] ni {FIRM FIXED LOCKED}} continue
@@ -146,56 +146,106 @@ proc free_spot {y x master taken} {
     }
 }
 
+# Inserts a fixed buffer into a scan net, in front of the load pin given or
+# else after the net's driver, at the first free place from x in the row at
+# y, and returns it.
+proc scan_buffer {name net load x y} {
+    global block scan_spots scan_buffers
+    set master [[ord::get_db] findMaster $::scan_buffer_cell]
+    if {![dict exists $scan_spots $y]} {
+        dict set scan_spots $y {}
+    }
+    set x [free_spot $y $x $master [dict get $scan_spots $y]]
+    set dbu [$block getDbUnitsPerMicron]
+    set at [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    if {$load ne ""} {
+        set inst [insert_buffer -buffer_cell $::scan_buffer_cell -load_pins [get_pins $load] -location $at -buffer_name $name -net_name scan_route]
+    } else {
+        set inst [insert_buffer -buffer_cell $::scan_buffer_cell -net [get_nets [$net getName]] -location $at -buffer_name $name -net_name scan_route]
+    }
+    foreach row [$block getRows] {
+        if {[[$row getBBox] yMin] == $y} {
+            $inst setOrient [$row getOrient]
+            break
+        }
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    dict lappend scan_spots $y [list $x [expr {$x + [$master getWidth]}]]
+    lappend scan_buffers [$inst getName]
+    return $inst
+}
+
+set scan_buffer_cell sg13g2_buf_8
+set scan_spots {}
+set scan_buffers {}
 set dbu [$block getDbUnitsPerMicron]
 set row_pitch [expr {round(3.78 * $dbu)}]
+set spacing [expr {round(500.0 * $dbu)}]
 set west_box [[$block findInst u_demod2] getBBox]
 set east_box [[$block findInst u_demod3] getBBox]
 set channel_x [expr {([$west_box xMax] + [$east_box xMin]) / 2}]
-set foot_y [expr {[$west_box yMin] - 2 * $row_pitch}]
+set south_rows [list [expr {[$west_box yMin] - 2 * $row_pitch}] [expr {[$west_box yMin] - 3 * $row_pitch}]]
+set north_rows [list [expr {[$west_box yMax] + 2 * $row_pitch}] [expr {[$west_box yMax] + 3 * $row_pitch}]]
 set head_y [expr {[$west_box yMax] + $row_pitch}]
-set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
-set channel_buffers {}
-set feet {}
-set heads {}
-foreach bterm [lsort -dictionary -index 0 [lmap b [$block getBTerms] {list [$b getName] $b}]] {
-    lassign $bterm port bterm
-    if {![string match {scan_in\[*} $port] && ![string match {scan_out\[*} $port]} continue
+set index 0
+foreach port [lsort -dictionary [lmap bterm [$block getBTerms] {$bterm getName}]] {
+    if {![regexp {^scan_(in|out)\[([0-9]+)\]$} $port -> direction chain]} continue
+    set bterm [$block findBTerm $port]
     set net [$bterm getNet]
+    set band_rows [expr {$chain >= 8 && $chain <= 17 ? $south_rows : $north_rows}]
+    set band_y [lindex $band_rows [expr {$index % 2}]]
+    incr index
+
+    # Where the band leg ends: the channel's foot for the partitions, and
+    # the register at the chain's end for the top's own chains
     set pin ""
+    set end_x ""
     foreach iterm [$net getITerms] {
-        if {[[$iterm getInst] getName] in {u_demod2 u_demod3}} {
-            set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        set inst [$iterm getInst]
+        if {[$inst getName] in {u_demod2 u_demod3}} {
+            set pin [$inst getName]/[[$iterm getMTerm] getName]
+            set end_x $channel_x
+        } elseif {$pin eq ""} {
+            set pin [$inst getName]/[[$iterm getMTerm] getName]
+            set end_x [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}]
         }
     }
-    if {$pin eq ""} continue
-    set foot_x [free_spot $foot_y [expr {$channel_x - 40 * $dbu}] $buffer_master $feet]
-    set head_x [free_spot $head_y [expr {$channel_x - 40 * $dbu}] $buffer_master $heads]
-    set foot_at [list [expr {$foot_x / double($dbu)}] [expr {$foot_y / double($dbu)}]]
-    set head_at [list [expr {$head_x / double($dbu)}] [expr {$head_y / double($dbu)}]]
-    if {[$bterm getIoType] eq "INPUT"} {
-        set head [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $pin] -location $head_at -buffer_name scan_head -net_name scan_channel]
-        set foot [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins [$head getName]/A] -location $foot_at -buffer_name scan_foot -net_name scan_channel]
+    if {$pin eq ""} {
+        error "scan port $port drives nothing"
+    }
+    set to_channel [expr {$end_x == $channel_x}]
+    set stops [list [expr {round(30.0 * $dbu)}]]
+    for {set x $spacing} {$x < $end_x - $spacing / 2} {incr x $spacing} {
+        lappend stops $x
+    }
+    if {$to_channel} {
+        lappend stops $channel_x
+    }
+
+    if {$direction eq "in"} {
+        set load $pin
+        if {$to_channel} {
+            set head [scan_buffer scan_head $net $load [expr {$channel_x - 40 * $dbu}] $head_y]
+            set load [$head getName]/A
+        }
+        foreach x [lreverse $stops] {
+            set name [expr {$to_channel && $x == $channel_x ? "scan_foot" : "scan_band"}]
+            set load [[scan_buffer $name $net $load [expr {max($x - 20 * $dbu, 0)}] $band_y] getName]/A
+        }
     } else {
-        set head [insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] -location $head_at -buffer_name scan_head -net_name scan_channel]
-        set foot [insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [[[$head findITerm X] getNet] getName]] -location $foot_at -buffer_name scan_foot -net_name scan_channel]
-    }
-    foreach inst [list $head $foot] {
-        set y [expr {$inst eq $head ? $head_y : $foot_y}]
-        foreach row [$block getRows] {
-            if {[[$row getBBox] yMin] == $y} {
-                $inst setOrient [$row getOrient]
-                break
-            }
+        if {$to_channel} {
+            set head [scan_buffer scan_head $net "" [expr {$channel_x - 40 * $dbu}] $head_y]
+            set net [[$head findITerm X] getNet]
         }
-        $inst setLocation [expr {$inst eq $head ? $head_x : $foot_x}] $y
-        $inst setPlacementStatus FIRM
-        lappend channel_buffers [$inst getName]
+        foreach x [lreverse $stops] {
+            set name [expr {$to_channel && $x == $channel_x ? "scan_foot" : "scan_band"}]
+            set net [[[scan_buffer $name $net "" [expr {max($x - 20 * $dbu, 0)}] $band_y] findITerm X] getNet]
+        }
     }
-    lappend feet [list $foot_x [expr {$foot_x + [$buffer_master getWidth]}]]
-    lappend heads [list $head_x [expr {$head_x + [$buffer_master getWidth]}]]
 }
-set_dont_touch $channel_buffers
-puts "scan route: [llength $channel_buffers] buffers at the channel between partitions 2 and 3"
+set_dont_touch $scan_buffers
+puts "scan route: [llength $scan_buffers] fixed buffers along the bands and the channel between partitions 2 and 3"
 
 # CHECKS
 read_sdc_strict constraints/tcdemod_func.sdc
