@@ -16,6 +16,13 @@ report_stage 5_3_eco_before $margin(setup,route)
 report_corners 5_3_eco_before
 report_sram_paths 5_3_eco_before [sram_instances]
 
+# RESET TREE
+# The routed tree's timing is that of the detailed route.
+set reset_roots [reset_tree_roots $reset_synchronizer]
+report_reset_trees 5_3_eco_before $reset_roots
+release_reset_tree 5_3_eco $reset_roots $margin(setup,route) $margin(hold,route)
+set reset_state [reset_tree_state $reset_roots]
+
 # REPAIR
 set before [instance_places]
 global_route -start_incremental
@@ -25,6 +32,8 @@ repair_timing -hold -hold_margin $margin(hold,route)
 
 # ROUTE THE CHANGED NETS
 route_changes 5_3_eco $before
+log_reset_tree_changes 5_3_eco $reset_roots $reset_state
+hold_reset_trees $reset_roots
 write_db $build/5_3_eco.odb
 
 # REPAIRED TIMING
@@ -33,3 +42,4 @@ write_db $build/5_3_eco.odb
 extract_corners 5_3_eco $corners
 report_stage 5_3_eco $margin(setup,route)
 report_corners 5_3_eco
+report_reset_trees 5_3_eco $reset_roots

@@ -11,6 +11,11 @@ global_route -congestion_report_file $build/reports/5_1_grt.congestion.rpt
 estimate_parasitics -global_routing
 report_stage 5_1_grt_first $margin(setup,grt)
 
+# RESET TREE
+set reset_roots [reset_tree_roots $reset_synchronizer]
+release_reset_tree 5_1_grt $reset_roots $margin(setup,grt) $margin(hold,grt)
+set reset_state [reset_tree_state $reset_roots]
+
 # REPAIR ON ROUTED ESTIMATES
 global_route -start_incremental
 repair_design
@@ -30,4 +35,7 @@ check_antennas -report_file $build/reports/5_1_grt.antenna.rpt
 
 estimate_parasitics -global_routing
 report_stage 5_1_grt $margin(setup,grt)
+log_reset_tree_changes 5_1_grt $reset_roots $reset_state
+hold_reset_trees $reset_roots
+report_reset_trees 5_1_grt $reset_roots
 write_db $build/5_1_grt.odb

@@ -25,6 +25,23 @@ estimate_parasitics -placement
 report_stage 3_global_place $margin(setup,place)
 write_db $build/3_global_place.odb
 
+# RESET TREE
+# The synchronized reset reaches every reset pin through a tree built once
+# here, from the timing-driven places, in groups of at most the kit
+# Liberty's fanout limit of 8. Each buffer is sized to drive its load
+# within 0.2 ns. The tree is then marked so that the repairs of this and
+# later stages leave it, unless its recovery or removal needs them.
+set reset_roots [reset_tree_roots $reset_synchronizer]
+set reset_buffers [lsearch -all -inline [read_list $tech_dir/cells_logic.txt] sg13g2_buf_*]
+set reset_spacing [reset_repeater_spacing sg13g2_buf_8]
+foreach root $reset_roots {
+    set built [build_reset_tree $root reset_tree 8 $reset_spacing $reset_buffers sg13g2_buf_8 0.2]
+    puts [format "reset tree: %d buffers on %s, repeaters every %.0f um" [llength $built] [$root getName] $reset_spacing]
+}
+global_connect
+hold_reset_trees $reset_roots
+set reset_state [reset_tree_state $reset_roots]
+
 # REPAIR
 repair_design
 estimate_parasitics -placement
@@ -35,5 +52,7 @@ check_supplies [list $power_net $ground_net]
 
 estimate_parasitics -placement
 report_stage 3_place $margin(setup,place)
+log_reset_tree_changes 3_place $reset_roots $reset_state
+report_reset_trees 3_place $reset_roots
 write_db $build/3_place.odb
 write_def $build/3_place.def

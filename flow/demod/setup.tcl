@@ -9,6 +9,7 @@ source flow/lib/scan.tcl
 source flow/lib/report.tcl
 source flow/lib/regions.tcl
 source flow/lib/parasitics.tcl
+source flow/lib/reset_tree.tcl
 source $::env(FLOW_TOOL_HOOKS)
 set_thread_count $::env(FLOW_THREADS)
 
@@ -64,6 +65,9 @@ set scan_twins {
 set scan_ins {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}
 set scan_outs {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}
 set synchronizer_first_stages {*.stage1*}
+
+# RESET
+set reset_synchronizer u_reset_sync
 
 # MACROS
 set history_sram RM_IHPSG13_2P_256x32_c2_bm_bist
