@@ -35,9 +35,9 @@ report_clock_tree 4_1_cts
 report_sram_paths 4_1_cts [sram_instances]
 
 # RESET TREE
-set reset_roots [reset_tree_roots $reset_synchronizer]
-release_reset_tree 4_cts $reset_roots $margin(setup,cts) $margin(hold,cts)
-set reset_state [reset_tree_state $reset_roots]
+set reset_margins [list $margin(setup,cts) $margin(hold,cts)]
+release_reset_tree 4_cts $reset_synchronizer $reset_margins $reset_margins
+set reset_state [reset_tree_state $reset_synchronizer]
 
 # REPAIR
 repair_design
@@ -52,8 +52,8 @@ global_connect
 check_placement -verbose
 estimate_parasitics -placement
 report_stage 4_cts $margin(setup,cts)
-report_reset_trees 4_cts $reset_roots
-hold_reset_trees $reset_roots
+report_reset_trees 4_cts $reset_synchronizer
+hold_reset_trees $reset_synchronizer
 
 # SHIFT MODE
 # Scan shift frees scan_en, so the chains' own short paths get their hold
@@ -69,6 +69,6 @@ check_placement -verbose
 check_supplies [list $power_net $ground_net]
 estimate_parasitics -placement
 report_stage 4_cts_shift 0.0
-log_reset_tree_changes 4_cts $reset_roots $reset_state
+log_reset_tree_changes 4_cts $reset_synchronizer $reset_state
 
 write_db $build/4_cts.odb

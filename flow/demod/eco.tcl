@@ -18,10 +18,10 @@ report_sram_paths 5_3_eco_before [sram_instances]
 
 # RESET TREE
 # The routed tree's timing is that of the detailed route.
-set reset_roots [reset_tree_roots $reset_synchronizer]
-report_reset_trees 5_3_eco_before $reset_roots
-release_reset_tree 5_3_eco $reset_roots $margin(setup,route) $margin(hold,route)
-set reset_state [reset_tree_state $reset_roots]
+report_reset_trees 5_3_eco_before $reset_synchronizer
+set reset_margins [list $margin(setup,route) $margin(hold,route)]
+release_reset_tree 5_3_eco $reset_synchronizer $reset_margins $reset_margins
+set reset_state [reset_tree_state $reset_synchronizer]
 
 # REPAIR
 set before [instance_places]
@@ -32,8 +32,8 @@ repair_timing -hold -hold_margin $margin(hold,route)
 
 # ROUTE THE CHANGED NETS
 route_changes 5_3_eco $before
-log_reset_tree_changes 5_3_eco $reset_roots $reset_state
-hold_reset_trees $reset_roots
+log_reset_tree_changes 5_3_eco $reset_synchronizer $reset_state
+hold_reset_trees $reset_synchronizer
 write_db $build/5_3_eco.odb
 
 # REPAIRED TIMING
@@ -42,4 +42,4 @@ write_db $build/5_3_eco.odb
 extract_corners 5_3_eco $corners
 report_stage 5_3_eco $margin(setup,route)
 report_corners 5_3_eco
-report_reset_trees 5_3_eco $reset_roots
+report_reset_trees 5_3_eco $reset_synchronizer

@@ -14,6 +14,26 @@ puts "scan: chains of [join [scan_stitch $scan_ins $scan_outs $synchronizer_firs
 # chains drive them
 buffer_ports
 
+# RESET TREE
+# The synchronized reset reaches every reset pin through a tree built once
+# here, in groups of at most the kit Liberty's fanout limit of 8, each
+# buffer sized to drive its load within 0.2 ns. It is built on the
+# wire-length places, because the timing-driven placement buffers long
+# nets itself and would take the reset net first. The tree is then marked
+# so that the repairs of this and later stages leave it, unless its
+# recovery or removal needs them, and the timing-driven placement moves its
+# buffers with the rest.
+set reset_roots [reset_tree_roots $reset_synchronizer]
+set reset_buffers [lsearch -all -inline [read_list $tech_dir/cells_logic.txt] sg13g2_buf_*]
+set reset_spacing [reset_repeater_spacing sg13g2_buf_8]
+foreach root $reset_roots {
+    set built [build_reset_tree $root reset_tree_[lsearch $reset_roots $root] 8 $reset_spacing $reset_buffers sg13g2_buf_8 0.2]
+    puts [format "reset tree: %d buffers on %s, repeaters every %.0f um" [llength $built] [$root getName] $reset_spacing]
+}
+global_connect
+hold_reset_trees $reset_synchronizer
+set reset_state [reset_tree_state $reset_synchronizer]
+
 # CHECKS
 check_constrained $build/reports/3_place.check_setup.rpt
 check_macros $macro_orientations
@@ -25,23 +45,6 @@ estimate_parasitics -placement
 report_stage 3_global_place $margin(setup,place)
 write_db $build/3_global_place.odb
 
-# RESET TREE
-# The synchronized reset reaches every reset pin through a tree built once
-# here, from the timing-driven places, in groups of at most the kit
-# Liberty's fanout limit of 8. Each buffer is sized to drive its load
-# within 0.2 ns. The tree is then marked so that the repairs of this and
-# later stages leave it, unless its recovery or removal needs them.
-set reset_roots [reset_tree_roots $reset_synchronizer]
-set reset_buffers [lsearch -all -inline [read_list $tech_dir/cells_logic.txt] sg13g2_buf_*]
-set reset_spacing [reset_repeater_spacing sg13g2_buf_8]
-foreach root $reset_roots {
-    set built [build_reset_tree $root reset_tree 8 $reset_spacing $reset_buffers sg13g2_buf_8 0.2]
-    puts [format "reset tree: %d buffers on %s, repeaters every %.0f um" [llength $built] [$root getName] $reset_spacing]
-}
-global_connect
-hold_reset_trees $reset_roots
-set reset_state [reset_tree_state $reset_roots]
-
 # REPAIR
 repair_design
 estimate_parasitics -placement
@@ -52,7 +55,7 @@ check_supplies [list $power_net $ground_net]
 
 estimate_parasitics -placement
 report_stage 3_place $margin(setup,place)
-log_reset_tree_changes 3_place $reset_roots $reset_state
-report_reset_trees 3_place $reset_roots
+log_reset_tree_changes 3_place $reset_synchronizer $reset_state
+report_reset_trees 3_place $reset_synchronizer
 write_db $build/3_place.odb
 write_def $build/3_place.def

@@ -6,8 +6,7 @@ read_sdc_strict $::env(FLOW_SDC)
 source $tech_dir/rc.tcl
 source flow/demod/route_settings.tcl
 source flow/lib/route.tcl
-set reset_roots [reset_tree_roots $reset_synchronizer]
-set reset_state [reset_tree_state $reset_roots]
+set reset_state [reset_tree_state $reset_synchronizer]
 
 # GUIDES
 # The repaired netlist is routed globally once more, with the same
@@ -16,6 +15,6 @@ global_route -congestion_report_file $build/reports/5_2_route.congestion.rpt
 
 # DETAILED ROUTE
 route_detail 5_2_route
-log_reset_tree_changes 5_2_route $reset_roots $reset_state
+log_reset_tree_changes 5_2_route $reset_synchronizer $reset_state
 
 write_db $build/5_2_route.odb

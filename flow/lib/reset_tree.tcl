@@ -40,8 +40,11 @@ proc reset_tree_walk {root} {
                 if {![$iterm isInputSignal]} {
                     continue
                 }
-                incr loads
                 set inst [$iterm getInst]
+                if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+                    continue
+                }
+                incr loads
                 if {[reset_is_buffer $inst]} {
                     lappend buffers $inst
                     set output [[lindex [reset_buffer_pins $inst] 1] getNet]
@@ -85,8 +88,8 @@ proc reset_tree_pins {sinks} {
 }
 
 # The nets on which a synchronizer's resets leave it: each net driven by
-# one of its flops, or by a gate that one of them feeds, whose loads reach
-# asynchronous clears or block pins through buffers.
+# one of its flops, or by a gate that one of them feeds through buffers,
+# whose loads reach asynchronous clears or block pins through buffers.
 proc reset_tree_roots {synchronizer} {
     set block [ord::get_db_block]
     set candidates {}
@@ -100,11 +103,10 @@ proc reset_tree_roots {synchronizer} {
                 continue
             }
             dict set candidates [$net getName] $net
-            foreach load [$net getITerms] {
+            foreach load [dict get [reset_tree_walk $net] sinks] {
                 set gate [$load getInst]
                 set cell [lindex [get_lib_cells -quiet */[[$gate getMaster] getName]] 0]
-                if {![$load isInputSignal] || [string match $synchronizer.* [$gate getName]]
-                    || $cell eq "" || [get_property $cell is_sequential]} {
+                if {[string match $synchronizer.* [$gate getName]] || $cell eq "" || [get_property $cell is_sequential]} {
                     continue
                 }
                 foreach pin [$gate getITerms] {
@@ -271,6 +273,12 @@ proc build_reset_tree {root prefix fanout spacing buffers repeater stage_delay} 
             break
         }
     }
+    # The last buffer stands beside the root's driver, so the driving gate
+    # sees a short wire whatever the spread of the loads.
+    set driver [lindex [lmap iterm [$root getITerms] {if {![$iterm isOutputSignal]} continue; set iterm}] 0]
+    lassign [reset_pin_place $driver] x y
+    set last [lindex $created end]
+    $last setLocation [expr {$x - [[$last getMaster] getWidth] / 2}] [expr {$y - [[$last getMaster] getHeight] / 2}]
     [lindex $items 0 0] connect $root
 
     # SIZES
@@ -318,21 +326,21 @@ proc build_reset_tree {root prefix fanout spacing buffers repeater stage_delay} 
 
 # KEEPING THE TREES
 
-# Marks every tree's buffers and nets, the root included, so that repairs
-# leave them.
-proc hold_reset_trees {roots} {
-    foreach root $roots {
+# Marks the buffers and nets of every tree of a synchronizer, the roots
+# included, so that repairs leave them, or lifts the mark.
+proc hold_reset_trees {synchronizer {mark 1}} {
+    foreach root [reset_tree_roots $synchronizer] {
         set tree [reset_tree_walk $root]
         foreach object [concat [dict get $tree nets] [dict get $tree buffers]] {
-            $object setDoNotTouch 1
+            $object setDoNotTouch $mark
         }
     }
 }
 
 # Each tree buffer's master and load count, to tell what a repair changed.
-proc reset_tree_state {roots} {
+proc reset_tree_state {synchronizer} {
     set state {}
-    foreach root $roots {
+    foreach root [reset_tree_roots $synchronizer] {
         set tree [reset_tree_walk $root]
         dict set state [$root getName] sinks [llength [dict get $tree sinks]]
         foreach inst [dict get $tree buffers] {
@@ -344,8 +352,8 @@ proc reset_tree_state {roots} {
 }
 
 # Logs whether the trees changed since the state was taken, and how.
-proc log_reset_tree_changes {stage roots before} {
-    set after [reset_tree_state $roots]
+proc log_reset_tree_changes {stage synchronizer before} {
+    set after [reset_tree_state $synchronizer]
     set added {}
     set removed {}
     set changed {}
@@ -377,15 +385,17 @@ proc log_reset_tree_changes {stage roots before} {
 
 # Lifts the mark from the buffers and nets on every path to a reset pin
 # whose recovery misses the setup margin or whose removal misses the hold
-# margin, and logs each. Returns the number of pins released.
-proc release_reset_tree {stage roots setup_margin hold_margin} {
+# margin, and logs each. Clears and block pins take margins of their own,
+# each a pair of setup and hold. Returns the number of pins released.
+proc release_reset_tree {stage synchronizer clear_margins block_margins} {
     set released 0
-    foreach root $roots {
+    foreach root [reset_tree_roots $synchronizer] {
         set tree [reset_tree_walk $root]
         foreach iterm [reset_tree_pins [dict get $tree sinks]] {
             set pin [sta::db_to_sta_pin $iterm]
             set recovery [get_property $pin slack_max]
             set removal [get_property $pin slack_min]
+            lassign [expr {[[[$iterm getInst] getMaster] isBlock] ? $block_margins : $clear_margins}] setup_margin hold_margin
             if {$recovery >= $setup_margin && $removal >= $hold_margin} {
                 continue
             }
@@ -418,14 +428,14 @@ proc release_reset_tree {stage roots setup_margin hold_margin} {
 
 # Depth, largest fanout and buffers of each tree, with the worst recovery
 # at the slow corner and the worst removal at each corner and their paths.
-proc report_reset_trees {stage roots} {
+proc report_reset_trees {stage synchronizer} {
     set reports $::build/reports
     file mkdir $reports
     set lines {}
     set paths $reports/$stage.reset.rpt
     sta::redirect_file_begin $paths
     set index 0
-    foreach root $roots {
+    foreach root [reset_tree_roots $synchronizer] {
         set tree [reset_tree_walk $root]
         set pins [lmap iterm [reset_tree_pins [dict get $tree sinks]] {sta::db_to_sta_pin $iterm}]
         lappend lines [format "tree_%d root %s sinks %d reset_pins %d buffers %d depth %d fanout %d" $index [$root getName] \

@@ -44,6 +44,11 @@ report_stage 4_1_cts $margin(setup,cts)
 report_top_corners 4_1_cts
 write_db $build/4_1_cts.odb
 
+# RESET TREES
+release_reset_tree 4_cts $reset_synchronizer \
+    [list $margin(setup,cts,own) $margin(hold,cts,own)] [list $margin(setup,cts,boundary) $margin(hold,cts,boundary)]
+set reset_state [reset_tree_state $reset_synchronizer]
+
 # REPAIR
 repair_design
 repair_timing -setup -setup_margin $margin(setup,cts)
@@ -60,6 +65,8 @@ report_stage 4_cts $margin(setup,cts)
 report_top_corners 4_cts
 report_clock_pairs 4_cts
 report_top_srams 4_cts
+report_reset_trees 4_cts $reset_synchronizer
+hold_reset_trees $reset_synchronizer
 
 # SHIFT MODE
 # scan_en is free in shift, so its fanout of some 1,300 scan enables gets
@@ -78,5 +85,6 @@ estimate_parasitics -placement
 report_stage 4_cts_shift 0.0
 report_top_corners 4_cts_shift
 report_net_fanout scan_en 4_cts_shift
+log_reset_tree_changes 4_cts $reset_synchronizer $reset_state
 
 write_db $build/4_cts.odb

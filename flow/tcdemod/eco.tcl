@@ -15,6 +15,12 @@ report_stage 5_3_eco_before $margin(setup,route)
 report_top_corners 5_3_eco_before
 report_clock_pairs 5_3_eco_before
 
+# RESET TREES
+report_reset_trees 5_3_eco_before $reset_synchronizer
+release_reset_tree 5_3_eco $reset_synchronizer \
+    [list $margin(setup,route,own) $margin(hold,route,own)] [list $margin(setup,route,boundary) $margin(hold,route,boundary)]
+set reset_state [reset_tree_state $reset_synchronizer]
+
 # REPAIR
 set before [instance_places]
 global_route -start_incremental
@@ -27,5 +33,7 @@ repair_timing -hold -hold_margin $margin(hold,route)
 
 # ROUTE THE CHANGED NETS
 route_changes 5_3_eco $before
+log_reset_tree_changes 5_3_eco $reset_synchronizer $reset_state
+hold_reset_trees $reset_synchronizer
 
 write_db $build/5_3_eco.odb

@@ -15,6 +15,7 @@ report_top_corners 6_final
 report_clock_pairs 6_final
 report_top_clocks 6_final
 report_top_srams 6_final
+report_reset_trees 6_final $reset_synchronizer
 write_handoff_sdc $build/6_final_func.sdc
 
 # SHIFT MODE

@@ -110,6 +110,26 @@ dict for {domain chains} $scan_domains {
 }
 close $chain_file
 
+# RESET TREES
+# The core reset sequence drives the top's own reset pins (core_rst_n) and
+# the four partitions' reset pins (partition_rst_n), each through a tree
+# built once here on the wire-length places, as in the partition, in groups
+# of at most the kit Liberty's fanout limit of 8, each buffer sized to
+# drive its load within 0.2 ns. The partition resets run 1 to 2.5 mm along
+# the strip against their 1.6 ns bound, so their repeaters are the largest
+# buffer, at the spacing of least delay. The trees are then marked so that
+# later repairs leave them, unless their recovery or removal needs them.
+set reset_roots [reset_tree_roots $reset_synchronizer]
+set reset_buffers [lsearch -all -inline [read_list $tech_dir/cells_logic.txt] sg13g2_buf_*]
+set reset_spacing [reset_repeater_spacing sg13g2_buf_16]
+foreach root $reset_roots {
+    set built [build_reset_tree $root reset_tree_[lsearch $reset_roots $root] 8 $reset_spacing $reset_buffers sg13g2_buf_16 0.2]
+    puts [format "reset tree: %d buffers on %s, repeaters every %.0f um" [llength $built] [$root getName] $reset_spacing]
+}
+global_connect
+hold_reset_trees $reset_synchronizer
+set reset_state [reset_tree_state $reset_synchronizer]
+
 # CHECKS
 read_sdc_strict constraints/tcdemod_func.sdc
 check_constrained $build/reports/3_place.check_setup.rpt
@@ -154,5 +174,7 @@ check_supplies [list $power_net $ground_net]
 
 estimate_parasitics -placement
 report_stage 3_place $margin(setup,place)
+log_reset_tree_changes 3_place $reset_synchronizer $reset_state
+report_reset_trees 3_place $reset_synchronizer
 write_db $build/3_place.odb
 write_def $build/3_place.def

@@ -10,6 +10,7 @@ source flow/lib/scan.tcl
 source flow/lib/report.tcl
 source flow/lib/top_report.tcl
 source flow/lib/top_clock.tcl
+source flow/lib/reset_tree.tcl
 source $::env(FLOW_TOOL_HOOKS)
 set_thread_count $::env(FLOW_THREADS)
 
@@ -72,6 +73,9 @@ set scan_twins {
 }
 set scan_domains {clk {16 17 18} reg_clk {19}}
 set synchronizer_first_stages {*.stage1*}
+
+# RESET
+set reset_synchronizer u_core_reset
 
 # MACROS
 set partition_master demod
