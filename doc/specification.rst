@@ -424,6 +424,18 @@ new request only once the core side reads idle, with no request busy and no
 response pending, so an acknowledge left over from before the reset is
 dropped and never completes a new request.
 
+The core reset reaches its pins through buffer trees that placement builds
+once, before the timing-driven placement: in each partition from the
+output gate of ``u_reset_sync`` (4,259 reset pins), and at the top from
+``u_core_reset``, one tree for ``core_rst_n`` (985 reset pins) and one for
+``partition_rst_n`` (the four partitions' ``rst_n``). Loads are grouped by
+place, at most 8 a buffer (the kit Liberty's fanout limit), and each buffer
+is the smallest that drives its load within 0.2 ns. Edges longer than
+0.91 mm, the repeater spacing of least delay on the slow corner's estimate,
+get repeaters. Later repairs leave the trees unless a recovery or removal
+path misses its stage's margin, and each stage reports the trees' depth,
+fanout and worst recovery and removal (run record "Core reset trees").
+
 Clocking
 --------
 
@@ -787,8 +799,8 @@ to 0.9 ns of it once the tree and its repairs are in). The floorplan has
 no wires, so its margins hold the whole wire delay (the top's own paths
 lose up to 1.2 ns of it), and no repair reads them. After the tree the skew and derates are in
 the timing, and the margins cover the later repairs: hold delay cells that
-land on D pins shared with long paths, resized reset buffer chains, and
-global routes that the detailed router shortens. Uncertainty (0.2 ns
+land on D pins shared with long paths, and global routes that the detailed
+router shortens. Uncertainty (0.2 ns
 setup, 50 ps hold, 0.5 and 0.35 ns between the two clocks) and the 5%
 derates are in the timing at every stage from synthesis on. The estimates
 of the typical and fast corners serve hold and take the lower wire values

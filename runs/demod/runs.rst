@@ -25,4 +25,6 @@ overflow or a detailed-route marker.
    6    the same, at sign-off            signed     0.968     0.0      0.120               0                 ``outline_54.rst``
    7    estimates, margins by class      ECO        0.996     0.0      0.133     0         0      562,673    ``../stage_margins.rst``
    7    the same, at sign-off            signed     1.011     0.0      0.125               0                 ``../release_1_1.rst``
+   8    reset tree built at placement    ECO        0.910     0.0      0.161     0         0      564,707     ``../reset_tree.rst``
+   8    the same, slack at sign-off      signed     0.921     0.0      0.158                                 ``../reset_tree.rst``
    ===  ===============================  =========  ========  =======  ========  ========  =====  ==========  ================================

@@ -148,6 +148,17 @@ partitions.
      - 0
      - 9,668
      - 170,142
+   * - ``../reset_tree.rst``, core reset trees built at placement, on the
+       release 1.1 synthesized netlist
+     - routed
+     - GDS
+     - +0.318
+     - 0
+     - +0.147
+     - 0
+     - 0
+     - 9,639
+     - 170,877
 
 Global routing ended each run with no edge over its physical capacity. The
 layer adjustments leave some 300 to 500 edges along the north edge of the
