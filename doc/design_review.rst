@@ -395,9 +395,11 @@ the south band's tracks, shift timing and the IR drop of cut rows passed.
        partitions' north pins) and the test controls: about 232 nets.
      - sign-off
      - The scan nets of partitions 2 and 3 climb the channel between them
-       through fixed buffers at its foot and head. The global router
+       through fixed buffers at its foot and head. The kept rows over the
+       cleared spans keep every other supply stack. The global router
        reserves the pin-access share of Metal2 and Metal3 over the rows
-       only, so the cleared areas offer those layers in full.
+       where cells can stand, so the cleared areas and keep-outs offer
+       those layers in full.
      - The top's global route at the flow's seed (no edge over the
        adjusted capacity) and over seeds 1 to 6; ``make check-floorplan``
        (scan nets through the channel's head and foot).
