@@ -335,6 +335,17 @@ proc hold_reset_trees {synchronizer {mark 1}} {
             $object setDoNotTouch $mark
         }
     }
+    # A repair on a released path can take buffers out of a tree, and the
+    # walk then no longer reaches the marked nets behind them, so the mark
+    # is lifted from everything that a tree built.
+    if {!$mark} {
+        set block [ord::get_db_block]
+        foreach object [concat [$block getNets] [$block getInsts]] {
+            if {[string match reset_tree_* [$object getName]]} {
+                $object setDoNotTouch 0
+            }
+        }
+    }
 }
 
 # Each tree buffer's master and load count, to tell what a repair changed.
