@@ -605,9 +605,12 @@ where the buses are densest:
 - West of partition 1's pin group, east of partition 2's, and over the
   register file, the band keeps all its rows.
 
-The global router reserves 65% of Metal2 and 50% of Metal3 for pin access
-over the rows alone, so the cleared areas, the corridors and the channels
-offer those layers in full.
+In the kept rows over the cleared spans each rail keeps every other stack
+to TopMetal1, and always its first, so the stacks there take half the
+tracks. Those rows hold repeaters and diodes and draw little current. The
+global router reserves 65% of Metal2 and 50% of Metal3 for pin access over
+the rows where cells can stand, so the cleared areas, the corridors, the
+channels and the memories' keep-outs offer those layers in full.
 
 The scan nets of partitions 2 and 3 (chains 8 to 15) climb the channel
 between the two partitions, not the column. Each passes a fixed buffer at
