@@ -20,7 +20,7 @@ they are refreshed.
 
 .. begin generated sources
 
-The tables below were written from the layouts of the recorded make signoff of commit 089c527:
+The tables below were written from the layouts in build at commit ca85cfe:
 
 - routed DEFs ``build/tcdemod/6_final.def`` and ``build/demod/6_final.def``;
 - hand-off views ``build/tcdemod/views`` and ``build/demod/views``, read back into ``build/readback``;
@@ -91,9 +91,9 @@ that of the top's own ``clk`` registers. Skew between the pins adds to it.
 ======  =====================================  ===============  =====================  ========================================  ====================================
 corner  insertion at partition registers (ns)  skew there (ns)  core-domain skew (ns)  ``clk`` pin to partition clock pins (ns)  ``reg_clk`` after ``clk``, mean (ns)
 ======  =====================================  ===============  =====================  ========================================  ====================================
-slow    2.170 to 2.338                         0.168            0.188                  0.852 to 0.900                            +0.128
-typ     1.394 to 1.502                         0.108            0.109                  0.556 to 0.594                            +0.067
-fast    0.949 to 1.030                         0.081            0.101                  0.382 to 0.414                            +0.060
+slow    2.072 to 2.184                         0.112            0.199                  0.755 to 0.789                            +0.120
+typ     1.317 to 1.404                         0.087            0.136                  0.490 to 0.519                            +0.052
+fast    0.888 to 0.957                         0.068            0.113                  0.331 to 0.357                            +0.053
 ======  =====================================  ===============  =====================  ========================================  ====================================
 
 Insertion and skew from the flat clock check (``make check-clock-flat``), the partitions' clock pins and the register clocks from the read-back of the top's views (``make readback-tcdemod``).
@@ -132,48 +132,49 @@ Pins
 
 Samples enter on the south edge, below the partition that takes them. The
 frame stream, status, AXI4-Lite port, clocks and resets are on the north
-edge, with the clocks and resets at its centre. Scan and the test controls
-are on the west end. North and south pins use the vertical layers and west
-pins the horizontal ones.
+edge over the top column, east of the alignment buffer. Scan and the test
+controls are on the west end: ``test_mode``, ``scan_en`` and chains 0 to 7,
+18 and 19 at the north band's height, chains 8 to 17 at the south band's.
+North and south pins are on Metal4 and west pins on Metal3.
 
 .. begin generated pins-tcdemod
 
 =====  =====================  =========  =====  ============================  ======
 edge   pins                   direction  count  position along the edge (um)  layer
 =====  =====================  =========  =====  ============================  ======
-north  ``sts_carrier_lock``   output     4      2712.00 to 2717.76            Metal4
-north  ``sts_channel``        output     2      2719.68 to 2721.60            Metal4
-north  ``sts_channel_valid``  output     1      2723.52                       Metal4
-north  ``sts_decoding``       output     1      2725.44                       Metal4
-north  ``sts_frame_pending``  output     1      2727.36                       Metal4
-north  ``sts_symbol_lock``    output     4      2729.28 to 2735.04            Metal4
-north  ``clk``                input      1      2736.96                       Metal4
-north  ``rst_n``              input      1      2738.88                       Metal4
-north  ``reg_clk``            input      1      2740.80                       Metal4
-north  ``reg_rst_n``          input      1      2742.72                       Metal4
-north  ``frm_data``           output     8      2744.64 to 2758.08            Metal4
-north  ``frm_last``           output     1      2760.00                       Metal4
-north  ``frm_ready``          input      1      2761.92                       Metal4
-north  ``frm_valid``          output     1      2763.84                       Metal4
-north  ``s_axi_araddr``       input      15     2765.76 to 2792.64            Metal4
-north  ``s_axi_arprot``       input      3      2794.56 to 2798.40            Metal4
-north  ``s_axi_arready``      output     1      2800.32                       Metal4
-north  ``s_axi_arvalid``      input      1      2802.24                       Metal4
-north  ``s_axi_awaddr``       input      15     2804.16 to 2831.04            Metal4
-north  ``s_axi_awprot``       input      3      2832.96 to 2836.80            Metal4
-north  ``s_axi_awready``      output     1      2838.72                       Metal4
-north  ``s_axi_awvalid``      input      1      2840.64                       Metal4
-north  ``s_axi_bready``       input      1      2842.56                       Metal4
-north  ``s_axi_bresp``        output     2      2844.48 to 2846.40            Metal4
-north  ``s_axi_bvalid``       output     1      2848.32                       Metal4
-north  ``s_axi_rdata``        output     32     2850.24 to 2909.76            Metal4
-north  ``s_axi_rready``       input      1      2911.68                       Metal4
-north  ``s_axi_rresp``        output     2      2913.60 to 2915.52            Metal4
-north  ``s_axi_rvalid``       output     1      2917.44                       Metal4
-north  ``s_axi_wdata``        input      32     2919.36 to 2978.88            Metal4
-north  ``s_axi_wready``       output     1      2980.80                       Metal4
-north  ``s_axi_wstrb``        input      4      2982.72 to 2988.48            Metal4
-north  ``s_axi_wvalid``       input      1      2990.40                       Metal4
+north  ``sts_carrier_lock``   output     4      2900.16 to 2903.04            Metal4
+north  ``sts_channel``        output     2      2904.00 to 2904.96            Metal4
+north  ``sts_channel_valid``  output     1      2905.92                       Metal4
+north  ``sts_decoding``       output     1      2906.88                       Metal4
+north  ``sts_frame_pending``  output     1      2907.84                       Metal4
+north  ``sts_symbol_lock``    output     4      2908.80 to 2911.68            Metal4
+north  ``clk``                input      1      2912.64                       Metal4
+north  ``rst_n``              input      1      2913.60                       Metal4
+north  ``reg_clk``            input      1      2914.56                       Metal4
+north  ``reg_rst_n``          input      1      2915.52                       Metal4
+north  ``frm_data``           output     8      2916.48 to 2923.20            Metal4
+north  ``frm_last``           output     1      2924.16                       Metal4
+north  ``frm_ready``          input      1      2925.12                       Metal4
+north  ``frm_valid``          output     1      2926.08                       Metal4
+north  ``s_axi_araddr``       input      15     2927.04 to 2940.48            Metal4
+north  ``s_axi_arprot``       input      3      2941.44 to 2943.36            Metal4
+north  ``s_axi_arready``      output     1      2944.32                       Metal4
+north  ``s_axi_arvalid``      input      1      2945.28                       Metal4
+north  ``s_axi_awaddr``       input      15     2946.24 to 2959.68            Metal4
+north  ``s_axi_awprot``       input      3      2960.64 to 2962.56            Metal4
+north  ``s_axi_awready``      output     1      2963.52                       Metal4
+north  ``s_axi_awvalid``      input      1      2964.48                       Metal4
+north  ``s_axi_bready``       input      1      2965.44                       Metal4
+north  ``s_axi_bresp``        output     2      2966.40 to 2967.36            Metal4
+north  ``s_axi_bvalid``       output     1      2968.32                       Metal4
+north  ``s_axi_rdata``        output     32     2969.28 to 2999.04            Metal4
+north  ``s_axi_rready``       input      1      3000.00                       Metal4
+north  ``s_axi_rresp``        output     2      3000.96 to 3001.92            Metal4
+north  ``s_axi_rvalid``       output     1      3002.88                       Metal4
+north  ``s_axi_wdata``        input      32     3003.84 to 3033.60            Metal4
+north  ``s_axi_wready``       output     1      3034.56                       Metal4
+north  ``s_axi_wstrb``        input      4      3035.52 to 3038.40            Metal4
+north  ``s_axi_wvalid``       input      1      3039.36                       Metal4
 south  ``smp0_valid``         input      1      886.56                        Metal4
 south  ``smp0_q``             input      12     985.44 to 1050.72             Metal4
 south  ``smp0_i``             input      12     994.08 to 1052.64             Metal4
@@ -186,8 +187,8 @@ south  ``smp2_valid``         input      1      3368.16                       Me
 south  ``smp3_i``             input      12     4429.44 to 4488.00            Metal4
 south  ``smp3_q``             input      12     4431.36 to 4496.64            Metal4
 south  ``smp3_valid``         input      1      4595.52                       Metal4
-west   ``scan_out``           output     20     1038.24 to 1062.18            Metal3
-west   ``scan_in``            input      20     1063.44 to 1087.38            Metal3
+west   ``scan_in``            input      20     1.68 to 1087.38               Metal3
+west   ``scan_out``           output     20     10.08 to 1074.78              Metal3
 west   ``scan_en``            input      1      1088.64                       Metal3
 west   ``test_mode``          input      1      1089.90                       Metal3
 =====  =====================  =========  =====  ============================  ======
@@ -253,15 +254,15 @@ clock, are left out.
 ====================  ===  =============  ===========  ===========  ======================  =============================
 ports                 dir  count          clock        budget (ns)  setup slack, slow (ns)  hold slack, worst corner (ns)
 ====================  ===  =============  ===========  ===========  ======================  =============================
-``frm_ready``         in   1              ``clk``      3.2          +0.996                  +0.181 (fast)
-``smpN_*``            in   100            ``clk``      2.9          +2.429                  +0.192 (fast)
-``scan_in``           in   19             ``clk``      1            +1.974                  +0.201 (fast)
-``frm_*``, ``sts_*``  out  23             ``clk``      3.2          +1.988                  +0.289 (fast)
-``scan_out``          out  19             ``clk``      1            +2.126                  +0.454 (fast)
-``s_axi_*``           in   77, 14 unread  ``reg_clk``  7.1          +2.414                  +0.163 (fast)
-``scan_in``           in   1              ``reg_clk``  1            +9.929                  +0.714 (fast)
-``s_axi_*``           out  41             ``reg_clk``  7.1          +5.539                  +0.177 (fast)
-``scan_out``          out  1              ``reg_clk``  1            +9.798                  +0.901 (fast)
+``frm_ready``         in   1              ``clk``      3.2          +1.129                  +0.190 (fast)
+``smpN_*``            in   100            ``clk``      2.9          +2.420                  +0.213 (fast)
+``scan_in``           in   19             ``clk``      1            +2.050                  +0.305 (fast)
+``frm_*``, ``sts_*``  out  23             ``clk``      3.2          +2.349                  +0.226 (fast)
+``scan_out``          out  19             ``clk``      1            +2.158                  +0.345 (fast)
+``s_axi_*``           in   77, 14 unread  ``reg_clk``  7.1          +2.839                  +0.160 (fast)
+``scan_in``           in   1              ``reg_clk``  1            +11.085                 +0.438 (fast)
+``s_axi_*``           out  41             ``reg_clk``  7.1          +4.826                  +0.169 (fast)
+``scan_out``          out  1              ``reg_clk``  1            +11.103                 +0.653 (fast)
 ====================  ===  =============  ===========  ===========  ======================  =============================
 
 Budgets as the handed-off ``tcdemod_func.sdc`` gives them, slack from the read-back of ``tcdemod``'s views (``make readback-tcdemod``).
@@ -276,9 +277,9 @@ the strip are derived from:
 ==============================================  ===  =====  =======  ===========  ======================  =============================
 ports                                           dir  count  clock    budget (ns)  setup slack, slow (ns)  hold slack, worst corner (ns)
 ==============================================  ===  =====  =======  ===========  ======================  =============================
-``cfg_*``, ``scan_in``                          in   48     ``clk``  4.64         +0.996                  +0.133 (fast)
-``smp_*``                                       in   25     ``clk``  4.29         +1.323                  +0.230 (fast)
-``cfg_*``, ``scan_out``, ``stat_*``, ``sym_*``  out  66     ``clk``  4.64         +1.152                  +0.207 (fast)
+``cfg_*``, ``scan_in``                          in   48     ``clk``  4.64         +0.910                  +0.171 (fast)
+``smp_*``                                       in   25     ``clk``  4.29         +1.240                  +0.231 (fast)
+``cfg_*``, ``scan_out``, ``stat_*``, ``sym_*``  out  66     ``clk``  4.64         +1.153                  +0.228 (fast)
 ==============================================  ===  =====  =======  ===========  ======================  =============================
 
 Budgets as the handed-off ``demod_func.sdc`` gives them, slack from the read-back of ``demod``'s views (``make readback-demod``).
@@ -304,8 +305,8 @@ outside those 3%.
 ===========  ======================  =====  ===================  =========================
 level        static IR drop          share  power, typical (mW)  sign-off run
 ===========  ======================  =====  ===================  =========================
-``demod``    VDD 0.048%, VSS 0.033%  1.5%   37.8                 ``build/signoff/demod``
-``tcdemod``  VDD 0.097%, VSS 0.102%  1.5%   162.7                ``build/signoff/tcdemod``
+``demod``    VDD 0.034%, VSS 0.028%  1.5%   37.8                 ``build/signoff/demod``
+``tcdemod``  VDD 0.185%, VSS 0.175%  1.5%   162.2                ``build/signoff/tcdemod``
 ===========  ======================  =====  ===================  =========================
 
 From each level's sign-off run. The partition's figures are for one copy.

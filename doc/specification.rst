@@ -872,8 +872,9 @@ boundary before the tree from the clock derate and skew.
 
 Each cell gives setup / hold. Synthesis times no hold, and before the tree
 no stage repairs hold, so the floorplan's and placement's hold margins
-bound the ideal-clock estimate only (the top's reset removal paths lose up
-to 0.9 ns of it once the tree and its repairs are in). The floorplan has
+bound the ideal-clock estimate only (the top's reset removal paths lost up
+to 1.1 ns of it to the repair chains before the reset trees; with the
+trees, the largest placed hold loss of the top's own class is 0.15 ns). The floorplan has
 no wires, so its margins hold the whole wire delay (the top's own paths
 lose up to 1.2 ns of it), and no repair reads them. After the tree the skew and derates are in
 the timing, and the margins cover the later repairs: hold delay cells that

@@ -270,6 +270,56 @@ On this build:
   passed.
 - ``make eq-demod``: equivalent.
 
+Release 1.2 build
+-----------------
+
+The release 1.2 layouts (``release_1_2.rst``) carry the same trees on the
+new top floorplan. Every stage of both levels logged its trees unchanged,
+and none was released, from the placement through the ECO. At the top,
+the scan nets' fixed buffers stand beside them on the bands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree, figure
+     - placement
+     - tree stage
+     - global route
+     - before the ECO
+   * - partition: 612 buffers, depth 5, fanout 8; recovery (slow)
+     - +4.860
+     - +4.693
+     - +4.738
+     - +4.873
+   * - partition: removal (fast)
+     -
+     - +0.457
+     - +0.484
+     - +0.480
+   * - top ``core_rst_n``: 147 buffers, depth 5, fanout 8; recovery (slow)
+     - +4.737
+     - +4.538
+     - +4.316
+     - +4.749
+   * - top ``core_rst_n``: removal (fast)
+     - +0.456
+     - +0.396
+     - +0.433
+     - +0.422
+   * - top ``partition_rst_n``: 6 buffers, depth 3, fanout 4; against its
+       1.6 ns bound (slow)
+     - +0.228
+     - +0.204
+     - +0.312
+     - +0.379
+
+The worst removal paths are ``u_lock_detect.square_i[16]`` in the
+partition and ``u_frame_output.sent_count[10]`` at the top, through five
+and four buffers. The partition resets' bound is met at every stage, but
+not with the placement's boundary margin of 0.50 ns (next section). In the
+correlation record of that build no reset pin sets a class's largest loss
+after the tree.
+
 Not run
 -------
 

@@ -191,3 +191,74 @@ Not checked
 
 The builds above were timed by ``signoff run --only slack`` alone. The
 other sign-off checks ran on the release runs only.
+
+Release 1.2
+-----------
+
+Release 1.2 changed the top's floorplan, built the core resets as trees at
+placement, and ran every scan net through fixed strong buffers
+(``tcdemod/north_band.rst``, ``reset_tree.rst``). No margin was changed.
+The recorded run of commit ca85cfe held 64 of the 65 checks; every class
+after the tree keeps at least its measured loss:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, stage, class
+     - setup margin, loss, headroom (ns)
+     - hold margin, loss, headroom (ns)
+   * - partition, tree, inside / ports
+     - 0.30, -0.018 / -0.012, 0.318 / 0.312
+     - 0.18, 0.129 / 0.061, 0.051 / 0.119
+   * - partition, global route, inside / ports
+     - 0.05, -0.007 / -0.009, 0.057 / 0.059
+     - 0.18, 0.093 / 0.088, 0.087 / 0.092
+   * - partition, routed, inside / ports
+     - 0.05, 0.002 / -0.004, 0.048 / 0.054
+     - 0.05, 0.010 / 0.005, 0.040 / 0.045
+   * - top, tree, own / crossing / boundary
+     - 0.30 / 0.30 / 0.15, 0.029 / 0.053 / -0.941, 0.271 / 0.247 / 1.091
+     - 0.15, 0.140 / 0.028 / 0.087, 0.010 / 0.122 / 0.063
+   * - top, global route, own / crossing / boundary
+     - 0.10 / 0.10 / 0.05, -0.318 / 0.021 / -0.930, 0.418 / 0.079 / 0.980
+     - 0.15, 0.124 / 0.075 / 0.084, 0.026 / 0.075 / 0.066
+   * - top, routed, own / crossing / boundary
+     - 0.10 / 0.05 / 0.05, -0.076 / -0.012 / -0.898, 0.176 / 0.062 / 0.948
+     - 0.05, 0.011 / 0.007 / 0.029, 0.039 / 0.043 / 0.021
+
+The ECO stage gives the routed stage's figures within 5 ps. No reset pin
+sets a class's largest hold loss after the tree at either level.
+
+The miss of release 1.1 holds now. Its row said that the scan input net
+was rebuffered after global route; tracing the net through the release
+1.1 build's databases from placement to sign-off showed the same buffers
+at every stage. The loss came from the global-route estimate: 0.332 pF on
+the 1.8 mm net that sign-off extracts at 0.211 pF, behind a ``sg13g2_inv_4`` repeater and a ``sg13g2_buf_1``
+port buffer. On the new floorplan the south band's scan nets, longer and in
+sparser surroundings, lost up to 0.34 ns the same way. On the first
+build of the new floorplan the estimate of the top's nets over 1.5 mm was
+right on average (median 1.03 of sign-off's extraction) but spread from
+0.77 to 1.42 (10th and 90th percentile), with the sparse nets at the top
+of that range. Fixed ``sg13g2_buf_8`` buffers every
+500 um, one of them 30 um from the pin, make the delay depend far less on
+the wire, and no scan endpoint now sets a class's loss. The top's boundary
+hold loss at global route is 0.084 ns, on the configuration bus to
+partition 0.
+
+One check misses:
+
+- Top, crossing paths, setup at placement: loss 0.660 ns against 0.50 at
+  ``u_regfile.cfg_wdata[88]`` from ``u_regfile.req_addr[12]`` (+1.477 ns
+  placed, +0.806 ns after the tree, +0.816 ns signed off). At the tree
+  stage ``reg_clk`` arrives 0.285 ns after ``clk`` at these registers, and
+  the crossing hold repair adds delay cells at both ends of the paths
+  (``hold3505`` after the launching register and ``hold2730`` resized from
+  0.27 to 0.68 ns). The placement repairs the top's setup to 0.70 ns in
+  every class already; a crossing margin of 0.70 ns widens the record's
+  window, which then finds 0.797 ns at ``u_regfile.hysteresis[10]``. The
+  miss stands in ``signoff/pending``, and the record reads it as open.
+
+The hold margins after the tree were not lowered. The tightest classes
+have 0.010 ns (the top's own hold at the tree stage) and 0.021 ns (the
+top's boundary hold after routing) of headroom, and each change of a
+margin changes the repairs that the record then judges.

@@ -5,10 +5,12 @@ We took out nearly all the gcell edges over their adjusted capacity that
 the top's global route left in the north band (``strip_54.rst``), on the
 release 1.0 flow. Every build here used seed 1, four threads and the
 partition's placed views (``make tcdemod-grt``), and stopped at global
-route. The floorplan change stands on the branch ``north-edge`` (commit
-7427a0f), not in release 1.1, whose top is the 1.0 floorplan under the new
-estimates and margins: its global route leaves 284 edges over
-(``runs.rst``).
+route. That floorplan was tried beside the release 1.1 flow and not kept
+in the repository, and release 1.1's top is the 1.0 floorplan under the
+new estimates and margins, whose global route leaves 284 edges over
+(``runs.rst``). Release 1.2 builds the floorplan below on the main line,
+with the further changes that took it to no edge over
+(``north_band.rst``).
 
 Cause
 -----
@@ -44,7 +46,7 @@ Three other things crowd the band beside the column:
 Fix
 ---
 
-On the branch, the floorplan does four things:
+The floorplan tried here does four things:
 
 - Over the pin groups of partitions 1 and 2 (1,823 to 2,416 um and 3,066 to
   3,659 um) the band keeps only its lowest eight rows, for the diodes, port

@@ -159,8 +159,20 @@ partitions.
      - 0
      - 9,639
      - 170,877
+   * - ``north_band.rst``, the north band cleared, scan route and reset
+       trees (release 1.2 build)
+     - routed
+     - GDS and hand-off views
+     - +0.379
+     - 0
+     - +0.138
+     - 0
+     - 0
+     - 10,065
+     - 177,561
 
-Global routing ended each run with no edge over its physical capacity. The
-layer adjustments leave some 300 to 500 edges along the north edge of the
-die over the adjusted capacity (284 in the last run), every one of them
-with free tracks.
+Global routing ended each run with no edge over its physical capacity. Up
+to release 1.1 the layer adjustments left some 300 to 500 edges along the
+north edge of the die over the adjusted capacity (284 in the release 1.1
+run), every one of them with free tracks. The release 1.2 build leaves none
+at the flow's seed (``north_band.rst``).
