@@ -23,16 +23,7 @@ buffer_ports
 # so that the repairs of this and later stages leave it, unless its
 # recovery or removal needs them, and the timing-driven placement moves its
 # buffers with the rest.
-set reset_roots [reset_tree_roots $reset_synchronizer]
-set reset_buffers [lsearch -all -inline [read_list $tech_dir/cells_logic.txt] sg13g2_buf_*]
-set reset_spacing [reset_repeater_spacing sg13g2_buf_8]
-foreach root $reset_roots {
-    set built [build_reset_tree $root reset_tree_[lsearch $reset_roots $root] 8 $reset_spacing $reset_buffers sg13g2_buf_8 0.2]
-    puts [format "reset tree: %d buffers on %s, repeaters every %.0f um" [llength $built] [$root getName] $reset_spacing]
-}
-global_connect
-hold_reset_trees $reset_synchronizer
-set reset_state [reset_tree_state $reset_synchronizer]
+set reset_state [build_reset_trees $reset_synchronizer sg13g2_buf_8]
 
 # CHECKS
 check_constrained $build/reports/3_place.check_setup.rpt

@@ -324,6 +324,23 @@ proc build_reset_tree {root prefix fanout spacing buffers repeater stage_delay} 
     return $created
 }
 
+# Builds a tree on every reset net that leaves a synchronizer, from the
+# logic list's buffers, with repeaters of the cell given, marks the trees
+# and returns their state.
+proc build_reset_trees {synchronizer repeater} {
+    global tech_dir
+    set roots [reset_tree_roots $synchronizer]
+    set buffers [lsearch -all -inline [read_list $tech_dir/cells_logic.txt] sg13g2_buf_*]
+    set spacing [reset_repeater_spacing $repeater]
+    foreach root $roots {
+        set built [build_reset_tree $root reset_tree_[lsearch $roots $root] 8 $spacing $buffers $repeater 0.2]
+        puts [format "reset tree: %d buffers on %s, repeaters every %.0f um" [llength $built] [$root getName] $spacing]
+    }
+    global_connect
+    hold_reset_trees $synchronizer
+    return [reset_tree_state $synchronizer]
+}
+
 # KEEPING THE TREES
 
 # Marks the buffers and nets of every tree of a synchronizer, the roots

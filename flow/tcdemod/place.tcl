@@ -256,16 +256,7 @@ puts "scan route: [llength $scan_buffers] fixed buffers along the bands and the 
 # the strip against their 1.6 ns bound, so their repeaters are the largest
 # buffer, at the spacing of least delay. The trees are then marked so that
 # later repairs leave them, unless their recovery or removal needs them.
-set reset_roots [reset_tree_roots $reset_synchronizer]
-set reset_buffers [lsearch -all -inline [read_list $tech_dir/cells_logic.txt] sg13g2_buf_*]
-set reset_spacing [reset_repeater_spacing sg13g2_buf_16]
-foreach root $reset_roots {
-    set built [build_reset_tree $root reset_tree_[lsearch $reset_roots $root] 8 $reset_spacing $reset_buffers sg13g2_buf_16 0.2]
-    puts [format "reset tree: %d buffers on %s, repeaters every %.0f um" [llength $built] [$root getName] $reset_spacing]
-}
-global_connect
-hold_reset_trees $reset_synchronizer
-set reset_state [reset_tree_state $reset_synchronizer]
+set reset_state [build_reset_trees $reset_synchronizer sg13g2_buf_16]
 
 # CHECKS
 read_sdc_strict constraints/tcdemod_func.sdc
