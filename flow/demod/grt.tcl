@@ -39,6 +39,5 @@ check_antennas -report_file $build/reports/5_1_grt.antenna.rpt
 estimate_parasitics -global_routing
 report_stage 5_1_grt $margin(setup,grt)
 log_reset_tree_changes 5_1_grt $reset_synchronizer $reset_state
-hold_reset_trees $reset_synchronizer
 report_reset_trees 5_1_grt $reset_synchronizer
 write_db $build/5_1_grt.odb

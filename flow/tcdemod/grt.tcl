@@ -51,6 +51,5 @@ report_stage 5_1_grt $margin(setup,grt)
 report_top_corners 5_1_grt
 report_top_clocks 5_1_grt
 log_reset_tree_changes 5_1_grt $reset_synchronizer $reset_state
-hold_reset_trees $reset_synchronizer
 report_reset_trees 5_1_grt $reset_synchronizer
 write_db $build/5_1_grt.odb
