@@ -94,7 +94,8 @@ check-correlation: check-correlation-demod check-correlation-tcdemod
 PHYS_RC_demod := rc.tcl
 PHYS_RC_tcdemod := rc.tcl
 
-# $(call correlation,level,database,extraction,extra libraries)
+# $(call correlation,level,database,extraction,extra libraries), with a %
+# in the extra libraries standing for the corner
 define correlation
 mkdir -p $(PHYS)/correlation/$(1)
 $(call layout,scripts/route_estimate.tcl,$(PHYS)/correlation/$(1).log,PHYS_TECH=$(TECH) PHYS_RC=$(PHYS_RC_$(1)) PHYS_DB=$(2) PHYS_OUTPUT=$(PHYS)/correlation/$(1) PHYS_EXTRA_LIBS="$(4)")
@@ -106,7 +107,7 @@ check-correlation-demod:
 	$(call correlation,demod,$(DEMOD)/6_final.odb,$(PHYS_DEMOD_EXTRACTION),)
 
 check-correlation-tcdemod:
-	$(call correlation,tcdemod,$(TOP)/6_final.odb,$(PHYS_TOP_EXTRACTION),$(PARTITION_VIEWS)/demod_slow.lib)
+	$(call correlation,tcdemod,$(TOP)/6_final.odb,$(PHYS_TOP_EXTRACTION),$(PARTITION_VIEWS)/demod_%.lib)
 
 # STAGE MARGINS
 # Setup slack of every endpoint at placement, after the tree and after

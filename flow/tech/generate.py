@@ -13,15 +13,24 @@ CORNERS = {
 }
 
 # Nominal capacitance in pF/um that replaces the kit's fit for a layer in
-# the estimate. The kit's fit gives Metal5 0.086 fF/um, half its Metal4
-# value, while its extraction rules give a Metal5 wire 0.04 fF/um to ground
-# and 0.12 fF/um more for each neighbour at the least spacing. On the
-# layouts of commits cedc32a and ebbea63, with nets over 100 um, the
-# estimate placed 582 mm (top) and 198 mm (partition) on Metal5 and fell
-# 17.1 pF and 4.9 pF short of the slow extraction. That is 0.029 and
-# 0.025 fF/um more on Metal5 at the slow corner, so 0.110 nominal (0.122
-# slow) serves both levels.
+# the wire values of placement and the tree. The kit's fit gives Metal5
+# 0.086 fF/um, half its Metal4 value, while its extraction rules give a
+# Metal5 wire 0.04 fF/um to ground and 0.12 fF/um more for each neighbour
+# at the least spacing. On the layouts of commits cedc32a and ebbea63 the
+# routed estimate fell short on Metal5, and 0.110 nominal (0.122 slow)
+# served both levels. The stage margins were measured with these values.
 METAL_CAPACITANCE = {"Metal5": 1.10e-4}
+
+# Nominal capacitance in pF/um of each signal layer in the estimates from
+# global routes. With the values above, the flow's estimate of the release
+# 1.2 layouts' nets over 100 um read +19.6% (partition) and +3.6% (top)
+# against sign-off's slow extraction. The estimate's wire runs 9% and 4%
+# longer than the drawn wire, Metal2 to Metal4 read high at both levels
+# and Metal5 low, and the long nets that sign-off extracts with little
+# coupling read 20% to 30% high. A least-squares fit of each net's
+# extraction to the estimate's length on each layer, over the nets of both
+# levels, gives 0.130, 0.178, 0.117 and 0.155 fF/um at the slow corner.
+ROUTED_CAPACITANCE = {"Metal2": 1.17e-4, "Metal3": 1.60e-4, "Metal4": 1.05e-4, "Metal5": 1.39e-4}
 
 # The kit's fit of each layer's resistance and capacitance serves the
 # estimates at the slow corner scaled by 1.11, with the cuts at the fit's
@@ -322,7 +331,8 @@ def main():
         rc.append(f"        {corner} {{")
         for name in signal:
             resistance = wire_resistance[name] if hold else kit_layers[name]["res"] * RC_SCALE
-            rc.append(f"            set_layer_rc {{*}}$args -layer {name} -resistance {resistance:.6e} -capacitance {kit_layers[name]['cap'] * cap_scale:.6e}")
+            capacitance = ROUTED_CAPACITANCE.get(name, kit_layers[name]["cap"]) * cap_scale
+            rc.append(f"            set_layer_rc {{*}}$args -layer {name} -resistance {resistance:.6e} -capacitance {capacitance:.6e}")
         for name in vias:
             rc.append(f"            set_layer_rc {{*}}$args -via {name} -resistance {kit_vias[name]['res'] * RC_SCALE:.6e}")
         # Most signal wire runs on the two lowest signal layers, and the
