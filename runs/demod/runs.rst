@@ -27,4 +27,6 @@ overflow or a detailed-route marker.
    7    the same, at sign-off            signed     1.011     0.0      0.125               0                 ``../release_1_1.rst``
    8    reset tree built at placement    ECO        0.910     0.0      0.161     0         0      564,707     ``../reset_tree.rst``
    8    the same, slack at sign-off      signed     0.921     0.0      0.158                                 ``../reset_tree.rst``
+   9    routed estimate's layer values   ECO        0.523     0.0      0.155     0         0      559,686     ``../tcdemod/correlation_estimate.rst``
+   9    the same, slack at sign-off      signed     0.593     0.0      0.149                                 ``../tcdemod/correlation_estimate.rst``
    ===  ===============================  =========  ========  =======  ========  ========  =====  ==========  ================================

@@ -170,6 +170,17 @@ partitions.
      - 0
      - 10,065
      - 177,561
+   * - ``correlation_estimate.rst``, per-layer values of the routed
+       estimate, both levels rebuilt
+     - routed
+     - GDS and hand-off views
+     - +0.457
+     - 0
+     - +0.124
+     - 0
+     - 0
+     - 9,777
+     - 175,612
 
 Global routing ended each run with no edge over its physical capacity. Up
 to release 1.1 the layer adjustments left some 300 to 500 edges along the
