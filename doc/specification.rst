@@ -462,7 +462,10 @@ the uncertainty between the two clocks (0.5 ns setup, 0.35 ns hold) rather
 than to every path, so a hold repair on a path between them leaves room for
 that skew. Inside the
 block the ``reg_clk`` tree is balanced to the ``clk`` tree at the register
-file.
+file. The two trees share no clock path, so the 5% derates act on the
+whole of both, which costs the paths between them about 0.1 ns of hold at
+the fast corner once the trees are built. The top's placement repairs their
+hold that much further, ahead of its setup repair.
 
 Core-domain skew is at most 0.7 ns and insertion delay at most 5.1 ns at
 partition registers, both measured flat from the ``clk`` pin. The clock pins

@@ -287,10 +287,18 @@ estimate_parasitics -placement
 # 1.0 ns of the setup slack of the same endpoints. The paths inside each
 # clock are kept out of this one repair, and the exclusion is taken back
 # at once.
+#
+# The two clocks enter at their own ports and share no clock path, so the
+# derates act on the whole of both trees. At the fast corner each reaches
+# the register file about 0.95 ns after its port, and 5% early against 5%
+# late costs these paths about 0.10 ns of hold that no balance removes. The
+# repair here keeps that much more, or the tree's own repair adds it as
+# delay cells on paths whose setup this stage has already judged.
+set tree_derate_hold 0.10
 foreach clock {clk reg_clk} {
     set_false_path -hold -from [get_clocks $clock] -to [get_clocks $clock]
 }
-repair_timing -hold -hold_margin $margin(hold,cts,crossing)
+repair_timing -hold -hold_margin [expr {$margin(hold,cts,crossing) + $tree_derate_hold}]
 foreach clock {clk reg_clk} {
     unset_path_exceptions -hold -from [get_clocks $clock] -to [get_clocks $clock]
 }
