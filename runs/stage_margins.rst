@@ -262,3 +262,10 @@ The hold margins after the tree were not lowered. The tightest classes
 have 0.010 ns (the top's own hold at the tree stage) and 0.021 ns (the
 top's boundary hold after routing) of headroom, and each change of a
 margin changes the repairs that the record then judges.
+
+After release 1.2 the top's placement repairs the crossings' hold 0.10 ns
+past the tree's margin, the share of the derates of the two unrelated
+clock trees at the fast corner, so the tree's hold repair no longer adds
+delay cells on the crossings' long paths (``tcdemod/crossing_clock.rst``).
+On that build the crossing class loses 0.254 ns from placement to
+sign-off, and all 65 checks hold.

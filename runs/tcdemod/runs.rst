@@ -181,6 +181,17 @@ partitions.
      - 0
      - 9,777
      - 175,612
+   * - ``crossing_clock.rst``, the crossings' hold repaired at placement
+       0.10 ns past the tree's margin
+     - routed
+     - GDS and hand-off views
+     - +0.355
+     - 0
+     - +0.120
+     - 0
+     - 0
+     - 10,016
+     - 176,356
 
 Global routing ended each run with no edge over its physical capacity. Up
 to release 1.1 the layer adjustments left some 300 to 500 edges along the
