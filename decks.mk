@@ -2,7 +2,7 @@ KIT_DRC := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
 KIT_LYP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 PYTHON_EXE ?= python3
 
-.PHONY: decks-extra-tcdemod decks-drc-tcdemod decks-antenna-tcdemod decks-antenna-bad
+.PHONY: decks-extra-tcdemod decks-drc-tcdemod decks-antenna-tcdemod decks-antenna-margin-tcdemod decks-antenna-bad
 
 # EXTRA DECKS
 # The kit's DRC deck with its extra rules and a stricter copy of its antenna
@@ -66,17 +66,41 @@ decks-antenna-tcdemod: $(DECKS_GDS) scripts/decks.py
 	$(call strict_antenna,$(DECKS_OUT)/antenna/strict.drc)
 	$(call antenna_run,$(DECKS_OUT)/antenna/strict.drc,$(DECKS_GDS),$(DECKS_CELL),$(DECKS_OUT)/antenna)
 
+# ANTENNA MARGIN DECK
+# The strict copy with its metal limit lowered to what the flow's antenna
+# repair keeps to, 20% under the kit's 200. It flags every gate that the
+# kit allows but the margin does not, with its ratio. A lower ratio, such
+# as ANTENNA_MARGIN_RATIO=60, lists the ratios of more gates.
+ANTENNA_MARGIN_RATIO ?= 160
+
+# $(call margin_antenna,deck): the strict copy and one more line
+define margin_antenna
+$(call strict_antenna,$(1).strict)
+sed -e "s/^ant_b_ratio = drc_rules\['Ant_b'\].to_f.*/ant_b_ratio = $(ANTENNA_MARGIN_RATIO)/" $(1).strict > $(1)
+test $$(diff $(1).strict $(1) | grep -c '^>') -eq 1
+endef
+
+decks-antenna-margin-tcdemod: $(DECKS_GDS) scripts/decks.py
+	rm -rf $(DECKS_OUT)/antenna_margin
+	mkdir -p $(DECKS_OUT)/antenna_margin
+	$(PYTHON_EXE) scripts/decks.py input --gds $(DECKS_GDS) --top $(DECKS_CELL)
+	$(call margin_antenna,$(DECKS_OUT)/antenna_margin/margin.drc)
+	$(call antenna_run,$(DECKS_OUT)/antenna_margin/margin.drc,$(DECKS_GDS),$(DECKS_CELL),$(DECKS_OUT)/antenna_margin,--allowed-ratio 0)
+
 # KNOWN BAD INPUT
 # Two NMOS gates on 800 um of Metal2, one with no diode on its net and one
-# whose driver joins only on Metal3. The target passes only when the strict
-# deck flags both gates. The kit's own deck is run beside it for comparison
-# and does not judge.
+# whose driver joins only on Metal3, and a third on 116 um (a ratio of
+# about 180). The target passes only when the strict deck flags the first
+# two and the margin deck all three. The kit's own deck is run beside them
+# for comparison and does not judge.
 BAD_ANTENNA := $(BUILD)/decks/antenna_bad
 
 decks-antenna-bad: tests/cases/antenna_bad.py scripts/decks.py
 	rm -rf $(BAD_ANTENNA)
-	mkdir -p $(BAD_ANTENNA)/strict $(BAD_ANTENNA)/kit
+	mkdir -p $(BAD_ANTENNA)/strict $(BAD_ANTENNA)/margin $(BAD_ANTENNA)/kit
 	$(PYTHON_EXE) tests/cases/antenna_bad.py --lyp $(KIT_LYP) --out $(BAD_ANTENNA)/antenna_bad.gds
 	$(call strict_antenna,$(BAD_ANTENNA)/strict/strict.drc)
 	$(call antenna_run,$(KIT_ANTENNA),$(BAD_ANTENNA)/antenna_bad.gds,antenna_bad,$(BAD_ANTENNA)/kit,--report-only)
 	$(call antenna_run,$(BAD_ANTENNA)/strict/strict.drc,$(BAD_ANTENNA)/antenna_bad.gds,antenna_bad,$(BAD_ANTENNA)/strict,--expect-gates 2)
+	$(call margin_antenna,$(BAD_ANTENNA)/margin/margin.drc)
+	$(call antenna_run,$(BAD_ANTENNA)/margin/margin.drc,$(BAD_ANTENNA)/antenna_bad.gds,antenna_bad,$(BAD_ANTENNA)/margin,--allowed-ratio 0 --expect-gates 3)

@@ -241,7 +241,8 @@ def check_drc(args):
 # ANTENNA
 # A metal antenna ratio up to 220 against the kit's limit of 200 may stand,
 # as the sign-off command's notes on closing allow for the strict deck on
-# IHP. Such markers are listed but not counted.
+# IHP. Such markers are listed but not counted. An allowance of 0 lets none
+# stand.
 def check_antenna(args):
     problems = []
     log_text = Path(args.log).read_text(errors="replace") if Path(args.log).exists() else ""
@@ -258,9 +259,12 @@ def check_antenna(args):
     counts = Counter()
     details = []
     allowed = 0
+    worst = 0.0
     for rule, cell, values in found:
         ratio = tagged_value(values, METAL_RATIO[rule]) if rule in METAL_RATIO else None
         where = first_shape(values)
+        if ratio is not None:
+            worst = max(worst, ratio)
         if ratio is not None and ratio <= args.allowed_ratio:
             allowed += 1
             details.append("%s ratio %.1f stands (%s %s)" % (rule, ratio, cell, where))
@@ -271,7 +275,10 @@ def check_antenna(args):
             text += ", ratio %.1f" % ratio
         details.append(text)
     verdict, line = summary_line("antenna", args.top, counts, args.seconds, problems)
-    line += "; %d standing at ratio %g or less" % (allowed, args.allowed_ratio)
+    if args.allowed_ratio > 0:
+        line += "; %d standing at ratio %g or less" % (allowed, args.allowed_ratio)
+    if worst:
+        line += "; highest metal ratio %.1f" % worst
     if args.report_only:
         verdict = "PASS"
         line = "INFO antenna %s, for comparison: %s" % (args.top, line.split(": ", 1)[1])

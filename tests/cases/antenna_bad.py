@@ -6,6 +6,7 @@ import klayout.db as db
 GATE_WIDTH = 1.0      # um of Activ under the poly
 GATE_LENGTH = 0.13    # um
 ANTENNA_LENGTH = 800.0
+MARGIN_LENGTH = 116.0  # ratio about 180, inside the limit of 200 but over 160
 ANTENNA_WIDTH = 0.2
 
 
@@ -32,7 +33,7 @@ def contact(cell, layout, layers, x, y, lower, cut, upper, size, enclosure):
                 x + half + enclosure, y + half + enclosure)
 
 
-def gate_with_antenna(cell, layout, layers, x0, y0):
+def gate_with_antenna(cell, layout, layers, x0, y0, length=ANTENNA_LENGTH):
     """An NMOS gate whose poly runs out to a contact and up to a long Metal2
     line. Returns the far end of the line."""
     # TRANSISTOR
@@ -47,7 +48,7 @@ def gate_with_antenna(cell, layout, layers, x0, y0):
     contact(cell, layout, layers, x0 + 0.6, pad_y - 0.25, None, "Via1", "Metal2", 0.19, 0.05)
 
     # ANTENNA
-    x_end = x0 + 0.6 + ANTENNA_LENGTH
+    x_end = x0 + 0.6 + length
     box(cell, layout, layers["Metal2"], x0 + 0.6 - 0.145, pad_y - 0.25 - ANTENNA_WIDTH / 2,
         x_end, pad_y - 0.25 + ANTENNA_WIDTH / 2)
     return x_end, pad_y - 0.25
@@ -82,6 +83,9 @@ def main():
     box(top, layout, layers["Activ"], driver_x - 0.4, y_end - 0.5, driver_x + 1.4, y_end + 0.5)
     box(top, layout, layers["GatPoly"], driver_x + 0.5, y_end - 0.7, driver_x + 0.63, y_end + 0.7)
     contact(top, layout, layers, driver_x, y_end, None, "Cont", "Metal1", 0.16, 0.07)
+
+    # INSIDE THE LIMIT, OVER THE MARGIN
+    gate_with_antenna(top, layout, layers, 0.0, 20.0, MARGIN_LENGTH)
 
     layout.write(args.out)
 
