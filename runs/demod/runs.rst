@@ -29,4 +29,6 @@ overflow or a detailed-route marker.
    8    the same, slack at sign-off      signed     0.921     0.0      0.158                                 ``../reset_tree.rst``
    9    routed estimate's layer values   ECO        0.523     0.0      0.155     0         0      559,686     ``../tcdemod/correlation_estimate.rst``
    9    the same, slack at sign-off      signed     0.593     0.0      0.149                                 ``../tcdemod/correlation_estimate.rst``
+   9    antenna repair after routing     ECO        0.910     0.0      0.161     0         0      564,717     ``../antenna.rst``
+   9    the same, slack at sign-off      signed     0.921     0.0      0.158                                  ``../antenna.rst``
    ===  ===============================  =========  ========  =======  ========  ========  =====  ==========  ================================

@@ -192,6 +192,27 @@ partitions.
      - 0
      - 10,016
      - 176,356
+   * - ``../antenna.rst``, antennas repaired after detailed routing, on
+       the release 1.2 global route
+     - routed (release 1.2)
+     - GDS and hand-off views
+     - +0.379
+     - 0
+     - +0.138
+     - 0
+     - 0
+     - 10,065
+     - 177,561
+   * - ``../antenna.rst``, the same flow from the floorplan
+     - routed, antennas repaired
+     - GDS and hand-off views
+     - +0.378
+     - 0
+     - +0.137
+     - 0
+     - 0
+     - 9,830
+     - 175,472
 
 Global routing ended each run with no edge over its physical capacity. Up
 to release 1.1 the layer adjustments left some 300 to 500 edges along the
