@@ -230,3 +230,24 @@ correlation-record-demod:
 
 correlation-record-tcdemod:
 	$(call record_level,tcdemod,$(RECORD_TOP_BUILD),constraints/tcdemod_func.sdc,$(PHYS_TOP_SIGNOFF),$(RECORD_TOP_BUILD)/tech,$(PARTITION_VIEWS)/demod_%.lib,$(PARTITION_VIEWS)/demod.lef)
+
+# CELL AREA
+# The partition's cell area by kind at each stage, synthesis to the ECO,
+# fill left out, into $(PHYS)/area/demod.rst. AREA_BUILD names another
+# build folder of the partition.
+AREA_BUILD ?= $(DEMOD)
+AREA_STAGES := 1_synth 2_floorplan 3_global_place 3_place 4_cts 5_1_grt 5_2_route 5_3_eco
+
+define cell_area
+mkdir -p $(PHYS)/area/demod
+$(call layout,scripts/cell_area.tcl,$(PHYS)/area/demod/1_synth.log,PHYS_TECH=$(TECH) PHYS_NETLIST=$(AREA_BUILD)/1_synth.v PHYS_TOP=demod PHYS_EXTRA_LIBS= PHYS_OUTPUT=$(PHYS)/area/demod/1_synth.tsv)
+$(foreach stage,$(filter-out 1_synth,$(AREA_STAGES)),
+$(call layout,scripts/cell_area.tcl,$(PHYS)/area/demod/$(stage).log,PHYS_TECH=$(TECH) PHYS_DB=$(AREA_BUILD)/$(stage).odb PHYS_OUTPUT=$(PHYS)/area/demod/$(stage).tsv))
+python3 scripts/cell_area.py $(foreach stage,$(AREA_STAGES),--stage $(stage)=$(PHYS)/area/demod/$(stage).tsv) --table $(PHYS)/area/demod.rst
+endef
+
+.PHONY: area-demod
+area-demod: THREADS := 1
+area-demod: LAYOUT_THREADS := 1
+area-demod:
+	$(call cell_area)
