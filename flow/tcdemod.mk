@@ -79,7 +79,7 @@ $(TOP)/4_cts.odb: $(TOP)/3_place.odb flow/tcdemod/cts.tcl flow/tcdemod/cts_repor
 	$(call layout,flow/tcdemod/cts.tcl,$(TOP)/4_cts.log,$(TOP_ENV))
 	$(call layout,flow/tcdemod/cts_report.tcl,$(TOP)/4_cts_report.log,$(TOP_ENV))
 
-$(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb flow/tcdemod/grt.tcl flow/tcdemod/route_settings.tcl flow/lib/top_antenna.tcl
+$(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb flow/tcdemod/grt.tcl flow/tcdemod/route_settings.tcl flow/lib/top_antenna.tcl flow/lib/route.tcl
 	$(call layout,flow/tcdemod/grt.tcl,$(TOP)/5_1_grt.log,$(TOP_ENV))
 
 $(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb flow/tcdemod/route.tcl flow/lib/route.tcl

@@ -1,7 +1,6 @@
 set stage_input $::env(FLOW_BUILD)/5_2_route.odb
 set corners {slow typ fast}
 source flow/demod/setup.tcl
-source flow/lib/route.tcl
 source flow/lib/eco.tcl
 set ::clock_tree_built 1
 read_sdc_strict $::env(FLOW_SDC)

@@ -5,7 +5,6 @@ set ::clock_tree_built 1
 read_sdc_strict $::env(FLOW_SDC)
 source $tech_dir/rc.tcl
 source flow/demod/route_settings.tcl
-source flow/lib/route.tcl
 set reset_state [reset_tree_state $reset_synchronizer]
 
 # GUIDES

@@ -3,7 +3,6 @@ set corners {slow typ fast}
 set ::clock_tree_built 1
 source flow/tcdemod/setup.tcl
 source flow/lib/parasitics.tcl
-source flow/lib/route.tcl
 source flow/lib/eco.tcl
 source flow/tcdemod/route_settings.tcl
 

@@ -3,7 +3,6 @@ set corners {slow typ fast}
 set ::clock_tree_built 1
 source flow/tcdemod/setup.tcl
 source flow/tcdemod/route_settings.tcl
-source flow/lib/route.tcl
 set reset_state [reset_tree_state $reset_synchronizer]
 
 # GUIDES
