@@ -19,10 +19,13 @@ WINDOW_NS = 1.0
 
 # Path classes of each level, in the order the record lists them
 CLASSES = {
-    "demod": ("inside", "ports"),
-    "tcdemod": ("own", "crossing", "boundary"),
+    "demod": ("inside", "ports", "scan"),
+    "tcdemod": ("own", "crossing", "boundary", "scan"),
 }
 ALL_CLASSES = {kind for kinds in CLASSES.values() for kind in kinds}
+
+# A scan flop's scan data input, where the chains' hops end
+SCAN_DATA = "/SCD"
 
 # The top's partition instances
 PARTITION = re.compile(r"^u_demod\d+/")
@@ -173,9 +176,13 @@ def read_clocks(path):
 # The class of one path, by the rules of the record's table of classes
 def path_class(level, end, start, clocks):
     if level == "demod":
-        return "ports" if "/" not in end or "/" not in start else "inside"
+        if "/" not in end or "/" not in start:
+            return "ports"
+        return "scan" if end.endswith(SCAN_DATA) else "inside"
     if PARTITION.match(end) or PARTITION.match(start):
         return "boundary"
+    if end.endswith(SCAN_DATA):
+        return "scan"
     if "/" in end and "/" in start:
         capture = clocks.get(end.rsplit("/", 1)[0], CORE_CLOCK)
         launch = clocks.get(start.rsplit("/", 1)[0], CORE_CLOCK)

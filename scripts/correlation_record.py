@@ -338,8 +338,10 @@ stage that has no margins by class gives its one margin to every class.
    level      class       worst path to the endpoint
    =========  ==========  ====================================================
    demod      ports       starts at an input port or ends at an output port
+   demod      scan        ends at a flop's scan data input
    demod      inside      any other path
    tcdemod    boundary    starts or ends at a pin of a partition instance
+   tcdemod    scan        ends at a flop's scan data input
    tcdemod    crossing    runs between a register on ``clk`` and one on
                           ``reg_clk``
    tcdemod    own         any other path, the top's ports included

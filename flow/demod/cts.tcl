@@ -41,12 +41,19 @@ set reset_state [reset_tree_state $reset_synchronizer]
 
 # REPAIR
 repair_design
-repair_timing -setup -setup_margin $margin(setup,cts)
+# After placement, setup repair changes only the cells of the paths that
+# miss the margin. Sizing every cell together upsized some 900 cells on
+# paths that met, for 0.4% of the area at each stage.
+repair_partition_setup cts -few_cells
 # SRAM address and data hold is worst at the slow corner, so hold is
-# repaired at all three corners with the stage's margin.
-repair_timing -hold -hold_margin $margin(hold,cts)
+# repaired at all three corners with the stage's margin, and the chains'
+# hops with the scan class's.
+without_scan_checks {
+    repair_timing -hold -hold_margin $margin(hold,cts)
+}
+repair_timing -hold -hold_margin $margin(hold,cts,scan)
 # Setup is repaired once more around the new delay cells, which stay
-repair_timing -setup -setup_margin $margin(setup,cts) -skip_buffer_removal
+repair_partition_setup cts -skip_buffer_removal -few_cells
 detailed_placement
 global_connect
 check_placement -verbose
@@ -62,7 +69,10 @@ set_mode shift
 read_sdc_strict $::env(FLOW_SHIFT_SDC)
 source $tech_dir/rc.tcl
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $margin(hold,cts)
+without_scan_checks {
+    repair_timing -hold -hold_margin $margin(hold,cts)
+}
+repair_timing -hold -hold_margin $margin(hold,cts,scan)
 detailed_placement
 global_connect
 check_placement -verbose

@@ -26,7 +26,7 @@ set reset_state [reset_tree_state $reset_synchronizer]
 set before [instance_places]
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $margin(setup,route)
+repair_partition_setup route
 repair_timing -hold -hold_margin $margin(hold,route)
 
 # ROUTE THE CHANGED NETS

@@ -19,8 +19,11 @@ set reset_state [reset_tree_state $reset_synchronizer]
 # REPAIR ON ROUTED ESTIMATES
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $margin(setup,grt)
-repair_timing -hold -hold_margin $margin(hold,grt)
+repair_partition_setup grt -few_cells
+without_scan_checks {
+    repair_timing -hold -hold_margin $margin(hold,grt)
+}
+repair_timing -hold -hold_margin $margin(hold,grt,scan)
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $build/reports/5_1_grt.congestion.rpt

@@ -14,16 +14,24 @@ puts "scan: chains of [join [scan_stitch $scan_ins $scan_outs $synchronizer_firs
 # chains drive them
 buffer_ports
 
+# SRAM TIES
+# The SRAMs' 316 constant inputs share tie cells, eight neighbouring pins to
+# a cell. The repairs gave each pin a cell of its own, 2,300 um2 in all.
+puts "ties: [share_macro_ties 8] tie cells on the SRAMs' constant inputs"
+
 # RESET TREE
 # The synchronized reset reaches every reset pin through a tree built once
 # here, in groups of at most the kit Liberty's fanout limit of 8, each
-# buffer sized to drive its load within 0.2 ns. It is built on the
+# buffer sized to drive its load within 0.5 ns. Recovery had 4.9 ns to
+# spare behind buffers sized for 0.2 ns, so the leaves can be the smallest
+# buffers. The fanout limit, not the size, sets the count of buffers
+# (4,259 pins need 533 leaves). It is built on the
 # wire-length places, because the timing-driven placement buffers long
 # nets itself and would take the reset net first. The tree is then marked
 # so that the repairs of this and later stages leave it, unless its
 # recovery or removal needs them, and the timing-driven placement moves its
 # buffers with the rest.
-set reset_state [build_reset_trees $reset_synchronizer sg13g2_buf_8]
+set reset_state [build_reset_trees $reset_synchronizer sg13g2_buf_8 0.5]
 
 # CHECKS
 check_constrained $build/reports/3_place.check_setup.rpt
@@ -39,7 +47,7 @@ write_db $build/3_global_place.odb
 # REPAIR
 repair_design
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $margin(setup,place)
+repair_partition_setup place
 detailed_placement
 check_placement -verbose
 check_supplies [list $power_net $ground_net]

@@ -47,3 +47,43 @@ proc repair_top_hold {stage sdc} {
         }
     }
 }
+
+# Runs a script with the scan flops' scan data checks turned off, so that a
+# repair in it leaves the chains' hops to the scan class's own margin.
+proc without_scan_checks {script} {
+    set flops [get_lib_cells -of_objects [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdf*"]]
+    set_disable_timing -from CLK -to SCD $flops
+    set status [catch {uplevel 1 $script} result options]
+    unset_disable_timing -from CLK -to SCD $flops
+    return -options $options $result
+}
+
+# Worst setup slack of the paths from the inputs, clocks aside, and of the
+# paths to the outputs
+proc port_path_slack {} {
+    set worst 1e30
+    set paths [concat \
+        [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -sort_by_slack -group_path_count 1] \
+        [find_timing_paths -to [all_outputs] -path_delay max -sort_by_slack -group_path_count 1]]
+    foreach path $paths {
+        set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    return $worst
+}
+
+# Repairs a partition's setup to the margin of its inside paths. Its port
+# paths are short and registered at the ports, so they keep their own,
+# larger margin without repair; only where one misses it is every path
+# repaired to that margin.
+proc repair_partition_setup {stage args} {
+    global margin
+    repair_timing -setup -setup_margin $margin(setup,$stage,inside) {*}$args
+    set ports $margin(setup,$stage,ports)
+    if {$ports > $margin(setup,$stage,inside)} {
+        set worst [port_path_slack]
+        puts [format "%s port paths: worst setup slack %.3f ns against their margin of %.2f ns" $stage $worst $ports]
+        if {$worst < $ports} {
+            repair_timing -setup -setup_margin $ports {*}$args
+        }
+    }
+}

@@ -325,15 +325,15 @@ proc build_reset_tree {root prefix fanout spacing buffers repeater stage_delay} 
 }
 
 # Builds a tree on every reset net that leaves a synchronizer, from the
-# logic list's buffers, with repeaters of the cell given, marks the trees
-# and returns their state.
-proc build_reset_trees {synchronizer repeater} {
+# logic list's buffers, each sized for the stage delay given (ns), with
+# repeaters of the cell given, marks the trees and returns their state.
+proc build_reset_trees {synchronizer repeater stage_delay} {
     global tech_dir
     set roots [reset_tree_roots $synchronizer]
     set buffers [lsearch -all -inline [read_list $tech_dir/cells_logic.txt] sg13g2_buf_*]
     set spacing [reset_repeater_spacing $repeater]
     foreach root $roots {
-        set built [build_reset_tree $root reset_tree_[lsearch $roots $root] 8 $spacing $buffers $repeater 0.2]
+        set built [build_reset_tree $root reset_tree_[lsearch $roots $root] 8 $spacing $buffers $repeater $stage_delay]
         puts [format "reset tree: %d buffers on %s, repeaters every %.0f um" [llength $built] [$root getName] $spacing]
     }
     global_connect

@@ -54,7 +54,10 @@ repair_design
 repair_timing -setup -setup_margin $margin(setup,cts)
 # SRAM address and data hold is worst at the slow corner, so hold is
 # repaired at all three corners with the stage's margins.
-repair_top_hold cts $func_sdc
+without_scan_checks {
+    repair_top_hold cts $func_sdc
+}
+repair_timing -hold -hold_margin $margin(hold,cts,scan)
 # Setup is repaired once more around the new delay cells, which stay
 repair_timing -setup -setup_margin $margin(setup,cts) -skip_buffer_removal
 detailed_placement
@@ -76,7 +79,10 @@ read_sdc_strict $shift_sdc
 source $tech_dir/rc.tcl
 estimate_parasitics -placement
 repair_design
-repair_timing -hold -hold_margin $margin(hold,cts)
+without_scan_checks {
+    repair_timing -hold -hold_margin $margin(hold,cts)
+}
+repair_timing -hold -hold_margin $margin(hold,cts,scan)
 detailed_placement
 global_connect
 check_placement -verbose

@@ -247,6 +247,11 @@ foreach port [lsort -dictionary [lmap bterm [$block getBTerms] {$bterm getName}]
 set_dont_touch $scan_buffers
 puts "scan route: [llength $scan_buffers] fixed buffers along the bands and the channel between partitions 2 and 3"
 
+# SRAM TIES
+# The SRAMs' constant inputs share tie cells, eight neighbouring pins to a
+# cell, in place of a cell for each pin.
+puts "ties: [share_macro_ties 8] tie cells on the SRAMs' constant inputs"
+
 # RESET TREES
 # The core reset sequence drives the top's own reset pins (core_rst_n) and
 # the four partitions' reset pins (partition_rst_n), each through a tree
@@ -256,7 +261,7 @@ puts "scan route: [llength $scan_buffers] fixed buffers along the bands and the 
 # the strip against their 1.6 ns bound, so their repeaters are the largest
 # buffer, at the spacing of least delay. The trees are then marked so that
 # later repairs leave them, unless their recovery or removal needs them.
-set reset_state [build_reset_trees $reset_synchronizer sg13g2_buf_16]
+set reset_state [build_reset_trees $reset_synchronizer sg13g2_buf_16 0.2]
 
 # CHECKS
 read_sdc_strict constraints/tcdemod_func.sdc

@@ -68,26 +68,30 @@ EXTRACTION_SCALE = {"slow": 1.12, "typ": 1.0, "fast": 0.88}
 # its own paths, the crossings between clk and reg_clk and the paths across
 # the partition boundary. Each covers the largest loss from the stage to
 # sign-off that the correlation record measured in its class, with the
-# headroom that the specification's margin table gives. Synthesis times no
+# headroom that the specification's margin table gives. The scan class
+# holds the hops of the chains, from one flop's Q to the next one's scan
+# data input, at both levels. Their hold loses far less than the other
+# paths' after the tree, and they are most of the hold repairs, so they
+# keep a margin of their own. Synthesis times no
 # hold, and before the tree no stage repairs it, so the floorplan's and
 # placement's hold margins bound the estimate only. The floorplan has no
 # wires, so its margins hold the whole wire delay, and no repair reads them.
 MARGIN_CLASSES = {
-    "demod": ("inside", "ports"),
-    "tcdemod": ("own", "crossing", "boundary"),
+    "demod": ("inside", "ports", "scan"),
+    "tcdemod": ("own", "crossing", "boundary", "scan"),
 }
 MARGINS = {
-    "synth": {"inside": (0.50, None), "ports": (0.50, None),
-              "own": (0.50, None), "crossing": (0.50, None), "boundary": (0.50, None)},
-    "floorplan": {"inside": (0.50, 0.60), "ports": (0.60, 0.40),
-                  "own": (1.30, 1.00), "crossing": (0.50, 0.40), "boundary": (0.50, 0.40)},
-    "place": {"inside": (0.50, 0.60), "ports": (0.60, 0.40),
+    "synth": {"inside": (0.30, None), "ports": (0.30, None), "scan": (0.30, None),
+              "own": (0.65, None), "crossing": (0.50, None), "boundary": (0.50, None)},
+    "floorplan": {"inside": (1.20, 0.60), "ports": (0.60, 0.40), "scan": (0.50, 0.60),
+                  "own": (1.80, 1.00), "crossing": (0.50, 0.40), "boundary": (0.50, 0.40)},
+    "place": {"inside": (0.60, 0.60), "ports": (0.80, 0.40), "scan": (0.60, 0.60),
               "own": (0.70, 1.00), "crossing": (0.50, 0.40), "boundary": (0.50, 0.40)},
-    "cts": {"inside": (0.30, 0.18), "ports": (0.30, 0.18),
-            "own": (0.30, 0.15), "crossing": (0.30, 0.15), "boundary": (0.15, 0.15)},
-    "grt": {"inside": (0.05, 0.18), "ports": (0.05, 0.18),
+    "cts": {"inside": (0.30, 0.18), "ports": (0.30, 0.18), "scan": (0.30, 0.13),
+            "own": (0.30, 0.17), "crossing": (0.30, 0.15), "boundary": (0.15, 0.15)},
+    "grt": {"inside": (0.05, 0.18), "ports": (0.05, 0.18), "scan": (0.05, 0.12),
             "own": (0.10, 0.15), "crossing": (0.10, 0.15), "boundary": (0.05, 0.15)},
-    "route": {"inside": (0.05, 0.05), "ports": (0.05, 0.05),
+    "route": {"inside": (0.05, 0.05), "ports": (0.05, 0.05), "scan": (0.05, 0.05),
               "own": (0.10, 0.05), "crossing": (0.05, 0.05), "boundary": (0.05, 0.05)},
 }
 
