@@ -74,12 +74,12 @@ check-channels: check-channels-demod check-channels-tcdemod
 
 check-channels-demod:
 	mkdir -p $(PHYS)/channels
-	$(call check_floorplan,demod,$(PHYS_DEMOD_DEF),) > $(PHYS)/channels/demod.log 2>&1; status=$$?; \
+	$(call check_floorplan,demod,$(PHYS_DEMOD_DEF),,routed) > $(PHYS)/channels/demod.log 2>&1; status=$$?; \
 		python3 scripts/floorplan_verdict.py --level demod --log $(PHYS)/channels/demod.log --status $$status
 
 check-channels-tcdemod:
 	mkdir -p $(PHYS)/channels
-	$(call check_floorplan,tcdemod,$(PHYS_TOP_DEF),$(PARTITION_VIEWS)/demod.lef) > $(PHYS)/channels/tcdemod.log 2>&1; status=$$?; \
+	$(call check_floorplan,tcdemod,$(PHYS_TOP_DEF),$(PARTITION_VIEWS)/demod.lef,routed) > $(PHYS)/channels/tcdemod.log 2>&1; status=$$?; \
 		python3 scripts/floorplan_verdict.py --level tcdemod --log $(PHYS)/channels/tcdemod.log --status $$status
 
 # CORRELATION

@@ -175,9 +175,10 @@ early-tcdemod: $(TOP)/3_place.def $(foreach corner,slow typ fast,$(PARTITION_VIE
 	signoff run signoff/tcdemod.toml --early $(TOP)/3_place.def -D views=$(PARTITION_VIEWS) --out $(BUILD)/ci/tcdemod-early
 
 # FLOORPLAN AND SCAN TARGETS
-# $(call check_floorplan,level,def,extra lefs)
+# $(call check_floorplan,level,def,extra lefs[,stage]): the stage is placed
+# (the default) or routed
 define check_floorplan
-env CHECK_TECH=$(TECH) CHECK_LEVEL=$(1) CHECK_DEF=$(2) CHECK_EXTRA_LEFS="$(3)" \
+env CHECK_TECH=$(TECH) CHECK_LEVEL=$(1) CHECK_DEF=$(2) CHECK_EXTRA_LEFS="$(3)" CHECK_STAGE=$(or $(4),placed) \
 	openroad -no_splash -threads 1 -exit scripts/check_floorplan.tcl
 endef
 

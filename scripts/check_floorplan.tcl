@@ -1,4 +1,6 @@
 set level $::env(CHECK_LEVEL)
+set stage $::env(CHECK_STAGE)
+if {$stage ni {placed routed}} { error "no such stage $stage" }
 set failures 0
 
 proc fail {message} {
@@ -88,11 +90,20 @@ set signoff_utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 puts [format "utilization %.1f %% (cells over core less macros), utilisation_pct %.1f %% (sign-off)" \
     $utilization $signoff_utilization]
 expect {$unplaced == 0} "every cell is placed ($unplaced unplaced)"
-# A placed partition still lacks its clock tree and hold buffers, for which
-# the floorplan keeps 15% of the cell area, so it aims at 54 / 1.15 = 47 %.
+# The routed partition holds the specification's 54%, and no less than its
+# synthesized cells with the clock and reset trees alone would fill. A
+# placed partition still lacks the clock tree and the hold and later
+# repairs, which add 2.5 to 4.5% of its cell area, so its window is the
+# routed one over those.
 if {$level eq "demod"} {
-    expect {$utilization >= 46.0 && $utilization <= 56.0} \
-        [format "partition utilization %.1f %% lies between 46 and 56 %%, near 54 %% with the tree to come" $utilization]
+    if {$stage eq "routed"} {
+        set window {52.5 54.0}
+    } else {
+        set window [list [expr {52.5 / 1.045}] [expr {54.0 / 1.025}]]
+    }
+    lassign $window least most
+    expect {$utilization >= $least && $utilization <= $most} \
+        [format "%s partition utilization %.2f %% lies between %.1f and %.1f %%" $stage $utilization $least $most]
 }
 
 # MACRO KEEP-OUTS
