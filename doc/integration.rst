@@ -20,7 +20,7 @@ they are refreshed.
 
 .. begin generated sources
 
-The tables below were written from the layouts in build at commit ca85cfe:
+The tables below were written from the layouts of the recorded run of commit dc9c074:
 
 - routed DEFs ``build/tcdemod/6_final.def`` and ``build/demod/6_final.def``;
 - hand-off views ``build/tcdemod/views`` and ``build/demod/views``, read back into ``build/readback``;
@@ -42,8 +42,8 @@ needs only the views of ``tcdemod``.
 ===========  ===================  ==========  ======  =================  =======================
 level        die (um)             area (mm2)  aspect  outline goal       GDS beyond the die (um)
 ===========  ===================  ==========  ======  =================  =======================
-``tcdemod``  5,482.08 x 1,092.42  5.989       5.02:1  6.010 mm2 at most  0.00
-``demod``    1,187.52 x 994.14    1.181       1.19:1  1.185 mm2 at most  0.00
+``tcdemod``  5,474.40 x 1,092.42  5.980       5.01:1  6.010 mm2 at most  0.00
+``demod``    1,185.60 x 994.14    1.179       1.19:1  1.185 mm2 at most  0.00
 ===========  ===================  ==========  ======  =================  =======================
 
 Dies from the routed DEFs, GDS extent from the read-back (``make readback-LEVEL``). The channels measure 39.84 um between partitions 0 and 1 and 39.84 um between partitions 2 and 3 (``make check-channels``).
@@ -91,9 +91,9 @@ that of the top's own ``clk`` registers. Skew between the pins adds to it.
 ======  =====================================  ===============  =====================  ========================================  ====================================
 corner  insertion at partition registers (ns)  skew there (ns)  core-domain skew (ns)  ``clk`` pin to partition clock pins (ns)  ``reg_clk`` after ``clk``, mean (ns)
 ======  =====================================  ===============  =====================  ========================================  ====================================
-slow    2.072 to 2.184                         0.112            0.199                  0.755 to 0.789                            +0.120
-typ     1.317 to 1.404                         0.087            0.136                  0.490 to 0.519                            +0.052
-fast    0.888 to 0.957                         0.068            0.113                  0.331 to 0.357                            +0.053
+slow    2.140 to 2.261                         0.122            0.211                  0.818 to 0.868                            +0.132
+typ     1.360 to 1.451                         0.090            0.127                  0.524 to 0.571                            +0.065
+fast    0.918 to 0.990                         0.072            0.084                  0.351 to 0.393                            +0.061
 ======  =====================================  ===============  =====================  ========================================  ====================================
 
 Insertion and skew from the flat clock check (``make check-clock-flat``), the partitions' clock pins and the register clocks from the read-back of the top's views (``make readback-tcdemod``).
@@ -142,51 +142,51 @@ North and south pins are on Metal4 and west pins on Metal3.
 =====  =====================  =========  =====  ============================  ======
 edge   pins                   direction  count  position along the edge (um)  layer
 =====  =====================  =========  =====  ============================  ======
-north  ``sts_carrier_lock``   output     4      2900.16 to 2903.04            Metal4
-north  ``sts_channel``        output     2      2904.00 to 2904.96            Metal4
-north  ``sts_channel_valid``  output     1      2905.92                       Metal4
-north  ``sts_decoding``       output     1      2906.88                       Metal4
-north  ``sts_frame_pending``  output     1      2907.84                       Metal4
-north  ``sts_symbol_lock``    output     4      2908.80 to 2911.68            Metal4
-north  ``clk``                input      1      2912.64                       Metal4
-north  ``rst_n``              input      1      2913.60                       Metal4
-north  ``reg_clk``            input      1      2914.56                       Metal4
-north  ``reg_rst_n``          input      1      2915.52                       Metal4
-north  ``frm_data``           output     8      2916.48 to 2923.20            Metal4
-north  ``frm_last``           output     1      2924.16                       Metal4
-north  ``frm_ready``          input      1      2925.12                       Metal4
-north  ``frm_valid``          output     1      2926.08                       Metal4
-north  ``s_axi_araddr``       input      15     2927.04 to 2940.48            Metal4
-north  ``s_axi_arprot``       input      3      2941.44 to 2943.36            Metal4
-north  ``s_axi_arready``      output     1      2944.32                       Metal4
-north  ``s_axi_arvalid``      input      1      2945.28                       Metal4
-north  ``s_axi_awaddr``       input      15     2946.24 to 2959.68            Metal4
-north  ``s_axi_awprot``       input      3      2960.64 to 2962.56            Metal4
-north  ``s_axi_awready``      output     1      2963.52                       Metal4
-north  ``s_axi_awvalid``      input      1      2964.48                       Metal4
-north  ``s_axi_bready``       input      1      2965.44                       Metal4
-north  ``s_axi_bresp``        output     2      2966.40 to 2967.36            Metal4
-north  ``s_axi_bvalid``       output     1      2968.32                       Metal4
-north  ``s_axi_rdata``        output     32     2969.28 to 2999.04            Metal4
-north  ``s_axi_rready``       input      1      3000.00                       Metal4
-north  ``s_axi_rresp``        output     2      3000.96 to 3001.92            Metal4
-north  ``s_axi_rvalid``       output     1      3002.88                       Metal4
-north  ``s_axi_wdata``        input      32     3003.84 to 3033.60            Metal4
-north  ``s_axi_wready``       output     1      3034.56                       Metal4
-north  ``s_axi_wstrb``        input      4      3035.52 to 3038.40            Metal4
-north  ``s_axi_wvalid``       input      1      3039.36                       Metal4
-south  ``smp0_valid``         input      1      886.56                        Metal4
-south  ``smp0_q``             input      12     985.44 to 1050.72             Metal4
-south  ``smp0_i``             input      12     994.08 to 1052.64             Metal4
-south  ``smp1_valid``         input      1      2113.92                       Metal4
-south  ``smp1_q``             input      12     2212.80 to 2278.08            Metal4
-south  ``smp1_i``             input      12     2221.44 to 2280.00            Metal4
-south  ``smp2_i``             input      12     3202.08 to 3260.64            Metal4
-south  ``smp2_q``             input      12     3204.00 to 3269.28            Metal4
-south  ``smp2_valid``         input      1      3368.16                       Metal4
-south  ``smp3_i``             input      12     4429.44 to 4488.00            Metal4
-south  ``smp3_q``             input      12     4431.36 to 4496.64            Metal4
-south  ``smp3_valid``         input      1      4595.52                       Metal4
+north  ``sts_carrier_lock``   output     4      2896.32 to 2899.20            Metal4
+north  ``sts_channel``        output     2      2900.16 to 2901.12            Metal4
+north  ``sts_channel_valid``  output     1      2902.08                       Metal4
+north  ``sts_decoding``       output     1      2903.04                       Metal4
+north  ``sts_frame_pending``  output     1      2904.00                       Metal4
+north  ``sts_symbol_lock``    output     4      2904.96 to 2907.84            Metal4
+north  ``clk``                input      1      2908.80                       Metal4
+north  ``rst_n``              input      1      2909.76                       Metal4
+north  ``reg_clk``            input      1      2910.72                       Metal4
+north  ``reg_rst_n``          input      1      2911.68                       Metal4
+north  ``frm_data``           output     8      2912.64 to 2919.36            Metal4
+north  ``frm_last``           output     1      2920.32                       Metal4
+north  ``frm_ready``          input      1      2921.28                       Metal4
+north  ``frm_valid``          output     1      2922.24                       Metal4
+north  ``s_axi_araddr``       input      15     2923.20 to 2936.64            Metal4
+north  ``s_axi_arprot``       input      3      2937.60 to 2939.52            Metal4
+north  ``s_axi_arready``      output     1      2940.48                       Metal4
+north  ``s_axi_arvalid``      input      1      2941.44                       Metal4
+north  ``s_axi_awaddr``       input      15     2942.40 to 2955.84            Metal4
+north  ``s_axi_awprot``       input      3      2956.80 to 2958.72            Metal4
+north  ``s_axi_awready``      output     1      2959.68                       Metal4
+north  ``s_axi_awvalid``      input      1      2960.64                       Metal4
+north  ``s_axi_bready``       input      1      2961.60                       Metal4
+north  ``s_axi_bresp``        output     2      2962.56 to 2963.52            Metal4
+north  ``s_axi_bvalid``       output     1      2964.48                       Metal4
+north  ``s_axi_rdata``        output     32     2965.44 to 2995.20            Metal4
+north  ``s_axi_rready``       input      1      2996.16                       Metal4
+north  ``s_axi_rresp``        output     2      2997.12 to 2998.08            Metal4
+north  ``s_axi_rvalid``       output     1      2999.04                       Metal4
+north  ``s_axi_wdata``        input      32     3000.00 to 3029.76            Metal4
+north  ``s_axi_wready``       output     1      3030.72                       Metal4
+north  ``s_axi_wstrb``        input      4      3031.68 to 3034.56            Metal4
+north  ``s_axi_wvalid``       input      1      3035.52                       Metal4
+south  ``smp0_valid``         input      1      944.16                        Metal4
+south  ``smp0_i``             input      12     1032.48 to 1084.32            Metal4
+south  ``smp0_q``             input      12     1035.36 to 1086.24            Metal4
+south  ``smp1_valid``         input      1      2169.60                       Metal4
+south  ``smp1_i``             input      12     2257.92 to 2309.76            Metal4
+south  ``smp1_q``             input      12     2260.80 to 2311.68            Metal4
+south  ``smp2_q``             input      12     3162.72 to 3213.60            Metal4
+south  ``smp2_i``             input      12     3164.64 to 3216.48            Metal4
+south  ``smp2_valid``         input      1      3304.80                       Metal4
+south  ``smp3_q``             input      12     4388.16 to 4439.04            Metal4
+south  ``smp3_i``             input      12     4390.08 to 4441.92            Metal4
+south  ``smp3_valid``         input      1      4530.24                       Metal4
 west   ``scan_in``            input      20     1.68 to 1087.38               Metal3
 west   ``scan_out``           output     20     10.08 to 1074.78              Metal3
 west   ``scan_en``            input      1      1088.64                       Metal3
@@ -206,28 +206,28 @@ of their outlines.
 =====  =====================  =========  =====  ============================  ======
 edge   pins                   direction  count  position along the edge (um)  layer
 =====  =====================  =========  =====  ============================  ======
-north  ``cfg_ack``            output     1      594.72                        Metal4
-north  ``cfg_addr``           input      10     595.68 to 604.32              Metal4
-north  ``cfg_rd``             input      1      605.28                        Metal4
-north  ``cfg_rdata``          output     32     606.24 to 660.00              Metal4
-north  ``cfg_wdata``          input      32     624.48 to 669.60              Metal4
-north  ``cfg_wr``             input      1      666.72                        Metal4
-north  ``scan_en``            input      1      667.68                        Metal4
-north  ``stat_squelch``       output     1      668.64                        Metal4
-north  ``stat_carrier_lock``  output     1      670.56                        Metal4
-north  ``stat_snr``           output     16     671.52 to 755.04              Metal4
-north  ``stat_symbol_lock``   output     1      672.48                        Metal4
-north  ``sym_valid``          output     1      673.44                        Metal4
-north  ``rst_n``              input      1      677.28                        Metal4
-north  ``test_mode``          input      1      690.72                        Metal4
-north  ``scan_out``           output     4      713.76 to 723.36              Metal4
-north  ``stat_snr_valid``     output     1      758.88                        Metal4
-north  ``sym_data``           output     8      764.64 to 797.28              Metal4
-north  ``clk``                input      1      988.32                        Metal4
-north  ``scan_in``            input      4      1158.24 to 1166.88            Metal4
-south  ``smp_valid``          input      1      885.60                        Metal4
-south  ``smp_q``              input      12     984.48 to 1049.76             Metal4
-south  ``smp_i``              input      12     993.12 to 1051.68             Metal4
+north  ``cfg_ack``            output     1      593.76                        Metal4
+north  ``cfg_addr``           input      10     594.72 to 603.36              Metal4
+north  ``cfg_rd``             input      1      604.32                        Metal4
+north  ``cfg_rdata``          output     32     605.28 to 678.24              Metal4
+north  ``cfg_wdata``          input      32     620.64 to 683.04              Metal4
+north  ``cfg_wr``             input      1      635.04                        Metal4
+north  ``scan_en``            input      1      643.68                        Metal4
+north  ``stat_snr``           output     16     644.64 to 721.44              Metal4
+north  ``sym_data``           output     8      646.56 to 669.60              Metal4
+north  ``sym_valid``          output     1      671.52                        Metal4
+north  ``scan_out``           output     4      693.60 to 699.36              Metal4
+north  ``stat_squelch``       output     1      698.40                        Metal4
+north  ``stat_carrier_lock``  output     1      701.28                        Metal4
+north  ``rst_n``              input      1      704.16                        Metal4
+north  ``stat_symbol_lock``   output     1      714.72                        Metal4
+north  ``test_mode``          input      1      717.60                        Metal4
+north  ``stat_snr_valid``     output     1      732.96                        Metal4
+north  ``clk``                input      1      1019.04                       Metal4
+north  ``scan_in``            input      4      1158.24 to 1161.12            Metal4
+south  ``smp_valid``          input      1      943.20                        Metal4
+south  ``smp_i``              input      12     1031.52 to 1083.36            Metal4
+south  ``smp_q``              input      12     1034.40 to 1085.28            Metal4
 =====  =====================  =========  =====  ============================  ======
 
 From the routed DEF of ``demod``. Positions are pin centres, from the west end on the north and south edges and from the south end on the others.
@@ -254,15 +254,15 @@ clock, are left out.
 ====================  ===  =============  ===========  ===========  ======================  =============================
 ports                 dir  count          clock        budget (ns)  setup slack, slow (ns)  hold slack, worst corner (ns)
 ====================  ===  =============  ===========  ===========  ======================  =============================
-``frm_ready``         in   1              ``clk``      3.2          +1.129                  +0.190 (fast)
-``smpN_*``            in   100            ``clk``      2.9          +2.420                  +0.213 (fast)
-``scan_in``           in   19             ``clk``      1            +2.050                  +0.305 (fast)
-``frm_*``, ``sts_*``  out  23             ``clk``      3.2          +2.349                  +0.226 (fast)
-``scan_out``          out  19             ``clk``      1            +2.158                  +0.345 (fast)
-``s_axi_*``           in   77, 14 unread  ``reg_clk``  7.1          +2.839                  +0.160 (fast)
-``scan_in``           in   1              ``reg_clk``  1            +11.085                 +0.438 (fast)
-``s_axi_*``           out  41             ``reg_clk``  7.1          +4.826                  +0.169 (fast)
-``scan_out``          out  1              ``reg_clk``  1            +11.103                 +0.653 (fast)
+``frm_ready``         in   1              ``clk``      3.2          +1.244                  +0.162 (fast)
+``smpN_*``            in   100            ``clk``      2.9          +2.293                  +0.194 (fast)
+``scan_in``           in   19             ``clk``      1            +2.239                  +0.219 (fast)
+``frm_*``, ``sts_*``  out  23             ``clk``      3.2          +2.252                  +0.245 (fast)
+``scan_out``          out  19             ``clk``      1            +1.673                  +0.425 (fast)
+``s_axi_*``           in   77, 14 unread  ``reg_clk``  7.1          +2.763                  +0.177 (fast)
+``scan_in``           in   1              ``reg_clk``  1            +11.047                 +0.435 (fast)
+``s_axi_*``           out  41             ``reg_clk``  7.1          +4.656                  +0.195 (fast)
+``scan_out``          out  1              ``reg_clk``  1            +10.965                 +0.679 (fast)
 ====================  ===  =============  ===========  ===========  ======================  =============================
 
 Budgets as the handed-off ``tcdemod_func.sdc`` gives them, slack from the read-back of ``tcdemod``'s views (``make readback-tcdemod``).
@@ -277,9 +277,9 @@ the strip are derived from:
 ==============================================  ===  =====  =======  ===========  ======================  =============================
 ports                                           dir  count  clock    budget (ns)  setup slack, slow (ns)  hold slack, worst corner (ns)
 ==============================================  ===  =====  =======  ===========  ======================  =============================
-``cfg_*``, ``scan_in``                          in   48     ``clk``  4.64         +0.910                  +0.171 (fast)
-``smp_*``                                       in   25     ``clk``  4.29         +1.240                  +0.231 (fast)
-``cfg_*``, ``scan_out``, ``stat_*``, ``sym_*``  out  66     ``clk``  4.64         +1.153                  +0.228 (fast)
+``cfg_*``, ``scan_in``                          in   48     ``clk``  4.64         +0.894                  +0.122 (fast)
+``smp_*``                                       in   25     ``clk``  4.29         +1.196                  +0.250 (fast)
+``cfg_*``, ``scan_out``, ``stat_*``, ``sym_*``  out  66     ``clk``  4.64         +1.169                  +0.203 (fast)
 ==============================================  ===  =====  =======  ===========  ======================  =============================
 
 Budgets as the handed-off ``demod_func.sdc`` gives them, slack from the read-back of ``demod``'s views (``make readback-demod``).
@@ -305,8 +305,8 @@ outside those 3%.
 ===========  ======================  =====  ===================  =========================
 level        static IR drop          share  power, typical (mW)  sign-off run
 ===========  ======================  =====  ===================  =========================
-``demod``    VDD 0.034%, VSS 0.028%  1.5%   37.8                 ``build/signoff/demod``
-``tcdemod``  VDD 0.185%, VSS 0.175%  1.5%   162.2                ``build/signoff/tcdemod``
+``demod``    VDD 0.035%, VSS 0.029%  1.5%   37.7                 ``build/signoff/demod``
+``tcdemod``  VDD 0.174%, VSS 0.164%  1.5%   162.0                ``build/signoff/tcdemod``
 ===========  ======================  =====  ===================  =========================
 
 From each level's sign-off run. The partition's figures are for one copy.

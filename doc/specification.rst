@@ -430,7 +430,10 @@ output gate of ``u_reset_sync`` (4,259 reset pins), and at the top from
 ``u_core_reset``, one tree for ``core_rst_n`` (985 reset pins) and one for
 ``partition_rst_n`` (the four partitions' ``rst_n``). Loads are grouped by
 place, at most 8 a buffer (the kit Liberty's fanout limit), and each buffer
-is the smallest that drives its load within 0.2 ns. Edges longer than
+is the smallest that drives its load within 0.5 ns in the partition and
+0.2 ns at the top. The partition's recovery paths keep about 4 ns, so its
+leaves can be the smallest buffers; the fanout limit, not the size, sets
+the count (4,259 pins need at least 533 leaves). Edges longer than
 0.91 mm, the repeater spacing of least delay on the slow corner's estimate,
 get repeaters. Later repairs leave the trees unless a recovery or removal
 path misses its stage's margin, and each stage reports the trees' depth,
@@ -524,7 +527,10 @@ and 3 are on their north edges, so their nets still reach the north band,
 through the channel between the two partitions (below).
 
 The SRAMs are not tested by scan, and their BIST ports are tied off in the
-wrappers.
+wrappers. Placement gives these constant inputs shared tie cells, one for
+at most eight neighbouring pins of one value, placed at the pins' centre
+and kept from the later repairs, which would otherwise give every pin a
+cell of its own (316 a partition in release 1.2, 41 now).
 
 Floorplan
 ---------
@@ -750,6 +756,28 @@ ours, and the README shows both.
    sign-off's ``utilisation_pct`` (macros included)        61.6%
    ======================================================  ==================
 
+The floorplan sizes the core from the synthesized cells with their scan
+twins, 6% more for what the later stages add, at 54% (below). The project's
+floorplan check holds the routed partition to a window and the placed one
+to the same window less what the stages after placement add:
+
+.. table:: Partition utilization windows
+
+   ======================  ============  =====================================
+   layout                  window        derived from
+   ======================  ============  =====================================
+   routed                  52.5 to 54.0  54% at most; at least the synthesized
+                                         cells with the clock and reset trees
+                                         alone (3.1% over them), so
+                                         54 x 1.031 / 1.06
+   placed                  50.2 to 52.7  the routed window over the growth
+                                         from placement to routing, 2.5% at
+                                         least (the clock tree 2.1% and the
+                                         hold repair 0.4%) and 4.5% at most
+                                         (release 1.2: 4.7%), so 52.5 / 1.045
+                                         and 54.0 / 1.025
+   ======================  ============  =====================================
+
 Strip outline
 ~~~~~~~~~~~~~
 
@@ -849,29 +877,34 @@ Stage margins
 Each stage of the flow closes timing against the period less its margin,
 and the margin covers what the later stages add (design review R10). The
 margins are set by path class, because the classes lose in different ways:
-the partition's paths inside and at its ports, and at the top its own
-paths, the crossings between ``clk`` and ``reg_clk``, and the paths across
-the partition boundary. A class's margin at a stage is at least the largest
-loss from that stage to sign-off among the class's endpoints within 1 ns
-of the margin, in the run record "Correlation by stage", and a repair
-closes against the largest margin of its level's classes. The figures
-below come from the record of the builds in the run record "Stage margins
-for release 1.1", whose last build the release reproduces. They replace the
-first estimate, which gave 0.5 ns inside a partition and 1.0 ns across the
-boundary before the tree from the clock derate and skew.
+the partition's paths inside and at its ports, the top's own paths, the
+crossings between ``clk`` and ``reg_clk`` and the paths across the
+partition boundary, and at both levels the chains' hops into a flop's scan
+data input. A class's margin at a stage is at least the largest loss from
+that stage to sign-off among the class's endpoints within 1 ns of the
+margin, in the run record "Correlation by stage". The partition's setup
+repair closes against the margin of its inside paths, and against that of
+its port paths only where one of them misses it. The top's setup repair
+closes against the largest margin of its classes. Hold repair leaves the
+scan data inputs out (their checks are turned off) while it repairs the
+other paths to the stage's margin, then repairs every path to the scan
+class's margin. The figures below come from the record of the build that
+release 1.3 reproduces (run record "Partition area for release 1.3"); the
+first estimate gave 0.5 ns inside a partition and 1.0 ns across the
+boundary before the tree.
 
 .. table:: Setup and hold margins by stage and path class (ns)
 
-   ==============  ============  ============  ============  ============  ============
-   stage           inside        ports         own           crossing      boundary
-   ==============  ============  ============  ============  ============  ============
-   synthesis       0.50          0.50          0.50          0.50          0.50
-   floorplan       0.50 / 0.60   0.60 / 0.40   1.30 / 1.00   0.50 / 0.40   0.50 / 0.40
-   placement       0.50 / 0.60   0.60 / 0.40   0.70 / 1.00   0.50 / 0.40   0.50 / 0.40
-   clock tree      0.30 / 0.18   0.30 / 0.18   0.30 / 0.15   0.30 / 0.15   0.15 / 0.15
-   global route    0.05 / 0.18   0.05 / 0.18   0.10 / 0.15   0.10 / 0.15   0.05 / 0.15
-   routed, ECO     0.05 / 0.05   0.05 / 0.05   0.10 / 0.05   0.05 / 0.05   0.05 / 0.05
-   ==============  ============  ============  ============  ============  ============
+   ==============  ===========  ===========  ===========  ===========  ===========  ===========
+   stage           inside       ports        scan         own          crossing     boundary
+   ==============  ===========  ===========  ===========  ===========  ===========  ===========
+   synthesis       0.30         0.30         0.30         0.65         0.50         0.50
+   floorplan       1.20 / 0.60  0.60 / 0.40  0.50 / 0.60  1.80 / 1.00  0.50 / 0.40  0.50 / 0.40
+   placement       0.60 / 0.60  0.80 / 0.40  0.60 / 0.60  0.70 / 1.00  0.50 / 0.40  0.50 / 0.40
+   clock tree      0.30 / 0.18  0.30 / 0.18  0.30 / 0.13  0.30 / 0.17  0.30 / 0.15  0.15 / 0.15
+   global route    0.05 / 0.18  0.05 / 0.18  0.05 / 0.12  0.10 / 0.15  0.10 / 0.15  0.05 / 0.15
+   routed, ECO     0.05 / 0.05  0.05 / 0.05  0.05 / 0.05  0.10 / 0.05  0.05 / 0.05  0.05 / 0.05
+   ==============  ===========  ===========  ===========  ===========  ===========  ===========
 
 Each cell gives setup / hold. Synthesis times no hold, and before the tree
 no stage repairs hold, so the floorplan's and placement's hold margins
@@ -879,7 +912,14 @@ bound the ideal-clock estimate only (the top's reset removal paths lost up
 to 1.1 ns of it to the repair chains before the reset trees; with the
 trees, the largest placed hold loss of the top's own class is 0.15 ns). The floorplan has
 no wires, so its margins hold the whole wire delay (the top's own paths
-lose up to 1.2 ns of it), and no repair reads them. After the tree the skew and derates are in
+lose up to 1.8 ns of it and the partition's up to 1.1 ns), and no repair
+reads them. The partition's port paths lose up to 0.76 ns after
+placement, most of it in the delay cells that the tree stage puts behind
+the input buffers for hold; they keep over 1.1 ns at placement, so their
+margin costs no repair. The scan class's hops are a few microns of wire
+from one flop to the next, and their hold lost at most 0.06 ns
+(partition) and 0.13 ns (top) from the tree to sign-off in the builds of
+release 1.3, against up to 0.16 ns for the other paths. After the tree the skew and derates are in
 the timing, and the margins cover the later repairs: hold delay cells that
 land on D pins shared with long paths, and global routes that the detailed
 router shortens. Uncertainty (0.2 ns
@@ -917,7 +957,8 @@ partition die of 1,232.6 x 1,031.9 um at 49.8% by our utilization, because
 the floorplan left 15% of the cell area for the tree and repair. The routed
 partition needed 6.0% over its synthesized cells with their scan twins, so
 the floorplan now sizes the core with that growth at 54% and rounds it down
-to whole rows and site pairs (``runs/demod/outline_54.rst``). The top's
+to whole rows and site pairs (``runs/demod/outline_54.rst``). Release 1.2's
+flow grew it by 8.4% and release 1.3's by 5.7% (``runs/demod/area_1_3.rst``). The top's
 north band is sized from the partitions' buses that it carries (234 nets of
 partitions 0 and 1 on Metal3 and Metal5 at the share that global route
 leaves them, 3.21 tracks a micron, 75.6 um), and its core stops one row and
@@ -931,13 +972,13 @@ chains that end east of the column leave from the south band
 =======================================  ===================================
 item                                     routed
 =======================================  ===================================
-partition core                           1,168.32 x 979.02 um
-partition die                            1,187.52 x 994.14 um, 1.181 mm2
+partition core                           1,166.40 x 979.02 um
+partition die                            1,185.60 x 994.14 um, 1.179 mm2
                                          (limit 1.185 mm2)
-partition utilization                    54.2% by our definition, 59.2% by
+partition utilization                    53.9% by our definition, 58.9% by
                                          sign-off's ``utilisation_pct``
-strip                                    5,482.08 x 1,092.42 um, 5.989 mm2
-                                         (limit 6.010 mm2), 5.02:1
+strip                                    5,474.40 x 1,092.42 um, 5.980 mm2
+                                         (limit 6.010 mm2), 5.01:1
 bands                                    north 75.6 um and south 15.1 um of
                                          rows, one row to each die edge; the
                                          north band keeps 30.2 um of rows

@@ -268,4 +268,53 @@ past the tree's margin, the share of the derates of the two unrelated
 clock trees at the fast corner, so the tree's hold repair no longer adds
 delay cells on the crossings' long paths (``tcdemod/crossing_clock.rst``).
 On that build the crossing class loses 0.254 ns from placement to
-sign-off, and all 65 checks hold.
+sign-off, and all 65 checks hold. At seeds 2 and 3, where the release flow
+holds every check, it leaves two other checks over their margins each.
+
+Release 1.3
+-----------
+
+Release 1.3 took the partition's area down (``demod/area_1_3.rst``), and
+that changed the margins in three ways. The chains' hops into a flop's
+scan data input became a class of their own at both levels (``scan``),
+with a hold margin of 0.13 ns after the tree and 0.12 ns after global
+route, where they had shared the partition's 0.18 ns. The partition's setup
+repair now closes against its inside paths' margin and against its port
+paths' margin only where one misses it, so the port class's margin costs
+no repair. Synthesis keeps 0.30 ns inside the partition, and the global
+route estimates with their own layer values
+(``tcdemod/correlation_estimate.rst``).
+
+We built the new flow, read its record, raised each margin that missed to
+at least its measured loss, and built again until every check held.
+
+.. table:: Margins changed for release 1.3 (ns)
+
+   =======================  =============  ======  ======  ======================================
+   level, stage, class      check          1.2     1.3     loss that set it
+   =======================  =============  ======  ======  ======================================
+   partition, synthesis     setup, inside  0.50    0.30    0.215 (1.2), 0.071 (1.3)
+   partition, floorplan     setup, inside  0.50    1.20    1.057, with no wires (1.058 in
+                                                           the recorded run)
+   partition, placement     setup, inside  0.50    0.60    0.526 on the first build with the
+                                                           estimate's new layer values
+   partition, placement     setup, ports   0.60    0.80    0.757, delay cells behind the inputs
+   both, tree               hold, scan     (0.18)  0.13    0.128 (top)
+   both, global route       hold, scan     (0.18)  0.12    0.106 (partition)
+   top, synthesis           setup, own     0.50    0.65    0.592, an SRAM read path
+   top, floorplan           setup, own     1.30    1.80    1.550, with no wires; 1.782 in
+                                                           the window of the new margin
+   top, tree                hold, own      0.15    0.17    0.160 at ``frm_ready``
+   =======================  =============  ======  ======  ======================================
+
+The floorplan's margins are read by no repair. The partition's placement
+had repaired every class to 0.60 ns already, its ports' margin before.
+
+In the recorded run of commit dc9c074 every one of the 91 checks holds
+(39 in the partition, 52 at the top, ``correlation.rst``). The least
+headroom is left by the top's own setup at global route (0.000 ns), the
+top's floorplan (0.018 ns, read by no repair), the top's crossing setup
+at placement (0.021 ns) and the top's scan hold at the tree (0.031 ns);
+the partition's least are its hold after detailed routing (0.037 to
+0.044 ns) and its scan hold at the tree (0.068 ns). The placement crossing
+setup that release 1.2 left open now loses 0.479 ns against 0.50.

@@ -32,9 +32,9 @@ this layout.
    stage         WNS (ns)  TNS      hold      overflow  DRC        cells  cell area
                                     (ns)                markers           (um2)
    ============  ========  =======  ========  ========  =========  =====  ===========
-   placement     0.727     0.0      -0.585                          33781  535,146
-   clock tree    0.796     0.0      0.101                           34898  548,822
-   global route  0.830     0.0      0.100     0                     35134  550,500
+   placement     0.727     0.0      -0.585                         33781   535,146
+   clock tree    0.796     0.0      0.101                          34898   548,822
+   global route  0.830     0.0      0.100     0                    35134   550,500
    final         0.734     0.0      0.041     0         0          35134  550,500
    sign-off      0.955     0.0      0.049
    ============  ========  =======  ========  ========  =========  =====  ===========

@@ -121,6 +121,50 @@ reports this figure without a limit. The late ``reg_clk`` eases the hold of
 the ``reg_clk`` to ``clk`` paths, whose setup binds, and takes from the
 hold of the other direction, whose setup has about 2 ns to spare.
 
+Other seeds
+~~~~~~~~~~~
+
+The flow pins seed 1, and every figure above is from it. We built each
+attempt and the release flow at seeds 2 and 3 as well, and recorded them
+the same way. The release flow misses nothing at either of those seeds, so
+its miss is specific to seed 1, and the chosen change trades it for misses
+in two other checks at each of the other seeds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - flow
+     - seed 1
+     - seed 2
+     - seed 3
+   * - release 1.2
+     - placement crossing setup, 0.660 against 0.50
+     - none (crossing loss 0.304)
+     - none (0.295)
+   * - 1: root chain alone
+     - none (0.236)
+     - none (0.240)
+     - none (0.372)
+   * - 2: placement repair (chosen)
+     - none (0.254)
+     - global route crossing setup, 0.189 against 0.10; routed boundary
+       hold, 0.059 against 0.05 (0.299)
+     - routed and ECO boundary hold, 0.055 against 0.05 (0.399)
+   * - 3: both
+     - tree own hold, 0.160 against 0.15 (0.004)
+     - floorplan own setup, 1.333 against 1.30; global route crossing
+       setup, 0.166 against 0.10 (0.414)
+     - none (0.442)
+
+The figure in brackets is the crossing class's loss from placement to
+sign-off. The boundary hold after routing had 0.021 ns of headroom in the
+release, and its misses here are on the scan input of partition 3 and the
+read data of partition 0. We did not trace the misses at seeds 2 and 3. The
+first attempt holds every check at all three seeds, but the tree adds as
+many delay cells on the crossings as in the release, so its margin at
+seed 1 does not come from the cause found above.
+
 While searching for the cause we ran the tree stage's script alone on
 trial placements. With 0.15 ns in place of 0.10 ns, placement's later setup
 repair took back part of the padding, and the tree's repair then upsized
@@ -237,7 +281,8 @@ Not checked
   other sign-off checks (DRC, LVS, antennas, IR, electrical, clocks and the
   rest) were not run on this layout, nor were the project's own checks
   other than the floorplan and clock checks, CI or the kit's extra decks.
-- The partition was not rebuilt. Other seeds were not tried.
+- The partition was not rebuilt. Seeds 2 and 3 were recorded but their
+  misses not traced, and no other seed was tried.
 - ``correlation.rst`` is still that of the release 1.2 run. The record of
   this build was written outside the repository, because its sign-off
   runs were partial.

@@ -213,9 +213,24 @@ partitions.
      - 0
      - 9,830
      - 175,472
+   * - ``../demod/area_1_3.rst``, release 1.3's flow: scan class, shared
+       SRAM ties, margins from the record, the crossing, antenna and
+       estimate changes merged, on the new partition
+     - routed (release 1.3)
+     - GDS and hand-off views
+     - +0.301
+     - 0
+     - +0.116
+     - 0
+     - 0
+     - 9,667
+     - 174,817
 
 Global routing ended each run with no edge over its physical capacity. Up
 to release 1.1 the layer adjustments left some 300 to 500 edges along the
 north edge of the die over the adjusted capacity (284 in the release 1.1
 run), every one of them with free tracks. The release 1.2 build leaves none
-at the flow's seed (``north_band.rst``).
+at the flow's seed (``north_band.rst``). The release 1.3 build leaves none
+at the global-route stage and one, one track over, in the route that
+makes the detailed router's guides, in the column's north band east of
+the alignment buffer (2,966 um, 1,022 um).
