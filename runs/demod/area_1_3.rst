@@ -228,9 +228,11 @@ Not done
   the long ones; with the scan class, hold is 0.5% of the area.
 - The hold margins of the other classes were not lowered.
 - The clock tree's leaves (``sg13g2_buf_4``) were not resized.
-- The partition's global route still leaves one gcell edge one track
-  over its adjusted capacity. It lies on a TopMetal1 strap's column of
-  supply stacks, which leave six vertical tracks in the gcell; leaving
-  the pin-access reservation out of the stack columns did not change that
-  capacity, and the edge moved with the netlist (x = 420 um in one build,
-  620 um in another). The detailed router completes without a violation.
+- The partition's global route still leaves gcell edges one track over
+  their adjusted capacity: two at the global-route stage and one in the
+  route for the guides in the recorded run. Each lies on a TopMetal1
+  strap's column of supply stacks, which leave five or six vertical
+  tracks in the gcell; leaving the pin-access reservation out of the
+  stack columns did not change that capacity in a trial build, and the
+  edges move with the netlist (x = 420, 620 and 630 um in different
+  builds). The detailed router completes without a violation.

@@ -230,7 +230,8 @@ Global routing ended each run with no edge over its physical capacity. Up
 to release 1.1 the layer adjustments left some 300 to 500 edges along the
 north edge of the die over the adjusted capacity (284 in the release 1.1
 run), every one of them with free tracks. The release 1.2 build leaves none
-at the flow's seed (``north_band.rst``). The release 1.3 build leaves none
-at the global-route stage and one, one track over, in the route that
-makes the detailed router's guides, in the column's north band east of
-the alignment buffer (2,966 um, 1,022 um).
+at the flow's seed (``north_band.rst``), and so does the release 1.3 build;
+a development build of the same flow on the partition before its ECO move
+left one edge, one track over, in the route that makes the detailed
+router's guides, in the column's north band east of the alignment buffer
+(2,966 um, 1,022 um), and seeds 2 and 4 leave one (``../release_1_3.rst``).
