@@ -79,7 +79,7 @@ def account(stages):
     the first stage that places them in scan form (the first after
     synthesis); later changes of size go to their own row."""
     first_name, (first, _) = stages[0]
-    base_name, (base, _) = stages[1] if len(stages) > 1 else stages[0]
+    base = stages[1][1][0] if len(stages) > 1 else first
     table = {}
     unknown = {}
     for name, (cells, figures) in stages:

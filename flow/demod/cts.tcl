@@ -48,10 +48,9 @@ repair_partition_setup cts -few_cells
 # SRAM address and data hold is worst at the slow corner, so hold is
 # repaired at all three corners with the stage's margin, and the chains'
 # hops with the scan class's.
-without_scan_checks {
+repair_hold_scan_apart cts {
     repair_timing -hold -hold_margin $margin(hold,cts)
 }
-repair_timing -hold -hold_margin $margin(hold,cts,scan)
 # Setup is repaired once more around the new delay cells, which stay
 repair_partition_setup cts -skip_buffer_removal -few_cells
 detailed_placement
@@ -69,10 +68,9 @@ set_mode shift
 read_sdc_strict $::env(FLOW_SHIFT_SDC)
 source $tech_dir/rc.tcl
 estimate_parasitics -placement
-without_scan_checks {
+repair_hold_scan_apart cts {
     repair_timing -hold -hold_margin $margin(hold,cts)
 }
-repair_timing -hold -hold_margin $margin(hold,cts,scan)
 detailed_placement
 global_connect
 check_placement -verbose

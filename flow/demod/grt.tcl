@@ -20,10 +20,9 @@ set reset_state [reset_tree_state $reset_synchronizer]
 global_route -start_incremental
 repair_design
 repair_partition_setup grt -few_cells
-without_scan_checks {
+repair_hold_scan_apart grt {
     repair_timing -hold -hold_margin $margin(hold,grt)
 }
-repair_timing -hold -hold_margin $margin(hold,grt,scan)
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $build/reports/5_1_grt.congestion.rpt

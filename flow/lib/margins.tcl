@@ -48,14 +48,20 @@ proc repair_top_hold {stage sdc} {
     }
 }
 
-# Runs a script with the scan flops' scan data checks turned off, so that a
-# repair in it leaves the chains' hops to the scan class's own margin.
-proc without_scan_checks {script} {
+# Repairs hold with the scan class apart: the script runs with the scan
+# flops' scan data checks turned off, so that it repairs the other paths
+# to the stage's margin, then every path is repaired to the scan class's
+# own margin at the stage, which only the chains' hops can still miss.
+proc repair_hold_scan_apart {stage script} {
+    global margin
     set flops [get_lib_cells -of_objects [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdf*"]]
     set_disable_timing -from CLK -to SCD $flops
     set status [catch {uplevel 1 $script} result options]
     unset_disable_timing -from CLK -to SCD $flops
-    return -options $options $result
+    if {$status} {
+        return -options $options $result
+    }
+    repair_timing -hold -hold_margin $margin(hold,$stage,scan)
 }
 
 # Worst setup slack of the paths from the inputs, clocks aside, and of the

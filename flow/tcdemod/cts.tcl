@@ -54,10 +54,9 @@ repair_design
 repair_timing -setup -setup_margin $margin(setup,cts)
 # SRAM address and data hold is worst at the slow corner, so hold is
 # repaired at all three corners with the stage's margins.
-without_scan_checks {
+repair_hold_scan_apart cts {
     repair_top_hold cts $func_sdc
 }
-repair_timing -hold -hold_margin $margin(hold,cts,scan)
 # Setup is repaired once more around the new delay cells, which stay
 repair_timing -setup -setup_margin $margin(setup,cts) -skip_buffer_removal
 detailed_placement
@@ -79,10 +78,9 @@ read_sdc_strict $shift_sdc
 source $tech_dir/rc.tcl
 estimate_parasitics -placement
 repair_design
-without_scan_checks {
+repair_hold_scan_apart cts {
     repair_timing -hold -hold_margin $margin(hold,cts)
 }
-repair_timing -hold -hold_margin $margin(hold,cts,scan)
 detailed_placement
 global_connect
 check_placement -verbose

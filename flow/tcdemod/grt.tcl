@@ -33,10 +33,9 @@ set reset_state [reset_tree_state $reset_synchronizer]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $margin(setup,grt)
-without_scan_checks {
+repair_hold_scan_apart grt {
     repair_top_hold grt $func_sdc
 }
-repair_timing -hold -hold_margin $margin(hold,grt,scan)
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $build/reports/5_1_grt.congestion.rpt
