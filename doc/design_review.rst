@@ -456,3 +456,121 @@ the south band's tracks, shift timing and the IR drop of cut rows passed.
      - The table is corrected, and the check holds all three.
      - ``make check-floorplan``.
      - fixed
+
+SNR ECO review
+--------------
+
+Release 1.4 changes the SNR estimator by a functional ECO, so that it takes
+its windows only from symbols in lock (specification, SNR estimate). Before
+the patch was written, a reviewer who had no part in it worked the change
+through with the statement of work, the interface and the change in hand,
+and ran each case in simulation. The first draft held ``stat_snr_valid``
+asserted out of lock. The rows below are the review's findings on that
+draft.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 9 23 24 12
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - V1
+     - The estimator's unit bench leaves the new lock input open. In
+       simulation it reads 0, the estimator is held cleared, and the bench
+       reports 14,341,135 errors. Tied high, the bench passes.
+     - function
+     - The unit bench's patch drives the lock input five cycles after each
+       in-phase output, as the lock detectors do, and adds lock cases.
+     - The unit bench with cases: lock set by output 10 gives the first
+       estimate after output 522; lock cleared by a window's 256th output
+       gives no estimate; lock clear for one output gives the next
+       estimate 512 outputs after the re-lock.
+     - open
+   * - V2
+     - ``+test=doppler`` and ``+test=mirror`` pass on 1.3 and fail on the
+       draft. Both expect an ``SNR`` estimate 544 symbols after the
+       restart, but the channels lock at 438 symbols and the first
+       estimate now comes 512 outputs after lock. In the mirror run's
+       weak-signal step, a quarter of the level lowers the lock quantities
+       below their release levels, lock falls about 100 symbols after the
+       drop and ``SNR`` reads 0. Release 1.3 read 20.3 dB there only because
+       it went on estimating out of lock.
+     - function
+     - The bench's patch waits for lock and 512 in-phase outputs, and the
+       weak-signal step keeps lock with lower ``LOCK_CONFIG`` thresholds.
+     - ``+test=doppler`` and ``+test=mirror`` on the patched RTL.
+     - open
+   * - V3
+     - No test covers the purpose of the change. A mutant that never
+       renews the selector's copy on a loss of lock passes every bench
+       run that the draft passes. With channel 0 faded until it loses lock
+       and then restored, the draft selects it again 512.1 symbols after
+       its re-lock, the mutant after 15.0 and release 1.3 after 14.0.
+     - minor
+     - A bench run that fades the best channel until it loses lock and
+       restores it.
+     - The lock-qualified window's run in the sign-off bench: at re-lock
+       the channel's ``SNR`` reads 0, and it is not selected again before
+       its first new estimate.
+     - open
+   * - V4
+     - The port rules were off by a cycle. ``stat_snr_valid`` rose one
+       cycle after the lock pins fell and stayed high with ``stat_snr`` at
+       0 for one cycle after the re-lock, which reads as an estimate of 0
+       in lock. ``SNR`` clears one cycle after the internal lock falls.
+     - documentation
+     - The strobe is no longer held (V8). The interface gives the cycle of
+       the clear at the register and at the ports.
+     - Port assertions in the bench's patch.
+     - open
+   * - V5
+     - The loop design note still said that the first estimate follows
+       the 512th output after a restart, and quoted an estimate held at
+       lock that the change removes.
+     - documentation
+     - The note says which figures are release 1.3's and points to the
+       specification for 1.4.
+     - Reading of the note.
+     - fixed
+   * - V6
+     - The held strobe wrote an ``snr`` line in every cycle out of lock to
+       the partition bench's trace: 13.6 million lines at 8 ksymbol/s, and
+       a mean estimate of -47.9 dB.
+     - minor
+     - The strobe pulses once at a clear (V8).
+     - The partition benches' traces on the patched RTL.
+     - open
+   * - V7
+     - The specification's model figures for 1.4 could not be reproduced
+       from the model in the tree, which has no lock rule, and some 1.3
+       figures differed from the loop design note's runs.
+     - documentation
+     - The model's patch adds the lock rule and a run that prints the
+       figures, and the documents quote that run.
+     - The model's SNR lock runs.
+     - open
+   * - V8
+     - The draft put the lock term on all 507 registers that the restart
+       clears, where 109 need it, and held the strobe for whole fades.
+     - minor
+     - The strobe pulses once with ``stat_snr`` at 0 when a clear removes
+       an estimate other than 0. The lock term stays on every register
+       that the restart clears: in the routed netlist the restart reaches
+       the estimator through 82 gates, so moving those gates to the new
+       clear is the smaller edit of the layout.
+     - The equivalence checks of the ECO'd netlist against the patched
+       RTL, and V3's run.
+     - fixed in the patch
+   * - V9
+     - The specification said that a loss of lock abandons a square root
+       or divide under way. Lock cannot change then. The case that does
+       occur was not named: lock cleared by a window's own 256th output
+       leaves that window without an estimate.
+     - documentation
+     - The specification says so.
+     - V1's second case.
+     - fixed

@@ -460,8 +460,10 @@ given in the specification's loop design section.
      - ``SNR``
      - RO
      - 0
-     - [15:0] symbol SNR estimate, linear Es/N0, unsigned 8.8; 0 until
-       the first estimate, 512 in-phase outputs after ``ENABLE`` rises
+     - [15:0] symbol SNR estimate, linear Es/N0, unsigned 8.8, from
+       symbols in carrier and symbol lock only; 0 from the cycle after
+       either lock bit of ``STATUS`` falls, and 0 until the first estimate,
+       512 in-phase outputs after both are set
    * - 0x03C
      - ``SYMBOL_COUNT``
      - RO
@@ -538,7 +540,9 @@ aligned, the selection holds until the CLTU ends. Because a switch inside a
 CLTU waits for a codeblock boundary, a codeblock received while the
 selected channel's symbols are already wrong is lost. A CLTU whose start
 sequence ends on two channels must be decoded whichever of them is
-selected while the search switches between them. With
+selected while the search switches between them. A channel's
+``SNR`` reads 0 while it is out of lock and until its first estimate after
+it regains lock, so the selector ranks it by that 0. With
 ``MANUAL`` set, ``MANUAL_CHANNEL`` is selected whatever its state.
 
 Partition ports
@@ -612,7 +616,9 @@ Every partition port is registered inside the partition.
    * - ``stat_snr_valid``
      - out
      - 1
-     - one-cycle strobe when ``stat_snr`` is renewed
+     - one-cycle strobe when ``stat_snr`` is renewed, also when a restart
+       or a loss of lock clears an estimate other than 0 (one cycle after
+       the lock pins fall, with ``stat_snr`` at 0)
 
 The configuration bus carries one request at a time for each partition.
 ``cfg_addr`` and ``cfg_wdata`` are valid with the strobe and hold until

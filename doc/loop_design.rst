@@ -261,19 +261,21 @@ saturated at 0xFFFF (24 dB), and 0 when 2 M2^2 - M4 is not positive. The
 square root and the divide are bit-serial, 20 and 28 steps, once every 256
 symbols.
 
-The first window after a restart is dropped, so the first estimate follows
-the 512th in-phase output. That window holds the matched filter's empty
-history and the timing loop's pull-in, and the amplitude spread of those
-outputs reads as noise. In the top-level testbench at 256 ksymbol/s with
-acquisition gains, a channel at 20 dB Es/N0 read 15.9 dB from its first
-window and 20.1 dB from its second, and the first-window error grows with
-Es/N0, so two channels could be ranked the wrong way. In the model runs at
-256 ksymbol/s (acquisition gains, 12 to 30 dB) and with the aid at 8 and
-32 ksymbol/s and a 60 kHz offset, the second window read within the spread of
-the later ones. A window can still overlap the end of the aid's pull-in. In
-the 8 ksymbol/s partition run below, the second window read 18.4 dB before
-lock at symbol 779, and the estimate that the channel held at lock read
-20.4 dB.
+In release 1.3 the first window after a restart is dropped, so the first
+estimate follows the 512th in-phase output. That window holds the matched
+filter's empty history and the timing loop's pull-in, and the amplitude
+spread of those outputs reads as noise. In the top-level testbench at
+256 ksymbol/s with acquisition gains, a channel at 20 dB Es/N0 read 15.9 dB
+from its first window and 20.1 dB from its second, and the first-window
+error grows with Es/N0, so two channels could be ranked the wrong way. A
+window can still overlap the end of the aid's pull-in. In the 8 ksymbol/s
+partition run below, the second window read 18.4 dB before lock at symbol
+779.
+
+From release 1.4 the windows are taken only from symbols in carrier and
+symbol lock, and the first full window in lock is dropped, so the first
+estimate follows the 512th in-phase output in lock (specification, SNR
+estimate). The figures below that name no release are release 1.3's.
 
 The unit bench in ``tests/unit/demod_snr`` drives the estimator with in-phase
 outputs at set Es/N0. It checks every estimate bit for bit against the

@@ -345,6 +345,58 @@ If the selected channel loses lock inside a CLTU and no other channel is
 aligned, the selection holds. The CLTU then ends at its tail or is
 abandoned at its first uncorrectable codeblock.
 
+SNR estimate
+------------
+
+Each partition's estimator sums the power of 256 in-phase outputs and its
+square, and gives the second- and fourth-moment estimate of Es/N0 at the
+end of each window (Loop design, SNR estimator). From release 1.4 it takes
+its windows only from symbols in lock.
+
+- A symbol counts when carrier lock and symbol lock are both set as its
+  in-phase output leaves the matched filter. The lock detectors decide
+  five cycles after each in-phase output, so a symbol counts on the
+  decision that the previous in-phase output gave.
+- While either lock is clear, the estimator is held as at a restart. No
+  window accumulates and a partial window is discarded. A window gives no
+  estimate when either lock clears on its 256th output.
+- A clear, by a restart or by a loss of lock, sets ``SNR`` to 0 in the
+  next cycle. If the estimator held an estimate other than 0,
+  ``stat_snr_valid`` pulses once with ``stat_snr`` at 0, one cycle after
+  the lock pins fall, so that the selector's copy reads 0 too.
+- Once both locks are set, a new window starts with the next in-phase
+  output. The first full window in lock is dropped, as the first window
+  after a restart was before, so the first estimate follows 512 in-phase
+  outputs in lock.
+
+We keep the dropped window because the lock detectors declare lock before
+the loops have settled in amplitude and timing. In the model runs of the
+loop design note, the first window in lock after a re-lock read low at
+256 ksymbol/s, and the second window read within the spread of the later
+ones at every rate.
+
+The selector keeps the last estimate that each partition strobed. A
+channel that loses lock is not eligible, and its copy reads 0 from the
+loss on. After it regains lock it reads 0 until its first new estimate,
+512 symbols later, so it can take the selection from an eligible channel
+with an estimate only by the hysteresis on a fresh estimate. Channels
+that all read 0 are ranked as equal, the lower channel first.
+
+Release 1.3 counted windows from the restart, whatever the lock, and
+dropped only the first. At 8 ksymbol/s with a 60 kHz offset, lock comes
+several hundred symbols after the restart, so its first estimate came from
+symbols 256 to 511, before lock, and read low. A window that held a loss of
+lock mixed the unlocked outputs in, and the estimates went on while the
+channel was out of lock. The figures of both releases are in the run record
+of the SNR ECO.
+
+A fade that is shorter than the lock detectors' response is not seen. The
+detectors average over 64 in-phase outputs with hysteresis at half the
+threshold, so on a 20 dB channel with the signal gone, lock falls about 100
+symbols into the fade, and shorter fades do not clear it. A window that
+holds such a fade is still used, and reads low. A low reading can only make
+the selector leave the faded channel, never choose it.
+
 Resets
 ------
 
