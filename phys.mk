@@ -30,6 +30,11 @@ PHYS_TOP_SPEF ?= $(TOP)/6_final_%.spef
 PHYS_DEMOD_NETLIST ?= $(DEMOD)/6_final.v
 PHYS_DEMOD_SPEF ?= $(DEMOD)/6_final_%.spef
 
+# Each level's build folder, whose stage databases the correlation and
+# margin checks read
+PHYS_DEMOD_BUILD ?= $(DEMOD)
+PHYS_TOP_BUILD ?= $(TOP)
+
 # Each level's own sign-off run
 PHYS_DEMOD_SIGNOFF ?= $(DEMOD)/signoff-full
 PHYS_TOP_SIGNOFF ?= $(TOP)/signoff-full
@@ -104,10 +109,10 @@ python3 scripts/check_correlation.py --level $(1) --lengths $(PHYS)/correlation/
 endef
 
 check-correlation-demod:
-	$(call correlation,demod,$(DEMOD)/6_final.odb,$(PHYS_DEMOD_EXTRACTION),)
+	$(call correlation,demod,$(PHYS_DEMOD_BUILD)/6_final.odb,$(PHYS_DEMOD_EXTRACTION),)
 
 check-correlation-tcdemod:
-	$(call correlation,tcdemod,$(TOP)/6_final.odb,$(PHYS_TOP_EXTRACTION),$(PARTITION_VIEWS)/demod_%.lib)
+	$(call correlation,tcdemod,$(PHYS_TOP_BUILD)/6_final.odb,$(PHYS_TOP_EXTRACTION),$(PARTITION_VIEWS)/demod_%.lib)
 
 # STAGE MARGINS
 # Setup slack of every endpoint at placement, after the tree and after
@@ -141,10 +146,10 @@ python3 scripts/check_margins.py --level $(1) --margins $(TECH)/tech.tcl \
 endef
 
 check-margins-demod:
-	$(call margins,demod,$(DEMOD),constraints/demod_func.sdc,$(PHYS_DEMOD_SIGNOFF),)
+	$(call margins,demod,$(PHYS_DEMOD_BUILD),constraints/demod_func.sdc,$(PHYS_DEMOD_SIGNOFF),)
 
 check-margins-tcdemod:
-	$(call margins,tcdemod,$(TOP),constraints/tcdemod_func.sdc,$(PHYS_TOP_SIGNOFF),$(PARTITION_VIEWS)/demod_slow.lib)
+	$(call margins,tcdemod,$(PHYS_TOP_BUILD),constraints/tcdemod_func.sdc,$(PHYS_TOP_SIGNOFF),$(PARTITION_VIEWS)/demod_slow.lib)
 
 # CURRENT DENSITY
 # The sign-off's current in each supply segment against the kit's DC limits,

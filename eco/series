@@ -1,0 +1,1 @@
+snr_lock_rtl.patch
