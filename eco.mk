@@ -94,30 +94,35 @@ $(DEMOD_ECO)/6_final.png: $(DEMOD_ECO)/6_final.odb flow/lib/picture.tcl
 
 # THE TOP WITH THE EDITED PARTITION
 # The top's own netlist, placement and wiring are release 1.3's. Its
-# database, DEF, netlist, extraction and constraints are linked from the
-# 1.3 build, and only what takes the partition's views or GDS is made
-# again: the merged GDS and the top's timing views.
+# database, netlist, extraction and constraints are linked from the 1.3
+# build, and only what takes the partition's views or GDS is made again:
+# the merged GDS and the top's timing views. The DEF is a copy, which
+# sign-off holds to the 1.3 DEF as its frozen start.
 TOP_ECO_HANDOFF := $(TOP_ECO)/views
-TOP_ECO_LINKED := 6_final.odb 6_final.def 6_final.v 6_final_func.sdc 6_final_shift.sdc \
+TOP_ECO_LINKED := 6_final.odb 6_final.v 6_final_func.sdc 6_final_shift.sdc \
 	$(foreach corner,$(TOP_CORNERS),6_final_$(corner).spef)
 TOP_ECO_LIBS := $(foreach corner,$(TOP_CORNERS),$(TOP_ECO_HANDOFF)/tcdemod_$(corner).lib)
 TOP_ECO_VIEWS := $(TOP_ECO_HANDOFF)/tcdemod.gds $(TOP_ECO_HANDOFF)/tcdemod.lef $(TOP_ECO_LIBS) \
 	$(addprefix $(TOP_ECO_HANDOFF)/tcdemod,.v $(foreach corner,$(TOP_CORNERS),_$(corner).spef) $(foreach mode,$(TOP_MODES),_$(mode).sdc))
 
-tcdemod-eco: $(TOP_ECO)/6_final.gds $(TOP_ECO_VIEWS)
+tcdemod-eco: $(TOP_ECO)/6_final.def $(TOP_ECO)/6_final.gds $(TOP_ECO_VIEWS)
+
+$(TOP_ECO)/6_final.def: $(TOP)/6_final.def
+	mkdir -p $(TOP_ECO)
+	cp $< $@
 
 $(addprefix $(TOP_ECO)/,$(TOP_ECO_LINKED)): $(TOP_ECO)/%: $(TOP)/%
 	mkdir -p $(TOP_ECO)
 	ln -sfn $(abspath $<) $@
 
-$(TOP_ECO)/6_final.gds: $(TOP)/6_final.def flow/lib/gds.py $(DEMOD_ECO)/6_final.gds $(DEMOD_ECO_HANDOFF)/demod.lef
+$(TOP_ECO)/6_final.gds: $(TOP_ECO)/6_final.def flow/lib/gds.py $(DEMOD_ECO)/6_final.gds $(DEMOD_ECO_HANDOFF)/demod.lef
 	mkdir -p $(TOP_ECO)
 	klayout -zz -r flow/lib/gds.py -rd design=$< -rd out=$@ -rd map=$(KLAYOUT_MAP) \
 		-rd lefs="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(abspath $(DEMOD_ECO_HANDOFF)/demod.lef)" \
 		-rd gds="$(CELL_GDS) $(MACRO_GDS)" -rd blocks="$(DEMOD_ECO)/6_final.gds" \
 		> $(TOP_ECO)/6_final_gds.log 2>&1 || (tail -20 $(TOP_ECO)/6_final_gds.log; false)
 
-$(TOP_ECO_LIBS): $(TOP_ECO_HANDOFF)/tcdemod_%.lib: $(addprefix $(TOP_ECO)/,$(TOP_ECO_LINKED)) $(DEMOD_ECO_HANDOFF)/demod_%.lib flow/tcdemod/views.tcl constraints/tcdemod_func.sdc
+$(TOP_ECO_LIBS): $(TOP_ECO_HANDOFF)/tcdemod_%.lib: $(addprefix $(TOP_ECO)/,$(TOP_ECO_LINKED)) $(TOP_ECO)/6_final.def $(DEMOD_ECO_HANDOFF)/demod_%.lib flow/tcdemod/views.tcl constraints/tcdemod_func.sdc
 	mkdir -p $(TOP_ECO_HANDOFF)
 	$(call layout,flow/tcdemod/views.tcl,$(TOP_ECO_HANDOFF)/views_$*.log,FLOW_BUILD=$(TOP_ECO) FLOW_PARTITION_VIEWS=$(DEMOD_ECO_HANDOFF) FLOW_VIEWS=$(TOP_ECO_HANDOFF) FLOW_CORNER=$*)
 
@@ -158,11 +163,13 @@ signoff-tcdemod-eco-run:
 		-D partition_run=$(SIGNOFF_OUT)/demod_eco --out $(SIGNOFF_OUT)/tcdemod_eco
 
 ECO_CHECKS := $(BUILD)/checks_eco
+ECO_RECORD_NOTE := Release 1.4 keeps release 1.3's stages up to detailed routing at both levels. The partition's ECO stage is the SNR ECO, a functional ECO on release 1.3's routed partition, held to the margins of detailed routing, and its sign-off is that of the ECO levels. The top is release 1.3's layout, timed with the edited partition's views.
 ECO_CHECK_VARIABLES := CHECKS=$(ECO_CHECKS) PHYS=$(ECO_CHECKS)/phys \
 	DEMOD_NETLIST=$(DEMOD_ECO)/6_final.v TCDEMOD_NETLIST=$(TOP)/6_final.v PARTITION_VIEWS=$(DEMOD_ECO_HANDOFF) \
 	PHYS_DEMOD_BUILD=$(DEMOD_ECO) PHYS_DEMOD_NETLIST=$(DEMOD_ECO)/6_final.v PHYS_DEMOD_SPEF=$(DEMOD_ECO)/6_final_%.spef \
 	PHYS_DEMOD_DEF=$(DEMOD_ECO)/6_final.def PHYS_DEMOD_SIGNOFF=$(SIGNOFF_OUT)/demod_eco PHYS_TOP_SIGNOFF=$(SIGNOFF_OUT)/tcdemod_eco \
-	RECORD_DEMOD_BUILD=$(DEMOD_ECO) RECORD_DOCUMENT=runs/correlation_1_4.rst
+	RECORD_DEMOD_BUILD=$(DEMOD_ECO) RECORD_DOCUMENT=runs/correlation_1_4.rst \
+	RECORD_TITLE="Correlation by stage, release 1.4" RECORD_NOTE="$(ECO_RECORD_NOTE)"
 
 signoff-eco-checks: demod-eco-earlier
 	status=0; \

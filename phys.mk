@@ -183,6 +183,8 @@ check-current-tcdemod:
 # margin fails the last step, after the document is written.
 RECORD := $(PHYS)/record
 RECORD_DOCUMENT ?= runs/correlation.rst
+RECORD_TITLE ?=
+RECORD_NOTE ?=
 RECORD_LEVELS ?= demod tcdemod
 RECORD_DEMOD_BUILD ?= $(DEMOD)
 RECORD_TOP_BUILD ?= $(TOP)
@@ -193,7 +195,7 @@ RECORD_DATABASES := floorplan:2_floorplan place:3_place cts:4_cts grt:5_1_grt ro
 
 correlation-record: $(addprefix correlation-record-,$(RECORD_LEVELS))
 	python3 scripts/correlation_record.py document --levels demod tcdemod --recorded $(RECORD_LEVELS) \
-		--sections $(RECORD) --output $(RECORD_DOCUMENT)
+		--sections $(RECORD) --output $(RECORD_DOCUMENT) $(if $(RECORD_TITLE),--title "$(RECORD_TITLE)" --note "$(RECORD_NOTE)")
 
 correlation-record-%: THREADS := 1
 correlation-record-%: LAYOUT_THREADS := 1

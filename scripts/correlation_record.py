@@ -290,9 +290,6 @@ def sources_section(args):
 
 
 INTRODUCTION = f"""\
-Correlation by stage
-====================
-
 Each stage of the flow closes timing on its own estimate of the wires and
 clocks, and keeps a margin for what the later stages add (design review
 R10). This record compares every stage's estimate with the signed-off
@@ -366,7 +363,10 @@ record once it is written, unless the project's list of open items
 
 
 def document(args):
-    text = [INTRODUCTION, "Runs read", "---------", ""]
+    text = [args.title, "=" * len(args.title), ""]
+    if args.note:
+        text += [args.note, ""]
+    text += [INTRODUCTION, "Runs read", "---------", ""]
     sections = []
     misses = []
     for level in args.levels:
@@ -446,6 +446,8 @@ def main():
     whole.add_argument("--sections", required=True)
     whole.add_argument("--output", required=True)
     whole.add_argument("--pending", default="signoff/pending", help="the project's list of open items")
+    whole.add_argument("--title", default="Correlation by stage")
+    whole.add_argument("--note", default="", help="a paragraph on what the record covers, after the title")
     args = parser.parse_args()
 
     if args.command == "document":

@@ -26,11 +26,11 @@ lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20
 name = "fast_1p32V_m40C"
 lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"]
 
-# The top's own netlist and layout are release 1.3's. Its GDS is merged
-# again with the edited partition's.
+# The top's own netlist and layout are release 1.3's, in a copy of its
+# DEF. Its GDS is merged again with the edited partition's.
 [files]
 synth = "build/tcdemod/1_synth.v"
-def = "build/tcdemod/6_final.def"
+def = "build/tcdemod_eco/6_final.def"
 gds = "build/tcdemod_eco/6_final.gds"
 
 # RELEASE 1.3 AS THE START

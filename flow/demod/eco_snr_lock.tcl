@@ -96,11 +96,10 @@ puts "eco: [llength $::eco_new_insts] cells and [llength $::eco_new_nets] nets a
 # New gates start at the centre of the pins that they join, copies on
 # their originals, and are legalized into free sites with every start cell
 # locked.
-foreach inst $::eco_new_insts {
-    if {![string match *_copy* [$inst getName]]} {
-        $inst setLocation {*}[eco_pin_centre $inst]
-    }
-}
+eco_place_at_centres [lmap inst $::eco_new_insts {
+    if {[string match *_copy* [$inst getName]]} continue
+    set inst
+}]
 global_connect
 
 proc lock_start_cells {block status} {

@@ -224,8 +224,9 @@ proc eco_substitute {root owner signals prefix} {
     return [list $moved $copied]
 }
 
-# The centre of the pins on an instance's nets, leaving out the new cells
-proc eco_pin_centre {inst} {
+# The centre of the pins on an instance's nets, leaving out the cells
+# named in ignore; empty where no other pin counts
+proc eco_pin_centre {inst ignore} {
     set xs 0
     set ys 0
     set count 0
@@ -235,7 +236,7 @@ proc eco_pin_centre {inst} {
         if {$net eq "NULL"} continue
         foreach other [$net getITerms] {
             set owner [$other getInst]
-            if {$owner eq $inst || $owner in $::eco_new_insts} continue
+            if {$owner eq $inst || $owner in $ignore} continue
             lassign [$owner getLocation] x y
             incr xs $x
             incr ys $y
@@ -243,7 +244,28 @@ proc eco_pin_centre {inst} {
         }
     }
     if {$count == 0} {
-        return [$inst getLocation]
+        return {}
     }
     return [list [expr {$xs / $count}] [expr {$ys / $count}]]
+}
+
+# Puts each cell at the centre of the pins that it joins, first those that
+# join start cells, then those that join only new cells already put
+proc eco_place_at_centres {insts} {
+    set waiting $insts
+    while {[llength $waiting]} {
+        set still {}
+        foreach inst $waiting {
+            set centre [eco_pin_centre $inst $waiting]
+            if {$centre eq ""} {
+                lappend still $inst
+            } else {
+                $inst setLocation {*}$centre
+            }
+        }
+        if {[llength $still] == [llength $waiting]} {
+            error "[llength $still] new cells join no placed cell"
+        }
+        set waiting $still
+    }
 }
