@@ -200,3 +200,23 @@ signoff:
 		$(MAKE) signoff-checks || status=1; \
 	fi; \
 	exit $$status
+
+# HAND-RUN CASES OF RELEASE 1.4
+# Release 1.3's long cases and the SNR estimate's acquisition at
+# 8 ksymbol/s, on the patched RTL and bench
+HAND_ECO := $(ECO_CHECKS)/hand
+HAND_ECO_CASES := $(HAND_CASES) snr_acquisition
+HAND_ARGS_snr_acquisition := +test=snr_acquisition
+ECO_BENCH_FILES = $(shell python3 -c 'import json; d = json.load(open("$(ECO)/design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+
+.PHONY: hand-cases-eco $(addprefix hand-eco-,$(HAND_ECO_CASES))
+hand-cases-eco: $(addprefix hand-eco-,$(HAND_ECO_CASES))
+
+$(HAND_ECO)/files.f: $(ECO)/applied
+	mkdir -p $(HAND_ECO)
+	printf '%s\n' $(SIM_MODELS) $(abspath $(ECO_BENCH_FILES)) > $@
+
+$(addprefix hand-eco-,$(HAND_ECO_CASES)): hand-eco-%: $(HAND_ECO)/files.f
+	$(call simulate,$(HAND_ECO)/files.f,tcdemod_tb,$(HAND_ECO)/$*.log,$(HAND_ARGS_$*) +period_ns=7.142)
+	tail -1 $(HAND_ECO)/$*.log | grep -qx 'BENCH PASS' || (tail -5 $(HAND_ECO)/$*.log; echo "FAIL hand case $*"; false)
+	echo "PASS hand case $*: $$(grep -h 'BENCH SUMMARY' $(HAND_ECO)/$*.log | tail -1)"

@@ -485,11 +485,12 @@ draft.
      - function
      - The unit bench's patch drives the lock input five cycles after each
        in-phase output, as the lock detectors do, and adds lock cases.
-     - The unit bench with cases: lock set by output 10 gives the first
-       estimate after output 522; lock cleared by a window's 256th output
-       gives no estimate; lock clear for one output gives the next
-       estimate 512 outputs after the re-lock.
-     - open
+     - The unit bench, bit for bit against the model's window rules and
+       arithmetic: lock from a restart, loss in mid-window, lock rising 1
+       to 300 cycles after an output, loss and return between two outputs,
+       loss on a window's 256th output, restarts around a re-lock.
+     - passing on the patched RTL; on 1.3's estimator with the lock input
+       left unused, 43 errors
    * - V2
      - ``+test=doppler`` and ``+test=mirror`` pass on 1.3 and fail on the
        draft. Both expect an ``SNR`` estimate 544 symbols after the
@@ -502,8 +503,10 @@ draft.
      - function
      - The bench's patch waits for lock and 512 in-phase outputs, and the
        weak-signal step keeps lock with lower ``LOCK_CONFIG`` thresholds.
-     - ``+test=doppler`` and ``+test=mirror`` on the patched RTL.
-     - open
+     - ``+test=doppler`` and ``+test=mirror`` on the patched RTL, each
+       checking that ``SNR`` is 0 until exactly 512 symbols after lock.
+     - passing on the patched RTL; both fail on 1.3 (an estimate 84 and
+       110 symbols into lock)
    * - V3
      - No test covers the purpose of the change. A mutant that never
        renews the selector's copy on a loss of lock passes every bench
@@ -513,10 +516,12 @@ draft.
      - minor
      - A bench run that fades the best channel until it loses lock and
        restores it.
-     - The lock-qualified window's run in the sign-off bench: at re-lock
-       the channel's ``SNR`` reads 0, and it is not selected again before
-       its first new estimate.
-     - open
+     - ``+test=reset_crossing,snr_lock`` in the sign-off bench: lock is
+       taken from the best channel in mid-window and given back, its
+       ``SNR`` reads 0 from the loss until 512 symbols after the re-lock,
+       and the selection waits for that estimate.
+     - passing on the patched RTL; fails on 1.3 (channel 0 selected 3
+       symbols after its re-lock on its old estimate)
    * - V4
      - The port rules were off by a cycle. ``stat_snr_valid`` rose one
        cycle after the lock pins fell and stayed high with ``stat_snr`` at
@@ -525,8 +530,10 @@ draft.
      - documentation
      - The strobe is no longer held (V8). The interface gives the cycle of
        the clear at the register and at the ports.
-     - Port assertions in the bench's patch.
-     - open
+     - The unit bench's one-cycle clear rule at the estimator's outputs.
+     - the estimator's rule passing; the cycle at the partition's ports
+       is not checked by any bench, because the top bench cannot see
+       ``stat_snr_valid``
    * - V5
      - The loop design note still said that the first estimate follows
        the 512th output after a restart, and quoted an estimate held at
@@ -542,8 +549,9 @@ draft.
        a mean estimate of -47.9 dB.
      - minor
      - The strobe pulses once at a clear (V8).
-     - The partition benches' traces on the patched RTL.
-     - open
+     - The partition bench on model stimulus (``tests/unit/demod_loops``)
+       on the patched RTL.
+     - passing, one trace line at each estimate and each clear
    * - V7
      - The specification's model figures for 1.4 could not be reproduced
        from the model in the tree, which has no lock rule, and some 1.3
@@ -551,8 +559,10 @@ draft.
      - documentation
      - The model's patch adds the lock rule and a run that prints the
        figures, and the documents quote that run.
-     - The model's SNR lock runs.
-     - open
+     - The model's window-rule runs (``model/snr_lock_runs.py`` in
+       release 1.4's copy), which print every figure that the
+       specification quotes.
+     - fixed
    * - V8
      - The draft put the lock term on all 507 registers that the restart
        clears, where 109 need it, and held the strobe for whole fades.

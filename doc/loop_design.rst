@@ -497,6 +497,13 @@ The estimate is within 0.4 dB from 10 dB up and reads high at low Es/N0,
 where the input clips and the M2M4 estimator is biased. Its range ends at
 24 dB, where it saturates.
 
+The table is release 1.3's. Release 1.4's model starts the windows at lock
+and drops the first in lock, so the same runs average other windows: 3.77
+to 4.71, 6.16 to 6.97, 9.96 to 10.44, 14.93 to 15.27 and 19.93 to 20.24 dB,
+with standard deviations of 0.29 to 0.56 dB (``run_snr`` of
+``model/loop_design.py`` in release 1.4's copy of the model). At 10 dB one
+seed reads 0.44 dB high, just outside the 0.4 dB above.
+
 RTL against the model
 ---------------------
 
@@ -525,6 +532,11 @@ symbols sent.
      - 810
      - 0 of 921
      - 20.4 dB
+
+The table is release 1.3's. On release 1.4's RTL the lock points are the
+same, and the SNR column reads 20.0 dB in both cases: the first estimates
+come 512 outputs after lock (outputs 873 and 1,291) and 1.3's estimates
+from windows before lock (18.4 dB at output 512 at 8 ksymbol/s) are gone.
 
 ``tests/unit/demod_loops/run.sh`` builds and runs these two cases and two
 unit benches. The Costas bench checks the loop filter's words against the

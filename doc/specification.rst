@@ -348,8 +348,8 @@ abandoned at its first uncorrectable codeblock.
 SNR estimate
 ------------
 
-Each partition's estimator sums the power of 256 in-phase outputs and its
-square, and gives the second- and fourth-moment estimate of Es/N0 at the
+Each partition's estimator sums the power of 256 in-phase outputs and
+their squares, and gives the second- and fourth-moment estimate of Es/N0 at the
 end of each window (Loop design, SNR estimator). From release 1.4 it takes
 its windows only from symbols in lock.
 
@@ -369,11 +369,15 @@ its windows only from symbols in lock.
   after a restart was before, so the first estimate follows 512 in-phase
   outputs in lock.
 
-We keep the dropped window because the lock detectors declare lock before
-the loops have settled in amplitude and timing. In the model runs of the
-loop design note, the first window in lock after a re-lock read low at
-256 ksymbol/s, and the second window read within the spread of the later
-ones at every rate.
+We keep the dropped window. It costs no logic, because the rule and its
+register are release 1.3's, where dropping it only after a restart would
+need a term of its own, and the lock detectors decide on a 64-output
+average, so the first window in lock can still hold the end of the
+pull-in. In the model's window-rule runs (``model/snr_lock_runs.py`` in
+release 1.4's copy of the model) the first window in lock read within
+0.5 dB of the later windows' mean in 12 of 20 acquisitions, and from
+0.8 dB under it to 1.2 dB over it in the others, against a standard deviation
+of 0.3 to 0.6 dB for one window (Loop design, SNR estimator accuracy).
 
 The selector keeps the last estimate that each partition strobed. A
 channel that loses lock is not eligible, and its copy reads 0 from the
@@ -383,19 +387,23 @@ with an estimate only by the hysteresis on a fresh estimate. Channels
 that all read 0 are ranked as equal, the lower channel first.
 
 Release 1.3 counted windows from the restart, whatever the lock, and
-dropped only the first. At 8 ksymbol/s with a 60 kHz offset, lock comes
-several hundred symbols after the restart, so its first estimate came from
-symbols 256 to 511, before lock, and read low. A window that held a loss of
-lock mixed the unlocked outputs in, and the estimates went on while the
-channel was out of lock. The figures of both releases are in the run record
-of the SNR ECO.
+dropped only the first. At 8 ksymbol/s with a 60 kHz offset, lock came 739
+to 1,408 symbols after the restart in the same model runs, so the first
+estimate came from symbols 256 to 511, before lock, and read 1.8 to 3.6 dB
+low on a 20 dB channel and 8.8 to 9.4 dB low on a 10 dB one. A window that
+held a loss of lock mixed the unlocked outputs in, and the estimates went
+on while the channel was out of lock. The bench's figures for both
+releases are in the run record of the SNR ECO.
 
 A fade that is shorter than the lock detectors' response is not seen. The
 detectors average over 64 in-phase outputs with hysteresis at half the
-threshold, so on a 20 dB channel with the signal gone, lock falls about 100
-symbols into the fade, and shorter fades do not clear it. A window that
-holds such a fade is still used, and reads low. A low reading can only make
-the selector leave the faded channel, never choose it.
+threshold, so on a 20 dB channel with the signal gone, lock fell 96 to 97
+symbols into the fade in the model, and fades of 5 to 80 symbols did not
+clear it. A window that holds such a fade is still used and reads low
+(16.4, 12.3 and 4.3 dB for fades of 5, 20 and 80 symbols in a 20 dB window
+at 256 ksymbol/s), and so does the window in which a longer fade begins,
+which ends before the detectors react (3.3 dB). A low reading can only
+make the selector leave the faded channel, never choose it.
 
 Resets
 ------
