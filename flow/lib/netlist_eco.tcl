@@ -204,7 +204,9 @@ proc eco_split_sinks {inst copy_net owner prefix} {
 proc eco_substitute {root owner signals prefix} {
     set moved 0
     set copied 0
-    foreach leaf [eco_tree_leaves $root] {
+    set leaves [eco_tree_leaves $root]
+    puts "eco: [llength $leaves] pins below [$root getName]"
+    foreach leaf $leaves {
         lassign $leaf iterm polarity
         set inst [$iterm getInst]
         if {[eco_is_register [$inst getMaster]] || [[$inst getMaster] isBlock]} continue
