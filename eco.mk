@@ -180,6 +180,7 @@ signoff-eco-checks: demod-eco-earlier
 	$(MAKE) check-reset-crossing $(ECO_CHECK_VARIABLES) || status=1; \
 	$(MAKE) check-reset-crossing $(ECO_CHECK_VARIABLES) RESET_NETLIST=$(TOP)/6_final.v || status=1; \
 	$(MAKE) correlation-record $(ECO_CHECK_VARIABLES) || status=1; \
+	$(MAKE) check-top-unchanged || status=1; \
 	exit $$status
 
 # Release 1.3 from the sources, then the ECO, then sign-off of the ECO
@@ -220,3 +221,19 @@ $(addprefix hand-eco-,$(HAND_ECO_CASES)): hand-eco-%: $(HAND_ECO)/files.f
 	$(call simulate,$(HAND_ECO)/files.f,tcdemod_tb,$(HAND_ECO)/$*.log,$(HAND_ARGS_$*) +period_ns=7.142)
 	tail -1 $(HAND_ECO)/$*.log | grep -qx 'BENCH PASS' || (tail -5 $(HAND_ECO)/$*.log; echo "FAIL hand case $*"; false)
 	echo "PASS hand case $*: $$(grep -h 'BENCH SUMMARY' $(HAND_ECO)/$*.log | tail -1)"
+
+# THE TOP'S OWN LAYOUT
+# The ECO's top DEF against release 1.3's, byte for byte: sign-off's frozen
+# check takes no start equal to the final layout, so it holds the top's
+# netlist against 1.3's and this check its placement, pins and wiring.
+TOP_ECO_DEF ?= $(TOP_ECO)/6_final.def
+
+.PHONY: check-top-unchanged
+check-top-unchanged:
+	@test -f $(TOP)/6_final.def || { echo "FAIL top unchanged: no release 1.3 DEF $(TOP)/6_final.def"; exit 1; }
+	@test -f $(TOP_ECO_DEF) || { echo "FAIL top unchanged: no ECO DEF $(TOP_ECO_DEF)"; exit 1; }
+	@if cmp -s $(TOP)/6_final.def $(TOP_ECO_DEF); then \
+		echo "PASS top unchanged: $(TOP_ECO_DEF) equals release 1.3's DEF, sha256 $$(sha256sum < $(TOP_ECO_DEF) | cut -c1-12)"; \
+	else \
+		echo "FAIL top unchanged: $(TOP_ECO_DEF) differs from release 1.3's DEF"; cmp $(TOP)/6_final.def $(TOP_ECO_DEF) | head -1; exit 1; \
+	fi
