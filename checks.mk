@@ -104,7 +104,7 @@ RESET_NETLIST ?= $(TOP)/1_synth.v
 
 check-reset-crossing: $(RESET_NETLIST) $(TECH)/tech.tcl scripts/check_reset_crossing.tcl
 	env CHECK_TECH=$(TECH) CHECK_NETLIST=$(RESET_NETLIST) CHECK_REPORTS=$(CHECKS)/reset_crossing/$(call check_stage,$(RESET_NETLIST)) \
-		CHECK_PARTITION_LIB=$(PARTITION_VIEWS)/demod_slow.lib \
+		CHECK_PARTITION_LIB=$(CHECK_VIEWS)/demod_slow.lib \
 		sta -no_init -no_splash -threads 1 -exit scripts/check_reset_crossing.tcl
 
 # RESET ASSERTION TIMING

@@ -165,7 +165,7 @@ signoff-tcdemod-eco-run:
 ECO_CHECKS := $(BUILD)/checks_eco
 ECO_RECORD_NOTE := Release 1.4 keeps release 1.3's stages up to detailed routing at both levels. The partition's ECO stage is the SNR ECO, a functional ECO on release 1.3's routed partition, held to the margins of detailed routing, and its sign-off is that of the ECO levels. The top is release 1.3's layout, timed with the edited partition's views.
 ECO_CHECK_VARIABLES := CHECKS=$(ECO_CHECKS) PHYS=$(ECO_CHECKS)/phys \
-	DEMOD_NETLIST=$(DEMOD_ECO)/6_final.v TCDEMOD_NETLIST=$(TOP)/6_final.v PARTITION_VIEWS=$(DEMOD_ECO_HANDOFF) \
+	DEMOD_NETLIST=$(DEMOD_ECO)/6_final.v TCDEMOD_NETLIST=$(TOP)/6_final.v CHECK_VIEWS=$(DEMOD_ECO_HANDOFF) \
 	PHYS_DEMOD_BUILD=$(DEMOD_ECO) PHYS_DEMOD_NETLIST=$(DEMOD_ECO)/6_final.v PHYS_DEMOD_SPEF=$(DEMOD_ECO)/6_final_%.spef \
 	PHYS_DEMOD_DEF=$(DEMOD_ECO)/6_final.def PHYS_DEMOD_SIGNOFF=$(SIGNOFF_OUT)/demod_eco PHYS_TOP_SIGNOFF=$(SIGNOFF_OUT)/tcdemod_eco \
 	RECORD_DEMOD_BUILD=$(DEMOD_ECO) RECORD_DOCUMENT=runs/correlation_1_4.rst \

@@ -30,6 +30,11 @@ PHYS_TOP_SPEF ?= $(TOP)/6_final_%.spef
 PHYS_DEMOD_NETLIST ?= $(DEMOD)/6_final.v
 PHYS_DEMOD_SPEF ?= $(DEMOD)/6_final_%.spef
 
+# The partition's views that the checks of the top read. They are named
+# apart from the views that the top's layout was built with, so that a
+# check on other views never starts the top's layout again.
+CHECK_VIEWS ?= $(PARTITION_VIEWS)
+
 # Each level's build folder, whose stage databases the correlation and
 # margin checks read
 PHYS_DEMOD_BUILD ?= $(DEMOD)
@@ -84,7 +89,7 @@ check-channels-demod:
 
 check-channels-tcdemod:
 	mkdir -p $(PHYS)/channels
-	$(call check_floorplan,tcdemod,$(PHYS_TOP_DEF),$(PARTITION_VIEWS)/demod.lef,routed) > $(PHYS)/channels/tcdemod.log 2>&1; status=$$?; \
+	$(call check_floorplan,tcdemod,$(PHYS_TOP_DEF),$(CHECK_VIEWS)/demod.lef,routed) > $(PHYS)/channels/tcdemod.log 2>&1; status=$$?; \
 		python3 scripts/floorplan_verdict.py --level tcdemod --log $(PHYS)/channels/tcdemod.log --status $$status
 
 # CORRELATION
@@ -112,7 +117,7 @@ check-correlation-demod:
 	$(call correlation,demod,$(PHYS_DEMOD_BUILD)/6_final.odb,$(PHYS_DEMOD_EXTRACTION),)
 
 check-correlation-tcdemod:
-	$(call correlation,tcdemod,$(PHYS_TOP_BUILD)/6_final.odb,$(PHYS_TOP_EXTRACTION),$(PARTITION_VIEWS)/demod_%.lib)
+	$(call correlation,tcdemod,$(PHYS_TOP_BUILD)/6_final.odb,$(PHYS_TOP_EXTRACTION),$(CHECK_VIEWS)/demod_%.lib)
 
 # STAGE MARGINS
 # Setup slack of every endpoint at placement, after the tree and after
@@ -149,7 +154,7 @@ check-margins-demod:
 	$(call margins,demod,$(PHYS_DEMOD_BUILD),constraints/demod_func.sdc,$(PHYS_DEMOD_SIGNOFF),)
 
 check-margins-tcdemod:
-	$(call margins,tcdemod,$(PHYS_TOP_BUILD),constraints/tcdemod_func.sdc,$(PHYS_TOP_SIGNOFF),$(PARTITION_VIEWS)/demod_slow.lib)
+	$(call margins,tcdemod,$(PHYS_TOP_BUILD),constraints/tcdemod_func.sdc,$(PHYS_TOP_SIGNOFF),$(CHECK_VIEWS)/demod_slow.lib)
 
 # CURRENT DENSITY
 # The sign-off's current in each supply segment against the kit's DC limits,
@@ -236,7 +241,7 @@ correlation-record-demod:
 	$(call record_level,demod,$(RECORD_DEMOD_BUILD),constraints/demod_func.sdc,$(PHYS_DEMOD_SIGNOFF),$(TECH),,)
 
 correlation-record-tcdemod:
-	$(call record_level,tcdemod,$(RECORD_TOP_BUILD),constraints/tcdemod_func.sdc,$(PHYS_TOP_SIGNOFF),$(RECORD_TOP_BUILD)/tech,$(PARTITION_VIEWS)/demod_%.lib,$(PARTITION_VIEWS)/demod.lef)
+	$(call record_level,tcdemod,$(RECORD_TOP_BUILD),constraints/tcdemod_func.sdc,$(PHYS_TOP_SIGNOFF),$(RECORD_TOP_BUILD)/tech,$(CHECK_VIEWS)/demod_%.lib,$(CHECK_VIEWS)/demod.lef)
 
 # CELL AREA
 # The partition's cell area by kind at each stage, synthesis to the ECO,
