@@ -153,7 +153,14 @@ twelve runs at most.
        level run failed on the frozen layout, because the faded channel
        kept its noise at 0.3 of its level (3.5 dB) and its last codeblock
        before the switch had 4 hard errors. The fade now lowers the noise
-       with the level, as the finding describes.
+       with the level, as the finding describes. From release 1.4 a
+       re-locked channel reads ``SNR`` 0 for 512 symbols, and the short
+       sign-off run no longer tells a cleared polarity from a stale one
+       (a selector mutant that keeps it passes there). The 40-codeblock
+       case waits for channel 2's first new estimate, 515 symbols after
+       its re-lock, before the fade; it passes on the 1.4 RTL and fails on
+       that mutant (channel 2 selected with its stale polarity at
+       codeblock 15).
    * - R8
      - Three 416.64 um SRAMs side by side need 1,250 um, against a 700 um
        top column, and overlap partition 2. Widening the column to fit them

@@ -268,6 +268,10 @@ that channel, the bench check read 42 s for the twelve runs at a moderate
 load. It was taken out again. R7 with 40 codeblocks would add about 7 ms
 to ``relock_polarity`` and stays a plusarg.
 
+Release 1.4's hand-run cases (``make hand-cases-eco``), the 8 ksymbol/s
+SNR acquisition case among them, and its change to the R7 case are in
+``snr_eco.rst``.
+
 Not done
 --------
 
