@@ -45,7 +45,7 @@ prints the true Es/N0 at the signal's frequency, which its noise filter puts
    channel 0 SNR 8400 at symbol 915, 0 symbols in lock, before its first estimate
    BENCH FAIL (8 errors)
 
-.. table:: First estimates in the bench's hand-run case
+.. table:: First estimates in the bench's hand-run case (Verilator, seed 1)
 
    =======  =========  ==========  =====  ========================  ======================
    channel  offset     true Es/N0  lock   1.3 (symbol 512)          1.4 (lock + 512)
@@ -55,6 +55,10 @@ prints the true Es/N0 at the signal's frequency, which its noise filter puts
    2        +60 kHz    11.52 dB    2,222  -2.94 dB (-14.5)          12.32 dB (+0.80)
    3        -60 kHz    11.52 dB    2,163  1.61 dB (-9.9)            11.65 dB (+0.13)
    =======  =========  ==========  =====  ========================  ======================
+
+In the simulator the same case locked at symbols 903 to 2,702 on the 1.4
+RTL, and its first estimates were -0.63 to +0.49 dB from the true Es/N0
+(``release_1_4.rst``); 1.3 failed it there too.
 
 At 256, 100 and 32 ksymbol/s (``+test=snr_acquisition +rates=all``) 1.3's
 first estimate was within 0.3 dB on the bench's 20 dB channels, but at 256
