@@ -181,6 +181,7 @@ signoff-eco-checks: demod-eco-earlier
 	$(MAKE) check-reset-crossing $(ECO_CHECK_VARIABLES) RESET_NETLIST=$(TOP)/6_final.v || status=1; \
 	$(MAKE) correlation-record $(ECO_CHECK_VARIABLES) || status=1; \
 	$(MAKE) check-top-unchanged || status=1; \
+	$(MAKE) eq-demod-eco || status=1; \
 	exit $$status
 
 # Release 1.3 from the sources, then the ECO, then sign-off of the ECO
@@ -237,3 +238,22 @@ check-top-unchanged:
 	else \
 		echo "FAIL top unchanged: $(TOP_ECO_DEF) differs from release 1.3's DEF"; cmp $(TOP)/6_final.def $(TOP_ECO_DEF) | head -1; exit 1; \
 	fi
+
+# EQUIVALENCE OF THE ECO
+# The edited partition's routed netlist against the patched RTL, with scan
+# shift held off and the scan outputs taken off both, as for the placed
+# partition. The hints are the 1.3 synthesis's, whose structure the edited
+# netlist keeps.
+EQ_ECO := $(DEMOD_ECO)/eq
+.PHONY: eq-demod-eco
+eq-demod-eco: $(EQ_ECO)/passed
+
+$(EQ_ECO)/passed: $(DEMOD_ECO)/6_final.odb $(DEMOD_ECO)/synth/demod.v $(call job_template,demod) flow/lib/netlist.tcl
+	rm -rf $(EQ_ECO)
+	mkdir -p $(EQ_ECO)/ref $(EQ_ECO)/net
+	$(call reference,demod,$(EQ_ECO)/ref/demod.v,scan_out,$(DEMOD_ECO)/synth/files.txt)
+	$(call layout,flow/lib/netlist.tcl,$(EQ_ECO)/netlist.log,FLOW_DB=$(DEMOD_ECO)/6_final.odb FLOW_NETLIST=$(EQ_ECO)/net/demod.v FLOW_DROP_PORTS='scan_out*')
+	cp -r $(DEMOD)/synth/stages $(EQ_ECO)/stages
+	$(call job,$(call job_template,demod),$(EQ_ECO)/job.yaml)
+	$(call equivalence,$(EQ_ECO))
+	touch $@

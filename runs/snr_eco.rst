@@ -197,6 +197,12 @@ nets ran 1.5 mm. New gates that join only new gates are now placed at the
 centre of those (29 cells added before, 24 after). The stage gives the
 same DEF from an empty folder again (md5 6536f6a4dfee).
 
+The routed ECO netlist is proved equal to the patched RTL by the
+equivalence tool (``make eq-demod-eco``, with release 1.3's synthesis
+hints): equivalent, exit 0, in 5 minutes on the development build, whose
+DEF is the release's. Sign-off's ``equiv`` proves it equal to the patched
+RTL's new synthesis too.
+
 The partition's LEF is unchanged, and its Liberty views differ only in the
 sixth digit of a few index values. The top keeps release 1.3's netlist,
 placement and wiring; its GDS is merged again with the edited partition's,
@@ -336,6 +342,12 @@ What was not checked
   Es/N0, not bit for bit: it rests on matched-filter outputs that reach no
   top port, and the model is not cycle-exact. Its arithmetic at that level
   is checked bit for bit in the unit bench.
+- Seven start cells of the restart's tree (``_29547_``, ``_46762_``,
+  ``_46805_``, ``fanout3698``, ``fanout4589``, ``rebuffer2695``,
+  ``rebuffer2716``) drive nothing after the edit, since every gate below
+  them moved to the clear. They stay, because taking them out would remove
+  start cells; a sweep with them excepted from the frozen table was not
+  tried.
 - The ECO stage finds its registers by name and traces the restart's gates
   in this netlist. On another netlist it stops if a register is missing,
   and its counts of moved and copied gates would differ.
