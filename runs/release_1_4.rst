@@ -84,6 +84,10 @@ copy 2ddc76159715), every sign-off figure within the record and
    record tcdemod: margins held at 52 of 52 stage and class checks
    PASS top unchanged: build/tcdemod_eco/6_final.def equals release 1.3's DEF
 
+The sign-off bench's twelve runs, the SNR run chained into one of them, took
+30.1 s at ``demod_eco`` and 26.8 s at ``tcdemod_eco`` (``rtl_simulation_s``)
+against the bench's 40 s.
+
 The five hand-run cases passed on the patched RTL in the simulator:
 
 .. code-block:: text
