@@ -125,14 +125,21 @@ ci-demod: $(DEMOD)/3_place.odb
 EQ := $(DEMOD)/eq
 eq-demod: $(EQ)/passed
 
+# $(call partition_equivalence,folder,database,RTL file list): the
+# partition's netlist from the database against the RTL of the list, with
+# the first synthesis's stages as hints
+define partition_equivalence
+rm -rf $(1)
+mkdir -p $(1)/ref $(1)/net
+$(call reference,demod,$(1)/ref/demod.v,scan_out,$(3))
+$(call layout,flow/lib/netlist.tcl,$(1)/netlist.log,FLOW_DB=$(2) FLOW_NETLIST=$(1)/net/demod.v FLOW_DROP_PORTS='scan_out*')
+cp -r $(DEMOD)/synth/stages $(1)/stages
+$(call job,$(call job_template,demod),$(1)/job.yaml)
+$(call equivalence,$(1))
+endef
+
 $(EQ)/passed: $(DEMOD)/3_place.odb $(DEMOD)/synth/demod.v $(call job_template,demod) flow/lib/netlist.tcl
-	rm -rf $(EQ)
-	mkdir -p $(EQ)/ref $(EQ)/net
-	$(call reference,demod,$(EQ)/ref/demod.v,scan_out,$(DEMOD)/synth/files.txt)
-	$(call layout,flow/lib/netlist.tcl,$(EQ)/netlist.log,FLOW_DB=$(DEMOD)/3_place.odb FLOW_NETLIST=$(EQ)/net/demod.v FLOW_DROP_PORTS='scan_out*')
-	cp -r $(DEMOD)/synth/stages $(EQ)/stages
-	$(call job,$(call job_template,demod),$(EQ)/job.yaml)
-	$(call equivalence,$(EQ))
+	$(call partition_equivalence,$(EQ),$(DEMOD)/3_place.odb,$(DEMOD)/synth/files.txt)
 	touch $@
 
 # PICTURE

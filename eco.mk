@@ -249,11 +249,5 @@ EQ_ECO := $(DEMOD_ECO)/eq
 eq-demod-eco: $(EQ_ECO)/passed
 
 $(EQ_ECO)/passed: $(DEMOD_ECO)/6_final.odb $(DEMOD_ECO)/synth/demod.v $(call job_template,demod) flow/lib/netlist.tcl
-	rm -rf $(EQ_ECO)
-	mkdir -p $(EQ_ECO)/ref $(EQ_ECO)/net
-	$(call reference,demod,$(EQ_ECO)/ref/demod.v,scan_out,$(DEMOD_ECO)/synth/files.txt)
-	$(call layout,flow/lib/netlist.tcl,$(EQ_ECO)/netlist.log,FLOW_DB=$(DEMOD_ECO)/6_final.odb FLOW_NETLIST=$(EQ_ECO)/net/demod.v FLOW_DROP_PORTS='scan_out*')
-	cp -r $(DEMOD)/synth/stages $(EQ_ECO)/stages
-	$(call job,$(call job_template,demod),$(EQ_ECO)/job.yaml)
-	$(call equivalence,$(EQ_ECO))
+	$(call partition_equivalence,$(EQ_ECO),$(DEMOD_ECO)/6_final.odb,$(DEMOD_ECO)/synth/files.txt)
 	touch $@
