@@ -153,21 +153,19 @@ $(DEMOD)/3_place.png $(DEMOD)/6_final.png: $(DEMOD)/%.png: $(DEMOD)/%.odb flow/l
 clean-demod:
 	rm -rf $(DEMOD)
 
-# SIGN-OFF OF RELEASE 1.3
+# SIGN-OFF
 # Every level from its sources to GDS and views, the sign-off command on
 # each, one at a time, then the project's own checks on the routed netlists.
 # A failing step doesn't stop the others, and the target fails if any did.
-# make signoff signs off release 1.4, which this target's layouts start
-# (eco.mk).
 SIGNOFF_OUT := $(BUILD)/signoff
 ROUTED_NETLISTS := DEMOD_NETLIST=$(DEMOD)/6_final.v TCDEMOD_NETLIST=$(TOP)/6_final.v
 CELL_NETLISTS_ALL := $(DEMOD)/1_synth.v $(TOP)/1_synth.v $(DEMOD)/6_final.v $(TOP)/6_final.v
 
-.PHONY: signoff-1-3 signoff-demod-run signoff-tcdemod-run signoff-checks
+.PHONY: signoff signoff-demod-run signoff-tcdemod-run signoff-checks
 
 # The top is made in a make of its own, so that it reads the routed
 # partition's views, which don't exist when this one starts.
-signoff-1-3:
+signoff:
 	$(MAKE) demod
 	$(MAKE) tcdemod PARTITION_VIEWS=$(DEMOD)/views
 	status=0; \
@@ -197,4 +195,3 @@ signoff-checks:
 	$(MAKE) correlation-record PHYS_DEMOD_SIGNOFF=$(SIGNOFF_OUT)/demod PHYS_TOP_SIGNOFF=$(SIGNOFF_OUT)/tcdemod || status=1; \
 	exit $$status
 
-include eco.mk

@@ -124,14 +124,16 @@ $(RESET_TIMING_CHECKS): check-reset-timing-%:
 # HAND-RUN CASES
 # The bench's cases that stay outside the sign-off runs for their length,
 # run on the RTL at seed 1: R3's frame lengths, R2's Doppler at every rate
-# and on a subcarrier, and R7 with a 40-codeblock CLTU. A case passes when
+# and on a subcarrier, R7 with a 40-codeblock CLTU, and the SNR estimate's
+# acquisition at 8 ksymbol/s. A case passes when
 # its last line is BENCH PASS.
 HAND := $(CHECKS)/hand
-HAND_CASES := frame_length doppler_rates doppler_subcarrier relock_long
+HAND_CASES := frame_length doppler_rates doppler_subcarrier relock_long snr_acquisition
 HAND_ARGS_frame_length := +test=frame_length
 HAND_ARGS_doppler_rates := +test=doppler +rates=all
 HAND_ARGS_doppler_subcarrier := +test=doppler +rates=subcarrier
 HAND_ARGS_relock_long := +test=relock_polarity +relock_case=relock_long
+HAND_ARGS_snr_acquisition := +test=snr_acquisition
 BENCH_FILES := $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
 
 .PHONY: hand-cases $(addprefix hand-,$(HAND_CASES))

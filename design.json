@@ -68,7 +68,7 @@
       "+test=relock_polarity",
       "+test=register_port",
       "+test=relock_all",
-      "+test=reset_crossing",
+      "+test=reset_crossing,snr_lock",
       "+test=tap_reload,tap_clamp",
       "+test=mirror"
     ]

@@ -411,6 +411,7 @@ class Demodulator:
         self.previous_inphase = (mf_i, mf_q)
 
         # lock detectors
+        counted = self.carrier_lock and self.symbol_lock
         inphase_energy = (mf_i * mf_i + mf_q * mf_q) >> 16
         difference = (mf_i * mf_i - mf_q * mf_q) >> 16
         self.carrier_average += difference - (self.carrier_average >> LOCK_AVERAGE_SHIFT)
@@ -429,6 +430,18 @@ class Demodulator:
             self.squelch = energy < self.r.squelch_threshold
 
         # snr
+        # An output counts when both locks were set before its own update. A
+        # loss of lock at that update clears the estimator, which also
+        # abandons the estimate of a window that the output completes.
+        if not (self.carrier_lock and self.symbol_lock):
+            self.snr_count = 0
+            self.snr_m2 = 0
+            self.snr_m4 = 0
+            self.snr_settled = False
+            self.snr = 0
+            return False
+        if not counted:
+            return False
         power = (mf_i * mf_i + mf_q * mf_q) >> 12
         self.snr_m2 += power
         self.snr_m4 += power * power
@@ -439,7 +452,7 @@ class Demodulator:
             self.snr_m2 = 0
             self.snr_m4 = 0
 
-            # The first window after a restart holds the pull-in and is dropped
+            # The first full window in lock holds the loops' settling and is dropped
             if not self.snr_settled:
                 self.snr_settled = True
                 return False

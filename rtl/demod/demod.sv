@@ -310,6 +310,7 @@ module demod #(
     .clk       (datapath_clk),
     .rst_n     (reset_n),
     .restart   (restart),
+    .locked    (carrier_lock && symbol_lock),
     .mf_valid  (mf_valid),
     .mf_phase  (mf_phase),
     .mf_i      (mf_i),
