@@ -948,23 +948,53 @@ its port paths only where one of them misses it. The top's setup repair
 closes against the largest margin of its classes. Hold repair leaves the
 scan data inputs out (their checks are turned off) while it repairs the
 other paths to the stage's margin, then repairs every path to the scan
-class's margin. The figures below come from the record of the build that
-release 1.3 reproduces (run record "Partition area for release 1.3"); the
-first estimate gave 0.5 ns inside a partition and 1.0 ns across the
-boundary before the tree.
+class's margin.
+
+The margins hold at every seed of the placer and router, not at one. Each
+class's margin at each stage is at least the largest loss that the
+correlation record measured for it over seeds 1 to 5 of release 1.3's
+flow, at both levels (the top with the partition of the same seed), plus
+0.02 ns of headroom, rounded up to 0.01 ns. Release 1.3 had set them from
+seed 1 alone, and four of the top's classes then missed at other seeds
+(the crossings' setup at synthesis, global route and detailed route, and
+its own setup at the floorplan). Release 1.5's builds at seeds 1 to 5 are
+judged against these margins by the same record (run record "Release
+1.5", seed table). The first estimate gave 0.5 ns inside a partition and
+1.0 ns across the boundary before the tree.
 
 .. table:: Setup and hold margins by stage and path class (ns)
 
    ==============  ===========  ===========  ===========  ===========  ===========  ===========
    stage           inside       ports        scan         own          crossing     boundary
    ==============  ===========  ===========  ===========  ===========  ===========  ===========
-   synthesis       0.30         0.30         0.30         0.65         0.50         0.50
-   floorplan       1.20 / 0.60  0.60 / 0.40  0.50 / 0.60  1.80 / 1.00  0.50 / 0.40  0.50 / 0.40
+   synthesis       0.30         0.30         0.30         0.65         0.69         0.50
+   floorplan       1.20 / 0.60  0.60 / 0.40  0.50 / 0.60  1.96 / 1.00  0.50 / 0.40  0.50 / 0.40
    placement       0.60 / 0.60  0.80 / 0.40  0.60 / 0.60  0.70 / 1.00  0.50 / 0.40  0.50 / 0.40
    clock tree      0.30 / 0.18  0.30 / 0.18  0.30 / 0.13  0.30 / 0.17  0.30 / 0.15  0.15 / 0.15
-   global route    0.05 / 0.18  0.05 / 0.18  0.05 / 0.12  0.10 / 0.15  0.10 / 0.15  0.05 / 0.15
-   routed, ECO     0.05 / 0.05  0.05 / 0.05  0.05 / 0.05  0.10 / 0.05  0.05 / 0.05  0.05 / 0.05
+   global route    0.05 / 0.18  0.05 / 0.18  0.05 / 0.12  0.12 / 0.15  0.28 / 0.15  0.05 / 0.15
+   routed, ECO     0.05 / 0.05  0.05 / 0.05  0.05 / 0.05  0.10 / 0.05  0.12 / 0.05  0.05 / 0.07
    ==============  ===========  ===========  ===========  ===========  ===========  ===========
+
+.. table:: Largest loss over seeds 1 to 5 of release 1.3's flow, setup / hold (ns)
+
+   ==============  ===============  ===============  ===============  ===============  ===============  ===============
+   stage           inside           ports            scan             own              crossing         boundary
+   ==============  ===============  ===============  ===============  ===============  ===============  ===============
+   synthesis       +0.152           none             none             +0.514           +0.661           -0.568
+   floorplan       +1.108 / +0.192  none / -0.094    none             +1.939 / +0.211  none / -0.031    -0.263 / +0.207
+   placement       +0.441 / +0.207  +0.707 / +0.149  none / +0.194    +0.472 / +0.215  +0.479 / +0.169  -0.252 / +0.305
+   clock tree      +0.219 / +0.075  +0.269 / +0.070  none / +0.099    +0.041 / +0.106  +0.263 / +0.065  -0.869 / +0.095
+   global route    -0.014 / +0.075  -0.003 / +0.067  none / +0.083    +0.100 / +0.083  +0.256 / +0.073  -0.874 / +0.118
+   routed, ECO     -0.002 / +0.013  +0.016 / +0.013  none / +0.026    +0.037 / +0.030  +0.098 / +0.014  -0.848 / +0.048
+   ==============  ===============  ===============  ===============  ===============  ===============  ===============
+
+A loss is a stage's slack less sign-off's on the same endpoint, the
+largest among the class's endpoints within 1 ns of the margin; "none"
+means no endpoint lay in that window at any seed. The scan column is the
+larger of the two levels' scan classes. The smallest headroom is
+0.020 ns (the top's own setup at global route), and eight of the top's
+entries have less than 0.03 ns. The partition's smallest is 0.031 ns
+(port setup after the tree).
 
 Each cell gives setup / hold. Synthesis times no hold, and before the tree
 no stage repairs hold, so the floorplan's and placement's hold margins
