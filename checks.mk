@@ -147,3 +147,39 @@ $(addprefix hand-,$(HAND_CASES)): hand-%: $(HAND)/files.f
 	$(call simulate,$(HAND)/files.f,tcdemod_tb,$(HAND)/$*.log,$(HAND_ARGS_$*) +period_ns=7.142)
 	tail -1 $(HAND)/$*.log | grep -qx 'BENCH PASS' || (tail -5 $(HAND)/$*.log; echo "FAIL hand case $*"; false)
 	echo "PASS hand case $*: $$(grep -h 'BENCH SUMMARY' $(HAND)/$*.log | tail -1)"
+
+# SNR CLEAR AT THE PARTITION PORTS
+# The partition's RTL locks on a clean signal at 256 ksymbol/s, and lock is
+# taken away by LOCK_CONFIG (each lock alone) and by removing the signal.
+# The status ports are checked cycle by cycle around each loss.
+SNR_CLEAR := $(BUILD)/unit/snr_clear
+SNR_CLEAR_BENCH := tests/unit/demod_snr/snr_clear_tb.sv
+PARTITION_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/demod.json"))["files"]))')
+
+.PHONY: unit-snr-clear unit-snr-clear-late
+
+$(SNR_CLEAR)/files.f: designs/demod.json
+	mkdir -p $(@D)
+	printf '%s\n' $(SIM_MODELS) $(abspath $(PARTITION_FILES) $(SNR_CLEAR_BENCH)) > $@
+
+unit-snr-clear: $(SNR_CLEAR)/files.f $(PARTITION_FILES) $(SNR_CLEAR_BENCH)
+	$(call simulate,$<,snr_clear_tb,$(SNR_CLEAR)/simulation.log)
+	tail -1 $(SNR_CLEAR)/simulation.log | grep -qx 'BENCH PASS' || (tail -5 $(SNR_CLEAR)/simulation.log; echo "FAIL unit-snr-clear"; false)
+	echo "PASS unit-snr-clear: $$(grep -c ' fell at cycle ' $(SNR_CLEAR)/simulation.log) losses of lock checked"
+
+# The same bench on a copy of the RTL whose estimator sees the lock one
+# cycle late. The target passes only when the bench fails the copy on the
+# clear's cycle.
+SNR_CLEAR_LATE := $(BUILD)/unit/snr_clear_late
+
+unit-snr-clear-late: $(PARTITION_FILES) $(SNR_CLEAR_BENCH) tests/unit/demod_snr/late_clear.patch
+	rm -rf $(SNR_CLEAR_LATE)
+	mkdir -p $(SNR_CLEAR_LATE)
+	cp -r rtl $(SNR_CLEAR_LATE)/rtl
+	patch -s -p1 -d $(SNR_CLEAR_LATE) < tests/unit/demod_snr/late_clear.patch
+	printf '%s\n' $(SIM_MODELS) $(abspath $(addprefix $(SNR_CLEAR_LATE)/,$(PARTITION_FILES)) $(SNR_CLEAR_BENCH)) > $(SNR_CLEAR_LATE)/files.f
+	if $(call simulate,$(SNR_CLEAR_LATE)/files.f,snr_clear_tb,$(SNR_CLEAR_LATE)/simulation.log); then \
+		echo "FAIL unit-snr-clear-late: the bench passed the late clear"; false; fi
+	tail -1 $(SNR_CLEAR_LATE)/simulation.log | grep -q '^BENCH FAIL' && grep -q 'cycle P+1 stat_snr_valid 0' $(SNR_CLEAR_LATE)/simulation.log \
+		|| (echo "FAIL unit-snr-clear-late: the bench did not fail on the clear's cycle"; false)
+	echo "PASS unit-snr-clear-late: the late clear fails the bench, $$(tail -1 $(SNR_CLEAR_LATE)/simulation.log)"
