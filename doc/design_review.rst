@@ -537,10 +537,13 @@ draft.
      - documentation
      - The strobe is no longer held (V8). The interface gives the cycle of
        the clear at the register and at the ports.
-     - The unit bench's one-cycle clear rule at the estimator's outputs.
-     - the estimator's rule passing; the cycle at the partition's ports
-       is not checked by any bench, because the top bench cannot see
-       ``stat_snr_valid``
+     - The unit bench's one-cycle clear rule at the estimator's outputs,
+       and from release 1.5 the partition bench ``make unit-snr-clear``
+       (in CI), which checks ``stat_snr_valid`` and ``stat_snr`` in the
+       cycles after a lock pin falls, for each pin alone, with and without
+       an estimate held, and on a window's last output.
+     - passing; the same bench fails on a copy whose clear comes a cycle
+       late (``make unit-snr-clear-late``, 16 errors)
    * - V5
      - The loop design note still said that the first estimate follows
        the 512th output after a restart, and quoted an estimate held at
