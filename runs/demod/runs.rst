@@ -1,9 +1,9 @@
 Partition runs
 ==============
 
-Every run used 8 threads and seed 1. Setup figures are at the slow corner
-and hold figures the worst of the three corners, from the flow's own
-extraction unless the run was signed off. Cell area counts standard cells
+Every run used 8 threads and seed 1, but run 14, which used 4. Setup
+figures are at the slow corner and hold figures the worst of the three
+corners, from the flow's own extraction unless the run was signed off. Cell area counts standard cells
 with buffers and the clock tree, without fill. No run had global-route
 overflow or a detailed-route marker.
 
@@ -40,4 +40,8 @@ overflow or a detailed-route marker.
    12   the same, slack at sign-off      signed     0.449     0.0      0.112                                  ``area_1_3.rst``
    13   11 with one cell moved in the    ECO        0.708     0.0      0.119     0         0      548,742     ``area_1_3.rst``
         ECO for sign-off's router check
+   14   11 with the ECO's Metal2 gaps    ECO        0.705     0.0      0.119     0         0      548,742     ``notch_query.rst``
+        found by query, 24 cells
+        mirrored
+   14   the same, slack at sign-off      signed     0.781     0.0      0.115               0                  ``notch_query.rst``
    ===  ===============================  =========  ========  =======  ========  ========  =====  ==========  ================================
