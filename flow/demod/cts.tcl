@@ -10,13 +10,20 @@ estimate_parasitics -placement
 # held only four or five sinks and the tree took 1,179 buffers instead of
 # 670. The skew limit is the partition's share of the core skew, and the
 # tree below the clock gate is balanced with the rest.
+# The leaves aim at 0.15 ns at the slow corner (about 0.09 ns at typical,
+# where sign-off allows 0.15 ns), so that the fanout limit and not the slew
+# sets their load. At the libraries' own 92.5 ps the tree took eight-sink
+# buf_4 leaves at some seeds and four- or five-sink buf_2 leaves at others,
+# 11,100 to 13,200 um2.
 set clock_buffers [lsearch -all -inline [read_list $tech_dir/cells_clock.txt] sg13g2_buf_*]
 set partition_skew 0.3
+set leaf_slew 0.15
 clock_tree_synthesis \
     -root_buf sg13g2_buf_16 \
     -buf_list $clock_buffers \
     -sink_clustering_size 8 \
     -sink_clustering_max_diameter 100 \
+    -max_slew $leaf_slew \
     -balance_levels \
     {*}[clock_tree_limits $partition_skew]
 
