@@ -15,7 +15,11 @@ set_voltage_domain -power $power_net -ground $ground_net
 define_pdn_grid -name core -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -spacing 4.0 -pitch 50.0 -offset 12.0 -extend_to_boundary
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# The stacks take four cuts a via, as many as the TopMetal1 via has. Stacks
+# as wide as the strap blocked about nine Metal2 and Metal4 tracks in each
+# strap's gcell, where global route went a track over the capacity at some
+# seeds; four cuts block four tracks.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 4
 
 # SRAM GRID
 # The SRAMs' supply pins run north and south on Metal4. Metal5 straps
