@@ -39,6 +39,11 @@ check_macros $macro_orientations
 check_supplies [list $power_net $ground_net] -floorplanning
 
 # PLACEMENT
+# The repairs price 1% of the period at 0.6% of the area, half the default.
+# At the default the placement's repair upsized up to 1,600 cells on paths
+# that met their margin, and changed the area by -300 to +2,400 um2 with
+# the seed.
+set_opt_config -area_per_period 0.6
 global_placement -timing_driven -density 0.62 -random_seed $seed -skip_initial_place
 estimate_parasitics -placement
 report_stage 3_global_place $margin(setup,place)
