@@ -40,8 +40,14 @@ overflow or a detailed-route marker.
    12   the same, slack at sign-off      signed     0.449     0.0      0.112                                  ``area_1_3.rst``
    13   11 with one cell moved in the    ECO        0.708     0.0      0.119     0         0      548,742     ``area_1_3.rst``
         ECO for sign-off's router check
-   14   11 with the ECO's Metal2 gaps    ECO        0.705     0.0      0.119     0         0      548,742     ``notch_query.rst``
+   14   release 1.4's RTL merged         ECO        0.677     0.0      0.113     0         0      547,415     ``area_seeds.rst``
+   14   the same, slack at sign-off      signed     0.767     0.0      0.114                                  ``area_seeds.rst``
+   15   14 with clock leaves at 0.15 ns  grt        0.317     0.0      0.133     0                544,227     ``area_seeds.rst``
+   16   15 with four-cut supply stacks   ECO        0.607     0.0      0.115     0         0      544,271     ``area_seeds.rst``
+   17   16 with the area price at 0.6    ECO        0.647     0.0      0.123     0         0      544,765     ``area_seeds.rst``
+   17   the same, slack at sign-off      signed     0.661     0.0      0.121                                  ``area_seeds.rst``
+   18   11 with the ECO's Metal2 gaps    ECO        0.705     0.0      0.119     0         0      548,742     ``notch_query.rst``
         found by query, 24 cells
         mirrored
-   14   the same, slack at sign-off      signed     0.781     0.0      0.115               0                  ``notch_query.rst``
+   18   the same, slack at sign-off      signed     0.781     0.0      0.115               0                  ``notch_query.rst``
    ===  ===============================  =========  ========  =======  ========  ========  =====  ==========  ================================
