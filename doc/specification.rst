@@ -756,6 +756,210 @@ drops of the two levels add, and each level gets 1.5%, which is 16.2 mV at
 the slow corner's 1.08 V. Current density is held to the kit's DC limits by a
 project script.
 
+Spare cells
+-----------
+
+Release 1.5 is built with spare cells so that a later change of function
+can be made as a metal-only ECO on its database. The spares stand in
+islands, each a small block of cells with its own tie cells, placed and
+fixed by the floorplan before any other cell is placed. An ECO that uses
+them changes only the metal and via layers: it moves spare inputs off their
+tie nets onto functional nets and joins spare outputs to the loads that it
+needs. Every cell keeps its master and its place.
+
+Island contents
+~~~~~~~~~~~~~~~
+
+We size the mix from release 1.4's SNR change, the one functional ECO so
+far, which needed 11 new gates and 13 repair buffers (run record "SNR ECO of
+release 1.4"). The gates were a NAND2, an OR2, a NOR2 (sized up to
+``sg13g2_nor2_2``), two AND2, four NOR4, a NAND4 and an AO21, and the
+repair added nine ``sg13g2_buf_1`` and four ``sg13g2_buf_2``. We also
+consider three likely fixes:
+
+- at the SNR estimator, a qualifying condition and a wide zero test like
+  1.4's, which need 2- and 4-input NAND and NOR, AND-OR logic and
+  inverters;
+- at a loop's control (Costas or timing loop), a changed enable or clamp,
+  which needs a MUX2 in front of a register, a comparison bit (XOR) and
+  often one new register;
+- at the top's register file, a new or changed configuration bit, which
+  needs an address decode (NAND4 or NOR4), a MUX2 as the load enable, an
+  AOI or OAI on the read-back path and one or two registers.
+
+Each such fix lies within one unit, so it can draw on the islands around
+that unit. With three islands in reach, the island below gives 6 NAND2 and
+6 NOR2 (each also an inverter with its inputs joined), 3 NAND4, 3 NOR4, 3
+AOI21, 3 OAI21, 3 XOR2, 3 MUX2, 3 inverters, 3 buffers and 6 flops, which
+covers the 11 gates of release 1.4 (OR2 and AND2 as NOR2 or NAND2 with an
+inverter, AO21 as AOI21 with an inverter) and either of the other fixes.
+Release 1.4's thirteen buffers fed one clear net of 53 loads; a metal-only
+fix of that kind takes its buffers from unused gates of further islands.
+Every spare is from the logic cell list of the technology set-up, at the
+smallest drive except the buffer, so that the new nets' loads can be driven
+over the island distance below.
+
+.. table:: One island (both levels)
+
+   ===========  ====================  =====  ===========  ==========
+   function     cell                  count  tied inputs  area (um2)
+   ===========  ====================  =====  ===========  ==========
+   NAND2        ``sg13g2_nand2_1``    2      4            14.52
+   NAND4        ``sg13g2_nand4_1``    1      4            10.89
+   NOR2         ``sg13g2_nor2_1``     2      4            14.52
+   NOR4         ``sg13g2_nor4_1``     1      4            10.89
+   AOI21        ``sg13g2_a21oi_1``    1      3            9.07
+   OAI21        ``sg13g2_o21ai_1``    1      3            9.07
+   XOR2         ``sg13g2_xor2_1``     1      2            14.52
+   MUX2         ``sg13g2_mux2_1``     1      3            18.14
+   inverter     ``sg13g2_inv_1``      1      1            5.44
+   buffer       ``sg13g2_buf_2``      1      1            9.07
+   scan flop    ``sg13g2_sdfrbpq_1``  2      2 (D)        127.01
+   tie low      ``sg13g2_tielo``      4                   29.04
+   island                             18     31           272.17
+   ===========  ====================  =====  ===========  ==========
+
+Inputs and outputs
+~~~~~~~~~~~~~~~~~~
+
+Every gate input and every flop's D input is held low by the island's own
+tie cells, at most 8 pins to a tie cell (the kit Liberty's fanout limit),
+as the SRAMs' constant inputs are shared. The 31 pins need 4 tie cells.
+The tie cells and their nets are marked so that the repairs leave them, as
+they would otherwise give every pin a tie cell of its own. Gate outputs are
+left open. No input floats, and each gate's output is a constant.
+
+An ECO that needs a constant 1 for an unused input of a wider gate joins
+that input to one of the gate's used inputs (a NAND4 with two inputs joined
+is a NAND3).
+
+Spare flops
+~~~~~~~~~~~
+
+The two flops of an island are scan flops that already sit on the clock
+tree, the reset tree and a scan chain, with only D tied low:
+
+- The clock pin is on the level's ungated core clock net (``clk``), so the
+  tree builder balances it with the other sinks. A tied clock would have to
+  be moved onto a leaf of the tree in the ECO, which loads a leaf that was
+  balanced without it. The flops are placed and fixed, but not marked
+  against change, because a marked sink stops the tree builder.
+- The reset pin is on the core reset tree. Every flop of the kit has a
+  reset pin, and an ECO register in a control path must be reset with its
+  neighbours. The partition's tree then has 4,271 reset pins and at least
+  534 leaves (533 before).
+- The flop is a scan flop on ``scan_en``, and the chains are stitched by
+  location after the first placement as for every other flop, so a spare
+  flop sits in the chain nearest to it. Every register stays on a chain
+  (the floorplan check asks for this), and a spare flop that an ECO takes
+  into use keeps its place in its chain, so the chain's length and order,
+  and with them the test patterns' shape, are unchanged. The partition's
+  chains grow from 1,065 or 1,066 flops to at most 1,069, within the
+  1,200 of a chain.
+
+After reset a spare flop holds 0 and loads 0 at every edge in ``func``, so
+no control output can be unknown through it. In ``shift`` it passes the
+chain's data like any other flop, so the scan shift simulation covers it.
+
+At the top, the island nearest the register-port pins has one of its two
+flops on ``reg_clk`` and the register domain's reset, so that a fix on the
+AXI4-Lite side of the register file has a register of its own clock. That
+flop joins chain 19, the register domain's chain. Every other spare flop of
+the top is on ``clk``.
+
+Islands and distance
+~~~~~~~~~~~~~~~~~~~~
+
+Islands lie on a grid over the level's placement area, one island at the
+centre of each grid cell. An island that would meet a memory, its halo, a
+blockage or a cut row moves to the nearest place where it meets none. We
+keep islands 30 um from every memory, which keeps them off the memories'
+pin faces, where the read registers stand in four rows behind a 10 um halo.
+Islands never stand in the channels or the top's bands.
+
+With the grid cell W/n by H/m, no point of the area is more than
+W/(2n) + H/(2m) from its cell's centre, measured along x and y as a wire
+runs. We hold every register of a level within 450 um of an island's centre
+by that measure.
+
+.. table:: Islands per level
+
+   ============================  ======================  ====================
+   item                          ``demod``               ``tcdemod`` column
+   ============================  ======================  ====================
+   area spread over              core, 1,165.4 x         top column, 650 x
+                                 979.0 um                994 um
+   grid                          3 x 2                   2 x 2
+   largest distance on the grid  194.2 + 244.8 = 439 um  162.5 + 248.5 = 411 um
+   islands                       6                       4
+   cells                         108                     72
+   area                          1,633 um2               1,089 um2
+   share of the level's cells    0.30% of 549,000 um2    0.62% of 175,000 um2
+   ============================  ======================  ====================
+
+In the partition no grid centre lies within 30 um of a memory, so the
+islands stay on the grid and the bound is 439 um. At the top the column's
+memories cover both southern grid centres, so those islands move beside
+the frame buffers. The floorplan therefore measures the bound on the
+placed islands: it reports the largest distance from any free row site of
+the area to its nearest island, which bounds every register that the
+placer can put there. The floorplan check then measures the largest
+distance from a placed register to its nearest island and fails above
+450 um. The top's registers in the north and south bands lie outside the
+column and are not held to the bound, because the bands take no islands.
+
+Area and the partition's size
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Spares count as standard cells in our utilization. The floorplan sizes the
+partition's core from the synthesized cells with their scan twins, 6% more
+for what the later stages add, and now the spares' own area, all at 54%.
+The spares take no share of the growth, because no repair changes them; the
+12 flops add about two leaf buffers to the clock tree and one to the reset
+tree. The spares' 1,633 um2 thus add 3,024 um2 to the core, about 1.3 um to
+its height and 1.6 um to its width before the rounding to whole rows and
+site pairs, and about 3,100 um2 to the die, against the outline's
+1.185 mm2 (release 1.4's die was 1.179 mm2). The utilization
+that the floorplan check holds stays at 54% by design, with the spares in
+it.
+
+The top's strip is set by the partitions, so the top's spares add to its
+cell area (1,089 um2) but not to its outline.
+
+Finding and using them
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every spare instance is named ``spare<island>_<function><n>``, such as
+``spare3_nand2_1`` or ``spare3_flop0``, and every tie net
+``spare<island>_tie<n>``. An ECO script finds an island by the prefix
+(``get_cells spare3_*``), a kind by master, and the islands near a unit by
+location. The floorplan's log lists each island with its box. Inside the
+partition, each of the four instances has its own islands
+(``u_demod0/spare3_nand2_1``), but a partition ECO changes all four alike.
+
+An ECO may:
+
+- disconnect spare inputs from their tie nets and connect them to
+  functional nets;
+- connect spare outputs, or a spare flop's Q beside its chain link, to
+  functional loads;
+- disconnect functional pins and reconnect them to spare outputs.
+
+It may not move, add, remove or resize a cell, change the clock, reset,
+``scan_en`` or scan data pins of a spare flop, or change the tie cells.
+The ECO's sign-off configuration holds this by a ``[frozen]`` table with
+``keep = ["base_layers"]`` (the same cells in the same places) against
+release 1.5's routed layout.
+
+Checks with spares
+~~~~~~~~~~~~~~~~~~
+
+The spares are not in the RTL. In ``func`` a spare flop's Q reaches only
+the next flop's scan data input, which ``scan_en`` low ignores, and a spare
+gate's output reaches nothing, so no port and no functional register sees
+a spare. The sign-off's structure check lists the spares' constant outputs
+under ``[[allow]]`` by the ``spare*`` names, with this reason.
+
 Sizes and margins
 -----------------
 
@@ -817,7 +1021,8 @@ ours, and the README shows both.
    ======================================================  ==================
 
 The floorplan sizes the core from the synthesized cells with their scan
-twins, 6% more for what the later stages add, at 54% (below). The project's
+twins, 6% more for what the later stages add, and the spare cells
+(Spare cells, Area and the partition's size), at 54% (below). The project's
 floorplan check holds the routed partition to a window and the placed one
 to the same window less what the stages after placement add:
 
