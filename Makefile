@@ -19,7 +19,7 @@ DEMOD_SDC ?= constraints/demod_func.sdc
 FLOW_LIB := $(wildcard flow/lib/*.tcl)
 # The partition's stages read only these, so the top's own procedures in
 # flow/lib leave the partition as it is
-DEMOD_LIB := $(addprefix flow/lib/,checks.tcl scan.tcl report.tcl regions.tcl parasitics.tcl reset_tree.tcl ties.tcl route.tcl)
+DEMOD_LIB := $(addprefix flow/lib/,checks.tcl scan.tcl report.tcl regions.tcl parasitics.tcl reset_tree.tcl ties.tcl spares.tcl route.tcl)
 
 .PHONY: all tech demod demod-synth demod-floorplan demod-place demod-cts demod-grt demod-route demod-eco demod-final demod-gds demod-views ci-demod eq-demod picture-demod clean-demod
 

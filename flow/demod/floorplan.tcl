@@ -28,7 +28,12 @@ foreach inst [$block getInsts] {
 }
 set later_growth 0.06
 set utilization 0.54
-set core_area [expr {($cell_area + $scan_area) * (1 + $later_growth) / $utilization + $macro_area}]
+
+# Spare islands on a grid of three by two count as cells, but no repair
+# grows them.
+set spare_grid {3 2}
+set spare_area [expr {[lindex $spare_grid 0] * [lindex $spare_grid 1] * [spare_island_area]}]
+set core_area [expr {(($cell_area + $scan_area) * (1 + $later_growth) + $spare_area) / $utilization + $macro_area}]
 
 # OUTLINE
 # Four partitions, the 650 um top column and two 40 um channels lie side by
@@ -58,8 +63,8 @@ set core_width [expr {floor($core_width / $site_width / 2) * 2 * $site_width}]
 set core_height [expr {floor($core_height / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
-puts [format "outline: cells %.0f um2, scan %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-    $cell_area $scan_area $macro_area $core_width $core_height $die_width $die_height]
+puts [format "outline: cells %.0f um2, scan %.0f um2, spares %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
+    $cell_area $scan_area $spare_area $macro_area $core_width $core_height $die_width $die_height]
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \
@@ -129,6 +134,13 @@ foreach master [list $history_sram $tap_sram] {
     set macro [instances_of $master]
     puts "[$macro getName]: [hold_registers_at_pins $macro $halo_y [expr {4 * $row_height}]] read registers at the pins"
 }
+
+# SPARE ISLANDS
+# The islands stand 30 um clear of the memories, off the read registers'
+# rows at their pin faces, and are fixed before any other cell is placed.
+set core_box [list $margin_x $margin_y [expr {$margin_x + $core_width}] $core_top]
+set spare_islands [place_spare_islands $core_box {*}$spare_grid 30.0 clk scan_en]
+puts [format "spares: every free site within %.0f um of an island" [spare_distance_bound $core_box $spare_islands 10.0]]
 
 # GRID
 source flow/demod/pdn.tcl

@@ -11,6 +11,7 @@ source flow/lib/regions.tcl
 source flow/lib/parasitics.tcl
 source flow/lib/reset_tree.tcl
 source flow/lib/ties.tcl
+source flow/lib/spares.tcl
 source flow/lib/route.tcl
 source $::env(FLOW_TOOL_HOOKS)
 set_thread_count $::env(FLOW_THREADS)
