@@ -590,5 +590,63 @@ if {$level eq "tcdemod"} {
     check_full_scan
 }
 
+# SPARE ISLANDS
+# Every register of the partition, and every register of the top's column,
+# lies within 450 um of an island's centre, measured along x and y.
+set spare_reach 450.0
+set islands {}
+foreach inst $cells {
+    if {![regexp {^spare([0-9]+)_} [$inst getName] -> island]} continue
+    lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+    if {[dict exists $islands $island]} {
+        lassign [dict get $islands $island] ix0 iy0 ix1 iy1 count fixed
+        dict set islands $island [list [expr {min($x0, $ix0)}] [expr {min($y0, $iy0)}] \
+            [expr {max($x1, $ix1)}] [expr {max($y1, $iy1)}] [incr count] \
+            [expr {$fixed && [$inst getPlacementStatus] in {FIRM LOCKED}}]]
+    } else {
+        dict set islands $island [list $x0 $y0 $x1 $y1 1 [expr {[$inst getPlacementStatus] in {FIRM LOCKED}}]]
+    }
+}
+set loose [llength [lsearch -all -index 5 -exact [dict values $islands] 0]]
+expect {[dict size $islands] > 0 && $loose == 0} "[dict size $islands] spare islands, every spare fixed ($loose islands not)"
+if {$level eq "tcdemod"} {
+    set west [$block findInst u_demod1]
+    set east [$block findInst u_demod2]
+    if {$west eq "NULL" || $east eq "NULL"} {
+        set served {}
+        fail "no top column between u_demod1 and u_demod2"
+    } else {
+        lassign [box_um [$west getBBox]] -> column_y0 column_x0 column_y1
+        set column_x1 [lindex [box_um [$east getBBox]] 0]
+        set served [list $column_x0 $column_y0 $column_x1 $column_y1]
+    }
+} else {
+    set served $core
+}
+if {[dict size $islands] && [llength $served]} {
+    lassign $served sx0 sy0 sx1 sy1
+    set farthest 0.0
+    set farthest_name ""
+    set registers 0
+    foreach inst $cells {
+        if {![is_register $inst] || [string match spare* [$inst getName]]} continue
+        lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+        set x [expr {($x0 + $x1) / 2}]
+        set y [expr {($y0 + $y1) / 2}]
+        if {$x < $sx0 || $x > $sx1 || $y < $sy0 || $y > $sy1} continue
+        incr registers
+        set nearest [tcl::mathfunc::min {*}[lmap box [dict values $islands] {
+            lassign $box ix0 iy0 ix1 iy1
+            expr {abs($x - ($ix0 + $ix1) / 2) + abs($y - ($iy0 + $iy1) / 2)}
+        }]]
+        if {$nearest > $farthest} {
+            set farthest $nearest
+            set farthest_name [$inst getName]
+        }
+    }
+    expect {$registers > 0 && $farthest <= $spare_reach} \
+        [format "%d registers within %.0f um of a spare island (farthest %.1f um, %s)" $registers $spare_reach $farthest $farthest_name]
+}
+
 puts "floorplan check of $level: $failures failed"
 if {$failures} { exit 1 }
