@@ -13,4 +13,5 @@ read_def $::env(FLOW_DEF)
 
 # The image is drawn by a viewer that runs without a display
 set width [expr {[info exists ::env(FLOW_IMAGE_WIDTH)] ? $::env(FLOW_IMAGE_WIDTH) : 1200}]
-gui::show "save_image -width $width $::env(FLOW_IMAGE)" false
+# The spare islands are drawn in the first highlight colour
+gui::show "select -type Inst -name spare* -highlight 0; save_image -width $width $::env(FLOW_IMAGE)" false

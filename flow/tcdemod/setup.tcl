@@ -12,6 +12,7 @@ source flow/lib/top_report.tcl
 source flow/lib/top_clock.tcl
 source flow/lib/reset_tree.tcl
 source flow/lib/ties.tcl
+source flow/lib/spares.tcl
 source flow/lib/route.tcl
 source $::env(FLOW_TOOL_HOOKS)
 set_thread_count $::env(FLOW_THREADS)
