@@ -889,23 +889,27 @@ by that measure.
    ============================  ======================  ====================
    area spread over              core, 1,165.4 x         top column, 650 x
                                  979.0 um                994 um
-   grid                          3 x 2                   2 x 2
-   largest distance on the grid  194.2 + 244.8 = 439 um  162.5 + 248.5 = 411 um
-   islands                       6                       4
-   cells                         108                     72
-   area                          1,633 um2               1,089 um2
-   share of the level's cells    0.30% of 549,000 um2    0.62% of 175,000 um2
+   grid                          3 x 2                   2 x 3
+   largest distance on the grid  194.2 + 244.8 = 439 um  162.5 + 165.7 = 328 um
+   islands                       6                       6
+   cells                         108                     108
+   area                          1,633 um2               1,633 um2
+   share of the level's cells    0.30% of 549,000 um2    0.93% of 176,000 um2
+   free-site bound (floorplan)   440 um                  338 um
+   farthest register (placed)    435.4 um                324.3 um
    ============================  ======================  ====================
 
 In the partition no grid centre lies within 30 um of a memory, so the
-islands stay on the grid and the bound is 439 um. At the top the column's
-memories cover both southern grid centres, so those islands move beside
-the frame buffers. The floorplan therefore measures the bound on the
-placed islands: it reports the largest distance from any free row site of
-the area to its nearest island, which bounds every register that the
-placer can put there. The floorplan check then measures the largest
-distance from a placed register to its nearest island and fails above
-450 um. The top's registers in the north and south bands lie outside the
+islands stay on the grid and the bound is 439 um (440 um measured on the
+row sites, which lie on a 0.48 um grid). At the top the column's memories
+cover four of the six grid centres, so those islands move beside the
+memories, to their west and east. A grid of 2 x 2 would have left a free
+site 452 um from its nearest island for that reason, so the column takes
+2 x 3. The floorplan therefore measures the bound on the placed islands:
+it reports the largest distance from any free row site of the area to its
+nearest island, which bounds every register that the placer can put
+there. The floorplan check then measures the largest distance from a
+placed register to its nearest island and fails above 450 um. The top's registers in the north and south bands lie outside the
 column and are not held to the bound, because the bands take no islands.
 
 Area and the partition's size
@@ -924,16 +928,38 @@ that the floorplan check holds stays at 54% by design, with the spares in
 it.
 
 The top's strip is set by the partitions, so the top's spares add to its
-cell area (1,089 um2) but not to its outline.
+cell area (1,633 um2, 0.93% of its own cells, where the column's
+utilization is about 16%) but not to its outline. We give the column the
+same number of islands as the partition because its memories break its
+free area into strips.
+
+.. table:: The partition and top with and without spares (seed 1)
+
+   ==================================  ======================  ======================
+   figure                              without spares          with spares
+   ==================================  ======================  ======================
+   partition core                      1,165.44 x 979.02 um    1,167.36 x 979.02 um
+   partition die                       1.1777 mm2              1.1796 mm2
+   partition cells, placed             531,659 um2 (52.3%)     533,425 um2 (52.4%)
+   partition cells, routed             547,415 um2 (53.85%)    549,447 um2 (53.95%)
+   top's own cells, routed             174,700 um2             176,327 um2
+   ==================================  ======================  ======================
+
+The utilization is cells over the core less the macros, as the floorplan
+check reports it. The figures without spares are those of the same
+sources' build without islands. The core grew one site pair in width and
+no row in height after the rounding.
 
 Finding and using them
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Every spare instance is named ``spare<island>_<function><n>``, such as
-``spare3_nand2_1`` or ``spare3_flop0``, and every tie net
-``spare<island>_tie<n>``. An ECO script finds an island by the prefix
+Every spare instance is named ``spare<island>_<function>_<n>``, such as
+``spare3_nand2_1`` or ``spare3_flop_0``, the tie cells
+``spare<island>_tie_<n>`` and their nets ``spare<island>_tie_<n>_net``.
+Islands are numbered by grid row from the south, west to east. An ECO script finds an island by the prefix
 (``get_cells spare3_*``), a kind by master, and the islands near a unit by
-location. The floorplan's log lists each island with its box. Inside the
+location. The floorplan's log lists each island with its box (``spares: island``
+lines). Inside the
 partition, each of the four instances has its own islands
 (``u_demod0/spare3_nand2_1``), but a partition ECO changes all four alike.
 
@@ -957,8 +983,14 @@ Checks with spares
 The spares are not in the RTL. In ``func`` a spare flop's Q reaches only
 the next flop's scan data input, which ``scan_en`` low ignores, and a spare
 gate's output reaches nothing, so no port and no functional register sees
-a spare. The sign-off's structure check lists the spares' constant outputs
-under ``[[allow]]`` by the ``spare*`` names, with this reason.
+a spare. The comparisons of netlist against synthesis and RTL, and the
+equivalence tool, take registers that they cannot pair as free, so the
+spare flops need no entry, and the sign-off's structure check finds no
+constant output on a spare, because no spare output has a net. The scan
+shift simulation shifts through the spare flops with the rest of each
+chain, and the four-state reset simulation sees them reset with their
+domain. An ECO that connects a spare gives it a net, and its sign-off then
+sees the spares that are still tied as constant outputs.
 
 Sizes and margins
 -----------------
