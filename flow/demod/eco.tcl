@@ -29,17 +29,8 @@ repair_design
 repair_partition_setup route
 repair_timing -hold -hold_margin $margin(hold,route)
 
-# ROUTER CHECK
-# Sign-off's check of the routes finds a 0.15 um Metal2 notch on net2332
-# inside the U-turn that reaches the A2 pin of _39048_ (883.9, 519.7 um).
-# The router's own check passes it, the kit's DRC deck too, and a new
-# route of the net alone draws it again. The cell moves one site east,
-# where two sites are free, and on its new routes the check passes.
-set moved [move_cells_by_sites {_39048_ 1}]
-
 # ROUTE THE CHANGED NETS
 route_changes 5_3_eco $before
-release_moved_cells $moved
 log_reset_tree_changes 5_3_eco $reset_synchronizer $reset_state
 hold_reset_trees $reset_synchronizer
 write_db $build/5_3_eco.odb

@@ -70,32 +70,3 @@ proc route_changes {stage before} {
     route_detail $stage
     check_placement -verbose
 }
-
-# Moves each named cell by a number of sites along its row, for a fault at
-# its pins that the router's own check does not see, so that the routes of
-# its nets are drawn again. The cells are held where they are put until
-# release_moved_cells, since legalization would take them back. A missing
-# cell stops the stage. Returns the cells.
-proc move_cells_by_sites {moves} {
-    set block [ord::get_db_block]
-    set site [[[lindex [$block getRows] 0] getSite] getWidth]
-    set moved {}
-    foreach {name sites} $moves {
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} {
-            error "no cell $name to move"
-        }
-        lassign [$inst getLocation] x y
-        $inst setLocation [expr {$x + $sites * $site}] $y
-        $inst setPlacementStatus FIRM
-        lappend moved $inst
-        puts "eco: $name moved by $sites sites"
-    }
-    return $moved
-}
-
-proc release_moved_cells {cells} {
-    foreach inst $cells {
-        $inst setPlacementStatus PLACED
-    }
-}

@@ -129,3 +129,31 @@ What was not run or not checked:
 - A gap with no pin within a track of it, a fixed cell, or a mirrored cell
   whose new route draws another gap stops the stage, and needs a change
   by hand.
+
+On release 1.5's netlist
+------------------------
+
+The merged RTL (release 1.4's change in the sources) gives a new netlist,
+and the query did not carry over. Built at seeds 1 to 5 from commit
+75383cb with 8 threads, the stage found 11, 23, 22, 17 and 19 gaps before
+its repair, mirrored their cells, and still found 1, 2, 3, 1 and 2 after
+the new routes, so it stopped at every seed::
+
+    notch: 5_3_eco_before, 11 on Metal2
+    notch: 5_3_eco, Metal2 0.045 um on _25402_ at 417.293 909.003 um, box 417.020 908.980 417.565 909.025, pin _52336_/B1
+    Error: eco.tcl, 45 5_3_eco: 1 notches left on Metal2
+
+The same netlist without the query, built at seeds 1 to 5 from commit
+0c07fe0 (the stage then moved whichever cell carried the old name by one
+site, which changes nothing that the query or sign-off reads), passed
+sign-off's routing check at every seed (``signoff run --only
+slack,routing,antenna``, 6 of 6 routing items at both levels). The query
+counts many gaps that sign-off passes and cannot tell the one that it
+fails, so on a new netlist it both over-reaches and stops the flow.
+
+The stage therefore goes: the ECO stage neither moves a named cell nor
+runs the query, and no flow script names a cell or net of one netlist.
+Release 1.5's builds at seeds 1 to 5 are judged by sign-off's routing
+check alone (run record "Release 1.5", seed table). A Metal2 gap that
+only sign-off counts would then show there, and would need a fix of its
+own.
