@@ -139,7 +139,7 @@ foreach master [list $history_sram $tap_sram] {
 # The islands stand 30 um clear of the memories, off the read registers'
 # rows at their pin faces, and are fixed before any other cell is placed.
 set core_box [list $margin_x $margin_y [expr {$margin_x + $core_width}] $core_top]
-set spare_islands [place_spare_islands $core_box {*}$spare_grid 30.0 clk scan_en]
+set spare_islands [place_spare_islands $core_box {*}$spare_grid 30.0 scan_en]
 puts [format "spares: every free site within %.0f um of an island" [spare_distance_bound $core_box $spare_islands 10.0]]
 
 # GRID

@@ -7,6 +7,11 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 # A wire-length placement gives the flops the places that the chains follow.
 global_placement -density 0.62 -random_seed $seed
 
+# SPARE FLOPS
+# Each island's flops take the clocks and resets of the registers placed
+# nearest to it, before the chains are stitched and the trees built.
+connect_spare_flops
+
 # SCAN STITCH
 puts "scan: chains of [join [scan_stitch $scan_ins $scan_outs $synchronizer_first_stages] {, }] flops"
 

@@ -68,60 +68,6 @@ proc spare_island_area {} {
     return $area
 }
 
-# REGISTER NETS
-
-# The port that a clock pin is reached from, through clock gates and buffers.
-proc spare_clock_port {iterm} {
-    set net [$iterm getNet]
-    for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
-        foreach bterm [$net getBTerms] {
-            return [$bterm getName]
-        }
-        set driver "NULL"
-        foreach candidate [$net getITerms] {
-            if {[$candidate isOutputSignal]} {
-                set driver $candidate
-            }
-        }
-        if {$driver eq "NULL"} {
-            return ""
-        }
-        set input [[$driver getInst] findITerm CLK]
-        if {$input eq "NULL"} {
-            set input [[$driver getInst] findITerm A]
-        }
-        if {$input eq "NULL"} {
-            return ""
-        }
-        set net [$input getNet]
-    }
-    return ""
-}
-
-# The clock port's own net and the net on the reset pins of most of the
-# registers clocked from that port. A spare flop on these joins the
-# clock tree and the reset tree of its domain.
-proc spare_register_nets {clock} {
-    set block [ord::get_db_block]
-    set bterm [$block findBTerm $clock]
-    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
-        error "no clock port $clock"
-    }
-    set resets {}
-    foreach inst [$block getInsts] {
-        set clock_pin [$inst findITerm CLK]
-        set reset_pin [$inst findITerm RESET_B]
-        if {$clock_pin eq "NULL" || $reset_pin eq "NULL" || [$reset_pin getNet] eq "NULL"} continue
-        if {[spare_clock_port $clock_pin] ne $clock} continue
-        dict incr resets [[$reset_pin getNet] getName]
-    }
-    if {![dict size $resets]} {
-        error "no register with a reset is clocked from $clock"
-    }
-    set reset [lindex [lsort -integer -decreasing -stride 2 -index 1 $resets] 0]
-    list [$bterm getNet] [$block findNet $reset]
-}
-
 # PLACES
 
 # Rows by their lower edge: {x0 x1 site orientation} for each piece.
@@ -257,11 +203,9 @@ proc spare_find_place {rows area target width height row_height obstacles} {
 # Places an island at the centre of each cell of a columns by rows grid
 # over the area {x0 y0 x1 y1} (um), or at the nearest legal place at least
 # keep_off um from every macro. Each island's cells are placed and fixed,
-# its gates and ties are kept from the repairs, and its flops join the
-# clock and reset nets of the first clock port in clocks. Each further
-# clock port takes the last flop of the island nearest to its pin. Returns
-# each island's box in database units.
-proc place_spare_islands {area columns rows_of_islands keep_off clocks scan_enable} {
+# its gates and ties are kept from the repairs, and its flops are put on
+# scan_enable. Returns each island's box in database units.
+proc place_spare_islands {area columns rows_of_islands keep_off scan_enable} {
     set db [ord::get_db]
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
@@ -287,10 +231,6 @@ proc place_spare_islands {area columns rows_of_islands keep_off clocks scan_enab
     set width [expr {$width_sites * $site_width}]
     set height [expr {$::spare_rows * $row_height}]
 
-    set nets {}
-    foreach clock $clocks {
-        dict set nets $clock [spare_register_nets $clock]
-    }
     set enable [scan_port_net $scan_enable]
 
     set rows [spare_rows_by_y]
@@ -352,16 +292,13 @@ proc place_spare_islands {area columns rows_of_islands keep_off clocks scan_enab
                 error "island $island has [llength $pins] input pins over its tie cells"
             }
 
-            # Flops on the first clock; gates and ties are kept, flops stay
-            # free for the tree builder
+            # Gates and ties are kept. Flops stay free for the tree builder,
+            # and get their clock and reset after the first placement.
             foreach inst $insts {
                 if {[$inst findITerm CLK] eq "NULL"} {
                     $inst setDoNotTouch 1
                     continue
                 }
-                lassign [dict get $nets [lindex $clocks 0]] clock_net reset_net
-                [$inst findITerm CLK] connect $clock_net
-                [$inst findITerm RESET_B] connect $reset_net
                 [$inst findITerm SCE] connect $enable
             }
             puts [format "spares: island %d at %.2f %.2f to %.2f %.2f um, %d cells" $island \
@@ -369,26 +306,155 @@ proc place_spare_islands {area columns rows_of_islands keep_off clocks scan_enab
         }
     }
 
-    # Other clocks
-    foreach clock [lrange $clocks 1 end] {
-        set pin [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
-        set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-        set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-        set distances {}
-        foreach box $islands {
-            lassign $box x0 y0 x1 y1
-            lappend distances [expr {abs(($x0 + $x1) / 2 - $pin_x) + abs(($y0 + $y1) / 2 - $pin_y)}]
-        }
-        set nearest [lindex [lsort -integer -indices $distances] 0]
-        set inst [$block findInst spare${nearest}_flop_[expr {[spare_flop_count] - 1}]]
-        lassign [dict get $nets $clock] clock_net reset_net
-        foreach {pin net} [list CLK $clock_net RESET_B $reset_net] {
-            [$inst findITerm $pin] disconnect
-            [$inst findITerm $pin] connect $net
-        }
-        puts "spares: [$inst getName] on $clock"
-    }
     return $islands
+}
+
+# FLOP CLOCKS AND RESETS
+
+# An island's second flop takes another clock, or the first clock's other
+# reset, only where at least this share of its nearest registers has it.
+set spare_second_share 0.1
+
+# A clock net by its port, or by the clock gate that drives it.
+proc spare_clock_name {net} {
+    foreach bterm [$net getBTerms] {
+        return [$bterm getName]
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return "[[$iterm getInst] getName] output"
+        }
+    }
+    return [$net getName]
+}
+
+# A reset net as tied high, or by its port or driver.
+proc spare_reset_name {net} {
+    foreach bterm [$net getBTerms] {
+        return "asynchronous from port [$bterm getName]"
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+            if {[[$driver getMaster] getName] in $::tie_cells} {
+                return "tied high by [$driver getName]"
+            }
+            return "asynchronous from [$driver getName]"
+        }
+    }
+    return [$net getName]
+}
+
+# Joins each island's flops to the clock and reset nets of the registers
+# that lie nearest to it, once they are placed and before the clock and
+# reset trees are built. The first flop takes the clock of most of those
+# registers, and the reset net of most of them on that clock. The second
+# takes the next clock by count, else the first clock's other reset, where
+# either holds the share above, and else the same as the first.
+proc connect_spare_flops {} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+
+    set boxes {}
+    set flops {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^spare([0-9]+)_} [$inst getName] -> island]} continue
+        set box [$inst getBBox]
+        set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {[dict exists $boxes $island]} {
+            lassign [dict get $boxes $island] x0 y0 x1 y1
+            set corners [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+                [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+        }
+        dict set boxes $island $corners
+        if {[$inst findITerm CLK] ne "NULL"} {
+            dict lappend flops $island $inst
+        }
+    }
+    if {![dict size $flops]} {
+        error "no spare flops to connect"
+    }
+
+    # Registers by nearest island, clock net and reset net
+    set counts {}
+    foreach inst [$block getInsts] {
+        if {[string match spare* [$inst getName]]} continue
+        set clock_pin [$inst findITerm CLK]
+        set reset_pin [$inst findITerm RESET_B]
+        if {$clock_pin eq "NULL" || $reset_pin eq "NULL" || [$inst findITerm D] eq "NULL"} continue
+        if {[$clock_pin getNet] eq "NULL" || [$reset_pin getNet] eq "NULL" || ![$inst isPlaced]} continue
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set nearest ""
+        set least 0
+        dict for {island corners} $boxes {
+            lassign $corners x0 y0 x1 y1
+            set distance [expr {abs($x - ($x0 + $x1) / 2) + abs($y - ($y0 + $y1) / 2)}]
+            if {$nearest eq "" || $distance < $least} {
+                set nearest $island
+                set least $distance
+            }
+        }
+        dict incr counts [list $nearest [$clock_pin getNet] [$reset_pin getNet]]
+    }
+
+    foreach island [lsort -integer [dict keys $flops]] {
+        set pairs {}
+        dict for {key count} $counts {
+            if {[lindex $key 0] == $island} {
+                dict set pairs [lrange $key 1 2] $count
+            }
+        }
+        if {![dict size $pairs]} {
+            error "no placed register lies nearest spare island $island"
+        }
+        set by_clock {}
+        set total 0
+        dict for {pair count} $pairs {
+            dict incr by_clock [lindex $pair 0] $count
+            incr total $count
+        }
+        set clocks [lsort -integer -decreasing -stride 2 -index 1 $by_clock]
+        set first_clock [lindex $clocks 0]
+        set resets {}
+        dict for {pair count} $pairs {
+            if {[lindex $pair 0] eq $first_clock} {
+                lappend resets [lindex $pair 1] $count
+            }
+        }
+        set resets [lsort -integer -decreasing -stride 2 -index 1 $resets]
+        set choices [list [list $first_clock [lindex $resets 0] [lindex $clocks 1] [lindex $resets 1]]]
+        if {[llength $clocks] > 2 && [lindex $clocks 3] >= $::spare_second_share * $total} {
+            set second_clock [lindex $clocks 2]
+            set second_resets {}
+            dict for {pair count} $pairs {
+                if {[lindex $pair 0] eq $second_clock} {
+                    lappend second_resets [lindex $pair 1] $count
+                }
+            }
+            set second_resets [lsort -integer -decreasing -stride 2 -index 1 $second_resets]
+            lappend choices [list $second_clock [lindex $second_resets 0] [lindex $clocks 3] [lindex $second_resets 1]]
+        } elseif {[llength $resets] > 2 && [lindex $resets 3] >= $::spare_second_share * $total} {
+            lappend choices [list $first_clock [lindex $resets 2] [lindex $clocks 1] [lindex $resets 3]]
+        }
+
+        set index 0
+        foreach name [lsort -dictionary [lmap inst [dict get $flops $island] {$inst getName}]] {
+            set inst [$block findInst $name]
+            lassign [lindex $choices [expr {min($index, [llength $choices] - 1)}]] clock_net reset_net clock_count reset_count
+            foreach {pin net} [list CLK $clock_net RESET_B $reset_net] {
+                set iterm [$inst findITerm $pin]
+                if {[$iterm getNet] ne "NULL"} {
+                    $iterm disconnect
+                }
+                $iterm connect $net
+            }
+            puts [format "spares: %s on %s (%d of the island's %d nearest registers), reset %s (%d of those)" \
+                $name [spare_clock_name $clock_net] $clock_count $total [spare_reset_name $reset_net] $reset_count]
+            incr index
+        }
+    }
 }
 
 # DISTANCE

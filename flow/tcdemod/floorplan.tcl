@@ -341,10 +341,9 @@ puts "scan: [scan_swap $scan_twins scan_en] flops swapped"
 # SPARE ISLANDS
 # The column's islands stand 30 um clear of its memories and of the
 # partitions, so never in the bands or channels, and are fixed before any
-# other cell is placed. The island nearest the register-port pins gives
-# one flop to reg_clk.
+# other cell is placed.
 set column_box [list $column_x $partition_y $partition_x2 $north_band_y]
-set spare_islands [place_spare_islands $column_box 2 3 30.0 {clk reg_clk} scan_en]
+set spare_islands [place_spare_islands $column_box 2 3 30.0 scan_en]
 puts [format "spares: every free site of the column within %.0f um of an island" [spare_distance_bound $column_box $spare_islands 10.0]]
 
 # GRID

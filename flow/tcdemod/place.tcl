@@ -9,6 +9,11 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 # A wire-length placement gives the flops the places that the chains follow.
 global_placement -density 0.65 -random_seed $seed -skip_io
 
+# SPARE FLOPS
+# Each island's flops take the clocks and resets of the registers placed
+# nearest to it, before the chains are stitched and the trees built.
+connect_spare_flops
+
 # SCAN STITCH
 # Each domain's flops are cut into slices of equal count from south to
 # north, one a chain, and each slice is walked in bands of 40 um, east and
