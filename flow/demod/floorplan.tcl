@@ -28,12 +28,7 @@ foreach inst [$block getInsts] {
 }
 set later_growth 0.06
 set utilization 0.54
-
-# Spare islands on a grid of three by two count as cells, but no repair
-# grows them.
-set spare_grid {3 2}
-set spare_area [expr {[lindex $spare_grid 0] * [lindex $spare_grid 1] * [spare_island_area]}]
-set core_area [expr {(($cell_area + $scan_area) * (1 + $later_growth) + $spare_area) / $utilization + $macro_area}]
+set core_area [expr {($cell_area + $scan_area) * (1 + $later_growth) / $utilization + $macro_area}]
 
 # OUTLINE
 # Four partitions, the 650 um top column and two 40 um channels lie side by
@@ -61,10 +56,21 @@ if {$core_width < $least_width} {
 # at 54% or a little above
 set core_width [expr {floor($core_width / $site_width / 2) * 2 * $site_width}]
 set core_height [expr {floor($core_height / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2 * $margin_x}]
+
+# Spare islands on a grid of three by two count as cells, but no repair
+# grows them. They widen the core by their own area at 54%, rounded up to
+# whole site pairs, after the rounding above, which would otherwise leave
+# them less than their share.
+set spare_grid {3 2}
+set spare_area [expr {[lindex $spare_grid 0] * [lindex $spare_grid 1] * [spare_island_area]}]
+set spare_width [expr {ceil($spare_area / $utilization / $core_height / $site_width / 2 - 1e-9) * 2 * $site_width}]
+set die_width [expr {$core_width + $spare_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
-puts [format "outline: cells %.0f um2, scan %.0f um2, spares %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-    $cell_area $scan_area $spare_area $macro_area $core_width $core_height $die_width $die_height]
+puts [format "outline: cells %.0f um2, scan %.0f um2, macros %.0f um2, core without spares %.2f x %.2f um (die %.2f x %.2f um)" \
+    $cell_area $scan_area $macro_area $core_width $core_height [expr {$core_width + 2 * $margin_x}] $die_height]
+set core_width [expr {$core_width + $spare_width}]
+puts [format "outline: spares %.0f um2 widen the core by %.2f um, core %.2f x %.2f um, die %.2f x %.2f um, %.0f um2" \
+    $spare_area $spare_width $core_width $core_height $die_width $die_height [expr {$die_width * $die_height}]]
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \
