@@ -10,8 +10,38 @@ if {[info exists ::env(FLOW_EXTRA_LEFS)]} {
     }
 }
 read_def $::env(FLOW_DEF)
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
 
-# The image is drawn by a viewer that runs without a display
+# SPARE ISLANDS
+# Each island's box, in um from the die's lower left corner, goes to a file
+# beside the image for the outlines drawn over it afterwards.
+set die [$block getDieArea]
+set islands {}
+foreach inst [$block getInsts] {
+    if {![regexp {^spare([0-9]+)_} [$inst getName] -> island]} continue
+    set box [$inst getBBox]
+    set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[dict exists $islands $island]} {
+        lassign [dict get $islands $island] x0 y0 x1 y1
+        set corners [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+            [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+    }
+    dict set islands $island $corners
+}
+set channel [open $::env(FLOW_IMAGE).islands w]
+puts $channel [format "die %.3f %.3f" [expr {[$die dx] / double($units)}] [expr {[$die dy] / double($units)}]]
+dict for {island corners} $islands {
+    lassign $corners x0 y0 x1 y1
+    puts $channel [format "island %s %.3f %.3f %.3f %.3f" $island \
+        [expr {($x0 - [$die xMin]) / double($units)}] [expr {($y0 - [$die yMin]) / double($units)}] \
+        [expr {($x1 - [$die xMin]) / double($units)}] [expr {($y1 - [$die yMin]) / double($units)}]]
+}
+close $channel
+
+# The image is drawn by a viewer that runs without a display, over the die
+# alone, so that a micron maps to the same share of the image on both axes
 set width [expr {[info exists ::env(FLOW_IMAGE_WIDTH)] ? $::env(FLOW_IMAGE_WIDTH) : 1200}]
-# The spare islands are drawn in the first highlight colour
-gui::show "select -type Inst -name spare* -highlight 0; save_image -width $width $::env(FLOW_IMAGE)" false
+set area [format "%.3f %.3f %.3f %.3f" [expr {[$die xMin] / double($units)}] [expr {[$die yMin] / double($units)}] \
+    [expr {[$die xMax] / double($units)}] [expr {[$die yMax] / double($units)}]]
+gui::show "select -type Inst -name spare* -highlight 0; save_image -area {$area} -width $width $::env(FLOW_IMAGE)" false
