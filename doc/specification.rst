@@ -659,9 +659,9 @@ stack takes about one Metal3 and one Metal5 track from its gcell. A band of
 nets at 3.21 tracks a micron) did not allow for. The band's rows are cut
 where the buses are densest:
 
-- Over the pin groups of partitions 1 and 2 (1,823 to 2,416 um and 3,066
-  to 3,659 um), and across the column from partition 1 to 28 um east of the
-  alignment buffer (2,901 um), the band keeps only its lowest eight rows
+- Over the pin groups of partitions 1 and 2 (1,824 to 2,418 um and 3,068
+  to 3,662 um), and across the column from partition 1 to 28 um east of the
+  alignment buffer (2,903 um), the band keeps only its lowest eight rows
   (30.2 um), for the antenna diodes, port registers and repeaters at the
   partition edge. The 45.4 um above have no rows, so no cells and no
   stacks. Partitions 0 and 1's buses cross the column there to the
@@ -787,14 +787,32 @@ consider three likely fixes:
   needs an address decode (NAND4 or NOR4), a MUX2 as the load enable, an
   AOI or OAI on the read-back path and one or two registers.
 
-Each such fix lies within one unit, so it can draw on the islands around
-that unit. With three islands in reach, the island below gives 6 NAND2 and
-6 NOR2 (each also an inverter with its inputs joined), 3 NAND4, 3 NOR4, 3
-AOI21, 3 OAI21, 3 XOR2, 3 MUX2, 3 inverters, 3 buffers and 6 flops, which
-covers the 11 gates of release 1.4 (OR2 and AND2 as NOR2 or NAND2 with an
-inverter, AO21 as AOI21 with an inverter) and either of the other fixes.
-Release 1.4's thirteen buffers fed one clear net of 53 loads; a metal-only
-fix of that kind takes its buffers from unused gates of further islands.
+Each such fix lies within one unit, so it draws first on the island
+nearest that unit and then on the next ones. Three islands of the kind
+below give 6 NAND2 and 6 NOR2 (each also an inverter with its inputs
+joined), 3 NAND4, 3 NOR4, 3 AOI21, 3 OAI21, 3 XOR2, 3 MUX2, 3 inverters, 3
+buffers and 6 flops, which covers either of the other fixes. Release 1.4's
+gates need one NOR4 more than three islands hold. The fourth is built from
+two NOR2, a NAND2 and an inverter::
+
+    y = INV(NAND2(NOR2(a, b), NOR2(c, d)))    (the NAND2 gives a + b + c + d)
+
+With OR2 and AND2 as NOR2 or NAND2 with an inverter, and AO21 as AOI21 with
+an inverter, the 11 gates of release 1.4 then take 18 spare cells from
+three islands: 4 NAND2, 4 NOR2, 3 NOR4, a NAND4, an AOI21 and 5 inverters
+(the 3 inverter cells and two NAND2 or NOR2 with joined inputs).
+
+The second and third islands of a fix lie farther away than the first. At
+the SNR estimator of the built partition, island 5 stands among the
+estimator's registers (69 um from their centre, with 596 of its 607
+registers within 450 um of it). Islands 4 and 2 lie 452 and 560 um from
+that centre, with 235 and 39 of the registers within 450 um, so most of
+their cells reach the estimator over nets of 450 to 750 um. A fix there
+takes as much as it can from island 5 and the rest from island 4, and puts
+the island's buffer on any such net that a spare gate of the smallest drive
+cannot drive in time. Release 1.4's thirteen buffers fed one clear net of
+53 loads, and a metal-only fix of that kind takes its buffers from unused
+gates of further islands.
 Every spare is from the logic cell list of the technology set-up, at the
 smallest drive except the buffer, so that the new nets' loads can be driven
 over the island distance below.
@@ -836,36 +854,107 @@ is a NAND3).
 Spare flops
 ~~~~~~~~~~~
 
-The two flops of an island are scan flops that already sit on the clock
-tree, the reset tree and a scan chain, with only D tied low:
+The two flops of an island are scan flops that already sit on a clock
+tree, a reset and a scan chain, with only D tied low. A register that an
+ECO makes from a spare must have the clock and reset of the RTL register
+that it stands for, because sign-off's equivalence and RTL comparisons
+check the next state and the clock of every register. In the partition
+3,865 of the 4,261 registers (the SNR estimator, both loops, the lock
+detectors, the matched filter, the CIC and the NCO) run on
+``datapath_clk``, behind the clock gate ``u_datapath_gate``, which is open
+while ``enable || tap_busy``. Only ``u_regs``, the port registers and the
+reset synchronizer run on ``clk``. A spare on ``clk`` in place of a gated
+register would load in every cycle in which the RTL's register holds, and
+would need a MUX2 a flop and the gate's enable routed to it.
 
-- The clock pin is on the level's ungated core clock net (``clk``), so the
-  tree builder balances it with the other sinks. A tied clock would have to
-  be moved onto a leaf of the tree in the ECO, which loads a leaf that was
-  balanced without it. The flops are placed and fixed, but not marked
-  against change, because a marked sink stops the tree builder.
-- The reset pin is on the core reset tree. Every flop of the kit has a
-  reset pin, and an ECO register in a control path must be reset with its
-  neighbours. The partition's tree then has 4,271 reset pins and at least
-  534 leaves (533 before).
-- The flop is a scan flop on ``scan_en``, and the chains are stitched by
-  location after the first placement as for every other flop, so a spare
-  flop sits in the chain nearest to it. Every register stays on a chain
-  (the floorplan check asks for this), and a spare flop that an ECO takes
-  into use keeps its place in its chain, so the chain's length and order,
-  and with them the test patterns' shape, are unchanged. The partition's
-  chains grow from 1,065 or 1,066 flops to at most 1,069, within the
-  1,200 of a chain.
+The flops therefore take the clock and reset of the registers around their
+island, by query after the first placement:
 
-After reset a spare flop holds 0 and loads 0 at every edge in ``func``, so
-no control output can be unknown through it. In ``shift`` it passes the
-chain's data like any other flop, so the scan shift simulation covers it.
+- Every placed register is counted to the island whose centre is nearest,
+  by the net on its clock pin (a clock port or a clock gate's output) and
+  the net on its reset pin.
+- The island's first flop takes the clock of most of those registers, and
+  the reset net of most of them on that clock.
+- The second flop takes the clock with the next count, where at least a
+  tenth of the island's registers are on it. Failing that, it takes the
+  first clock's other reset net, where at least a tenth have it, and else
+  the same clock and reset as the first flop.
+- The flops join those nets before the chains are stitched and the reset
+  trees built. The tree builder then balances them with the other sinks of
+  their clock, and the reset trees take them in as loads. The flops are
+  placed and fixed, but not marked against change, because a marked sink
+  stops the tree builder.
 
-At the top, the island nearest the register-port pins has one of its two
-flops on ``reg_clk`` and the register domain's reset, so that a fix on the
-AXI4-Lite side of the register file has a register of its own clock. That
-flop joins chain 19, the register domain's chain. Every other spare flop of
-the top is on ``clk``.
+The placement's log gives each flop's clock and reset with the counts
+(``spares:`` lines). The reset follows the neighbours. It is asynchronous
+where they are cleared asynchronously, and tied inactive where they are
+cleared through D, in which case the spare's reset pin is on the
+neighbours' own tie-high net. An ECO that uses a tied spare clears it
+through D with a spare gate (a NAND2 and an inverter as an AND2 of the new
+D and the clear).
+
+The register domain is the case that needs this. Every ``reg_clk``
+register of ``u_regfile`` has its reset pin on a tie-high net and is
+cleared through D by ``reg_clear_n``. The only asynchronous resets on
+``reg_clk`` are the two flops of the ``u_port_reset`` synchronizer on
+``reg_rst_n``. A spare on ``reg_rst_n`` or ``port_rst_n`` would be cleared
+asynchronously where the RTL register is cleared through D, which fails
+sign-off's equivalence, and a register so cleared and read by ``clk``
+fails the reset-crossing check (``make check-reset-crossing``). The
+core-side request state that ``reg_clk`` reads (``core_held``,
+``core_busy``, ``resp_valid`` and ``resp_rdata``) is also cleared through
+D, by the core reset, so a new register of that kind takes a tied spare on
+``clk``.
+
+.. table:: Spare flops as built (seed 1)
+
+   =========  ======  =============================  =============================
+   level      island  flop 0                         flop 1
+   =========  ======  =============================  =============================
+   ``demod``  0 to 3  ``datapath_clk``, reset        as flop 0
+                      asynchronous
+   ``demod``  4       ``datapath_clk``, reset        ``clk``, reset asynchronous
+                      asynchronous
+   ``demod``  5       ``datapath_clk``, reset        as flop 0
+                      asynchronous
+   top        0       ``clk``, reset tied            ``clk``, reset asynchronous
+   top        1       ``out_clk``, reset tied        ``clk``, reset tied
+   top        2       ``block_clk``, reset           ``clk``, reset asynchronous
+                      asynchronous
+   top        3       ``clk``, reset asynchronous    ``out_clk``, reset
+                                                     asynchronous
+   top        4       ``clk``, reset asynchronous    ``clk``, reset tied
+   top        5       ``clk``, reset asynchronous    ``reg_clk``, reset tied
+   =========  ======  =============================  =============================
+
+Island 4 of the partition, beside ``u_regs``, is the one island where
+``clk`` registers reach a tenth (361 of its 911 registers). At the top,
+islands 1 to 3 lie at the frame buffers, where the decoder's codeblock
+datapath runs on ``block_clk`` and the frame output on ``out_clk``, the two
+gated clocks of the top. Island 5 lies nearest the register file, and its
+second flop is on ``reg_clk`` (129 of its 714 registers), so that a fix on
+the AXI4-Lite side has a register of its own clock. Island 4, also beside
+the register file, gives a tied ``clk`` flop for the core-side request
+state. The partition's reset tree has 4,271 reset pins (4,259 without the
+spares).
+
+Each flop is a scan flop on ``scan_en``, and the chains are stitched by
+location after the first placement as for every other flop, so a spare
+flop sits in the chain nearest to it. At the top, the stitch follows each
+flop's clock to its port, so the ``reg_clk`` spare is on chain 19 and the
+gated ones on the core domain's chains. Every register stays on a chain
+(the floorplan check asks for this), and a spare flop that an ECO takes
+into use keeps its place in its chain, so the chain's length and order,
+and with them the test patterns' shape, are unchanged. The partition's
+chains hold 1,068 or 1,069 flops (1,065 or 1,066 without the spares),
+within the 1,200 of a chain.
+
+A spare flop with an asynchronous reset holds 0 after reset. One with its
+reset tied loads 0 from D at its first clock edge (a clock gate is open
+while its domain is in reset). In ``func`` every spare then loads 0
+at every edge, so no control output can be unknown through it. In
+``shift`` it passes the chain's data like any other flop, so the scan shift
+simulation covers it.
 
 Islands and distance
 ~~~~~~~~~~~~~~~~~~~~
@@ -887,25 +976,25 @@ by that measure.
    ============================  ======================  ====================
    item                          ``demod``               ``tcdemod`` column
    ============================  ======================  ====================
-   area spread over              core, 1,165.4 x         top column, 650 x
-                                 979.0 um                994 um
+   area spread over              core, 1,169.3 x         top column, 650.4 x
+                                 979.0 um                994.1 um
    grid                          3 x 2                   2 x 3
-   largest distance on the grid  194.2 + 244.8 = 439 um  162.5 + 165.7 = 328 um
+   largest distance on the grid  194.9 + 244.8 = 440 um  162.6 + 165.7 = 328 um
    islands                       6                       6
    cells                         108                     108
    area                          1,633 um2               1,633 um2
-   share of the level's cells    0.30% of 549,000 um2    0.93% of 176,000 um2
-   free-site bound (floorplan)   440 um                  338 um
-   farthest register (placed)    435.4 um                324.3 um
+   share of the level's cells    0.30% of 546,000 um2    0.91% of 178,000 um2
+   free-site bound (floorplan)   441 um                  338 um
+   farthest register (placed)    425.9 um                322.3 um
    ============================  ======================  ====================
 
 In the partition no grid centre lies within 30 um of a memory, so the
-islands stay on the grid and the bound is 439 um (440 um measured on the
+islands stay on the grid and the bound is 440 um (441 um measured on the
 row sites, which lie on a 0.48 um grid). At the top the column's memories
 cover four of the six grid centres, so those islands move beside the
-memories, to their west and east. A grid of 2 x 2 would have left a free
-site 452 um from its nearest island for that reason, so the column takes
-2 x 3. The floorplan therefore measures the bound on the placed islands:
+memories, to their west and east. On a grid of 2 x 2 the two southern
+centres fall on the frame buffers, and the moved islands left a free site
+452 um from its nearest island, so the column takes 2 x 3. The floorplan therefore measures the bound on the placed islands:
 it reports the largest distance from any free row site of the area to its
 nearest island, which bounds every register that the placer can put
 there. The floorplan check then measures the largest distance from a
@@ -916,39 +1005,51 @@ Area and the partition's size
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Spares count as standard cells in our utilization. The floorplan sizes the
-partition's core from the synthesized cells with their scan twins, 6% more
-for what the later stages add, and now the spares' own area, all at 54%.
-The spares take no share of the growth, because no repair changes them; the
-12 flops add about two leaf buffers to the clock tree and one to the reset
-tree. The spares' 1,633 um2 thus add 3,024 um2 to the core, about 1.3 um to
-its height and 1.6 um to its width before the rounding to whole rows and
-site pairs, and about 3,100 um2 to the die, against the outline's
-1.185 mm2 (release 1.4's die was 1.179 mm2). The utilization
-that the floorplan check holds stays at 54% by design, with the spares in
-it.
+partition's core without them, from the synthesized cells with their scan
+twins and 6% more for what the later stages add, at 54%, and rounds it
+down to whole rows and site pairs. It then widens the core by the spares'
+own area at 54% (1,633 / 0.54 = 3,024 um2, 3.09 um of the core's
+979.02 um height), rounded up to whole site pairs, which gives 3.84 um.
+The spares take no share of the growth, because no repair changes them.
+The 12 flops add about two leaf buffers to the clock tree and one to the
+reset tree. Sized together with the other cells and then rounded down, the
+spares had gained only 1.92 um of width, about 1,880 um2 of core for their
+1,633 um2, and the routed utilization rose about 0.06 points at every seed.
+The floorplan's log gives the core with and without the spares
+(``outline:`` lines).
 
-The top's strip is set by the partitions, so the top's spares add to its
-cell area (1,633 um2, 0.93% of its own cells, where the column's
+The partition's width sets the strip's length, so the four partitions
+lengthen it by 4 x 3.84 um. The partition's die is 1,188.48 x 994.14 um,
+1,181,516 um2, and the strip 5,485.92 x 1,092.42 um, 5,992,929 um2, against
+the outline goals of 1,185,000 and 6,010,000 um2. The top's spares add to
+its cell area (1,633 um2, 0.91% of its own cells, where the column's
 utilization is about 16%) but not to its outline. We give the column the
 same number of islands as the partition because its memories break its
 free area into strips.
 
-.. table:: The partition and top with and without spares (seed 1)
+.. table:: The partition and top with and without spares (with spares at seed 1)
 
    ==================================  ======================  ======================
    figure                              without spares          with spares
    ==================================  ======================  ======================
-   partition core                      1,165.44 x 979.02 um    1,167.36 x 979.02 um
-   partition die                       1.1777 mm2              1.1796 mm2
-   partition cells, placed             531,659 um2 (52.3%)     533,425 um2 (52.4%)
-   partition cells, routed             547,415 um2 (53.85%)    549,447 um2 (53.95%)
-   top's own cells, routed             174,700 um2             176,327 um2
+   partition core                      1,165.44 x 979.02 um    1,169.28 x 979.02 um
+   partition die                       1,184.64 x 994.14 um,   1,188.48 x 994.14 um,
+                                       1,177,697 um2           1,181,516 um2
+   strip                               5,470.56 x 1,092.42 um  5,485.92 x 1,092.42 um,
+                                       (from the partition's   5,992,929 um2
+                                       width)
+   partition cells, placed             52.3%                   533,813 um2 (52.32%)
+   partition cells, routed             544,041 to 544,765 um2  546,430 um2 (53.55%),
+                                       (53.52 to 53.59%) over  of which the spares
+                                       seeds 1 to 5            1,633 um2
+   top's own cells, routed                                     178,481 um2 (16.6%)
    ==================================  ======================  ======================
 
 The utilization is cells over the core less the macros, as the floorplan
-check reports it. The figures without spares are those of the same
-sources' build without islands. The core grew one site pair in width and
-no row in height after the rounding.
+check reports it. The figures without spares are those of the same flow
+without islands, in the run record "Partition area and overflow over seeds
+1 to 5". With the spares the partition's other cells take 544,797 um2, and
+the spares take 43% of the 3,759 um2 that they add to the core.
 
 Finding and using them
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -973,9 +1074,18 @@ An ECO may:
 
 It may not move, add, remove or resize a cell, change the clock, reset,
 ``scan_en`` or scan data pins of a spare flop, or change the tie cells.
-The ECO's sign-off configuration holds this by a ``[frozen]`` table with
-``keep = ["base_layers"]`` (the same cells in the same places) against
-release 1.5's routed layout.
+
+The ECO's sign-off configuration holds the layout by a ``[frozen]`` table
+against release 1.5's routed layout. ``base_layers`` alone holds only the
+same cells in the same places, so its ``keep`` list also takes
+``clock_tree``, ``ports``, ``pins`` and ``outline``. No kind of that table
+holds a spare flop's reset, ``scan_en`` or scan data net, or the chain
+order, so that ECO also brings a project check that compares the nets on
+every spare flop's ``CLK``, ``RESET_B``, ``SCE`` and ``SCD`` pins, and the
+order of every chain, with release 1.5's. That check is part of the ECO's
+work and is not built now. Note that ``base_layers`` counts the fill cells
+too, so the ECO stage must route with release 1.5's fill in place and
+neither remove nor add fill.
 
 Checks with spares
 ~~~~~~~~~~~~~~~~~~
@@ -989,7 +1099,7 @@ spare flops need no entry, and the sign-off's structure check finds no
 constant output on a spare, because no spare output has a net. The scan
 shift simulation shifts through the spare flops with the rest of each
 chain, and the four-state reset simulation sees them reset with their
-domain. An ECO that connects a spare gives it a net, and its sign-off then
+domain or loaded from their tied D. An ECO that connects a spare gives it a net, and its sign-off then
 sees the spares that are still tied as constant outputs.
 
 Sizes and margins
@@ -1053,8 +1163,9 @@ ours, and the README shows both.
    ======================================================  ==================
 
 The floorplan sizes the core from the synthesized cells with their scan
-twins, 6% more for what the later stages add, and the spare cells
-(Spare cells, Area and the partition's size), at 54% (below). The project's
+twins, 6% more for what the later stages add, at 54% (below), and then
+widens it for the spare cells (Spare cells, Area and the partition's
+size). The project's
 floorplan check holds the routed partition to a window and the placed one
 to the same window less what the stages after placement add:
 
@@ -1297,20 +1408,20 @@ chains that end east of the column leave from the south band
 (``runs/tcdemod/north_edge.rst``).
 
 =======================================  ===================================
-item                                     routed
+item                                     routed, with spares (seed 1)
 =======================================  ===================================
-partition core                           1,166.40 x 979.02 um
-partition die                            1,185.60 x 994.14 um, 1.179 mm2
+partition core                           1,169.28 x 979.02 um
+partition die                            1,188.48 x 994.14 um, 1.182 mm2
                                          (limit 1.185 mm2)
-partition utilization                    53.9% by our definition, 58.9% by
+partition utilization                    53.55% by our definition, 58.6% by
                                          sign-off's ``utilisation_pct``
-strip                                    5,474.40 x 1,092.42 um, 5.980 mm2
-                                         (limit 6.010 mm2), 5.01:1
+strip                                    5,485.92 x 1,092.42 um, 5.993 mm2
+                                         (limit 6.010 mm2), 5.02:1
 bands                                    north 75.6 um and south 15.1 um of
                                          rows, one row to each die edge; the
                                          north band keeps 30.2 um of rows
-                                         from 1,823 to 2,901 um and from
-                                         3,066 to 3,659 um
+                                         from 1,824 to 2,903 um and from
+                                         3,068 to 3,662 um
 =======================================  ===================================
 
 Estimates and what replaces them
