@@ -15,6 +15,7 @@ function     a wrong output, a lost frame or a hang in normal use
 sign-off     a sign-off check would fail
 milestone    a project milestone would be passed on a wrong basis
 minor        a figure stated two ways
+ECO use      a later ECO could not use the layout as planned
 none         no fault
 ===========  ====================================================
 
@@ -594,3 +595,133 @@ draft.
      - The specification says so.
      - V1's second case.
      - fixed
+
+Spare cell review
+-----------------
+
+Release 1.5 adds islands of spare cells for a metal-only ECO on its
+database (specification, Spare cells). A reviewer who had no part in the
+section worked its draft through with the statement of work and the
+specification in hand, taking an ECO register at the SNR estimator, one on
+each side of the register port, release 1.4's gates, and the core and
+outline figures. The island mix, the tie sharing, the scan chain lengths
+and the partition's grid passed. The rows below are the review's findings
+on that draft, with what the flow and the specification now do.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 9 23 24 12
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - C1
+     - Every partition spare flop was on the ungated ``clk``, while 3,865
+       of the 4,261 registers (estimator, loops, lock detectors, matched
+       filter, CIC, NCO) run on ``datapath_clk`` behind
+       ``u_datapath_gate``, open while ``enable || tap_busy``. A new
+       estimator register made from a spare loads in every cycle in which
+       the RTL's register holds, so sign-off's equiv and rtl checks (next
+       state and clock of each register) fail, unless the ECO adds a MUX2
+       a flop and routes the gate's enable hundreds of microns.
+     - ECO use
+     - After the first placement each island's flops take the clock and
+       reset of the registers placed nearest to it, found by query from the
+       clock pins' nets (port or clock-gate output). The first takes the
+       most common clock, the second the next one where a tenth of the
+       registers have it. In the partition every island has flops on
+       ``datapath_clk``, and island 4, beside ``u_regs``, one on ``clk``.
+       At the top, island 2 gives one to ``block_clk`` and islands 1 and 3
+       one each to ``out_clk``.
+     - The placement's ``spares:`` log lines, one a flop with its clock,
+       reset and counts; sign-off's structure, equiv, rtl and clocks
+       groups and ``make check-scan-demod`` and ``check-scan-tcdemod`` on
+       the built layouts. An ECO register on a spare is proved only by the
+       next ECO's own sign-off.
+     - fixed in the flow and the specification; passing
+   * - C2
+     - The top's ``reg_clk`` spare was to be on the register domain's
+       reset, but no register-port register has an asynchronous reset. The
+       125 ``reg_clk`` flops of ``u_regfile`` have their reset pins on a
+       tie-high net and are cleared through D by ``reg_clear_n``, and the
+       only asynchronous resets on ``reg_clk`` are the two ``u_port_reset``
+       flops on ``reg_rst_n``. A spare on ``port_rst_n`` or ``reg_rst_n``
+       taken into use fails ``make check-reset-crossing`` and sign-off's
+       equiv. The built flop took the most common reset net of the domain,
+       by count and not traced, which was the tie net by chance.
+     - ECO use
+     - A spare's reset follows the registers nearest its island on its own
+       clock: asynchronous where theirs is, and their tie-high net where
+       they are cleared through D (the net's driver is a tie cell). The
+       ``reg_clk`` spare is tied high, and the specification says that an
+       ECO clears it through D with a spare gate. The core-side request
+       state that ``reg_clk`` reads (``core_held``, ``core_busy``,
+       ``resp_valid``, ``resp_rdata``) is also cleared through D, and
+       islands 0, 1 and 4 give tied ``clk`` flops for such a register.
+     - The placement's log (``spare5_flop_1`` on ``reg_clk``, reset tied
+       high like 127 of its neighbours); ``make check-reset-crossing`` on
+       the synthesized and the routed top; sign-off's crossings group at
+       the top.
+     - fixed in the flow and the specification; passing
+   * - C3
+     - The floorplan sized the core at 54% with the spares' area and then
+       rounded it down to whole rows and site pairs, so the spares'
+       1,633 um2 got about 1,880 um2 of core (87%), and the routed
+       utilization rose about 0.06 points at every seed. The partitions'
+       spares also lengthen the strip by 4 x 1.92 um, which the
+       specification did not say.
+     - minor
+     - The core is sized without the spares as before, then widened by
+       their area at 54% (3,024 um2) rounded up to whole site pairs
+       (3.84 um), and the floorplan's log gives the core with and without
+       them. Partition core 1,169.28 x 979.02 um, die 1,188.48 x 994.14 um
+       (1,181,516 um2), strip 5,485.92 x 1,092.42 um (5,992,929 um2,
+       5.02:1), and the specification's figures are corrected.
+     - ``make check-channels-demod`` (routed utilization 53.55% at seed 1,
+       in its window of 52.5 to 54.0%; 53.52 to 53.59% without spares);
+       ``make check-floorplan`` (placed 52.32%); sign-off's
+       ``die_area_um2`` of both levels against the outline goals of
+       1,185,000 and 6,010,000 um2. Sign-off's goals check itself was not
+       run on these layouts.
+     - fixed; passing
+   * - C4
+     - On a grid of 2 x 2 over the top column the two southern centres
+       fall on the frame buffers, and the moved islands leave free sites
+       up to 452 um from an island, over the 450 um bound.
+     - sign-off
+     - None needed in the flow: the column already takes a grid of 2 x 3,
+       whose free-site bound is 338 um. The specification gives the
+       reason for the grid.
+     - The top floorplan's log (every free site within 338 um); ``make
+       check-floorplan`` and ``make check-channels-tcdemod`` (farthest
+       column register 322.3 um from an island, placed and routed).
+     - already handled
+   * - C5
+     - The section said that three islands cover release 1.4's 11 gates,
+       but those took four NOR4 and three islands hold three. At the SNR
+       estimator, two of the three islands in reach lie beyond 450 um.
+     - minor
+     - The specification builds the fourth NOR4 from two NOR2, a NAND2
+       and an inverter, so the 11 gates take 18 cells of three islands,
+       and gives the estimator's distances: island 5 at 69 um from the
+       centre of its registers, islands 4 and 2 at 452 and 560 um.
+     - A query on the routed partition at seed 1 (the estimator's 607
+       registers against each island's centre).
+     - fixed in the plan
+   * - C6
+     - ``[frozen] keep = ["base_layers"]`` holds only the same cells in
+       the same places, not the forbidden changes to a spare flop's clock,
+       reset, ``scan_en`` or scan data pins.
+     - minor
+     - The specification says that the next ECO's sign-off configuration
+       adds ``clock_tree``, ``ports``, ``pins`` and ``outline`` to
+       ``keep``, and that a project check of each spare flop's ``CLK``,
+       ``RESET_B``, ``SCE`` and ``SCD`` nets and of the chain order
+       against release 1.5's is part of that ECO. Because ``base_layers``
+       counts fill, the ECO stage routes with the fill in place.
+     - The next ECO's sign-off configuration and its spare-pin check,
+       which must be seen to fail on a copy with one spare's clock moved.
+     - fixed in the plan; the check is not built
