@@ -84,15 +84,15 @@ MARGINS = {
     "synth": {"inside": (0.30, None), "ports": (0.30, None), "scan": (0.30, None),
               "own": (0.65, None), "crossing": (0.69, None), "boundary": (0.50, None)},
     "floorplan": {"inside": (1.23, 0.60), "ports": (0.60, 0.40), "scan": (0.50, 0.60),
-                  "own": (2.31, 1.00), "crossing": (0.50, 0.40), "boundary": (0.50, 0.40)},
+                  "own": (2.53, 1.00), "crossing": (0.50, 0.40), "boundary": (0.50, 0.40)},
     "place": {"inside": (0.60, 0.60), "ports": (0.80, 0.40), "scan": (0.60, 0.60),
-              "own": (0.85, 1.00), "crossing": (0.50, 0.40), "boundary": (0.50, 0.40)},
-    "cts": {"inside": (0.30, 0.18), "ports": (0.30, 0.18), "scan": (0.30, 0.13),
-            "own": (0.61, 0.17), "crossing": (0.44, 0.15), "boundary": (0.15, 0.15)},
-    "grt": {"inside": (0.05, 0.18), "ports": (0.05, 0.18), "scan": (0.05, 0.12),
-            "own": (0.12, 0.15), "crossing": (0.28, 0.15), "boundary": (0.05, 0.15)},
+              "own": (0.85, 1.00), "crossing": (0.70, 0.40), "boundary": (0.50, 0.40)},
+    "cts": {"inside": (0.30, 0.18), "ports": (0.38, 0.18), "scan": (0.30, 0.13),
+            "own": (0.61, 0.30), "crossing": (0.44, 0.15), "boundary": (0.15, 0.15)},
+    "grt": {"inside": (0.05, 0.18), "ports": (0.21, 0.18), "scan": (0.05, 0.12),
+            "own": (0.12, 0.15), "crossing": (0.44, 0.15), "boundary": (0.05, 0.15)},
     "route": {"inside": (0.05, 0.05), "ports": (0.05, 0.05), "scan": (0.05, 0.05),
-              "own": (0.38, 0.05), "crossing": (0.30, 0.05), "boundary": (0.05, 0.07)},
+              "own": (0.38, 0.05), "crossing": (0.41, 0.05), "boundary": (0.05, 0.07)},
 }
 
 # Cells that no step may choose
