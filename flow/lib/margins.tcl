@@ -7,6 +7,12 @@ proc level_margins {level} {
         if {$kind ni $margin_classes($level)} {
             continue
         }
+        # The crossings' setup is repaired apart (repair_top_setup), and
+        # synthesis times them with the constraints' own uncertainty
+        # between the clocks, so their margin sets no other class's.
+        if {$check eq "setup" && $kind eq "crossing"} {
+            continue
+        }
         if {![info exists margin($check,$stage)] || $margin($key) > $margin($check,$stage)} {
             set margin($check,$stage) $margin($key)
         }
@@ -45,6 +51,32 @@ proc repair_top_hold {stage sdc} {
         foreach {launch capture} $pairs {
             set_clock_uncertainty -hold $crossing_base -from [get_clocks $launch] -to [get_clocks $capture]
         }
+    }
+}
+
+# Repairs the top's setup at the stage's margins by class. The paths
+# within each clock close against the largest of their classes' margins,
+# and the crossings between clk and reg_clk against their own, which the
+# repair sees as the difference added to the uncertainty between the
+# clocks and taken off after. The uncertainty is that of the constraints
+# file.
+proc repair_top_setup {stage sdc args} {
+    global margin
+    set channel [open $sdc]
+    set text [read $channel]
+    close $channel
+    if {![regexp {set_clock_uncertainty\s+-setup\s+([0-9.]+)\s+-from} $text -> crossing_base]} {
+        error "no setup uncertainty between the clocks in $sdc"
+    }
+    set within $margin(setup,$stage)
+    set crossing $margin(setup,$stage,crossing)
+    set pairs {clk reg_clk reg_clk clk}
+    foreach {launch capture} $pairs {
+        set_clock_uncertainty -setup [expr {$crossing_base + $crossing - $within}] -from [get_clocks $launch] -to [get_clocks $capture]
+    }
+    repair_timing -setup -setup_margin $within {*}$args
+    foreach {launch capture} $pairs {
+        set_clock_uncertainty -setup $crossing_base -from [get_clocks $launch] -to [get_clocks $capture]
     }
 }
 

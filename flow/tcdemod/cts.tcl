@@ -51,14 +51,14 @@ set reset_state [reset_tree_state $reset_synchronizer]
 
 # REPAIR
 repair_design
-repair_timing -setup -setup_margin $margin(setup,cts)
+repair_top_setup cts $func_sdc
 # SRAM address and data hold is worst at the slow corner, so hold is
 # repaired at all three corners with the stage's margins.
 repair_hold_scan_apart cts {
     repair_top_hold cts $func_sdc
 }
 # Setup is repaired once more around the new delay cells, which stay
-repair_timing -setup -setup_margin $margin(setup,cts) -skip_buffer_removal
+repair_top_setup cts $func_sdc -skip_buffer_removal
 detailed_placement
 global_connect
 check_placement -verbose

@@ -23,7 +23,7 @@ set reset_state [reset_tree_state $reset_synchronizer]
 # REPAIR
 set before [instance_places]
 global_route -start_incremental
-repair_timing -setup -setup_margin $margin(setup,route)
+repair_top_setup route $func_sdc
 repair_timing -hold -hold_margin $margin(hold,route)
 # Hold repair can leave a new buffer over the kit's fanout limit of 8, and
 # the buffering that mends it can take back some hold slack.

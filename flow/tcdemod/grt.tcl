@@ -32,7 +32,7 @@ set reset_state [reset_tree_state $reset_synchronizer]
 # REPAIR ON ROUTED ESTIMATES
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $margin(setup,grt)
+repair_top_setup grt $func_sdc
 repair_hold_scan_apart grt {
     repair_top_hold grt $func_sdc
 }

@@ -313,7 +313,7 @@ foreach clock {clk reg_clk} {
     unset_path_exceptions -hold -from [get_clocks $clock] -to [get_clocks $clock]
 }
 
-repair_timing -setup -setup_margin $margin(setup,place)
+repair_top_setup place $func_sdc
 detailed_placement
 check_placement -verbose
 check_supplies [list $power_net $ground_net]

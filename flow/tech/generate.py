@@ -72,7 +72,10 @@ EXTRACTION_SCALE = {"slow": 1.12, "typ": 1.0, "fast": 0.88}
 # holds the hops of the chains, from one flop's Q to the next one's scan
 # data input, at both levels. Their hold loses far less than the other
 # paths' after the tree, and they are most of the hold repairs, so they
-# keep a margin of their own. Synthesis times no
+# keep a margin of their own. The crossings' setup loses most to the hold
+# delay cells that later stages put on their short paths, so their margins
+# are large; the top repairs them apart, and in synthesis they bound the
+# estimate only. Synthesis times no
 # hold, and before the tree no stage repairs it, so the floorplan's and
 # placement's hold margins bound the estimate only. The floorplan has no
 # wires, so its margins hold the whole wire delay, and no repair reads them.
@@ -82,15 +85,15 @@ MARGIN_CLASSES = {
 }
 MARGINS = {
     "synth": {"inside": (0.30, None), "ports": (0.30, None), "scan": (0.30, None),
-              "own": (0.65, None), "crossing": (0.69, None), "boundary": (0.50, None)},
+              "own": (0.65, None), "crossing": (3.10, None), "boundary": (0.50, None)},
     "floorplan": {"inside": (1.23, 0.60), "ports": (0.60, 0.40), "scan": (0.50, 0.60),
                   "own": (2.53, 1.00), "crossing": (0.50, 0.40), "boundary": (0.50, 0.40)},
     "place": {"inside": (0.60, 0.60), "ports": (0.80, 0.40), "scan": (0.60, 0.60),
-              "own": (0.85, 1.00), "crossing": (0.70, 0.40), "boundary": (0.50, 0.40)},
+              "own": (0.85, 1.00), "crossing": (1.55, 0.40), "boundary": (0.50, 0.40)},
     "cts": {"inside": (0.30, 0.18), "ports": (0.38, 0.18), "scan": (0.30, 0.13),
-            "own": (0.61, 0.30), "crossing": (0.44, 0.15), "boundary": (0.15, 0.15)},
-    "grt": {"inside": (0.05, 0.18), "ports": (0.21, 0.18), "scan": (0.05, 0.12),
-            "own": (0.12, 0.15), "crossing": (0.44, 0.15), "boundary": (0.05, 0.15)},
+            "own": (0.61, 0.30), "crossing": (1.00, 0.24), "boundary": (0.15, 0.15)},
+    "grt": {"inside": (0.05, 0.18), "ports": (0.55, 0.18), "scan": (0.05, 0.12),
+            "own": (0.12, 0.15), "crossing": (0.85, 0.15), "boundary": (0.05, 0.15)},
     "route": {"inside": (0.05, 0.05), "ports": (0.05, 0.05), "scan": (0.05, 0.05),
               "own": (0.38, 0.05), "crossing": (0.41, 0.05), "boundary": (0.05, 0.07)},
 }
