@@ -1388,7 +1388,12 @@ the RTL of b05bd05 is identical to that of cedc32a. Its layout was laid out
 anew at 54% from that netlist (below). Any later change to
 ``rtl/`` goes through the review, and one asked for as an ECO leaves the
 frozen RTL and scripts as they are and comes as a patch and a script on the
-frozen database.
+frozen database. Release 1.4's SNR change, reviewed before its patch was
+written (``design_review.rst``, SNR ECO review) and signed off as an ECO,
+was merged into ``rtl/`` for release 1.5 (commit 48d5e99). ``rtl/``
+then equals the patched copy that release 1.4's release run signed off,
+and no other RTL change was made. The partition's netlist of release 1.5
+comes from that RTL.
 
 The first routed layouts of the frozen RTL (``runs/frozen.rst``) gave a
 partition die of 1,232.6 x 1,031.9 um at 49.8% by our utilization, because
