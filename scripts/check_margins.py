@@ -35,6 +35,7 @@ PARTITION = re.compile(r"^u_demod\d+/")
 CORE_CLOCK = "clk"
 
 MARGIN = re.compile(r"^set margin\((setup|hold),(\w+)(?:,(\w+))?\)\s+(\S+)$")
+LEVEL_MARGIN = re.compile(r"^set level_margin\((\w+),(setup|hold),(\w+),(\w+)\)\s+(\S+)$")
 
 ENDPOINT = re.compile(r"^(\S+)(?: \([^)]*\))?\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+(-?\d+\.\d+) \((MET|VIOLATED)\)$")
 HEADER = re.compile(r"^(\S+ group .+|\s*Required\s+Actual|Endpoint\s+Delay\s+Delay\s+Slack|-+|No paths found\.)$")
@@ -79,13 +80,26 @@ def read_summary(path, key="setup_wns_ns"):
 
 # Margin of each check, stage and class, such as margins["setup", "place",
 # "inside"]. A stage without class lines gives its one margin to every class.
-def read_margins(path, classes, stages=MARGIN_STAGES.values()):
+def read_margins(path, classes, stages=MARGIN_STAGES.values(), level=None):
     by_stage = {}
     by_class = {}
+    own = {}
     try:
         with open(path) as setup:
             for number, line in enumerate(setup, 1):
                 line = line.strip()
+                if line.startswith("set level_margin("):
+                    match = LEVEL_MARGIN.match(line)
+                    if not match:
+                        raise InputError(f"{path}:{number}: margin line not understood: {line}")
+                    name, check, stage, kind, value = match.groups()
+                    try:
+                        value = float(value)
+                    except ValueError:
+                        raise InputError(f"{path}:{number}: margin is not a number: {line}")
+                    if name == level:
+                        own[check, stage, kind] = value
+                    continue
                 if not line.startswith("set margin("):
                     continue
                 match = MARGIN.match(line)
@@ -104,6 +118,11 @@ def read_margins(path, classes, stages=MARGIN_STAGES.values()):
                     by_class[check, stage, kind] = value
     except OSError as error:
         raise InputError(f"cannot read {path}: {error}")
+    # A level's own margins stand in for the shared ones
+    for key, value in own.items():
+        if key not in by_class:
+            raise InputError(f"{path} sets {level}'s own {key[0]} margin for {key[1]} {key[2]}, but no shared one")
+        by_class[key] = value
 
     margins = {}
     for check in ("setup", "hold"):
@@ -312,7 +331,7 @@ def run():
 
     if args.level not in CLASSES:
         fail(f"no path classes for level {args.level}")
-    margins = read_margins(args.margins, CLASSES[args.level])
+    margins = read_margins(args.margins, CLASSES[args.level], level=args.level)
     details = {}
     signoff = read_signoff(args.signoff, "max", details)
     classes = classify(args.level, details, read_clocks(args.signoff))

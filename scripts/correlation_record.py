@@ -109,7 +109,7 @@ def level_section(args):
     if args.level not in CLASSES:
         raise InputError(f"no path classes for level {args.level}")
     level_classes = CLASSES[args.level]
-    margins = read_margins(args.margins, level_classes, {STAGES[stage][1] for stage in args.stages})
+    margins = read_margins(args.margins, level_classes, {STAGES[stage][1] for stage in args.stages}, level=args.level)
 
     # The sign-off must have timed the layout that the stages led to
     try:

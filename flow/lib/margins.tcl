@@ -1,7 +1,11 @@
 # Each repair closes against the largest margin of the level's path
 # classes at the stage, so that every class keeps at least its own.
 proc level_margins {level} {
-    global margin margin_classes
+    global margin margin_classes level_margin
+    foreach key [array names level_margin $level,*] {
+        lassign [split $key ,] - check stage kind
+        set margin($check,$stage,$kind) $level_margin($key)
+    }
     foreach key [array names margin *,*,*] {
         lassign [split $key ,] check stage kind
         if {$kind ni $margin_classes($level)} {

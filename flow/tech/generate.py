@@ -85,7 +85,7 @@ MARGIN_CLASSES = {
 }
 MARGINS = {
     "synth": {"inside": (0.30, None), "ports": (0.30, None), "scan": (0.30, None),
-              "own": (0.65, None), "crossing": (3.10, None), "boundary": (0.50, None)},
+              "own": (0.90, None), "crossing": (3.10, None), "boundary": (0.50, None)},
     "floorplan": {"inside": (1.23, 0.60), "ports": (0.60, 0.40), "scan": (0.50, 0.60),
                   "own": (2.53, 1.00), "crossing": (0.50, 0.40), "boundary": (0.50, 0.40)},
     "place": {"inside": (0.60, 0.60), "ports": (0.80, 0.40), "scan": (0.60, 0.60),
@@ -96,6 +96,14 @@ MARGINS = {
             "own": (0.12, 0.15), "crossing": (0.85, 0.15), "boundary": (0.05, 0.15)},
     "route": {"inside": (0.05, 0.05), "ports": (0.05, 0.05), "scan": (0.05, 0.05),
               "own": (0.38, 0.05), "crossing": (0.41, 0.05), "boundary": (0.05, 0.07)},
+}
+
+# Margins that one level keeps apart from the other's, by check, stage and
+# class. The top's scan hops lose more hold after the tree than the
+# partition's, whose thousands of hops would otherwise all take delay
+# cells for the top's sake.
+LEVEL_MARGINS = {
+    "tcdemod": {("hold", "cts", "scan"): 0.29},
 }
 
 # Cells that no step may choose
@@ -423,6 +431,9 @@ def main():
             setup.append(f"set margin(setup,{stage},{kind}) {setup_margin:.2f}")
             if hold_margin is not None:
                 setup.append(f"set margin(hold,{stage},{kind}) {hold_margin:.2f}")
+    for level, items in LEVEL_MARGINS.items():
+        for (check, stage, kind), value in items.items():
+            setup.append(f"set level_margin({level},{check},{stage},{kind}) {value:.2f}")
     write(out / "tech.tcl", setup)
 
     # SETTINGS FOR MAKE
