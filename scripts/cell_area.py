@@ -23,7 +23,9 @@ KINDS = [
     "slew, capacitance and fanout repair",
     "hold repair",
     "antenna diodes",
+    "spare cells",
 ]
+SPARE = re.compile(r"^spare\d+_")
 MADE = [
     (r"^(ANTENNA|partition_antenna_)", "antenna diodes"),
     (r"^(clkbuf|clkload|clkinv|delaybuf|.*_balance)", "clock tree"),
@@ -92,6 +94,10 @@ def account(stages):
                 kind = synthesized_kind(reference[instance][0])
                 areas[kind] += reference[instance][1]
                 areas["resizing of synthesized cells"] += area - reference[instance][1]
+                continue
+            # Spare islands, their flops and tie cells included
+            if SPARE.match(instance):
+                areas["spare cells"] += area
                 continue
             # Repair splits the loads of a tie cell among copies of it
             if master.startswith("sg13g2_tie"):
