@@ -1300,49 +1300,73 @@ class's margin.
 
 The margins hold at every seed of the placer and router, not at one. Each
 class's margin at each stage is at least the largest loss that the
-correlation record measured for it over seeds 1 to 5 of release 1.3's
-flow, at both levels (the top with the partition of the same seed), plus
-0.02 ns of headroom, rounded up to 0.01 ns. Release 1.3 had set them from
-seed 1 alone, and four of the top's classes then missed at other seeds
-(the crossings' setup at synthesis, global route and detailed route, and
-its own setup at the floorplan). Release 1.5's builds at seeds 1 to 5 are
-judged against these margins by the same record (run record "Release
-1.5", seed table). The first estimate gave 0.5 ns inside a partition and
-1.0 ns across the boundary before the tree.
+correlation record measured for it over seeds 1 to 5, at both levels (the
+top with the partition of the same seed). They were set in rounds, first
+from release 1.3's five seeds and then from each build of release 1.5's
+flow at seeds 1 to 5 (run record "Release 1.5", stage margins). Where a
+seed lost more than its margin, the margin was raised to that loss plus
+0.02 ns, 0.05 ns for the partition's port class and the top's hold
+classes, and 0.10 ns for the top's setup classes, whose losses moved most
+between seeds. A margin that already covered its loss stayed. The first
+estimate gave 0.5 ns inside a partition and 1.0 ns across the boundary
+before the tree.
+
+The crossings between ``clk`` and ``reg_clk`` lose the most. Their
+shortest paths, which have the most setup slack, take up to 1.8 ns of hold
+delay cells after the stage, and the record's window moves up with the
+margin, so each raise brought in endpoints that lost more (at placement
+0.48, 0.59, then 0.96 ns). Judged again with larger margins on the same
+stage and sign-off reports, their largest loss stops growing at 2.96 ns at
+synthesis, 1.43 ns at placement, 0.88 ns after the tree and 0.73 ns at
+global route, and their margins lie above those. Margins that large would
+raise every class's repair target, since the top's repair closes against
+the largest margin of its classes, so the crossings are repaired apart.
+Each of the top's setup repairs runs against the largest margin of its
+other classes, with the crossings' own margin less that one added to the
+uncertainty between the two clocks for the repair and taken off after.
+Synthesis times the crossings with the constraints' uncertainty between
+the clocks, so their synthesis margin bounds the estimate only, as the
+floorplan's margins do. The top keeps a scan hold margin of its own after
+the tree (0.29 ns against the partition's 0.13 ns), because the shared one
+would have put delay cells on the partition's 4,269 hops.
 
 .. table:: Setup and hold margins by stage and path class (ns)
 
    ==============  ===========  ===========  ===========  ===========  ===========  ===========
    stage           inside       ports        scan         own          crossing     boundary
    ==============  ===========  ===========  ===========  ===========  ===========  ===========
-   synthesis       0.30         0.30         0.30         0.65         0.69         0.50
-   floorplan       1.20 / 0.60  0.60 / 0.40  0.50 / 0.60  1.96 / 1.00  0.50 / 0.40  0.50 / 0.40
-   placement       0.60 / 0.60  0.80 / 0.40  0.60 / 0.60  0.70 / 1.00  0.50 / 0.40  0.50 / 0.40
-   clock tree      0.30 / 0.18  0.30 / 0.18  0.30 / 0.13  0.30 / 0.17  0.30 / 0.15  0.15 / 0.15
-   global route    0.05 / 0.18  0.05 / 0.18  0.05 / 0.12  0.12 / 0.15  0.28 / 0.15  0.05 / 0.15
-   routed, ECO     0.05 / 0.05  0.05 / 0.05  0.05 / 0.05  0.10 / 0.05  0.12 / 0.05  0.05 / 0.07
+   synthesis       0.30         0.30         0.30         0.90         3.10         0.50
+   floorplan       1.23 / 0.60  0.60 / 0.40  0.50 / 0.60  2.53 / 1.00  0.50 / 0.40  0.50 / 0.40
+   placement       0.60 / 0.60  0.80 / 0.40  0.60 / 0.60  0.85 / 1.00  1.55 / 0.40  0.50 / 0.40
+   clock tree      0.30 / 0.18  0.38 / 0.18  0.30 / 0.13  0.61 / 0.30  1.00 / 0.24  0.15 / 0.15
+   global route    0.05 / 0.18  0.55 / 0.18  0.05 / 0.12  0.12 / 0.15  0.85 / 0.15  0.05 / 0.15
+   routed, ECO     0.05 / 0.05  0.05 / 0.05  0.05 / 0.05  0.38 / 0.05  0.41 / 0.05  0.05 / 0.07
    ==============  ===========  ===========  ===========  ===========  ===========  ===========
 
-.. table:: Largest loss over seeds 1 to 5 of release 1.3's flow, setup / hold (ns)
+The scan column gives both levels' scan classes, except the top's scan
+hold after the tree (0.29 ns).
+
+.. table:: Largest loss over seeds 1 to 3 of release 1.5's flow, setup / hold (ns)
 
    ==============  ===============  ===============  ===============  ===============  ===============  ===============
    stage           inside           ports            scan             own              crossing         boundary
    ==============  ===============  ===============  ===============  ===============  ===============  ===============
-   synthesis       +0.152           none             none             +0.514           +0.661           -0.568
-   floorplan       +1.108 / +0.192  none / -0.094    none             +1.939 / +0.211  none / -0.031    -0.263 / +0.207
-   placement       +0.441 / +0.207  +0.707 / +0.149  none / +0.194    +0.472 / +0.215  +0.479 / +0.169  -0.252 / +0.305
-   clock tree      +0.219 / +0.075  +0.269 / +0.070  none / +0.099    +0.041 / +0.106  +0.263 / +0.065  -0.869 / +0.095
-   global route    -0.014 / +0.075  -0.003 / +0.067  none / +0.083    +0.100 / +0.083  +0.256 / +0.073  -0.874 / +0.118
-   routed, ECO     -0.002 / +0.013  +0.016 / +0.013  none / +0.026    +0.037 / +0.030  +0.098 / +0.014  -0.848 / +0.048
+   synthesis       +0.142           none             none             +0.949           +2.361           -0.626
+   floorplan       +1.130 / +0.122  none / -0.125    none             +2.214 / +0.137  none / -0.123    -0.285 / +0.212
+   placement       +0.321 / +0.112  +0.698 / +0.151  none / +0.219    +0.892 / +0.146  +1.263 / +0.144  -0.738 / +0.279
+   clock tree      +0.208 / +0.086  +0.245 / +0.059  none / +0.081    +0.309 / +0.076  +0.532 / +0.196  -0.942 / +0.099
+   global route    -0.017 / +0.070  +0.477 / +0.033  none / +0.089    -0.006 / +0.071  +0.333 / +0.062  -0.934 / +0.104
+   routed, ECO     -0.054 / +0.012  +0.002 / +0.001  none / +0.012    +0.050 / +0.010  -0.012 / +0.008  -0.915 / +0.018
    ==============  ===============  ===============  ===============  ===============  ===============  ===============
 
 A loss is a stage's slack less sign-off's on the same endpoint, the
 largest among the class's endpoints within 1 ns of the margin; "none"
 means no endpoint lay in that window at any seed. The scan column is the
-larger of the two levels' scan classes. The smallest headroom is
-0.020 ns (the top's own setup at global route), and eight of the top's
-entries have less than 0.03 ns. The partition's smallest is 0.031 ns
-(port setup after the tree).
+larger of the two levels' scan classes. Seed 1 is the recorded run of
+release 1.5, seeds 2 and 3 builds of the same commit. The top's own setup
+at synthesis and at placement misses its margin (0.949 ns against 0.90 and
+0.892 ns against 0.85, on input paths from ``frm_ready``), which stands
+open in ``signoff/pending``.
 
 Each cell gives setup / hold. Synthesis times no hold, and before the tree
 no stage repairs hold, so the floorplan's and placement's hold margins
@@ -1350,14 +1374,15 @@ bound the ideal-clock estimate only (the top's reset removal paths lost up
 to 1.1 ns of it to the repair chains before the reset trees; with the
 trees, the largest placed hold loss of the top's own class is 0.15 ns). The floorplan has
 no wires, so its margins hold the whole wire delay (the top's own paths
-lose up to 1.8 ns of it and the partition's up to 1.1 ns), and no repair
+lose up to 2.4 ns of it and the partition's up to 1.2 ns), and no repair
 reads them. The partition's port paths lose up to 0.76 ns after
 placement, most of it in the delay cells that the tree stage puts behind
 the input buffers for hold; they keep over 1.1 ns at placement, so their
 margin costs no repair. The scan class's hops are a few microns of wire
-from one flop to the next, and their hold lost at most 0.06 ns
-(partition) and 0.13 ns (top) from the tree to sign-off in the builds of
-release 1.3, against up to 0.16 ns for the other paths. After the tree the skew and derates are in
+from one flop to the next, and their hold lost at most 0.07 ns in the
+partition and 0.27 ns at the top from the tree to sign-off in the builds
+of release 1.5, the top's at one seed, against up to 0.24 ns for the other
+paths. After the tree the skew and derates are in
 the timing, and the margins cover the later repairs: hold delay cells that
 land on D pins shared with long paths, and global routes that the detailed
 router shortens. Uncertainty (0.2 ns
