@@ -1346,27 +1346,29 @@ would have put delay cells on the partition's 4,269 hops.
 The scan column gives both levels' scan classes, except the top's scan
 hold after the tree (0.29 ns).
 
-.. table:: Largest loss over seeds 1 to 3 of release 1.5's flow, setup / hold (ns)
+.. table:: Largest loss over seeds 1 to 5 of release 1.5's flow, setup / hold (ns)
 
    ==============  ===============  ===============  ===============  ===============  ===============  ===============
    stage           inside           ports            scan             own              crossing         boundary
    ==============  ===============  ===============  ===============  ===============  ===============  ===============
-   synthesis       +0.142           none             none             +0.949           +2.361           -0.626
-   floorplan       +1.130 / +0.122  none / -0.125    none             +2.214 / +0.137  none / -0.123    -0.285 / +0.212
-   placement       +0.321 / +0.112  +0.698 / +0.151  none / +0.219    +0.892 / +0.146  +1.263 / +0.144  -0.738 / +0.279
-   clock tree      +0.208 / +0.086  +0.245 / +0.059  none / +0.081    +0.309 / +0.076  +0.532 / +0.196  -0.942 / +0.099
-   global route    -0.017 / +0.070  +0.477 / +0.033  none / +0.089    -0.006 / +0.071  +0.333 / +0.062  -0.934 / +0.104
-   routed, ECO     -0.054 / +0.012  +0.002 / +0.001  none / +0.012    +0.050 / +0.010  -0.012 / +0.008  -0.915 / +0.018
+   synthesis       +0.157           none             none             +0.949           +2.574           -0.626
+   floorplan       +1.130 / +0.122  none / -0.116    none             +2.254 / +0.150  none / -0.123    -0.285 / +0.212
+   placement       +0.388 / +0.112  +0.797 / +0.151  none / +0.219    +0.892 / +0.154  +1.263 / +0.182  -0.640 / +0.279
+   clock tree      +0.297 / +0.086  +0.245 / +0.069  none / +0.130    +0.309 / +0.104  +0.532 / +0.196  -0.942 / +0.099
+   global route    -0.017 / +0.070  +0.477 / +0.033  none / +0.089    -0.006 / +0.091  +0.543 / +0.117  -0.934 / +0.104
+   routed, ECO     +0.002 / +0.012  +0.004 / +0.007  none / +0.014    +0.050 / +0.016  +0.024 / +0.010  -0.915 / +0.020
    ==============  ===============  ===============  ===============  ===============  ===============  ===============
 
 A loss is a stage's slack less sign-off's on the same endpoint, the
 largest among the class's endpoints within 1 ns of the margin; "none"
 means no endpoint lay in that window at any seed. The scan column is the
 larger of the two levels' scan classes. Seed 1 is the recorded run of
-release 1.5, seeds 2 and 3 builds of the same commit. The top's own setup
-at synthesis and at placement misses its margin (0.949 ns against 0.90 and
-0.892 ns against 0.85, on input paths from ``frm_ready``), which stands
-open in ``signoff/pending``.
+release 1.5 and seeds 2 to 5 builds of the same commit. Every other margin
+holds at every seed, with at least 0.003 ns of headroom in the partition
+and 0.005 ns at the top. The top's own setup at synthesis and at placement
+misses its margin (0.949 ns against 0.90 at seed 1, and 0.877 and 0.892
+ns against 0.85 at seeds 1 and 3, on input paths from ``frm_ready``),
+which stands open in ``signoff/pending``.
 
 Each cell gives setup / hold. Synthesis times no hold, and before the tree
 no stage repairs hold, so the floorplan's and placement's hold margins
