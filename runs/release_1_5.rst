@@ -145,9 +145,19 @@ tree (0.29 ns, for 0.266 lost at seed 3) and raised the top's own setup
 margin at synthesis to 0.90 ns (0.845 lost at seed 5). That changed the
 top's synthesis, and its input paths from ``frm_ready`` then lost 0.949 ns
 at synthesis and 0.877 ns at placement at seed 1 against 0.90 and 0.85.
-These two stand open in ``signoff/pending``; their cause (the port buffer,
-fanout and north-band wire of ``frm_ready``, which come after those
-stages) was not taken out.
+These two stand open in ``signoff/pending``. At sign-off the path has
+0.78 ns of slack, and about 0.9 ns of it went to four hold delay cells on
+the ``frm_ready`` input that the tree stage adds once the clock's latency
+is in the timing, the same cause as the crossings' losses; the input's
+hold is not yet repaired before the stages that miss::
+
+    frm_ready (in)                          5.7983
+    hold5982/X (sg13g2_dlygate4sd2_1)       0.3277
+    hold5983/X (sg13g2_buf_2)               0.1227
+    ...
+    hold3331/X (sg13g2_dlygate4sd2_1)       0.3518
+    hold4223/X (sg13g2_buf_1)               0.1395
+    u_frame_output.sent_count[8]$_DFFE_PP0P_/D  slack 0.554
 
 Seeds
 -----
@@ -399,8 +409,8 @@ What was not run
 - The spares' use by a metal-only ECO was worked through on paper in the
   review, not built.
 - The top's own setup margins at synthesis and at placement were not
-  taken out at their cause (the port buffer, fanout and north-band wire of
-  ``frm_ready``).
+  taken out at their cause (the hold delay cells on the ``frm_ready``
+  input).
 - Seeds 2 to 5 ran sign-off's slack, routing, antenna, power and IR
   checks, not its whole run; the hand-run cases ran at seed 1's RTL, which
   no seed changes.
