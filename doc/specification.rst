@@ -1293,10 +1293,11 @@ that stage to sign-off among the class's endpoints within 1 ns of the
 margin, in the run record "Correlation by stage". The partition's setup
 repair closes against the margin of its inside paths, and against that of
 its port paths only where one of them misses it. The top's setup repair
-closes against the largest margin of its classes. Hold repair leaves the
-scan data inputs out (their checks are turned off) while it repairs the
-other paths to the stage's margin, then repairs every path to the scan
-class's margin.
+closes against the largest margin of its classes within each clock, and
+the crossings between the clocks against their own (below). Hold repair
+leaves the scan data inputs out (their checks are turned off) while it
+repairs the other paths to the stage's margin, then repairs every path to
+the scan class's margin.
 
 The margins hold at every seed of the placer and router, not at one. Each
 class's margin at each stage is at least the largest loss that the

@@ -1,5 +1,6 @@
 # Each repair closes against the largest margin of the level's path
-# classes at the stage, so that every class keeps at least its own.
+# classes at the stage, so that every class keeps at least its own. A level
+# may keep a margin of its own for a class that both levels share.
 proc level_margins {level} {
     global margin margin_classes level_margin
     foreach key [array names level_margin $level,*] {
