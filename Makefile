@@ -145,7 +145,7 @@ $(EQ)/passed: $(DEMOD)/3_place.odb $(DEMOD)/synth/demod.v $(call job_template,de
 # PICTURE
 picture-demod: $(DEMOD)/3_place.png $(DEMOD)/6_final.png
 
-$(DEMOD)/3_place.png $(DEMOD)/6_final.png: $(DEMOD)/%.png: $(DEMOD)/%.odb flow/lib/picture.tcl flow/lib/picture_islands.py
+$(DEMOD)/3_place.png $(DEMOD)/6_final.png: $(DEMOD)/%.png: $(DEMOD)/%.odb flow/lib/picture.tcl flow/lib/picture_islands.py flow/lib/spares.tcl
 	env FLOW_TECH=$(TECH) FLOW_DEF=$(DEMOD)/$*.def FLOW_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 		openroad -no_splash -exit flow/lib/picture.tcl > $(DEMOD)/picture_$*.log 2>&1
 	test -s $@

@@ -192,7 +192,7 @@ clean-tcdemod:
 # PICTURE
 picture-tcdemod: $(TOP)/6_final.png
 
-$(TOP)/6_final.png: $(TOP)/6_final.def flow/lib/picture.tcl flow/lib/picture_islands.py
+$(TOP)/6_final.png: $(TOP)/6_final.def flow/lib/picture.tcl flow/lib/picture_islands.py flow/lib/spares.tcl
 	env FLOW_TECH=$(TECH) FLOW_DEF=$< FLOW_IMAGE=$@ FLOW_EXTRA_LEFS="$(PARTITION_VIEWS)/demod.lef" QT_QPA_PLATFORM=offscreen \
 		openroad -no_splash -exit flow/lib/picture.tcl > $(TOP)/picture_6_final.log 2>&1
 	test -s $@

@@ -1,4 +1,5 @@
 source $::env(FLOW_TECH)/tech.tcl
+source flow/lib/spares.tcl
 read_lef $tech_lef
 read_lef $cell_lef
 foreach lef $macro_lefs {
@@ -17,18 +18,7 @@ set units [$block getDbUnitsPerMicron]
 # Each island's box, in um from the die's lower left corner, goes to a file
 # beside the image for the outlines drawn over it afterwards.
 set die [$block getDieArea]
-set islands {}
-foreach inst [$block getInsts] {
-    if {![regexp {^spare([0-9]+)_} [$inst getName] -> island]} continue
-    set box [$inst getBBox]
-    set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    if {[dict exists $islands $island]} {
-        lassign [dict get $islands $island] x0 y0 x1 y1
-        set corners [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
-            [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
-    }
-    dict set islands $island $corners
-}
+set islands [spare_island_boxes]
 set channel [open $::env(FLOW_IMAGE).islands w]
 puts $channel [format "die %.3f %.3f" [expr {[$die dx] / double($units)}] [expr {[$die dy] / double($units)}]]
 dict for {island corners} $islands {

@@ -345,6 +345,36 @@ proc spare_reset_name {net} {
     return [$net getName]
 }
 
+# Each island's box {x0 y0 x1 y1} in database units, by island number,
+# from the cells that carry its name
+proc spare_island_boxes {} {
+    set boxes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^spare([0-9]+)_} [$inst getName] -> island]} continue
+        set box [$inst getBBox]
+        set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {[dict exists $boxes $island]} {
+            lassign [dict get $boxes $island] x0 y0 x1 y1
+            set corners [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+                [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+        }
+        dict set boxes $island $corners
+    }
+    return $boxes
+}
+
+# The reset nets of one clock's registers, {net count ...} by falling count,
+# from counts keyed by {clock reset}
+proc spare_resets_by_count {pairs clock} {
+    set resets {}
+    dict for {pair count} $pairs {
+        if {[lindex $pair 0] eq $clock} {
+            lappend resets [lindex $pair 1] $count
+        }
+    }
+    lsort -integer -decreasing -stride 2 -index 1 $resets
+}
+
 # Joins each island's flops to the clock and reset nets of the registers
 # that lie nearest to it, once they are placed and before the clock and
 # reset trees are built. The first flop takes the clock of most of those
@@ -355,19 +385,10 @@ proc connect_spare_flops {} {
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
 
-    set boxes {}
+    set boxes [spare_island_boxes]
     set flops {}
     foreach inst [$block getInsts] {
-        if {![regexp {^spare([0-9]+)_} [$inst getName] -> island]} continue
-        set box [$inst getBBox]
-        set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        if {[dict exists $boxes $island]} {
-            lassign [dict get $boxes $island] x0 y0 x1 y1
-            set corners [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
-                [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
-        }
-        dict set boxes $island $corners
-        if {[$inst findITerm CLK] ne "NULL"} {
+        if {[regexp {^spare([0-9]+)_} [$inst getName] -> island] && [$inst findITerm CLK] ne "NULL"} {
             dict lappend flops $island $inst
         }
     }
@@ -417,23 +438,11 @@ proc connect_spare_flops {} {
         }
         set clocks [lsort -integer -decreasing -stride 2 -index 1 $by_clock]
         set first_clock [lindex $clocks 0]
-        set resets {}
-        dict for {pair count} $pairs {
-            if {[lindex $pair 0] eq $first_clock} {
-                lappend resets [lindex $pair 1] $count
-            }
-        }
-        set resets [lsort -integer -decreasing -stride 2 -index 1 $resets]
+        set resets [spare_resets_by_count $pairs $first_clock]
         set choices [list [list $first_clock [lindex $resets 0] [lindex $clocks 1] [lindex $resets 1]]]
         if {[llength $clocks] > 2 && [lindex $clocks 3] >= $::spare_second_share * $total} {
             set second_clock [lindex $clocks 2]
-            set second_resets {}
-            dict for {pair count} $pairs {
-                if {[lindex $pair 0] eq $second_clock} {
-                    lappend second_resets [lindex $pair 1] $count
-                }
-            }
-            set second_resets [lsort -integer -decreasing -stride 2 -index 1 $second_resets]
+            set second_resets [spare_resets_by_count $pairs $second_clock]
             lappend choices [list $second_clock [lindex $second_resets 0] [lindex $clocks 3] [lindex $second_resets 1]]
         } elseif {[llength $resets] > 2 && [lindex $resets 3] >= $::spare_second_share * $total} {
             lappend choices [list $first_clock [lindex $resets 2] [lindex $clocks 1] [lindex $resets 3]]
