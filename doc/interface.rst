@@ -515,6 +515,8 @@ Frame buffers against the decoder
   and waits for the next start sequence.
 - A codeblock with more than one error that is not the tail sequence
   abandons the CLTU: counted in ``ABANDONED_COUNT``, buffer freed, no frame.
+  A CLTU whose selected channel stops delivering symbols is abandoned in the
+  same way (Channel selection).
 - A start sequence found while both frame buffers hold frames not yet sent
   is counted in ``DROPPED_COUNT`` and ignored; the decoder waits for the
   next one.
@@ -531,18 +533,34 @@ more than ``SELECT_CONFIG.HYSTERESIS``, or when the selected channel is no
 longer eligible. While the decoder searches, it may switch at any symbol.
 A start sequence found on a channel that is not selected stays ready for
 64 symbols, so a switch to that channel in that time still starts the CLTU.
-Inside a CLTU it switches only at codeblock boundaries, and only to a
-channel that found this CLTU's start sequence within 64 symbols of the
-selected channel. A channel that loses carrier or symbol lock loses its
-alignment and polarity and can't be selected inside the current CLTU.
-When the selected channel loses lock inside a CLTU and no other channel is
-aligned, the selection holds until the CLTU ends. Because a switch inside a
-CLTU waits for a codeblock boundary, a codeblock received while the
-selected channel's symbols are already wrong is lost. A CLTU whose start
-sequence ends on two channels must be decoded whichever of them is
-selected while the search switches between them. A channel's
-``SNR`` reads 0 while it is out of lock and until its first estimate after
-it regains lock, so the selector ranks it by that 0. With
+A start taken on one channel clears the others' ready starts, so each CLTU
+is decoded once.
+
+Inside a CLTU the selector switches only to a channel that found this
+CLTU's start sequence within 64 symbols of the selected channel. It
+switches at codeblock boundaries, and at the next symbol once the selected
+channel has lost carrier or symbol lock. The reader follows each channel
+from its own start sequence, so a switch inside a codeblock continues it
+without a gap. Inside a CLTU the selector takes no start sequence other
+than another channel's that ends within 64 symbols of the selected
+channel's, and keeps none for after the CLTU. A channel that loses carrier
+or symbol lock loses its alignment and polarity and can't be selected
+inside the current CLTU. When the selected channel loses lock inside a CLTU
+and no other channel is aligned, the selection holds until the CLTU ends.
+A CLTU whose selected channel delivers no symbol for 2^20 ``clk`` cycles
+(7.5 ms), as when its ``ENABLE`` is cleared, is abandoned and counted in
+``ABANDONED_COUNT``.
+
+The lock detectors take some symbols to see a fade, and other switches wait
+for a codeblock boundary, so a codeblock received while the selected
+channel's symbols are already wrong is decoded as received: it abandons the
+CLTU, or, if the code finds at most one error in it (an all-zero codeblock
+from a silent channel does), its bytes enter the frame, for the frame
+layer's check to catch. A CLTU whose start sequence ends on two channels
+must be decoded whichever of them is selected while the search switches
+between them. A channel's ``SNR`` reads 0 while it is out of lock and until
+its first estimate after it regains lock, so the selector ranks it by that
+0. With
 ``MANUAL`` set, ``MANUAL_CHANNEL`` is selected whatever its state.
 
 Partition ports

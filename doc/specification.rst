@@ -332,9 +332,11 @@ review. Between CLTUs the selector follows the best eligible channel at
 every symbol (R4). A selected channel that dies after a CLTU is therefore
 replaced before the next start sequence arrives, and the first CLTU after
 reset is found on whichever channel locks first. Inside a CLTU a switch is
-allowed only at a codeblock boundary and only to a channel aligned on the
-same start sequence, so the decoder never sees a codeblock assembled from
-two alignments.
+allowed only to a channel aligned on the same start sequence, so the
+decoder never sees a codeblock assembled from two alignments. It waits for
+a codeblock boundary unless the selected channel has lost lock. A channel
+whose ``ENABLE`` is cleared delivers no more symbols, so a switch that
+waited for the boundary would never come.
 
 A channel that loses carrier or symbol lock and regains it may come back
 with the opposite carrier phase. Its alignment and polarity are therefore
@@ -343,7 +345,10 @@ after it has found that CLTU's start sequence.
 
 If the selected channel loses lock inside a CLTU and no other channel is
 aligned, the selection holds. The CLTU then ends at its tail or is
-abandoned at its first uncorrectable codeblock.
+abandoned at its first uncorrectable codeblock. A counter of ``clk`` cycles
+since the selected channel's last symbol abandons the CLTU at 2^20 cycles
+(7.5 ms, 3.7 symbols at 500 symbol/s), so a channel that stops delivering
+symbols can't hold the decoder.
 
 SNR estimate
 ------------

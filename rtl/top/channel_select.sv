@@ -20,6 +20,7 @@ module channel_select (
   // Decoder
   input  logic             decoding,
   output logic             start_found,
+  output logic             silent,
   output logic             out_valid,
   output logic [7:0]       out_data,
   input  logic             out_ready,
@@ -282,10 +283,12 @@ module channel_select (
     end
   end
 
-  // Inside a CLTU the choice only moves between codeblocks. Around a start
-  // it holds, so that the start is taken on the channel that found it.
+  // Inside a CLTU the choice moves between codeblocks, and at any symbol
+  // once the selected channel has lost lock, because a disabled channel
+  // delivers no more symbols and its codeblock would never end. Around a
+  // start it holds, so that the start is taken on the channel that found it.
   assign boundary       = (position[5:0] == 6'd0);
-  assign may_switch     = decoding ? boundary : (!start_now && !start_found);
+  assign may_switch     = decoding ? (boundary || !locked[channel]) : (!start_now && !start_found);
   assign target_allowed = manual || (eligible[switch_target] && (!decoding || member[switch_target]));
   assign switch_now     = may_switch && switch_wanted && target_allowed;
   assign deselect       = !manual && !decoding && !start_found && channel_valid && !eligible[channel] && !best_valid;
@@ -301,6 +304,25 @@ module channel_select (
       channel_valid <= 1'b0;
     end
   end
+
+  // SILENT CHANNEL
+  // A CLTU whose selected channel has delivered no symbol for 2^20 cycles
+  // is abandoned, since nothing else would end it.
+  localparam int SILENT_BITS = 20;
+
+  logic [SILENT_BITS-1:0] silent_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      silent_count <= '0;
+    end else if (!decoding || sym_valid_q[channel] || switch_now) begin
+      silent_count <= '0;
+    end else if (!silent) begin
+      silent_count <= silent_count + 1'b1;
+    end
+  end
+
+  assign silent = &silent_count;
 
   // READER
 

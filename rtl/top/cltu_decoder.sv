@@ -6,6 +6,7 @@ module cltu_decoder (
 
   // Selector
   input  logic        start_found,
+  input  logic        silent,       // selected channel delivers no symbols
   input  logic        sym_valid,
   input  logic [7:0]  sym_data,
   output logic        sym_ready,
@@ -77,8 +78,11 @@ module cltu_decoder (
   logic [2:0]  byte_index;
   logic        store_block;
 
-  assign sym_ready = decoding && !block_end && !result_valid && !writing;
-  assign sym_take  = sym_valid && sym_ready;
+  logic abandon_silent;
+
+  assign sym_ready      = decoding && !block_end && !result_valid && !writing;
+  assign sym_take       = sym_valid && sym_ready;
+  assign abandon_silent = silent && sym_ready && !sym_valid;
   assign hard_bit  = !sym_data[7] && (sym_data[6:0] != 7'd0);
 
   // Error pattern from the syndrome
@@ -106,6 +110,12 @@ module cltu_decoder (
       result_tail        <= 1'b0;
       writing            <= 1'b0;
       byte_index         <= '0;
+    end else if (abandon_silent) begin
+      // A CLTU left in mid-codeblock returns the datapath to its reset values
+      bit_index   <= '0;
+      syndrome    <= '0;
+      tail_misses <= '0;
+      info        <= '0;
     end else begin
       // Serial syndrome, tail compare and information bits
       if (sym_take) begin
@@ -217,6 +227,11 @@ module cltu_decoder (
           block_count     <= block_count + 8'd1;
           block_corrected <= !result_clean;
         end
+      end
+
+      if (abandon_silent) begin
+        decoding       <= 1'b0;
+        cltu_abandoned <= 1'b1;
       end
 
       if (writing) begin

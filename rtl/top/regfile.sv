@@ -119,18 +119,20 @@ module regfile (
   // Every register of the port is cleared through its D input on a reg_clk
   // edge. Only the handshake outputs see reg_rst_n at once, through a gate
   // at the pins, so no register that feeds the core can be caught in the
-  // middle of an asynchronous clear.
+  // middle of an asynchronous clear. The gate stays closed until the clear
+  // has acted, because a pulse between two reg_clk edges releases
+  // reg_rst_n before the first clearing edge.
   logic awready_q;
   logic wready_q;
   logic arready_q;
   logic bvalid_q;
   logic rvalid_q;
 
-  assign s_axi_awready = awready_q && reg_rst_n;
-  assign s_axi_wready  = wready_q && reg_rst_n;
-  assign s_axi_arready = arready_q && reg_rst_n;
-  assign s_axi_bvalid  = bvalid_q && reg_rst_n;
-  assign s_axi_rvalid  = rvalid_q && reg_rst_n;
+  assign s_axi_awready = awready_q && reg_rst_n && reg_clear_n;
+  assign s_axi_wready  = wready_q && reg_rst_n && reg_clear_n;
+  assign s_axi_arready = arready_q && reg_rst_n && reg_clear_n;
+  assign s_axi_bvalid  = bvalid_q && reg_rst_n && reg_clear_n;
+  assign s_axi_rvalid  = rvalid_q && reg_rst_n && reg_clear_n;
 
   always_ff @(posedge reg_clk) begin
     if (!reg_clear_n) begin
