@@ -569,8 +569,9 @@ own logic has four, and every chain is a top-level chain with its ports on
 the west end. A chain holds at most about 1,200 flops (estimate), which is
 60 us of shift at 20 MHz. No chain mixes ``clk`` and ``reg_clk``, and no
 chain ends on the first stage of a synchronizer. Chains are stitched by
-placement, and a project script shifts a pattern through every chain of the
-routed netlist.
+placement, which at the top puts each synchronizer's first stage straight
+ahead of its second stage, and a project script shifts a pattern through
+every chain of the routed netlist.
 
 .. table:: Scan chains
 

@@ -298,6 +298,30 @@ proc trace_chain {chain} {
     return {}
 }
 
+# The register that drives a pin, through repeaters
+proc data_driver {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver "NULL"
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq "NULL" || ![is_repeater $driver]} {
+            return $driver
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return "NULL"
+}
+
+# First stages of the reset_sync and sync_reset wrappers
+proc first_stage {name} {
+    set name [string map {\\ {}} $name]
+    expr {[string match {*.stage1*} $name] || [string match {*.sync_stage?0?*} $name]}
+}
+
 proc check_own_chain {chain domain} {
     set traced [trace_chain $chain]
     if {![llength $traced]} return
@@ -315,7 +339,19 @@ proc check_own_chain {chain domain} {
     expect {[dict keys $domains] eq [list $domain]} "chain $chain shifts on $domain alone ([dict keys $domains])"
     if {$count} {
         set last [[lindex $registers end] getName]
-        expect {![string match {*stage1*} $last]} "chain $chain does not end on a synchronizer's first stage ($last)"
+        expect {![first_stage $last]} "chain $chain does not end on a synchronizer's first stage ($last)"
+    }
+
+    # At the top each first stage shifts straight into its second stage
+    global level
+    if {$level ne "tcdemod"} return
+    set index 0
+    foreach inst $registers {
+        incr index
+        if {![first_stage [$inst getName]]} continue
+        set next [lindex $registers $index]
+        set ok [expr {$next ne "" && [data_driver [$next findITerm D]] eq $inst}]
+        expect {$ok} "chain $chain shifts first stage [$inst getName] into its second stage"
     }
 }
 

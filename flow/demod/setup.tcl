@@ -67,7 +67,8 @@ set scan_twins {
 }
 set scan_ins {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}
 set scan_outs {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}
-set synchronizer_first_stages {*.stage1*}
+# First stages of the reset_sync and sync_reset wrappers
+set synchronizer_first_stages {*.stage1* *.sync_stage?0?*}
 
 # RESET
 set reset_synchronizer u_reset_sync

@@ -121,7 +121,9 @@ proc scan_stitch {scan_ins scan_outs first_stages} {
     return $lengths
 }
 
+# Names are matched with their escapes taken out
 proc scan_matches {name patterns} {
+    set name [string map {\\ {}} $name]
     foreach pattern $patterns {
         if {[string match $pattern $name]} {
             return 1

@@ -47,16 +47,28 @@ proc clock_port {iterm} {
     return ""
 }
 
+# The second stage is the one flop whose D input the first stage drives
+proc second_stage {inst} {
+    set followers {}
+    foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+        set load [$iterm getInst]
+        if {[$iterm getMTerm] eq [[$load getMaster] findMTerm D] && [$load findITerm SCD] ne "NULL"} {
+            lappend followers $load
+        }
+    }
+    if {[llength $followers] != 1} {
+        error "[$inst getName] drives [llength $followers] flops, not one second stage"
+    }
+    return [lindex $followers 0]
+}
+
 set second_stages {}
 foreach inst [$block getInsts] {
     if {[$inst findITerm SCD] ne "NULL" && [scan_matches [$inst getName] $synchronizer_first_stages]} {
-        set follower [$block findInst [string map {stage1 stage2} [$inst getName]]]
-        if {$follower eq "NULL"} {
-            error "no second stage after [$inst getName]"
-        }
-        dict set second_stages $follower $inst
+        dict set second_stages [second_stage $inst] $inst
     }
 }
+puts "scan: [dict size $second_stages] synchronizer first stages stitched ahead of their second stages"
 
 set flops {}
 foreach inst [$block getInsts] {

@@ -75,7 +75,8 @@ set scan_twins {
     sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
 set scan_domains {clk {16 17 18} reg_clk {19}}
-set synchronizer_first_stages {*.stage1*}
+# First stages of the reset_sync and sync_reset wrappers
+set synchronizer_first_stages {*.stage1* *.sync_stage?0?*}
 
 # RESET
 set reset_synchronizer u_core_reset
