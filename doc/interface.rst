@@ -42,8 +42,12 @@ register-port reset does not change it.
 pins. Inside, the port's registers are cleared and released on ``reg_clk``
 edges, through a two-stage reset synchronizer followed by a two-stage
 sampler, so any pulse that reaches the first synchronizer clears the whole
-port. The port leaves reset on the fourth rising edge of ``reg_clk`` after
-``reg_rst_n`` rises.
+port. The gates stay closed until the clear has acted. With ``reg_rst_n``
+rising between ``reg_clk`` edges j and j + 1, the port is last cleared at
+edge j + 4 and takes requests from edge j + 5, whether or not the pulse held
+a ``reg_clk`` edge. The edge numbers assume that ``reg_rst_n`` meets the
+first stage's recovery time at edge j + 1. Otherwise every event comes one
+edge later.
 
 While ``test_mode`` is high every synchronized reset is held inactive, and
 ``scan_en`` opens every clock gate.
@@ -187,13 +191,17 @@ Samples
 Each input delivers one complex sample in a cycle in which ``smpN_valid`` is
 high, every fourth cycle (35 MS/s). Samples are taken without stall. Closer
 samples are not supported, because the matched filter's strobe clamp counts
-on four cycles a sample. The loops are designed for a signal of 1,024 LSB
-a rail and an Es/N0 of 10 dB or more, with the receiver's noise limited to
-about 16 symbol rates on each side of the carrier, so that the 12-bit
-samples don't clip. A sample is complex baseband:
-the carrier, or in subcarrier mode the subcarrier, is offset from zero by the
-receiver's residual frequency. Samples that arrive while the channel is
-disabled or the core domain is in reset are ignored.
+on four cycles a sample. A sample is complex baseband: the carrier, or in
+subcarrier mode the subcarrier, is offset from zero by the receiver's
+residual frequency. Samples that arrive while the channel is disabled or the
+core domain is in reset are ignored.
+
+The loops are designed for a signal of magnitude 1,024 LSB and an Es/N0 of
+10 dB or more, in noise of 32 symbol rates equivalent bandwidth, centred on
+zero frequency. N0 counts the noise of both rails, so a signal of magnitude
+A at Rs symbol/s, in noise of variance σ² on each rail and equivalent
+bandwidth B, has Es/N0 = A² B / (2 σ² Rs). At 10 dB in 32 symbol rates
+σ is 1,295 LSB, and about a third of the samples clip.
 
 Frame stream
 ------------
@@ -203,8 +211,10 @@ bytes of its codeblocks in order, seven a codeblock, up to 1,024 bytes. The
 frame is sent on ``frm_data`` with ``frm_valid`` high, one byte in each cycle
 in which ``frm_valid`` and ``frm_ready`` are both high, and ``frm_last`` with
 its final byte. While ``frm_valid`` is high and ``frm_ready`` is low,
-``frm_data`` and ``frm_last`` hold. Frames leave in the order in which their
-CLTUs ended. ``frm_valid`` is low while the core domain is in reset.
+``frm_data`` and ``frm_last`` hold. ``frm_valid`` stays high until its byte
+is taken, unless a core reset cuts the frame. Frames leave in the order in
+which their CLTUs ended. ``frm_valid`` is low while the core domain is in
+reset.
 
 AXI4-Lite register port
 -----------------------
@@ -219,8 +229,8 @@ The port serves one request at a time, in the order given here.
 - No new request is accepted until the response of the last one has been
   taken (``s_axi_bvalid`` with ``s_axi_bready``, or ``s_axi_rvalid`` with
   ``s_axi_rready``).
-- ``s_axi_wstrb`` and the protection bits are ignored. Every write writes the
-  whole register.
+- ``s_axi_wstrb``, the protection bits and address bits [1:0] are ignored.
+  Every write writes the whole register.
 - A response comes at most 2,000 ``reg_clk`` cycles after its request was
   accepted; most come within 20. The longest wait is a tap write held by
   the matched filter, after a register-port reset that left an earlier tap
@@ -233,6 +243,8 @@ The port serves one request at a time, in the order given here.
 - A read of an unused offset inside a region gives 0 with OKAY, and a write
   to it is ignored with OKAY. Writes to read-only registers are ignored with
   OKAY.
+- Bits outside the listed fields, and ``TAP[i]`` bits [31:16], read 0 and
+  are ignored when written.
 
 .. list-table:: Regions
    :header-rows: 1
@@ -257,23 +269,27 @@ Requests against resets
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 - While ``reg_rst_n`` is low, ``s_axi_awready``, ``s_axi_wready``,
-  ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low. A request
-  that was accepted before it asserted gets no response. Whether its write
-  took effect in the core domain is free, but it never changes any other
-  register. A request presented in the first cycle after ``reg_rst_n``
-  rises waits for the port to leave reset and is then accepted as on an
-  idle port, at most two ``reg_clk`` cycles later than a request on an idle
-  port.
+  ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low. A
+  request that was accepted before it asserted gets no response. Whether
+  such a write, or a write whose ready it dropped, took effect in the core
+  domain is free, but it never changes any other register. A request
+  presented while ``reg_rst_n`` is low, or before the fifth rising edge of
+  ``reg_clk`` after it rises, is accepted at the sixth (edge j + 6). A later
+  request is accepted as on an idle port, at the second ``reg_clk`` edge
+  after it is presented.
 - After a register-port reset, a core-domain request is passed to the core
   only once the core has finished any request from before the reset. That
   request's acknowledge is dropped, so every response after the reset
   belongs to its own request. A request can therefore wait up to the
   longest core-domain access (a held tap access) after a register-port
   reset.
-- From the cycle in which ``CORE_STATUS.CORE_RESET`` reads 1, a request to
-  a core-domain address (0x0100 and up, including DECERR addresses) is not
-  accepted: it waits. Requests to the register-port registers are served.
-  No core-domain request is accepted while the core is in reset.
+- A request to a core-domain address (0x0100 and up, including DECERR
+  addresses) that the port saw at edge 1 or 2, the last ``reg_clk`` edge
+  before ``CORE_STATUS.CORE_RESET`` reads 1, is still accepted at the next
+  ``reg_clk`` edge, edge 3 or 4. It is answered with SLVERR, or with DECERR
+  outside every region. Later core-domain requests wait. Requests to the
+  register-port registers are served. No core-domain request is accepted
+  while the core is in reset.
 - A core-domain request accepted before ``CORE_RESET`` rose is completed
   with SLVERR, read data 0. If its response from the core is valid at the
   same ``reg_clk`` edge at which ``CORE_RESET`` is first seen, the response
@@ -338,7 +354,9 @@ Top core registers
      - ``DECODER_STATUS``
      - RO
      - 0
-     - [0] ``DECODING``; [2:1] ``BUFFER_FULL``, one bit a frame buffer
+     - [0] ``DECODING``; [2:1] ``BUFFER_FULL``, one bit a frame buffer, set
+       while its buffer holds a complete frame whose last byte has not been
+       taken
    * - 0x10C
      - ``CLTU_COUNT``
      - RO
@@ -374,6 +392,9 @@ Top core registers
      - WO
      - 0
      - a write clears the counters at 0x10C to 0x120; reads 0
+
+``CHANNEL`` keeps the last selected channel while ``VALID`` is 0, and is 0
+after a core reset. ``sts_channel`` does likewise.
 
 Counters are 32 bits wide and wrap. An event in the same cycle as a write
 to ``COUNTER_CLEAR`` is counted after the clear.
@@ -417,8 +438,8 @@ given in the specification's loop design section.
      - ``MF_CONFIG``
      - RW
      - 0x00000020
-     - [8:0] ``TAP_COUNT`` (1 to 256, at most 128 x ``MAC_LANES`` at
-       256 ksymbol/s); [20:16] ``OUT_SHIFT``;
+     - [8:0] ``TAP_COUNT`` (1 to 128 x ``MAC_LANES`` at every symbol rate,
+       1 to 128 as built); [20:16] ``OUT_SHIFT``;
        [28:24] ``SYMBOL_SHIFT``
    * - 0x014
      - ``CARRIER_LOOP``
@@ -460,7 +481,8 @@ given in the specification's loop design section.
      - ``SNR``
      - RO
      - 0
-     - [15:0] symbol SNR estimate, linear Es/N0, unsigned 8.8, from
+     - [15:0] symbol SNR estimate, linear Es/N0 (N0 as under Samples),
+       unsigned 8.8, from
        symbols in carrier and symbol lock only; 0 from the cycle after
        either lock bit of ``STATUS`` falls, and 0 until the first estimate,
        512 in-phase outputs after both are set
@@ -481,6 +503,10 @@ status of the channel clear, and history samples from before the restart
 count as zero in the matched filter. While ``ENABLE`` is 0 the channel
 delivers no symbols, ``STATUS``, ``FREQ_WORD`` and ``SNR`` read 0, and
 ``SYMBOL_COUNT`` holds its value until the next restart.
+
+Write ``CIC_CONFIG`` only while ``ENABLE`` is 0. The other channel registers
+may be written at any time. A ``CARRIER_FREQ`` write while the channel runs
+is used from the next update of the frequency word.
 
 ``RATIO`` is used clamped to 4 to 4,096 and ``TAP_COUNT`` to 1 to 256. The
 registers read back what was written.

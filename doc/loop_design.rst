@@ -227,28 +227,28 @@ by 16, so the nominal signal gives 1,024.
    * - detector
      - averaged quantity
      - nominal, locked
-     - asserted at
-     - released below
+     - asserted when the average
+     - released when the average
    * - carrier lock
      - (``mf_i``\ ^2 - ``mf_q``\ ^2) at in-phase outputs
      - 1,024
-     - ``CARRIER_THRESHOLD`` (384)
-     - half the threshold
+     - reaches ``CARRIER_THRESHOLD`` (384)
+     - falls below half the threshold, rounded down
    * - symbol lock
      - in-phase energy minus the preceding mid-phase energy
        (``mf_i``\ ^2 + ``mf_q``\ ^2)
      - 512
-     - ``SYMBOL_THRESHOLD`` (192)
-     - half the threshold
+     - reaches ``SYMBOL_THRESHOLD`` (192)
+     - falls below half the threshold, rounded down
    * - squelch
      - in-phase energy
      - 1,024 plus noise
-     - below ``THRESHOLD`` (256)
-     - twice the threshold
+     - falls below ``THRESHOLD`` (256)
+     - reaches twice the threshold
 
 Noise adds equally to both rails, so the carrier and symbol quantities have
 no noise term on average. Squelch is asserted after a restart and is
-released once the energy average has risen above twice its threshold.
+released once the energy average reaches twice its threshold.
 
 SNR estimator
 -------------
@@ -393,8 +393,10 @@ reached in that run.
 The allowance is the number of in-phase outputs (symbols) after ``ENABLE``
 rises by which carrier and symbol lock must be asserted and stay asserted,
 for any offset up to ±60 kHz and rate up to ±1 kHz/s in direct mode, and
-Es/N0 of 10 dB or more with the noise in ±16 symbol rates. It is about twice
-the longest acquisition that the model shows under those conditions.
+Es/N0 of 10 dB or more in noise of 32 symbol rates equivalent bandwidth,
+centred on zero frequency. N0 counts the noise of both rails (TCDEM
+interface, Samples). The allowance is about twice the longest acquisition
+that the model shows under those conditions.
 
 Other rates use the formulas of this chapter. ``model/demod_model.py``
 (``design_registers``) computes every value.
@@ -403,11 +405,11 @@ Acquisition
 -----------
 
 We ran the model at each bench rate from a restart, with the symbol timing
-0.5 symbol out, two noise seeds, and Es/N0 of 10 and 20 dB with the noise in
-±16 symbol rates. The acquisition symbol is the first in-phase output from
-which carrier and symbol lock stay asserted to the end of the run (4,000
-symbols). Every run ended within 50 Hz of the true offset, so none settled on
-an alias, and none had a symbol error after lock.
+0.5 symbol out, two noise seeds, and Es/N0 of 10 and 20 dB in noise of 32
+symbol rates equivalent bandwidth. The acquisition symbol is the first
+in-phase output from which carrier and symbol lock stay asserted to the end
+of the run (4,000 symbols). Every run ended within 50 Hz of the true offset,
+so none settled on an alias, and none had a symbol error after lock.
 
 .. list-table:: Model acquisition, symbols after ENABLE (handover, lock)
    :header-rows: 1
@@ -462,8 +464,8 @@ spacing was 256 cycles.
 SNR estimator accuracy
 ~~~~~~~~~~~~~~~~~~~~~~
 
-At 32 ksymbol/s, with the noise in ±2 symbol rates so that the input clips
-little, the estimate over 256 symbols is:
+At 32 ksymbol/s, in noise of 4 symbol rates equivalent bandwidth so that the
+input clips little, the estimate over 256 symbols is:
 
 .. list-table::
    :header-rows: 1

@@ -129,8 +129,10 @@ All values are two's complement unless stated. The reference model and the
 testbench use these definitions.
 
 - The mixer gives ``mix_i = (I cos p + Q sin p) >>> 11`` and
-  ``mix_q = (Q cos p - I sin p) >>> 11``, where ``p`` is the NCO phase and
-  the sine has amplitude 2047. Both are 16 bits wide.
+  ``mix_q = (Q cos p - I sin p) >>> 11``, where ``p`` is the top 10 bits of
+  the 32-bit NCO phase, ``sin p = round(2047 sin(2π(p + 1/2) / 1024))`` and
+  ``cos p`` likewise. A restart sets the phase to 0. Both outputs are 16 bits
+  wide.
 - The CIC has a gain of ``RATIO^4 / 2^SHIFT``. Its output is the full-width
   result shifted right by ``SHIFT`` and saturated to 16 bits.
 - For a strobe whose newest sample is ``x[n]``, each rail of the
@@ -181,8 +183,9 @@ places strobes on CIC samples, and in tracking two outputs can come 16
 samples (256 cycles) apart. An acquisition step of a few percent of a symbol
 could bring them 15 samples (240 cycles) apart, which is shorter than a full
 sweep. The timing loop therefore clamps its step so that strobes are never
-less than 256 cycles apart, at every ratio (design review R1). The clamp's
-limit on the step is derived in ``loop_design.rst``.
+less than 256 cycles apart, at every ratio that the channel was restarted
+with (design review R1). The clamp's limit on the step is derived in
+``loop_design.rst``.
 
 Sweeps run back to back, with at most one strobe pending. Let ``T`` be the
 sweep length plus any idle cycle between two sweeps. If a sweep starts ``d``
@@ -201,10 +204,13 @@ cycles of the write of its newest sample. RTL assertions in the matched
 filter check that no strobe is lost and that no sample is overwritten before
 the sweep has read it.
 
-These rules give one programming limit. ``TAP_COUNT x 2 / MAC_LANES`` must
-not exceed 256. ``TAP_COUNT`` is therefore at most 128 with one lane and at
-most 256 with two. Below the top rate the tap count is still capped at 256
-by the history depth, and the MAC idles between sweeps.
+These rules give one programming limit, the same at every rate. The clamp
+lets strobes come 4 x ``RATIO`` x ceil(64 / ``RATIO``) cycles apart, which
+is exactly 256 cycles at ratios 4, 8, 16, 32 and 64, the ratios of
+256 ksymbol/s down to 17.1 ksymbol/s. ``TAP_COUNT x 2 / MAC_LANES`` must
+therefore not exceed 256, and ``TAP_COUNT`` is at most 128 with one lane and
+at most 256 with two. A longer sweep falls behind strobes at the clamp,
+which are then lost or find their oldest samples overwritten.
 
 The tap SRAM is single-port. A host tap read or write is held until a cycle
 in which the sweep does not read the tap table, then done and acknowledged
@@ -430,7 +436,8 @@ whole sequence is:
 event                                          ``clk`` rising edge
 =============================================  ==============================
 ``rst_n`` falls                                between edges 0 and 1
-``CORE_RESET`` reads 1, no core request taken  2
+``CORE_RESET`` reads 1                         2
+last core request accepted, answered SLVERR    3 or 4
 partitions and top core logic in reset         4
 ``rst_n`` rises                                between edges n and n + 1
 partition pins released                        n + 4
@@ -445,17 +452,17 @@ whole or taken whole.
 at once, and released through a two-stage synchronizer on ``reg_clk``. The
 registers whose outputs cross to ``clk`` (the request level, address, data
 and direction) have no asynchronous reset. The request level is cleared
-through its D input two ``reg_clk`` edges after the port's reset asserts,
-and the payload is only loaded when a request is taken. In the other
-direction, the core-side request state that ``reg_clk`` reads (held, busy
-and response valid) is cleared through its D inputs by the core reset. So
-every register that one clock reads from the other changes on a clock edge
-only, and the crossing is timed like any other path. A register cleared
-asynchronously could otherwise be caught half-cleared by the other clock,
-which neither timing analysis nor an RTL simulation shows. The project's
-reset-crossing check (``make check-reset-crossing``) times through every
-asynchronous clear and set and fails if any reaches a register of the
-other clock.
+through its D input, with the port's other registers, from the third
+``reg_clk`` edge after the port's reset asserts, and the payload is only
+loaded when a request is taken. In the other direction, the core-side
+request state that ``reg_clk`` reads (held, busy and response valid) is
+cleared through its D inputs by the core reset. So every register that one
+clock reads from the other changes on a clock edge only, and the crossing is
+timed like any other path. A register cleared asynchronously could otherwise
+be caught half-cleared by the other clock, which neither timing analysis nor
+an RTL simulation shows. The project's reset-crossing check
+(``make check-reset-crossing``) times through every asynchronous clear and
+set and fails if any reaches a register of the other clock.
 
 .. table:: One domain in reset
 
