@@ -366,7 +366,8 @@ Top core registers
      - ``ABANDONED_COUNT``
      - RO
      - 0
-     - CLTUs ended on an uncorrectable codeblock
+     - CLTUs ended on an uncorrectable codeblock, or on a selected channel
+       that lost lock or fell silent with no channel to take over
    * - 0x114
      - ``OVERSIZE_COUNT``
      - RO
@@ -541,8 +542,9 @@ Frame buffers against the decoder
   and waits for the next start sequence.
 - A codeblock with more than one error that is not the tail sequence
   abandons the CLTU: counted in ``ABANDONED_COUNT``, buffer freed, no frame.
-  A CLTU whose selected channel stops delivering symbols is abandoned in the
-  same way (Channel selection).
+  A CLTU whose selected channel loses lock, or stops delivering symbols,
+  with no channel to take over is abandoned in the same way (Channel
+  selection).
 - A start sequence found while both frame buffers hold frames not yet sent
   is counted in ``DROPPED_COUNT`` and ignored; the decoder waits for the
   next one.
@@ -563,18 +565,20 @@ A start taken on one channel clears the others' ready starts, so each CLTU
 is decoded once.
 
 Inside a CLTU the selector switches only to a channel that found this
-CLTU's start sequence within 64 symbols of the selected channel. It
+CLTU's start sequence within 64 symbols of the selected channel, and whose
+stream is still within 64 symbols of the decoder's read position. It
 switches at codeblock boundaries, and at the next symbol once the selected
 channel has lost carrier or symbol lock. The reader follows each channel
 from its own start sequence, so a switch inside a codeblock continues it
-without a gap. Inside a CLTU the selector takes no start sequence other
-than another channel's that ends within 64 symbols of the selected
-channel's, and keeps none for after the CLTU. A channel that loses carrier
-or symbol lock loses its alignment and polarity and can't be selected
-inside the current CLTU. When the selected channel loses lock inside a CLTU
-and no other channel is aligned, the selection holds until the CLTU ends.
-A CLTU whose selected channel delivers no symbol for 2^20 ``clk`` cycles
-(7.5 ms), as when its ``ENABLE`` is cleared, is abandoned and counted in
+without a gap. Inside a CLTU, and while the selected channel is locked, the
+selector takes no start sequence other than another channel's that ends
+within 64 symbols of the selected channel's, and it keeps none for after
+the CLTU. A channel that loses carrier or symbol lock loses its alignment
+and polarity and can't be selected inside the current CLTU. When the
+selected channel loses lock inside a CLTU and no channel can take over,
+the CLTU is abandoned at once. A CLTU whose selected channel delivers no
+symbol for 2^20 ``clk`` cycles (7.5 ms), as in manual mode with its
+``ENABLE`` cleared, is also abandoned. Both are counted in
 ``ABANDONED_COUNT``.
 
 The lock detectors take some symbols to see a fade, and other switches wait

@@ -349,12 +349,18 @@ with the opposite carrier phase. Its alignment and polarity are therefore
 cleared at the loss (R7), and it can be chosen inside a CLTU again only
 after it has found that CLTU's start sequence.
 
-If the selected channel loses lock inside a CLTU and no other channel is
-aligned, the selection holds. The CLTU then ends at its tail or is
-abandoned at its first uncorrectable codeblock. A counter of ``clk`` cycles
-since the selected channel's last symbol abandons the CLTU at 2^20 cycles
-(7.5 ms, 3.7 symbols at 500 symbol/s), so a channel that stops delivering
-symbols can't hold the decoder.
+If the selected channel loses lock inside a CLTU and no channel can take
+over, the CLTU is abandoned at once, because that channel's polarity and
+alignment are void (R7) and a silent input gives all-zero codeblocks, which
+the code corrects as one error. A channel can take over while it is aligned
+on the CLTU's start sequence, eligible, and within 64 symbols of the read
+position. Each channel counts its symbols since its start sequence without
+wrapping, so a channel that ran on while the selected one stalled is not
+read past the 256 symbols of the buffer. In manual mode a counter of
+``clk`` cycles since the selected channel's last symbol abandons the CLTU
+at 2^20 cycles (7.5 ms, 3.7 symbols at 500 symbol/s), so a channel that
+stops delivering symbols can't hold the decoder. The counter runs in both
+modes.
 
 SNR estimate
 ------------

@@ -20,7 +20,7 @@ module channel_select (
   // Decoder
   input  logic             decoding,
   output logic             start_found,
-  output logic             silent,
+  output logic             abandon,
   output logic             out_valid,
   output logic [7:0]       out_data,
   input  logic             out_ready,
@@ -37,6 +37,7 @@ module channel_select (
   localparam logic [15:0] START_SEQUENCE = 16'hEB90;
   localparam logic [6:0]  WINDOW         = 7'd64;       // symbols between channels on one start sequence
   localparam logic [6:0]  AGE_LIMIT      = 7'd127;
+  localparam int          COUNT_BITS     = 14;          // symbols of the longest CLTU
 
   // PARTITION PORT REGISTERS
 
@@ -107,8 +108,10 @@ module channel_select (
   logic            start_now;
 
   // Inside a CLTU a record is only taken by a channel that joins this
-  // CLTU's start sequence, so data that looks like one is ignored.
-  assign window_open = (age[channel] <= WINDOW);
+  // CLTU's start sequence, so data that looks like one is ignored. The
+  // window counts the selected channel's symbols, so it only runs while
+  // that channel is locked and delivering.
+  assign window_open = (age[channel] <= WINDOW) && locked[channel];
   assign record      = detect & ({4{!decoding}} | (~member & {4{window_open}}));
   assign start_now   = channel_valid && (detect[channel] || start_ready[channel]) && !decoding;
 
@@ -164,6 +167,26 @@ module channel_select (
           end else if (record[ch] && decoding) begin
             member[ch] <= 1'b1;
           end
+        end
+      end
+    end
+  end
+
+  // SYMBOLS SINCE EACH START
+  // Each channel's symbols after its start sequence, counted without
+  // wrapping, so that a switch inside a CLTU can be held to channels
+  // within the window of the read position.
+  logic [3:0][COUNT_BITS-1:0] since;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      since <= '0;
+    end else begin
+      for (int ch = 0; ch < 4; ch++) begin
+        if (record[ch]) begin
+          since[ch] <= '0;
+        end else if (sym_valid_q[ch] && !(&since[ch])) begin
+          since[ch] <= since[ch] + 1'b1;
         end
       end
     end
@@ -235,9 +258,23 @@ module channel_select (
   logic        target_allowed;
   logic        switch_now;
   logic        deselect;
-  logic [7:0]  position;
+  logic [COUNT_BITS-1:0] position;
+  logic [3:0]  in_reach;
+  logic        stranded;
 
-  assign candidates = decoding ? (eligible & member) : eligible;
+  // A channel is within reach while its stream is at most the window ahead
+  // of or behind the read position. Registered, so a step of one symbol late.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_reach <= '0;
+    end else begin
+      for (int ch = 0; ch < 4; ch++) begin
+        in_reach[ch] <= ((since[ch] >= position) ? (since[ch] - position) : (position - since[ch])) <= COUNT_BITS'(WINDOW);
+      end
+    end
+  end
+
+  assign candidates = decoding ? (eligible & member & in_reach) : eligible;
 
   // Highest SNR wins, the lower channel on a tie
   assign pair_low_valid  = |candidates[1:0];
@@ -289,7 +326,7 @@ module channel_select (
   // start it holds, so that the start is taken on the channel that found it.
   assign boundary       = (position[5:0] == 6'd0);
   assign may_switch     = decoding ? (boundary || !locked[channel]) : (!start_now && !start_found);
-  assign target_allowed = manual || (eligible[switch_target] && (!decoding || member[switch_target]));
+  assign target_allowed = manual || (eligible[switch_target] && (!decoding || (member[switch_target] && in_reach[switch_target])));
   assign switch_now     = may_switch && switch_wanted && target_allowed;
   assign deselect       = !manual && !decoding && !start_found && channel_valid && !eligible[channel] && !best_valid;
 
@@ -305,12 +342,15 @@ module channel_select (
     end
   end
 
-  // SILENT CHANNEL
-  // A CLTU whose selected channel has delivered no symbol for 2^20 cycles
-  // is abandoned, since nothing else would end it.
+  // ABANDON
+  // A CLTU is abandoned when its selected channel has lost lock with no
+  // channel to take over, because its polarity and alignment are void, and
+  // when the selected channel has delivered no symbol for 2^20 cycles, since
+  // nothing else would end it, as in manual mode with the channel disabled.
   localparam int SILENT_BITS = 20;
 
   logic [SILENT_BITS-1:0] silent_count;
+  logic                   silent;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -322,7 +362,9 @@ module channel_select (
     end
   end
 
-  assign silent = &silent_count;
+  assign silent   = &silent_count;
+  assign stranded = decoding && !manual && !locked[channel] && !(|(eligible & member & in_reach));
+  assign abandon  = silent || stranded;
 
   // READER
 
@@ -340,7 +382,7 @@ module channel_select (
 
   // The reader follows the selected channel at a fixed offset from the
   // CLTU start, so a switch needs no pointer translation.
-  assign read_addr = start_addr[channel] + position;
+  assign read_addr = start_addr[channel] + position[7:0];
   assign distance  = write_ptr[channel] - read_addr;
   assign available = (distance != 8'd0) && !distance[7];
   assign issue     = decoding && !write_any && !(|read_pipe) && !out_valid && available && !switch_now;
@@ -359,7 +401,7 @@ module channel_select (
       if (start_found) begin
         position <= '0;
       end else if (issue) begin
-        position    <= position + 8'd1;
+        position    <= position + 1'b1;
         read_lane   <= channel;
         read_invert <= polarity[channel];
       end

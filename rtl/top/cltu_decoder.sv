@@ -6,7 +6,7 @@ module cltu_decoder (
 
   // Selector
   input  logic        start_found,
-  input  logic        silent,       // selected channel delivers no symbols
+  input  logic        abandon,      // from the selector: the CLTU can't go on
   input  logic        sym_valid,
   input  logic [7:0]  sym_data,
   output logic        sym_ready,
@@ -78,11 +78,11 @@ module cltu_decoder (
   logic [2:0]  byte_index;
   logic        store_block;
 
-  logic abandon_silent;
+  logic abandon_now;
 
   assign sym_ready      = decoding && !block_end && !result_valid && !writing;
   assign sym_take       = sym_valid && sym_ready;
-  assign abandon_silent = silent && sym_ready && !sym_valid;
+  assign abandon_now    = abandon && sym_ready && !sym_valid;
   assign hard_bit  = !sym_data[7] && (sym_data[6:0] != 7'd0);
 
   // Error pattern from the syndrome
@@ -110,7 +110,7 @@ module cltu_decoder (
       result_tail        <= 1'b0;
       writing            <= 1'b0;
       byte_index         <= '0;
-    end else if (abandon_silent) begin
+    end else if (abandon_now) begin
       // A CLTU left in mid-codeblock returns the datapath to its reset values
       bit_index   <= '0;
       syndrome    <= '0;
@@ -229,7 +229,7 @@ module cltu_decoder (
         end
       end
 
-      if (abandon_silent) begin
+      if (abandon_now) begin
         decoding       <= 1'b0;
         cltu_abandoned <= 1'b1;
       end

@@ -308,7 +308,7 @@ module tcdemod (
   // CHANNEL SELECTOR
 
   logic       start_found;
-  logic       channel_silent;
+  logic       channel_abandon;
   logic       symbol_valid;
   logic [7:0] symbol_data;
   logic       symbol_ready;
@@ -328,7 +328,7 @@ module tcdemod (
     .manual_channel (manual_channel),
     .decoding       (decoding),
     .start_found    (start_found),
-    .silent         (channel_silent),
+    .abandon        (channel_abandon),
     .out_valid      (symbol_valid),
     .out_data       (symbol_data),
     .out_ready      (symbol_ready),
@@ -354,7 +354,7 @@ module tcdemod (
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
     .start_found     (start_found),
-    .silent          (channel_silent),
+    .abandon         (channel_abandon),
     .sym_valid       (symbol_valid),
     .sym_data        (symbol_data),
     .sym_ready       (symbol_ready),

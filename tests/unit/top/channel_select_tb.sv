@@ -25,7 +25,7 @@ module channel_select_tb;
   logic [1:0]       manual_channel = 2'd0;
   logic             decoding;
   logic             start_found;
-  logic             silent;
+  logic             abandon;
   logic             symbol_valid;
   logic [7:0]       symbol_data;
   logic             symbol_ready;
@@ -67,7 +67,7 @@ module channel_select_tb;
     .manual_channel (manual_channel),
     .decoding       (decoding),
     .start_found    (start_found),
-    .silent         (silent),
+    .abandon        (abandon),
     .out_valid      (symbol_valid),
     .out_data       (symbol_data),
     .out_ready      (symbol_ready),
@@ -84,7 +84,7 @@ module channel_select_tb;
     .rst_n           (rst_n),
     .scan_en         (1'b0),
     .start_found     (start_found),
-    .silent          (silent),
+    .abandon         (abandon),
     .sym_valid       (symbol_valid),
     .sym_data        (symbol_data),
     .sym_ready       (symbol_ready),

@@ -36,7 +36,7 @@ module cltu_decoder_tb;
     .rst_n           (rst_n),
     .scan_en         (1'b0),
     .start_found     (start_found),
-    .silent          (1'b0),
+    .abandon         (1'b0),
     .sym_valid       (sym_valid),
     .sym_data        (sym_data),
     .sym_ready       (sym_ready),
