@@ -255,6 +255,7 @@ module channel_select (
   logic        may_switch;
   logic        switch_wanted;
   logic [1:0]  switch_target;
+  logic        reachable;
   logic        target_allowed;
   logic        switch_now;
   logic        deselect;
@@ -326,7 +327,8 @@ module channel_select (
   // start it holds, so that the start is taken on the channel that found it.
   assign boundary       = (position[5:0] == 6'd0);
   assign may_switch     = decoding ? (boundary || !locked[channel]) : (!start_now && !start_found);
-  assign target_allowed = manual || (eligible[switch_target] && (!decoding || (member[switch_target] && in_reach[switch_target])));
+  assign reachable      = member[switch_target] && in_reach[switch_target];
+  assign target_allowed = (manual || eligible[switch_target]) && (!decoding || reachable);
   assign switch_now     = may_switch && switch_wanted && target_allowed;
   assign deselect       = !manual && !decoding && !start_found && channel_valid && !eligible[channel] && !best_valid;
 
@@ -344,9 +346,10 @@ module channel_select (
 
   // ABANDON
   // A CLTU is abandoned when its selected channel has lost lock with no
-  // channel to take over, because its polarity and alignment are void, and
-  // when the selected channel has delivered no symbol for 2^20 cycles, since
-  // nothing else would end it, as in manual mode with the channel disabled.
+  // channel to take over, because its polarity and alignment are void, when
+  // manual mode names a channel that can't continue it, and when the
+  // selected channel has delivered no symbol for 2^20 cycles, since nothing
+  // else would end it, as in manual mode with the channel disabled.
   localparam int SILENT_BITS = 20;
 
   logic [SILENT_BITS-1:0] silent_count;
@@ -363,7 +366,7 @@ module channel_select (
   end
 
   assign silent   = &silent_count;
-  assign stranded = decoding && !manual && !locked[channel] && !(|(eligible & member & in_reach));
+  assign stranded = decoding && (manual ? (switch_wanted && !reachable) : (!locked[channel] && !(|(eligible & member & in_reach))));
   assign abandon  = silent || stranded;
 
   // READER
