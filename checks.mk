@@ -183,3 +183,27 @@ unit-snr-clear-late: $(PARTITION_FILES) $(SNR_CLEAR_BENCH) tests/unit/demod_snr/
 	tail -1 $(SNR_CLEAR_LATE)/simulation.log | grep -q '^BENCH FAIL' && grep -q 'cycle P+1 stat_snr_valid 0' $(SNR_CLEAR_LATE)/simulation.log \
 		|| (echo "FAIL unit-snr-clear-late: the bench did not fail on the clear's cycle"; false)
 	echo "PASS unit-snr-clear-late: the late clear fails the bench, $$(tail -1 $(SNR_CLEAR_LATE)/simulation.log)"
+
+# REGISTER-PORT RESET AND CHANNEL LOSS AT THE BLOCK PORTS
+# reg_rst_n pulses between and across reg_clk edges at both phases of
+# reg_clk, and the selected channel disabled inside a CLTU, with another
+# channel aligned, with none, and with MANUAL set. TOP_PORTS_TEST picks one
+# of reg_reset, switch, abandon and manual. TOP_PORTS_RTL names the checkout
+# whose RTL is simulated.
+TOP_PORTS := $(BUILD)/unit/top_ports
+TOP_PORTS_BENCH := tests/unit/tcdemod_ports/axi_lite_monitor.sv tests/unit/tcdemod_ports/tcdemod_ports_tb.sv
+TOP_PORTS_RTL ?= .
+TOP_PORTS_TEST ?= all
+TOP_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+TOP_PORTS_RUN := $(TOP_PORTS)/$(TOP_PORTS_TEST)
+
+.PHONY: unit-top-ports
+
+unit-top-ports: $(TOP_PORTS_BENCH) design.json
+	rm -rf $(TOP_PORTS_RUN)
+	mkdir -p $(TOP_PORTS_RUN)
+	printf '%s\n' $(SIM_MODELS) $(abspath $(addprefix $(TOP_PORTS_RTL)/,$(TOP_RTL_FILES)) $(TOP_PORTS_BENCH)) > $(TOP_PORTS_RUN)/files.f
+	$(call simulate,$(TOP_PORTS_RUN)/files.f,tcdemod_ports_tb,$(TOP_PORTS_RUN)/simulation.log,+test=$(TOP_PORTS_TEST)) \
+		|| (grep -m 20 '^ERROR' $(TOP_PORTS_RUN)/simulation.log; echo "FAIL unit-top-ports $(TOP_PORTS_TEST)"; false)
+	tail -1 $(TOP_PORTS_RUN)/simulation.log | grep -qx 'BENCH PASS' || (tail -3 $(TOP_PORTS_RUN)/simulation.log; echo "FAIL unit-top-ports $(TOP_PORTS_TEST)"; false)
+	echo "PASS unit-top-ports $(TOP_PORTS_TEST): $$(grep -c ' failed 0 of ' $(TOP_PORTS_RUN)/simulation.log) pulse groups, $$(grep -c 'selection moved\|left the CLTU' $(TOP_PORTS_RUN)/simulation.log) channel losses"
