@@ -567,7 +567,7 @@ is decoded once.
 Inside a CLTU the selector switches only to a channel that found this
 CLTU's start sequence within 64 symbols of the selected channel, and whose
 stream is still within 64 symbols of the decoder's read position. It
-switches at codeblock boundaries, and at the next symbol once the selected
+switches at codeblock boundaries, and at once when the selected
 channel has lost carrier or symbol lock. The reader follows each channel
 from its own start sequence, so a switch inside a codeblock continues it
 without a gap. Inside a CLTU, and while the selected channel is locked, the
