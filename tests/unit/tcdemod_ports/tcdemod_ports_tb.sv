@@ -1112,13 +1112,16 @@ module tcdemod_ports_tb;
   endtask
 
   // One channel carries the uplink and no other is aligned. The selected
-  // channel is disabled inside the CLTU, which must be abandoned after the
-  // silence. The channel is then enabled again and decodes a new CLTU.
+  // channel is disabled inside the CLTU, and its locks fall with no channel to
+  // take over, so the CLTU must be abandoned at once, with no frame. The
+  // channel is then enabled again and decodes a new CLTU.
+  localparam int LOSS_SYMBOLS = 1;         // symbols from the write to the abandon
+
   task automatic abandon_test(input string name);
     longint first;
     longint written_at;
     longint disabled_at;
-    longint left_at;
+    longint limit;
     int     selected;
 
     for (int channel = 0; channel < 4; channel++) begin
@@ -1127,8 +1130,18 @@ module tcdemod_ports_tb;
       end
     end
     disable_inside_cltu(name, 1'b0, 1'b0, first, selected, written_at, disabled_at);
-    hold_selection(name, selected, disabled_at + SILENCE + SILENCE_TOLERANCE, left_at);
-    expect_abandoned(name, disabled_at, left_at);
+    limit = written_at + longint'(LOSS_SYMBOLS * CYCLES_PER_SYMBOL);
+    while (sts_decoding === 1'b1 && now_cycles() < limit) @(posedge clk);
+    if (sts_decoding === 1'b1) begin
+      fail($sformatf("%s: the decoder is still inside the CLTU %0d cycles after the write was accepted", name,
+                     now_cycles() - written_at));
+    end else begin
+      $display("%s: the decoder left the CLTU %0d cycles after the write was accepted", name,
+               now_cycles() - written_at);
+    end
+    abandoned++;
+    wait_frames(name);
+    check_counters(name);
 
     enable_channel(selected);
     wait_lock(selected);
