@@ -207,3 +207,31 @@ unit-top-ports: $(TOP_PORTS_BENCH) design.json
 		|| (grep -m 20 '^ERROR' $(TOP_PORTS_RUN)/simulation.log; echo "FAIL unit-top-ports $(TOP_PORTS_TEST)"; false)
 	tail -1 $(TOP_PORTS_RUN)/simulation.log | grep -qx 'BENCH PASS' || (tail -3 $(TOP_PORTS_RUN)/simulation.log; echo "FAIL unit-top-ports $(TOP_PORTS_TEST)"; false)
 	echo "PASS unit-top-ports $(TOP_PORTS_TEST): $$(grep -c ' failed 0 of ' $(TOP_PORTS_RUN)/simulation.log) pulse groups, $$(grep -c 'selection moved\|left the CLTU' $(TOP_PORTS_RUN)/simulation.log) channel losses"
+
+# CHANNEL SELECTION INSIDE A CLTU
+# The selector, decoder and frame output with each channel's symbols, locks,
+# squelch and SNR driven directly. SELECTOR_CASE picks one of splice,
+# squelched, manual, silence, chain, zero and sweep. SELECTOR_RTL names the
+# checkout whose RTL is simulated, and SELECTOR_DEFINES adapts the bench to
+# an older decoder port (+define+ABANDON_PORT=silent, or
+# +define+NO_ABANDON_PORT where there is none).
+SELECTOR := $(BUILD)/unit/selector
+SELECTOR_BENCH := tests/unit/selector/selector_tb.sv
+SELECTOR_RTL ?= .
+SELECTOR_CASE ?= all
+SELECTOR_DEFINES ?=
+SELECTOR_RTL_FILES := rtl/common/clock_gate.sv rtl/common/sram_1p_256x32.sv rtl/top/channel_select.sv \
+	rtl/top/cltu_decoder.sv rtl/top/frame_output.sv
+SELECTOR_RUN := $(SELECTOR)/$(SELECTOR_CASE)
+
+.PHONY: unit-selector
+
+unit-selector: $(SELECTOR_BENCH)
+	rm -rf $(SELECTOR_RUN)
+	mkdir -p $(SELECTOR_RUN)
+	printf '%s\n' $(SIM_MODELS) $(abspath $(addprefix $(SELECTOR_RTL)/,$(SELECTOR_RTL_FILES)) $(SELECTOR_BENCH)) > $(SELECTOR_RUN)/files.f
+	$(call simulate,$(SELECTOR_RUN)/files.f,selector_tb,$(SELECTOR_RUN)/simulation.log,+case=$(SELECTOR_CASE) $(SELECTOR_DEFINES)) \
+		|| (grep -m 20 '^ERROR\|FAILED' $(SELECTOR_RUN)/simulation.log; echo "FAIL unit-selector $(SELECTOR_CASE)"; false)
+	tail -1 $(SELECTOR_RUN)/simulation.log | grep -qx 'BENCH PASS' \
+		|| (grep -m 40 '^ERROR\|FAILED' $(SELECTOR_RUN)/simulation.log; tail -2 $(SELECTOR_RUN)/simulation.log; echo "FAIL unit-selector $(SELECTOR_CASE)"; false)
+	echo "PASS unit-selector $(SELECTOR_CASE): $$(grep 'selector cases:' $(SELECTOR_RUN)/simulation.log)"
