@@ -23,7 +23,7 @@ Testbench runs are named by their ``+test`` argument. The runs
 ``+test=workload``, ``+test=reg_reset``, ``+test=register_port`` and
 ``+test=mirror`` answer no single finding. They measure the throughput and
 give the activity for power, test the register reset alone, test the
-AXI4-Lite ordering rules of ``interface.rst``, and compare the four
+AXI4-Lite ordering rules of the interface, and compare the four
 channels bit for bit with every register field read back. A run may chain
 tests, such as ``+test=tap_reload,tap_clamp``, because the sign-off takes
 twelve runs at most.
@@ -68,7 +68,7 @@ twelve runs at most.
        the Costas loop once the residual offset is within its pull-in.
      - Model runs and ``+test=doppler`` at 8, 32 and 100 ksymbol/s with
        plus or minus 60 kHz and 1 kHz/s. Carrier lock within the
-       acquisition time of ``loop_design.rst``, never on an alias.
+       acquisition time of the loop design, never on an alias.
      - model runs pass; the sign-off run covers 100 ksymbol/s; 8, 32 and
        256 ksymbol/s and the subcarrier pass in ``make hand-cases``
        (``+test=doppler +rates=all`` and ``+rates=subcarrier``), which stay

@@ -366,8 +366,9 @@ Top core registers
      - ``ABANDONED_COUNT``
      - RO
      - 0
-     - CLTUs ended on an uncorrectable codeblock, or on a selected channel
-       that lost lock or fell silent with no channel to take over
+     - CLTUs ended on an uncorrectable codeblock, on a selected channel
+       that lost lock or fell silent with no channel to take over, or on a
+       manual switch to a channel that can't continue them
    * - 0x114
      - ``OVERSIZE_COUNT``
      - RO
@@ -564,21 +565,23 @@ A start sequence found on a channel that is not selected stays ready for
 A start taken on one channel clears the others' ready starts, so each CLTU
 is decoded once.
 
-Inside a CLTU the selector switches only to a channel that found this
-CLTU's start sequence within 64 symbols of the selected channel, and whose
-stream is still within 64 symbols of the decoder's read position. It
-switches at codeblock boundaries, and at once when the selected
-channel has lost carrier or symbol lock. The reader follows each channel
-from its own start sequence, so a switch inside a codeblock continues it
-without a gap. Inside a CLTU, and while the selected channel is locked, the
-selector takes no start sequence other than another channel's that ends
-within 64 symbols of the selected channel's, and it keeps none for after
-the CLTU. A channel that loses carrier or symbol lock loses its alignment
-and polarity and can't be selected inside the current CLTU. When the
-selected channel loses lock inside a CLTU and no channel can take over,
-the CLTU is abandoned at once. A CLTU whose selected channel delivers no
-symbol for 2^20 ``clk`` cycles (7.5 ms), as in manual mode with its
-``ENABLE`` cleared, is also abandoned. Both are counted in
+Inside a CLTU the selector switches only to a channel that found this CLTU's
+start sequence at most 64 symbols from the selected channel, and whose
+stream is still at most 64 symbols from the decoder's read position. It
+switches at codeblock boundaries, and at once (within four ``clk`` cycles)
+when the selected channel has lost carrier or symbol lock. The reader
+follows each channel from its own start sequence, so a switch inside a
+codeblock continues it without a gap. Inside a CLTU, and while the selected
+channel is locked, the selector takes no start sequence other than another
+channel's that ends within 64 symbols of the selected channel's, and it
+keeps none for after the CLTU. A channel that loses carrier or symbol lock
+loses its alignment and polarity and can't be selected inside the current
+CLTU. When the selected channel loses lock inside a CLTU and no channel can
+take over, the CLTU is abandoned at once. A channel that has not yet found
+the start sequence can't take over, so a loss in the first symbols of a CLTU
+abandons it, and a channel that lags may then start the same CLTU again from
+its own start sequence. A CLTU whose selected channel delivers no symbol for
+2^20 ``clk`` cycles (7.5 ms) is also abandoned. Each of these is counted in
 ``ABANDONED_COUNT``.
 
 The lock detectors take some symbols to see a fade, and other switches wait
@@ -590,8 +593,11 @@ layer's check to catch. A CLTU whose start sequence ends on two channels
 must be decoded whichever of them is selected while the search switches
 between them. A channel's ``SNR`` reads 0 while it is out of lock and until
 its first estimate after it regains lock, so the selector ranks it by that
-0. With
-``MANUAL`` set, ``MANUAL_CHANNEL`` is selected whatever its state.
+0. With ``MANUAL`` set, ``MANUAL_CHANNEL`` is selected whatever its state,
+and lock is not followed: inside a CLTU the selection holds through a loss
+of lock, the 2^20-cycle silence abandons the CLTU when the channel stops
+delivering symbols (as with its ``ENABLE`` cleared), and a new
+``MANUAL_CHANNEL`` that can't continue the CLTU abandons it at once.
 
 Partition ports
 ---------------

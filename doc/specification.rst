@@ -11,11 +11,10 @@ decoded frames to the command decoder. The block is built on IHP SG13G2 and
 runs from one 140 MHz core clock, with the register port on a 70 MHz clock
 divided from it.
 
-Ports, registers and the outcome of every request are specified in
-``interface.rst`` and are not repeated here. Loop gains, acquisition at each
-symbol rate and the register settings for each rate are in
-``loop_design.rst``. Chip-level clocks, pins, power and views are in
-``integration.rst``. Figures marked as estimates rest on the first size
+Ports, registers and the outcome of every request are specified in the
+interface and are not repeated here. Loop gains, acquisition at each symbol
+rate and the register settings for each rate are in the loop design.
+Chip-level clocks, pins, power and views are in the integration notes. Figures marked as estimates rest on the first size
 estimate and on the kit's views, and the last section lists what will
 replace each of them.
 
@@ -143,7 +142,7 @@ testbench use these definitions.
 - The soft symbol ``sym_data`` is the in-phase output shifted right by
   ``SYMBOL_SHIFT`` and saturated to 8 bits. Positive means a one.
 
-The loops' formats and gains are in ``loop_design.rst``.
+The loops' formats and gains are in the loop design.
 
 Rates and cycle budgets
 -----------------------
@@ -184,8 +183,8 @@ samples (256 cycles) apart. An acquisition step of a few percent of a symbol
 could bring them 15 samples (240 cycles) apart, which is shorter than a full
 sweep. The timing loop therefore clamps its step so that strobes are never
 less than 256 cycles apart, at every ratio that the channel was restarted
-with (design review R1). The clamp's limit on the step is derived in
-``loop_design.rst``.
+with (design review R1). The clamp's limit on the step is derived in the
+loop design.
 
 Sweeps run back to back, with at most one strobe pending. Let ``T`` be the
 sweep length plus any idle cycle between two sweeps. If a sweep starts ``d``
@@ -233,7 +232,7 @@ The Costas loop and the timing loop each update within 7 cycles, counted
 from the cycle in which the matched-filter output stands in its output
 register (``mf_valid``) to the cycle in which the new carrier frequency
 word, or the new timing step, stands in its register. The 7 cycles are 1.3%
-of a symbol at 256 ksymbol/s, and ``loop_design.rst`` works out their effect
+of a symbol at 256 ksymbol/s, and the loop design works out their effect
 on the loops together with that of the sweep. Assertions in ``costas_loop``
 and ``timing_loop`` check both latencies in every testbench run.
 
@@ -315,8 +314,8 @@ first 1,024 bytes are kept and the rest are dropped without a flag. A
 maximum frame thus arrives whole without its fill, and a shorter frame keeps
 its fill bytes for the layer above.
 
-The outcomes of oversize, abandoned and dropped CLTUs are given in
-``interface.rst`` (Frame buffers against the decoder). A CLTU can begin only
+The outcomes of oversize, abandoned and dropped CLTUs are given in the
+interface (Frame buffers against the decoder). A CLTU can begin only
 with a free buffer, so a CLTU in progress always owns one. A CLTU that ends
 while the other buffer still holds an unsent frame completes normally, and
 both buffers then hold frames. A tail after no codeblock ends the CLTU and
@@ -332,8 +331,8 @@ channel that finds either is aligned, and the complement marks it inverted.
 Its alignment is the buffer position at which the sequence ended, and from
 there its symbols are read out in step with those of the selected channel.
 
-The rules for choosing and switching channels are given in
-``interface.rst`` (Channel selection). Two of them come from the design
+The rules for choosing and switching channels are given in the
+interface (Channel selection). Two of them come from the design
 review. Between CLTUs the selector follows the best eligible channel at
 every symbol (R4). A selected channel that dies after a CLTU is therefore
 replaced before the next start sequence arrives, and the first CLTU after
@@ -489,8 +488,8 @@ set and fails if any reaches a register of the other clock.
    register-port registers  kept                        at reset values
    =======================  ==========================  ========================
 
-What the AXI4-Lite port does during and after each reset is given in
-``interface.rst`` (Requests against resets).
+What the AXI4-Lite port does during and after each reset is given in the
+interface (Requests against resets).
 
 A core-domain request that the port accepted before it saw the core reset
 is completed with SLVERR, and every accepted request gets exactly one
@@ -537,7 +536,7 @@ path between them needs a synchronizer, and the design never depends on
 which ``clk`` edge carries a ``reg_clk`` edge.
 
 The chip must deliver the two clocks' rising edges to the block's pins
-within 0.3 ns of each other (``integration.rst``). The paths between them
+within 0.3 ns of each other (integration notes, Clocks). The paths between them
 are few and lie inside the register file. The constraints add the 0.3 ns to
 the uncertainty between the two clocks (0.5 ns setup, 0.35 ns hold) rather
 than to every path, so a hold repair on a path between them leaves room for
@@ -1425,7 +1424,7 @@ RTL freeze and outline
 ----------------------
 
 The RTL is frozen at commit b05bd05. The first freeze, at cedc32a, covered
-both levels. The second design review (``design_review.rst``, S1 to S10)
+both levels. The second design review (design review, S1 to S10)
 then changed the top's reset handling, register port and output registers
 (commits 033580b to 7c83aca), and the changed plan was reviewed again
 before the top was laid out anew. Commits 104ee03 and b05bd05 made the
@@ -1436,7 +1435,7 @@ anew at 54% from that netlist (below). Any later change to
 ``rtl/`` goes through the review, and one asked for as an ECO leaves the
 frozen RTL and scripts as they are and comes as a patch and a script on the
 frozen database. Release 1.4's SNR change, reviewed before its patch was
-written (``design_review.rst``, SNR ECO review) and signed off as an ECO,
+written (design review, SNR ECO review) and signed off as an ECO,
 was merged into ``rtl/`` for release 1.5 (commit 48d5e99). ``rtl/``
 then equals the patched copy that release 1.4's release run signed off,
 and no other RTL change was made. The partition's netlist of release 1.5
