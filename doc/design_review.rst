@@ -725,3 +725,85 @@ on that draft, with what the flow and the specification now do.
      - The next ECO's sign-off configuration and its spare-pin check,
        which must be seen to fail on a copy with one spare's clock moved.
      - fixed in the plan; the check is not built
+
+Channel selection review
+------------------------
+
+The selection rules inside a CLTU changed so that a channel that stops
+delivering symbols, as when its ``ENABLE`` is cleared, can't hold the
+decoder (interface, Channel selection). A reviewer who had no part in the
+change worked it through with the specification, the interface and the
+RTL, running a bench of the selector, the decoder and the frame output.
+Two channels 0 to 64 symbols apart in either order, lock losses at every
+point of a codeblock, the silence counter at 500 symbol/s and against the
+decoder's stalls, and a core reset passed. The rows below are the faults
+found on the first version of the change, with what the selector now does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 9 23 24 12
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - D1
+     - The window for joining a CLTU counts the selected channel's
+       symbols, so it stayed open while that channel was silent. Channel 0
+       disabled after its 64th CLTU symbol, and a channel that locked 20
+       symbols after the start found a later CLTU's start sequence 514
+       symbols on: it was taken as a member and one 21-byte frame held
+       codeblocks 1.1, 2.2 and 2.3.
+     - function
+     - Inside a CLTU a start sequence is taken only while the selected
+       channel is locked.
+     - ``make unit-selector``, case splice.
+     - fixed; passing
+   * - D2
+     - A switch inside a CLTU was checked against membership only, and the
+       read position is taken modulo 256. A member squelched while the
+       selected channel stalled, released 300 symbols later, was read 44
+       symbols past its slot: a 56-byte frame of codeblocks 1.1 and 1.6 to
+       1.12. A manual switch did the same, and a chain of switches from a
+       channel 64 behind to one 64 ahead read a codeblock across the wrap.
+     - function
+     - Each channel counts its symbols since its start sequence, and the
+       read position likewise, without wrapping. Inside a CLTU only a
+       member at most 64 symbols from the read position is a candidate,
+       in automatic and manual mode. A manual switch to any other channel
+       abandons the CLTU.
+     - ``make unit-selector``, cases squelched member, manual far channel
+       and chain.
+     - fixed; passing
+   * - D3
+     - A selected channel whose input went to zero kept ``ENABLE`` and
+       delivered zero symbols. Lock fell 107 symbols later with no other
+       member, and the all-zero codeblocks, one error from a codeword,
+       were corrected one after another until the CLTU was oversize 9,472
+       symbols after its start, while three CLTUs on another channel were
+       lost.
+     - function
+     - A CLTU whose selected channel loses lock with no channel to take
+       over is abandoned at once. The channel's polarity and alignment are
+       void from that loss (R7), so nothing it delivers can be trusted.
+     - ``make unit-selector``, case zero input; ``make unit-top-ports``,
+       test abandon.
+     - fixed; passing
+   * - D4
+     - ``ABANDONED_COUNT`` was described as counting uncorrectable
+       codeblocks, while the selection rules counted other causes in it.
+     - minor
+     - The register table names every cause.
+     - The selector bench reads the abandoned events of every case.
+     - fixed
+   * - D5
+     - A fade costs about 107 symbols before lock falls, so a codeblock
+       read from a fading channel can still abandon a CLTU with a clean
+       aligned channel in the buffer. Rewinding the read position to the
+       codeblock's start on a switch for a lost lock would recover it.
+     - none
+     - No change. The interface states the loss.
+     - None.
+     - open, documented
