@@ -235,3 +235,50 @@ unit-selector: $(SELECTOR_BENCH)
 	tail -1 $(SELECTOR_RUN)/simulation.log | grep -qx 'BENCH PASS' \
 		|| (grep -m 40 '^ERROR\|FAILED' $(SELECTOR_RUN)/simulation.log; tail -2 $(SELECTOR_RUN)/simulation.log; echo "FAIL unit-selector $(SELECTOR_CASE)"; false)
 	echo "PASS unit-selector $(SELECTOR_CASE): $$(grep 'selector cases:' $(SELECTOR_RUN)/simulation.log)"
+
+# ACQUISITION AT THE PARTITION PORTS
+# The partition's RTL with the loop design's 256 ksymbol/s direct values
+# acquires an uplink that arrives after the aid has handed over on zero
+# input, and acquires at 10 dB Es/N0 near the edge of the Doppler envelope,
+# each within the allowance and holding lock to the end of the run.
+# acquisition-rates runs the envelope's edge at every direct rate, outside
+# CI. ACQUISITION_RTL names another RTL folder to run the same benches on.
+ACQUISITION := $(BUILD)/unit/acquisition
+ACQUISITION_BENCH := tests/unit/demod_acquisition/acquisition_tb.sv
+ACQUISITION_RTL ?= rtl
+ACQUISITION_FILES = $(abspath $(patsubst rtl/%,$(ACQUISITION_RTL)/%,$(PARTITION_FILES)) $(ACQUISITION_BENCH))
+ACQUISITION_RATES := 0 1 2 3
+
+# $(call acquisition_run,name,plusargs): a failed run prints its case lines
+define acquisition_run
+mkdir -p $(ACQUISITION)
+printf '%s\n' $(SIM_MODELS) $(ACQUISITION_FILES) > $(ACQUISITION)/$(1).f
+$(call simulate,$(ACQUISITION)/$(1).f,acquisition_tb,$(ACQUISITION)/$(1).log,$(2)) || (grep -h '^CASE FAIL' $(ACQUISITION)/$(1).log; false)
+tail -1 $(ACQUISITION)/$(1).log | grep -qx 'BENCH PASS' || (tail -3 $(ACQUISITION)/$(1).log; echo "FAIL $(1)"; false)
+echo "PASS $(1): $$(grep -h 'BENCH SUMMARY' $(ACQUISITION)/$(1).log)"
+endef
+
+.PHONY: unit-acquisition-late unit-acquisition-edge acquisition-rates $(addprefix acquisition-rate-,$(ACQUISITION_RATES))
+
+unit-acquisition-late: $(PARTITION_FILES) $(ACQUISITION_BENCH)
+	$(call acquisition_run,late_uplink,+test=late_uplink)
+
+unit-acquisition-edge: $(PARTITION_FILES) $(ACQUISITION_BENCH)
+	$(call acquisition_run,envelope_edge,+test=envelope_edge)
+
+# Each rate runs alone, so make -j2 runs two side by side. A rate's failure
+# is left for the summary, which lists every case and fails unless every
+# rate's bench passed.
+$(addprefix acquisition-rate-,$(ACQUISITION_RATES)): acquisition-rate-%: $(PARTITION_FILES) $(ACQUISITION_BENCH)
+	mkdir -p $(ACQUISITION)
+	printf '%s\n' $(SIM_MODELS) $(ACQUISITION_FILES) > $(ACQUISITION)/rate_$*.f
+	-$(call simulate,$(ACQUISITION)/rate_$*.f,acquisition_tb,$(ACQUISITION)/rate_$*.log,+test=envelope_rates +rate=$*)
+
+ACQUISITION_RATE_LOGS = $(foreach rate,$(ACQUISITION_RATES),$(ACQUISITION)/rate_$(rate).log)
+
+acquisition-rates: $(addprefix acquisition-rate-,$(ACQUISITION_RATES))
+	grep -h '^CASE ' $(ACQUISITION_RATE_LOGS)
+	echo "acquisition-rates: $$(cat $(ACQUISITION_RATE_LOGS) | grep -c '^CASE PASS') of $$(cat $(ACQUISITION_RATE_LOGS) | grep -c '^CASE ') cases passed"
+	failed=0; for log in $(ACQUISITION_RATE_LOGS); do \
+		tail -1 $$log | grep -qx 'BENCH PASS' || { echo "FAIL $$log: $$(tail -1 $$log)"; failed=1; }; \
+	done; [ $$failed -eq 0 ]

@@ -1,0 +1,684 @@
+// Partition testbench for carrier acquisition at the Doppler envelope's edge and on an uplink that arrives late.
+`timescale 1ns / 1ps
+
+module acquisition_tb;
+
+  // REGISTER VALUES
+  // The loop design's table "Channel registers at the bench rates", its
+  // direct columns, with the acquisition allowance in symbols from its last
+  // row. Every value that the bench programs comes from here.
+
+  typedef struct {
+    string       name;
+    real         symbol_rate;
+    logic [31:0] ctrl;
+    logic [31:0] carrier_freq;
+    logic [31:0] cic_config;
+    logic [31:0] symbol_step;
+    logic [31:0] mf_config;
+    logic [15:0] tap;
+    logic [31:0] carrier_loop;
+    logic [31:0] timing_loop;
+    logic [31:0] aid_config;
+    logic [31:0] lock_config;
+    logic [31:0] squelch_config;
+    int          allowance;
+  } rate_t;
+
+  localparam int RATE_COUNT = 4;
+
+  rate_t rates [RATE_COUNT];
+
+  initial begin
+    //           column           rate      CTRL  CARRIER_FREQ CIC_CONFIG    SYMBOL_STEP   MF_CONFIG     TAP  CARRIER_LOOP TIMING_LOOP  AID_CONFIG    LOCK_CONFIG   SQUELCH  allowance
+    rates[0] = '{"256 k direct", 256000.0, 'h3, 'h0,         'h0005_0004, 'h0EFA_CACF, 'h070E_0022, 482, 'h110C,      'h0C06,      'h001E_0003, 'h00C0_0180, 'h100,   3000};
+    rates[1] = '{"100 k direct", 100000.0, 'h3, 'h0,         'h000B_000B, 'h1017_67DD, 'h070E_0020, 573, 'h120E,      'h0C06,      'h001A_0004, 'h00C0_0180, 'h100,   3000};
+    rates[2] = '{"32 k direct",  32000.0,  'h3, 'h0,         'h0012_0022, 'h0FEA_777C, 'h070E_0020, 803, 'h140F,      'h0C06,      'h000D_0005, 'h00C0_0180, 'h100,   3000};
+    rates[3] = '{"8 k direct",   8000.0,   'h3, 'h0,         'h001A_0089, 'h1008_6D12, 'h070E_0020, 780, 'h1611,      'h0C06,      'h000E_0007, 'h00C0_0180, 'h100,   3000};
+  end
+
+  // Lock must hold from the acquisition to the end of a run this long, as
+  // in the loop design's model runs.
+  localparam int RUN_SYMBOLS = 4000;
+
+  // The aid hands over at a residual of 2% of the symbol rate (loop design,
+  // Acquisition aid).
+  localparam real HANDOVER_RESIDUAL = 0.02;
+
+  localparam int LEAD_SYMBOLS = 64;       // signal before ENABLE rises
+
+  // CLOCK AND DUT
+
+  localparam real CLOCK_RATE = 140.0e6;
+  localparam real SAMPLE_RATE = 35.0e6;
+  localparam real AMPLITUDE = 1024.0;
+  localparam real PI = 3.14159265358979323846;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+
+  always #3.571 clk = ~clk;
+
+  logic signed [11:0] smp_i = '0;
+  logic signed [11:0] smp_q = '0;
+  logic               smp_valid = 1'b0;
+  logic [9:0]         cfg_addr = '0;
+  logic [31:0]        cfg_wdata = '0;
+  logic               cfg_wr = 1'b0;
+  logic               cfg_rd = 1'b0;
+  logic               cfg_ack;
+  logic [31:0]        cfg_rdata;
+  logic [7:0]         sym_data;
+  logic               sym_valid;
+  logic               stat_carrier_lock;
+  logic               stat_symbol_lock;
+  logic               stat_squelch;
+  logic [15:0]        stat_snr;
+  logic               stat_snr_valid;
+  logic [3:0]         scan_out;
+
+  demod u_dut (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .test_mode         (1'b0),
+    .scan_en           (1'b0),
+    .scan_in           (4'd0),
+    .scan_out          (scan_out),
+    .smp_i             (smp_i),
+    .smp_q             (smp_q),
+    .smp_valid         (smp_valid),
+    .cfg_addr          (cfg_addr),
+    .cfg_wdata         (cfg_wdata),
+    .cfg_wr            (cfg_wr),
+    .cfg_rd            (cfg_rd),
+    .cfg_ack           (cfg_ack),
+    .cfg_rdata         (cfg_rdata),
+    .sym_data          (sym_data),
+    .sym_valid         (sym_valid),
+    .stat_carrier_lock (stat_carrier_lock),
+    .stat_symbol_lock  (stat_symbol_lock),
+    .stat_squelch      (stat_squelch),
+    .stat_snr          (stat_snr),
+    .stat_snr_valid    (stat_snr_valid)
+  );
+
+  // Word addresses of the channel registers
+  localparam logic [9:0] CTRL           = 10'h000;
+  localparam logic [9:0] CARRIER_FREQ   = 10'h001;
+  localparam logic [9:0] CIC_CONFIG     = 10'h002;
+  localparam logic [9:0] SYMBOL_STEP    = 10'h003;
+  localparam logic [9:0] MF_CONFIG      = 10'h004;
+  localparam logic [9:0] CARRIER_LOOP   = 10'h005;
+  localparam logic [9:0] TIMING_LOOP    = 10'h006;
+  localparam logic [9:0] AID_CONFIG     = 10'h007;
+  localparam logic [9:0] LOCK_CONFIG    = 10'h008;
+  localparam logic [9:0] SQUELCH_CONFIG = 10'h009;
+  localparam logic [9:0] STATUS         = 10'h00C;
+  localparam logic [9:0] FREQ_WORD      = 10'h00D;
+  localparam logic [9:0] TAP_BASE       = 10'h100;
+
+  localparam int AID_ACTIVE = 3;         // STATUS bit
+
+  int     errors = 0;
+  longint cycle = 0;
+
+  task automatic fail(input string message);
+    if (errors < 100) begin
+      $error("%s", message);
+    end
+    errors++;
+  endtask
+
+  always @(negedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // CONFIGURATION BUS
+
+  task automatic cfg_access(input bit write, input logic [9:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data);
+    longint issued;
+    @(posedge clk);
+    cfg_addr <= address;
+    cfg_wdata <= data;
+    cfg_wr <= write;
+    cfg_rd <= !write;
+    issued = cycle;
+    @(posedge clk);
+    cfg_wr <= 1'b0;
+    cfg_rd <= 1'b0;
+    while (!cfg_ack) begin
+      @(posedge clk);
+      if (cycle - issued > 1000) begin
+        fail($sformatf("no acknowledge for address %h", address));
+        $display("BENCH FAIL: configuration bus time-out");
+        $finish;
+      end
+    end
+    read_data = cfg_rdata;
+  endtask
+
+  task automatic cfg_write(input logic [9:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    cfg_access(1'b1, address, data, unused);
+  endtask
+
+  task automatic cfg_read(input logic [9:0] address, output logic [31:0] data);
+    cfg_access(1'b0, address, '0, data);
+  endtask
+
+  // Each case starts from a partition reset, so that no state of the case
+  // before it remains.
+  task automatic program_channel(input rate_t values);
+    @(posedge clk);
+    rst_n <= 1'b0;
+    repeat (8) @(posedge clk);
+    rst_n <= 1'b1;
+    repeat (6) @(posedge clk);
+    cfg_write(CTRL, 32'h0);
+    cfg_write(CARRIER_FREQ, values.carrier_freq);
+    cfg_write(CIC_CONFIG, values.cic_config);
+    cfg_write(SYMBOL_STEP, values.symbol_step);
+    cfg_write(MF_CONFIG, values.mf_config);
+    cfg_write(CARRIER_LOOP, values.carrier_loop);
+    cfg_write(TIMING_LOOP, values.timing_loop);
+    cfg_write(AID_CONFIG, values.aid_config);
+    cfg_write(LOCK_CONFIG, values.lock_config);
+    cfg_write(SQUELCH_CONFIG, values.squelch_config);
+    for (int tap = 0; tap < int'(values.mf_config[8:0]); tap++) begin
+      cfg_write(TAP_BASE + 10'(tap), 32'(values.tap));
+    end
+  endtask
+
+  // SIGNAL
+  // BPSK at complex baseband, AMPLITUDE on each rail, one sample every
+  // fourth cycle, with complex Gaussian noise made as the model's generator
+  // makes it. Each noise value is held for round(35 MHz / (32 Rs)) samples,
+  // which gives an equivalent bandwidth of about 32 symbol rates centred on
+  // zero, and N0 counts both rails, so each rail's variance is
+  // N0 x 35 MHz / (2 x hold). Samples are rounded and clipped to 12 bits.
+
+  typedef enum {RANDOM, ALTERNATING} pattern_t;
+
+  typedef struct {
+    int          rate;                  // row of the register table
+    real         offset_hz;             // at the signal's start
+    real         drift_hz_s;
+    real         es_n0_db;
+    pattern_t    pattern;
+    int unsigned seed;
+    int          delay;                 // late uplink: symbols after the aid's fall
+  } case_t;
+
+  bit          signal_on = 1'b0;
+  bit          signal_restart = 1'b0;
+  case_t       signal_case;
+  real         signal_rate;
+  real         noise_sigma;
+  int          noise_hold;
+  real         start_phase;
+  real         timing_offset;
+  longint      sample_index = 0;
+  longint      samples_clipped = 0;
+  int          countdown = 0;
+
+  function automatic real offset_now(input case_t setting, input longint sample);
+    real time_s;
+    time_s = real'(sample) / SAMPLE_RATE;
+    return setting.offset_hz + setting.drift_hz_s * time_s;
+  endfunction
+
+  function automatic longint to_sample(input real value, output bit clipped);
+    longint rounded;
+    rounded = longint'($floor(value + 0.5));
+    clipped = rounded > 2047 || rounded < -2047;
+    if (rounded > 2047) begin
+      rounded = 2047;
+    end else if (rounded < -2048) begin
+      rounded = -2048;
+    end
+    return rounded;
+  endfunction
+
+  always @(posedge clk) begin
+    real    noise_i;
+    real    noise_q;
+    longint last_symbol;
+    real    data;
+
+    smp_valid <= 1'b0;
+    if (signal_restart) begin
+      process self;
+      rate_t  values;
+      real    n0;
+      self = process::self();
+      self.srandom(signal_case.seed);
+      values = rates[signal_case.rate];
+      signal_rate = values.symbol_rate;
+      noise_hold = int'($floor(SAMPLE_RATE / (32.0 * signal_rate) + 0.5));
+      if (noise_hold < 1) begin
+        noise_hold = 1;
+      end
+      n0 = AMPLITUDE * AMPLITUDE / (signal_rate * (10.0 ** (signal_case.es_n0_db / 10.0)));
+      noise_sigma = $sqrt(n0 * SAMPLE_RATE / noise_hold / 2.0);
+      start_phase = 2.0 * PI * real'($urandom) / 4294967296.0;
+      timing_offset = real'($urandom) / 4294967296.0;
+      last_symbol = -1;
+      sample_index <= 0;
+      samples_clipped <= 0;
+      countdown <= 0;
+    end else if (countdown == 0) begin
+      countdown <= 3;
+      smp_valid <= 1'b1;
+      if (signal_on) begin
+        real    time_s;
+        real    turns;
+        real    phase;
+        longint symbol;
+        bit     clip_i;
+        bit     clip_q;
+
+        time_s = real'(sample_index) / SAMPLE_RATE;
+        symbol = longint'($floor(time_s * signal_rate + timing_offset));
+        if (symbol != last_symbol) begin
+          last_symbol = symbol;
+          if (signal_case.pattern == ALTERNATING) begin
+            data = symbol[0] ? 1.0 : -1.0;
+          end else begin
+            data = $urandom_range(1) ? 1.0 : -1.0;
+          end
+        end
+
+        // Box-Muller, one value for each rail
+        if (sample_index % noise_hold == 0) begin
+          real radius;
+          real angle;
+          radius = $sqrt(-2.0 * $ln((real'($urandom) + 1.0) / 4294967296.0));
+          angle = 2.0 * PI * real'($urandom) / 4294967296.0;
+          noise_i = noise_sigma * radius * $cos(angle);
+          noise_q = noise_sigma * radius * $sin(angle);
+        end
+
+        turns = signal_case.offset_hz * time_s + 0.5 * signal_case.drift_hz_s * time_s * time_s;
+        phase = 2.0 * PI * (turns - $floor(turns)) + start_phase;
+        smp_i <= 12'(to_sample(AMPLITUDE * data * $cos(phase) + noise_i, clip_i));
+        smp_q <= 12'(to_sample(AMPLITUDE * data * $sin(phase) + noise_q, clip_q));
+        if (clip_i || clip_q) begin
+          samples_clipped <= samples_clipped + 1;
+        end
+        sample_index <= sample_index + 1;
+      end else begin
+        smp_i <= '0;
+        smp_q <= '0;
+      end
+    end else begin
+      countdown <= countdown - 1;
+    end
+  end
+
+  // The signal starts on a set cycle after the call, so that a case sees
+  // the same samples wherever it stands in the list.
+  task automatic start_signal(input case_t setting);
+    @(posedge clk);
+    signal_case <= setting;
+    signal_on <= 1'b1;
+    signal_restart <= 1'b1;
+    @(posedge clk);
+    signal_restart <= 1'b0;
+    @(posedge clk);
+  endtask
+
+  // PORT MONITOR
+  // lock_from is the symbol from which both lock pins have stayed set, or -1
+  // while either is clear.
+
+  int     symbols_out = 0;
+  int     lock_from = -1;
+  int     lock_falls = 0;
+  bit     watching = 1'b0;
+
+  always @(negedge clk) begin
+    bit locked;
+    locked = stat_carrier_lock === 1'b1 && stat_symbol_lock === 1'b1;
+    if (watching && $isunknown({stat_carrier_lock, stat_symbol_lock, stat_squelch, sym_valid})) begin
+      fail($sformatf("cycle %0d: unknown value on a status port", cycle));
+    end
+    if (sym_valid === 1'b1) begin
+      symbols_out <= symbols_out + 1;
+    end
+    if (!locked) begin
+      if (lock_from >= 0) begin
+        lock_falls <= lock_falls + 1;
+      end
+      lock_from <= -1;
+    end else if (lock_from < 0) begin
+      lock_from <= symbols_out;
+    end
+  end
+
+  // STATUS POLLING
+  // FREQ_WORD is read before STATUS, so a word is known to be the aid's when
+  // the STATUS read that follows it still shows the aid active. The word read
+  // last in that way before the aid-active bit clears is taken as the
+  // frequency handed over.
+
+  typedef struct {
+    int  count;                         // falls of the aid-active bit
+    int  symbol;                        // the last fall, from the reference symbol
+    real residual_hz;                   // the last fall's word against the offset
+    bit  active_seen;
+  } aid_t;
+
+  function automatic real word_hz(input logic [31:0] word);
+    return real'($signed(word)) * CLOCK_RATE / 4294967296.0;
+  endfunction
+
+  int cycles_per_symbol;
+
+  task automatic watch_until(input case_t setting, input int reference, input int last_symbol,
+                             input bit stop_at_fall, inout aid_t aid);
+    logic [31:0] word;
+    logic [31:0] status;
+    bit          last_active;
+    real         last_word_hz;
+    longint      last_sample;
+    longint      quiet_since;
+    int          seen;
+
+    last_active = 1'b0;
+    seen = symbols_out;
+    quiet_since = cycle;
+    while (symbols_out < last_symbol) begin
+      longint sample;
+      sample = sample_index;
+      cfg_read(FREQ_WORD, word);
+      cfg_read(STATUS, status);
+      if (status[AID_ACTIVE]) begin
+        aid.active_seen = 1'b1;
+        last_active = 1'b1;
+        last_word_hz = word_hz(word);
+        last_sample = sample;
+      end else if (last_active) begin
+        last_active = 1'b0;
+        aid.count++;
+        aid.symbol = symbols_out - reference;
+        aid.residual_hz = signal_on ? last_word_hz - offset_now(setting, last_sample) : last_word_hz;
+        if (stop_at_fall) begin
+          return;
+        end
+      end
+      if (symbols_out != seen) begin
+        seen = symbols_out;
+        quiet_since = cycle;
+      end else if (cycle - quiet_since > 20 * cycles_per_symbol) begin
+        fail($sformatf("no soft symbol for %0d cycles", cycle - quiet_since));
+        $display("BENCH FAIL: symbol time-out");
+        $finish;
+      end
+    end
+  endtask
+
+  // CASE RESULTS
+
+  int cases_run = 0;
+  int cases_passed = 0;
+
+  function automatic string case_name(input case_t setting);
+    string pattern;
+    pattern = setting.pattern == ALTERNATING ? "alternating" : "random";
+    return $sformatf("%s, %+0.0f Hz, %+0.0f Hz/s, %0.1f dB, %s data, seed %0d", rates[setting.rate].name,
+                     setting.offset_hz, setting.drift_hz_s, setting.es_n0_db, pattern, setting.seed);
+  endfunction
+
+  // Symbols are counted from the reference symbol: ENABLE, or the uplink's
+  // arrival.
+  task automatic judge(input string label, input case_t setting, input int from, input aid_t aid,
+                       input bit check_residual);
+    rate_t       values;
+    int          acquired;
+    string       verdict;
+    string       causes;
+    string       handover;
+    real         residual_share;
+    real         end_offset_hz;
+    logic [31:0] word;
+
+    values = rates[setting.rate];
+    end_offset_hz = offset_now(setting, sample_index);
+    cfg_read(FREQ_WORD, word);
+    acquired = lock_from < 0 ? -1 : (lock_from < from ? 0 : lock_from - from);
+    residual_share = aid.residual_hz / values.symbol_rate;
+    causes = "";
+    if (acquired < 0) begin
+      causes = {causes, $sformatf("; no lock at the end of the run (%0d losses of lock)", lock_falls)};
+    end else if (acquired > values.allowance) begin
+      causes = {causes, $sformatf("; lock held from symbol %0d, beyond the allowance of %0d", acquired,
+                                  values.allowance)};
+    end
+    if (check_residual) begin
+      if (aid.count == 0) begin
+        causes = {causes, aid.active_seen ? "; the aid never handed over" : "; the aid-active bit never set"};
+      end else if ($abs(residual_share) > HANDOVER_RESIDUAL) begin
+        causes = {causes, $sformatf("; handed over %+0.0f Hz off (%+0.1f%% of Rs), beyond %0.1f%%", aid.residual_hz,
+                                    100.0 * residual_share, 100.0 * HANDOVER_RESIDUAL)};
+      end
+    end
+
+    cases_run++;
+    if (causes == "") begin
+      cases_passed++;
+      verdict = "PASS";
+    end else begin
+      verdict = "FAIL";
+      fail($sformatf("%s: %s", label, causes.substr(2, causes.len() - 1)));
+    end
+    if (aid.count == 0) begin
+      handover = aid.active_seen ? "aid active to the end" : "aid not active";
+    end else begin
+      handover = $sformatf("aid handed over at symbol %0d, %+0.0f Hz off (%+0.2f%% of Rs)%s", aid.symbol,
+                           aid.residual_hz, 100.0 * residual_share,
+                           aid.count > 1 ? $sformatf(", %0d handovers", aid.count) : "");
+    end
+    $display("CASE %s %s: %s | %s | lock from symbol %0d (allowance %0d), %0d losses | word at the end %+0.0f Hz off | %0.1f%% of samples clipped",
+             verdict, label, case_name(setting), handover, acquired, values.allowance, lock_falls,
+             word_hz(word) - end_offset_hz, 100.0 * real'(samples_clipped) / real'(sample_index));
+  endtask
+
+  // ENVELOPE CASE
+  // The signal runs for LEAD_SYMBOLS before the restart, so a pattern is
+  // already in place when ENABLE rises. Lock is judged over RUN_SYMBOLS from
+  // ENABLE.
+
+  task automatic run_envelope(input string label, input case_t setting);
+    rate_t values;
+    aid_t  aid;
+    int    enable_at;
+
+    values = rates[setting.rate];
+    cycles_per_symbol = int'(CLOCK_RATE / values.symbol_rate);
+    program_channel(values);
+    start_signal(setting);
+    repeat (LEAD_SYMBOLS * cycles_per_symbol) @(posedge clk);
+
+    aid = '{count: 0, symbol: -1, residual_hz: 0.0, active_seen: 1'b0};
+    cfg_write(CTRL, values.ctrl);
+    enable_at = symbols_out;
+    @(negedge clk);
+    lock_falls = 0;
+    watching = 1'b1;
+    watch_until(setting, enable_at, enable_at + RUN_SYMBOLS, 1'b0, aid);
+    watching = 1'b0;
+    judge(label, setting, enable_at, aid, 1'b1);
+  endtask
+
+  // LATE UPLINK CASE
+  // The channel is enabled on zero samples. The uplink arrives setting.delay
+  // symbols after the aid-active bit clears, or at symbol 2,000 if the bit
+  // is still set then, and lock is judged over RUN_SYMBOLS from its arrival.
+
+  localparam int LATE_LIMIT = 2000;
+
+  task automatic run_late(input string label, input case_t setting);
+    rate_t values;
+    aid_t  idle;
+    aid_t  aid;
+    int    enable_at;
+    int    arrival;
+
+    values = rates[setting.rate];
+    cycles_per_symbol = int'(CLOCK_RATE / values.symbol_rate);
+    signal_on <= 1'b0;
+    program_channel(values);
+    repeat (LEAD_SYMBOLS * cycles_per_symbol) @(posedge clk);
+
+    idle = '{count: 0, symbol: -1, residual_hz: 0.0, active_seen: 1'b0};
+    cfg_write(CTRL, values.ctrl);
+    enable_at = symbols_out;
+    @(negedge clk);
+    watching = 1'b1;
+    watch_until(setting, enable_at, enable_at + LATE_LIMIT, 1'b1, idle);
+    if (idle.count == 0) begin
+      $display("%s: the aid-active bit %s by symbol %0d on zero input, the uplink arrives now", label,
+               idle.active_seen ? "is still set" : "never set", LATE_LIMIT);
+    end else begin
+      $display("%s: the aid-active bit cleared at symbol %0d on zero input", label, idle.symbol);
+      watch_until(setting, enable_at, symbols_out + setting.delay, 1'b0, idle);
+    end
+
+    aid = '{count: 0, symbol: -1, residual_hz: 0.0, active_seen: 1'b0};
+    start_signal(setting);
+    arrival = symbols_out;
+    lock_falls = 0;
+    $display("%s: uplink arrives at symbol %0d", label, arrival - enable_at);
+    watch_until(setting, arrival, arrival + RUN_SYMBOLS, 1'b0, aid);
+    watching = 1'b0;
+    judge(label, setting, arrival, aid, 1'b0);
+    signal_on <= 1'b0;
+  endtask
+
+  // CASES
+  // late_uplink: 20 dB from 30 to 60 kHz of either sign at 256 ksymbol/s.
+  // envelope_edge: 10 dB near the envelope's edge at 256 ksymbol/s.
+  // envelope_rates: +-60 kHz at every direct rate (+rate=N for one row).
+  // one: a single case from plusargs (+rate, +offset, +drift, +es_n0,
+  // +seed, +pattern=alternating).
+  // The edge cases were taken from 192 acquisitions at random offsets, drifts
+  // and seeds as those whose noise drew the aid furthest from the offset.
+  // A seed gives the same samples only with the same $urandom generator.
+
+  case_t cases [$];
+  string test;
+
+  task automatic add(input int rate, input real offset_hz, input real drift_hz_s, input real es_n0_db,
+                     input pattern_t pattern, input int unsigned seed, input int delay = 0);
+    cases.push_back('{rate, offset_hz, drift_hz_s, es_n0_db, pattern, seed, delay});
+  endtask
+
+  task automatic build_cases();
+    int only_rate;
+    case (test)
+      "late_uplink": begin
+        add(0,  30000.0,     0.0, 20.0, RANDOM, 101, 100);
+        add(0, -30000.0,     0.0, 20.0, RANDOM, 102, 100);
+        add(0,  40000.0,  1000.0, 20.0, RANDOM, 103, 100);
+        add(0, -45000.0, -1000.0, 20.0, RANDOM, 104, 100);
+        add(0,  52000.0, -1000.0, 20.0, RANDOM, 105, 100);
+        add(0, -55000.0,  1000.0, 20.0, RANDOM, 106, 100);
+        add(0,  60000.0, -1000.0, 20.0, RANDOM, 107, 1000);
+        add(0, -60000.0,  1000.0, 20.0, RANDOM, 108, 1000);
+      end
+      "envelope_edge": begin
+        add(0, -22518.0,  1000.0, 10.0, ALTERNATING, 1001);
+        add(0, -59941.0, -1000.0, 10.0, ALTERNATING, 1042);
+        add(0, -45320.0,  1000.0, 10.0, ALTERNATING, 1064);
+        add(0,  59249.0, -1000.0, 10.0, ALTERNATING, 2074);
+        add(0,  42985.0,  1000.0, 10.0, ALTERNATING, 2001);
+        add(0, -59699.0,  1000.0, 10.0, ALTERNATING, 2082);
+        add(0,  28873.0,  1000.0, 10.0, ALTERNATING, 1002);
+        add(0, -40038.0,  1000.0, 10.0, ALTERNATING, 1074);
+        add(0, -59050.0, -1000.0, 10.0, ALTERNATING, 2000);
+        add(0,  59999.0,  1000.0, 10.0, ALTERNATING, 2012);
+        add(0, -59924.0,  1000.0, 10.0, RANDOM,      1039);
+        add(0,  30547.0, -1000.0, 10.0, RANDOM,      1046);
+        add(0,  55570.0, -1000.0, 10.0, RANDOM,      1034);
+        add(0, -27322.0, -1000.0, 10.0, RANDOM,      1004);
+      end
+      "envelope_rates": begin
+        if (!$value$plusargs("rate=%d", only_rate)) begin
+          only_rate = -1;
+        end
+        for (int rate = 0; rate < RATE_COUNT; rate++) begin
+          if (only_rate < 0 || only_rate == rate) begin
+            add(rate,  60000.0, -1000.0, 10.0, RANDOM,      11 + 10 * rate);
+            add(rate, -60000.0,  1000.0, 10.0, RANDOM,      12 + 10 * rate);
+            add(rate,  60000.0, -1000.0, 10.0, ALTERNATING, 13 + 10 * rate);
+            add(rate, -60000.0,  1000.0, 10.0, ALTERNATING, 14 + 10 * rate);
+          end
+        end
+      end
+      "one": begin
+        case_t setting;
+        string pattern;
+        setting = '{0, 0.0, 0.0, 10.0, RANDOM, 1, 0};
+        void'($value$plusargs("rate=%d", setting.rate));
+        void'($value$plusargs("offset=%f", setting.offset_hz));
+        void'($value$plusargs("drift=%f", setting.drift_hz_s));
+        void'($value$plusargs("es_n0=%f", setting.es_n0_db));
+        void'($value$plusargs("seed=%d", setting.seed));
+        if ($value$plusargs("pattern=%s", pattern) && pattern == "alternating") begin
+          setting.pattern = ALTERNATING;
+        end
+        cases.push_back(setting);
+      end
+      default: begin
+        $display("BENCH FAIL: unknown test '%s'", test);
+        $finish;
+      end
+    endcase
+  endtask
+
+  // SEQUENCE
+
+  initial begin
+    real budget_ns;
+
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "envelope_edge";
+    end
+    #1;
+    build_cases();
+
+    // Watchdog: twice the cases' nominal length
+    budget_ns = 0.0;
+    foreach (cases[index]) begin
+      budget_ns += 2.0 * (LEAD_SYMBOLS + LATE_LIMIT + RUN_SYMBOLS) * 1.0e9 / rates[cases[index].rate].symbol_rate;
+    end
+    fork
+      begin
+        #(budget_ns);
+        $error("watchdog after %0.0f ns", budget_ns);
+        $display("BENCH FAIL: watchdog");
+        $finish;
+      end
+    join_none
+
+    foreach (cases[index]) begin
+      string label;
+      label = $sformatf("%s %0d", test, index + 1);
+      if (test == "late_uplink") begin
+        run_late(label, cases[index]);
+      end else begin
+        run_envelope(label, cases[index]);
+      end
+    end
+
+    $display("BENCH SUMMARY: %s, %0d of %0d cases passed", test, cases_passed, cases_run);
+    if (errors == 0 && cases_run > 0 && cases_passed == cases_run) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors, %0d of %0d cases failed", errors, cases_run - cases_passed, cases_run);
+    end
+    $finish;
+  end
+
+endmodule
