@@ -41,8 +41,9 @@ module acquisition_tb;
   // in the loop design's model runs.
   localparam int RUN_SYMBOLS = 4000;
 
-  // The aid hands over at a residual of 2% of the symbol rate (loop design,
-  // Acquisition aid).
+  // HANDOVER corresponds to a residual of 2% of the symbol rate (loop
+  // design, Acquisition aid), which the average residual over the aid's
+  // last HANDOVER_WINDOW symbols must meet at the handover.
   localparam real HANDOVER_RESIDUAL = 0.02;
 
   localparam int LEAD_SYMBOLS = 64;       // signal before ENABLE rises
@@ -358,14 +359,18 @@ module acquisition_tb;
 
   // STATUS POLLING
   // FREQ_WORD is read before STATUS, so a word is known to be the aid's when
-  // the STATUS read that follows it still shows the aid active. The word read
-  // last in that way before the aid-active bit clears is taken as the
-  // frequency handed over.
+  // the STATUS read that follows it still shows the aid active. At the fall
+  // of the aid-active bit the words read in that way over the last
+  // HANDOVER_WINDOW symbols are averaged against the offset, as the aid's
+  // handover test averages its error, and the word read last is kept too.
+
+  localparam int HANDOVER_WINDOW = 128;   // 256 aid blocks
 
   typedef struct {
     int  count;                         // falls of the aid-active bit
     int  symbol;                        // the last fall, from the reference symbol
-    real residual_hz;                   // the last fall's word against the offset
+    real residual_hz;                   // the last word before that fall against the offset
+    real average_hz;                    // the window's average against the offset
     bit  active_seen;
   } aid_t;
 
@@ -380,12 +385,15 @@ module acquisition_tb;
     logic [31:0] word;
     logic [31:0] status;
     bit          last_active;
-    real         last_word_hz;
-    longint      last_sample;
+    real         last_residual_hz;
+    int          read_symbols [$];
+    real         read_residuals [$];
+    real         residual_sum;
     longint      quiet_since;
     int          seen;
 
     last_active = 1'b0;
+    residual_sum = 0.0;
     seen = symbols_out;
     quiet_since = cycle;
     while (symbols_out < last_symbol) begin
@@ -396,13 +404,23 @@ module acquisition_tb;
       if (status[AID_ACTIVE]) begin
         aid.active_seen = 1'b1;
         last_active = 1'b1;
-        last_word_hz = word_hz(word);
-        last_sample = sample;
+        last_residual_hz = word_hz(word) - (signal_on ? offset_now(setting, sample) : 0.0);
+        read_symbols.push_back(symbols_out);
+        read_residuals.push_back(last_residual_hz);
+        residual_sum += last_residual_hz;
+        while (read_symbols[0] <= symbols_out - HANDOVER_WINDOW) begin
+          void'(read_symbols.pop_front());
+          residual_sum -= read_residuals.pop_front();
+        end
       end else if (last_active) begin
         last_active = 1'b0;
         aid.count++;
         aid.symbol = symbols_out - reference;
-        aid.residual_hz = signal_on ? last_word_hz - offset_now(setting, last_sample) : last_word_hz;
+        aid.residual_hz = last_residual_hz;
+        aid.average_hz = residual_sum / read_residuals.size();
+        read_symbols.delete();
+        read_residuals.delete();
+        residual_sum = 0.0;
         if (stop_at_fall) begin
           return;
         end
@@ -422,6 +440,9 @@ module acquisition_tb;
 
   int cases_run = 0;
   int cases_passed = 0;
+  int cases_locked = 0;                  // lock held from within the allowance
+  int handovers_checked = 0;
+  int handovers_close = 0;               // within HANDOVER_RESIDUAL
 
   function automatic string case_name(input case_t setting);
     string pattern;
@@ -447,20 +468,25 @@ module acquisition_tb;
     end_offset_hz = offset_now(setting, sample_index);
     cfg_read(FREQ_WORD, word);
     acquired = lock_from < 0 ? -1 : (lock_from < from ? 0 : lock_from - from);
-    residual_share = aid.residual_hz / values.symbol_rate;
+    residual_share = aid.average_hz / values.symbol_rate;
     causes = "";
     if (acquired < 0) begin
       causes = {causes, $sformatf("; no lock at the end of the run (%0d losses of lock)", lock_falls)};
     end else if (acquired > values.allowance) begin
       causes = {causes, $sformatf("; lock held from symbol %0d, beyond the allowance of %0d", acquired,
                                   values.allowance)};
+    end else begin
+      cases_locked++;
     end
     if (check_residual) begin
+      handovers_checked++;
       if (aid.count == 0) begin
         causes = {causes, aid.active_seen ? "; the aid never handed over" : "; the aid-active bit never set"};
       end else if ($abs(residual_share) > HANDOVER_RESIDUAL) begin
-        causes = {causes, $sformatf("; handed over %+0.0f Hz off (%+0.1f%% of Rs), beyond %0.1f%%", aid.residual_hz,
-                                    100.0 * residual_share, 100.0 * HANDOVER_RESIDUAL)};
+        causes = {causes, $sformatf("; handed over %+0.0f Hz off on average (%+0.1f%% of Rs), beyond %0.1f%%",
+                                    aid.average_hz, 100.0 * residual_share, 100.0 * HANDOVER_RESIDUAL)};
+      end else begin
+        handovers_close++;
       end
     end
 
@@ -475,8 +501,8 @@ module acquisition_tb;
     if (aid.count == 0) begin
       handover = aid.active_seen ? "aid active to the end" : "aid not active";
     end else begin
-      handover = $sformatf("aid handed over at symbol %0d, %+0.0f Hz off (%+0.2f%% of Rs)%s", aid.symbol,
-                           aid.residual_hz, 100.0 * residual_share,
+      handover = $sformatf("aid handed over at symbol %0d, %+0.0f Hz off on average (%+0.2f%% of Rs), last word %+0.0f Hz off%s",
+                           aid.symbol, aid.average_hz, 100.0 * residual_share, aid.residual_hz,
                            aid.count > 1 ? $sformatf(", %0d handovers", aid.count) : "");
     end
     $display("CASE %s %s: %s | %s | lock from symbol %0d (allowance %0d), %0d losses | word at the end %+0.0f Hz off | %0.1f%% of samples clipped",
@@ -500,7 +526,7 @@ module acquisition_tb;
     start_signal(setting);
     repeat (LEAD_SYMBOLS * cycles_per_symbol) @(posedge clk);
 
-    aid = '{count: 0, symbol: -1, residual_hz: 0.0, active_seen: 1'b0};
+    aid = '{count: 0, symbol: -1, residual_hz: 0.0, average_hz: 0.0, active_seen: 1'b0};
     cfg_write(CTRL, values.ctrl);
     enable_at = symbols_out;
     @(negedge clk);
@@ -531,7 +557,7 @@ module acquisition_tb;
     program_channel(values);
     repeat (LEAD_SYMBOLS * cycles_per_symbol) @(posedge clk);
 
-    idle = '{count: 0, symbol: -1, residual_hz: 0.0, active_seen: 1'b0};
+    idle = '{count: 0, symbol: -1, residual_hz: 0.0, average_hz: 0.0, active_seen: 1'b0};
     cfg_write(CTRL, values.ctrl);
     enable_at = symbols_out;
     @(negedge clk);
@@ -545,7 +571,7 @@ module acquisition_tb;
       watch_until(setting, enable_at, symbols_out + setting.delay, 1'b0, idle);
     end
 
-    aid = '{count: 0, symbol: -1, residual_hz: 0.0, active_seen: 1'b0};
+    aid = '{count: 0, symbol: -1, residual_hz: 0.0, average_hz: 0.0, active_seen: 1'b0};
     start_signal(setting);
     arrival = symbols_out;
     lock_falls = 0;
@@ -672,7 +698,10 @@ module acquisition_tb;
       end
     end
 
-    $display("BENCH SUMMARY: %s, %0d of %0d cases passed", test, cases_passed, cases_run);
+    $display("BENCH SUMMARY: %s, %0d of %0d cases passed, %0d locked within the allowance%s", test, cases_passed,
+             cases_run, cases_locked,
+             handovers_checked > 0 ? $sformatf(", %0d of %0d handed over within %0.1f%% of Rs", handovers_close,
+                                               handovers_checked, 100.0 * HANDOVER_RESIDUAL) : "");
     if (errors == 0 && cases_run > 0 && cases_passed == cases_run) begin
       $display("BENCH PASS");
     end else begin
