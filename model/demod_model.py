@@ -16,8 +16,11 @@ AID_DUMP = 8              # CIC samples summed in a narrow-stage dump
 AID_WIDE_BLOCKS = 512     # blocks spent in the wide stage
 AID_WIDE_SCALE = 16       # block sum to frequency error, wide stage
 AID_NARROW_SCALE = 23     # block sum to frequency error, narrow stage
-AID_AVERAGE_SHIFT = 8     # leaky average of the frequency error
-AID_SETTLE_BLOCKS = 256   # blocks below HANDOVER before the Costas loop takes over
+AID_WINDOW_SHIFT = 8      # narrow-stage windows of 256 blocks, tested in pairs
+AID_NARROW_WINDOWS = 16   # windows after which an unsettled narrow stage starts the aid again
+AID_UNLOCKED_LIMIT = 1024 # in-phase outputs in a row without carrier lock after a handover
+AID_SQUELCH_LIMIT = 256   # in-phase outputs in a row with squelch asserted after a handover
+AID_DATA_GAIN = 0.4       # narrow-stage gain of the alternating pattern against a tone
 
 # LOCK AND SNR SCALING
 LOCK_AVERAGE_SHIFT = 6
@@ -126,9 +129,10 @@ def aid_gain_shift(symbol_rate, ratio, shift, bandwidth=0.0067):
     return round(8 - math.log2(factor))
 
 
-def aid_handover(symbol_rate, ratio, shift, residual=0.02):
+def aid_handover(symbol_rate, ratio, shift, residual=0.015):
+    """Narrow-stage error of the alternating pattern, the least gain of any data, at the residual."""
     narrow = aid_error_per_hertz(symbol_rate, ratio, shift) * 2 ** (AID_WIDE_SCALE + 6 - AID_NARROW_SCALE)
-    return min(0xFFFF, round(residual * symbol_rate * narrow))
+    return min(0xFFFF, round(residual * symbol_rate * narrow * AID_DATA_GAIN))
 
 
 def design_registers(symbol_rate, subcarrier=0.0, acquisition=False):
@@ -297,17 +301,12 @@ class Demodulator:
 
         # carrier
         self.carrier_filter = LoopFilter(registers.carrier_kp, registers.carrier_ki)
-        self.aid_active = registers.aid_enable
-        self.aid_blocks = 0
-        self.aid_wide = True
-        self.aid_acc = 0
-        self.aid_sum = 0
-        self.aid_count = 0
-        self.aid_previous = np.zeros(2, dtype=np.int64)
-        self.aid_dump = np.zeros(2, dtype=np.int64)
-        self.aid_previous_dump = np.zeros(2, dtype=np.int64)
-        self.aid_average = 0
-        self.aid_settled = 0
+        self.aid_active = False
+        self.aid_unlocked = 0
+        self.aid_squelched = 0
+        self.aid_starts = 0
+        if registers.aid_enable:
+            self._aid_start()
 
         # lock and snr
         self.carrier_average = 0
@@ -347,6 +346,23 @@ class Demodulator:
 
     # acquisition aid
 
+    def _aid_start(self):
+        self.aid_active = True
+        self.aid_starts += 1
+        self.aid_blocks = 0
+        self.aid_wide = True
+        self.aid_acc = 0
+        self.aid_sum = 0
+        self.aid_count = 0
+        self.aid_previous = np.zeros(2, dtype=np.int64)
+        self.aid_dump = np.zeros(2, dtype=np.int64)
+        self.aid_previous_dump = np.zeros(2, dtype=np.int64)
+        self.aid_window = 0
+        self.aid_window_blocks = 0
+        self.aid_last_window = 0
+        self.aid_windows = 0
+        self.freq_word = self.r.carrier_freq & MASK32
+
     def _aid(self, samples):
         if self.aid_wide:
             previous = np.vstack((self.aid_previous[None, :], samples[:-1]))
@@ -372,26 +388,45 @@ class Demodulator:
         self.aid_sum = 0
         self.aid_acc += (error << 24) >> self.r.aid_gain_shift
         self.freq_word = (self.r.carrier_freq + (self.aid_acc >> 16)) & MASK32
-        self.aid_average += error - (self.aid_average >> AID_AVERAGE_SHIFT)
-        self.aid_blocks += 1
         if self.aid_wide:
+            self.aid_blocks += 1
             if self.aid_blocks >= AID_WIDE_BLOCKS:
                 self.aid_wide = False
                 self.aid_dump[:] = 0
                 self.aid_previous_dump[:] = 0
-                self.aid_average = 0
             return
-        if abs(self.aid_average >> AID_AVERAGE_SHIFT) < self.r.aid_handover:
-            self.aid_settled += 1
-        else:
-            self.aid_settled = 0
-        if self.aid_settled >= AID_SETTLE_BLOCKS:
+
+        # The test takes whole windows from the stage change, so the first one
+        # is not biased toward zero.
+        self.aid_window += error
+        self.aid_window_blocks += 1
+        if self.aid_window_blocks < 1 << AID_WINDOW_SHIFT:
+            return
+        self.aid_windows += 1
+        pair = self.aid_window + self.aid_last_window
+        self.aid_last_window = self.aid_window
+        self.aid_window = 0
+        self.aid_window_blocks = 0
+        if self.aid_windows >= 2 and abs(pair) < self.r.aid_handover << (AID_WINDOW_SHIFT + 1):
             self.aid_active = False
+            self.aid_unlocked = 0
+            self.aid_squelched = 0
             self.carrier_filter.integrator = self.aid_acc
+        elif self.aid_windows >= AID_NARROW_WINDOWS:
+            self._aid_start()
 
     # loops at each matched-filter output
 
     def _inphase(self, mf_i, mf_q):
+        # After a handover the aid starts again on a run of outputs without
+        # carrier lock or with squelch, judged on the detectors as they stood
+        # before this output.
+        if self.r.aid_enable and not self.aid_active:
+            self.aid_unlocked = 0 if self.carrier_lock else self.aid_unlocked + 1
+            self.aid_squelched = self.aid_squelched + 1 if self.squelch else 0
+            if self.aid_unlocked >= AID_UNLOCKED_LIMIT or self.aid_squelched >= AID_SQUELCH_LIMIT:
+                self._aid_start()
+
         # costas
         if not self.aid_active:
             error = mf_q if mf_i >= 0 else sat(-mf_q, 16)

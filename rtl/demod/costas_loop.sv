@@ -9,6 +9,8 @@ module costas_loop (
   input  logic               aid_enable,
   input  logic        [4:0]  aid_gain_shift,
   input  logic        [15:0] aid_handover,
+  input  logic               carrier_lock,
+  input  logic               squelch,
   input  logic               cic_valid,
   input  logic signed [15:0] cic_i,
   input  logic signed [15:0] cic_q,
@@ -20,10 +22,12 @@ module costas_loop (
   output logic               aid_active
 );
 
-  localparam int WIDE_BLOCKS   = 512;
-  localparam int SETTLE_BLOCKS = 256;
-  localparam int WIDE_SCALE    = 16;
-  localparam int NARROW_SCALE  = 23;
+  localparam int WIDE_BLOCKS    = 512;
+  localparam int NARROW_WINDOWS = 16;    // windows of 256 blocks before the aid starts again
+  localparam int UNLOCKED_LIMIT = 1024;  // in-phase outputs in a row without carrier lock
+  localparam int SQUELCH_LIMIT  = 256;   // in-phase outputs in a row with squelch asserted
+  localparam int WIDE_SCALE     = 16;
+  localparam int NARROW_SCALE   = 23;
 
   // AID STATE
   logic               aid_narrow;
@@ -31,14 +35,26 @@ module costas_loop (
   logic signed [47:0] error_scaled;
   logic signed [47:0] aid_step;
   logic signed [47:0] aid_integrator;     // 16 fraction bits
-  logic signed [33:0] error_average;      // 8 fraction bits
-  logic signed [25:0] average_whole;
-  logic        [25:0] average_magnitude;
   logic        [9:0]  wide_blocks;
-  logic        [8:0]  settled_blocks;
+  logic        [7:0]  window_blocks;
+  logic signed [31:0] window_sum;
+  logic signed [31:0] window_last;
+  logic signed [31:0] window_previous;
+  logic signed [32:0] pair_sum;
+  logic signed [32:0] pair_limit;
+  logic        [4:0]  narrow_windows;
+  logic               window_end;
+  logic               window_closed;
+  logic               pair_ready;
+  logic               pair_settled;
   logic               stage_change;
   logic               aid_updated;
   logic               handover;
+  logic               narrow_timeout;
+  logic        [9:0]  unlocked_outputs;
+  logic        [7:0]  squelched_outputs;
+  logic               rearm;
+  logic               aid_again;          // the aid starts again without a restart
 
   // COSTAS ERROR
   logic               costas_start;
@@ -46,7 +62,11 @@ module costas_loop (
   logic signed [15:0] error;
   logic signed [15:0] error_next;
 
-  assign costas_start = mf_valid && !mf_phase && !aid_active;
+  assign rearm        = mf_valid && !mf_phase && aid_enable && !aid_active
+                        && ((!carrier_lock && (unlocked_outputs == 10'(UNLOCKED_LIMIT - 1)))
+                            || (squelch && (squelched_outputs == 8'(SQUELCH_LIMIT - 1))));
+  assign aid_again    = rearm || narrow_timeout;
+  assign costas_start = mf_valid && !mf_phase && !aid_active && !rearm;
 
   always_comb begin
     if (mf_i >= 16'sd0) begin
@@ -135,7 +155,7 @@ module costas_loop (
       block_count      <= '0;
       dump_i           <= '0;
       dump_q           <= '0;
-    end else if (restart) begin
+    end else if (restart || aid_again) begin
       sample_taken     <= 1'b0;
       sample_block_end <= 1'b0;
       sample_i         <= '0;
@@ -207,7 +227,7 @@ module costas_loop (
       previous_q      <= '0;
       previous_dump_i <= '0;
       previous_dump_q <= '0;
-    end else if (restart) begin
+    end else if (restart || aid_again) begin
       products_first  <= 1'b0;
       products_second <= 1'b0;
       multiplier_a    <= '0;
@@ -249,7 +269,7 @@ module costas_loop (
       product_ready  <= 1'b0;
       product_second <= 1'b0;
       product        <= '0;
-    end else if (restart) begin
+    end else if (restart || aid_again) begin
       partial_valid  <= 1'b0;
       partial_second <= 1'b0;
       partial_low    <= '0;
@@ -283,7 +303,7 @@ module costas_loop (
       block_pending    <= 1'b0;
       difference_ready <= 1'b0;
       block_end        <= 1'b0;
-    end else if (restart) begin
+    end else if (restart || aid_again) begin
       block_sum        <= '0;
       block_pending    <= 1'b0;
       difference_ready <= 1'b0;
@@ -322,20 +342,16 @@ module costas_loop (
     end
   end
 
-  // AID INTEGRATOR AND HANDOVER
-  assign error_scaled      = {error_hold, 24'd0};
-  assign aid_step          = error_scaled >>> aid_gain_shift;
-  assign average_whole     = 26'(error_average >>> 8);
-  assign average_magnitude = average_whole[25] ? -average_whole : average_whole;
-  assign stage_change      = aid_updated && !aid_narrow && (wide_blocks == 10'(WIDE_BLOCKS - 1));
-  assign handover          = aid_updated && aid_narrow && (average_magnitude < {10'd0, aid_handover})
-                             && (settled_blocks == 9'(SETTLE_BLOCKS - 1));
+  // AID INTEGRATOR
+  assign error_scaled = {error_hold, 24'd0};
+  assign aid_step     = error_scaled >>> aid_gain_shift;
+  assign stage_change = aid_updated && !aid_narrow && (wide_blocks == 10'(WIDE_BLOCKS - 1));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       error_ready <= 1'b0;
       error_hold  <= '0;
-    end else if (restart) begin
+    end else if (restart || aid_again) begin
       error_ready <= 1'b0;
       error_hold  <= '0;
     end else begin
@@ -351,41 +367,94 @@ module costas_loop (
       aid_active     <= 1'b0;
       aid_narrow     <= 1'b0;
       aid_integrator <= '0;
-      error_average  <= '0;
       wide_blocks    <= '0;
-      settled_blocks <= '0;
       aid_updated    <= 1'b0;
-    end else if (restart) begin
-      aid_active     <= aid_enable;
+    end else if (restart || aid_again) begin
+      aid_active     <= !restart || aid_enable;
       aid_narrow     <= 1'b0;
       aid_integrator <= '0;
-      error_average  <= '0;
       wide_blocks    <= '0;
-      settled_blocks <= '0;
       aid_updated    <= 1'b0;
     end else begin
       aid_updated <= error_ready;
       if (error_ready) begin
         aid_integrator <= aid_integrator + aid_step;
-        error_average  <= error_average + 34'(error_hold) - (error_average >>> 8);
       end
       if (aid_updated && !aid_narrow) begin
         wide_blocks <= wide_blocks + 10'd1;
       end
-      if (aid_updated && aid_narrow) begin
-        if (average_magnitude < {10'd0, aid_handover}) begin
-          settled_blocks <= settled_blocks + 9'd1;
-        end else begin
-          settled_blocks <= '0;
-        end
-      end
       if (stage_change) begin
-        aid_narrow    <= 1'b1;
-        error_average <= '0;
+        aid_narrow <= 1'b1;
       end
       if (handover) begin
         aid_active <= 1'b0;
       end
+    end
+  end
+
+  // HANDOVER TEST
+  // The narrow stage sums d over windows of 256 blocks from the stage change,
+  // and the Costas loop takes over once the last two windows together average
+  // below HANDOVER. Whole sums carry no start-up bias toward zero.
+  assign window_end     = error_ready && aid_narrow && (window_blocks == 8'd255);
+  assign pair_limit     = {8'd0, aid_handover, 9'd0};
+  assign pair_settled   = (narrow_windows >= 5'd2) && (pair_sum < pair_limit) && (pair_sum > -pair_limit);
+  assign handover       = pair_ready && pair_settled;
+  assign narrow_timeout = pair_ready && !pair_settled && (narrow_windows == 5'(NARROW_WINDOWS));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_blocks   <= '0;
+      window_sum      <= '0;
+      window_last     <= '0;
+      window_previous <= '0;
+      window_closed   <= 1'b0;
+      pair_sum        <= '0;
+      pair_ready      <= 1'b0;
+      narrow_windows  <= '0;
+    end else if (restart || aid_again) begin
+      window_blocks   <= '0;
+      window_sum      <= '0;
+      window_last     <= '0;
+      window_previous <= '0;
+      window_closed   <= 1'b0;
+      pair_sum        <= '0;
+      pair_ready      <= 1'b0;
+      narrow_windows  <= '0;
+    end else begin
+      window_closed <= window_end;
+      pair_ready    <= window_closed;
+      if (error_ready && aid_narrow) begin
+        window_blocks <= window_blocks + 8'd1;
+        window_sum    <= window_sum + 32'(error_hold);
+      end
+      if (window_end) begin
+        window_sum      <= '0;
+        window_last     <= window_sum + 32'(error_hold);
+        window_previous <= window_last;
+        narrow_windows  <= narrow_windows + 5'd1;
+      end
+      if (window_closed) begin
+        pair_sum <= 33'(window_last) + 33'(window_previous);
+      end
+    end
+  end
+
+  // REARM
+  // After a handover the aid starts again from CARRIER_FREQ once 1,024
+  // in-phase outputs in a row have passed without carrier lock, or 256 in a
+  // row with squelch asserted. Both take the detectors as they stood before
+  // the output.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      unlocked_outputs  <= '0;
+      squelched_outputs <= '0;
+    end else if (restart || aid_active || rearm) begin
+      unlocked_outputs  <= '0;
+      squelched_outputs <= '0;
+    end else if (mf_valid && !mf_phase) begin
+      unlocked_outputs  <= carrier_lock ? 10'd0 : unlocked_outputs + 10'd1;
+      squelched_outputs <= squelch ? squelched_outputs + 8'd1 : 8'd0;
     end
   end
 
@@ -415,7 +484,7 @@ module costas_loop (
     if (!rst_n) begin
       freq_word  <= '0;
       word_valid <= 1'b0;
-    end else if (restart) begin
+    end else if (restart || aid_again) begin
       freq_word  <= carrier_freq;
       word_valid <= 1'b0;
     end else begin

@@ -260,6 +260,8 @@ module demod #(
     .aid_enable     (aid_enable),
     .aid_gain_shift (aid_gain_shift),
     .aid_handover   (aid_handover),
+    .carrier_lock   (carrier_lock),
+    .squelch        (squelch),
     .cic_valid      (cic_valid),
     .cic_i          (cic_i),
     .cic_q          (cic_q),

@@ -27,6 +27,8 @@ module costas_loop_tb;
     .aid_enable     (1'b0),
     .aid_gain_shift (5'd3),
     .aid_handover   (16'd30),
+    .carrier_lock   (1'b0),
+    .squelch        (1'b0),
     .cic_valid      (1'b0),
     .cic_i          (16'sd0),
     .cic_q          (16'sd0),
