@@ -17,8 +17,10 @@ AID_WIDE_BLOCKS = 512     # blocks spent in the wide stage
 AID_WIDE_SCALE = 16       # block sum to frequency error, wide stage
 AID_NARROW_SCALE = 23     # block sum to frequency error, narrow stage
 AID_WINDOW_SHIFT = 8      # narrow-stage windows of 256 blocks, tested in pairs
+AID_FAST_WINDOWS = 4      # first narrow windows, run at twice the narrow gain
 AID_NARROW_WINDOWS = 16   # windows after which an unsettled narrow stage starts the aid again
-AID_UNLOCKED_LIMIT = 1024 # in-phase outputs in a row without carrier lock after a handover
+AID_QUIET_WINDOWS = 4     # windows in a row ending squelched after which the aid starts again
+AID_UNLOCKED_LIMIT = 2048 # in-phase outputs in a row without carrier lock after a handover
 AID_SQUELCH_LIMIT = 256   # in-phase outputs in a row with squelch asserted after a handover
 AID_DATA_GAIN = 0.4       # narrow-stage gain of the alternating pattern against a tone
 
@@ -174,11 +176,15 @@ def design_registers(symbol_rate, subcarrier=0.0, acquisition=False):
 # SIGNAL GENERATOR
 
 class SignalGenerator:
-    """BPSK at complex baseband, 12-bit samples at 35 MS/s with AWGN."""
+    """BPSK at complex baseband, 12-bit samples at 35 MS/s with AWGN.
+
+    ``absent`` lists (first, end) symbol spans without signal, in which the
+    noise goes on: an uplink that arrives late, or a fade.
+    """
 
     def __init__(self, symbol_rate, es_n0_db=None, offset=0.0, drift=0.0, subcarrier=0.0,
                  two_sided=False, phase=0.0, timing_offset=0.0, clock_ppm=0.0,
-                 amplitude=INPUT_AMPLITUDE, noise_band=16.0, seed=1, symbols=None):
+                 amplitude=INPUT_AMPLITUDE, noise_band=16.0, seed=1, symbols=None, absent=()):
         self.symbol_rate = symbol_rate * (1 + clock_ppm * 1e-6)
         self.offset = offset
         self.drift = drift
@@ -189,6 +195,7 @@ class SignalGenerator:
         self.amplitude = amplitude
         self.random = np.random.default_rng(seed)
         self.symbols = symbols
+        self.absent = absent
         if self.symbols is None:
             self.symbols = self.random.integers(0, 2, 1 << 16) * 2 - 1
         self.index = 0
@@ -230,6 +237,8 @@ class SignalGenerator:
         else:
             signal = data * np.exp(1j * (carrier + 2 * np.pi * self.subcarrier * time))
         signal = self.amplitude * signal
+        for first, end in self.absent:
+            signal = np.where((symbol_index >= first) & (symbol_index < end), 0, signal)
         if self.noise_sigma:
             signal = signal + self._noise(self.index, count)
         real = np.rint(signal.real)
@@ -360,6 +369,7 @@ class Demodulator:
         self.aid_window = 0
         self.aid_window_blocks = 0
         self.aid_last_window = 0
+        self.aid_quiet_windows = 0
         self.aid_windows = 0
         self.freq_word = self.r.carrier_freq & MASK32
 
@@ -386,7 +396,8 @@ class Demodulator:
         scale = AID_WIDE_SCALE if self.aid_wide else AID_NARROW_SCALE
         error = sat(self.aid_sum >> scale, 24)
         self.aid_sum = 0
-        self.aid_acc += (error << 24) >> self.r.aid_gain_shift
+        fast = 1 if not self.aid_wide and self.aid_windows < AID_FAST_WINDOWS else 0
+        self.aid_acc += (error << (24 + fast)) >> self.r.aid_gain_shift
         self.freq_word = (self.r.carrier_freq + (self.aid_acc >> 16)) & MASK32
         if self.aid_wide:
             self.aid_blocks += 1
@@ -407,12 +418,14 @@ class Demodulator:
         self.aid_last_window = self.aid_window
         self.aid_window = 0
         self.aid_window_blocks = 0
-        if self.aid_windows >= 2 and abs(pair) < self.r.aid_handover << (AID_WINDOW_SHIFT + 1):
+        self.aid_quiet_windows = self.aid_quiet_windows + 1 if self.squelch else 0
+        if (self.aid_windows >= 2 and not self.squelch
+                and abs(pair) < self.r.aid_handover << (AID_WINDOW_SHIFT + 1)):
             self.aid_active = False
             self.aid_unlocked = 0
             self.aid_squelched = 0
             self.carrier_filter.integrator = self.aid_acc
-        elif self.aid_windows >= AID_NARROW_WINDOWS:
+        elif self.aid_windows >= AID_NARROW_WINDOWS or self.aid_quiet_windows >= AID_QUIET_WINDOWS:
             self._aid_start()
 
     # loops at each matched-filter output
@@ -577,14 +590,27 @@ def snr_estimate(m2, m4):
 
 # ANALYSIS HELPERS
 
-def acquisition_symbol(trace):
-    """First in-phase output from which carrier and symbol lock hold to the end of the run."""
+def acquisition_symbol(trace, carrier_only=False):
+    """First in-phase output from which carrier and symbol lock hold to the end of the run.
+
+    Data without transitions never gives symbol lock, so for it only the
+    carrier lock can be judged.
+    """
     count = len(trace.time)
     last_bad = -1
     for index in range(count):
-        if not (trace.carrier_lock[index] and trace.symbol_lock[index]):
+        if not (trace.carrier_lock[index] and (carrier_only or trace.symbol_lock[index])):
             last_bad = index
     return None if last_bad == count - 1 else last_bad + 1
+
+
+def data_pattern(name):
+    """Symbols of a named pattern, or None for the generator's own random data."""
+    if name == "alternating":
+        return np.tile(np.array([1, -1], dtype=np.int64), 1 << 15)
+    if name == "ones":
+        return np.ones(1 << 16, dtype=np.int64)
+    return None
 
 
 def symbol_errors(trace, generator, first):

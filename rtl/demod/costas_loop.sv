@@ -23,8 +23,10 @@ module costas_loop (
 );
 
   localparam int WIDE_BLOCKS    = 512;
+  localparam int FAST_WINDOWS   = 4;     // narrow windows at twice the narrow gain
   localparam int NARROW_WINDOWS = 16;    // windows of 256 blocks before the aid starts again
-  localparam int UNLOCKED_LIMIT = 1024;  // in-phase outputs in a row without carrier lock
+  localparam int QUIET_WINDOWS  = 4;     // windows in a row that end with squelch asserted
+  localparam int UNLOCKED_LIMIT = 2048;  // in-phase outputs in a row without carrier lock
   localparam int SQUELCH_LIMIT  = 256;   // in-phase outputs in a row with squelch asserted
   localparam int WIDE_SCALE     = 16;
   localparam int NARROW_SCALE   = 23;
@@ -32,7 +34,8 @@ module costas_loop (
   // AID STATE
   logic               aid_narrow;
   logic signed [23:0] error_hold;
-  logic signed [47:0] error_scaled;
+  logic signed [48:0] error_scaled;
+  logic               aid_fast;
   logic signed [47:0] aid_step;
   logic signed [47:0] aid_integrator;     // 16 fraction bits
   logic        [9:0]  wide_blocks;
@@ -43,6 +46,8 @@ module costas_loop (
   logic signed [32:0] pair_sum;
   logic signed [32:0] pair_limit;
   logic        [4:0]  narrow_windows;
+  logic        [2:0]  quiet_windows;
+  logic               window_squelched;
   logic               window_end;
   logic               window_closed;
   logic               pair_ready;
@@ -51,7 +56,7 @@ module costas_loop (
   logic               aid_updated;
   logic               handover;
   logic               narrow_timeout;
-  logic        [9:0]  unlocked_outputs;
+  logic        [10:0] unlocked_outputs;
   logic        [7:0]  squelched_outputs;
   logic               rearm;
   logic               aid_again;          // the aid starts again without a restart
@@ -63,7 +68,7 @@ module costas_loop (
   logic signed [15:0] error_next;
 
   assign rearm        = mf_valid && !mf_phase && aid_enable && !aid_active
-                        && ((!carrier_lock && (unlocked_outputs == 10'(UNLOCKED_LIMIT - 1)))
+                        && ((!carrier_lock && (unlocked_outputs == 11'(UNLOCKED_LIMIT - 1)))
                             || (squelch && (squelched_outputs == 8'(SQUELCH_LIMIT - 1))));
   assign aid_again    = rearm || narrow_timeout;
   assign costas_start = mf_valid && !mf_phase && !aid_active && !rearm;
@@ -343,8 +348,9 @@ module costas_loop (
   end
 
   // AID INTEGRATOR
-  assign error_scaled = {error_hold, 24'd0};
-  assign aid_step     = error_scaled >>> aid_gain_shift;
+  assign aid_fast     = aid_narrow && (narrow_windows < 5'(FAST_WINDOWS));
+  assign error_scaled = aid_fast ? {error_hold, 25'd0} : {error_hold[23], error_hold, 24'd0};
+  assign aid_step     = 48'(error_scaled >>> aid_gain_shift);
   assign stage_change = aid_updated && !aid_narrow && (wide_blocks == 10'(WIDE_BLOCKS - 1));
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -395,32 +401,39 @@ module costas_loop (
   // HANDOVER TEST
   // The narrow stage sums d over windows of 256 blocks from the stage change,
   // and the Costas loop takes over once the last two windows together average
-  // below HANDOVER. Whole sums carry no start-up bias toward zero.
+  // below HANDOVER while squelch is released. Whole sums carry no start-up
+  // bias toward zero.
   assign window_end     = error_ready && aid_narrow && (window_blocks == 8'd255);
   assign pair_limit     = {8'd0, aid_handover, 9'd0};
-  assign pair_settled   = (narrow_windows >= 5'd2) && (pair_sum < pair_limit) && (pair_sum > -pair_limit);
+  assign pair_settled   = (narrow_windows >= 5'd2) && !window_squelched
+                          && (pair_sum < pair_limit) && (pair_sum > -pair_limit);
   assign handover       = pair_ready && pair_settled;
-  assign narrow_timeout = pair_ready && !pair_settled && (narrow_windows == 5'(NARROW_WINDOWS));
+  assign narrow_timeout = pair_ready && !pair_settled
+                          && ((narrow_windows == 5'(NARROW_WINDOWS)) || (quiet_windows == 3'(QUIET_WINDOWS)));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      window_blocks   <= '0;
-      window_sum      <= '0;
-      window_last     <= '0;
-      window_previous <= '0;
-      window_closed   <= 1'b0;
-      pair_sum        <= '0;
-      pair_ready      <= 1'b0;
-      narrow_windows  <= '0;
+      window_blocks    <= '0;
+      window_sum       <= '0;
+      window_last      <= '0;
+      window_previous  <= '0;
+      window_closed    <= 1'b0;
+      pair_sum         <= '0;
+      pair_ready       <= 1'b0;
+      narrow_windows   <= '0;
+      quiet_windows    <= '0;
+      window_squelched <= 1'b0;
     end else if (restart || aid_again) begin
-      window_blocks   <= '0;
-      window_sum      <= '0;
-      window_last     <= '0;
-      window_previous <= '0;
-      window_closed   <= 1'b0;
-      pair_sum        <= '0;
-      pair_ready      <= 1'b0;
-      narrow_windows  <= '0;
+      window_blocks    <= '0;
+      window_sum       <= '0;
+      window_last      <= '0;
+      window_previous  <= '0;
+      window_closed    <= 1'b0;
+      pair_sum         <= '0;
+      pair_ready       <= 1'b0;
+      narrow_windows   <= '0;
+      quiet_windows    <= '0;
+      window_squelched <= 1'b0;
     end else begin
       window_closed <= window_end;
       pair_ready    <= window_closed;
@@ -429,10 +442,12 @@ module costas_loop (
         window_sum    <= window_sum + 32'(error_hold);
       end
       if (window_end) begin
-        window_sum      <= '0;
-        window_last     <= window_sum + 32'(error_hold);
-        window_previous <= window_last;
-        narrow_windows  <= narrow_windows + 5'd1;
+        window_sum       <= '0;
+        window_last      <= window_sum + 32'(error_hold);
+        window_previous  <= window_last;
+        narrow_windows   <= narrow_windows + 5'd1;
+        quiet_windows    <= squelch ? quiet_windows + 3'd1 : 3'd0;
+        window_squelched <= squelch;
       end
       if (window_closed) begin
         pair_sum <= 33'(window_last) + 33'(window_previous);
@@ -441,7 +456,7 @@ module costas_loop (
   end
 
   // REARM
-  // After a handover the aid starts again from CARRIER_FREQ once 1,024
+  // After a handover the aid starts again from CARRIER_FREQ once 2,048
   // in-phase outputs in a row have passed without carrier lock, or 256 in a
   // row with squelch asserted. Both take the detectors as they stood before
   // the output.
@@ -453,7 +468,7 @@ module costas_loop (
       unlocked_outputs  <= '0;
       squelched_outputs <= '0;
     end else if (mf_valid && !mf_phase) begin
-      unlocked_outputs  <= carrier_lock ? 10'd0 : unlocked_outputs + 10'd1;
+      unlocked_outputs  <= carrier_lock ? 11'd0 : unlocked_outputs + 11'd1;
       squelched_outputs <= squelch ? squelched_outputs + 8'd1 : 8'd0;
     end
   end
