@@ -72,44 +72,163 @@ def print_loops():
               f"timing BLT {t_bandwidth:.4f} zeta {t_damping:.2f}")
 
 
+PATTERNS = ("random", "alternating", "ones")
+
+
+def handovers(trace):
+    return [index for index in range(1, len(trace.aid_active))
+            if trace.aid_active[index - 1] and not trace.aid_active[index]]
+
+
 def acquisition_case(case):
-    rate, offset, drift, es_n0, seed, symbols, acquisition, timing_offset, subcarrier = case
+    rate, offset, drift, es_n0, seed, symbols, acquisition, timing_offset, subcarrier, pattern, absent = case
     registers = dm.design_registers(rate, subcarrier, acquisition)
     generator = dm.SignalGenerator(rate, es_n0_db=es_n0, offset=offset, drift=drift, subcarrier=subcarrier,
-                                   timing_offset=timing_offset, seed=seed)
+                                   timing_offset=timing_offset, seed=seed, symbols=dm.data_pattern(pattern),
+                                   absent=absent)
     demodulator = dm.Demodulator(registers)
     trace = demodulator.run(generator, symbols)
-    first = dm.acquisition_symbol(trace)
-    handover = trace.aid_active.index(False) if False in trace.aid_active else None
+    first = dm.acquisition_symbol(trace, carrier_only=pattern == "ones")
+    residuals = [100 * (generator.offset_at(trace.time[index]) + subcarrier
+                        - dm.word_to_hertz(trace.freq_word[index - 1])) / rate for index in handovers(trace)]
     tail = np.array([dm.word_to_hertz(word) for word in trace.freq_word[-200:]])
     truth = np.array([generator.offset_at(moment) + subcarrier for moment in trace.time[-200:]])
     final_error = float(np.mean(tail - truth))
-    errors = dm.symbol_errors(trace, generator, first)[0] if first is not None else None
-    return case, handover, first, final_error, errors, trace.least_spacing
+    errors = None
+    if first is not None and pattern == "random":
+        errors = dm.symbol_errors(trace, generator, first)[0]
+    return case, handovers(trace), residuals, demodulator.aid_starts, first, final_error, errors, trace.least_spacing
+
+
+class HeldAid(dm.Demodulator):
+    """The aid with its NCO held, recording the mean narrow-stage error of each window."""
+
+    def __init__(self, registers):
+        self.window_means = []
+        super().__init__(registers)
+
+    def _aid(self, samples):
+        windows = getattr(self, "aid_windows", 0)
+        super()._aid(samples)
+        if self.aid_active and not self.aid_wide and self.aid_windows != windows:
+            self.window_means.append(self.aid_last_window / (1 << dm.AID_WINDOW_SHIFT))
+
+
+def aid_gain_case(case):
+    rate, residual, pattern = case
+    registers = dm.design_registers(rate)
+    registers.aid_gain_shift = 31
+    registers.aid_handover = 0
+    generator = dm.SignalGenerator(rate, offset=residual * rate, timing_offset=0.3, symbols=dm.data_pattern(pattern))
+    demodulator = HeldAid(registers)
+    demodulator.run(generator, 1200)
+    return case, float(np.mean(demodulator.window_means))
+
+
+def run_aid_gain(threads):
+    print("Narrow-stage error d with the aid held (GAIN_SHIFT 31), no noise, and HANDOVER as designed")
+    cases = [(rate, residual, pattern) for rate in (256e3, 100e3, 32e3, 8e3) for residual in (0.015, 0.02)
+             for pattern in PATTERNS]
+    with ProcessPoolExecutor(max_workers=threads) as pool:
+        for (rate, residual, pattern), mean in pool.map(aid_gain_case, cases):
+            handover = dm.design_registers(rate).aid_handover
+            print(f"  {rate / 1e3:g}k {pattern} at {100 * residual:g}% of Rs: d {mean:.2f} (HANDOVER {handover})",
+                  flush=True)
+
+
+def pull_in_case(case):
+    rate, residual, pattern, seed = case
+    registers = dm.design_registers(rate)
+    registers.aid_enable = False
+    generator = dm.SignalGenerator(rate, es_n0_db=10.0, offset=residual * rate, timing_offset=0.3, seed=seed,
+                                   symbols=dm.data_pattern(pattern))
+    trace = dm.Demodulator(registers).run(generator, 2500)
+    return case, dm.acquisition_symbol(trace)
+
+
+def run_pull_in(threads):
+    print("Costas pull-in from a fixed residual, aid off, 10 dB (acquisition symbol of two seeds)")
+    cases = [(rate, residual, pattern, seed) for rate in (256e3, 100e3, 8e3)
+             for residual in (0.015, 0.03, 0.04, 0.05, 0.06) for pattern in ("random", "alternating")
+             for seed in (1, 2)]
+    with ProcessPoolExecutor(max_workers=threads) as pool:
+        for (rate, residual, pattern, seed), first in pool.map(pull_in_case, cases):
+            print(f"  {rate / 1e3:g}k {pattern} {100 * residual:g}% of Rs seed {seed}: lock {first}", flush=True)
+
+
+def envelope_cases(seeds):
+    cases = []
+    for rate in (256e3, 100e3, 32e3, 8e3):
+        for offset, drift in ((60e3, 1000.0), (60e3, -1000.0), (-60e3, 1000.0), (-60e3, -1000.0)):
+            for pattern in PATTERNS:
+                for seed in range(seeds):
+                    cases.append((rate, offset, drift, 10.0, 10 + seed, 3000, False, 0.5, 0.0, pattern, ()))
+            for pattern in ("random", "alternating"):
+                cases.append((rate, offset, drift, 20.0, 20, 3000, False, 0.5, 0.0, pattern, ()))
+    return cases
+
+
+def late_cases(seeds):
+    """An uplink that arrives after the aid's first handover, and fades of a locked one."""
+    cases = []
+    for rate in (256e3, 8e3):
+        for seed in range(seeds):
+            for first in (700, 1500):
+                cases.append((rate, 45e3, -1000.0, 10.0, 60 + seed, first + 3000, False, 0.5, 0.0, "random",
+                              ((0, first),)))
+            for length in (200, 1000):
+                cases.append((rate, -45e3, 1000.0, 10.0, 70 + seed, 5000, False, 0.5, 0.0, "random",
+                              ((2000, 2000 + length),)))
+    return cases
+
+
+def aid_off_cases(seeds):
+    cases = []
+    for es_n0 in (10.0, 20.0):
+        for seed in range(seeds):
+            cases.append((256e3, 0.0, 0.0, es_n0, 30 + seed, 1000, True, 0.5, 0.0, "random", ()))
+            for offset in (80.0, -80.0):
+                cases.append((8e3, offset, 0.0, es_n0, 40 + seed, 1000, False, 0.5, 16e3, "random", ()))
+    return cases
 
 
 def run_acquisition(threads, seeds):
-    cases = []
-    for rate in (256e3, 100e3, 32e3, 8e3):
-        for offset, drift in ((60e3, -1000.0), (-60e3, 1000.0), (0.0, 0.0)):
-            for es_n0 in (10.0, 20.0):
-                for seed in range(seeds):
-                    cases.append((rate, offset, drift, es_n0, 10 + seed, 4000, False, 0.5, 0.0))
-    for es_n0 in (10.0, 20.0):
-        for seed in range(seeds):
-            cases.append((256e3, 0.0, 0.0, es_n0, 30 + seed, 1000, True, 0.5, 0.0))
-            for offset in (80.0, -80.0):
-                cases.append((8e3, offset, 0.0, es_n0, 40 + seed, 1000, False, 0.5, 16e3))
-    print("Acquisition runs (handover, acquisition symbol, final error Hz, symbol errors, least spacing)")
+    cases = envelope_cases(seeds) + late_cases(seeds) + aid_off_cases(seeds)
+    print("Acquisition runs (handovers with residual in % of Rs, aid starts, acquisition symbol, final error Hz, "
+          "symbol errors, least spacing)")
+    worst = {}
     with ProcessPoolExecutor(max_workers=threads) as pool:
-        for case, handover, first, final_error, errors, spacing in pool.map(acquisition_case, cases):
-            rate, offset, drift, es_n0, seed, symbols, acquisition, _, subcarrier = case
-            label = "acquisition gains, aid off" if acquisition else ""
+        for result in pool.map(acquisition_case, cases):
+            case, points, residuals, starts, first, final_error, errors, spacing = result
+            rate, offset, drift, es_n0, seed, symbols, acquisition, _, subcarrier, pattern, absent = case
+            label = pattern
+            if acquisition:
+                label = "acquisition gains, aid off"
             if subcarrier:
                 label = f"{subcarrier / 1e3:g} kHz subcarrier"
+            if absent:
+                back = first - absent[0][1] if first is not None else None
+                label += f", no signal in symbols {absent[0][0]} to {absent[0][1]} (lock {back} after its return)"
+            given = " ".join(f"{point}@{residual:+.2f}%" for point, residual in zip(points, residuals))
             print(f"  {rate / 1e3:g}k {offset / 1e3:+g} kHz {drift:+g} Hz/s {es_n0:g} dB seed {seed} {label}: "
-                  f"handover {handover} lock {first} error {final_error:+.1f} errors {errors} spacing {spacing}",
-                  flush=True)
+                  f"handovers {given or 'none'} starts {starts} lock {first} error {final_error:+.1f} "
+                  f"errors {errors} spacing {spacing}", flush=True)
+            if absent or acquisition or subcarrier:
+                continue
+            key = (rate, pattern, es_n0)
+            entry = worst.setdefault(key, [0, 0, 0.0, 0, []])
+            entry[0] += 1
+            entry[1] += first is None or first > 3000
+            entry[2] = max([entry[2]] + [abs(residual) for residual in residuals[:1]])
+            entry[3] += starts > 1
+            if first is not None:
+                entry[4].append(first)
+    print("Acquisition summary (runs, missed 3,000 symbols, largest first-handover residual, runs with a "
+          "second aid start, median and longest lock)")
+    for (rate, pattern, es_n0), (count, missed, residual, again, locks) in sorted(worst.items()):
+        median = int(np.median(locks)) if locks else None
+        print(f"  {rate / 1e3:g}k {pattern} {es_n0:g} dB: {count} runs, {missed} missed, residual {residual:.2f}%, "
+              f"restarted {again}, lock median {median} longest {max(locks) if locks else None}")
 
 
 def snr_case(case):
@@ -203,6 +322,8 @@ def main():
         return 0
     started = time.time()
     run_snr(arguments.threads)
+    run_aid_gain(arguments.threads)
+    run_pull_in(arguments.threads)
     run_acquisition(arguments.threads, arguments.seeds)
     print(f"Model time {time.time() - started:.0f} s")
     return 0
