@@ -21,7 +21,6 @@ AID_FAST_WINDOWS = 4      # first narrow windows, run at twice the narrow gain
 AID_NARROW_WINDOWS = 16   # windows after which an unsettled narrow stage starts the aid again
 AID_QUIET_WINDOWS = 4     # windows in a row ending squelched after which the aid starts again
 AID_UNLOCKED_LIMIT = 2048 # in-phase outputs in a row without carrier lock after a handover
-AID_SQUELCH_LIMIT = 256   # in-phase outputs in a row with squelch asserted after a handover
 AID_DATA_GAIN = 0.4       # narrow-stage gain of the alternating pattern against a tone
 
 # LOCK AND SNR SCALING
@@ -312,7 +311,6 @@ class Demodulator:
         self.carrier_filter = LoopFilter(registers.carrier_kp, registers.carrier_ki)
         self.aid_active = False
         self.aid_unlocked = 0
-        self.aid_squelched = 0
         self.aid_starts = 0
         if registers.aid_enable:
             self._aid_start()
@@ -423,7 +421,6 @@ class Demodulator:
                 and abs(pair) < self.r.aid_handover << (AID_WINDOW_SHIFT + 1)):
             self.aid_active = False
             self.aid_unlocked = 0
-            self.aid_squelched = 0
             self.carrier_filter.integrator = self.aid_acc
         elif self.aid_windows >= AID_NARROW_WINDOWS or self.aid_quiet_windows >= AID_QUIET_WINDOWS:
             self._aid_start()
@@ -432,12 +429,10 @@ class Demodulator:
 
     def _inphase(self, mf_i, mf_q):
         # After a handover the aid starts again on a run of outputs without
-        # carrier lock or with squelch, judged on the detectors as they stood
-        # before this output.
+        # carrier lock, judged on the lock as it stood before this output.
         if self.r.aid_enable and not self.aid_active:
             self.aid_unlocked = 0 if self.carrier_lock else self.aid_unlocked + 1
-            self.aid_squelched = self.aid_squelched + 1 if self.squelch else 0
-            if self.aid_unlocked >= AID_UNLOCKED_LIMIT or self.aid_squelched >= AID_SQUELCH_LIMIT:
+            if self.aid_unlocked >= AID_UNLOCKED_LIMIT:
                 self._aid_start()
 
         # costas

@@ -176,8 +176,8 @@ def late_cases(seeds):
             for first in (700, 1500):
                 cases.append((rate, 45e3, -1000.0, 10.0, 60 + seed, first + 3000, False, 0.5, 0.0, "random",
                               ((0, first),)))
-            for length in (200, 1000):
-                cases.append((rate, -45e3, 1000.0, 10.0, 70 + seed, 5000, False, 0.5, 0.0, "random",
+            for length in (200, 1000, 3000):
+                cases.append((rate, -45e3, 1000.0, 10.0, 70 + seed, 5000 + length, False, 0.5, 0.0, "random",
                               ((2000, 2000 + length),)))
     return cases
 
@@ -263,6 +263,16 @@ REGISTER_ADDRESS = {
 STIMULUS = {
     "direct_256k": dict(rate=256e3, offset=60e3, drift=-1000.0, es_n0=20.0, symbols=1500, allowance=1000),
     "direct_8k": dict(rate=8e3, offset=60e3, drift=-1000.0, es_n0=20.0, symbols=1700, allowance=1500),
+    "edge_256k": dict(rate=256e3, offset=-60e3, drift=-1000.0, es_n0=10.0, symbols=3000, allowance=3000,
+                      pattern="alternating"),
+    "edge_100k": dict(rate=100e3, offset=60e3, drift=1000.0, es_n0=10.0, symbols=3000, allowance=3000,
+                      pattern="alternating"),
+    "edge_8k": dict(rate=8e3, offset=60e3, drift=1000.0, es_n0=10.0, symbols=3000, allowance=3000,
+                    pattern="alternating"),
+    "late_256k": dict(rate=256e3, offset=60e3, drift=-1000.0, es_n0=10.0, symbols=4500, allowance=4500,
+                      absent=((0, 1500),)),
+    "fade_8k": dict(rate=8e3, offset=40e3, drift=1000.0, es_n0=10.0, symbols=6000, allowance=6000,
+                    absent=((2000, 3000),)),
 }
 
 
@@ -282,7 +292,9 @@ def write_stimulus(name, folder):
 
     def generator():
         return dm.SignalGenerator(case["rate"], es_n0_db=case["es_n0"], offset=case["offset"],
-                                  drift=case["drift"], timing_offset=0.3, seed=7)
+                                  drift=case["drift"], timing_offset=0.3, seed=7,
+                                  symbols=dm.data_pattern(case.get("pattern", "random")),
+                                  absent=case.get("absent", ()))
 
     source = generator()
     samples = round(case["symbols"] * dm.SAMPLE_RATE / case["rate"])

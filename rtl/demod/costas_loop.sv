@@ -27,7 +27,6 @@ module costas_loop (
   localparam int NARROW_WINDOWS = 16;    // windows of 256 blocks before the aid starts again
   localparam int QUIET_WINDOWS  = 4;     // windows in a row that end with squelch asserted
   localparam int UNLOCKED_LIMIT = 2048;  // in-phase outputs in a row without carrier lock
-  localparam int SQUELCH_LIMIT  = 256;   // in-phase outputs in a row with squelch asserted
   localparam int WIDE_SCALE     = 16;
   localparam int NARROW_SCALE   = 23;
 
@@ -57,7 +56,6 @@ module costas_loop (
   logic               handover;
   logic               narrow_timeout;
   logic        [10:0] unlocked_outputs;
-  logic        [7:0]  squelched_outputs;
   logic               rearm;
   logic               aid_again;          // the aid starts again without a restart
 
@@ -67,9 +65,8 @@ module costas_loop (
   logic signed [15:0] error;
   logic signed [15:0] error_next;
 
-  assign rearm        = mf_valid && !mf_phase && aid_enable && !aid_active
-                        && ((!carrier_lock && (unlocked_outputs == 11'(UNLOCKED_LIMIT - 1)))
-                            || (squelch && (squelched_outputs == 8'(SQUELCH_LIMIT - 1))));
+  assign rearm        = mf_valid && !mf_phase && aid_enable && !aid_active && !carrier_lock
+                        && (unlocked_outputs == 11'(UNLOCKED_LIMIT - 1));
   assign aid_again    = rearm || narrow_timeout;
   assign costas_start = mf_valid && !mf_phase && !aid_active && !rearm;
 
@@ -457,19 +454,15 @@ module costas_loop (
 
   // REARM
   // After a handover the aid starts again from CARRIER_FREQ once 2,048
-  // in-phase outputs in a row have passed without carrier lock, or 256 in a
-  // row with squelch asserted. Both take the detectors as they stood before
-  // the output.
+  // in-phase outputs in a row have passed without carrier lock, taking the
+  // lock as it stood before each output.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      unlocked_outputs  <= '0;
-      squelched_outputs <= '0;
+      unlocked_outputs <= '0;
     end else if (restart || aid_active || rearm) begin
-      unlocked_outputs  <= '0;
-      squelched_outputs <= '0;
+      unlocked_outputs <= '0;
     end else if (mf_valid && !mf_phase) begin
-      unlocked_outputs  <= carrier_lock ? 11'd0 : unlocked_outputs + 11'd1;
-      squelched_outputs <= squelch ? squelched_outputs + 8'd1 : 8'd0;
+      unlocked_outputs <= carrier_lock ? 11'd0 : unlocked_outputs + 11'd1;
     end
   end
 
