@@ -156,11 +156,11 @@ def run_pull_in(threads):
             print(f"  {rate / 1e3:g}k {pattern} {100 * residual:g}% of Rs seed {seed}: lock {first}", flush=True)
 
 
-def envelope_cases(seeds):
+def envelope_cases(seeds, patterns):
     cases = []
     for rate in (256e3, 100e3, 32e3, 8e3):
         for offset, drift in ((60e3, 1000.0), (60e3, -1000.0), (-60e3, 1000.0), (-60e3, -1000.0)):
-            for pattern in PATTERNS:
+            for pattern in patterns:
                 for seed in range(seeds):
                     cases.append((rate, offset, drift, 10.0, 10 + seed, 3000, False, 0.5, 0.0, pattern, ()))
             for pattern in ("random", "alternating"):
@@ -192,8 +192,8 @@ def aid_off_cases(seeds):
     return cases
 
 
-def run_acquisition(threads, seeds):
-    cases = envelope_cases(seeds) + late_cases(seeds) + aid_off_cases(seeds)
+def run_acquisition(threads, seeds, patterns):
+    cases = envelope_cases(seeds, patterns) + late_cases(min(seeds, 2)) + aid_off_cases(min(seeds, 2))
     print("Acquisition runs (handovers with residual in % of Rs, aid starts, acquisition symbol, final error Hz, "
           "symbol errors, least spacing)")
     worst = {}
@@ -322,6 +322,8 @@ def main():
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--seeds", type=int, default=2)
     parser.add_argument("--skip-runs", action="store_true")
+    parser.add_argument("--acquisition-only", action="store_true")
+    parser.add_argument("--patterns", default=",".join(PATTERNS))
     parser.add_argument("--stimulus", choices=sorted(STIMULUS))
     parser.add_argument("--out", default="build/dsp_loops")
     arguments = parser.parse_args()
@@ -333,10 +335,11 @@ def main():
     if arguments.skip_runs:
         return 0
     started = time.time()
-    run_snr(arguments.threads)
-    run_aid_gain(arguments.threads)
-    run_pull_in(arguments.threads)
-    run_acquisition(arguments.threads, arguments.seeds)
+    if not arguments.acquisition_only:
+        run_snr(arguments.threads)
+        run_aid_gain(arguments.threads)
+        run_pull_in(arguments.threads)
+    run_acquisition(arguments.threads, arguments.seeds, arguments.patterns.split(","))
     print(f"Model time {time.time() - started:.0f} s")
     return 0
 
