@@ -1,5 +1,6 @@
 #!/bin/sh
 # Builds and runs the loop benches in build/dsp_loops. Stops at the first failure.
+# CASES names other stimulus cases of model/loop_design.py for the closed loop.
 set -e
 export PYTHONDONTWRITEBYTECODE=1
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -24,7 +25,7 @@ obj_timing_loop_tb/sim
 # CLOSED LOOP
 sed "s#\$PDK_ROOT#$PDK_ROOT#; s#^rtl/#$root/rtl/#; s#^tests/#$root/tests/#" "$bench/demod_loops.f" > files.f
 build demod_loops_tb -f files.f
-for case in direct_256k direct_8k; do
+for case in ${CASES:-direct_256k direct_8k}; do
   python3 "$root/model/loop_design.py" --stimulus "$case" --out "$out"
   samples=$(awk '$1 == "samples" {print $2}' "$case/case.txt")
   allowance=$(awk '$1 == "allowance" {print $2}' "$case/case.txt")
