@@ -457,7 +457,8 @@ given in the specification's loop design section.
      - ``AID_CONFIG``
      - RW
      - 0
-     - [4:0] ``GAIN_SHIFT``; [31:16] ``HANDOVER``
+     - [4:0] ``GAIN_SHIFT``; [31:16] ``HANDOVER``, limit on the mean
+       narrow-stage error of two windows
    * - 0x020
      - ``LOCK_CONFIG``
      - RW
@@ -473,7 +474,8 @@ given in the specification's loop design section.
      - RO
      - 0
      - [0] carrier lock; [1] symbol lock; [2] squelch; [3] acquisition aid
-       active; [4] ``OVERRUN``, sticky: a matched-filter strobe was lost
+       active, set again whenever the aid starts again without a restart;
+       [4] ``OVERRUN``, sticky: a matched-filter strobe was lost
    * - 0x034
      - ``FREQ_WORD``
      - RO

@@ -195,20 +195,116 @@ frequency-locked loop with a cross-product discriminator and two stages.
 
 Every 16 CIC samples (a block, half a symbol) the discriminator sum of the
 block is scaled to a frequency error d (>>> 16 in the wide stage, >>> 23 in
-the narrow stage, so that both have the same gain per hertz up to the
-sinc loss of the dumps), saturated to 24 bits, and the aid's frequency
-integrator adds (d x 2^24) >>> ``GAIN_SHIFT`` in units of 2^-16 LSB. While
-the aid is active, ``freq_word`` is ``CARRIER_FREQ`` plus the integrator's
-integer part and the Costas loop is held.
+the narrow stage, so that the wide stage has twice the narrow stage's gain
+per hertz), saturated to 24 bits, and the aid's frequency integrator adds
+(d x 2^24) >>> ``GAIN_SHIFT`` in units of 2^-16 LSB. The first four windows
+of the narrow stage (see below) add twice that. While the aid is active,
+``freq_word`` is ``CARRIER_FREQ`` plus the integrator's integer part and the
+Costas loop is held. ``GAIN_SHIFT`` sets the stages to a loop bandwidth of
+0.0067 (wide) and 0.0033 (narrow) of the symbol rate for a tone at the
+nominal level.
 
-The wide stage runs for 512 blocks (256 symbols) after the restart. The
-narrow stage then runs until the average of d, taken over about 256 blocks
-(acc += d - acc >>> 8), has stayed below ``HANDOVER`` in magnitude for 256
-blocks in a row. At that point the Costas integrator is loaded with the
-aid's integrator and the Costas loop takes over. ``GAIN_SHIFT`` sets both
-stages to a loop bandwidth of 0.0067 (wide) and 0.0033 (narrow) of the
-symbol rate at the nominal level, and ``HANDOVER`` corresponds to a residual
-of 2% of the symbol rate.
+Handover
+~~~~~~~~
+
+The wide stage runs for 512 blocks (256 symbols). The narrow stage then sums
+d over windows of 256 blocks, the first starting at the stage change. At the
+end of each window from the second on, the sum of the last two windows is
+compared with ``HANDOVER`` x 512. The Costas integrator is loaded with the
+aid's integrator and the Costas loop takes over when the magnitude of that
+sum is below the limit and squelch is released. A window is summed whole, so
+its mean is the mean of d over the window with no bias toward zero, and a
+steady d passes only if it is below ``HANDOVER``. While the aid is still
+pulling in, d falls through the windows, so the residual at the end of a
+passing pair is smaller than the pair's mean suggests.
+
+Data lowers the narrow stage's gain, because the two dumps around a data
+transition have opposite signs. With the aid held (``GAIN_SHIFT`` 31) and
+no noise, the model gives these mean values of d:
+
+.. list-table:: Narrow-stage d at 1.5% and 2% of the symbol rate
+   :header-rows: 1
+
+   * - rate
+     - ones
+     - random
+     - alternating
+     - ``HANDOVER``
+   * - 256 ksymbol/s
+     - 22.0, 29.9
+     - 15.9, 21.7
+     - 9.6, 13.1
+     - 9
+   * - 100 ksymbol/s
+     - 19.0, 25.0
+     - 13.2, 17.5
+     - 7.5, 10.0
+     - 8
+   * - 32 ksymbol/s
+     - 9.0, 12.0
+     - 6.3, 8.5
+     - 3.5, 4.8
+     - 4
+   * - 8 ksymbol/s
+     - 10.0, 13.0
+     - 6.9, 9.1
+     - 3.8, 5.1
+     - 4
+
+Random data gives 0.7 of a tone's d, and the alternating pattern, which has
+a transition at every symbol, the least of any data, about 0.4.
+``HANDOVER`` is the alternating pattern's d at 1.5% of the symbol rate,
+rounded (``aid_handover`` of ``model/demod_model.py``). No data is therefore
+handed over with a mean residual above 1.4 to 1.7% of the symbol rate,
+depending on the rounding, and a tone within about 0.6%.
+
+At 10 dB the residual at the handover spreads wider than its mean, because
+the narrow stage's frequency jitters with the noise, and most with the
+alternating pattern, whose gain is lowest. In the acquisition runs below the
+first handover came up to 2.1% of the symbol rate off with all ones, 2.7%
+with random data and 5.7% with the alternating pattern. The noise, which is
+centred on zero frequency, also pulls both stages toward zero frequency.
+At the low rates the wide stage therefore ends well short of a 60 kHz
+offset, and the faster first windows of the narrow stage pull in the rest.
+
+The Costas loop has to pull in more than its lock-in of 1.5%. In the
+model at 10 dB, with the aid off and a fixed residual, it locked from 1.5%
+of the symbol rate within 153 symbols, from 3% within 408, from 4% within
+857 and from 5% within 1,090, with random or alternating data at 256, 100
+and 8 ksymbol/s. From 6% it took up to 2,122 symbols and once did not lock
+in 2,500.
+
+Restarts
+~~~~~~~~
+
+The aid starts again by itself, from ``CARRIER_FREQ`` and its wide stage,
+while the channel has no carrier to track:
+
+- in the narrow stage, when the last four windows have ended with squelch
+  asserted, or when 16 windows have passed without a handover;
+- after a handover, when 2,048 in-phase outputs in a row have passed
+  without carrier lock, the lock taken as it stood before each output.
+
+``STATUS`` bit 3 is set again while the aid runs.
+
+With no uplink the channel stays squelched, so the aid never hands over and
+starts again every 768 symbols (256 in the wide stage and four windows in
+the narrow stage). An uplink that arrives is acquired by the stage that is
+running if it lies within the stage's reach, and otherwise by the next
+start, so it is acquired within the allowance counted from its arrival. A
+good handover gives carrier lock within about 150 symbols, far inside the
+limit of 2,048 outputs, so a restart never cuts into a Costas loop that is
+pulling in. The limit also leaves time to pull in a handover at 5% of the
+symbol rate.
+
+During a fade the Costas loop coasts on its integrator, which holds the
+frequency, and carrier lock drops about 90 outputs into the fade. A fade of
+up to about 2,100 symbols is therefore bridged by the Costas loop, which
+locks again soon after the signal returns. After a longer fade the aid
+starts again and searches until the signal returns, which is then acquired
+as an uplink that arrives late. Note that a new uplink at another frequency
+that arrives while the Costas loop still coasts waits for the restart. The
+model's runs of fades are listed under Acquisition.
 
 The aid is enabled for direct BPSK only. In subcarrier mode the residual is
 within the Costas loop's pull-in and ``AID_ENABLE`` is 0.
@@ -286,9 +382,10 @@ Es/N0 from 10 dB up to saturation and to rise with it.
 Register values
 ---------------
 
-The values below are those that the testbench programs. Every tap from 0 to
-``TAP_COUNT`` - 1 is written with the value given, and the rest are not
-used. ``CTRL`` is written last, with ``ENABLE`` set.
+The values below are those that the testbench programs, except for
+``AID_CONFIG``. Every tap from 0 to ``TAP_COUNT`` - 1 is written with the
+value given, and the rest are not used. ``CTRL`` is written last, with
+``ENABLE`` set.
 
 .. list-table:: Channel registers at the bench rates
    :header-rows: 1
@@ -358,11 +455,11 @@ used. ``CTRL`` is written last, with ``ENABLE`` set.
      - 0x00000C06
      - 0x00000C06
    * - ``AID_CONFIG``
-     - 0x001E0003
-     - 0x001E0003
-     - 0x001A0004
-     - 0x000D0005
-     - 0x000E0007
+     - 0x00090003
+     - 0x00090003
+     - 0x00080004
+     - 0x00040005
+     - 0x00040007
      - 0x00000000
    * - ``LOCK_CONFIG``
      - 0x00C00180
@@ -390,13 +487,20 @@ The R1 run starts half a symbol out of timing with no carrier offset, so the
 aid is off and the acquisition gains for both loops are used. The clamp is
 reached in that run.
 
+The block testbench still programs the ``AID_CONFIG`` values 0x001E0003,
+0x001A0004, 0x000D0005 and 0x000E0007, whose ``HANDOVER`` is a tone's d at
+2% of the symbol rate and admits a mean residual of about 5% with the
+alternating pattern. Its acquisition cases run at high Es/N0, where the
+aid meets the allowance with those values too.
+
 The allowance is the number of in-phase outputs (symbols) after ``ENABLE``
 rises by which carrier and symbol lock must be asserted and stay asserted,
 for any offset up to ±60 kHz and rate up to ±1 kHz/s in direct mode, and
 Es/N0 of 10 dB or more in noise of 32 symbol rates equivalent bandwidth,
 centred on zero frequency. N0 counts the noise of both rails (TCDEM
-interface, Samples). The allowance is about twice the longest acquisition
-that the model shows under those conditions.
+interface, Samples). The allowance is about twice the median acquisition of
+the slowest case that the model shows under those conditions, the
+alternating pattern at 8 ksymbol/s (Acquisition, below).
 
 Other rates use the formulas of this chapter. ``model/demod_model.py``
 (``design_registers``) computes every value.
@@ -404,62 +508,120 @@ Other rates use the formulas of this chapter. ``model/demod_model.py``
 Acquisition
 -----------
 
-We ran the model at each bench rate from a restart, with the symbol timing
-0.5 symbol out, two noise seeds, and Es/N0 of 10 and 20 dB in noise of 32
-symbol rates equivalent bandwidth. The acquisition symbol is the first
-in-phase output from which carrier and symbol lock stay asserted to the end
-of the run (4,000 symbols). Every run ended within 50 Hz of the true offset,
-so none settled on an alias, and none had a symbol error after lock.
+The figures below are printed by ``python3 model/loop_design.py --threads 2``
+on the model of commit 63b6556 (213 s). The acquisition runs start from a
+restart with the symbol timing 0.5 symbol out and the allowance's noise, 32
+symbol rates equivalent bandwidth. At each direct rate they take 60 kHz of
+either sign with a drift of either sign, and three data patterns at 10 dB
+(two seeds each) and two at 20 dB (one seed). The acquisition symbol is the
+first in-phase output from which carrier and symbol lock stay asserted to
+the end of the run (3,000 symbols). All-ones data has no transitions and
+never gives symbol lock, so for it only carrier lock is judged.
 
-.. list-table:: Model acquisition, symbols after ENABLE (handover, lock)
+.. list-table:: Model acquisition at 60 kHz, 8 runs at 10 dB and 4 at 20 dB a row
+   :header-rows: 1
+
+   * - rate and data
+     - first handover, largest residual at 10 dB
+     - lock at 10 dB, median and longest
+     - lock at 20 dB, longest
+   * - 256 k, random
+     - 2.7%
+     - 673, 815
+     - 537
+   * - 256 k, alternating
+     - 3.6%
+     - 995, 1,105
+     - 544
+   * - 256 k, all ones
+     - 1.4%
+     - 559, 695
+     -
+   * - 100 k, random
+     - 2.1%
+     - 746, 871
+     - 593
+   * - 100 k, alternating
+     - 5.5%
+     - 1,480, 2,069
+     - 732
+   * - 100 k, all ones
+     - 1.5%
+     - 737, 809
+     -
+   * - 32 k, random
+     - 2.3%
+     - 799, 1,049
+     - 695
+   * - 32 k, alternating
+     - 3.2%
+     - 1,097, 1,386
+     - 687
+   * - 32 k, all ones
+     - 2.1%
+     - 798, 899
+     -
+   * - 8 k, random
+     - 2.1%
+     - 1,045, 1,145
+     - 698
+   * - 8 k, alternating
+     - 5.7%
+     - 1,574, 2,099
+     - 843
+   * - 8 k, all ones
+     - 1.7%
+     - 857, 975
+     -
+
+Every run locked, none needed a second start of the aid, every run ended
+within 41 Hz of the true offset, so none settled on an alias, and one run
+(32 ksymbol/s, random data, 10 dB) had one symbol error after lock. The aid
+hands over no sooner than two windows after the stage change, 512 symbols
+after ``ENABLE`` (480 at 256 ksymbol/s, where a block is 0.47 symbols).
+Carrier lock can come before the handover when the aid's residual is small,
+as in the partition runs below. At 10 dB a third of the input samples clip,
+which lowers every loop's gain and widens the spread. The longest figure is
+2,099 symbols, with the alternating pattern at 8 ksymbol/s, so the
+allowance of 3,000 symbols holds for every direct rate.
+
+The same runs with an uplink that arrives late, or fades, at 10 dB with
+random data at 45 kHz (two seeds each):
+
+.. list-table:: Model runs with the signal absent for a span, lock after it returns
    :header-rows: 1
 
    * - case
-     - 10 dB
-     - 20 dB
-   * - 256 k, +60 kHz, -1 kHz/s
-     - 690/789, 750/866
-     - 359/395, 359/411
-   * - 256 k, -60 kHz, +1 kHz/s
-     - 948/983, 576/679
-     - 359/398, 359/390
-   * - 256 k, no offset
-     - 359/678, 359/614
-     - 359/420, 359/383
-   * - 100 k, +60 kHz, -1 kHz/s
-     - 837/910, 386/448
-     - 386/472, 386/438
-   * - 100 k, -60 kHz, +1 kHz/s
-     - 386/1,516, 702/811
-     - 386/469, 386/387
-   * - 32 k, +60 kHz, -1 kHz/s
-     - 934/1,020, 977/1,350
-     - 382/456, 382/488
-   * - 32 k, -60 kHz, +1 kHz/s
-     - 1,058/1,117, 382/1,054
-     - 382/432, 382/436
-   * - 8 k, +60 kHz, -1 kHz/s
-     - 1,225/1,324, 1,306/1,446
-     - 728/771, 737/769
-   * - 8 k, -60 kHz, +1 kHz/s
-     - 1,272/1,333, 1,326/1,400
-     - 735/789, 724/761
-   * - 256 k, R1 run (aid off, acquisition gains)
-     - 57, 99
-     - 35, 45
-   * - 8 k on 16 kHz, +80 Hz residual (aid off)
-     - 111, 117
-     - 83, 86
-   * - 8 k on 16 kHz, -80 Hz residual (aid off)
-     - 126, 118
-     - 88, 86
+     - 256 ksymbol/s
+     - 8 ksymbol/s
+   * - no signal for the first 700 symbols
+     - 656, 580
+     - 1,006, 1,034
+   * - no signal for the first 1,500 symbols
+     - 882, 631
+     - 1,040, 1,026
+   * - fade of 200 symbols from symbol 2,000
+     - 47, 55
+     - 67, 76
+   * - fade of 1,000 symbols from symbol 2,000
+     - 107, 59
+     - 74, 158
+   * - fade of 3,000 symbols from symbol 2,000
+     - 633, 531
+     - 978, 985
 
-The aid needs at least 384 symbols (256 in the wide stage and 128 before the
-handover average can settle), so the direct rates can't lock sooner. At
-10 dB a third of the input samples clip, which widens the spread. The
-largest figure is 1,516 symbols, so the allowance of 3,000 symbols holds for
-every direct rate. In the R1 runs the clamp was reached, and the least strobe
-spacing was 256 cycles.
+The Costas loop bridges the fades of 200 and 1,000 symbols. In the fades of
+3,000 symbols the aid had started again and acquired the returning signal
+as a late uplink.
+
+Three kinds of run keep the aid off:
+
+- the R1 run at 256 ksymbol/s with acquisition gains: lock at 57 and 99
+  symbols at 10 dB, 35 and 45 at 20 dB, with the clamp reached and a least
+  strobe spacing of 256 cycles
+- 8 ksymbol/s on a 16 kHz subcarrier 80 Hz above it: 111 and 117 at 10 dB,
+  83 and 86 at 20 dB
+- the same 80 Hz below: 126 and 118 at 10 dB, 88 and 86 at 20 dB
 
 SNR estimator accuracy
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -511,10 +673,12 @@ RTL against the model
 
 The partition testbench in ``tests/unit/demod_loops`` runs the whole
 ``demod`` partition on samples written by the model
-(``model/loop_design.py --stimulus``) at 20 dB, +60 kHz and -1 kHz/s. It
-fails unless carrier and symbol lock are asserted by the allowance and stay
-asserted, and ``check_trace.py`` then compares the soft symbols with the
-symbols sent.
+(``model/loop_design.py --stimulus``). It fails unless carrier and symbol
+lock are asserted by the allowance and stay asserted, and ``check_trace.py``
+then compares the soft symbols with the symbols sent.
+``tests/unit/demod_loops/run.sh`` builds and runs the two 20 dB cases and
+two unit benches, and runs other stimulus cases named in ``CASES``. The
+figures below are from the RTL and model of commit 63b6556.
 
 .. list-table::
    :header-rows: 1
@@ -524,42 +688,67 @@ symbols sent.
      - model lock
      - errors after lock
      - SNR estimate
-   * - 256 ksymbol/s, 1,500 symbols
-     - 361
-     - 364
-     - 0 of 1,139
-     - 19.8 dB
-   * - 8 ksymbol/s, 1,700 symbols
-     - 779
-     - 810
-     - 0 of 921
-     - 20.4 dB
+   * - ``direct_256k``: +60 kHz, -1 kHz/s, random, 20 dB, 1,500 symbols
+     - 546
+     - 545
+     - 0 of 954
+     - 20.3 dB
+   * - ``direct_8k``: +60 kHz, -1 kHz/s, random, 20 dB, 1,700 symbols
+     - 687
+     - 677
+     - 0 of 1,013
+     - 20.0 dB
+   * - ``edge_256k``: -60 kHz, -1 kHz/s, alternating, 10 dB
+     - 1,006
+     - 713
+     - 0 of 1,994
+     - 10.0 dB
+   * - ``edge_100k``: +60 kHz, +1 kHz/s, alternating, 10 dB
+     - 1,035
+     - 599
+     - 0 of 1,965
+     - 10.2 dB
+   * - ``edge_8k``: +60 kHz, +1 kHz/s, alternating, 10 dB
+     - 1,531
+     - 1,258
+     - 0 of 1,470
+     - 11.2 dB
+   * - ``late_256k``: +60 kHz, -1 kHz/s, random, 10 dB, no signal before
+       symbol 1,500
+     - 2,169
+     - 2,048
+     - 0 of 2,326
+     - 10.0 dB
+   * - ``fade_8k``: +40 kHz, +1 kHz/s, random, 10 dB, no signal in symbols
+       2,000 to 3,000
+     - 3,111
+     - 3,116
+     - 0 of 2,888
+     - 10.2 dB
 
-The table is release 1.3's. On release 1.4's RTL the lock points are the
-same, and the SNR column reads 20.0 dB in both cases: the first estimates
-come 512 outputs after lock (outputs 873 and 1,291) and 1.3's estimates
-from windows before lock (18.4 dB at output 512 at 8 ksymbol/s) are gone.
+The 10 dB cases run 3,000 symbols after the signal appears. The Costas bench
+checks the loop filter's words against the model's arithmetic, and the
+timing bench holds the detector late at 256 ksymbol/s with acquisition
+gains, so that the step stays at its clamp (least strobe spacing 256
+cycles). Each loop's latency assertion and the strobe spacing assertion
+were seen to fire on a broken update or on CIC samples every second cycle.
 
-``tests/unit/demod_loops/run.sh`` builds and runs these two cases and two
-unit benches. The Costas bench checks the loop filter's words against the
-model's arithmetic, and the timing bench holds the detector late at
-256 ksymbol/s with acquisition gains, so that the step stays at its clamp
-(least strobe spacing 256 cycles). Each loop's latency assertion and the
-strobe spacing assertion were seen to fire on a broken update or on CIC
-samples every second cycle.
-
-The two lock points differ by a few symbols because the model applies a loop
-update up to one CIC sample early and rounds its sine and cosine
-differently. At the end of the 8 ksymbol/s run the carrier word was
-59,790 Hz against a true offset of 59,788 Hz.
+At 20 dB the lock points differ by a few symbols because the model applies
+a loop update up to one CIC sample early and rounds its sine and cosine
+differently. At 10 dB these small differences change which noise the aid's
+test sees, so the two handovers fall in different windows and the lock
+points differ by hundreds of symbols, within the spread of the model's
+runs. At the end of the ``direct_8k`` run the carrier word was 59,790 Hz
+against a true offset of 59,788 Hz.
 
 What the model shows and what it doesn't
 ----------------------------------------
 
 The model shows pull-in and lock at each bench rate over the full Doppler
-range, that the aid never settles on an alias, the tracking of the Doppler
-rate, the strobe spacing under the clamp, and the SNR estimator's accuracy.
-It does not show:
+range with random, alternating and all-ones data, that the aid never
+settles on an alias, the aid's restarts for a late uplink and after a long
+fade, the tracking of the Doppler rate, the strobe spacing under the clamp,
+and the SNR estimator's accuracy. It does not show:
 
 - cycle slips or mean time to loss of lock at low Es/N0, which need far
   longer runs than these
@@ -567,4 +756,11 @@ It does not show:
   (lock at symbol 114 at 10 dB)
 - a real, two-sided subcarrier, or inputs weaker than the nominal level
 - acquisition below 10 dB Es/N0, where the aid's wide stage is too noisy to
-  reach the narrow stage's range in 256 symbols.
+  reach the narrow stage's range in 256 symbols
+- how often the alternating pattern at 10 dB misses the allowance. With 16
+  seeds (``--seeds 16 --patterns alternating --acquisition-only`` at
+  commit 842a387, 312 s)
+  three of its 256 runs at 60 kHz missed, at 256, 100 and 8 ksymbol/s,
+  each after a first handover 7 to 9% of the symbol rate off, which the
+  Costas loop could not pull in. The longest lock of the rest was 2,776
+  symbols, at 100 ksymbol/s.

@@ -29,7 +29,8 @@ alternately in-phase and mid-phase. Each in-phase output gives one soft
 symbol (``sym_data``), which leaves the partition on its north edge with the
 lock and SNR status. The Costas loop closes on the matched-filter output and
 steers the carrier NCO. Before it takes over, a frequency-locked aid on the
-CIC output pulls the carrier in.
+CIC output pulls the carrier in, and the aid starts again by itself while
+the channel has no carrier to track.
 
 In the top, the four symbol streams are written into the byte lanes of an
 alignment buffer. The selector aligns them on the CLTU start sequence,
