@@ -311,6 +311,7 @@ class Demodulator:
         self.carrier_filter = LoopFilter(registers.carrier_kp, registers.carrier_ki)
         self.aid_active = False
         self.aid_unlocked = 0
+        self.aid_squelch_seen = True
         self.aid_starts = 0
         if registers.aid_enable:
             self._aid_start()
@@ -430,8 +431,11 @@ class Demodulator:
     def _inphase(self, mf_i, mf_q):
         # After a handover the aid starts again on a run of outputs without
         # carrier lock, judged on the lock as it stood before this output.
+        # A release of squelch starts the count again.
+        released = self.aid_squelch_seen and not self.squelch
+        self.aid_squelch_seen = self.squelch
         if self.r.aid_enable and not self.aid_active:
-            self.aid_unlocked = 0 if self.carrier_lock else self.aid_unlocked + 1
+            self.aid_unlocked = 0 if self.carrier_lock or released else self.aid_unlocked + 1
             if self.aid_unlocked >= AID_UNLOCKED_LIMIT:
                 self._aid_start()
 

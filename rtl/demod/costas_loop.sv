@@ -56,6 +56,7 @@ module costas_loop (
   logic               handover;
   logic               narrow_timeout;
   logic        [10:0] unlocked_outputs;
+  logic               squelch_seen;       // squelch at the previous in-phase output
   logic               rearm;
   logic               aid_again;          // the aid starts again without a restart
 
@@ -373,7 +374,7 @@ module costas_loop (
       wide_blocks    <= '0;
       aid_updated    <= 1'b0;
     end else if (restart || aid_again) begin
-      aid_active     <= !restart || aid_enable;
+      aid_active     <= aid_enable;
       aid_narrow     <= 1'b0;
       aid_integrator <= '0;
       wide_blocks    <= '0;
@@ -455,14 +456,26 @@ module costas_loop (
   // REARM
   // After a handover the aid starts again from CARRIER_FREQ once 2,048
   // in-phase outputs in a row have passed without carrier lock, taking the
-  // lock as it stood before each output.
+  // lock as it stood before each output. The count starts again when squelch
+  // is released, so that a signal back from a fade gets the whole run to
+  // pull in.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      squelch_seen <= 1'b1;
+    end else if (restart) begin
+      squelch_seen <= 1'b1;
+    end else if (mf_valid && !mf_phase) begin
+      squelch_seen <= squelch;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       unlocked_outputs <= '0;
-    end else if (restart || aid_active || rearm) begin
+    end else if (restart || aid_active || rearm || !aid_enable) begin
       unlocked_outputs <= '0;
     end else if (mf_valid && !mf_phase) begin
-      unlocked_outputs <= carrier_lock ? 11'd0 : unlocked_outputs + 11'd1;
+      unlocked_outputs <= (carrier_lock || (squelch_seen && !squelch)) ? 11'd0 : unlocked_outputs + 11'd1;
     end
   end
 
@@ -472,7 +485,7 @@ module costas_loop (
       integrate_valid <= 1'b0;
       proportional    <= '0;
       integrator      <= '0;
-    end else if (restart) begin
+    end else if (restart || aid_again) begin
       integrate_valid <= 1'b0;
       proportional    <= '0;
       integrator      <= '0;
