@@ -283,19 +283,35 @@ while the channel has no carrier to track:
 - in the narrow stage, when the last four windows have ended with squelch
   asserted, or when 16 windows have passed without a handover;
 - after a handover, when 2,048 in-phase outputs in a row have passed
-  without carrier lock, the lock taken as it stood before each output.
+  without carrier lock, the lock taken as it stood before each output. The
+  count starts again when squelch is released.
 
-``STATUS`` bit 3 is set again while the aid runs.
+``STATUS`` bit 3 is set again while the aid runs. The aid starts again only
+while ``AID_ENABLE`` is set. A narrow stage that runs out of windows with
+``AID_ENABLE`` cleared stops the aid, and the Costas loop starts from
+``CARRIER_FREQ`` with its integrator cleared.
 
 With no uplink the channel stays squelched, so the aid never hands over and
 starts again every 768 symbols (256 in the wide stage and four windows in
 the narrow stage). An uplink that arrives is acquired by the stage that is
 running if it lies within the stage's reach, and otherwise by the next
-start, so it is acquired within the allowance counted from its arrival. A
-good handover gives carrier lock within about 150 symbols, far inside the
-limit of 2,048 outputs, so a restart never cuts into a Costas loop that is
-pulling in. The limit also leaves time to pull in a handover at 5% of the
-symbol rate.
+start. The reach of the narrow stage is ±2 symbol rates, so at 8 ksymbol/s
+an uplink 60 kHz off that arrives late in the wide stage waits for the next
+start, up to 768 symbols. Its acquisition can then take up to the allowance
+plus 768 symbols from its arrival, and one model run in eight with the
+alternating pattern at 10 dB missed that too. A good handover gives carrier
+lock within about 150 symbols, far inside the limit of 2,048 outputs, and
+the count starts again when a fade ends, so a restart doesn't cut into a
+Costas loop that is pulling in. The limit also leaves time to pull in a
+handover at 5% of the symbol rate.
+
+A handover needs squelch released, so the squelch threshold sets the input
+levels at which the aid can hand over. At 10 dB and 1,024 LSB a rail the
+energy average reads 718 to 785 (a third of the samples clip) and noise
+alone about 78, so a ``THRESHOLD`` of 256 releases squelch with about 1.5 dB
+to spare below the nominal level. The usable ``THRESHOLD`` lies between
+about 40, at which noise alone releases squelch and the aid hands over to
+noise, and about 350.
 
 During a fade the Costas loop coasts on its integrator, which holds the
 frequency, and carrier lock drops about 90 outputs into the fade. A fade of
@@ -306,8 +322,10 @@ as an uplink that arrives late. Note that a new uplink at another frequency
 that arrives while the Costas loop still coasts waits for the restart. The
 model's runs of fades are listed under Acquisition.
 
-The aid is enabled for direct BPSK only. In subcarrier mode the residual is
-within the Costas loop's pull-in and ``AID_ENABLE`` is 0.
+The aid is enabled for direct BPSK only, from 8 ksymbol/s up. In subcarrier
+mode the residual is within the Costas loop's pull-in and ``AID_ENABLE`` is
+0. Below 8 ksymbol/s the CIC output's ±16 symbol rates would not span a
+60 kHz offset.
 
 Lock detectors and squelch
 --------------------------
