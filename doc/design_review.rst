@@ -807,3 +807,85 @@ found on the first version of the change, with what the selector now does.
      - No change. The interface states the loss.
      - None.
      - open, documented
+
+Acquisition aid review
+----------------------
+
+The aid's handover test and its restarts changed so that the handover
+happens within the Costas loop's pull-in for every data pattern and an
+uplink that arrives after a handover is acquired (loop design, Acquisition
+aid). A reviewer who had no part in the change worked it through with the
+loop design, the RTL and the model, running the model on two cores. The
+windowed handover test, the counters' widths, the update latency, CTRL
+writes with ``ENABLE`` set, subcarrier mode, the lock and SNR windows, and
+the block testbench's older ``AID_CONFIG`` values passed. The rows below
+are the faults found, with what the aid and the loop design now do.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 9 23 24 12
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - A1
+     - 8 ksymbol/s, -45 kHz, +1 kHz/s, a fade of 1,800 symbols from
+       symbol 2,000. Carrier lock drops 78 outputs into the fade, so the
+       count of 2,048 unlocked outputs ends near symbol 4,126, 326 symbols
+       after the signal returns 2.8% of Rs off, which needs up to 408 to
+       pull in. The restart cut the pull-in short: lock 1,329 symbols after
+       the return at one seed, 163 at the other.
+     - function
+     - The count starts again when squelch is released, so a returning
+       signal gets all 2,048 outputs (163 and 343 symbols in the same
+       model runs).
+     - The model's fade runs (loop design, Acquisition) and the partition
+       loop bench's ``fade_8k`` case.
+     - fixed
+   * - A2
+     - At 8 ksymbol/s an uplink 60 kHz off that arrives late in the wide
+       stage lies outside the narrow stage's ±2 symbol rates and waits for
+       the next start, up to 768 symbols. Arrivals at symbols 200 and 260
+       locked 1,514 to 2,404 symbols after arrival, and one alternating run
+       at +60 kHz was not locked 3,100 symbols after it.
+     - function
+     - No change to the aid. The loop design states the bound (the
+       allowance plus 768 symbols) and the miss.
+     - The partition bench's late-uplink cases at 256 ksymbol/s
+       (``make unit-acquisition-late``); the 8 ksymbol/s phases are
+       not in a bench.
+     - open, documented
+   * - A3
+     - A handover needs squelch released, which needs the energy average
+       above twice ``THRESHOLD``. At 10 dB it reads 718 to 785 at the
+       nominal level, 1.5 to 1.9 dB above 512, so at 2.1 dB below the
+       nominal level one model run never handed over. A ``THRESHOLD`` of 40
+       or less releases squelch on noise, and the aid hands over to noise.
+     - minor
+     - The loop design states the usable ``THRESHOLD`` range and the level
+       margin at the table's value.
+     - None.
+     - documented
+   * - A4
+     - ``AID_ENABLE`` cleared while the aid ran with no uplink: a narrow
+       stage that ran out of windows started the aid again whatever
+       ``AID_ENABLE`` read, so ``STATUS`` bit 3 stayed set and the Costas
+       loop never ran. Set again with the loop unlocked, the aid started 1
+       to 2,048 outputs later, from a count kept while it was off.
+     - minor
+     - The aid starts again only while ``AID_ENABLE`` is set, stops with
+       the Costas loop started from ``CARRIER_FREQ`` otherwise, and counts
+       unlocked outputs only while it is set.
+     - None; the model has no register writes at run time and no bench
+       writes ``AID_ENABLE`` on a running channel.
+     - fixed, not tested
+   * - A5
+     - No lowest direct rate was stated. Below 8 ksymbol/s the CIC output's
+       ±16 symbol rates don't span a 60 kHz offset.
+     - minor
+     - The loop design states 8 ksymbol/s as the lowest direct rate.
+     - None.
+     - documented
