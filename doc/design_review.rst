@@ -840,8 +840,9 @@ are the faults found, with what the aid and the loop design now do.
        the return at one seed, 163 at the other.
      - function
      - The count starts again when squelch is released, so a returning
-       signal gets all 2,048 outputs (163 and 343 symbols in the same
-       model runs).
+       signal gets all 2,048 outputs. The model of commit 749f3ef locked
+       163 and 343 symbols after an 1,800-symbol fade and 215 and 486 after
+       a 2,000-symbol fade, with no restart.
      - The model's fade runs (loop design, Acquisition) and the partition
        loop bench's ``fade_8k`` case.
      - fixed
