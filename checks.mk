@@ -238,22 +238,25 @@ unit-selector: $(SELECTOR_BENCH)
 
 # ACQUISITION AT THE PARTITION PORTS
 # The partition's RTL with the loop design's 256 ksymbol/s direct values
-# acquires an uplink that arrives after the aid has handed over on zero
-# input, and acquires at 10 dB Es/N0 near the edge of the Doppler envelope,
-# each within the allowance and holding lock to the end of the run.
+# acquires an uplink that arrives while the aid searches on zero input, and
+# acquires at 10 dB Es/N0 near the edge of the Doppler envelope, each within
+# the allowance and holding lock to the end of the run.
 # acquisition-rates runs the envelope's edge at every direct rate, outside
-# CI. ACQUISITION_RTL names another RTL folder to run the same benches on.
+# CI. ACQUISITION_RTL names another RTL folder to run the same benches on,
+# and ACQUISITION_ARGS adds plusargs, such as +aid_config=001E0003 for a
+# design whose loop design gave other AID_CONFIG values.
 ACQUISITION := $(BUILD)/unit/acquisition
 ACQUISITION_BENCH := tests/unit/demod_acquisition/acquisition_tb.sv
 ACQUISITION_RTL ?= rtl
 ACQUISITION_FILES = $(abspath $(patsubst rtl/%,$(ACQUISITION_RTL)/%,$(PARTITION_FILES)) $(ACQUISITION_BENCH))
 ACQUISITION_RATES := 0 1 2 3
+ACQUISITION_ARGS ?=
 
 # $(call acquisition_run,name,plusargs): a failed run prints its case lines
 define acquisition_run
 mkdir -p $(ACQUISITION)
 printf '%s\n' $(SIM_MODELS) $(ACQUISITION_FILES) > $(ACQUISITION)/$(1).f
-$(call simulate,$(ACQUISITION)/$(1).f,acquisition_tb,$(ACQUISITION)/$(1).log,$(2)) || (grep -h '^CASE FAIL' $(ACQUISITION)/$(1).log; false)
+$(call simulate,$(ACQUISITION)/$(1).f,acquisition_tb,$(ACQUISITION)/$(1).log,$(2) $(ACQUISITION_ARGS)) || (grep -h '^CASE FAIL' $(ACQUISITION)/$(1).log; false)
 tail -1 $(ACQUISITION)/$(1).log | grep -qx 'BENCH PASS' || (tail -3 $(ACQUISITION)/$(1).log; echo "FAIL $(1)"; false)
 echo "PASS $(1): $$(grep -h 'BENCH SUMMARY' $(ACQUISITION)/$(1).log)"
 endef
@@ -272,7 +275,7 @@ unit-acquisition-edge: $(PARTITION_FILES) $(ACQUISITION_BENCH)
 $(addprefix acquisition-rate-,$(ACQUISITION_RATES)): acquisition-rate-%: $(PARTITION_FILES) $(ACQUISITION_BENCH)
 	mkdir -p $(ACQUISITION)
 	printf '%s\n' $(SIM_MODELS) $(ACQUISITION_FILES) > $(ACQUISITION)/rate_$*.f
-	-$(call simulate,$(ACQUISITION)/rate_$*.f,acquisition_tb,$(ACQUISITION)/rate_$*.log,+test=envelope_rates +rate=$*)
+	-$(call simulate,$(ACQUISITION)/rate_$*.f,acquisition_tb,$(ACQUISITION)/rate_$*.log,+test=envelope_rates +rate=$* $(ACQUISITION_ARGS))
 
 ACQUISITION_RATE_LOGS = $(foreach rate,$(ACQUISITION_RATES),$(ACQUISITION)/rate_$(rate).log)
 

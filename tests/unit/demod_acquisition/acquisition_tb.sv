@@ -6,7 +6,9 @@ module acquisition_tb;
   // REGISTER VALUES
   // The loop design's table "Channel registers at the bench rates", its
   // direct columns, with the acquisition allowance in symbols from its last
-  // row. Every value that the bench programs comes from here.
+  // row. Every value that the bench programs comes from here, except that
+  // +aid_config=HEX replaces the AID_CONFIG column for a design whose loop
+  // design gave other values.
 
   typedef struct {
     string       name;
@@ -27,7 +29,8 @@ module acquisition_tb;
 
   localparam int RATE_COUNT = 4;
 
-  rate_t rates [RATE_COUNT];
+  rate_t       rates [RATE_COUNT];
+  logic [31:0] aid_override;
 
   initial begin
     //           column           rate      CTRL  CARRIER_FREQ CIC_CONFIG    SYMBOL_STEP   MF_CONFIG     TAP  CARRIER_LOOP TIMING_LOOP  AID_CONFIG    LOCK_CONFIG   SQUELCH  allowance
@@ -35,16 +38,25 @@ module acquisition_tb;
     rates[1] = '{"100 k direct", 100000.0, 'h3, 'h0,         'h000B_000B, 'h1017_67DD, 'h070E_0020, 573, 'h120E,      'h0C06,      'h0008_0004, 'h00C0_0180, 'h100,   3000};
     rates[2] = '{"32 k direct",  32000.0,  'h3, 'h0,         'h0012_0022, 'h0FEA_777C, 'h070E_0020, 803, 'h140F,      'h0C06,      'h0004_0005, 'h00C0_0180, 'h100,   3000};
     rates[3] = '{"8 k direct",   8000.0,   'h3, 'h0,         'h001A_0089, 'h1008_6D12, 'h070E_0020, 780, 'h1611,      'h0C06,      'h0004_0007, 'h00C0_0180, 'h100,   3000};
+    if ($value$plusargs("aid_config=%h", aid_override)) begin
+      foreach (rates[row]) begin
+        rates[row].aid_config = aid_override;
+      end
+    end
   end
 
   // Lock must hold from the acquisition to the end of a run this long, as
   // in the loop design's model runs.
   localparam int RUN_SYMBOLS = 4000;
 
-  // HANDOVER corresponds to a residual of 2% of the symbol rate (loop
-  // design, Acquisition aid), which the average residual over the aid's
-  // last HANDOVER_WINDOW symbols must meet at the handover.
-  localparam real HANDOVER_RESIDUAL = 0.02;
+  // AID TIMING
+  // A block is 16 CIC samples. The wide stage runs for 512 blocks and the
+  // narrow stage's test first passes at the end of its second window of
+  // 256, so no handover comes sooner than 1,024 blocks after a start. After
+  // a handover the aid starts again only once 2,048 in-phase outputs in a
+  // row have lacked carrier lock.
+  localparam int HANDOVER_EARLIEST_BLOCKS = 1024;
+  localparam int RESTART_UNLOCKED = 2048;
 
   localparam int LEAD_SYMBOLS = 64;       // signal before ENABLE rises
 
@@ -208,7 +220,7 @@ module acquisition_tb;
     real         es_n0_db;
     pattern_t    pattern;
     int unsigned seed;
-    int          delay;                 // late uplink: symbols after the aid's fall
+    int          arrival;               // late uplink: symbols after ENABLE
   } case_t;
 
   bit          signal_on = 1'b0;
@@ -331,11 +343,13 @@ module acquisition_tb;
 
   // PORT MONITOR
   // lock_from is the symbol from which both lock pins have stayed set, or -1
-  // while either is clear.
+  // while either is clear. unlocked_run counts the in-phase outputs in a row
+  // at which carrier lock was clear.
 
   int     symbols_out = 0;
   int     lock_from = -1;
   int     lock_falls = 0;
+  int     unlocked_run = 0;
   bit     watching = 1'b0;
 
   always @(negedge clk) begin
@@ -346,6 +360,7 @@ module acquisition_tb;
     end
     if (sym_valid === 1'b1) begin
       symbols_out <= symbols_out + 1;
+      unlocked_run <= stat_carrier_lock === 1'b1 ? 0 : unlocked_run + 1;
     end
     if (!locked) begin
       if (lock_from >= 0) begin
@@ -363,16 +378,29 @@ module acquisition_tb;
   // of the aid-active bit the words read in that way over the last
   // HANDOVER_WINDOW symbols are averaged against the offset, as the aid's
   // handover test averages its error, and the word read last is kept too.
+  // Both are reported, since the documents bound the residual at 10 dB by
+  // no figure. A rise of the bit after a fall is a start after a handover.
 
   localparam int HANDOVER_WINDOW = 128;   // 256 aid blocks
 
   typedef struct {
-    int  count;                         // falls of the aid-active bit
-    int  symbol;                        // the last fall, from the reference symbol
-    real residual_hz;                   // the last word before that fall against the offset
-    real average_hz;                    // the window's average against the offset
-    bit  active_seen;
+    int     count;                      // falls of the aid-active bit
+    int     symbol;                     // the last fall, from the reference symbol
+    longint first_cycles;               // the first fall, in cycles from ENABLE
+    real    first_average_hz;           // the window's average at the first fall
+    real    residual_hz;                // the last word before that fall against the offset
+    real    average_hz;                 // the window's average against the offset
+    bit     active_seen;
+    bit     active;                     // the bit at the last read
+    int     starts;                     // rises of the bit after a fall
+    int     early_starts;               // of those, with fewer than RESTART_UNLOCKED unlocked outputs
+    int     early_run;                  // the shortest such run of unlocked outputs
   } aid_t;
+
+  localparam aid_t AID_IDLE = '{count: 0, symbol: -1, first_cycles: -1, first_average_hz: 0.0, residual_hz: 0.0, average_hz: 0.0,
+                                active_seen: 1'b0, active: 1'b0, starts: 0, early_starts: 0, early_run: 0};
+
+  longint enable_cycle;
 
   function automatic real word_hz(input logic [31:0] word);
     return real'($signed(word)) * CLOCK_RATE / 4294967296.0;
@@ -381,10 +409,9 @@ module acquisition_tb;
   int cycles_per_symbol;
 
   task automatic watch_until(input case_t setting, input int reference, input int last_symbol,
-                             input bit stop_at_fall, inout aid_t aid);
+                            inout aid_t aid);
     logic [31:0] word;
     logic [31:0] status;
-    bit          last_active;
     real         last_residual_hz;
     int          read_symbols [$];
     real         read_residuals [$];
@@ -392,7 +419,6 @@ module acquisition_tb;
     longint      quiet_since;
     int          seen;
 
-    last_active = 1'b0;
     residual_sum = 0.0;
     seen = symbols_out;
     quiet_since = cycle;
@@ -402,8 +428,19 @@ module acquisition_tb;
       cfg_read(FREQ_WORD, word);
       cfg_read(STATUS, status);
       if (status[AID_ACTIVE]) begin
+        // One output of slack, since the aid takes carrier lock as it
+        // stood before each output.
+        if (!aid.active && aid.count > 0) begin
+          aid.starts++;
+          if (unlocked_run < RESTART_UNLOCKED - 1) begin
+            if (aid.early_starts == 0 || unlocked_run < aid.early_run) begin
+              aid.early_run = unlocked_run;
+            end
+            aid.early_starts++;
+          end
+        end
         aid.active_seen = 1'b1;
-        last_active = 1'b1;
+        aid.active = 1'b1;
         last_residual_hz = word_hz(word) - (signal_on ? offset_now(setting, sample) : 0.0);
         read_symbols.push_back(symbols_out);
         read_residuals.push_back(last_residual_hz);
@@ -412,18 +449,21 @@ module acquisition_tb;
           void'(read_symbols.pop_front());
           residual_sum -= read_residuals.pop_front();
         end
-      end else if (last_active) begin
-        last_active = 1'b0;
+      end else if (aid.active) begin
+        aid.active = 1'b0;
+        if (aid.count == 0) begin
+          aid.first_cycles = cycle - enable_cycle;
+        end
         aid.count++;
         aid.symbol = symbols_out - reference;
         aid.residual_hz = last_residual_hz;
         aid.average_hz = residual_sum / read_residuals.size();
+        if (aid.count == 1) begin
+          aid.first_average_hz = aid.average_hz;
+        end
         read_symbols.delete();
         read_residuals.delete();
         residual_sum = 0.0;
-        if (stop_at_fall) begin
-          return;
-        end
       end
       if (symbols_out != seen) begin
         seen = symbols_out;
@@ -438,11 +478,11 @@ module acquisition_tb;
 
   // CASE RESULTS
 
-  int cases_run = 0;
-  int cases_passed = 0;
-  int cases_locked = 0;                  // lock held from within the allowance
-  int handovers_checked = 0;
-  int handovers_close = 0;               // within HANDOVER_RESIDUAL
+  int  cases_run = 0;
+  int  cases_passed = 0;
+  int  cases_locked = 0;                 // lock held from within the allowance
+  int  handovers = 0;                    // cases with a handover
+  real largest_share = 0.0;              // largest average residual at a handover, of Rs
 
   function automatic string case_name(input case_t setting);
     string pattern;
@@ -451,17 +491,24 @@ module acquisition_tb;
                      setting.offset_hz, setting.drift_hz_s, setting.es_n0_db, pattern, setting.seed);
   endfunction
 
+  function automatic longint block_cycles(input rate_t values);
+    int ratio;
+    ratio = int'(values.cic_config[12:0]);
+    ratio = ratio < 4 ? 4 : (ratio > 4096 ? 4096 : ratio);
+    return 64 * ratio;
+  endfunction
+
   // Symbols are counted from the reference symbol: ENABLE, or the uplink's
-  // arrival.
+  // arrival. causes holds what the case found wrong before the reference.
   task automatic judge(input string label, input case_t setting, input int from, input aid_t aid,
-                       input bit check_residual);
+                       input string causes);
     rate_t       values;
     int          acquired;
     string       verdict;
-    string       causes;
     string       handover;
     real         residual_share;
     real         end_offset_hz;
+    longint      earliest;
     logic [31:0] word;
 
     values = rates[setting.rate];
@@ -469,7 +516,6 @@ module acquisition_tb;
     cfg_read(FREQ_WORD, word);
     acquired = lock_from < 0 ? -1 : (lock_from < from ? 0 : lock_from - from);
     residual_share = aid.average_hz / values.symbol_rate;
-    causes = "";
     if (acquired < 0) begin
       causes = {causes, $sformatf("; no lock at the end of the run (%0d losses of lock)", lock_falls)};
     end else if (acquired > values.allowance) begin
@@ -478,16 +524,16 @@ module acquisition_tb;
     end else begin
       cases_locked++;
     end
-    if (check_residual) begin
-      handovers_checked++;
-      if (aid.count == 0) begin
-        causes = {causes, aid.active_seen ? "; the aid never handed over" : "; the aid-active bit never set"};
-      end else if ($abs(residual_share) > HANDOVER_RESIDUAL) begin
-        causes = {causes, $sformatf("; handed over %+0.0f Hz off on average (%+0.1f%% of Rs), beyond %0.1f%%",
-                                    aid.average_hz, 100.0 * residual_share, 100.0 * HANDOVER_RESIDUAL)};
-      end else begin
-        handovers_close++;
-      end
+
+    // A fall one block early is allowed for the CIC's phase at ENABLE.
+    earliest = (HANDOVER_EARLIEST_BLOCKS - 1) * block_cycles(values);
+    if (aid.count > 0 && aid.first_cycles < earliest) begin
+      causes = {causes, $sformatf("; the aid handed over %0d blocks after ENABLE, before the %0d of its wide stage and two narrow windows",
+                                  aid.first_cycles / block_cycles(values), HANDOVER_EARLIEST_BLOCKS)};
+    end
+    if (aid.early_starts > 0) begin
+      causes = {causes, $sformatf("; the aid started again %0d times after a handover with as few as %0d in-phase outputs in a row without carrier lock, not %0d",
+                                  aid.early_starts, aid.early_run, RESTART_UNLOCKED)};
     end
 
     cases_run++;
@@ -501,9 +547,19 @@ module acquisition_tb;
     if (aid.count == 0) begin
       handover = aid.active_seen ? "aid active to the end" : "aid not active";
     end else begin
-      handover = $sformatf("aid handed over at symbol %0d, %+0.0f Hz off on average (%+0.2f%% of Rs), last word %+0.0f Hz off%s",
+      handovers++;
+      if ($abs(residual_share) > largest_share) begin
+        largest_share = $abs(residual_share);
+      end
+      if ($abs(aid.first_average_hz) / values.symbol_rate > largest_share) begin
+        largest_share = $abs(aid.first_average_hz) / values.symbol_rate;
+      end
+      handover = $sformatf("aid handed over at symbol %0d, %+0.0f Hz off on average (%+0.2f%% of Rs), last word %+0.0f Hz off, first handover %0d blocks after ENABLE%s%s",
                            aid.symbol, aid.average_hz, 100.0 * residual_share, aid.residual_hz,
-                           aid.count > 1 ? $sformatf(", %0d handovers", aid.count) : "");
+                           aid.first_cycles / block_cycles(values),
+                           aid.count > 1 ? $sformatf(", %0d handovers, the first %+0.2f%% of Rs off", aid.count,
+                                                     100.0 * aid.first_average_hz / values.symbol_rate) : "",
+                           aid.starts > 0 ? $sformatf(", %0d starts after a handover", aid.starts) : "");
     end
     $display("CASE %s %s: %s | %s | lock from symbol %0d (allowance %0d), %0d losses | word at the end %+0.0f Hz off | %0.1f%% of samples clipped",
              verdict, label, case_name(setting), handover, acquired, values.allowance, lock_falls,
@@ -526,30 +582,30 @@ module acquisition_tb;
     start_signal(setting);
     repeat (LEAD_SYMBOLS * cycles_per_symbol) @(posedge clk);
 
-    aid = '{count: 0, symbol: -1, residual_hz: 0.0, average_hz: 0.0, active_seen: 1'b0};
+    aid = AID_IDLE;
     cfg_write(CTRL, values.ctrl);
+    enable_cycle = cycle;
     enable_at = symbols_out;
     @(negedge clk);
     lock_falls = 0;
     watching = 1'b1;
-    watch_until(setting, enable_at, enable_at + RUN_SYMBOLS, 1'b0, aid);
+    watch_until(setting, enable_at, enable_at + RUN_SYMBOLS, aid);
     watching = 1'b0;
-    judge(label, setting, enable_at, aid, 1'b1);
+    judge(label, setting, enable_at, aid, "");
   endtask
 
   // LATE UPLINK CASE
-  // The channel is enabled on zero samples. The uplink arrives setting.delay
-  // symbols after the aid-active bit clears, or at symbol 2,000 if the bit
-  // is still set then, and lock is judged over RUN_SYMBOLS from its arrival.
-
-  localparam int LATE_LIMIT = 2000;
+  // The channel is enabled on zero samples, where it stays squelched and the
+  // aid never hands over but starts again every 768 symbols. The uplink
+  // arrives setting.arrival symbols after ENABLE, and lock is judged over
+  // RUN_SYMBOLS from its arrival.
 
   task automatic run_late(input string label, input case_t setting);
     rate_t values;
-    aid_t  idle;
     aid_t  aid;
     int    enable_at;
     int    arrival;
+    string causes;
 
     values = rates[setting.rate];
     cycles_per_symbol = int'(CLOCK_RATE / values.symbol_rate);
@@ -557,33 +613,40 @@ module acquisition_tb;
     program_channel(values);
     repeat (LEAD_SYMBOLS * cycles_per_symbol) @(posedge clk);
 
-    idle = '{count: 0, symbol: -1, residual_hz: 0.0, average_hz: 0.0, active_seen: 1'b0};
+    aid = AID_IDLE;
     cfg_write(CTRL, values.ctrl);
+    enable_cycle = cycle;
     enable_at = symbols_out;
     @(negedge clk);
     watching = 1'b1;
-    watch_until(setting, enable_at, enable_at + LATE_LIMIT, 1'b1, idle);
-    if (idle.count == 0) begin
-      $display("%s: the aid-active bit %s by symbol %0d on zero input, the uplink arrives now", label,
-               idle.active_seen ? "is still set" : "never set", LATE_LIMIT);
-    end else begin
-      $display("%s: the aid-active bit cleared at symbol %0d on zero input", label, idle.symbol);
-      watch_until(setting, enable_at, symbols_out + setting.delay, 1'b0, idle);
+    watch_until(setting, enable_at, enable_at + setting.arrival, aid);
+    causes = "";
+    if (!aid.active_seen) begin
+      causes = {causes, "; the aid-active bit never set on zero input"};
+    end else if (aid.count > 0) begin
+      causes = {causes, $sformatf("; the aid-active bit cleared at symbol %0d on zero input", aid.symbol)};
+    end
+    if (stat_squelch !== 1'b1) begin
+      causes = {causes, "; not squelched on zero input"};
     end
 
-    aid = '{count: 0, symbol: -1, residual_hz: 0.0, average_hz: 0.0, active_seen: 1'b0};
     start_signal(setting);
     arrival = symbols_out;
     lock_falls = 0;
-    $display("%s: uplink arrives at symbol %0d", label, arrival - enable_at);
-    watch_until(setting, arrival, arrival + RUN_SYMBOLS, 1'b0, aid);
+    $display("%s: uplink arrives at symbol %0d, %s", label, arrival - enable_at,
+             aid.count > 0 ? $sformatf("the aid having handed over at symbol %0d", aid.symbol)
+                           : (aid.active ? "the aid active" : "the aid not active"));
+    watch_until(setting, arrival, arrival + RUN_SYMBOLS, aid);
     watching = 1'b0;
-    judge(label, setting, arrival, aid, 1'b0);
+    judge(label, setting, arrival, aid, causes);
     signal_on <= 1'b0;
   endtask
 
   // CASES
-  // late_uplink: 20 dB from 30 to 60 kHz of either sign at 256 ksymbol/s.
+  // late_uplink: 20 dB from 30 to 60 kHz of either sign at 256 ksymbol/s,
+  // arriving from symbol 484 to 1,500, so at points spread over the aid's
+  // stages and starts on zero input (a start lasts 1,536 blocks, 719
+  // symbols at this rate).
   // envelope_edge: 10 dB near the envelope's edge at 256 ksymbol/s.
   // envelope_rates: +-60 kHz at every direct rate (+rate=N for one row).
   // one: a single case from plusargs (+rate, +offset, +drift, +es_n0,
@@ -596,22 +659,22 @@ module acquisition_tb;
   string test;
 
   task automatic add(input int rate, input real offset_hz, input real drift_hz_s, input real es_n0_db,
-                     input pattern_t pattern, input int unsigned seed, input int delay = 0);
-    cases.push_back('{rate, offset_hz, drift_hz_s, es_n0_db, pattern, seed, delay});
+                     input pattern_t pattern, input int unsigned seed, input int arrival = 0);
+    cases.push_back('{rate, offset_hz, drift_hz_s, es_n0_db, pattern, seed, arrival});
   endtask
 
   task automatic build_cases();
     int only_rate;
     case (test)
       "late_uplink": begin
-        add(0,  30000.0,     0.0, 20.0, RANDOM, 101, 100);
-        add(0, -30000.0,     0.0, 20.0, RANDOM, 102, 100);
-        add(0,  40000.0,  1000.0, 20.0, RANDOM, 103, 100);
-        add(0, -45000.0, -1000.0, 20.0, RANDOM, 104, 100);
-        add(0,  52000.0, -1000.0, 20.0, RANDOM, 105, 100);
-        add(0, -55000.0,  1000.0, 20.0, RANDOM, 106, 100);
-        add(0,  60000.0, -1000.0, 20.0, RANDOM, 107, 1000);
-        add(0, -60000.0,  1000.0, 20.0, RANDOM, 108, 1000);
+        add(0,  30000.0,     0.0, 20.0, RANDOM, 101, 484);
+        add(0, -30000.0,     0.0, 20.0, RANDOM, 102, 560);
+        add(0,  40000.0,  1000.0, 20.0, RANDOM, 103, 640);
+        add(0, -45000.0, -1000.0, 20.0, RANDOM, 104, 720);
+        add(0,  52000.0, -1000.0, 20.0, RANDOM, 105, 800);
+        add(0, -55000.0,  1000.0, 20.0, RANDOM, 106, 1000);
+        add(0,  60000.0, -1000.0, 20.0, RANDOM, 107, 1384);
+        add(0, -60000.0,  1000.0, 20.0, RANDOM, 108, 1500);
       end
       "envelope_edge": begin
         add(0, -22518.0,  1000.0, 10.0, ALTERNATING, 1001);
@@ -677,7 +740,7 @@ module acquisition_tb;
     // Watchdog: twice the cases' nominal length
     budget_ns = 0.0;
     foreach (cases[index]) begin
-      budget_ns += 2.0 * (LEAD_SYMBOLS + LATE_LIMIT + RUN_SYMBOLS) * 1.0e9 / rates[cases[index].rate].symbol_rate;
+      budget_ns += 2.0 * (LEAD_SYMBOLS + cases[index].arrival + RUN_SYMBOLS) * 1.0e9 / rates[cases[index].rate].symbol_rate;
     end
     fork
       begin
@@ -698,10 +761,10 @@ module acquisition_tb;
       end
     end
 
-    $display("BENCH SUMMARY: %s, %0d of %0d cases passed, %0d locked within the allowance%s", test, cases_passed,
-             cases_run, cases_locked,
-             handovers_checked > 0 ? $sformatf(", %0d of %0d handed over within %0.1f%% of Rs", handovers_close,
-                                               handovers_checked, 100.0 * HANDOVER_RESIDUAL) : "");
+    $display("BENCH SUMMARY: %s, %0d of %0d cases passed, %0d locked within the allowance, %0d handed over%s", test,
+             cases_passed, cases_run, cases_locked, handovers,
+             handovers > 0 ? $sformatf(", largest average residual at a handover %0.2f%% of Rs", 100.0 * largest_share)
+                           : "");
     if (errors == 0 && cases_run > 0 && cases_passed == cases_run) begin
       $display("BENCH PASS");
     end else begin
