@@ -51,11 +51,14 @@ module acquisition_tb;
 
   // AID TIMING
   // A block is 16 CIC samples. The wide stage runs for 512 blocks and the
-  // narrow stage's test first passes at the end of its second window of
-  // 256, so no handover comes sooner than 1,024 blocks after a start. After
-  // a handover the aid starts again only once 2,048 in-phase outputs in a
-  // row have lacked carrier lock.
+  // narrow stage tests at the end of each window of 256 from its second on,
+  // so the first handover comes 1,024 blocks after ENABLE or a whole number
+  // of windows later. A start in the narrow stage comes at a window's end
+  // too, which keeps that grid. After a handover the aid starts again only
+  // once 2,048 in-phase outputs in a row have lacked carrier lock.
   localparam int HANDOVER_EARLIEST_BLOCKS = 1024;
+  localparam int WINDOW_BLOCKS = 256;
+  localparam int GRID_SLACK_BLOCKS = 2;
   localparam int RESTART_UNLOCKED = 2048;
 
   localparam int LEAD_SYMBOLS = 64;       // signal before ENABLE rises
@@ -509,6 +512,7 @@ module acquisition_tb;
     real         residual_share;
     real         end_offset_hz;
     longint      earliest;
+    longint      grid_phase;
     logic [31:0] word;
 
     values = rates[setting.rate];
@@ -525,11 +529,16 @@ module acquisition_tb;
       cases_locked++;
     end
 
-    // A fall one block early is allowed for the CIC's phase at ENABLE.
-    earliest = (HANDOVER_EARLIEST_BLOCKS - 1) * block_cycles(values);
+    // A fall within GRID_SLACK_BLOCKS of a window's end counts as at it,
+    // for the CIC's phase at ENABLE and the pipeline behind the test.
+    earliest = (HANDOVER_EARLIEST_BLOCKS - GRID_SLACK_BLOCKS) * block_cycles(values);
+    grid_phase = (aid.first_cycles - earliest) % (WINDOW_BLOCKS * block_cycles(values));
     if (aid.count > 0 && aid.first_cycles < earliest) begin
-      causes = {causes, $sformatf("; the aid handed over %0d blocks after ENABLE, before the %0d of its wide stage and two narrow windows",
-                                  aid.first_cycles / block_cycles(values), HANDOVER_EARLIEST_BLOCKS)};
+      causes = {causes, $sformatf("; the aid handed over %0d blocks after ENABLE, before the end of its wide stage and two narrow windows (1,024 blocks)",
+                                  aid.first_cycles / block_cycles(values))};
+    end else if (aid.count > 0 && grid_phase >= 2 * GRID_SLACK_BLOCKS * block_cycles(values)) begin
+      causes = {causes, $sformatf("; the aid handed over %0d blocks after ENABLE, not at the end of a narrow window (1,024 blocks and every %0d after)",
+                                  aid.first_cycles / block_cycles(values), WINDOW_BLOCKS)};
     end
     if (aid.early_starts > 0) begin
       causes = {causes, $sformatf("; the aid started again %0d times after a handover with as few as %0d in-phase outputs in a row without carrier lock, not %0d",
@@ -554,9 +563,9 @@ module acquisition_tb;
       if ($abs(aid.first_average_hz) / values.symbol_rate > largest_share) begin
         largest_share = $abs(aid.first_average_hz) / values.symbol_rate;
       end
-      handover = $sformatf("aid handed over at symbol %0d, %+0.0f Hz off on average (%+0.2f%% of Rs), last word %+0.0f Hz off, first handover %0d blocks after ENABLE%s%s",
+      handover = $sformatf("aid handed over at symbol %0d, %+0.0f Hz off on average (%+0.2f%% of Rs), last word %+0.0f Hz off, first handover %0.2f blocks after ENABLE%s%s",
                            aid.symbol, aid.average_hz, 100.0 * residual_share, aid.residual_hz,
-                           aid.first_cycles / block_cycles(values),
+                           real'(aid.first_cycles) / real'(block_cycles(values)),
                            aid.count > 1 ? $sformatf(", %0d handovers, the first %+0.2f%% of Rs off", aid.count,
                                                      100.0 * aid.first_average_hz / values.symbol_rate) : "",
                            aid.starts > 0 ? $sformatf(", %0d starts after a handover", aid.starts) : "");
