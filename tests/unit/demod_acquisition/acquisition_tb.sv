@@ -54,8 +54,8 @@ module acquisition_tb;
   // narrow stage tests at the end of each window of 256 from its second on,
   // so the first handover comes 1,024 blocks after ENABLE or a whole number
   // of windows later. A start in the narrow stage comes at a window's end
-  // too, which keeps that grid. After a handover the aid starts again only
-  // once 2,048 in-phase outputs in a row have lacked carrier lock.
+  // too, which keeps that grid. After a handover the aid starts again once
+  // 2,048 in-phase outputs in a row have lacked carrier lock, and not before.
   localparam int HANDOVER_EARLIEST_BLOCKS = 1024;
   localparam int WINDOW_BLOCKS = 256;
   localparam int GRID_SLACK_BLOCKS = 2;
@@ -395,13 +395,15 @@ module acquisition_tb;
     real    average_hz;                 // the window's average against the offset
     bit     active_seen;
     bit     active;                     // the bit at the last read
+    int     fall_output;                // symbols_out at the last fall
     int     starts;                     // rises of the bit after a fall
     int     early_starts;               // of those, with fewer than RESTART_UNLOCKED unlocked outputs
     int     early_run;                  // the shortest such run of unlocked outputs
+    int     late_run;                   // the longest unlocked run past RESTART_UNLOCKED with the aid idle
   } aid_t;
 
   localparam aid_t AID_IDLE = '{count: 0, symbol: -1, first_cycles: -1, first_average_hz: 0.0, residual_hz: 0.0, average_hz: 0.0,
-                                active_seen: 1'b0, active: 1'b0, starts: 0, early_starts: 0, early_run: 0};
+                                active_seen: 1'b0, active: 1'b0, fall_output: 0, starts: 0, early_starts: 0, early_run: 0, late_run: 0};
 
   longint enable_cycle;
 
@@ -428,16 +430,23 @@ module acquisition_tb;
     while (symbols_out < last_symbol) begin
       longint sample;
       sample = sample_index;
+      int since_handover;
       cfg_read(FREQ_WORD, word);
       cfg_read(STATUS, status);
+
+      // Unlocked outputs since the handover, with one output of slack
+      // either way, since the aid takes carrier lock as it stood before
+      // each output.
+      since_handover = symbols_out - aid.fall_output;
+      if (unlocked_run < since_handover) begin
+        since_handover = unlocked_run;
+      end
       if (status[AID_ACTIVE]) begin
-        // One output of slack, since the aid takes carrier lock as it
-        // stood before each output.
         if (!aid.active && aid.count > 0) begin
           aid.starts++;
-          if (unlocked_run < RESTART_UNLOCKED - 1) begin
-            if (aid.early_starts == 0 || unlocked_run < aid.early_run) begin
-              aid.early_run = unlocked_run;
+          if (since_handover < RESTART_UNLOCKED - 1) begin
+            if (aid.early_starts == 0 || since_handover < aid.early_run) begin
+              aid.early_run = since_handover;
             end
             aid.early_starts++;
           end
@@ -454,6 +463,7 @@ module acquisition_tb;
         end
       end else if (aid.active) begin
         aid.active = 1'b0;
+        aid.fall_output = symbols_out;
         if (aid.count == 0) begin
           aid.first_cycles = cycle - enable_cycle;
         end
@@ -467,6 +477,8 @@ module acquisition_tb;
         read_symbols.delete();
         read_residuals.delete();
         residual_sum = 0.0;
+      end else if (aid.count > 0 && since_handover > RESTART_UNLOCKED + 1 && since_handover > aid.late_run) begin
+        aid.late_run = since_handover;
       end
       if (symbols_out != seen) begin
         seen = symbols_out;
@@ -543,6 +555,10 @@ module acquisition_tb;
     if (aid.early_starts > 0) begin
       causes = {causes, $sformatf("; the aid started again %0d times after a handover with as few as %0d in-phase outputs in a row without carrier lock, not %0d",
                                   aid.early_starts, aid.early_run, RESTART_UNLOCKED)};
+    end
+    if (aid.late_run > 0) begin
+      causes = {causes, $sformatf("; the aid had not started again after a handover with %0d in-phase outputs in a row without carrier lock, beyond %0d",
+                                  aid.late_run, RESTART_UNLOCKED)};
     end
 
     cases_run++;
