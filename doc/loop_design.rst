@@ -781,4 +781,8 @@ and the SNR estimator's accuracy. It does not show:
   three of its 256 runs at 60 kHz missed, at 256, 100 and 8 ksymbol/s,
   each after a first handover 7 to 9% of the symbol rate off, which the
   Costas loop could not pull in. The longest lock of the rest was 2,776
-  symbols, at 100 ksymbol/s.
+  symbols, at 100 ksymbol/s. Sixteen further seeds (100 to 115) gave seven
+  misses, at every rate, so the chance is about 2%. A window pair's mean
+  is too noisy for that pattern at 10 dB to tell 1.5% from 6%, and no
+  stricter test or quicker restart that we ran on the model did better
+  at every rate.

@@ -128,13 +128,74 @@ of the alternating pattern with 16 seeds (256 runs at 10 dB and 60 kHz) had
 three misses, at 256, 100 and 8 ksymbol/s, each after a first handover 7 to
 9% off. With random data and all ones no run missed.
 
-The alternating pattern at 10 dB therefore keeps a chance of about 1% of a
-late lock. Two changes were tried on the model and not kept. A
-decision-directed narrow discriminator (the cross product signed by the dot
-product) lowered that pattern's jitter but raised a tone's, because its
-sign is often wrong at the SNR of a quarter-symbol dump. Testing only from
-the sixth window on gave 2 misses in 256 runs against 2 in 128, with
-median locks 170 to 480 symbols later at 100 and 256 ksymbol/s.
+Sixteen further seeds (100 to 115, the same 256 cases) gave seven misses of
+the alternating pattern, one at 256, two at each of 100 and 32 and two at 8
+ksymbol/s, again each after a first handover 6 to 9% off, and none with
+random data. The alternating pattern at 10 dB therefore keeps a chance of
+about 2% of a late lock (10 of 512 runs). Two changes were tried on the
+model and not kept. A decision-directed narrow discriminator (the cross
+product signed by the dot product) lowered that pattern's jitter but raised
+a tone's, because its sign is often wrong at the SNR of a quarter-symbol
+dump. Testing only from the sixth window on gave 2 misses in 256 runs
+against 2 in 128, with median locks 170 to 480 symbols later at 100 and 256
+ksymbol/s.
+
+The cause is the noise on a window's mean, not the averaging of the pair.
+With the aid held at 10 dB the alternating pattern's window means have a
+standard deviation of 12 to 20 at 100 ksymbol/s (``HANDOVER`` 8) and 6 to
+12 at 8 ksymbol/s (``HANDOVER`` 4), and at a 4 to 6% residual the mean is
+only 0.6 to 0.8 of its value without noise. One window pair therefore
+cannot tell a residual of 1.5% from one of 6%. Further rules were run on
+both seed sets (512 runs of the alternating pattern, 256 of random data)
+and not kept:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - alternating misses
+     - random misses
+     - longest lock of the rest
+   * - now: the pair's sum below ``HANDOVER`` x 512
+     - 10
+     - 0
+     - 2,869
+   * - each of the last two windows below ``HANDOVER`` x 256
+     - 42 of 256 (first set only)
+     - 3 of 128
+     - 2,818
+   * - the last window and the pair both below the limit
+     - 8 of 256 (first set only)
+     - 0 of 128
+     - 2,837
+   * - the sum of the last three windows below ``HANDOVER`` x 768
+     - 2 of 256 (first set only)
+     - 0 of 128
+     - 2,277
+   * - a handover with no carrier lock after 1,024 outputs is taken back
+       and the narrow stage resumes from the frequency it handed over
+     - 6
+     - 0
+     - 2,966
+   * - both of the two rules above
+     - 6 of 256 (second set only)
+     - 0 of 128
+     - 2,837
+   * - the Costas integrator loaded with the mean aid word of the last
+       window
+     - 6 of 256 (first set only)
+     - 0 of 128
+     - 2,607
+
+The stricter tests on single windows often never pass, so the narrow
+stage times out after 16 windows and the aid starts again too late. Taking
+a handover back moves the misses to 8 ksymbol/s (five against three), where
+the narrow stage hands over latest and a 4 to 5% handover that the Costas
+loop would still pull in by symbol 2,900 is cut short. The resumed narrow
+stage's second handover was again 3 to 6% off in the runs that missed. In
+the partition testbench's envelope set at 256 ksymbol/s the resume locked
+the case with seed 1001 at symbol 2,718 instead of 3,585, but cases that
+had locked at 1,716 to 2,112 then locked at 1,924 to 2,569.
 
 Synthesis of the partition gives 31,498 cells, 4,377 of them registers,
 and 588,745 um2, against 31,144, 4,261 and 580,817 um2 for release 1.5's
