@@ -147,7 +147,9 @@ standard deviation of 12 to 20 at 100 ksymbol/s (``HANDOVER`` 8) and 6 to
 only 0.6 to 0.8 of its value without noise. One window pair therefore
 cannot tell a residual of 1.5% from one of 6%. Further rules were run on
 both seed sets (512 runs of the alternating pattern, 256 of random data)
-and not kept:
+and not kept. They ran in a scratch harness around the model, checked to
+give the unchanged model's results exactly, which is not kept, so this
+table can't be made again from the repository:
 
 .. list-table::
    :header-rows: 1
