@@ -41,9 +41,10 @@ module costas_loop (
   logic        [7:0]  window_blocks;
   logic signed [31:0] window_sum;
   logic signed [31:0] window_last;
-  logic signed [31:0] window_previous;
-  logic signed [32:0] pair_sum;
+  logic signed [31:0] window_final;
+  logic signed [32:0] pair_now;
   logic signed [32:0] pair_limit;
+  logic               pair_small;         // the last two windows' sum below the limit
   logic        [4:0]  narrow_windows;
   logic        [2:0]  quiet_windows;
   logic               window_squelched;
@@ -403,8 +404,9 @@ module costas_loop (
   // bias toward zero.
   assign window_end     = error_ready && aid_narrow && (window_blocks == 8'd255);
   assign pair_limit     = {8'd0, aid_handover, 9'd0};
-  assign pair_settled   = (narrow_windows >= 5'd2) && !window_squelched
-                          && (pair_sum < pair_limit) && (pair_sum > -pair_limit);
+  assign window_final   = window_sum + 32'(error_hold);
+  assign pair_now       = 33'(window_final) + 33'(window_last);
+  assign pair_settled   = (narrow_windows >= 5'd2) && !window_squelched && pair_small;
   assign handover       = pair_ready && pair_settled;
   assign narrow_timeout = pair_ready && !pair_settled
                           && ((narrow_windows == 5'(NARROW_WINDOWS)) || (quiet_windows == 3'(QUIET_WINDOWS)));
@@ -414,9 +416,8 @@ module costas_loop (
       window_blocks    <= '0;
       window_sum       <= '0;
       window_last      <= '0;
-      window_previous  <= '0;
       window_closed    <= 1'b0;
-      pair_sum         <= '0;
+      pair_small       <= 1'b0;
       pair_ready       <= 1'b0;
       narrow_windows   <= '0;
       quiet_windows    <= '0;
@@ -425,9 +426,8 @@ module costas_loop (
       window_blocks    <= '0;
       window_sum       <= '0;
       window_last      <= '0;
-      window_previous  <= '0;
       window_closed    <= 1'b0;
-      pair_sum         <= '0;
+      pair_small       <= 1'b0;
       pair_ready       <= 1'b0;
       narrow_windows   <= '0;
       quiet_windows    <= '0;
@@ -441,14 +441,11 @@ module costas_loop (
       end
       if (window_end) begin
         window_sum       <= '0;
-        window_last      <= window_sum + 32'(error_hold);
-        window_previous  <= window_last;
+        window_last      <= window_final;
+        pair_small       <= (pair_now < pair_limit) && (pair_now > -pair_limit);
         narrow_windows   <= narrow_windows + 5'd1;
         quiet_windows    <= squelch ? quiet_windows + 3'd1 : 3'd0;
         window_squelched <= squelch;
-      end
-      if (window_closed) begin
-        pair_sum <= 33'(window_last) + 33'(window_previous);
       end
     end
   end
