@@ -36,7 +36,9 @@ set core_area [expr {($cell_area + $scan_area) * (1 + $later_growth) / $utilizat
 # partition of W by H has 4W + 730 = 5 (H + 100).
 set site_width 0.48
 set row_height 3.78
-set margin_x [expr {20 * $site_width}]
+# The east and west edges hold no pin, only the ends of the rails and
+# straps, so their margin is eight sites.
+set margin_x [expr {8 * $site_width}]
 set margin_y [expr {2 * $row_height}]
 set linear [expr {10 * $margin_y - 230 - 8 * $margin_x}]
 set core_height [expr {(-$linear + sqrt($linear * $linear + 80 * $core_area)) / 10}]
