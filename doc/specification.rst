@@ -1038,9 +1038,12 @@ The floorplan's log gives the core with and without the spares
 (``outline:`` lines).
 
 The partition's width sets the strip's length, so the four partitions
-lengthen it by 4 x 3.84 um. The partition's die is 1,188.48 x 994.14 um,
-1,181,516 um2, and the strip 5,485.92 x 1,092.42 um, 5,992,929 um2, against
-the outline goals of 1,185,000 and 6,010,000 um2. The top's spares add to
+lengthen it by 4 x 3.84 um. The partition's die is 1,190.40 x 994.14 um,
+1,183,424 um2, and the strip 5,493.60 x 1,092.42 um, 6,001,319 um2, against
+the outline goals of 1,185,000 and 6,010,000 um2. Its east and west
+margins between core and die are eight sites, since those edges hold no
+pin, and its north and south margins two rows. The figures in the table
+below are release 1.5's, whose margins were twenty sites. The top's spares add to
 its cell area (1,633 um2, 0.91% of its own cells, where the column's
 utilization is about 16%) but not to its outline. We give the column the
 same number of islands as the partition because its memories break its
@@ -1359,12 +1362,15 @@ would have put delay cells on the partition's 4,269 hops.
    floorplan       1.23 / 0.60  0.60 / 0.40  0.50 / 0.60  2.53 / 1.00  0.50 / 0.40  0.50 / 0.40
    placement       0.60 / 0.60  0.80 / 0.40  0.60 / 0.60  0.85 / 1.00  1.55 / 0.40  0.50 / 0.40
    clock tree      0.30 / 0.18  0.38 / 0.18  0.30 / 0.13  0.61 / 0.30  1.00 / 0.24  0.15 / 0.15
-   global route    0.05 / 0.18  0.55 / 0.18  0.05 / 0.12  0.12 / 0.15  0.85 / 0.15  0.05 / 0.15
+   global route    0.08 / 0.18  0.55 / 0.18  0.05 / 0.12  0.20 / 0.15  0.85 / 0.15  0.05 / 0.15
    routed, ECO     0.05 / 0.05  0.05 / 0.05  0.05 / 0.05  0.38 / 0.05  0.41 / 0.05  0.05 / 0.07
    ==============  ===========  ===========  ===========  ===========  ===========  ===========
 
 The scan column gives both levels' scan classes, except the top's scan
-hold after the tree (0.29 ns).
+hold after the tree (0.29 ns). After the repairs that followed release 1.5
+the global route's setup margins for inside paths (0.05 ns) and for the
+top's own paths (0.12 ns) were below the losses at seed 1, 0.064 and
+0.168 ns, and were raised to 0.08 and 0.20 ns.
 
 .. table:: Largest loss over seeds 1 to 5 of release 1.5's flow, setup / hold (ns)
 
@@ -1462,13 +1468,13 @@ chains that end east of the column leave from the south band
 =======================================  ===================================
 item                                     routed, with spares (seed 1)
 =======================================  ===================================
-partition core                           1,169.28 x 979.02 um
-partition die                            1,188.48 x 994.14 um, 1.182 mm2
+partition core                           1,182.72 x 979.02 um
+partition die                            1,190.40 x 994.14 um, 1.183 mm2
                                          (limit 1.185 mm2)
-partition utilization                    53.55% by our definition, 58.6% by
+partition utilization                    53.59% by our definition, 58.6% by
                                          sign-off's ``utilisation_pct``
-strip                                    5,485.92 x 1,092.42 um, 5.993 mm2
-                                         (limit 6.010 mm2), 5.02:1
+strip                                    5,493.60 x 1,092.42 um, 6.001 mm2
+                                         (limit 6.010 mm2), 5.03:1
 bands                                    north 75.6 um and south 15.1 um of
                                          rows, one row to each die edge; the
                                          north band keeps 30.2 um of rows

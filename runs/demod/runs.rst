@@ -50,4 +50,11 @@ overflow or a detailed-route marker.
         found by query, 24 cells
         mirrored
    18   the same, slack at sign-off      signed     0.781     0.0      0.115               0                  ``notch_query.rst``
+   19   repaired RTL after release 1.5   ECO        0.833     0.0      0.116     5         0      558,285     ``../repairs_1_5.rst``
+        (die over its goal)
+   19   the same, slack at sign-off      signed     0.897     0.0      0.115                                  ``../repairs_1_5.rst``
+   20   19 with the handover test        ECO        0.657     0.0      0.120     0         0      553,829     ``../repairs_1_5.rst``
+        trimmed, eight-site margins
+        and global-route margins
+   20   the same, slack at sign-off      signed     0.719     0.0      0.120               0                  ``../repairs_1_5.rst``
    ===  ===============================  =========  ========  =======  ========  ========  =====  ==========  ================================

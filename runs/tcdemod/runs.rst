@@ -225,6 +225,28 @@ partitions.
      - 0
      - 9,667
      - 174,817
+   * - ``../repairs_1_5.rst``, the repaired RTL after release 1.5 (the
+       partition's die over its goal)
+     - routed
+     - GDS and hand-off views
+     - +0.333
+     - 0
+     - +0.224
+     - 6
+     - 0
+     - 13,148
+     - 223,091
+   * - ``../repairs_1_5.rst``, the same with the handover test trimmed, the
+       partition's eight-site margins and the raised global-route margins
+     - routed
+     - GDS and hand-off views
+     - +0.504
+     - 0
+     - +0.239
+     - 2
+     - 0
+     - 13,174
+     - 223,783
 
 Global routing ended each run with no edge over its physical capacity. Up
 to release 1.1 the layer adjustments left some 300 to 500 edges along the
