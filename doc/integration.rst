@@ -20,7 +20,7 @@ they are refreshed.
 
 .. begin generated sources
 
-The tables below were written from the layouts of the recorded run of commit dc9c074:
+The tables below were written from the layouts in build at commit 1bb8722:
 
 - routed DEFs ``build/tcdemod/6_final.def`` and ``build/demod/6_final.def``;
 - hand-off views ``build/tcdemod/views`` and ``build/demod/views``, read back into ``build/readback``;
@@ -42,8 +42,8 @@ needs only the views of ``tcdemod``.
 ===========  ===================  ==========  ======  =================  =======================
 level        die (um)             area (mm2)  aspect  outline goal       GDS beyond the die (um)
 ===========  ===================  ==========  ======  =================  =======================
-``tcdemod``  5,474.40 x 1,092.42  5.980       5.01:1  6.010 mm2 at most  0.00
-``demod``    1,185.60 x 994.14    1.179       1.19:1  1.185 mm2 at most  0.00
+``tcdemod``  5,493.60 x 1,092.42  6.001       5.03:1  6.010 mm2 at most  0.00
+``demod``    1,190.40 x 994.14    1.183       1.20:1  1.185 mm2 at most  0.00
 ===========  ===================  ==========  ======  =================  =======================
 
 Dies from the routed DEFs, GDS extent from the read-back (``make readback-LEVEL``). The channels measure 39.84 um between partitions 0 and 1 and 39.84 um between partitions 2 and 3 (``make check-channels``).
@@ -91,9 +91,9 @@ that of the top's own ``clk`` registers. Skew between the pins adds to it.
 ======  =====================================  ===============  =====================  ========================================  ====================================
 corner  insertion at partition registers (ns)  skew there (ns)  core-domain skew (ns)  ``clk`` pin to partition clock pins (ns)  ``reg_clk`` after ``clk``, mean (ns)
 ======  =====================================  ===============  =====================  ========================================  ====================================
-slow    2.140 to 2.261                         0.122            0.211                  0.818 to 0.868                            +0.132
-typ     1.360 to 1.451                         0.090            0.127                  0.524 to 0.571                            +0.065
-fast    0.918 to 0.990                         0.072            0.084                  0.351 to 0.393                            +0.061
+slow    2.204 to 2.325                         0.121            0.205                  1.034 to 1.064                            +0.097
+typ     1.402 to 1.485                         0.084            0.115                  0.659 to 0.688                            +0.031
+fast    0.928 to 1.005                         0.077            0.077                  0.442 to 0.465                            +0.028
 ======  =====================================  ===============  =====================  ========================================  ====================================
 
 Insertion and skew from the flat clock check (``make check-clock-flat``), the partitions' clock pins and the register clocks from the read-back of the top's views (``make readback-tcdemod``).
@@ -142,51 +142,51 @@ North and south pins are on Metal4 and west pins on Metal3.
 =====  =====================  =========  =====  ============================  ======
 edge   pins                   direction  count  position along the edge (um)  layer
 =====  =====================  =========  =====  ============================  ======
-north  ``sts_carrier_lock``   output     4      2896.32 to 2899.20            Metal4
-north  ``sts_channel``        output     2      2900.16 to 2901.12            Metal4
-north  ``sts_channel_valid``  output     1      2902.08                       Metal4
-north  ``sts_decoding``       output     1      2903.04                       Metal4
-north  ``sts_frame_pending``  output     1      2904.00                       Metal4
-north  ``sts_symbol_lock``    output     4      2904.96 to 2907.84            Metal4
-north  ``clk``                input      1      2908.80                       Metal4
-north  ``rst_n``              input      1      2909.76                       Metal4
-north  ``reg_clk``            input      1      2910.72                       Metal4
-north  ``reg_rst_n``          input      1      2911.68                       Metal4
-north  ``frm_data``           output     8      2912.64 to 2919.36            Metal4
-north  ``frm_last``           output     1      2920.32                       Metal4
-north  ``frm_ready``          input      1      2921.28                       Metal4
-north  ``frm_valid``          output     1      2922.24                       Metal4
-north  ``s_axi_araddr``       input      15     2923.20 to 2936.64            Metal4
-north  ``s_axi_arprot``       input      3      2937.60 to 2939.52            Metal4
-north  ``s_axi_arready``      output     1      2940.48                       Metal4
-north  ``s_axi_arvalid``      input      1      2941.44                       Metal4
-north  ``s_axi_awaddr``       input      15     2942.40 to 2955.84            Metal4
-north  ``s_axi_awprot``       input      3      2956.80 to 2958.72            Metal4
-north  ``s_axi_awready``      output     1      2959.68                       Metal4
-north  ``s_axi_awvalid``      input      1      2960.64                       Metal4
-north  ``s_axi_bready``       input      1      2961.60                       Metal4
-north  ``s_axi_bresp``        output     2      2962.56 to 2963.52            Metal4
-north  ``s_axi_bvalid``       output     1      2964.48                       Metal4
-north  ``s_axi_rdata``        output     32     2965.44 to 2995.20            Metal4
-north  ``s_axi_rready``       input      1      2996.16                       Metal4
-north  ``s_axi_rresp``        output     2      2997.12 to 2998.08            Metal4
-north  ``s_axi_rvalid``       output     1      2999.04                       Metal4
-north  ``s_axi_wdata``        input      32     3000.00 to 3029.76            Metal4
-north  ``s_axi_wready``       output     1      3030.72                       Metal4
-north  ``s_axi_wstrb``        input      4      3031.68 to 3034.56            Metal4
-north  ``s_axi_wvalid``       input      1      3035.52                       Metal4
-south  ``smp0_valid``         input      1      944.16                        Metal4
-south  ``smp0_i``             input      12     1032.48 to 1084.32            Metal4
-south  ``smp0_q``             input      12     1035.36 to 1086.24            Metal4
-south  ``smp1_valid``         input      1      2169.60                       Metal4
-south  ``smp1_i``             input      12     2257.92 to 2309.76            Metal4
-south  ``smp1_q``             input      12     2260.80 to 2311.68            Metal4
-south  ``smp2_q``             input      12     3162.72 to 3213.60            Metal4
-south  ``smp2_i``             input      12     3164.64 to 3216.48            Metal4
-south  ``smp2_valid``         input      1      3304.80                       Metal4
-south  ``smp3_q``             input      12     4388.16 to 4439.04            Metal4
-south  ``smp3_i``             input      12     4390.08 to 4441.92            Metal4
-south  ``smp3_valid``         input      1      4530.24                       Metal4
+north  ``sts_carrier_lock``   output     4      2905.92 to 2908.80            Metal4
+north  ``sts_channel``        output     2      2909.76 to 2910.72            Metal4
+north  ``sts_channel_valid``  output     1      2911.68                       Metal4
+north  ``sts_decoding``       output     1      2912.64                       Metal4
+north  ``sts_frame_pending``  output     1      2913.60                       Metal4
+north  ``sts_symbol_lock``    output     4      2914.56 to 2917.44            Metal4
+north  ``clk``                input      1      2918.40                       Metal4
+north  ``rst_n``              input      1      2919.36                       Metal4
+north  ``reg_clk``            input      1      2920.32                       Metal4
+north  ``reg_rst_n``          input      1      2921.28                       Metal4
+north  ``frm_data``           output     8      2922.24 to 2928.96            Metal4
+north  ``frm_last``           output     1      2929.92                       Metal4
+north  ``frm_ready``          input      1      2930.88                       Metal4
+north  ``frm_valid``          output     1      2931.84                       Metal4
+north  ``s_axi_araddr``       input      15     2932.80 to 2946.24            Metal4
+north  ``s_axi_arprot``       input      3      2947.20 to 2949.12            Metal4
+north  ``s_axi_arready``      output     1      2950.08                       Metal4
+north  ``s_axi_arvalid``      input      1      2951.04                       Metal4
+north  ``s_axi_awaddr``       input      15     2952.00 to 2965.44            Metal4
+north  ``s_axi_awprot``       input      3      2966.40 to 2968.32            Metal4
+north  ``s_axi_awready``      output     1      2969.28                       Metal4
+north  ``s_axi_awvalid``      input      1      2970.24                       Metal4
+north  ``s_axi_bready``       input      1      2971.20                       Metal4
+north  ``s_axi_bresp``        output     2      2972.16 to 2973.12            Metal4
+north  ``s_axi_bvalid``       output     1      2974.08                       Metal4
+north  ``s_axi_rdata``        output     32     2975.04 to 3004.80            Metal4
+north  ``s_axi_rready``       input      1      3005.76                       Metal4
+north  ``s_axi_rresp``        output     2      3006.72 to 3007.68            Metal4
+north  ``s_axi_rvalid``       output     1      3008.64                       Metal4
+north  ``s_axi_wdata``        input      32     3009.60 to 3039.36            Metal4
+north  ``s_axi_wready``       output     1      3040.32                       Metal4
+north  ``s_axi_wstrb``        input      4      3041.28 to 3044.16            Metal4
+north  ``s_axi_wvalid``       input      1      3045.12                       Metal4
+south  ``smp0_i``             input      12     800.16 to 864.48              Metal4
+south  ``smp0_q``             input      12     803.04 to 865.44              Metal4
+south  ``smp0_valid``         input      1      809.76                        Metal4
+south  ``smp1_i``             input      12     2030.40 to 2094.72            Metal4
+south  ``smp1_q``             input      12     2033.28 to 2095.68            Metal4
+south  ``smp1_valid``         input      1      2040.00                       Metal4
+south  ``smp2_q``             input      12     3397.92 to 3460.32            Metal4
+south  ``smp2_i``             input      12     3398.88 to 3463.20            Metal4
+south  ``smp2_valid``         input      1      3453.60                       Metal4
+south  ``smp3_q``             input      12     4628.16 to 4690.56            Metal4
+south  ``smp3_i``             input      12     4629.12 to 4693.44            Metal4
+south  ``smp3_valid``         input      1      4683.84                       Metal4
 west   ``scan_in``            input      20     1.68 to 1087.38               Metal3
 west   ``scan_out``           output     20     10.08 to 1074.78              Metal3
 west   ``scan_en``            input      1      1088.64                       Metal3
@@ -206,28 +206,28 @@ of their outlines.
 =====  =====================  =========  =====  ============================  ======
 edge   pins                   direction  count  position along the edge (um)  layer
 =====  =====================  =========  =====  ============================  ======
-north  ``cfg_ack``            output     1      593.76                        Metal4
-north  ``cfg_addr``           input      10     594.72 to 603.36              Metal4
-north  ``cfg_rd``             input      1      604.32                        Metal4
-north  ``cfg_rdata``          output     32     605.28 to 678.24              Metal4
-north  ``cfg_wdata``          input      32     620.64 to 683.04              Metal4
-north  ``cfg_wr``             input      1      635.04                        Metal4
-north  ``scan_en``            input      1      643.68                        Metal4
-north  ``stat_snr``           output     16     644.64 to 721.44              Metal4
-north  ``sym_data``           output     8      646.56 to 669.60              Metal4
-north  ``sym_valid``          output     1      671.52                        Metal4
-north  ``scan_out``           output     4      693.60 to 699.36              Metal4
-north  ``stat_squelch``       output     1      698.40                        Metal4
-north  ``stat_carrier_lock``  output     1      701.28                        Metal4
-north  ``rst_n``              input      1      704.16                        Metal4
-north  ``stat_symbol_lock``   output     1      714.72                        Metal4
+north  ``cfg_addr``           input      10     595.68 to 604.32              Metal4
+north  ``cfg_rd``             input      1      605.28                        Metal4
+north  ``cfg_rdata``          output     32     606.24 to 636.96              Metal4
+north  ``cfg_ack``            output     1      635.04                        Metal4
+north  ``cfg_wdata``          input      32     637.92 to 667.68              Metal4
+north  ``cfg_wr``             input      1      668.64                        Metal4
+north  ``scan_en``            input      1      669.60                        Metal4
+north  ``stat_snr``           output     16     670.56 to 730.08              Metal4
+north  ``sym_data``           output     8      674.40 to 684.96              Metal4
+north  ``stat_carrier_lock``  output     1      681.12                        Metal4
+north  ``stat_squelch``       output     1      684.00                        Metal4
+north  ``stat_symbol_lock``   output     1      685.92                        Metal4
+north  ``sym_valid``          output     1      686.88                        Metal4
+north  ``clk``                input      1      687.84                        Metal4
+north  ``scan_out``           output     4      692.64 to 703.20              Metal4
+north  ``rst_n``              input      1      705.12                        Metal4
 north  ``test_mode``          input      1      717.60                        Metal4
-north  ``stat_snr_valid``     output     1      732.96                        Metal4
-north  ``clk``                input      1      1019.04                       Metal4
-north  ``scan_in``            input      4      1158.24 to 1161.12            Metal4
-south  ``smp_valid``          input      1      943.20                        Metal4
-south  ``smp_i``              input      12     1031.52 to 1083.36            Metal4
-south  ``smp_q``              input      12     1034.40 to 1085.28            Metal4
+north  ``stat_snr_valid``     output     1      845.28                        Metal4
+north  ``scan_in``            input      4      1164.96 to 1169.76            Metal4
+south  ``smp_i``              input      12     799.20 to 863.52              Metal4
+south  ``smp_q``              input      12     802.08 to 864.48              Metal4
+south  ``smp_valid``          input      1      808.80                        Metal4
 =====  =====================  =========  =====  ============================  ======
 
 From the routed DEF of ``demod``. Positions are pin centres, from the west end on the north and south edges and from the south end on the others.
@@ -254,15 +254,15 @@ clock, are left out.
 ====================  ===  =============  ===========  ===========  ======================  =============================
 ports                 dir  count          clock        budget (ns)  setup slack, slow (ns)  hold slack, worst corner (ns)
 ====================  ===  =============  ===========  ===========  ======================  =============================
-``frm_ready``         in   1              ``clk``      3.2          +1.244                  +0.162 (fast)
-``smpN_*``            in   100            ``clk``      2.9          +2.293                  +0.194 (fast)
-``scan_in``           in   19             ``clk``      1            +2.239                  +0.219 (fast)
-``frm_*``, ``sts_*``  out  23             ``clk``      3.2          +2.252                  +0.245 (fast)
-``scan_out``          out  19             ``clk``      1            +1.673                  +0.425 (fast)
-``s_axi_*``           in   77, 14 unread  ``reg_clk``  7.1          +2.763                  +0.177 (fast)
-``scan_in``           in   1              ``reg_clk``  1            +11.047                 +0.435 (fast)
-``s_axi_*``           out  41             ``reg_clk``  7.1          +4.656                  +0.195 (fast)
-``scan_out``          out  1              ``reg_clk``  1            +10.965                 +0.679 (fast)
+``frm_ready``         in   1              ``clk``      3.2          +0.703                  +0.326 (fast)
+``smpN_*``            in   100            ``clk``      2.9          +2.117                  +0.305 (fast)
+``scan_in``           in   19             ``clk``      1            +2.084                  +0.339 (fast)
+``frm_*``, ``sts_*``  out  23             ``clk``      3.2          +2.098                  +0.324 (fast)
+``scan_out``          out  19             ``clk``      1            +1.905                  +0.403 (fast)
+``s_axi_*``           in   77, 14 unread  ``reg_clk``  7.1          +1.212                  +0.322 (fast)
+``scan_in``           in   1              ``reg_clk``  1            +11.065                 +0.438 (fast)
+``s_axi_*``           out  41             ``reg_clk``  7.1          +4.953                  +0.344 (fast)
+``scan_out``          out  1              ``reg_clk``  1            +10.666                 +0.750 (fast)
 ====================  ===  =============  ===========  ===========  ======================  =============================
 
 Budgets as the handed-off ``tcdemod_func.sdc`` gives them, slack from the read-back of ``tcdemod``'s views (``make readback-tcdemod``).
@@ -277,9 +277,9 @@ the strip are derived from:
 ==============================================  ===  =====  =======  ===========  ======================  =============================
 ports                                           dir  count  clock    budget (ns)  setup slack, slow (ns)  hold slack, worst corner (ns)
 ==============================================  ===  =====  =======  ===========  ======================  =============================
-``cfg_*``, ``scan_in``                          in   48     ``clk``  4.64         +0.894                  +0.122 (fast)
-``smp_*``                                       in   25     ``clk``  4.29         +1.196                  +0.250 (fast)
-``cfg_*``, ``scan_out``, ``stat_*``, ``sym_*``  out  66     ``clk``  4.64         +1.169                  +0.203 (fast)
+``cfg_*``, ``scan_in``                          in   48     ``clk``  4.64         +0.780                  +0.120 (fast)
+``smp_*``                                       in   25     ``clk``  4.29         +1.406                  +0.235 (fast)
+``cfg_*``, ``scan_out``, ``stat_*``, ``sym_*``  out  66     ``clk``  4.64         +1.026                  +0.211 (fast)
 ==============================================  ===  =====  =======  ===========  ======================  =============================
 
 Budgets as the handed-off ``demod_func.sdc`` gives them, slack from the read-back of ``demod``'s views (``make readback-demod``).
@@ -305,8 +305,8 @@ outside those 3%.
 ===========  ======================  =====  ===================  =========================
 level        static IR drop          share  power, typical (mW)  sign-off run
 ===========  ======================  =====  ===================  =========================
-``demod``    VDD 0.035%, VSS 0.029%  1.5%   37.7                 ``build/signoff/demod``
-``tcdemod``  VDD 0.174%, VSS 0.164%  1.5%   162.0                ``build/signoff/tcdemod``
+``demod``    VDD 0.051%, VSS 0.051%  1.5%   36.8                 ``build/signoff/demod``
+``tcdemod``  VDD 0.154%, VSS 0.170%  1.5%   159.5                ``build/signoff/tcdemod``
 ===========  ======================  =====  ===================  =========================
 
 From each level's sign-off run. The partition's figures are for one copy.
@@ -329,12 +329,12 @@ the two clocks, and the SRAMs are not tested by scan.
 ========  ===================================  ===========  ===================
 chains    registers                            clock        flops in each chain
 ========  ===================================  ===========  ===================
-0 to 15   partition N holds chains 4N to 4N+3  ``clk``      1,065 to 1,066
-16 to 18  top, core domain                     ``clk``      467 to 468
-19        top, register domain                 ``reg_clk``  129
+0 to 15   partition N holds chains 4N to 4N+3  ``clk``      1,081 to 1,082
+16 to 18  top, core domain                     ``clk``      499 to 501
+19        top, register domain                 ``reg_clk``  130
 ========  ===================================  ===========  ===================
 
-Traced on the routed DEFs by the floorplan check (``make check-channels``). The longest chain, 1,066 flops, loads in 53.3 us at 20 MHz.
+Traced on the routed DEFs by the floorplan check (``make check-channels``). The longest chain, 1,082 flops, loads in 54.1 us at 20 MHz.
 
 .. end generated scan
 
