@@ -12,11 +12,11 @@ Failures
 The first set repeats the failing input: 256 ksymbol/s, the alternating
 pattern, Es/N0 of 10.0 to 10.5 dB, 20 to 60 kHz of either sign drifting at
 ±1 kHz/s, 48 model runs and 16 RTL runs. Most runs handed over at symbol
-359, the earliest point at which the test could pass::
+359, the earliest point at which the test could pass, and one RTL run of
+the set handed over at symbol 473 and never locked::
 
     256k -52354 -1000 alt 10.36 s126: handover 359 resid +12.80% lock None
     256k -29605 +1000 alt 10.34 s119: handover 359 resid -9.02% lock None
-    issue8: RTL handovers [473] starts 1 lock None
 
 An uplink at 60 kHz that appeared 1,500 symbols after ``ENABLE``, after
 the handover at symbol 359, was never acquired, nor one at 45 kHz and
