@@ -252,10 +252,13 @@ ACQUISITION_FILES = $(abspath $(patsubst rtl/%,$(ACQUISITION_RTL)/%,$(PARTITION_
 ACQUISITION_RATES := 0 1 2 3
 ACQUISITION_ARGS ?=
 
+# $(call acquisition_list,name): the run's file list, written anew, since
+# ACQUISITION_RTL may name another folder from one make to the next
+acquisition_list = mkdir -p $(ACQUISITION) && printf '%s\n' $(SIM_MODELS) $(ACQUISITION_FILES) > $(ACQUISITION)/$(1).f
+
 # $(call acquisition_run,name,plusargs): a failed run prints its case lines
 define acquisition_run
-mkdir -p $(ACQUISITION)
-printf '%s\n' $(SIM_MODELS) $(ACQUISITION_FILES) > $(ACQUISITION)/$(1).f
+$(call acquisition_list,$(1))
 $(call simulate,$(ACQUISITION)/$(1).f,acquisition_tb,$(ACQUISITION)/$(1).log,$(2) $(ACQUISITION_ARGS)) || (grep -h '^CASE FAIL' $(ACQUISITION)/$(1).log; false)
 tail -1 $(ACQUISITION)/$(1).log | grep -qx 'BENCH PASS' || (tail -3 $(ACQUISITION)/$(1).log; echo "FAIL $(1)"; false)
 echo "PASS $(1): $$(grep -h 'BENCH SUMMARY' $(ACQUISITION)/$(1).log)"
@@ -272,8 +275,7 @@ unit-acquisition-late: $(PARTITION_FILES) $(ACQUISITION_BENCH)
 ACQUISITION_EDGE_MISSES := 1
 
 unit-acquisition-edge: $(PARTITION_FILES) $(ACQUISITION_BENCH)
-	mkdir -p $(ACQUISITION)
-	printf '%s\n' $(SIM_MODELS) $(ACQUISITION_FILES) > $(ACQUISITION)/envelope_edge.f
+	$(call acquisition_list,envelope_edge)
 	-$(call simulate,$(ACQUISITION)/envelope_edge.f,acquisition_tb,$(ACQUISITION)/envelope_edge.log,+test=envelope_edge $(ACQUISITION_ARGS))
 	grep -q '^BENCH SUMMARY' $(ACQUISITION)/envelope_edge.log || (tail -3 $(ACQUISITION)/envelope_edge.log; echo "FAIL envelope_edge: no summary"; false)
 	failed="$$(sed -n 's/^CASE FAIL envelope_edge \([0-9]*\):.*/\1/p' $(ACQUISITION)/envelope_edge.log | sort -n | tr '\n' ' ' | sed 's/ $$//')"; \
@@ -286,8 +288,7 @@ unit-acquisition-edge: $(PARTITION_FILES) $(ACQUISITION_BENCH)
 # is left for the summary, which lists every case and fails unless every
 # rate's bench passed.
 $(addprefix acquisition-rate-,$(ACQUISITION_RATES)): acquisition-rate-%: $(PARTITION_FILES) $(ACQUISITION_BENCH)
-	mkdir -p $(ACQUISITION)
-	printf '%s\n' $(SIM_MODELS) $(ACQUISITION_FILES) > $(ACQUISITION)/rate_$*.f
+	$(call acquisition_list,rate_$*)
 	-$(call simulate,$(ACQUISITION)/rate_$*.f,acquisition_tb,$(ACQUISITION)/rate_$*.log,+test=envelope_rates +rate=$* $(ACQUISITION_ARGS))
 
 ACQUISITION_RATE_LOGS = $(foreach rate,$(ACQUISITION_RATES),$(ACQUISITION)/rate_$(rate).log)
