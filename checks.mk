@@ -272,7 +272,7 @@ unit-acquisition-late: $(PARTITION_FILES) $(ACQUISITION_BENCH)
 # A case that fails on this design stays in as a listed miss (README,
 # weaknesses). The target passes only while exactly the listed cases fail
 # and the bench ran to its summary.
-ACQUISITION_EDGE_MISSES := 1
+ACQUISITION_EDGE_MISSES :=
 
 unit-acquisition-edge: $(PARTITION_FILES) $(ACQUISITION_BENCH)
 	$(call acquisition_list,envelope_edge)

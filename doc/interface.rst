@@ -458,7 +458,7 @@ given in the specification's loop design section.
      - RW
      - 0
      - [4:0] ``GAIN_SHIFT``; [31:16] ``HANDOVER``, limit on the mean
-       narrow-stage error of two windows
+       fine-stage error of two windows
    * - 0x020
      - ``LOCK_CONFIG``
      - RW

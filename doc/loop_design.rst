@@ -184,7 +184,8 @@ Acquisition aid
 The matched-filter output cannot show a ±60 kHz offset below 120 ksymbol/s,
 so the aid works on the CIC output, which spans ±16 symbol rates: ±4.4 MHz
 at 256 ksymbol/s and ±128 kHz at 8 ksymbol/s. It is a first-order
-frequency-locked loop with a cross-product discriminator and two stages.
+frequency-locked loop in three stages, each with a discriminator that
+multiplies a dump of CIC samples by an earlier one.
 
 - Wide stage: the discriminator is Im(x[n-1]* x[n]) on every CIC sample. Its
   sign is right over the whole CIC band, so it can't settle on an alias, but
@@ -192,37 +193,48 @@ frequency-locked loop with a cross-product discriminator and two stages.
 - Narrow stage: the CIC samples are summed in dumps of 8 (a quarter symbol)
   and the discriminator runs on consecutive dumps. It spans ±2 symbol rates,
   and at 10 dB Es/N0 its frequency noise density is about 140 times lower.
+- Fine stage: the dumps are 16 samples (a block, half a symbol), and each is
+  taken with the dump two blocks, about a symbol, before it. The
+  discriminator is the cross product of the two, Im(y[n-2]* y[n]), negated
+  when their dot product Re(y[n-2]* y[n]) is negative. The two dumps carry
+  the data of the same symbol or of two symbols a symbol apart, and the dot
+  product's sign follows the data between them, so the data drops out of
+  the sign of d. The fine stage pulls toward zero within about ±25% of the
+  symbol rate, where the dot product changes sign at a quarter turn a
+  symbol.
 
-Every 16 CIC samples (a block, half a symbol) the discriminator sum of the
-block is scaled to a frequency error d (>>> 16 in the wide stage, >>> 23 in
-the narrow stage, so that the wide stage has twice the narrow stage's gain
-per hertz), saturated to 24 bits, and the aid's frequency integrator adds
-(d x 2^24) >>> ``GAIN_SHIFT`` in units of 2^-16 LSB. The first four windows
-of the narrow stage (see below) add twice that. While the aid is active,
+Every 16 CIC samples (a block) the discriminator sum of the block is scaled
+to a frequency error d (>>> 16 in the wide stage, >>> 23 in the narrow
+stage and >>> 25 in the fine stage), saturated to 24 bits, and the aid's
+frequency integrator adds (d x 2^24) >>> ``GAIN_SHIFT`` in units of 2^-16
+LSB in the wide stage, twice that in the narrow stage and half of it in the
+fine stage. A tone then gives the wide and fine stages the same d per hertz
+and the narrow stage half of it, and ``GAIN_SHIFT`` sets the wide and narrow
+stages to a loop bandwidth of 0.0067 of the symbol rate and the fine stage
+to 0.0033, for a tone at the nominal level. While the aid is active,
 ``freq_word`` is ``CARRIER_FREQ`` plus the integrator's integer part and the
-Costas loop is held. ``GAIN_SHIFT`` sets the stages to a loop bandwidth of
-0.0067 (wide) and 0.0033 (narrow) of the symbol rate for a tone at the
-nominal level.
+Costas loop is held.
 
 Handover
 ~~~~~~~~
 
-The wide stage runs for 512 blocks (256 symbols). The narrow stage then sums
-d over windows of 256 blocks, the first starting at the stage change. At the
-end of each window from the second on, the sum of the last two windows is
-compared with ``HANDOVER`` x 512. The Costas integrator is loaded with the
-aid's integrator and the Costas loop takes over when the magnitude of that
-sum is below the limit and squelch is released. A window is summed whole, so
-its mean is the mean of d over the window with no bias toward zero, and a
-steady d passes only if it is below ``HANDOVER``. While the aid is still
-pulling in, d falls through the windows, so the residual at the end of a
-passing pair is smaller than the pair's mean suggests.
+The wide stage runs for 512 blocks (256 symbols). From its end d is summed
+over windows of 256 blocks. The first four windows are the narrow stage and
+the fine stage follows. At the end of each fine window from the second on
+(the sixth window), the sum of the last two windows is compared with
+``HANDOVER`` x 512. The Costas integrator is loaded with the aid's
+integrator and the Costas loop takes over when the magnitude of that sum is
+below the limit and squelch is released. The first handover can therefore
+come 2,048 blocks (1,024 symbols) after ``ENABLE``, and later ones at the
+ends of later windows. A window is summed whole, so its mean is the mean of
+d over the window with no bias toward zero, and a steady d passes only if it
+is below ``HANDOVER``.
 
-Data lowers the narrow stage's gain, because the two dumps around a data
-transition have opposite signs. With the aid held (``GAIN_SHIFT`` 31) and
-no noise, the model gives these mean values of d:
+Data lowers the fine stage's gain a little, because a dump that spans a
+data transition is smaller. With the aid held (``GAIN_SHIFT`` 31) and no
+noise, the model gives these window means of d:
 
-.. list-table:: Narrow-stage d at 1.5% and 2% of the symbol rate
+.. list-table:: Fine-stage d at 1.5% and 3% of the symbol rate
    :header-rows: 1
 
    * - rate
@@ -231,48 +243,48 @@ no noise, the model gives these mean values of d:
      - alternating
      - ``HANDOVER``
    * - 256 ksymbol/s
-     - 22.0, 29.9
-     - 15.9, 21.7
-     - 9.6, 13.1
-     - 9
+     - 44.9, 88.9
+     - 35.8, 71.5
+     - 30.5, 61.2
+     - 30
    * - 100 ksymbol/s
-     - 19.0, 25.0
-     - 13.2, 17.5
-     - 7.5, 10.0
-     - 8
+     - 38.0, 76.0
+     - 30.4, 60.9
+     - 25.0, 50.1
+     - 26
    * - 32 ksymbol/s
-     - 9.0, 12.0
-     - 6.3, 8.5
-     - 3.5, 4.8
-     - 4
+     - 19.0, 38.0
+     - 15.1, 30.4
+     - 12.5, 25.4
+     - 13
    * - 8 ksymbol/s
-     - 10.0, 13.0
-     - 6.9, 9.1
-     - 3.8, 5.1
-     - 4
+     - 20.0, 41.0
+     - 16.2, 32.9
+     - 13.5, 27.4
+     - 14
 
-Random data gives 0.7 of a tone's d, and the alternating pattern, which has
-a transition at every symbol, the least of any data, about 0.4.
 ``HANDOVER`` is the alternating pattern's d at 1.5% of the symbol rate,
-rounded (``aid_handover`` of ``model/demod_model.py``). No data is therefore
-handed over with a mean residual above 1.4 to 1.7% of the symbol rate,
-depending on the rounding, and a tone within about 0.6%.
+rounded (``aid_handover`` of ``model/demod_model.py``, with the alternating
+pattern at 0.66 of a tone). No data is therefore handed over with a mean
+residual above about 1.6% of the symbol rate, and a tone within about 1%.
 
-At 10 dB the residual at the handover spreads wider than its mean, because
-the narrow stage's frequency jitters with the noise, and most with the
-alternating pattern, whose gain is lowest. In the acquisition runs below the
-first handover came up to 2.1% of the symbol rate off with all ones, 2.7%
-with random data and 5.7% with the alternating pattern. The noise, which is
-centred on zero frequency, also pulls both stages toward zero frequency.
-At the low rates the wide stage therefore ends well short of a 60 kHz
-offset, and the faster first windows of the narrow stage pull in the rest.
+At 10 dB a third of the input samples clip, which lowers d to about 0.7 of
+the values above, so the limit then lies near 2% of the symbol rate for the
+alternating pattern. The window means also spread with the noise. With the
+aid held at 1.5% of the symbol rate, their standard deviation is 0.09 to
+0.17 of ``HANDOVER`` for the alternating pattern, so the mean of a pair of
+windows at a residual of 4% lies about five standard deviations or more above
+the limit.
+The narrow stage's discriminator is not used for the test, because its gain
+depends on the data (0.4 of a tone's for the alternating pattern) and its
+window means at 10 dB spread as widely as ``HANDOVER``.
 
-The Costas loop has to pull in more than its lock-in of 1.5%. In the
-model at 10 dB, with the aid off and a fixed residual, it locked from 1.5%
-of the symbol rate within 153 symbols, from 3% within 408, from 4% within
-857 and from 5% within 1,090, with random or alternating data at 256, 100
-and 8 ksymbol/s. From 6% it took up to 2,122 symbols and once did not lock
-in 2,500.
+The Costas loop has to pull in what the aid leaves. In the model at 10 dB,
+with the aid off and a fixed residual, it locked from 1.5% of the symbol
+rate within 153 symbols, from 3% within 408, from 4% within 857 and from 5%
+within 1,090, with random or alternating data at 256, 100 and
+8 ksymbol/s. From 6% it took up to 2,122 symbols and once did not lock in
+2,500.
 
 Restarts
 ~~~~~~~~
@@ -280,20 +292,29 @@ Restarts
 The aid starts again by itself, from ``CARRIER_FREQ`` and its wide stage,
 while the channel has no carrier to track:
 
-- in the narrow stage, when the last four windows have ended with squelch
-  asserted, or when 16 windows have passed without a handover;
-- after a handover, when 2,048 in-phase outputs in a row have passed
-  without carrier lock, the lock taken as it stood before each output. The
-  count starts again when squelch is released.
+- in the narrow or fine stage, when the last four windows have ended with
+  squelch asserted, or when 16 windows have passed without a handover;
+- after a handover that has not yet given carrier lock, when 512 in-phase
+  outputs have passed without it;
+- after a handover that has given carrier lock, when 2,048 in-phase outputs
+  in a row have passed without it.
 
-``STATUS`` bit 3 is set again while the aid runs. The aid starts again only
-while ``AID_ENABLE`` is set. A narrow stage that runs out of windows with
-``AID_ENABLE`` cleared stops the aid, and the Costas loop starts from
-``CARRIER_FREQ`` with its integrator cleared.
+The lock is taken as it stood before each output, and the count of outputs
+starts again when squelch is released. ``STATUS`` bit 3 is set again while
+the aid runs. The aid starts again only while ``AID_ENABLE`` is set. An aid
+that runs out of windows with ``AID_ENABLE`` cleared stops, and the Costas
+loop starts from ``CARRIER_FREQ`` with its integrator cleared.
+
+A handover within the fine stage's limit gives carrier lock within about
+150 symbols, and one at 3% of the symbol rate within about 400, so 512
+outputs cut short only a handover that the Costas loop would pull in late
+or not at all. The aid then starts again, and a first handover 1,024
+symbols after ``ENABLE`` is followed by a second one near symbol 2,560,
+inside the allowance.
 
 With no uplink the channel stays squelched, so the aid never hands over and
-starts again every 768 symbols (256 in the wide stage and four windows in
-the narrow stage). An uplink that arrives is acquired by the stage that is
+starts again every 768 symbols (256 in the wide stage and the four windows
+of the narrow stage), before its fine stage begins. An uplink that arrives is acquired by the stage that is
 running if it lies within the stage's reach, and otherwise by the next
 start. The reach of the narrow stage is ±2 symbol rates, so at 8 ksymbol/s
 an uplink 60 kHz off that arrives late in the wide stage waits for the next
@@ -400,9 +421,9 @@ Es/N0 from 10 dB up to saturation and to rise with it.
 Register values
 ---------------
 
-The values below are those that the testbench programs, except for
-``AID_CONFIG``. Every tap from 0 to ``TAP_COUNT`` - 1 is written with the
-value given, and the rest are not used. ``CTRL`` is written last, with
+The values below are those that the testbench programs. Every tap from 0
+to ``TAP_COUNT`` - 1 is written with the value given, and the rest are not
+used. ``CTRL`` is written last, with
 ``ENABLE`` set.
 
 .. list-table:: Channel registers at the bench rates
@@ -473,11 +494,11 @@ value given, and the rest are not used. ``CTRL`` is written last, with
      - 0x00000C06
      - 0x00000C06
    * - ``AID_CONFIG``
-     - 0x00090003
-     - 0x00090003
-     - 0x00080004
-     - 0x00040005
-     - 0x00040007
+     - 0x001E0003
+     - 0x001E0003
+     - 0x001A0004
+     - 0x000D0005
+     - 0x000E0007
      - 0x00000000
    * - ``LOCK_CONFIG``
      - 0x00C00180
@@ -504,12 +525,6 @@ value given, and the rest are not used. ``CTRL`` is written last, with
 The R1 run starts half a symbol out of timing with no carrier offset, so the
 aid is off and the acquisition gains for both loops are used. The clamp is
 reached in that run.
-
-The block testbench still programs the ``AID_CONFIG`` values 0x001E0003,
-0x001A0004, 0x000D0005 and 0x000E0007, whose ``HANDOVER`` is a tone's d at
-2% of the symbol rate and admits a mean residual of about 5% with the
-alternating pattern. Its acquisition cases run at high Es/N0, where the
-aid meets the allowance with those values too.
 
 The allowance is the number of in-phase outputs (symbols) after ``ENABLE``
 rises by which carrier and symbol lock must be asserted and stay asserted,

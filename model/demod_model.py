@@ -11,17 +11,20 @@ MASK32 = (1 << 32) - 1
 INPUT_AMPLITUDE = 1024
 
 # AID SCALING
-AID_BLOCK = 16            # CIC samples between aid updates
+AID_BLOCK = 16            # CIC samples between aid updates, and a fine-stage dump
 AID_DUMP = 8              # CIC samples summed in a narrow-stage dump
 AID_WIDE_BLOCKS = 512     # blocks spent in the wide stage
 AID_WIDE_SCALE = 16       # block sum to frequency error, wide stage
 AID_NARROW_SCALE = 23     # block sum to frequency error, narrow stage
-AID_WINDOW_SHIFT = 8      # narrow-stage windows of 256 blocks, tested in pairs
-AID_FAST_WINDOWS = 4      # first narrow windows, run at twice the narrow gain
-AID_NARROW_WINDOWS = 16   # windows after which an unsettled narrow stage starts the aid again
+AID_FINE_SCALE = 25       # block product to frequency error, fine stage
+AID_FINE_LAG = 2          # blocks between the two dumps of a fine-stage product
+AID_WINDOW_SHIFT = 8      # windows of 256 blocks after the wide stage
+AID_NARROW_WINDOWS = 4    # windows in the narrow stage; the fine stage follows
+AID_WINDOW_LIMIT = 16     # windows after which an aid without a handover starts again
 AID_QUIET_WINDOWS = 4     # windows in a row ending squelched after which the aid starts again
-AID_UNLOCKED_LIMIT = 2048 # in-phase outputs in a row without carrier lock after a handover
-AID_DATA_GAIN = 0.4       # narrow-stage gain of the alternating pattern against a tone
+AID_TRIAL_LIMIT = 512     # in-phase outputs without carrier lock after a handover, before the first lock
+AID_UNLOCKED_LIMIT = 2048 # in-phase outputs in a row without carrier lock once locked
+AID_DATA_GAIN = 0.66      # fine-stage gain of the alternating pattern against a tone
 
 # LOCK AND SNR SCALING
 LOCK_AVERAGE_SHIFT = 6
@@ -131,9 +134,10 @@ def aid_gain_shift(symbol_rate, ratio, shift, bandwidth=0.0067):
 
 
 def aid_handover(symbol_rate, ratio, shift, residual=0.015):
-    """Narrow-stage error of the alternating pattern, the least gain of any data, at the residual."""
-    narrow = aid_error_per_hertz(symbol_rate, ratio, shift) * 2 ** (AID_WIDE_SCALE + 6 - AID_NARROW_SCALE)
-    return min(0xFFFF, round(residual * symbol_rate * narrow * AID_DATA_GAIN))
+    """Fine-stage error of the alternating pattern, the least gain of any data, at the residual."""
+    # A fine-stage product is (16 a)^2 sin(2 pi f 32 / cic_rate), 512 times a wide block's sum per hertz
+    fine = aid_error_per_hertz(symbol_rate, ratio, shift) * 2 ** (AID_WIDE_SCALE + 9 - AID_FINE_SCALE)
+    return min(0xFFFF, round(residual * symbol_rate * fine * AID_DATA_GAIN))
 
 
 def design_registers(symbol_rate, subcarrier=0.0, acquisition=False):
@@ -356,6 +360,7 @@ class Demodulator:
 
     def _aid_start(self):
         self.aid_active = True
+        self.aid_trial = False
         self.aid_starts += 1
         self.aid_blocks = 0
         self.aid_wide = True
@@ -365,6 +370,7 @@ class Demodulator:
         self.aid_previous = np.zeros(2, dtype=np.int64)
         self.aid_dump = np.zeros(2, dtype=np.int64)
         self.aid_previous_dump = np.zeros(2, dtype=np.int64)
+        self.aid_older_dump = np.zeros(2, dtype=np.int64)
         self.aid_window = 0
         self.aid_window_blocks = 0
         self.aid_last_window = 0
@@ -372,42 +378,58 @@ class Demodulator:
         self.aid_windows = 0
         self.freq_word = self.r.carrier_freq & MASK32
 
+    def _aid_fine(self):
+        return not self.aid_wide and self.aid_windows >= AID_NARROW_WINDOWS
+
     def _aid(self, samples):
+        fine = self._aid_fine()
         if self.aid_wide:
             previous = np.vstack((self.aid_previous[None, :], samples[:-1]))
             cross = previous[:, 0] * samples[:, 1] - previous[:, 1] * samples[:, 0]
             self.aid_sum += int(cross.sum())
+            self.aid_count += len(samples)
         else:
+            dump = AID_BLOCK if fine else AID_DUMP
             for sample in samples:
                 self.aid_dump += sample
-                if (self.aid_count + 1) % AID_DUMP == 0:
-                    previous = self.aid_previous_dump
-                    self.aid_sum += int(previous[0] * self.aid_dump[1] - previous[1] * self.aid_dump[0])
+                if (self.aid_count + 1) % dump == 0:
+                    previous = self.aid_older_dump if fine else self.aid_previous_dump
+                    cross = int(previous[0] * self.aid_dump[1] - previous[1] * self.aid_dump[0])
+                    # The fine stage's dumps lie a symbol apart, so their dot
+                    # product carries the sign of the data between them.
+                    if fine and int(previous[0] * self.aid_dump[0] + previous[1] * self.aid_dump[1]) < 0:
+                        cross = -cross
+                    self.aid_sum += cross
+                    self.aid_older_dump = self.aid_previous_dump.copy()
                     self.aid_previous_dump = self.aid_dump.copy()
                     self.aid_dump[:] = 0
                 self.aid_count += 1
         self.aid_previous = samples[-1].copy()
-        if self.aid_wide:
-            self.aid_count += len(samples)
         if self.aid_count < AID_BLOCK:
             return
         self.aid_count = 0
-        scale = AID_WIDE_SCALE if self.aid_wide else AID_NARROW_SCALE
-        error = sat(self.aid_sum >> scale, 24)
+        if self.aid_wide:
+            error = sat(self.aid_sum >> AID_WIDE_SCALE, 24)
+            step = 24
+        elif fine:
+            error = sat(self.aid_sum >> AID_FINE_SCALE, 24)
+            step = 23
+        else:
+            error = sat(self.aid_sum >> AID_NARROW_SCALE, 24)
+            step = 25
         self.aid_sum = 0
-        fast = 1 if not self.aid_wide and self.aid_windows < AID_FAST_WINDOWS else 0
-        self.aid_acc += (error << (24 + fast)) >> self.r.aid_gain_shift
+        self.aid_acc += (error << step) >> self.r.aid_gain_shift
         self.freq_word = (self.r.carrier_freq + (self.aid_acc >> 16)) & MASK32
         if self.aid_wide:
             self.aid_blocks += 1
             if self.aid_blocks >= AID_WIDE_BLOCKS:
                 self.aid_wide = False
-                self.aid_dump[:] = 0
                 self.aid_previous_dump[:] = 0
+                self.aid_older_dump[:] = 0
             return
 
-        # The test takes whole windows from the stage change, so the first one
-        # is not biased toward zero.
+        # The test takes whole windows, so a window's mean is not biased
+        # toward zero.
         self.aid_window += error
         self.aid_window_blocks += 1
         if self.aid_window_blocks < 1 << AID_WINDOW_SHIFT:
@@ -418,25 +440,32 @@ class Demodulator:
         self.aid_window = 0
         self.aid_window_blocks = 0
         self.aid_quiet_windows = self.aid_quiet_windows + 1 if self.squelch else 0
-        if (self.aid_windows >= 2 and not self.squelch
+        if self.aid_windows == AID_NARROW_WINDOWS:
+            self.aid_previous_dump[:] = 0
+            self.aid_older_dump[:] = 0
+        if (self.aid_windows >= AID_NARROW_WINDOWS + 2 and not self.squelch
                 and abs(pair) < self.r.aid_handover << (AID_WINDOW_SHIFT + 1)):
             self.aid_active = False
+            self.aid_trial = True
             self.aid_unlocked = 0
             self.carrier_filter.integrator = self.aid_acc
-        elif self.aid_windows >= AID_NARROW_WINDOWS or self.aid_quiet_windows >= AID_QUIET_WINDOWS:
+        elif self.aid_windows >= AID_WINDOW_LIMIT or self.aid_quiet_windows >= AID_QUIET_WINDOWS:
             self._aid_start()
 
     # loops at each matched-filter output
 
     def _inphase(self, mf_i, mf_q):
         # After a handover the aid starts again on a run of outputs without
-        # carrier lock, judged on the lock as it stood before this output.
-        # A release of squelch starts the count again.
+        # carrier lock, judged on the lock as it stood before this output,
+        # and sooner while the handover has not yet given a lock. A release
+        # of squelch starts the count again.
         released = self.aid_squelch_seen and not self.squelch
         self.aid_squelch_seen = self.squelch
         if self.r.aid_enable and not self.aid_active:
+            if self.carrier_lock:
+                self.aid_trial = False
             self.aid_unlocked = 0 if self.carrier_lock or released else self.aid_unlocked + 1
-            if self.aid_unlocked >= AID_UNLOCKED_LIMIT:
+            if self.aid_unlocked >= (AID_TRIAL_LIMIT if self.aid_trial else AID_UNLOCKED_LIMIT):
                 self._aid_start()
 
         # costas

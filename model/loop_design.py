@@ -86,7 +86,7 @@ def acquisition_case(case):
     generator = dm.SignalGenerator(rate, es_n0_db=es_n0, offset=offset, drift=drift, subcarrier=subcarrier,
                                    timing_offset=timing_offset, seed=seed, symbols=dm.data_pattern(pattern),
                                    absent=absent)
-    demodulator = dm.Demodulator(registers)
+    demodulator = TracedAid(registers)
     trace = demodulator.run(generator, symbols)
     first = dm.acquisition_symbol(trace, carrier_only=pattern == "ones")
     residuals = [100 * (generator.offset_at(trace.time[index]) + subcarrier
@@ -97,11 +97,33 @@ def acquisition_case(case):
     errors = None
     if first is not None and pattern == "random":
         errors = dm.symbol_errors(trace, generator, first)[0]
-    return case, handovers(trace), residuals, demodulator.aid_starts, first, final_error, errors, trace.least_spacing
+    narrow_end = [100 * residual / rate for residual in demodulator.narrow_ends]
+    return (case, handovers(trace), residuals, demodulator.aid_starts, first, final_error, errors, trace.least_spacing,
+            narrow_end)
+
+
+class TracedAid(dm.Demodulator):
+    """Records the aid's residual in hertz at the end of each narrow stage."""
+
+    def __init__(self, registers):
+        self.narrow_ends = []
+        self.generator = None
+        super().__init__(registers)
+
+    def run(self, generator, symbols, trace=None):
+        self.generator = generator
+        return super().run(generator, symbols, trace)
+
+    def _aid(self, samples):
+        windows = self.aid_windows
+        super()._aid(samples)
+        if self.aid_active and windows < dm.AID_NARROW_WINDOWS <= self.aid_windows:
+            truth = self.generator.offset_at(self.generator.index / dm.SAMPLE_RATE) + self.generator.subcarrier
+            self.narrow_ends.append(truth - dm.word_to_hertz(self.freq_word))
 
 
 class HeldAid(dm.Demodulator):
-    """The aid with its NCO held, recording the mean narrow-stage error of each window."""
+    """The aid with its NCO held, recording the mean error of each window after the wide stage."""
 
     def __init__(self, registers):
         self.window_means = []
@@ -115,25 +137,36 @@ class HeldAid(dm.Demodulator):
 
 
 def aid_gain_case(case):
-    rate, residual, pattern = case
+    rate, residual, pattern, es_n0, seed = case
     registers = dm.design_registers(rate)
     registers.aid_gain_shift = 31
     registers.aid_handover = 0
-    generator = dm.SignalGenerator(rate, offset=residual * rate, timing_offset=0.3, symbols=dm.data_pattern(pattern))
+    noise = {} if es_n0 is None else {"es_n0_db": es_n0}
+    generator = dm.SignalGenerator(rate, offset=residual * rate, timing_offset=0.3, seed=seed,
+                                   symbols=dm.data_pattern(pattern), **noise)
     demodulator = HeldAid(registers)
-    demodulator.run(generator, 1200)
-    return case, float(np.mean(demodulator.window_means))
+    demodulator.run(generator, 1700)
+    return case, demodulator.window_means[dm.AID_NARROW_WINDOWS:]
 
 
 def run_aid_gain(threads):
-    print("Narrow-stage error d with the aid held (GAIN_SHIFT 31), no noise, and HANDOVER as designed")
-    cases = [(rate, residual, pattern) for rate in (256e3, 100e3, 32e3, 8e3) for residual in (0.015, 0.02)
-             for pattern in PATTERNS]
+    print("Fine-stage window means of d with the aid held (GAIN_SHIFT 31), HANDOVER as designed: without noise, "
+          "and mean and standard deviation at 10 dB over three seeds")
+    cases = [(rate, residual, pattern, es_n0, seed) for rate in (256e3, 100e3, 32e3, 8e3)
+             for residual in (0.0, 0.015, 0.03, 0.06) for pattern in PATTERNS
+             for es_n0, seed in ((None, 1), (10.0, 1), (10.0, 2), (10.0, 3))]
+    means = {}
     with ProcessPoolExecutor(max_workers=threads) as pool:
-        for (rate, residual, pattern), mean in pool.map(aid_gain_case, cases):
-            handover = dm.design_registers(rate).aid_handover
-            print(f"  {rate / 1e3:g}k {pattern} at {100 * residual:g}% of Rs: d {mean:.2f} (HANDOVER {handover})",
-                  flush=True)
+        for (rate, residual, pattern, es_n0, seed), values in pool.map(aid_gain_case, cases):
+            means.setdefault((rate, residual, pattern, es_n0), []).extend(values)
+    for rate in (256e3, 100e3, 32e3, 8e3):
+        handover = dm.design_registers(rate).aid_handover
+        for residual in (0.0, 0.015, 0.03, 0.06):
+            for pattern in PATTERNS:
+                clean = np.mean(means[(rate, residual, pattern, None)])
+                noisy = np.array(means[(rate, residual, pattern, 10.0)])
+                print(f"  {rate / 1e3:g}k {pattern} at {100 * residual:g}% of Rs: d {clean:.2f}, at 10 dB "
+                      f"{noisy.mean():.2f} sd {noisy.std():.2f} (HANDOVER {handover})", flush=True)
 
 
 def pull_in_case(case):
@@ -199,7 +232,7 @@ def run_acquisition(threads, seeds, patterns):
     worst = {}
     with ProcessPoolExecutor(max_workers=threads) as pool:
         for result in pool.map(acquisition_case, cases):
-            case, points, residuals, starts, first, final_error, errors, spacing = result
+            case, points, residuals, starts, first, final_error, errors, spacing, narrow_end = result
             rate, offset, drift, es_n0, seed, symbols, acquisition, _, subcarrier, pattern, absent = case
             label = pattern
             if acquisition:
@@ -211,24 +244,27 @@ def run_acquisition(threads, seeds, patterns):
                 label += f", no signal in symbols {absent[0][0]} to {absent[0][1]} (lock {back} after its return)"
             given = " ".join(f"{point}@{residual:+.2f}%" for point, residual in zip(points, residuals))
             print(f"  {rate / 1e3:g}k {offset / 1e3:+g} kHz {drift:+g} Hz/s {es_n0:g} dB seed {seed} {label}: "
+                  f"narrow stage ended {' '.join(f'{value:+.2f}%' for value in narrow_end) or 'never'} "
                   f"handovers {given or 'none'} starts {starts} lock {first} error {final_error:+.1f} "
                   f"errors {errors} spacing {spacing}", flush=True)
             if absent or acquisition or subcarrier:
                 continue
             key = (rate, pattern, es_n0)
-            entry = worst.setdefault(key, [0, 0, 0.0, 0, []])
+            entry = worst.setdefault(key, [0, 0, 0.0, 0, [], 0.0])
             entry[0] += 1
             entry[1] += first is None or first > 3000
             entry[2] = max([entry[2]] + [abs(residual) for residual in residuals[:1]])
             entry[3] += starts > 1
+            entry[5] = max([entry[5]] + [abs(value) for value in narrow_end[:1]])
             if first is not None:
                 entry[4].append(first)
-    print("Acquisition summary (runs, missed 3,000 symbols, largest first-handover residual, runs with a "
-          "second aid start, median and longest lock)")
-    for (rate, pattern, es_n0), (count, missed, residual, again, locks) in sorted(worst.items()):
+    print("Acquisition summary (runs, missed 3,000 symbols, largest residual at the first narrow stage's end and "
+          "at the first handover, runs with a second aid start, median and longest lock)")
+    for (rate, pattern, es_n0), (count, missed, residual, again, locks, narrow) in sorted(worst.items()):
         median = int(np.median(locks)) if locks else None
-        print(f"  {rate / 1e3:g}k {pattern} {es_n0:g} dB: {count} runs, {missed} missed, residual {residual:.2f}%, "
-              f"restarted {again}, lock median {median} longest {max(locks) if locks else None}")
+        print(f"  {rate / 1e3:g}k {pattern} {es_n0:g} dB: {count} runs, {missed} missed, narrow stage {narrow:.2f}%, "
+              f"handover {residual:.2f}%, restarted {again}, lock median {median} longest "
+              f"{max(locks) if locks else None}")
 
 
 def snr_case(case):

@@ -1,4 +1,4 @@
-// Polarity-type Costas loop with a two-stage frequency-locked acquisition aid.
+// Polarity-type Costas loop with a three-stage frequency-locked acquisition aid.
 module costas_loop (
   input  logic               clk,
   input  logic               rst_n,
@@ -23,18 +23,20 @@ module costas_loop (
 );
 
   localparam int WIDE_BLOCKS    = 512;
-  localparam int FAST_WINDOWS   = 4;     // narrow windows at twice the narrow gain
-  localparam int NARROW_WINDOWS = 16;    // windows of 256 blocks before the aid starts again
+  localparam int NARROW_WINDOWS = 4;     // windows of 256 blocks before the fine stage
+  localparam int WINDOW_LIMIT   = 16;    // windows before the aid starts again
   localparam int QUIET_WINDOWS  = 4;     // windows in a row that end with squelch asserted
-  localparam int UNLOCKED_LIMIT = 2048;  // in-phase outputs in a row without carrier lock
+  localparam int TRIAL_LIMIT    = 512;   // in-phase outputs without carrier lock after a handover
+  localparam int UNLOCKED_LIMIT = 2048;  // in-phase outputs in a row without carrier lock once locked
   localparam int WIDE_SCALE     = 16;
   localparam int NARROW_SCALE   = 23;
+  localparam int FINE_SCALE     = 25;
 
   // AID STATE
-  logic               aid_narrow;
+  logic               aid_narrow;         // narrow or fine stage
+  logic               aid_fine;
   logic signed [23:0] error_hold;
   logic signed [48:0] error_scaled;
-  logic               aid_fast;
   logic signed [47:0] aid_step;
   logic signed [47:0] aid_integrator;     // 16 fraction bits
   logic        [9:0]  wide_blocks;
@@ -53,10 +55,13 @@ module costas_loop (
   logic               pair_ready;
   logic               pair_settled;
   logic               stage_change;
+  logic               fine_change;
   logic               aid_updated;
   logic               handover;
   logic               narrow_timeout;
   logic        [10:0] unlocked_outputs;
+  logic        [10:0] unlocked_limit;
+  logic               trial;              // handed over, no carrier lock seen since
   logic               squelch_seen;       // squelch at the previous in-phase output
   logic               rearm;
   logic               aid_again;          // the aid starts again without a restart
@@ -67,8 +72,9 @@ module costas_loop (
   logic signed [15:0] error;
   logic signed [15:0] error_next;
 
+  assign unlocked_limit = trial ? 11'(TRIAL_LIMIT - 1) : 11'(UNLOCKED_LIMIT - 1);
   assign rearm        = mf_valid && !mf_phase && aid_enable && !aid_active && !carrier_lock
-                        && (unlocked_outputs == 11'(UNLOCKED_LIMIT - 1));
+                        && (unlocked_outputs == unlocked_limit);
   assign aid_again    = rearm || narrow_timeout;
   assign costas_start = mf_valid && !mf_phase && !aid_active && !rearm;
 
@@ -130,136 +136,148 @@ module costas_loop (
   end
 
   // AID SAMPLE PIPELINE
+  // Every stage sums CIC samples in dumps: one sample in the wide stage, a
+  // quarter symbol (8) in the narrow stage and a block (16) in the fine
+  // stage. The dump just closed is held for the products.
   logic        [3:0]  block_count;      // CIC samples in the current block
-  logic signed [15:0] sample_i;
-  logic signed [15:0] sample_q;
-  logic signed [15:0] previous_i;
-  logic signed [15:0] previous_q;
-  logic signed [18:0] dump_i;
-  logic signed [18:0] dump_q;
-  logic signed [18:0] previous_dump_i;
-  logic signed [18:0] previous_dump_q;
+  logic signed [19:0] dump_i;
+  logic signed [19:0] dump_q;
+  logic signed [19:0] closed_dump_i;
+  logic signed [19:0] closed_dump_q;
+  logic signed [19:0] previous_dump_i;
+  logic signed [19:0] previous_dump_q;
+  logic signed [19:0] older_dump_i;     // fine stage: the dump a symbol back
+  logic signed [19:0] older_dump_q;
   logic               sample_taken;
   logic               products_first;
   logic               products_second;
+  logic               products_third;
+  logic               products_fourth;
   logic               product_ready;
   logic               difference_ready;
   logic               block_end;
   logic               sample_block_end;
   logic               dump_end;
 
-  assign dump_end = block_count[2:0] == 3'd7;
+  always_comb begin
+    if (!aid_narrow) begin
+      dump_end = 1'b1;
+    end else if (aid_fine) begin
+      dump_end = block_count == 4'd15;
+    end else begin
+      dump_end = block_count[2:0] == 3'd7;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_taken     <= 1'b0;
       sample_block_end <= 1'b0;
-      sample_i         <= '0;
-      sample_q         <= '0;
       block_count      <= '0;
       dump_i           <= '0;
       dump_q           <= '0;
+      closed_dump_i    <= '0;
+      closed_dump_q    <= '0;
     end else if (restart || aid_again) begin
       sample_taken     <= 1'b0;
       sample_block_end <= 1'b0;
-      sample_i         <= '0;
-      sample_q         <= '0;
       block_count      <= '0;
       dump_i           <= '0;
       dump_q           <= '0;
+      closed_dump_i    <= '0;
+      closed_dump_q    <= '0;
     end else begin
       sample_taken     <= 1'b0;
       sample_block_end <= 1'b0;
       if (cic_valid && aid_active) begin
-        sample_i         <= cic_i;
-        sample_q         <= cic_q;
         block_count      <= block_count + 4'd1;
         sample_block_end <= block_count == 4'd15;
-        sample_taken     <= !aid_narrow || dump_end;
-        if (aid_narrow) begin
-          dump_i <= dump_end ? '0 : dump_i + 19'(cic_i);
-          dump_q <= dump_end ? '0 : dump_q + 19'(cic_q);
-        end
+        sample_taken     <= dump_end;
+        dump_i           <= dump_end ? '0 : dump_i + 20'(cic_i);
+        dump_q           <= dump_end ? '0 : dump_q + 20'(cic_q);
+        closed_dump_i    <= dump_i + 20'(cic_i);
+        closed_dump_q    <= dump_q + 20'(cic_q);
       end
     end
   end
 
-  // The narrow stage needs the completed dump, which the register above has
-  // already cleared, so the closing sum is formed here.
-  logic signed [18:0] closed_dump_i;
-  logic signed [18:0] closed_dump_q;
-  logic signed [18:0] dump_hold_i;
-  logic signed [18:0] dump_hold_q;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      dump_hold_i <= '0;
-      dump_hold_q <= '0;
-    end else if (cic_valid && aid_active && aid_narrow) begin
-      dump_hold_i <= dump_i + 19'(cic_i);
-      dump_hold_q <= dump_q + 19'(cic_q);
-    end
-  end
-
-  assign closed_dump_i = dump_hold_i;
-  assign closed_dump_q = dump_hold_q;
-
-  // CROSS PRODUCT
-  // One 19x19 multiplier, split in two 10-bit halves of the second operand
-  // and summed in the next cycle, forms both products of a sample.
-  logic signed [18:0] multiplier_a;
-  logic signed [18:0] multiplier_b;
+  // PRODUCTS
+  // One 20x20 multiplier, split in two 10-bit halves of the second operand
+  // and summed in the next cycle, forms the products of a dump with an
+  // earlier one, in turn. The wide and narrow stages take the cross product
+  // with the dump before. The fine stage first takes the dot product with
+  // the dump a symbol back, whose sign is that of the data between the two,
+  // and then the cross product with that sign.
+  logic signed [19:0] multiplier_a;
+  logic signed [19:0] multiplier_b;
   logic signed [10:0] multiplier_low;
   logic signed [9:0]  multiplier_high;
-  logic signed [29:0] partial_low;
-  logic signed [28:0] partial_high;
-  logic signed [37:0] product;
+  logic signed [30:0] partial_low;
+  logic signed [29:0] partial_high;
+  logic signed [39:0] product;
   logic               partial_valid;
-  logic               partial_second;
+  logic               partial_second;   // second of a pair
+  logic               partial_cross;
   logic               product_second;
+  logic               product_cross;
 
-  assign multiplier_low  = {2'b00, multiplier_b[8:0]};
-  assign multiplier_high = multiplier_b[18:9];
+  assign multiplier_low  = {1'b0, multiplier_b[9:0]};
+  assign multiplier_high = multiplier_b[19:10];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       products_first  <= 1'b0;
       products_second <= 1'b0;
+      products_third  <= 1'b0;
+      products_fourth <= 1'b0;
       multiplier_a    <= '0;
       multiplier_b    <= '0;
-      previous_i      <= '0;
-      previous_q      <= '0;
       previous_dump_i <= '0;
       previous_dump_q <= '0;
+      older_dump_i    <= '0;
+      older_dump_q    <= '0;
     end else if (restart || aid_again) begin
       products_first  <= 1'b0;
       products_second <= 1'b0;
+      products_third  <= 1'b0;
+      products_fourth <= 1'b0;
       multiplier_a    <= '0;
       multiplier_b    <= '0;
-      previous_i      <= '0;
-      previous_q      <= '0;
       previous_dump_i <= '0;
       previous_dump_q <= '0;
+      older_dump_i    <= '0;
+      older_dump_q    <= '0;
     end else begin
       products_first  <= sample_taken;
       products_second <= products_first;
+      products_third  <= products_second && aid_fine;
+      products_fourth <= products_third;
       if (sample_taken) begin
-        multiplier_a <= aid_narrow ? previous_dump_i : 19'(previous_i);
-        multiplier_b <= aid_narrow ? closed_dump_q : 19'(sample_q);
+        multiplier_a <= aid_fine ? older_dump_i : previous_dump_i;
+        multiplier_b <= aid_fine ? closed_dump_i : closed_dump_q;
       end else if (products_first) begin
-        multiplier_a <= aid_narrow ? previous_dump_q : 19'(previous_q);
-        multiplier_b <= aid_narrow ? closed_dump_i : 19'(sample_i);
-        if (aid_narrow) begin
+        multiplier_a <= aid_fine ? older_dump_q : previous_dump_q;
+        multiplier_b <= aid_fine ? closed_dump_q : closed_dump_i;
+        if (!aid_fine) begin
           previous_dump_i <= closed_dump_i;
           previous_dump_q <= closed_dump_q;
-        end else begin
-          previous_i <= sample_i;
-          previous_q <= sample_q;
         end
+      end else if (products_second && aid_fine) begin
+        multiplier_a <= older_dump_i;
+        multiplier_b <= closed_dump_q;
+      end else if (products_third) begin
+        multiplier_a    <= older_dump_q;
+        multiplier_b    <= closed_dump_i;
+        older_dump_i    <= previous_dump_i;
+        older_dump_q    <= previous_dump_q;
+        previous_dump_i <= closed_dump_i;
+        previous_dump_q <= closed_dump_q;
       end
-      if (stage_change) begin
+      if (stage_change || fine_change) begin
         previous_dump_i <= '0;
         previous_dump_q <= '0;
+        older_dump_i    <= '0;
+        older_dump_q    <= '0;
       end
     end
   end
@@ -268,47 +286,67 @@ module costas_loop (
     if (!rst_n) begin
       partial_valid  <= 1'b0;
       partial_second <= 1'b0;
+      partial_cross  <= 1'b0;
       partial_low    <= '0;
       partial_high   <= '0;
       product_ready  <= 1'b0;
       product_second <= 1'b0;
+      product_cross  <= 1'b0;
       product        <= '0;
     end else if (restart || aid_again) begin
       partial_valid  <= 1'b0;
       partial_second <= 1'b0;
+      partial_cross  <= 1'b0;
       partial_low    <= '0;
       partial_high   <= '0;
       product_ready  <= 1'b0;
       product_second <= 1'b0;
+      product_cross  <= 1'b0;
       product        <= '0;
     end else begin
-      partial_valid  <= products_first || products_second;
-      partial_second <= products_second;
+      partial_valid  <= products_first || products_second || products_third || products_fourth;
+      partial_second <= products_second || products_fourth;
+      partial_cross  <= !aid_fine || products_third || products_fourth;
       partial_low    <= multiplier_a * multiplier_low;
       partial_high   <= multiplier_a * multiplier_high;
       product_ready  <= partial_valid;
       product_second <= partial_second;
-      product        <= (38'(partial_high) <<< 9) + 38'(partial_low);
+      product_cross  <= partial_cross;
+      product        <= (40'(partial_high) <<< 10) + 40'(partial_low);
     end
   end
 
   // BLOCK SUM AND FREQUENCY ERROR
   logic signed [41:0] block_sum;
   logic signed [41:0] block_scaled;
+  logic signed [41:0] dot_sum;
+  logic               dot_negative;     // fine stage: the cross product is subtracted
   logic signed [23:0] frequency_error;
   logic               error_ready;
   logic               block_pending;
 
-  assign block_scaled = aid_narrow ? (block_sum >>> NARROW_SCALE) : (block_sum >>> WIDE_SCALE);
+  assign dot_sum = block_sum + 42'(product);
+
+  always_comb begin
+    if (aid_fine) begin
+      block_scaled = block_sum >>> FINE_SCALE;
+    end else if (aid_narrow) begin
+      block_scaled = block_sum >>> NARROW_SCALE;
+    end else begin
+      block_scaled = block_sum >>> WIDE_SCALE;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       block_sum        <= '0;
+      dot_negative     <= 1'b0;
       block_pending    <= 1'b0;
       difference_ready <= 1'b0;
       block_end        <= 1'b0;
     end else if (restart || aid_again) begin
       block_sum        <= '0;
+      dot_negative     <= 1'b0;
       block_pending    <= 1'b0;
       difference_ready <= 1'b0;
       block_end        <= 1'b0;
@@ -318,18 +356,23 @@ module costas_loop (
       if (sample_block_end) begin
         block_pending <= 1'b1;
       end
-      if (product_ready && !product_second) begin
-        block_sum <= block_sum + 42'(product);
-      end else if (product_ready && product_second) begin
+      if (product_ready && !product_cross && !product_second) begin
+        block_sum <= dot_sum;
+      end else if (product_ready && !product_cross) begin
+        block_sum    <= '0;
+        dot_negative <= dot_sum < 42'sd0;
+      end else if (product_ready && (product_second != dot_negative)) begin
         block_sum <= block_sum - 42'(product);
+      end else if (product_ready) begin
+        block_sum <= block_sum + 42'(product);
       end
       if (block_end) begin
-        block_sum <= '0;
+        block_sum    <= '0;
+        dot_negative <= 1'b0;
       end
-      // a block ends once its last products are in, or at once in the
-      // narrow stage when its last sample closed no dump product
-      if (block_pending && !sample_taken && !products_first && !products_second
-          && !partial_valid && !product_ready && !difference_ready && !block_end) begin
+      // a block ends once its last products are in
+      if (block_pending && !sample_taken && !products_first && !products_second && !products_third
+          && !products_fourth && !partial_valid && !product_ready && !difference_ready && !block_end) begin
         block_pending <= 1'b0;
         block_end     <= 1'b1;
       end
@@ -347,8 +390,19 @@ module costas_loop (
   end
 
   // AID INTEGRATOR
-  assign aid_fast     = aid_narrow && (narrow_windows < 5'(FAST_WINDOWS));
-  assign error_scaled = aid_fast ? {error_hold, 25'd0} : {error_hold[23], error_hold, 24'd0};
+  // steps of twice the wide gain a unit of d in the narrow stage, half in the fine stage
+  assign aid_fine     = aid_narrow && (narrow_windows >= 5'(NARROW_WINDOWS));
+
+  always_comb begin
+    if (aid_fine) begin
+      error_scaled = {{2{error_hold[23]}}, error_hold, 23'd0};
+    end else if (aid_narrow) begin
+      error_scaled = {error_hold, 25'd0};
+    end else begin
+      error_scaled = {error_hold[23], error_hold, 24'd0};
+    end
+  end
+
   assign aid_step     = 48'(error_scaled >>> aid_gain_shift);
   assign stage_change = aid_updated && !aid_narrow && (wide_blocks == 10'(WIDE_BLOCKS - 1));
 
@@ -398,18 +452,19 @@ module costas_loop (
   end
 
   // HANDOVER TEST
-  // The narrow stage sums d over windows of 256 blocks from the stage change,
-  // and the Costas loop takes over once the last two windows together average
-  // below HANDOVER while squelch is released. Whole sums carry no start-up
-  // bias toward zero.
+  // d is summed over windows of 256 blocks from the end of the wide stage.
+  // From the second fine window on, the Costas loop takes over once the last
+  // two windows together average below HANDOVER while squelch is released.
+  // Whole sums carry no start-up bias toward zero.
   assign window_end     = error_ready && aid_narrow && (window_blocks == 8'd255);
+  assign fine_change    = window_end && (narrow_windows == 5'(NARROW_WINDOWS - 1));
   assign pair_limit     = {8'd0, aid_handover, 9'd0};
   assign window_final   = window_sum + 32'(error_hold);
   assign pair_now       = 33'(window_final) + 33'(window_last);
-  assign pair_settled   = (narrow_windows >= 5'd2) && !window_squelched && pair_small;
+  assign pair_settled   = (narrow_windows >= 5'(NARROW_WINDOWS + 2)) && !window_squelched && pair_small;
   assign handover       = pair_ready && pair_settled;
   assign narrow_timeout = pair_ready && !pair_settled
-                          && ((narrow_windows == 5'(NARROW_WINDOWS)) || (quiet_windows == 3'(QUIET_WINDOWS)));
+                          && ((narrow_windows == 5'(WINDOW_LIMIT)) || (quiet_windows == 3'(QUIET_WINDOWS)));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -451,11 +506,11 @@ module costas_loop (
   end
 
   // REARM
-  // After a handover the aid starts again from CARRIER_FREQ once 2,048
-  // in-phase outputs in a row have passed without carrier lock, taking the
-  // lock as it stood before each output. The count starts again when squelch
-  // is released, so that a signal back from a fade gets the whole run to
-  // pull in.
+  // After a handover the aid starts again from CARRIER_FREQ once 512
+  // in-phase outputs have passed without carrier lock, or 2,048 in a row once
+  // the handover has given a lock, taking the lock as it stood before each
+  // output. The count starts again when squelch is released, so that a
+  // signal back from a fade gets the whole run to pull in.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       squelch_seen <= 1'b1;
@@ -463,6 +518,18 @@ module costas_loop (
       squelch_seen <= 1'b1;
     end else if (mf_valid && !mf_phase) begin
       squelch_seen <= squelch;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      trial <= 1'b0;
+    end else if (restart || aid_again) begin
+      trial <= 1'b0;
+    end else if (handover) begin
+      trial <= 1'b1;
+    end else if (mf_valid && !mf_phase && carrier_lock) begin
+      trial <= 1'b0;
     end
   end
 

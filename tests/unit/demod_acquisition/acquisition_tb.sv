@@ -34,10 +34,10 @@ module acquisition_tb;
 
   initial begin
     //           column           rate      CTRL  CARRIER_FREQ CIC_CONFIG    SYMBOL_STEP   MF_CONFIG     TAP  CARRIER_LOOP TIMING_LOOP  AID_CONFIG    LOCK_CONFIG   SQUELCH  allowance
-    rates[0] = '{"256 k direct", 256000.0, 'h3, 'h0,         'h0005_0004, 'h0EFA_CACF, 'h070E_0022, 482, 'h110C,      'h0C06,      'h0009_0003, 'h00C0_0180, 'h100,   3000};
-    rates[1] = '{"100 k direct", 100000.0, 'h3, 'h0,         'h000B_000B, 'h1017_67DD, 'h070E_0020, 573, 'h120E,      'h0C06,      'h0008_0004, 'h00C0_0180, 'h100,   3000};
-    rates[2] = '{"32 k direct",  32000.0,  'h3, 'h0,         'h0012_0022, 'h0FEA_777C, 'h070E_0020, 803, 'h140F,      'h0C06,      'h0004_0005, 'h00C0_0180, 'h100,   3000};
-    rates[3] = '{"8 k direct",   8000.0,   'h3, 'h0,         'h001A_0089, 'h1008_6D12, 'h070E_0020, 780, 'h1611,      'h0C06,      'h0004_0007, 'h00C0_0180, 'h100,   3000};
+    rates[0] = '{"256 k direct", 256000.0, 'h3, 'h0,         'h0005_0004, 'h0EFA_CACF, 'h070E_0022, 482, 'h110C,      'h0C06,      'h001E_0003, 'h00C0_0180, 'h100,   3000};
+    rates[1] = '{"100 k direct", 100000.0, 'h3, 'h0,         'h000B_000B, 'h1017_67DD, 'h070E_0020, 573, 'h120E,      'h0C06,      'h001A_0004, 'h00C0_0180, 'h100,   3000};
+    rates[2] = '{"32 k direct",  32000.0,  'h3, 'h0,         'h0012_0022, 'h0FEA_777C, 'h070E_0020, 803, 'h140F,      'h0C06,      'h000D_0005, 'h00C0_0180, 'h100,   3000};
+    rates[3] = '{"8 k direct",   8000.0,   'h3, 'h0,         'h001A_0089, 'h1008_6D12, 'h070E_0020, 780, 'h1611,      'h0C06,      'h000E_0007, 'h00C0_0180, 'h100,   3000};
     if ($value$plusargs("aid_config=%h", aid_override)) begin
       foreach (rates[row]) begin
         rates[row].aid_config = aid_override;
