@@ -314,17 +314,20 @@ inside the allowance.
 
 With no uplink the channel stays squelched, so the aid never hands over and
 starts again every 768 symbols (256 in the wide stage and the four windows
-of the narrow stage), before its fine stage begins. An uplink that arrives is acquired by the stage that is
-running if it lies within the stage's reach, and otherwise by the next
-start. The reach of the narrow stage is ±2 symbol rates, so at 8 ksymbol/s
-an uplink 60 kHz off that arrives late in the wide stage waits for the next
-start, up to 768 symbols. Its acquisition can then take up to the allowance
-plus 768 symbols from its arrival, and one model run in eight with the
-alternating pattern at 10 dB missed that too. A good handover gives carrier
-lock within about 150 symbols, far inside the limit of 2,048 outputs, and
-the count starts again when a fade ends, so a restart doesn't cut into a
-Costas loop that is pulling in. The limit also leaves time to pull in a
-handover at 5% of the symbol rate.
+of the narrow stage), before its fine stage begins. An uplink that arrives
+is acquired by the stage that is running if it lies within the stage's
+reach, and otherwise by a later start. The reach of the narrow stage is ±2
+symbol rates, so at 8 ksymbol/s an uplink 60 kHz off that arrives late in
+a start waits for the next one. Once squelch is released the windows no
+longer end squelched, and the next start comes from the 16-window limit,
+or from a handover to a false null of the fine stage that gives no lock
+within 512 outputs. In the model's sweep of arrivals at 10 dB (under
+Acquisition, below) the uplink locked within 2,005 symbols of its arrival,
+inside the allowance.
+
+The count of 512 outputs applies only until the handover has given carrier
+lock, so a fade later on does not cut short a Costas loop that is pulling
+in again, and the count starts again when a fade ends.
 
 A handover needs squelch released, so the squelch threshold sets the input
 levels at which the aid can hand over. At 10 dB and 1,024 LSB a rail the
@@ -541,8 +544,8 @@ Other rates use the formulas of this chapter. ``model/demod_model.py``
 Acquisition
 -----------
 
-The figures below are printed by ``python3 model/loop_design.py --threads 2``
-on the model of commit 63b6556 (213 s). The acquisition runs start from a
+The figures below are printed by ``python3 model/loop_design.py --threads 4``
+on the model of commit 49d78ab (194 s). The acquisition runs start from a
 restart with the symbol timing 0.5 symbol out and the allowance's noise, 32
 symbol rates equivalent bandwidth. At each direct rate they take 60 kHz of
 either sign with a drift of either sign, and three data patterns at 10 dB
@@ -559,64 +562,72 @@ never gives symbol lock, so for it only carrier lock is judged.
      - lock at 10 dB, median and longest
      - lock at 20 dB, longest
    * - 256 k, random
-     - 2.7%
-     - 673, 815
-     - 537
+     - 0.5%
+     - 1,033, 1,050
+     - 1,033
    * - 256 k, alternating
-     - 3.6%
-     - 995, 1,105
-     - 544
+     - 0.5%
+     - 1,007, 1,038
+     - 984
    * - 256 k, all ones
-     - 1.4%
-     - 559, 695
+     - 0.3%
+     - 1,010, 1,063
      -
    * - 100 k, random
-     - 2.1%
-     - 746, 871
-     - 593
+     - 0.4%
+     - 1,091, 1,157
+     - 1,079
    * - 100 k, alternating
-     - 5.5%
-     - 1,480, 2,069
-     - 732
+     - 0.6%
+     - 1,118, 1,255
+     - 1,107
    * - 100 k, all ones
-     - 1.5%
-     - 737, 809
+     - 0.3%
+     - 1,037, 1,135
      -
    * - 32 k, random
-     - 2.3%
-     - 799, 1,049
-     - 695
+     - 0.7%
+     - 1,081, 1,118
+     - 1,085
    * - 32 k, alternating
-     - 3.2%
-     - 1,097, 1,386
-     - 687
+     - 1.1%
+     - 1,084, 1,115
+     - 1,103
    * - 32 k, all ones
-     - 2.1%
-     - 798, 899
+     - 0.4%
+     - 1,070, 1,102
      -
    * - 8 k, random
-     - 2.1%
-     - 1,045, 1,145
-     - 698
+     - 0.6%
+     - 1,089, 1,120
+     - 1,061
    * - 8 k, alternating
-     - 5.7%
-     - 1,574, 2,099
-     - 843
+     - 1.0%
+     - 1,346, 1,458
+     - 1,106
    * - 8 k, all ones
-     - 1.7%
-     - 857, 975
+     - 0.3%
+     - 1,103, 1,124
      -
 
 Every run locked, none needed a second start of the aid, every run ended
-within 41 Hz of the true offset, so none settled on an alias, and one run
-(32 ksymbol/s, random data, 10 dB) had one symbol error after lock. The aid
-hands over no sooner than two windows after the stage change, 512 symbols
-after ``ENABLE`` (480 at 256 ksymbol/s, where a block is 0.47 symbols).
-Carrier lock can come before the handover when the aid's residual is small,
-as in the partition runs below. At 10 dB a third of the input samples clip,
-which lowers every loop's gain and widens the spread. The longest figure is
-2,099 symbols, with the alternating pattern at 8 ksymbol/s, so the
-allowance of 3,000 symbols holds for every direct rate.
+within 46 Hz of the true offset, so none settled on an alias, and one run
+(32 ksymbol/s, random data, 10 dB) had one symbol error after lock. Every
+first handover came at the end of the sixth window, 1,024 symbols after
+``ENABLE`` (958 at 256 ksymbol/s, where a block is 0.47 symbols). At the end
+of the narrow stage the residual was at most 13.3% of the symbol rate (8
+ksymbol/s, alternating data, 10 dB), inside the fine stage's reach. The
+longest figure is 1,458 symbols, with the alternating pattern at 8
+ksymbol/s.
+
+The same acquisition at 10 to 10.5 dB, 20 to 60 kHz of either sign and
+±1 kHz/s, drawn at random 384 times at each direct rate with the
+alternating pattern (``--draws 384 --patterns alternating``, 481 s at six
+threads), locked in every run, at the latest at symbol 1,236, 1,283, 1,372
+and 1,506 at 256, 100, 32 and 8 ksymbol/s, with a largest first-handover
+residual of 1.6% of the symbol rate and no second start of the aid. 96
+draws a rate with random data and with all ones (``--draws 96 --patterns
+random,ones``) locked by symbol 1,261 and 1,157.
 
 The same runs with an uplink that arrives late, or fades, at 10 dB with
 random data at 45 kHz (two seeds each):
@@ -628,24 +639,28 @@ random data at 45 kHz (two seeds each):
      - 256 ksymbol/s
      - 8 ksymbol/s
    * - no signal for the first 700 symbols
-     - 656, 580
-     - 1,006, 1,034
+     - 1,051, 1,167
+     - 1,098, 1,163
    * - no signal for the first 1,500 symbols
-     - 882, 631
-     - 1,040, 1,026
+     - 936, 875
+     - 1,137, 1,159
    * - fade of 200 symbols from symbol 2,000
-     - 47, 55
      - 67, 76
+     - 76, 66
    * - fade of 1,000 symbols from symbol 2,000
-     - 107, 59
-     - 74, 158
+     - 98, 130
+     - 118, 105
    * - fade of 3,000 symbols from symbol 2,000
-     - 633, 531
-     - 978, 985
+     - 785, 887
+     - 988, 1,012
 
 The Costas loop bridges the fades of 200 and 1,000 symbols. In the fades of
 3,000 symbols the aid had started again and acquired the returning signal
-as a late uplink.
+as a late uplink. A sweep of the uplink's arrival from symbol 40 to 1,540
+in steps of 60, at 60 kHz of either sign with the matching drift, random
+and alternating data, 10 dB, at 256, 32 and 8 ksymbol/s (``--arrivals``,
+312 runs), locked in every run within 2,005 symbols of the
+arrival, the longest with the alternating pattern at 8 ksymbol/s.
 
 Three kinds of run keep the aid off:
 
@@ -711,7 +726,8 @@ lock are asserted by the allowance and stay asserted, and ``check_trace.py``
 then compares the soft symbols with the symbols sent.
 ``tests/unit/demod_loops/run.sh`` builds and runs the two 20 dB cases and
 two unit benches, and runs other stimulus cases named in ``CASES``. The
-figures below are from the RTL and model of commit 63b6556.
+figures below are from the RTL and model of commit 49d78ab, with the 20 dB
+cases at 2,000 symbols.
 
 .. list-table::
    :header-rows: 1
@@ -721,42 +737,42 @@ figures below are from the RTL and model of commit 63b6556.
      - model lock
      - errors after lock
      - SNR estimate
-   * - ``direct_256k``: +60 kHz, -1 kHz/s, random, 20 dB, 1,500 symbols
-     - 546
-     - 545
-     - 0 of 954
-     - 20.3 dB
-   * - ``direct_8k``: +60 kHz, -1 kHz/s, random, 20 dB, 1,700 symbols
-     - 687
-     - 677
-     - 0 of 1,013
-     - 20.0 dB
+   * - ``direct_256k``: +60 kHz, -1 kHz/s, random, 20 dB, 2,000 symbols
+     - 882
+     - 761
+     - 0 of 1,118
+     - 19.8 dB
+   * - ``direct_8k``: +60 kHz, -1 kHz/s, random, 20 dB, 2,000 symbols
+     - 1,092
+     - 985
+     - 0 of 908
+     - 20.7 dB
    * - ``edge_256k``: -60 kHz, -1 kHz/s, alternating, 10 dB
-     - 1,006
-     - 713
-     - 0 of 1,994
+     - 1,199
+     - 1,041
+     - 0 of 1,801
      - 10.0 dB
    * - ``edge_100k``: +60 kHz, +1 kHz/s, alternating, 10 dB
-     - 1,035
-     - 599
-     - 0 of 1,965
+     - 1,134
+     - 1,091
+     - 0 of 1,866
      - 10.2 dB
    * - ``edge_8k``: +60 kHz, +1 kHz/s, alternating, 10 dB
-     - 1,531
-     - 1,258
-     - 0 of 1,470
+     - 1,228
+     - 1,250
+     - 0 of 1,773
      - 11.2 dB
    * - ``late_256k``: +60 kHz, -1 kHz/s, random, 10 dB, no signal before
        symbol 1,500
-     - 2,169
-     - 2,048
-     - 0 of 2,326
-     - 10.0 dB
+     - 2,596
+     - 2,440
+     - 0 of 1,899
+     - 10.2 dB
    * - ``fade_8k``: +40 kHz, +1 kHz/s, random, 10 dB, no signal in symbols
        2,000 to 3,000
-     - 3,111
-     - 3,116
-     - 0 of 2,888
+     - 3,110
+     - 3,154
+     - 0 of 2,890
      - 10.2 dB
 
 The 10 dB cases run 3,000 symbols after the signal appears. The Costas bench
@@ -766,13 +782,14 @@ gains, so that the step stays at its clamp (least strobe spacing 256
 cycles). Each loop's latency assertion and the strobe spacing assertion
 were seen to fire on a broken update or on CIC samples every second cycle.
 
-At 20 dB the lock points differ by a few symbols because the model applies
-a loop update up to one CIC sample early and rounds its sine and cosine
-differently. At 10 dB these small differences change which noise the aid's
-test sees, so the two handovers fall in different windows and the lock
-points differ by hundreds of symbols, within the spread of the model's
-runs. At the end of the ``direct_8k`` run the carrier word was 59,790 Hz
-against a true offset of 59,788 Hz.
+At 20 dB both lock before the handover, while the aid still runs, as soon
+as its frequency comes close enough for the detectors, and the model
+applies a loop update up to one CIC sample early and rounds its sine and
+cosine differently, so the lock points differ by about a hundred symbols.
+At 10 dB these small differences change which noise the aid sees, and the
+lock points differ within the spread of the model's runs. At the end of
+the ``direct_8k`` run the carrier word was 59,761 Hz against a true
+offset of 59,750 Hz.
 
 What the model shows and what it doesn't
 ----------------------------------------
@@ -790,14 +807,6 @@ and the SNR estimator's accuracy. It does not show:
 - a real, two-sided subcarrier, or inputs weaker than the nominal level
 - acquisition below 10 dB Es/N0, where the aid's wide stage is too noisy to
   reach the narrow stage's range in 256 symbols
-- how often the alternating pattern at 10 dB misses the allowance. With 16
-  seeds (``--seeds 16 --patterns alternating --acquisition-only`` at
-  commit 842a387, 312 s)
-  three of its 256 runs at 60 kHz missed, at 256, 100 and 8 ksymbol/s,
-  each after a first handover 7 to 9% of the symbol rate off, which the
-  Costas loop could not pull in. The longest lock of the rest was 2,776
-  symbols, at 100 ksymbol/s. Sixteen further seeds (100 to 115) gave seven
-  misses, at every rate, so the chance is about 2%. A window pair's mean
-  is too noisy for that pattern at 10 dB to tell 1.5% from 6%, and no
-  stricter test or quicker restart that we ran on the model did better
-  at every rate.
+- a miss of the allowance that is rarer than about one run in 500: none of
+  the 1,536 random draws of the alternating pattern at 10 dB above, nor
+  the 768 with other data, missed

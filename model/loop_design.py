@@ -3,6 +3,7 @@
 
 import argparse
 import math
+import random
 import sys
 import time
 from concurrent.futures import ProcessPoolExecutor
@@ -267,6 +268,62 @@ def run_acquisition(threads, seeds, patterns):
               f"{max(locks) if locks else None}")
 
 
+def run_draws(threads, count, patterns):
+    """Acquisitions at random points of the envelope's edge, as the defect report on the alternating pattern drew them."""
+    print(f"Random draws: {count} acquisitions a direct rate and pattern, 10 to 10.5 dB, 20 to 60 kHz of either sign, "
+          "+-1 kHz/s (runs, missed 3,000 symbols, median and longest lock, largest first-handover residual, "
+          "runs with a second aid start)")
+    cases = []
+    for pattern in patterns:
+        draw = random.Random(f"draws {pattern}")
+        for rate in (256e3, 100e3, 32e3, 8e3):
+            for index in range(count):
+                offset = draw.uniform(20e3, 60e3) * draw.choice((1, -1))
+                drift = draw.choice((1000.0, -1000.0))
+                es_n0 = draw.uniform(10.0, 10.5)
+                cases.append((rate, offset, drift, es_n0, 5000 + index, 3000, False, 0.5, 0.0, pattern, ()))
+    results = {}
+    with ProcessPoolExecutor(max_workers=threads) as pool:
+        for result in pool.map(acquisition_case, cases, chunksize=2):
+            case, points, residuals, starts, first = result[:5]
+            results.setdefault((case[9], case[0]), []).append((first, residuals, starts))
+            if first is None or first > 3000:
+                print(f"  miss: {case[0] / 1e3:g}k {case[1]:+.0f} Hz {case[2]:+g} Hz/s {case[3]:.2f} dB seed {case[4]} "
+                      f"{case[9]}: handovers {points} residuals {residuals} starts {starts} lock {first}", flush=True)
+    for (pattern, rate), runs in results.items():
+        locks = [first for first, _, _ in runs if first is not None]
+        missed = sum(first is None or first > 3000 for first, _, _ in runs)
+        residual = max([abs(residuals[0]) for _, residuals, _ in runs if residuals] or [0.0])
+        print(f"  {rate / 1e3:g}k {pattern}: {len(runs)} runs, {missed} missed, lock median "
+              f"{int(np.median(locks)) if locks else None} longest {max(locks) if locks else None}, residual "
+              f"{residual:.2f}%, restarted {sum(starts > 1 for _, _, starts in runs)}", flush=True)
+
+
+def run_arrivals(threads):
+    """An uplink at 60 kHz that arrives at points spread over the aid's starts on zero input."""
+    print("Late uplink at 10 dB, 60 kHz of either sign with the matching drift: arrival symbol from 40 to 1,540 in "
+          "steps of 60 (longest lock after the arrival and its case)")
+    cases = []
+    for rate in (256e3, 32e3, 8e3):
+        for arrival in range(40, 1600, 60):
+            for offset, drift in ((60e3, -1000.0), (-60e3, 1000.0)):
+                for pattern in ("alternating", "random"):
+                    cases.append((rate, offset, drift, 10.0, 300 + arrival, arrival + 3800, False, 0.5, 0.0, pattern,
+                                  ((0, arrival),)))
+    longest = {}
+    with ProcessPoolExecutor(max_workers=threads) as pool:
+        for result in pool.map(acquisition_case, cases, chunksize=2):
+            case, points, residuals, starts, first = result[:5]
+            arrival = case[10][0][1]
+            after = None if first is None else first - arrival
+            key = (case[0], case[9])
+            if after is None or after > longest.get(key, (-1,))[0]:
+                longest[key] = (99999 if after is None else after, arrival, case[1], starts)
+    for (rate, pattern), (after, arrival, offset, starts) in sorted(longest.items()):
+        print(f"  {rate / 1e3:g}k {pattern}: {len(cases) // 6} runs, longest {after} after an arrival at {arrival} "
+              f"({offset / 1e3:+g} kHz, {starts} aid starts)", flush=True)
+
+
 def snr_case(case):
     es_n0, seed = case
     rate = 32e3
@@ -297,8 +354,8 @@ REGISTER_ADDRESS = {
 }
 
 STIMULUS = {
-    "direct_256k": dict(rate=256e3, offset=60e3, drift=-1000.0, es_n0=20.0, symbols=1500, allowance=1000),
-    "direct_8k": dict(rate=8e3, offset=60e3, drift=-1000.0, es_n0=20.0, symbols=1700, allowance=1500),
+    "direct_256k": dict(rate=256e3, offset=60e3, drift=-1000.0, es_n0=20.0, symbols=2000, allowance=1500),
+    "direct_8k": dict(rate=8e3, offset=60e3, drift=-1000.0, es_n0=20.0, symbols=2000, allowance=1500),
     "edge_256k": dict(rate=256e3, offset=-60e3, drift=-1000.0, es_n0=10.0, symbols=3000, allowance=3000,
                       pattern="alternating"),
     "edge_100k": dict(rate=100e3, offset=60e3, drift=1000.0, es_n0=10.0, symbols=3000, allowance=3000,
@@ -362,9 +419,20 @@ def main():
     parser.add_argument("--patterns", default=",".join(PATTERNS))
     parser.add_argument("--stimulus", choices=sorted(STIMULUS))
     parser.add_argument("--out", default="build/dsp_loops")
+    parser.add_argument("--draws", type=int, default=0,
+                        help="run only this many random draws at the envelope's edge for each rate and pattern")
+    parser.add_argument("--arrivals", action="store_true", help="run only the sweep of a late uplink's arrival")
     arguments = parser.parse_args()
     if arguments.stimulus:
         write_stimulus(arguments.stimulus, f"{arguments.out}/{arguments.stimulus}")
+        return 0
+    if arguments.draws or arguments.arrivals:
+        started = time.time()
+        if arguments.draws:
+            run_draws(arguments.threads, arguments.draws, arguments.patterns.split(","))
+        if arguments.arrivals:
+            run_arrivals(arguments.threads)
+        print(f"Model time {time.time() - started:.0f} s")
         return 0
     print_registers()
     print_loops()
