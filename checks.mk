@@ -238,12 +238,13 @@ unit-selector: $(SELECTOR_BENCH)
 
 # ACQUISITION AT THE PARTITION PORTS
 # The partition's RTL with the loop design's 256 ksymbol/s direct values
-# acquires an uplink that arrives while the aid searches on zero input, and
-# acquires at 10 dB Es/N0 near the edge of the Doppler envelope, each within
-# the allowance and holding lock to the end of the run.
+# acquires an uplink that arrives while the aid searches on zero input,
+# locks again after a fade, and acquires at 10 dB Es/N0 near the edge of the
+# Doppler envelope, each within the allowance and holding lock to the end of
+# the run.
 # acquisition-rates runs the envelope's edge at every direct rate, outside
 # CI. ACQUISITION_RTL names another RTL folder to run the same benches on,
-# and ACQUISITION_ARGS adds plusargs, such as +aid_config=001E0003 for a
+# and ACQUISITION_ARGS adds plusargs, such as +aid_config=00090003 for a
 # design whose loop design gave other AID_CONFIG values.
 ACQUISITION := $(BUILD)/unit/acquisition
 ACQUISITION_BENCH := tests/unit/demod_acquisition/acquisition_tb.sv

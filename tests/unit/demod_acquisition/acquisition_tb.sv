@@ -50,15 +50,20 @@ module acquisition_tb;
   localparam int RUN_SYMBOLS = 4000;
 
   // AID TIMING
-  // A block is 16 CIC samples. The wide stage runs for 512 blocks and the
-  // narrow stage tests at the end of each window of 256 from its second on,
-  // so the first handover comes 1,024 blocks after ENABLE or a whole number
-  // of windows later. A start in the narrow stage comes at a window's end
-  // too, which keeps that grid. After a handover the aid starts again once
-  // 2,048 in-phase outputs in a row have lacked carrier lock, and not before.
-  localparam int HANDOVER_EARLIEST_BLOCKS = 1024;
+  // A block is 16 CIC samples. The wide stage runs for 512 blocks and is
+  // followed by windows of 256 blocks, four narrow and then fine. The aid
+  // tests at the end of each fine window from the second on, so a handover
+  // comes 2,048 blocks after the aid starts or a whole number of windows
+  // later. A start within the narrow or fine stage comes at a window's end,
+  // which keeps that grid.
+  // After a handover the aid starts again once 512 in-phase outputs have
+  // passed without carrier lock. Once the handover has given carrier lock it
+  // waits for 2,048 in a row without it instead. Either count starts again
+  // when squelch is released.
+  localparam int HANDOVER_EARLIEST_BLOCKS = 2048;
   localparam int WINDOW_BLOCKS = 256;
   localparam int GRID_SLACK_BLOCKS = 2;
+  localparam int RESTART_TRIAL = 512;
   localparam int RESTART_UNLOCKED = 2048;
 
   localparam int LEAD_SYMBOLS = 64;       // signal before ENABLE rises
@@ -224,10 +229,13 @@ module acquisition_tb;
     pattern_t    pattern;
     int unsigned seed;
     int          arrival;               // late uplink: symbols after ENABLE
+    int          fade_at;               // fade: symbols after ENABLE
+    int          fade_length;
   } case_t;
 
   bit          signal_on = 1'b0;
   bit          signal_restart = 1'b0;
+  bit          signal_faded = 1'b0;      // noise alone
   case_t       signal_case;
   real         signal_rate;
   real         noise_sigma;
@@ -290,6 +298,7 @@ module acquisition_tb;
         real    time_s;
         real    turns;
         real    phase;
+        real    amplitude;
         longint symbol;
         bit     clip_i;
         bit     clip_q;
@@ -317,8 +326,9 @@ module acquisition_tb;
 
         turns = signal_case.offset_hz * time_s + 0.5 * signal_case.drift_hz_s * time_s * time_s;
         phase = 2.0 * PI * (turns - $floor(turns)) + start_phase;
-        smp_i <= 12'(to_sample(AMPLITUDE * data * $cos(phase) + noise_i, clip_i));
-        smp_q <= 12'(to_sample(AMPLITUDE * data * $sin(phase) + noise_q, clip_q));
+        amplitude = signal_faded ? 0.0 : AMPLITUDE * data;
+        smp_i <= 12'(to_sample(amplitude * $cos(phase) + noise_i, clip_i));
+        smp_q <= 12'(to_sample(amplitude * $sin(phase) + noise_q, clip_q));
         if (clip_i || clip_q) begin
           samples_clipped <= samples_clipped + 1;
         end
@@ -347,12 +357,17 @@ module acquisition_tb;
   // PORT MONITOR
   // lock_from is the symbol from which both lock pins have stayed set, or -1
   // while either is clear. unlocked_run counts the in-phase outputs in a row
-  // at which carrier lock was clear.
+  // at which carrier lock was clear. locked_output is the last output with
+  // carrier lock set and released_output the output count at the last
+  // release of squelch.
 
   int     symbols_out = 0;
   int     lock_from = -1;
   int     lock_falls = 0;
   int     unlocked_run = 0;
+  int     locked_output = -1;
+  int     released_output = -1;
+  logic   squelch_before = 1'b1;
   bit     watching = 1'b0;
 
   always @(negedge clk) begin
@@ -364,7 +379,14 @@ module acquisition_tb;
     if (sym_valid === 1'b1) begin
       symbols_out <= symbols_out + 1;
       unlocked_run <= stat_carrier_lock === 1'b1 ? 0 : unlocked_run + 1;
+      if (stat_carrier_lock === 1'b1) begin
+        locked_output <= symbols_out;
+      end
     end
+    if (squelch_before === 1'b1 && stat_squelch === 1'b0) begin
+      released_output <= symbols_out;
+    end
+    squelch_before <= stat_squelch;
     if (!locked) begin
       if (lock_from >= 0) begin
         lock_falls <= lock_falls + 1;
@@ -395,15 +417,23 @@ module acquisition_tb;
     real    average_hz;                 // the window's average against the offset
     bit     active_seen;
     bit     active;                     // the bit at the last read
+    longint start_cycle;                // ENABLE or the last rise after a fall
     int     fall_output;                // symbols_out at the last fall
+    int     lock_output;                // the first output with carrier lock after it, or -1
     int     starts;                     // rises of the bit after a fall
-    int     early_starts;               // of those, with fewer than RESTART_UNLOCKED unlocked outputs
-    int     early_run;                  // the shortest such run of unlocked outputs
-    int     late_run;                   // the longest unlocked run past RESTART_UNLOCKED with the aid idle
+    int     early_starts;               // of those, before the restart rule allowed
+    int     early_count;                // the counted outputs at the first of them
+    int     early_limit;
+    int     late_count;                 // the largest count past the limit with the aid idle
+    int     late_limit;
+    int     misplaced;                  // falls off the window grid of the start before them
+    real    misplaced_blocks;           // the first of them, in blocks after that start
   } aid_t;
 
   localparam aid_t AID_IDLE = '{count: 0, symbol: -1, first_cycles: -1, first_average_hz: 0.0, residual_hz: 0.0, average_hz: 0.0,
-                                active_seen: 1'b0, active: 1'b0, fall_output: 0, starts: 0, early_starts: 0, early_run: 0, late_run: 0};
+                                active_seen: 1'b0, active: 1'b0, start_cycle: 0, fall_output: 0, lock_output: -1, starts: 0,
+                                early_starts: 0, early_count: 0, early_limit: 0, late_count: 0, late_limit: 0,
+                                misplaced: 0, misplaced_blocks: 0.0};
 
   longint enable_cycle;
 
@@ -411,10 +441,33 @@ module acquisition_tb;
     return real'($signed(word)) * CLOCK_RATE / 4294967296.0;
   endfunction
 
+  function automatic longint block_cycles(input rate_t values);
+    int ratio;
+    ratio = int'(values.cic_config[12:0]);
+    ratio = ratio < 4 ? 4 : (ratio > 4096 ? 4096 : ratio);
+    return 64 * ratio;
+  endfunction
+
+  // A handover lies HANDOVER_EARLIEST_BLOCKS after the aid's start or a
+  // whole number of windows later. A fall within GRID_SLACK_BLOCKS of that
+  // grid counts as on it, for the CIC's phase at the start, the pipeline
+  // behind the test and the polling.
+  function automatic bit on_window_grid(input rate_t values, input longint since_start);
+    longint earliest;
+    longint grid_phase;
+    earliest = (HANDOVER_EARLIEST_BLOCKS - GRID_SLACK_BLOCKS) * block_cycles(values);
+    if (since_start < earliest) begin
+      return 1'b0;
+    end
+    grid_phase = (since_start - earliest) % (WINDOW_BLOCKS * block_cycles(values));
+    return grid_phase < 2 * GRID_SLACK_BLOCKS * block_cycles(values);
+  endfunction
+
   int cycles_per_symbol;
 
   task automatic watch_until(input case_t setting, input int reference, input int last_symbol,
                             inout aid_t aid);
+    rate_t       values;
     logic [31:0] word;
     logic [31:0] status;
     real         last_residual_hz;
@@ -424,29 +477,50 @@ module acquisition_tb;
     longint      quiet_since;
     int          seen;
 
+    values = rates[setting.rate];
     residual_sum = 0.0;
     seen = symbols_out;
     quiet_since = cycle;
     while (symbols_out < last_symbol) begin
       longint sample;
+      int     since_release;
+      int     trial_count;
+      int     locked_count;
       sample = sample_index;
-      int since_handover;
       cfg_read(FREQ_WORD, word);
       cfg_read(STATUS, status);
 
-      // Unlocked outputs since the handover, with one output of slack
+      // Restart counts after a handover, each with one output of slack
       // either way, since the aid takes carrier lock as it stood before
-      // each output.
-      since_handover = symbols_out - aid.fall_output;
-      if (unlocked_run < since_handover) begin
-        since_handover = unlocked_run;
+      // each output. A lock that came within the last two outputs before a
+      // start may not have been seen by the aid.
+      if (aid.count > 0 && !aid.active && aid.lock_output < 0 && locked_output >= aid.fall_output - 1) begin
+        aid.lock_output = locked_output;
       end
+      since_release = symbols_out - released_output;
+      trial_count = symbols_out - aid.fall_output;
+      if (since_release < trial_count) begin
+        trial_count = since_release;
+      end
+      locked_count = unlocked_run;
+      if (since_release < locked_count) begin
+        locked_count = since_release;
+      end
+
       if (status[AID_ACTIVE]) begin
         if (!aid.active && aid.count > 0) begin
+          bit after_lock;
+          int counted;
+          int limit;
+          after_lock = aid.lock_output >= 0 && aid.lock_output < symbols_out - 2;
+          counted = after_lock ? locked_count : trial_count;
+          limit = after_lock ? RESTART_UNLOCKED : RESTART_TRIAL;
           aid.starts++;
-          if (since_handover < RESTART_UNLOCKED - 1) begin
-            if (aid.early_starts == 0 || since_handover < aid.early_run) begin
-              aid.early_run = since_handover;
+          aid.start_cycle = cycle;
+          if (counted < limit - 1) begin
+            if (aid.early_starts == 0) begin
+              aid.early_count = counted;
+              aid.early_limit = limit;
             end
             aid.early_starts++;
           end
@@ -464,8 +538,16 @@ module acquisition_tb;
       end else if (aid.active) begin
         aid.active = 1'b0;
         aid.fall_output = symbols_out;
+        aid.lock_output = -1;
         if (aid.count == 0) begin
           aid.first_cycles = cycle - enable_cycle;
+          aid.start_cycle = enable_cycle;
+        end
+        if (!on_window_grid(values, cycle - aid.start_cycle)) begin
+          if (aid.misplaced == 0) begin
+            aid.misplaced_blocks = real'(cycle - aid.start_cycle) / real'(block_cycles(values));
+          end
+          aid.misplaced++;
         end
         aid.count++;
         aid.symbol = symbols_out - reference;
@@ -477,9 +559,17 @@ module acquisition_tb;
         read_symbols.delete();
         read_residuals.delete();
         residual_sum = 0.0;
-      end else if (aid.count > 0 && since_handover > RESTART_UNLOCKED + 1 && since_handover > aid.late_run) begin
-        aid.late_run = since_handover;
+      end else if (aid.count > 0) begin
+        int counted;
+        int limit;
+        counted = aid.lock_output >= 0 ? locked_count : trial_count;
+        limit = aid.lock_output >= 0 ? RESTART_UNLOCKED : RESTART_TRIAL;
+        if (counted > limit + 1 && counted > aid.late_count) begin
+          aid.late_count = counted;
+          aid.late_limit = limit;
+        end
       end
+
       if (symbols_out != seen) begin
         seen = symbols_out;
         quiet_since = cycle;
@@ -502,15 +592,10 @@ module acquisition_tb;
   function automatic string case_name(input case_t setting);
     string pattern;
     pattern = setting.pattern == ALTERNATING ? "alternating" : "random";
-    return $sformatf("%s, %+0.0f Hz, %+0.0f Hz/s, %0.1f dB, %s data, seed %0d", rates[setting.rate].name,
-                     setting.offset_hz, setting.drift_hz_s, setting.es_n0_db, pattern, setting.seed);
-  endfunction
-
-  function automatic longint block_cycles(input rate_t values);
-    int ratio;
-    ratio = int'(values.cic_config[12:0]);
-    ratio = ratio < 4 ? 4 : (ratio > 4096 ? 4096 : ratio);
-    return 64 * ratio;
+    return $sformatf("%s, %+0.0f Hz, %+0.0f Hz/s, %0.2f dB, %s data, seed %0d%s", rates[setting.rate].name,
+                     setting.offset_hz, setting.drift_hz_s, setting.es_n0_db, pattern, setting.seed,
+                     setting.fade_length > 0 ? $sformatf(", fade of %0d symbols from symbol %0d", setting.fade_length,
+                                                         setting.fade_at) : "");
   endfunction
 
   // Symbols are counted from the reference symbol: ENABLE, or the uplink's
@@ -523,8 +608,6 @@ module acquisition_tb;
     string       handover;
     real         residual_share;
     real         end_offset_hz;
-    longint      earliest;
-    longint      grid_phase;
     logic [31:0] word;
 
     values = rates[setting.rate];
@@ -541,24 +624,17 @@ module acquisition_tb;
       cases_locked++;
     end
 
-    // A fall within GRID_SLACK_BLOCKS of a window's end counts as at it,
-    // for the CIC's phase at ENABLE and the pipeline behind the test.
-    earliest = (HANDOVER_EARLIEST_BLOCKS - GRID_SLACK_BLOCKS) * block_cycles(values);
-    grid_phase = (aid.first_cycles - earliest) % (WINDOW_BLOCKS * block_cycles(values));
-    if (aid.count > 0 && aid.first_cycles < earliest) begin
-      causes = {causes, $sformatf("; the aid handed over %0d blocks after ENABLE, before the end of its wide stage and two narrow windows (1,024 blocks)",
-                                  aid.first_cycles / block_cycles(values))};
-    end else if (aid.count > 0 && grid_phase >= 2 * GRID_SLACK_BLOCKS * block_cycles(values)) begin
-      causes = {causes, $sformatf("; the aid handed over %0d blocks after ENABLE, not at the end of a narrow window (1,024 blocks and every %0d after)",
-                                  aid.first_cycles / block_cycles(values), WINDOW_BLOCKS)};
+    if (aid.misplaced > 0) begin
+      causes = {causes, $sformatf("; %0d handovers off the window grid, the first %0.1f blocks after the aid started, not %0d blocks after it or a whole number of %0d-block windows later",
+                                  aid.misplaced, aid.misplaced_blocks, HANDOVER_EARLIEST_BLOCKS, WINDOW_BLOCKS)};
     end
     if (aid.early_starts > 0) begin
-      causes = {causes, $sformatf("; the aid started again %0d times after a handover with as few as %0d in-phase outputs in a row without carrier lock, not %0d",
-                                  aid.early_starts, aid.early_run, RESTART_UNLOCKED)};
+      causes = {causes, $sformatf("; the aid started again %0d times after a handover too soon, the first after %0d counted in-phase outputs against a limit of %0d",
+                                  aid.early_starts, aid.early_count, aid.early_limit)};
     end
-    if (aid.late_run > 0) begin
-      causes = {causes, $sformatf("; the aid had not started again after a handover with %0d in-phase outputs in a row without carrier lock, beyond %0d",
-                                  aid.late_run, RESTART_UNLOCKED)};
+    if (aid.late_count > 0) begin
+      causes = {causes, $sformatf("; the aid had not started again after a handover with %0d counted in-phase outputs against a limit of %0d",
+                                  aid.late_count, aid.late_limit)};
     end
 
     cases_run++;
@@ -594,12 +670,15 @@ module acquisition_tb;
   // ENVELOPE CASE
   // The signal runs for LEAD_SYMBOLS before the restart, so a pattern is
   // already in place when ENABLE rises. Lock is judged over RUN_SYMBOLS from
-  // ENABLE.
+  // ENABLE, or from the signal's return after a fade. A fade leaves the
+  // noise on and must begin in lock.
 
   task automatic run_envelope(input string label, input case_t setting);
     rate_t values;
     aid_t  aid;
     int    enable_at;
+    int    reference;
+    string causes;
 
     values = rates[setting.rate];
     cycles_per_symbol = int'(CLOCK_RATE / values.symbol_rate);
@@ -614,9 +693,22 @@ module acquisition_tb;
     @(negedge clk);
     lock_falls = 0;
     watching = 1'b1;
-    watch_until(setting, enable_at, enable_at + RUN_SYMBOLS, aid);
+    reference = enable_at;
+    causes = "";
+    if (setting.fade_length > 0) begin
+      watch_until(setting, enable_at, enable_at + setting.fade_at, aid);
+      if (lock_from < 0) begin
+        causes = {causes, $sformatf("; no lock when the fade began at symbol %0d", setting.fade_at)};
+      end
+      signal_faded = 1'b1;
+      watch_until(setting, enable_at, enable_at + setting.fade_at + setting.fade_length, aid);
+      signal_faded = 1'b0;
+      reference = symbols_out;
+      lock_falls = 0;
+    end
+    watch_until(setting, reference, reference + RUN_SYMBOLS, aid);
     watching = 1'b0;
-    judge(label, setting, enable_at, aid, "");
+    judge(label, setting, reference, aid, causes);
   endtask
 
   // LATE UPLINK CASE
@@ -671,11 +763,13 @@ module acquisition_tb;
   // late_uplink: 20 dB from 30 to 60 kHz of either sign at 256 ksymbol/s,
   // arriving from symbol 484 to 1,500, so at points spread over the aid's
   // stages and starts on zero input (a start lasts 1,536 blocks, 719
-  // symbols at this rate).
+  // symbols at this rate). Two more cases fade at 10 dB once locked, for
+  // 1,000 symbols, which the Costas loop bridges, and for 3,000, in which
+  // the aid starts again.
   // envelope_edge: 10 dB near the envelope's edge at 256 ksymbol/s.
   // envelope_rates: +-60 kHz at every direct rate (+rate=N for one row).
   // one: a single case from plusargs (+rate, +offset, +drift, +es_n0,
-  // +seed, +pattern=alternating).
+  // +seed, +pattern=alternating, +fade_at and +fade_length).
   // The edge cases were taken from 192 acquisitions at random offsets, drifts
   // and seeds as those whose noise drew the aid furthest from the offset.
   // A seed gives the same samples only with the same $urandom generator.
@@ -684,8 +778,9 @@ module acquisition_tb;
   string test;
 
   task automatic add(input int rate, input real offset_hz, input real drift_hz_s, input real es_n0_db,
-                     input pattern_t pattern, input int unsigned seed, input int arrival = 0);
-    cases.push_back('{rate, offset_hz, drift_hz_s, es_n0_db, pattern, seed, arrival});
+                     input pattern_t pattern, input int unsigned seed, input int arrival = 0,
+                     input int fade_at = 0, input int fade_length = 0);
+    cases.push_back('{rate, offset_hz, drift_hz_s, es_n0_db, pattern, seed, arrival, fade_at, fade_length});
   endtask
 
   task automatic build_cases();
@@ -700,6 +795,8 @@ module acquisition_tb;
         add(0, -55000.0,  1000.0, 20.0, RANDOM, 106, 1000);
         add(0,  60000.0, -1000.0, 20.0, RANDOM, 107, 1384);
         add(0, -60000.0,  1000.0, 20.0, RANDOM, 108, 1500);
+        add(0,  45000.0, -1000.0, 10.0, RANDOM, 109, 0, 2000, 1000);
+        add(0, -45000.0,  1000.0, 10.0, RANDOM, 110, 0, 2000, 3000);
       end
       "envelope_edge": begin
         add(0, -22518.0,  1000.0, 10.0, ALTERNATING, 1001);
@@ -733,12 +830,14 @@ module acquisition_tb;
       "one": begin
         case_t setting;
         string pattern;
-        setting = '{0, 0.0, 0.0, 10.0, RANDOM, 1, 0};
+        setting = '{0, 0.0, 0.0, 10.0, RANDOM, 1, 0, 0, 0};
         void'($value$plusargs("rate=%d", setting.rate));
         void'($value$plusargs("offset=%f", setting.offset_hz));
         void'($value$plusargs("drift=%f", setting.drift_hz_s));
         void'($value$plusargs("es_n0=%f", setting.es_n0_db));
         void'($value$plusargs("seed=%d", setting.seed));
+        void'($value$plusargs("fade_at=%d", setting.fade_at));
+        void'($value$plusargs("fade_length=%d", setting.fade_length));
         if ($value$plusargs("pattern=%s", pattern) && pattern == "alternating") begin
           setting.pattern = ALTERNATING;
         end
@@ -765,7 +864,8 @@ module acquisition_tb;
     // Watchdog: twice the cases' nominal length
     budget_ns = 0.0;
     foreach (cases[index]) begin
-      budget_ns += 2.0 * (LEAD_SYMBOLS + cases[index].arrival + RUN_SYMBOLS) * 1.0e9 / rates[cases[index].rate].symbol_rate;
+      budget_ns += 2.0 * (LEAD_SYMBOLS + cases[index].arrival + cases[index].fade_at + cases[index].fade_length + RUN_SYMBOLS)
+                   * 1.0e9 / rates[cases[index].rate].symbol_rate;
     end
     fork
       begin
@@ -779,7 +879,7 @@ module acquisition_tb;
     foreach (cases[index]) begin
       string label;
       label = $sformatf("%s %0d", test, index + 1);
-      if (test == "late_uplink") begin
+      if (cases[index].arrival > 0) begin
         run_late(label, cases[index]);
       end else begin
         run_envelope(label, cases[index]);
