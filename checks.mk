@@ -241,7 +241,9 @@ unit-selector: $(SELECTOR_BENCH)
 # acquires an uplink that arrives while the aid searches on zero input,
 # locks again after a fade, and acquires at 10 dB Es/N0 near the edge of the
 # Doppler envelope, each within the allowance and holding lock to the end of
-# the run.
+# the run. The alternating set repeats the draws of the alternating pattern
+# at 10 dB on which the aid of commit 1b07c78 missed the allowance, and
+# passes only when every case passes.
 # acquisition-rates runs the envelope's edge at every direct rate, outside
 # CI. ACQUISITION_RTL names another RTL folder to run the same benches on,
 # and ACQUISITION_ARGS adds plusargs, such as +aid_config=00090003 for a
@@ -265,10 +267,13 @@ tail -1 $(ACQUISITION)/$(1).log | grep -qx 'BENCH PASS' || (tail -3 $(ACQUISITIO
 echo "PASS $(1): $$(grep -h 'BENCH SUMMARY' $(ACQUISITION)/$(1).log)"
 endef
 
-.PHONY: unit-acquisition-late unit-acquisition-edge acquisition-rates $(addprefix acquisition-rate-,$(ACQUISITION_RATES))
+.PHONY: unit-acquisition-late unit-acquisition-edge unit-acquisition-alternating acquisition-rates $(addprefix acquisition-rate-,$(ACQUISITION_RATES))
 
 unit-acquisition-late: $(PARTITION_FILES) $(ACQUISITION_BENCH)
 	$(call acquisition_run,late_uplink,+test=late_uplink)
+
+unit-acquisition-alternating: $(PARTITION_FILES) $(ACQUISITION_BENCH)
+	$(call acquisition_run,alternating_256k,+test=alternating_256k)
 
 # A case that fails on this design stays in as a listed miss (README,
 # weaknesses). The target passes only while exactly the listed cases fail

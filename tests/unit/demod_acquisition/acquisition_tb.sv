@@ -767,6 +767,12 @@ module acquisition_tb;
   // 1,000 symbols, which the Costas loop bridges, and for 3,000, in which
   // the aid starts again.
   // envelope_edge: 10 dB near the envelope's edge at 256 ksymbol/s.
+  // alternating_256k: the alternating pattern at 10 to 10.5 dB and 20 to
+  // 60 kHz at 256 ksymbol/s, drawn at random. The design of commit 1b07c78,
+  // with its own AID_CONFIG of 0x00090003, missed the allowance in 10 of 400
+  // such draws after a first handover 4 to 9% of Rs off, and those are
+  // cases 1 to 10. Cases 11 and 12 locked after symbol 2,300 on it and 13 to
+  // 16 before symbol 1,500.
   // envelope_rates: +-60 kHz at every direct rate (+rate=N for one row).
   // one: a single case from plusargs (+rate, +offset, +drift, +es_n0,
   // +seed, +pattern=alternating, +fade_at and +fade_length).
@@ -813,6 +819,24 @@ module acquisition_tb;
         add(0,  30547.0, -1000.0, 10.0, RANDOM,      1046);
         add(0,  55570.0, -1000.0, 10.0, RANDOM,      1034);
         add(0, -27322.0, -1000.0, 10.0, RANDOM,      1004);
+      end
+      "alternating_256k": begin
+        add(0,   41925.0, -1000.0, 10.14, ALTERNATING, 5029);
+        add(0,   45579.0, -1000.0, 10.03, ALTERNATING, 5038);
+        add(0,  -32312.0,  1000.0, 10.40, ALTERNATING, 5060);
+        add(0,   51965.0,  1000.0, 10.41, ALTERNATING, 5077);
+        add(0,   37931.0, -1000.0, 10.36, ALTERNATING, 5144);
+        add(0,  -36418.0,  1000.0, 10.09, ALTERNATING, 5279);
+        add(0,  -56991.0, -1000.0, 10.21, ALTERNATING, 5334);
+        add(0,  -54887.0,  1000.0, 10.12, ALTERNATING, 5348);
+        add(0,   45781.0, -1000.0, 10.37, ALTERNATING, 5384);
+        add(0,   24828.0, -1000.0, 10.00, ALTERNATING, 5397);
+        add(0,   39672.0,  1000.0, 10.35, ALTERNATING, 5286);
+        add(0,   34933.0,  1000.0, 10.47, ALTERNATING, 5192);
+        add(0,   58413.0,  1000.0, 10.12, ALTERNATING, 5217);
+        add(0,   58714.0, -1000.0, 10.35, ALTERNATING, 5177);
+        add(0,  -58642.0, -1000.0, 10.22, ALTERNATING, 5266);
+        add(0,  -20673.0, -1000.0, 10.04, ALTERNATING, 5165);
       end
       "envelope_rates": begin
         if (!$value$plusargs("rate=%d", only_rate)) begin
