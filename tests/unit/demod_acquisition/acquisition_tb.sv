@@ -774,6 +774,8 @@ module acquisition_tb;
   // cases 1 to 10. Cases 11 and 12 locked after symbol 2,300 on it and 13 to
   // 16 before symbol 1,500.
   // envelope_rates: +-60 kHz at every direct rate (+rate=N for one row).
+  // Below 256 ksymbol/s two more alternating cases drift outward from
+  // 59.4 kHz, which stays within 60 kHz over an 8 ksymbol/s run.
   // one: a single case from plusargs (+rate, +offset, +drift, +es_n0,
   // +seed, +pattern=alternating, +fade_at and +fade_length).
   // The edge cases were taken from 192 acquisitions at random offsets, drifts
@@ -848,6 +850,10 @@ module acquisition_tb;
             add(rate, -60000.0,  1000.0, 10.0, RANDOM,      12 + 10 * rate);
             add(rate,  60000.0, -1000.0, 10.0, ALTERNATING, 13 + 10 * rate);
             add(rate, -60000.0,  1000.0, 10.0, ALTERNATING, 14 + 10 * rate);
+            if (rate > 0) begin
+              add(rate,  59400.0,  1000.0, 10.0, ALTERNATING, 15 + 10 * rate);
+              add(rate, -59400.0, -1000.0, 10.0, ALTERNATING, 16 + 10 * rate);
+            end
           end
         end
       end
