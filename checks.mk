@@ -275,9 +275,9 @@ unit-acquisition-late: $(PARTITION_FILES) $(ACQUISITION_BENCH)
 unit-acquisition-alternating: $(PARTITION_FILES) $(ACQUISITION_BENCH)
 	$(call acquisition_run,alternating_256k,+test=alternating_256k)
 
-# A case that fails on this design stays in as a listed miss (README,
-# weaknesses). The target passes only while exactly the listed cases fail
-# and the bench ran to its summary.
+# A case that fails on a design stays in as a listed miss (README,
+# weaknesses), and the target passes only while exactly the listed cases
+# fail and the bench ran to its summary. No case is listed.
 ACQUISITION_EDGE_MISSES :=
 
 unit-acquisition-edge: $(PARTITION_FILES) $(ACQUISITION_BENCH)

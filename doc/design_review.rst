@@ -853,12 +853,14 @@ are the faults found, with what the aid and the loop design now do.
        locked 1,514 to 2,404 symbols after arrival, and one alternating run
        at +60 kHz was not locked 3,100 symbols after it.
      - function
-     - No change to the aid. The loop design states the bound (the
-       allowance plus 768 symbols) and the miss.
+     - No change to the aid at the time. With the fine stage (below) the
+       model's sweep of arrivals at 256, 32 and 8 ksymbol/s locked within
+       2,005 symbols of the arrival (loop design, Restarts).
      - The partition bench's late-uplink cases at 256 ksymbol/s
-       (``make unit-acquisition-late``); the 8 ksymbol/s phases are
+       (``make unit-acquisition-late``) and the model's sweep
+       (``model/loop_design.py --arrivals``); the 8 ksymbol/s phases are
        not in a bench.
-     - open, documented
+     - closed by the fine stage in the model
    * - A3
      - A handover needs squelch released, which needs the energy average
        above twice ``THRESHOLD``. At 10 dB it reads 718 to 785 at the
@@ -888,5 +890,91 @@ are the faults found, with what the aid and the loop design now do.
        ±16 symbol rates don't span a 60 kHz offset.
      - minor
      - The loop design states 8 ksymbol/s as the lowest direct rate.
+     - None.
+     - documented
+
+Fine-stage review
+-----------------
+
+The aid gained a fine stage after the narrow stage, with a handover test on
+a discriminator whose sign does not depend on the data, and a restart 512
+outputs after a handover that gives no lock (loop design, Acquisition
+aid). A reviewer who had no part in the change worked it through with the
+loop design, the RTL and the model. The RTL's products, stage changes and
+restarts matched the model bit for bit on the loop alone, with a CIC sample
+every 16 cycles and down to every 14 (it first fails at 12), and the dump,
+product and sum widths hold at saturated inputs. ``AID_ENABLE`` and
+``CTRL`` writes, the window restarts, squelch and ``STATUS`` bit 3 behaved
+as documented. In the reviewer's runs of the model every acquisition after
+``ENABLE`` inside the envelope locked in time, 64 runs with the block
+testbench's values at 20 dB included. In about 700 runs of a late uplink
+at 8 ksymbol/s, 60 kHz and 10 dB, lock came at most 2,233 symbols after
+the arrival, and the narrow stage left at most 24.1% of the symbol rate
+for the fine stage, whose reach is about 25%. The rows below are the faults
+found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 9 23 24 12
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - F1
+     - The partition's acquisition bench still judged the old rules. Held
+       with ``AID_CONFIG`` 0xFFFF001F, the aid hands over about 23% of Rs
+       off and the RTL starts it again 512 outputs later, which the bench
+       failed as too early. A copy with the limit at 2,048 failed only on
+       its missing lock, and a handover at 1,024 blocks passed the earliest
+       handover check.
+     - sign-off
+     - The bench judges a handover 2,048 blocks after each start, on its
+       window grid, and a start after a handover against 512 outputs before
+       the first lock and 2,048 in a row after it. Each changed check was
+       seen to fail on a patched copy of the RTL.
+     - ``make unit-acquisition-late`` (with two fades at 10 dB),
+       ``unit-acquisition-edge`` and ``unit-acquisition-alternating``
+     - fixed
+   * - F2
+     - The README still gave the listed miss and a pending row that the
+       change had removed, and said that the block testbench programs other
+       ``AID_CONFIG`` values than the loop design's.
+     - milestone
+     - The README states the design as it is.
+     - None.
+     - fixed
+   * - F3
+     - A fade that begins after a handover and before its first lock: at
+       8 ksymbol/s, +60 kHz, 10 dB, a handover at symbol 1,025 to 1,027
+       0.1 to 0.4% off and no signal from symbol 1,030 to 1,600. The count
+       of 512 runs on through the fade, the aid starts again near 1,539,
+       and lock comes 1,023 to 1,044 symbols after the signal returns,
+       against 55 to 99 when the fade ends at 1,300. The loop design said
+       that fades of up to about 2,100 symbols are bridged.
+     - minor
+     - No change to the RTL, since the allowance after ``ENABLE`` is not
+       affected. The loop design states the case (Restarts).
+     - The model's run of the case.
+     - open, documented
+   * - F4
+     - A release of squelch at the output that reaches the limit of 512 or
+       2,048: the RTL starts the aid again, and the model cleared its count
+       and did not.
+     - minor
+     - The model follows the RTL, and the loop design states the rule.
+     - The reviewer's bench of the loop against the model.
+     - fixed in the model
+   * - F5
+     - At a rate where a symbol is exactly 32 CIC samples (99,431.8
+       symbol/s, R = 11) the fine-stage d of the alternating pattern at
+       1.5% ranges from 18.8 to 35.1 with the timing phase against
+       ``HANDOVER`` 25, so the limit lies near 2.0% (2.8% at 10 dB), not
+       1.6%. Sixteen acquisitions at that rate and phase locked by symbol
+       1,357 with handovers within 1.21%.
+     - minor
+     - The loop design states the spread.
      - None.
      - documented

@@ -265,8 +265,13 @@ noise, the model gives these window means of d:
 
 ``HANDOVER`` is the alternating pattern's d at 1.5% of the symbol rate,
 rounded (``aid_handover`` of ``model/demod_model.py``, with the alternating
-pattern at 0.66 of a tone). No data is therefore handed over with a mean
-residual above about 1.6% of the symbol rate, and a tone within about 1%.
+pattern at 0.66 of a tone). At the bench rates no data is therefore handed
+over with a mean residual above about 1.6% of the symbol rate without
+noise, and a tone within about 1%. At a rate where a symbol is exactly 32
+CIC samples (one such rate for each R from 5 to 136, for example 99,431.8
+symbol/s with R = 11), the dumps keep one phase against the symbols, and
+the alternating pattern's d at 1.5% ranges from 18.8 to 35.1 with that
+phase (``HANDOVER`` 25), so the limit lies near 2.0% at the worst phase.
 
 At 10 dB a third of the input samples clip, which lowers d to about 0.7 of
 the values above, so the limit then lies near 2% of the symbol rate for the
@@ -300,7 +305,8 @@ while the channel has no carrier to track:
   in a row have passed without it.
 
 The lock is taken as it stood before each output, and the count of outputs
-starts again when squelch is released. ``STATUS`` bit 3 is set again while
+starts again from the output after a release of squelch. A release at the
+output that reaches the limit does not hold the start back. ``STATUS`` bit 3 is set again while
 the aid runs. The aid starts again only while ``AID_ENABLE`` is set. An aid
 that runs out of windows with ``AID_ENABLE`` cleared stops, and the Costas
 loop starts from ``CARRIER_FREQ`` with its integrator cleared.
@@ -309,8 +315,10 @@ A handover within the fine stage's limit gives carrier lock within about
 150 symbols, and one at 3% of the symbol rate within about 400, so 512
 outputs cut short only a handover that the Costas loop would pull in late
 or not at all. The aid then starts again, and a first handover 1,024
-symbols after ``ENABLE`` is followed by a second one near symbol 2,560,
-inside the allowance.
+symbols after ``ENABLE`` (958 at 256 ksymbol/s) is followed by a second one
+near symbol 2,560, with lock about 150 symbols later (2,710). Each window
+that the second handover waits adds 128 symbols, so it must come within two
+windows of its first chance for lock to fall inside the allowance.
 
 With no uplink the channel stays squelched, so the aid never hands over and
 starts again every 768 symbols (256 in the wide stage and the four windows
@@ -327,7 +335,13 @@ inside the allowance.
 
 The count of 512 outputs applies only until the handover has given carrier
 lock, so a fade later on does not cut short a Costas loop that is pulling
-in again, and the count starts again when a fade ends.
+in again, and the count starts again when a fade ends. A fade that begins
+after a handover and before its first lock is not bridged: the count runs
+on through it, the aid starts again 512 outputs after the handover, and
+the returning signal is acquired as a late uplink. In the model at
+8 ksymbol/s, 60 kHz and 10 dB, a fade from symbol 1,030 to 1,600 after a
+handover at symbol 1,026 gave lock 1,023 to 1,044 symbols after the signal
+returned, against 55 to 99 for a fade that ended at symbol 1,300.
 
 A handover needs squelch released, so the squelch threshold sets the input
 levels at which the aid can hand over. At 10 dB and 1,024 LSB a rail the
@@ -338,8 +352,10 @@ about 40, at which noise alone releases squelch and the aid hands over to
 noise, and about 350.
 
 During a fade the Costas loop coasts on its integrator, which holds the
-frequency, and carrier lock drops about 90 outputs into the fade. A fade of
-up to about 2,100 symbols is therefore bridged by the Costas loop, which
+frequency, and carrier lock drops about 90 to 100 outputs into the fade. A
+fade of up to about 2,000 symbols is therefore bridged by the Costas loop
+(in the partition testbench at 256 ksymbol/s and 10 dB, 2,020 symbols were
+bridged and 2,050 not), which
 locks again soon after the signal returns. After a longer fade the aid
 starts again and searches until the signal returns, which is then acquired
 as an uplink that arrives late. Note that a new uplink at another frequency

@@ -458,15 +458,19 @@ class Demodulator:
         # After a handover the aid starts again on a run of outputs without
         # carrier lock, judged on the lock as it stood before this output,
         # and sooner while the handover has not yet given a lock. A release
-        # of squelch starts the count again.
+        # of squelch starts the count again from the next output, so a
+        # release at the output that reaches the limit does not hold the
+        # start back.
         released = self.aid_squelch_seen and not self.squelch
         self.aid_squelch_seen = self.squelch
         if self.r.aid_enable and not self.aid_active:
             if self.carrier_lock:
                 self.aid_trial = False
-            self.aid_unlocked = 0 if self.carrier_lock or released else self.aid_unlocked + 1
-            if self.aid_unlocked >= (AID_TRIAL_LIMIT if self.aid_trial else AID_UNLOCKED_LIMIT):
+            limit = AID_TRIAL_LIMIT if self.aid_trial else AID_UNLOCKED_LIMIT
+            if not self.carrier_lock and self.aid_unlocked + 1 >= limit:
                 self._aid_start()
+            else:
+                self.aid_unlocked = 0 if self.carrier_lock or released else self.aid_unlocked + 1
 
         # costas
         if not self.aid_active:

@@ -130,12 +130,39 @@ Before and after
        symbols (``--arrivals``): longest lock after the arrival
      - not run
      - 2,005
+   * - RTL, 400 random draws of the failing input at 256 ksymbol/s in the
+       partition testbench (``+test=one``): runs not locked by 3,000
+     - 10 (4 to 9% off at the first handover; nine locked at 3,173 to
+       3,906, one never)
+     - 0 (the latest lock 1,295, the largest first-handover residual 1.7%)
+   * - RTL, ``make unit-acquisition-alternating`` (16 of those draws: the
+       10 misses, two late locks and four others)
+     - 0 of 16 pass; cases 1 to 10 miss the allowance
+     - 16 of 16, locks 993 to 1,295
    * - RTL, ``make unit-acquisition-edge``
-     - 13 of 14, case 1 at 3,585
+     - 13 of 14 locked in time, case 1 at 3,585
      - 14 of 14, the latest at 1,184
+   * - RTL, ``make unit-acquisition-late`` (with two fades at 10 dB)
+     - not run
+     - 10 of 10
+   * - RTL, ``make -j2 acquisition-rates`` (22 cases, every direct rate)
+     - not run
+     - 22 of 22, locks 950 to 1,225 (1,296 s)
    * - RTL, ``tests/unit/demod_loops/run.sh``, 7 stimulus cases
      - not run
      - all pass
+
+On the RTL of 1b07c78 every case of the alternating and edge sets also
+fails the bench's new checks of the handover's timing and of the restart
+after a handover, which that design was not built to. The lock misses
+listed above are the failures that show the defect. The bench's changed
+checks were each seen to fail on a copy of the RTL patched in the build
+folder: a trial limit of 64, a count that lock does not clear, a restart
+only before lock with a fade of 3,000 symbols, and a count that squelch's
+release does not clear (at 8 ksymbol/s, 20 dB, a fade of 2,000 symbols;
+at 256 ksymbol/s the Costas loop locks again within a few outputs and the
+patched design passed). The 400 draws ran one case at a time in a script
+that is not kept; the 16 kept cases are in the bench.
 
 Not run: acquisition below 10 dB or below the nominal level,
 ``SQUELCH_CONFIG`` other than 256, and ``AID_CONFIG`` values other than
