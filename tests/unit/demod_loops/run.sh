@@ -21,6 +21,9 @@ build costas_loop_tb "$root/rtl/demod/costas_loop.sv" "$bench/costas_loop_tb.sv"
 obj_costas_loop_tb/sim
 build timing_loop_tb "$root/rtl/demod/timing_loop.sv" "$bench/timing_loop_tb.sv"
 obj_timing_loop_tb/sim
+python3 "$bench/aid_stimulus.py" --out "$out/costas_aid" > costas_aid.log
+build costas_aid_tb "$root/rtl/demod/costas_loop.sv" "$bench/costas_aid_tb.sv"
+obj_costas_aid_tb/sim +dir="$out/costas_aid"
 
 # CLOSED LOOP
 sed "s#\$PDK_ROOT#$PDK_ROOT#; s#^rtl/#$root/rtl/#; s#^tests/#$root/tests/#" "$bench/demod_loops.f" > files.f
