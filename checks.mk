@@ -184,6 +184,24 @@ unit-snr-clear-late: $(PARTITION_FILES) $(SNR_CLEAR_BENCH) tests/unit/demod_snr/
 		|| (echo "FAIL unit-snr-clear-late: the bench did not fail on the clear's cycle"; false)
 	echo "PASS unit-snr-clear-late: the late clear fails the bench, $$(tail -1 $(SNR_CLEAR_LATE)/simulation.log)"
 
+# ACQUISITION AID AGAINST THE MODEL
+# costas_loop alone, one CIC sample every 16 cycles, with the model's
+# frequency word, aid_active and aid stage after every sample, through
+# handovers and every kind of restart.
+COSTAS_AID := $(BUILD)/unit/costas_aid
+COSTAS_AID_BENCH := tests/unit/demod_loops/costas_aid_tb.sv
+COSTAS_AID_SCRIPT := tests/unit/demod_loops/aid_stimulus.py
+
+.PHONY: unit-costas-aid
+
+unit-costas-aid: rtl/demod/costas_loop.sv $(COSTAS_AID_BENCH) $(COSTAS_AID_SCRIPT) model/demod_model.py
+	mkdir -p $(COSTAS_AID)
+	python3 $(COSTAS_AID_SCRIPT) --out $(COSTAS_AID) > $(COSTAS_AID)/stimulus.log || (cat $(COSTAS_AID)/stimulus.log; false)
+	printf '%s\n' $(abspath rtl/demod/costas_loop.sv $(COSTAS_AID_BENCH)) > $(COSTAS_AID)/files.f
+	$(call simulate,$(COSTAS_AID)/files.f,costas_aid_tb,$(COSTAS_AID)/simulation.log,+dir=$(abspath $(COSTAS_AID)))
+	grep -q '^PASS' $(COSTAS_AID)/simulation.log || (grep -m 10 MISMATCH $(COSTAS_AID)/simulation.log; echo "FAIL unit-costas-aid"; false)
+	echo "PASS unit-costas-aid: $$(grep '^PASS' $(COSTAS_AID)/simulation.log); $$(grep -c '^sample' $(COSTAS_AID)/stimulus.log) handovers and restarts"
+
 # REGISTER-PORT RESET AND CHANNEL LOSS AT THE BLOCK PORTS
 # reg_rst_n pulses between and across reg_clk edges at both phases of
 # reg_clk, and the selected channel disabled inside a CLTU, with another
