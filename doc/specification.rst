@@ -1358,19 +1358,24 @@ would have put delay cells on the partition's 4,269 hops.
    ==============  ===========  ===========  ===========  ===========  ===========  ===========
    stage           inside       ports        scan         own          crossing     boundary
    ==============  ===========  ===========  ===========  ===========  ===========  ===========
-   synthesis       0.30         0.30         0.30         0.90         3.10         0.50
+   synthesis       0.30         0.30         0.30         1.06         3.10         0.50
    floorplan       1.23 / 0.60  0.60 / 0.40  0.50 / 0.60  2.53 / 1.00  0.50 / 0.40  0.50 / 0.40
    placement       0.60 / 0.60  0.80 / 0.40  0.60 / 0.60  0.85 / 1.00  1.55 / 0.40  0.50 / 0.40
    clock tree      0.30 / 0.18  0.38 / 0.18  0.30 / 0.13  0.61 / 0.30  1.00 / 0.24  0.15 / 0.15
-   global route    0.08 / 0.18  0.55 / 0.18  0.05 / 0.12  0.20 / 0.15  0.85 / 0.15  0.05 / 0.15
-   routed, ECO     0.05 / 0.05  0.05 / 0.05  0.05 / 0.05  0.38 / 0.05  0.41 / 0.05  0.05 / 0.07
+   global route    0.08 / 0.18  0.55 / 0.18  0.05 / 0.12  0.39 / 0.15  0.85 / 0.15  0.05 / 0.15
+   routed, ECO     0.05 / 0.05  0.05 / 0.05  0.05 / 0.05  0.55 / 0.11  0.41 / 0.05  0.05 / 0.07
    ==============  ===========  ===========  ===========  ===========  ===========  ===========
 
 The scan column gives both levels' scan classes, except the top's scan
 hold after the tree (0.29 ns). After the repairs that followed release 1.5
 the global route's setup margins for inside paths (0.05 ns) and for the
 top's own paths (0.12 ns) were below the losses at seed 1, 0.064 and
-0.168 ns, and were raised to 0.08 and 0.20 ns.
+0.168 ns, and were raised to 0.08 and 0.20 ns. The build of commit 6b88bb9,
+whose partition took the aid's fine stage, lost more than four of the top's
+own margins at seed 1: 0.960 ns at synthesis and 0.285 ns at global route
+on inputs from ``frm_ready``, and after routing 0.451 ns of setup and
+0.057 ns of hold in the selector. Each was raised by the rule above, to
+1.06, 0.39, 0.55 and 0.11 ns.
 
 .. table:: Largest loss over seeds 1 to 5 of release 1.5's flow, setup / hold (ns)
 

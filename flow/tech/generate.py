@@ -85,7 +85,7 @@ MARGIN_CLASSES = {
 }
 MARGINS = {
     "synth": {"inside": (0.30, None), "ports": (0.30, None), "scan": (0.30, None),
-              "own": (0.90, None), "crossing": (3.10, None), "boundary": (0.50, None)},
+              "own": (1.06, None), "crossing": (3.10, None), "boundary": (0.50, None)},
     "floorplan": {"inside": (1.23, 0.60), "ports": (0.60, 0.40), "scan": (0.50, 0.60),
                   "own": (2.53, 1.00), "crossing": (0.50, 0.40), "boundary": (0.50, 0.40)},
     "place": {"inside": (0.60, 0.60), "ports": (0.80, 0.40), "scan": (0.60, 0.60),
@@ -93,9 +93,9 @@ MARGINS = {
     "cts": {"inside": (0.30, 0.18), "ports": (0.38, 0.18), "scan": (0.30, 0.13),
             "own": (0.61, 0.30), "crossing": (1.00, 0.24), "boundary": (0.15, 0.15)},
     "grt": {"inside": (0.08, 0.18), "ports": (0.55, 0.18), "scan": (0.05, 0.12),
-            "own": (0.20, 0.15), "crossing": (0.85, 0.15), "boundary": (0.05, 0.15)},
+            "own": (0.39, 0.15), "crossing": (0.85, 0.15), "boundary": (0.05, 0.15)},
     "route": {"inside": (0.05, 0.05), "ports": (0.05, 0.05), "scan": (0.05, 0.05),
-              "own": (0.38, 0.05), "crossing": (0.41, 0.05), "boundary": (0.05, 0.07)},
+              "own": (0.55, 0.11), "crossing": (0.41, 0.05), "boundary": (0.05, 0.07)},
 }
 
 # Margins that one level keeps apart from the other's, by check, stage and
