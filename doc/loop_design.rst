@@ -230,6 +230,12 @@ ends of later windows. A window is summed whole, so its mean is the mean of
 d over the window with no bias toward zero, and a steady d passes only if it
 is below ``HANDOVER``.
 
+While the aid runs the Costas loop is held, so the lock detectors can
+assert when the aid's residual is small and drop again as the residual
+turns the phase. In the SNR clear bench at 256 ksymbol/s on a clean signal
+both locks were set at symbol 168 and fell at symbol 646, before the
+handover at symbol 958, and were set again at symbol 1,043.
+
 Data lowers the fine stage's gain a little, because a dump that spans a
 data transition is smaller. With the aid held (``GAIN_SHIFT`` 31) and no
 noise, the model gives these window means of d:

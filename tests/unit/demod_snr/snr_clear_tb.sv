@@ -62,6 +62,7 @@ module snr_clear_tb;
   localparam logic [9:0] AID_CONFIG     = 10'h007;
   localparam logic [9:0] LOCK_CONFIG    = 10'h008;
   localparam logic [9:0] SQUELCH_CONFIG = 10'h009;
+  localparam logic [9:0] STATUS         = 10'h00C;
   localparam logic [9:0] TAP_BASE       = 10'h100;
 
   // A threshold of 0xFFFF takes that lock away at the next decision with
@@ -213,12 +214,48 @@ module snr_clear_tb;
     last_valid <= stat_snr_valid;
   end
 
+  task automatic cfg_read(input logic [9:0] address, output logic [31:0] data);
+    longint issued;
+    @(posedge clk);
+    cfg_addr <= address;
+    cfg_rd <= 1'b1;
+    issued = cycle;
+    @(posedge clk);
+    cfg_rd <= 1'b0;
+    while (!cfg_ack) begin
+      @(posedge clk);
+      if (cycle - issued > 1000) begin
+        fail($sformatf("no acknowledge for address %h", address));
+        data = '0;
+        return;
+      end
+    end
+    data = cfg_rdata;
+  endtask
+
   // WAITS
 
   task automatic wait_symbols(input int count);
     int target;
     target = symbols_out + count;
     while (symbols_out < target) @(negedge clk);
+  endtask
+
+  // The aid holds the Costas loop until it hands over, so a lock that comes
+  // before the handover can drop again. STATUS bit 3 is the aid's.
+  task automatic wait_handover(input int limit);
+    logic [31:0] status;
+    int          start;
+    start = symbols_out;
+    status = 32'h8;
+    while (status[3]) begin
+      cfg_read(STATUS, status);
+      if (symbols_out - start > limit) begin
+        fail($sformatf("no handover within %0d symbols", limit));
+        return;
+      end
+    end
+    $display("handover: STATUS bit 3 clear at cycle %0d, symbol %0d", cycle, symbols_out);
   endtask
 
   task automatic wait_lock(input string name, input int limit);
@@ -353,6 +390,7 @@ module snr_clear_tb;
     watching = 1'b1;
 
     // Carrier lock alone, mid-window
+    wait_handover(1500);
     wait_lock("acquisition", 200);
     wait_estimate("acquisition");
     wait_symbols(100);
