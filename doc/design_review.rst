@@ -199,7 +199,7 @@ twelve runs at most.
        path class on the endpoints within 1 ns of it.
      - The run record "Correlation by stage" holds 64 of 65 stage and class
        margins at both levels (the top's boundary hold at global route
-       misses by 8 ps and is open in ``signoff/pending``); the run record
+       missed by 8 ps in that record); the run record
        "Stage margins for release 1.1" gives the causes and the attempts
    * - R11
      - The plan's 1,000 x 760 um partition core gives 50.3% by its own

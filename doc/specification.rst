@@ -1397,9 +1397,10 @@ larger of the two levels' scan classes. Seed 1 is the recorded run of
 release 1.5 and seeds 2 to 5 builds of the same commit. Every other margin
 holds at every seed, with at least 0.003 ns of headroom in the partition
 and 0.005 ns at the top. The top's own setup at synthesis and at placement
-misses its margin (0.949 ns against 0.90 at seed 1, and 0.877 and 0.892
-ns against 0.85 at seeds 1 and 3, on input paths from ``frm_ready``),
-which stands open in ``signoff/pending``.
+missed its margin there (0.949 ns against 0.90 at seed 1, and 0.877 and
+0.892 ns against 0.85 at seeds 1 and 3, on input paths from
+``frm_ready``). The margins given above hold at seed 1 in the recorded run
+of commit bead18f (``runs/correlation.rst``); other seeds were not built.
 
 Each cell gives setup / hold. Synthesis times no hold, and before the tree
 no stage repairs hold, so the floorplan's and placement's hold margins

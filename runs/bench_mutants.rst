@@ -137,6 +137,38 @@ lowest bit of the aid's dump, a few LSB of frequency word at most) and 30
 whole-run record gives them. The control draw leaves 90, 93, 96, 103 and
 110, none of which we have traced.
 
+Survivors after the fine stage
+------------------------------
+
+The recorded run of commit bead18f drew its mutants from the RTL with the
+aid's fine stage. The partition's main draw caught 26 of 30 and its
+control draw 16 of 20; the top's caught 27 of 30 and 14 of 20.
+
+- Partition 1, bit 6 of the aid's dump sum stuck at 1 in the narrow and
+  fine stages: the frequency word moves by a few LSB, and every sign-off
+  run still locks. ``make unit-costas-aid``, which holds the aid to the
+  model bit for bit, fails on it at the first narrow-stage word.
+- Partition 21, the window count running in the wide stage as well: the
+  wide stage is 512 blocks from a start that clears the count, two whole
+  windows, so the count is back at 0 when the narrow stage begins. The
+  window sum that it also gates reaches only the first window's total,
+  and no handover is tested before the sixth window. The mutant is
+  equivalent; the unit bench passes on it.
+- Partition 22, no start after 16 windows or four squelched windows: the
+  sign-off bench always hands over. ``make unit-costas-aid`` fails on it
+  at the start after four squelched windows, and ``make
+  unit-acquisition-late`` fails on its 3,000-symbol fade.
+- Partition 11 and top 15, the datapath gate's reset inverted, and top 31,
+  as in the earlier draw above.
+- Top 27, the aid's restart no longer clearing the Costas loop's
+  ``integrate_valid``: a restart comes at an in-phase output that starts no
+  Costas update, or at a window's end while the aid holds the loop, and
+  the last update's pipeline ended four cycles after its output, so the
+  register is already clear. Argued, not shown.
+
+The control survivors (partition 90, 93, 97 and 103; top 91, 96, 99, 100,
+104 and 110) are not traced.
+
 Bench time
 ----------
 

@@ -57,4 +57,8 @@ overflow or a detailed-route marker.
         trimmed, eight-site margins
         and global-route margins
    20   the same, slack at sign-off      signed     0.719     0.0      0.120               0                  ``../repairs_1_5.rst``
+   21   aid with its fine stage          ECO        0.643     0.0      0.117     0         0      556,554     ``acquisition_fine.rst``
+        (commits 6b88bb9 and bead18f,
+        the same layout)
+   21   the same, slack at sign-off      signed     0.721     0.0      0.119               0                  ``acquisition_fine.rst``
    ===  ===============================  =========  ========  =======  ========  ========  =====  ==========  ================================

@@ -247,6 +247,28 @@ partitions.
      - 0
      - 13,174
      - 223,783
+   * - ``../demod/acquisition_fine.rst``, the partition with the aid's fine
+       stage (commit 6b88bb9, eight threads; four own margins missed)
+     - routed
+     - GDS and hand-off views
+     - +0.317
+     - 0
+     - +0.247
+     - 14
+     - 0
+     - 13,043
+     - 222,491
+   * - ``../demod/acquisition_fine.rst``, the same with the top's own
+       margins raised (commit bead18f, eight threads)
+     - routed
+     - GDS and hand-off views
+     - +0.266
+     - 0
+     - +0.166
+     - 4
+     - 0
+     - 13,046
+     - 222,224
 
 Global routing ended each run with no edge over its physical capacity. Up
 to release 1.1 the layer adjustments left some 300 to 500 edges along the
