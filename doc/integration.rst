@@ -20,7 +20,7 @@ they are refreshed.
 
 .. begin generated sources
 
-The tables below were written from the layouts in build at commit 1bb8722:
+The tables below were written from the layouts in build at commit bead18f:
 
 - routed DEFs ``build/tcdemod/6_final.def`` and ``build/demod/6_final.def``;
 - hand-off views ``build/tcdemod/views`` and ``build/demod/views``, read back into ``build/readback``;
@@ -91,9 +91,9 @@ that of the top's own ``clk`` registers. Skew between the pins adds to it.
 ======  =====================================  ===============  =====================  ========================================  ====================================
 corner  insertion at partition registers (ns)  skew there (ns)  core-domain skew (ns)  ``clk`` pin to partition clock pins (ns)  ``reg_clk`` after ``clk``, mean (ns)
 ======  =====================================  ===============  =====================  ========================================  ====================================
-slow    2.204 to 2.325                         0.121            0.205                  1.034 to 1.064                            +0.097
-typ     1.402 to 1.485                         0.084            0.115                  0.659 to 0.688                            +0.031
-fast    0.928 to 1.005                         0.077            0.077                  0.442 to 0.465                            +0.028
+slow    2.136 to 2.278                         0.142            0.186                  0.895 to 0.923                            +0.176
+typ     1.367 to 1.471                         0.104            0.133                  0.585 to 0.618                            +0.096
+fast    0.920 to 1.013                         0.094            0.132                  0.400 to 0.435                            +0.080
 ======  =====================================  ===============  =====================  ========================================  ====================================
 
 Insertion and skew from the flat clock check (``make check-clock-flat``), the partitions' clock pins and the register clocks from the read-back of the top's views (``make readback-tcdemod``).
@@ -175,18 +175,18 @@ north  ``s_axi_wdata``        input      32     3009.60 to 3039.36            Me
 north  ``s_axi_wready``       output     1      3040.32                       Metal4
 north  ``s_axi_wstrb``        input      4      3041.28 to 3044.16            Metal4
 north  ``s_axi_wvalid``       input      1      3045.12                       Metal4
-south  ``smp0_i``             input      12     800.16 to 864.48              Metal4
-south  ``smp0_q``             input      12     803.04 to 865.44              Metal4
-south  ``smp0_valid``         input      1      809.76                        Metal4
-south  ``smp1_i``             input      12     2030.40 to 2094.72            Metal4
-south  ``smp1_q``             input      12     2033.28 to 2095.68            Metal4
-south  ``smp1_valid``         input      1      2040.00                       Metal4
-south  ``smp2_q``             input      12     3397.92 to 3460.32            Metal4
-south  ``smp2_i``             input      12     3398.88 to 3463.20            Metal4
-south  ``smp2_valid``         input      1      3453.60                       Metal4
-south  ``smp3_q``             input      12     4628.16 to 4690.56            Metal4
-south  ``smp3_i``             input      12     4629.12 to 4693.44            Metal4
-south  ``smp3_valid``         input      1      4683.84                       Metal4
+south  ``smp0_valid``         input      1      733.92                        Metal4
+south  ``smp0_i``             input      12     873.12 to 936.48              Metal4
+south  ``smp0_q``             input      12     874.08 to 935.52              Metal4
+south  ``smp1_valid``         input      1      1964.16                       Metal4
+south  ``smp1_i``             input      12     2103.36 to 2166.72            Metal4
+south  ``smp1_q``             input      12     2104.32 to 2165.76            Metal4
+south  ``smp2_i``             input      12     3326.88 to 3390.24            Metal4
+south  ``smp2_q``             input      12     3327.84 to 3389.28            Metal4
+south  ``smp2_valid``         input      1      3529.44                       Metal4
+south  ``smp3_i``             input      12     4557.12 to 4620.48            Metal4
+south  ``smp3_q``             input      12     4558.08 to 4619.52            Metal4
+south  ``smp3_valid``         input      1      4759.68                       Metal4
 west   ``scan_in``            input      20     1.68 to 1087.38               Metal3
 west   ``scan_out``           output     20     10.08 to 1074.78              Metal3
 west   ``scan_en``            input      1      1088.64                       Metal3
@@ -208,26 +208,26 @@ edge   pins                   direction  count  position along the edge (um)  la
 =====  =====================  =========  =====  ============================  ======
 north  ``cfg_addr``           input      10     595.68 to 604.32              Metal4
 north  ``cfg_rd``             input      1      605.28                        Metal4
-north  ``cfg_rdata``          output     32     606.24 to 636.96              Metal4
-north  ``cfg_ack``            output     1      635.04                        Metal4
-north  ``cfg_wdata``          input      32     637.92 to 667.68              Metal4
-north  ``cfg_wr``             input      1      668.64                        Metal4
-north  ``scan_en``            input      1      669.60                        Metal4
-north  ``stat_snr``           output     16     670.56 to 730.08              Metal4
-north  ``sym_data``           output     8      674.40 to 684.96              Metal4
-north  ``stat_carrier_lock``  output     1      681.12                        Metal4
-north  ``stat_squelch``       output     1      684.00                        Metal4
-north  ``stat_symbol_lock``   output     1      685.92                        Metal4
-north  ``sym_valid``          output     1      686.88                        Metal4
-north  ``clk``                input      1      687.84                        Metal4
-north  ``scan_out``           output     4      692.64 to 703.20              Metal4
-north  ``rst_n``              input      1      705.12                        Metal4
-north  ``test_mode``          input      1      717.60                        Metal4
-north  ``stat_snr_valid``     output     1      845.28                        Metal4
+north  ``cfg_rdata``          output     32     606.24 to 643.68              Metal4
+north  ``cfg_wdata``          input      32     633.12 to 670.56              Metal4
+north  ``cfg_ack``            output     1      636.00                        Metal4
+north  ``cfg_wr``             input      1      666.72                        Metal4
+north  ``scan_en``            input      1      667.68                        Metal4
+north  ``stat_carrier_lock``  output     1      668.64                        Metal4
+north  ``stat_snr``           output     16     671.52 to 747.36              Metal4
+north  ``stat_squelch``       output     1      672.48                        Metal4
+north  ``stat_symbol_lock``   output     1      673.44                        Metal4
+north  ``sym_valid``          output     1      674.40                        Metal4
+north  ``clk``                input      1      675.36                        Metal4
+north  ``scan_out``           output     4      684.00 to 690.72              Metal4
+north  ``rst_n``              input      1      693.60                        Metal4
+north  ``test_mode``          input      1      706.08                        Metal4
+north  ``sym_data``           output     8      737.76 to 753.12              Metal4
+north  ``stat_snr_valid``     output     1      755.04                        Metal4
 north  ``scan_in``            input      4      1164.96 to 1169.76            Metal4
-south  ``smp_i``              input      12     799.20 to 863.52              Metal4
-south  ``smp_q``              input      12     802.08 to 864.48              Metal4
-south  ``smp_valid``          input      1      808.80                        Metal4
+south  ``smp_valid``          input      1      732.96                        Metal4
+south  ``smp_i``              input      12     872.16 to 935.52              Metal4
+south  ``smp_q``              input      12     873.12 to 934.56              Metal4
 =====  =====================  =========  =====  ============================  ======
 
 From the routed DEF of ``demod``. Positions are pin centres, from the west end on the north and south edges and from the south end on the others.
@@ -254,15 +254,15 @@ clock, are left out.
 ====================  ===  =============  ===========  ===========  ======================  =============================
 ports                 dir  count          clock        budget (ns)  setup slack, slow (ns)  hold slack, worst corner (ns)
 ====================  ===  =============  ===========  ===========  ======================  =============================
-``frm_ready``         in   1              ``clk``      3.2          +0.703                  +0.326 (fast)
-``smpN_*``            in   100            ``clk``      2.9          +2.117                  +0.305 (fast)
-``scan_in``           in   19             ``clk``      1            +2.084                  +0.339 (fast)
-``frm_*``, ``sts_*``  out  23             ``clk``      3.2          +2.098                  +0.324 (fast)
-``scan_out``          out  19             ``clk``      1            +1.905                  +0.403 (fast)
-``s_axi_*``           in   77, 14 unread  ``reg_clk``  7.1          +1.212                  +0.322 (fast)
-``scan_in``           in   1              ``reg_clk``  1            +11.065                 +0.438 (fast)
-``s_axi_*``           out  41             ``reg_clk``  7.1          +4.953                  +0.344 (fast)
-``scan_out``          out  1              ``reg_clk``  1            +10.666                 +0.750 (fast)
+``frm_ready``         in   1              ``clk``      3.2          +0.807                  +0.410 (fast)
+``smpN_*``            in   100            ``clk``      2.9          +1.949                  +0.301 (fast)
+``scan_in``           in   19             ``clk``      1            +2.121                  +0.330 (fast)
+``frm_*``, ``sts_*``  out  23             ``clk``      3.2          +1.448                  +0.275 (fast)
+``scan_out``          out  19             ``clk``      1            +2.014                  +0.411 (fast)
+``s_axi_*``           in   77, 14 unread  ``reg_clk``  7.1          +1.086                  +0.305 (fast)
+``scan_in``           in   1              ``reg_clk``  1            +11.089                 +0.431 (fast)
+``s_axi_*``           out  41             ``reg_clk``  7.1          +3.634                  +0.367 (fast)
+``scan_out``          out  1              ``reg_clk``  1            +11.424                 +0.551 (fast)
 ====================  ===  =============  ===========  ===========  ======================  =============================
 
 Budgets as the handed-off ``tcdemod_func.sdc`` gives them, slack from the read-back of ``tcdemod``'s views (``make readback-tcdemod``).
@@ -277,9 +277,9 @@ the strip are derived from:
 ==============================================  ===  =====  =======  ===========  ======================  =============================
 ports                                           dir  count  clock    budget (ns)  setup slack, slow (ns)  hold slack, worst corner (ns)
 ==============================================  ===  =====  =======  ===========  ======================  =============================
-``cfg_*``, ``scan_in``                          in   48     ``clk``  4.64         +0.780                  +0.120 (fast)
-``smp_*``                                       in   25     ``clk``  4.29         +1.406                  +0.235 (fast)
-``cfg_*``, ``scan_out``, ``stat_*``, ``sym_*``  out  66     ``clk``  4.64         +1.026                  +0.211 (fast)
+``cfg_*``, ``scan_in``                          in   48     ``clk``  4.64         +0.814                  +0.127 (fast)
+``smp_*``                                       in   25     ``clk``  4.29         +1.301                  +0.214 (fast)
+``cfg_*``, ``scan_out``, ``stat_*``, ``sym_*``  out  66     ``clk``  4.64         +1.155                  +0.212 (fast)
 ==============================================  ===  =====  =======  ===========  ======================  =============================
 
 Budgets as the handed-off ``demod_func.sdc`` gives them, slack from the read-back of ``demod``'s views (``make readback-demod``).
@@ -305,8 +305,8 @@ outside those 3%.
 ===========  ======================  =====  ===================  =========================
 level        static IR drop          share  power, typical (mW)  sign-off run
 ===========  ======================  =====  ===================  =========================
-``demod``    VDD 0.051%, VSS 0.051%  1.5%   36.8                 ``build/signoff/demod``
-``tcdemod``  VDD 0.154%, VSS 0.170%  1.5%   159.5                ``build/signoff/tcdemod``
+``demod``    VDD 0.049%, VSS 0.058%  1.5%   36.3                 ``build/signoff/demod``
+``tcdemod``  VDD 0.149%, VSS 0.146%  1.5%   157.7                ``build/signoff/tcdemod``
 ===========  ======================  =====  ===================  =========================
 
 From each level's sign-off run. The partition's figures are for one copy.
@@ -329,12 +329,12 @@ the two clocks, and the SRAMs are not tested by scan.
 ========  ===================================  ===========  ===================
 chains    registers                            clock        flops in each chain
 ========  ===================================  ===========  ===================
-0 to 15   partition N holds chains 4N to 4N+3  ``clk``      1,081 to 1,082
+0 to 15   partition N holds chains 4N to 4N+3  ``clk``      1,080 to 1,080
 16 to 18  top, core domain                     ``clk``      499 to 501
 19        top, register domain                 ``reg_clk``  130
 ========  ===================================  ===========  ===================
 
-Traced on the routed DEFs by the floorplan check (``make check-channels``). The longest chain, 1,082 flops, loads in 54.1 us at 20 MHz.
+Traced on the routed DEFs by the floorplan check (``make check-channels``). The longest chain, 1,080 flops, loads in 54.0 us at 20 MHz.
 
 .. end generated scan
 
