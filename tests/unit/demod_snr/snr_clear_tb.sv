@@ -93,15 +93,19 @@ module snr_clear_tb;
 
   // CONFIGURATION BUS
 
-  task automatic cfg_write(input logic [9:0] address, input logic [31:0] data);
+  task automatic cfg_access(input bit write, input logic [9:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data);
     longint issued;
     @(posedge clk);
     cfg_addr <= address;
     cfg_wdata <= data;
-    cfg_wr <= 1'b1;
+    cfg_wr <= write;
+    cfg_rd <= !write;
     issued = cycle;
     @(posedge clk);
     cfg_wr <= 1'b0;
+    cfg_rd <= 1'b0;
+    read_data = '0;
     while (!cfg_ack) begin
       @(posedge clk);
       if (cycle - issued > 1000) begin
@@ -109,6 +113,16 @@ module snr_clear_tb;
         return;
       end
     end
+    read_data = cfg_rdata;
+  endtask
+
+  task automatic cfg_write(input logic [9:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    cfg_access(1'b1, address, data, unused);
+  endtask
+
+  task automatic cfg_read(input logic [9:0] address, output logic [31:0] data);
+    cfg_access(1'b0, address, '0, data);
   endtask
 
   // SIGNAL
@@ -213,25 +227,6 @@ module snr_clear_tb;
     last_snr <= stat_snr;
     last_valid <= stat_snr_valid;
   end
-
-  task automatic cfg_read(input logic [9:0] address, output logic [31:0] data);
-    longint issued;
-    @(posedge clk);
-    cfg_addr <= address;
-    cfg_rd <= 1'b1;
-    issued = cycle;
-    @(posedge clk);
-    cfg_rd <= 1'b0;
-    while (!cfg_ack) begin
-      @(posedge clk);
-      if (cycle - issued > 1000) begin
-        fail($sformatf("no acknowledge for address %h", address));
-        data = '0;
-        return;
-      end
-    end
-    data = cfg_rdata;
-  endtask
 
   // WAITS
 
